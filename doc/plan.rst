@@ -1,0 +1,620 @@
+Bise-ERU specification
+======================
+
+Bise-ERU is the link error recovery unit between a memory controller's
+scheduler and the PHY of one transactional-DIMM channel. It frames commands
+and write data towards the DIMM, logs every command by tag until the DIMM
+completes it, checks every frame that comes back, and when anything goes wrong
+it quiesces the scheduler, retrains the link, resynchronizes credits and
+replays the log. The block is built flat in ASAP7 as one level named
+``bise_eru`` with 15 SRAM macros, and the tile repeats for sixteen channels.
+
+This document is the specification. The ports, registers and the outcome of
+every race at the ports are in the Bise-ERU interface specification. The
+targets come from the Bise-ERU statement of work.
+
+Data flow
+---------
+
+Commands and write data enter from the scheduler on the north edge. Each
+command is logged by its tag in SRAM and handed to the transmit framer, which
+packs commands into frames, appends a CRC-32 and writes the frame beats into
+the transmit FIFO. The FIFO crosses into ``phy_tx_clk`` and the transmit port
+drives the beats onto ``tx_*`` on the south edge.
+
+Frames from the DIMM arrive on ``rx_*``, are captured in ``phy_rx_clk`` and
+cross into ``mc_clk`` through the receive FIFO. The receive checker holds each
+frame until its CRC has passed, then returns read data by tag on ``sch_rd_*``,
+reports write completions on ``sch_wr_done_*`` and retires the tags. Any
+error hands control to the recovery sequencer.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``tx_framer``
+     - mc_clk
+     - Command input stage, frame packing (live or replay), CRC-32, transmit FIFO writes
+   * - ``command_log``
+     - mc_clk
+     - The seven log SRAMs, tag valid and retry bits, timeout ages, issue sequence numbers
+   * - ``recovery_sequencer``
+     - mc_clk
+     - Link states (down, retrain, resync, replay, normal, quiesce) and error causes
+   * - ``replay_engine``
+     - mc_clk
+     - Merges the read and write logs in issue order and feeds the framer
+   * - ``match_window``
+     - mc_clk
+     - ``MATCH_WINDOW_DEPTH`` replayed writes in flight, compared with each live read
+   * - ``credit_counter``
+     - mc_clk
+     - Command and write credits towards the DIMM
+   * - ``rx_checker``
+     - mc_clk
+     - CRC, parity, sequence and tag checks, read return, write completion, retirement
+   * - ``link_fifo`` (two)
+     - two clocks
+     - 64 x 256-bit asynchronous FIFO on four two-clock 64x64 SRAMs
+   * - ``phy_tx_port``
+     - phy_tx_clk
+     - Reads whole frames from the transmit FIFO and drives ``tx_*`` from registers
+   * - ``phy_rx_port``
+     - phy_rx_clk
+     - Captures ``rx_*`` in registers and writes beats into the receive FIFO
+   * - ``csr_axi``
+     - cfg_clk
+     - AXI4-Lite slave with the control and status registers and ``cfg_irq``
+   * - ``pass_through``
+     - noc_clk
+     - Two register stages on the neighbouring channel's 576-bit read-return bus
+
+SRAMs, clock gates, clock muxes and synchronizers sit behind wrappers
+(``sram_*``, ``clock_gate``, ``clock_mux``, ``sync_*``).
+
+Command and log words
+---------------------
+
+The scheduler issues 64-bit command words on ``sch_cmd``.
+
+.. list-table:: Command word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - opcode
+     - 1 is a read, 2 is a write. The unit decodes bit 1 only, and other codes must not be issued.
+   * - 7:4
+     - attributes
+     - Carried to the DIMM unchanged
+   * - 15:8
+     - tag
+     - Read tag or write tag, 0 to 255 for each type
+   * - 61:16
+     - line address
+     - 46-bit address of a 64-byte line
+   * - 63:62
+     - reserved
+     - Must be zero
+
+The tag is the log address. The scheduler issues the tags of each type in
+round-robin order (0, 1, ... 255, 0, ...) and reuses a tag only after its read
+return or write completion, so each log is a ring in issue order. Every
+accepted command gets the next value of a 10-bit issue sequence number shared
+by both types.
+
+.. list-table:: Log word (read tag log and write tag log, 64 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 45:0
+     - line address
+   * - 53:46
+     - opcode and attributes
+   * - 63:54
+     - issue sequence number
+
+The write data log holds the 512 data bits of each write tag in four
+256x128 SRAMs (bits 128k+127:128k in SRAM k) and the 64-bit byte mask in one
+256x64 SRAM. The tag, the valid bit, the retry bit and the two-bit timeout age
+of every tag live in flops (512 x 4).
+
+Sequence numbers are compared modulo 1024, which is only sound while every
+outstanding command lies within 511 issues of the newest. The framer therefore
+holds ``sch_cmd_ready`` low while the next issue would be 512 or more ahead
+of the oldest outstanding command. The oldest sequence number of each log is
+kept in a register and reloaded from the log SRAM when that log's oldest entry
+retires. A stale value is older than the true one, so the check errs towards
+stalling.
+
+Frames
+------
+
+A frame is three 256-bit beats, 768 bits numbered F[767:0]. Beat k carries
+F[256k+255:256k], and ``tx_start`` or ``rx_start`` is asserted with beat 0.
+The beats of one frame are sent in three consecutive PHY cycles.
+
+.. list-table:: Frame layout
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3:0
+     - frame type
+   * - 11:4
+     - frame sequence number
+   * - 19:12
+     - command credits (upstream frames only, else zero)
+   * - 27:20
+     - write credits (upstream frames only, else zero)
+   * - 30:28
+     - reserved, zero
+   * - 31
+     - header parity, the XOR of F[30:0], so the 32 header bits have even parity
+   * - 95:32
+     - slot 0
+   * - 159:96
+     - slot 1
+   * - 223:160
+     - slot 2
+   * - 735:224
+     - data slot, 512 bits, byte i at F[231+8i:224+8i]
+   * - 767:736
+     - CRC-32
+
+The CRC covers F[735:0]. It uses the polynomial 0x04C11DB7 in a shift register
+c[31:0] that starts at all ones. For i from 0 to 735 in turn, with
+``fb = c[31] ^ F[i]``, the register becomes ``{c[30:0], 1'b0}`` XORed with
+0x04C11DB7 when fb is 1. F[767:736] is the final c, with no output
+inversion. For example, a frame of 736 zero bits ends with the CRC of the
+all-ones start value shifted through 736 zeros.
+
+.. list-table:: Frame types
+   :header-rows: 1
+
+   * - Type
+     - Direction
+     - Name
+     - Contents
+   * - 1
+     - to DIMM
+     - READ
+     - Up to three read commands in slots 0, 1, 2, filled in order. An empty slot is zero. Data slot zero.
+   * - 2
+     - to DIMM
+     - WRITE
+     - Write command in slot 0, its byte mask in slot 1, a read command or zero in slot 2, write data in the data slot
+   * - 3
+     - to DIMM
+     - SYNC
+     - Credit resynchronization request. Slots and data zero.
+   * - 8
+     - from DIMM
+     - RESP
+     - Slot 0 a read response, slots 1 and 2 write completions (each or zero), read data in the data slot. The header returns credits.
+   * - 9
+     - from DIMM
+     - SYNC_ACK
+     - Answer to SYNC. The header carries the DIMM's full credit counts.
+   * - 10
+     - from DIMM
+     - NAK
+     - The DIMM found an error in a frame from the unit
+
+A command slot holds the command word as the scheduler issued it. A response
+slot is laid out as follows.
+
+.. list-table:: Response slot
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3:0
+     - kind: 0 empty, 1 read response (slot 0 only), 2 write completion (slots 1 and 2 only)
+   * - 7:4
+     - status: 0 good, any other value is an error reported by the DIMM
+   * - 15:8
+     - tag
+   * - 63:16
+     - zero
+
+Frame sequence numbers count frames modulo 256 in each direction. The SYNC
+frame and the SYNC_ACK frame carry 0, and the following frames carry 1, 2, and
+so on.
+
+Normal operation
+----------------
+
+The framer's input stage holds one command. It logs a read as soon as the
+sequencer is in normal operation and the match window lets the read go, and a
+write once its data and mask have also been taken on ``sch_wr_*``. Logging
+writes the tag log and, for a write, the data and mask SRAMs, sets the tag's
+valid bit and assigns the sequence number, so a command counts as issued from
+the cycle it is logged. Logged commands queue for the framer in issue order.
+
+The framer packs the queue head into the next frame:
+
+* a write makes a WRITE frame, and the read right behind it, if one is
+  queued, goes into slot 2;
+* a read makes a READ frame with the reads queued behind it, up to three, never
+  passing a write.
+
+A frame is started only when the transmit FIFO has room for its three beats
+and the credit counter holds a command credit for each command in it and a
+write credit for a write. The framer produces one beat per ``mc_clk`` cycle, so
+a frame takes three cycles, 3.75 ns, against 3.84 ns for three ``phy_tx_clk``
+cycles. That 2.4% of margin is what lets the transmit port send frames back to
+back.
+
+The DIMM returns credits in the header of every RESP frame, and the credit
+counter adds them. A credit return in a frame that fails its checks is lost and
+recovered by the next credit resynchronization.
+
+Receive checks
+~~~~~~~~~~~~~~
+
+The receive checker reads beats from the receive FIFO, accumulates the CRC one
+beat per cycle and holds the frame's slots until the CRC is known. Nothing in a
+frame takes effect before the whole frame has passed every check:
+
+* CRC and header parity;
+* frame sequence number, one more than the previous upstream frame;
+* frame type RESP or NAK in normal operation and replay, SYNC_ACK only while
+  waiting for it;
+* start of frame on the first of every three beats;
+* every read response names an outstanding read tag, and every write
+  completion an outstanding write tag.
+
+A frame that passes returns its read data on ``sch_rd_*``, reports its write
+completions on ``sch_wr_done_*`` in slot order (one per cycle), clears the valid
+and retry bits of those tags, removes completed writes from the match window and
+adds its credits. The frame's last beat reaches ``sch_rd_*`` at most six
+``mc_clk`` cycles after it is read from the receive FIFO (an RTL assertion
+checks this). At the ports, ``sch_rd_valid`` rises at most 16 ``mc_clk``
+cycles after the ``phy_rx_clk`` edge that captures the frame's last beat.
+
+Timeouts
+~~~~~~~~
+
+A prescaler divides ``mc_clk`` by the TIMEOUT register (default 2048). At each
+of its ticks every valid tag's age counts up by one, and a tag whose age is
+already 3 has timed out. A tag therefore times out between 3 and 4 prescaler
+periods after it was last sent (6,144 to 8,192 cycles by default, against a
+worst-case queueing time of about 1,100 cycles for 256 reads). The age is
+cleared whenever the tag is sent, live or replayed, and ages stop counting
+outside normal operation and replay. Timeouts are handled one tag per cycle,
+lowest tag first, reads before writes.
+
+Recovery
+--------
+
+Any of these starts recovery: a CRC, parity, sequence or framing error, an
+unexpected frame type or tag, a NAK, an error status in a response, a tag
+timeout, ``rx_trained`` falling, a reset of the PHY side of either link FIFO,
+and a write of 1 to CONTROL.RETRAIN. Each cause sets its bit in the ERROR
+register.
+
+.. list-table:: Sequencer states
+   :header-rows: 1
+
+   * - State
+     - Action
+     - Leaves for
+   * - DOWN
+     - After ``rst_mc_n``. Holds the scheduler ports idle.
+     - RETRAIN at once
+   * - QUIESCE
+     - Stops the input stage and the framer, discards every frame received, clears the match window, empties both link FIFOs (a flush through their reset handshake) and drops the framer's queue
+     - RETRAIN when both FIFOs report clear
+   * - RETRAIN
+     - Asserts ``tx_retrain`` until ``rx_trained`` is seen low, then releases it and waits for ``rx_trained`` high
+     - RESYNC, or RETRAIN again after 4,096 cycles without progress
+   * - RESYNC
+     - Sends one SYNC frame, waits for a SYNC_ACK with sequence 0 and loads the credit counters from it
+     - REPLAY, or RETRAIN after 2,048 cycles without an answer
+   * - REPLAY
+     - The replay engine sends every valid tag, in issue order
+     - NORMAL when the last one is queued
+   * - NORMAL
+     - Live traffic
+     - QUIESCE on any cause
+
+An error in RESYNC or REPLAY starts recovery again from QUIESCE. Errors
+in QUIESCE and RETRAIN are not causes, because everything received then is
+discarded, but they still set their ERROR bits.
+
+Because every command is logged when it is accepted, the framer's queue and
+both FIFOs can simply be dropped: whatever was in them is still valid in the
+log and is replayed.
+
+Replay
+~~~~~~
+
+The replay engine walks both rings from their oldest valid tag, reads the two
+heads from the tag log SRAMs and picks the one with the older sequence number
+(modulo 1024), skipping tags that have retired in the meantime. Write data and
+masks are read from their SRAMs by the framer exactly as for live writes. The
+replay runs at the full frame rate, limited only by credits.
+
+With a round trip of T PHY cycles from a frame's last beat at ``tx_*`` to its
+response's last beat at ``rx_*``, a replay of the full log (256 reads and 256
+writes) from ``rx_trained`` rising takes about
+
+* 40 cycles of synchronizers and pipelines, plus T for the SYNC and its
+  SYNC_ACK, plus
+* 768 cycles when reads and writes alternate in the log (256 WRITE frames, each
+  with a read in slot 2), or
+* 1,026 cycles when all reads precede all writes (86 READ frames and 256 WRITE
+  frames).
+
+The 1,300-cycle budget of the statement of work therefore holds for T up to
+about 234 PHY cycles. The DIMM model uses T = 96 in normal runs and T = 200,
+its longest stated value, in one run.
+
+Match window
+~~~~~~~~~~~~
+
+Each replayed write enters the match window when its frame is started. The
+window is a ring of ``MATCH_WINDOW_DEPTH`` entries (line address and tag) that
+keeps the newest replayed writes, and an entry leaves when its completion
+passes the receive checks. A counter keeps the number of replayed writes still
+in flight, whether or not they are in the window.
+
+Live reads resume only once the replay is complete and no more than
+``MATCH_WINDOW_DEPTH`` replayed writes are in flight, so every replayed write
+still in flight is in the window. A live read whose line address matches a
+window entry then waits in the input stage until that entry leaves. The
+comparison with every entry decides in one cycle. Live writes are not held.
+Recovery clears the window and the counter, and writes enter again as they are
+replayed again.
+
+Depth only trades how long live reads stall after a recovery, and is the area
+parameter: 32 entries by default, 16 to 48 accepted.
+
+Persistent errors
+~~~~~~~~~~~~~~~~~
+
+Each tag has a retry bit. When a response for a tag carries an error status, or
+the tag times out, and its retry bit is clear, the bit is set and recovery
+starts, so the command is replayed once. When the same happens again with the
+bit set, the tag is retired with an error instead:
+
+* a read returns on ``sch_rd_*`` with ``sch_rd_error`` set;
+* a write is reported on ``sch_wr_done_*`` as usual, its tag is recorded in the
+  FAILED_WRITE register and ERROR.WRITE_FAILED is set, which raises
+  ``cfg_irq`` while enabled (the default).
+
+The retry limit is therefore one replay per failing command. A late response to
+a tag that was retired this way names no outstanding tag and starts recovery as
+an unexpected tag.
+
+DIMM and PHY model
+------------------
+
+The testbench's DIMM model behaves as follows, and the unit relies on nothing
+beyond it.
+
+* It checks every frame from the unit and answers a bad CRC, parity, sequence
+  number or frame type with one NAK, then ignores everything until a SYNC.
+* It executes commands in arrival order against its memory, so a read returns
+  the data of the newest write to its line that arrived before it. Writes are
+  completed in arrival order. A write's byte mask selects the bytes written.
+* It sends the response frame of a command T PHY cycles after the last beat of
+  the command's frame, or later if the upstream link is busy. Upstream frames
+  carry one read response and up to two write completions each.
+* It grants 255 command credits and 128 write credits, and returns each credit
+  T PHY cycles after the command arrived. That covers one round trip at the full
+  frame rate (T commands and T/3 writes).
+* On SYNC it drops every queued command and pending response, keeps its
+  memory, and answers with a SYNC_ACK granting its full credits.
+
+The PHY model drops ``rx_trained`` within 8 ``phy_tx_clk`` cycles of seeing
+``tx_retrain`` high, and raises it again 32 cycles after ``tx_retrain`` falls.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+A replay resends a command that the DIMM may already have executed. Writes are
+idempotent and reads have no side effect, so replaying in issue order gives the
+same memory state, with one exception: a read R of line A issued before a
+write W of A returns W's data if R's response is lost and both are replayed,
+because W already took effect. The scheduler therefore must not issue a write
+to a line while a read of that line is outstanding. With that rule every read
+returns the data of the newest write to its line issued before it, with or
+without recovery.
+
+Resets
+------
+
+Each domain has its own active-low reset with a two-flop synchronizer, and
+every flip-flop is reset synchronously, because ASAP7 has no scan flop with an
+asynchronous reset. A reset must be held for at least 4 cycles of its own
+clock. That covers the synchronizer and the one-cycle synchronous reset behind
+it. Everything a reset has to clear beyond its own domain is cleared by
+handshakes that run to completion after the reset ends, so no reset needs to
+be longer.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_mc_n``
+     - Clears the log, credits, window and sequencer. Outstanding tags are forgotten and get no return (the scheduler shares this reset). Both link FIFOs are cleared on both sides. After the reset the link is brought up as after a recovery (RETRAIN, RESYNC) with an empty log.
+   * - ``rst_cfg_n``
+     - Returns every register to its reset value and idles the AXI port. Traffic continues, with the default TIMEOUT and IRQ_ENABLE.
+   * - ``rst_phy_tx_n``
+     - Idles ``tx_*`` and clears the transmit FIFO on both sides. The mc_clk side sees the reset and starts recovery, so nothing logged is lost.
+   * - ``rst_phy_rx_n``
+     - Ignores ``rx_*`` and clears the receive FIFO on both sides. Recovery follows as for the transmit side.
+   * - ``rst_noc_n``
+     - Clears both pass-through stages, so ``pass_out`` is zero from the second ``noc_clk`` edge after the synchronized reset.
+
+A reset of either side of a link FIFO resets both sides' pointers and
+start-of-frame bits through a synchronized request and acknowledge, and each
+side keeps its ready or valid low until both sides have finished. No port
+accepts a transfer while the logic behind it is in reset: ``sch_cmd_ready`` and
+``sch_wr_ready`` are low during ``rst_mc_n`` and until the link is up, and the
+AXI ready signals are low during ``rst_cfg_n``.
+
+Clocks and modes
+----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (ns)
+     - Notes
+   * - mc_clk
+     - ``mc_clk``
+     - 1.25
+     - Reference. Tree inserts 350 ps at SS to match the scheduler.
+   * - cfg_clk
+     - ``cfg_clk``
+     - 2.5
+     - ``mc_clk`` divided by 2 outside the block, rising with every other ``mc_clk`` edge. Timed with mc_clk, skew to it at most 80 ps.
+   * - phy_tx_clk
+     - ``phy_tx_clk``
+     - 1.28
+     - 781.25 MHz, short local tree at the south edge
+   * - phy_rx_clk
+     - ``phy_rx_clk``
+     - 1.2796
+     - 781.25 MHz + 300 ppm, short local tree at the south edge
+   * - noc_clk
+     - ``noc_clk``
+     - 1.0
+     - Pass-through stages only
+   * - scan_clk
+     - ``scan_clk``
+     - 10.0
+     - Shift mode only
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Each
+domain's clock passes through a ``clock_mux`` at its root that selects
+``scan_clk`` when ``scan_mode`` is 1. The ``func`` mode holds ``scan_mode`` at
+0. The ``shift`` mode holds ``scan_mode`` and ``scan_en`` at 1 and times every
+domain on ``scan_clk``.
+
+Because cfg_clk is a divided copy of mc_clk, registers cross between the two
+directly. A one-cycle event in mc_clk that the CSR block must see is stretched
+to two mc_clk cycles, so exactly one cfg_clk edge samples it, and a CSR command
+towards mc_clk is a level or a toggle.
+
+Every other pair of clocks is asynchronous and crosses only through a
+``link_fifo`` (Gray pointers, with data words held in SRAM and start-of-frame
+flops), a two-flop synchronizer or a request and acknowledge pair of them. Each
+crossing is bounded by a maximum delay of 1.25 ns without clock latency.
+
+Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, with the test
+enable on ``scan_en``.
+
+Scan
+~~~~
+
+Every flop is swapped to SDFHx1 after synthesis and stitched by location into
+16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, balanced within 10%,
+with a DLLx1 lock-up latch at every change of domain. Lock-up latch paths
+between asynchronous domains are bounded in the ``func`` mode like any other
+crossing, because the ASAP7 scan flops check SI unconditionally. No chain ends
+on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle with the long side south against the PHY. The
+core is sized so that standard cells after scan swap plus macros fill 52% of
+it, and is then fixed.
+
+The seven log SRAMs stand in the north-west under the scheduler's command and
+write-data pins as three facing groups with channels of about 10 um, leaving a
+strip along the north edge for the port registers. The framer, replay engine,
+window and credits sit below them. The transmit FIFO and ``phy_tx_port`` sit
+on the south edge in the west half under the ``tx_*`` pins. The receive FIFO
+and ``phy_rx_port`` sit on the south edge in the east half under the ``rx_*``
+pins, and the receive checker rises through the east half to the read-return
+pins on the north edge, with a register stage halfway up. ``csr_axi`` sits on
+the west edge by the ``axi_*`` pins. The pass-through pins take one band of the
+west and east edges at matching heights, its first stage is placed along the
+west edge and its second along the east edge, and its wires cross on M6 over
+the macros.
+
+Signals are routed on M2 to M7, with M1 inside the cells. The grid has M1 and
+M2 rails, M5 and M6 straps that also reach every macro's M4 supply pins, and M7
+and M8 straps, with the block's supply pins on M8.
+
+Timing and hold plan
+--------------------
+
+Setup is signed at SS (0.63 V, 100 C) and hold at SS, TT and FF, with 5% OCV
+and a 10% derate on the SRAMs, which have a typical view only (figures that
+depend on them are estimates). Paths that bind setup are fixed in the RTL:
+
+* the receive path from FIFO read to ``sch_rd_*`` takes six cycles, with a
+  register stage halfway up the die;
+* the window compares a registered live read with every entry in one cycle;
+* the CRC takes one beat per cycle, and the last beat's remainder is
+  pipelined one cycle before it is appended;
+* the pass-through has a full ``noc_clk`` cycle between its west and east
+  stages.
+
+Hold is planned by cause, within 10% of cell area for hold buffers and delay
+cells. The SRAMs need 50 ps (55 ps with the derate) on every input, so in
+mc_clk and phy_tx_clk their clock pins are tapped about 40 ps (at SS) before the
+registers around them, which keeps within the 80 ps skew bound. The ``rx_*``
+inputs are timed against the clock pin with a 60 ps minimum, and a tree for
+about 260 capture registers costs about 150 ps, so each ``rx_*`` input gets
+about 100 ps of delay cells, about 650 small cells in all. The receive FIFO's
+write clock gets no lead. The cfg_clk to mc_clk crossing is held by the skew
+bound, and shift-mode domain changes by lock-up latches. The pass-through band
+is kept at a low placement density to leave room for hold buffers.
+
+Sizes
+-----
+
+.. list-table:: Main sizes
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Outstanding commands
+     - 512
+     - 256 read and 256 write tags
+   * - Sequence number
+     - 10 bits
+     - Twice the 512 outstanding commands, so that age compares modulo 1024 are sound
+   * - Log
+     - 7 SRAMs
+     - Two 256x64 tag logs, four 256x128 for 512 data bits, one 256x64 for masks
+   * - Link FIFO
+     - 64 x 256 bits
+     - Four 64x64 two-clock SRAMs. Holds 21 frames, more than the 12-beat round trip of the pointer synchronizers.
+   * - Frame rate
+     - 3 PHY cycles
+     - Three beats, with 2.4% margin from the faster mc_clk
+   * - Command credits
+     - 255
+     - At least T commands for one round trip of three reads per frame
+   * - Write credits
+     - 128
+     - At least T/3 writes
+   * - Replay time
+     - T + 808 to T + 1,066 PHY cycles
+     - 768 or 1,026 cycles of frames plus 40 of pipeline
+   * - Timeout
+     - 3 to 4 x TIMEOUT cycles
+     - Two-bit age per tag
+
+The flip-flops are about 1,152 in the pass-through, 2,048 in tag state, 1,760
+in a 32-entry window, 576 in the write data input stage, and the frame and
+beat registers of both directions. The window costs about 150 cells an entry.
+``MATCH_WINDOW_DEPTH`` is set from the first synthesis to come nearest 50,000
+placed cells. The counts are in the run records.
