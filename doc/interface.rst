@@ -410,6 +410,8 @@ Where requests meet
      - Outcome
    * - A live read matches a replayed write in the window
      - The read waits in the input stage until the write's completion passes the checks, and every later command waits behind it
+   * - A tag sent (live or replayed) in the cycle its age reaches the limit
+     - The send wins. The age is cleared and no timeout is taken.
    * - A read's response and its timeout in the same cycle
      - The response wins and the tag retires normally. A timeout seen first starts recovery, and the response is discarded with its frame.
    * - A response for a tag with its retry bit set
@@ -434,5 +436,9 @@ Where requests meet
      - Not allowed. The scheduler holds such a write.
    * - A read of a line with a write of that line outstanding
      - Allowed. It returns the write's data, with or without recovery.
+   * - A read of a line after a write of it was retired with an error
+     - Returns whatever the DIMM holds until the next write of that line
+   * - A response queued by the DIMM before it saw the SYNC
+     - Discarded while waiting for the SYNC_ACK, with no recovery and no ERROR bit
    * - ``rst_mc_n`` with tags outstanding
      - The tags are forgotten and get no return

@@ -128,9 +128,11 @@ Sequence numbers are compared modulo 1024, which is only sound while every
 outstanding command lies within 511 issues of the newest. The framer therefore
 holds ``sch_cmd_ready`` low while the next issue would be 512 or more ahead
 of the oldest outstanding command. The oldest sequence number of each log is
-kept in a register and reloaded from the log SRAM when that log's oldest entry
-retires. A stale value is older than the true one, so the check errs towards
-stalling.
+kept in a register. While a ring is not empty its oldest pointer moves past
+invalid entries one per cycle, and the register reloads from the log SRAM one
+cycle after the pointer moves. An empty ring's register is ignored, and an
+issue into an empty ring loads it directly. A stale value is older than the
+true one, so the check errs towards stalling.
 
 Frames
 ------
@@ -192,7 +194,7 @@ all-ones start value shifted through 736 zeros.
    * - 3
      - to DIMM
      - SYNC
-     - Credit resynchronization request. Slots and data zero.
+     - Credit resynchronization request. Slot 0 bits 7:0 carry the sync number, everything else is zero.
    * - 8
      - from DIMM
      - RESP
@@ -200,7 +202,7 @@ all-ones start value shifted through 736 zeros.
    * - 9
      - from DIMM
      - SYNC_ACK
-     - Answer to SYNC. The header carries the DIMM's full credit counts.
+     - Answer to SYNC. The header carries the DIMM's full credit counts, and slot 0 is a copy of the SYNC's slot 0.
    * - 10
      - from DIMM
      - NAK
@@ -225,7 +227,9 @@ slot is laid out as follows.
 
 Frame sequence numbers count frames modulo 256 in each direction. The SYNC
 frame and the SYNC_ACK frame carry 0, and the following frames carry 1, 2, and
-so on.
+so on. The sync number counts SYNC frames modulo 256 from ``rst_mc_n``, so a
+SYNC_ACK that the DIMM queued before a later link drop cannot be taken for the
+answer to a newer SYNC.
 
 Normal operation
 ----------------
@@ -264,11 +268,16 @@ frame takes effect before the whole frame has passed every check:
 
 * CRC and header parity;
 * frame sequence number, one more than the previous upstream frame;
-* frame type RESP or NAK in normal operation and replay, SYNC_ACK only while
-  waiting for it;
+* frame type RESP or NAK in normal operation and replay;
 * start of frame on the first of every three beats;
 * every read response names an outstanding read tag, and every write
   completion an outstanding write tag.
+
+While the sequencer waits for a SYNC_ACK, the checker discards every other
+frame, and every frame that fails its checks, without starting recovery.
+Responses that the DIMM queued before it saw the SYNC arrive there after
+almost every recovery, and each would otherwise start another one. A lost SYNC
+or SYNC_ACK is covered by the RESYNC time limit.
 
 A frame that passes returns its read data on ``sch_rd_*``, reports its write
 completions on ``sch_wr_done_*`` in slot order (one per cycle), clears the valid
@@ -288,7 +297,8 @@ periods after it was last sent (6,144 to 8,192 cycles by default, against a
 worst-case queueing time of about 1,100 cycles for 256 reads). The age is
 cleared whenever the tag is sent, live or replayed, and ages stop counting
 outside normal operation and replay. Timeouts are handled one tag per cycle,
-lowest tag first, reads before writes.
+lowest tag first, reads before writes. A send beats a timeout: in the cycle a
+tag is sent its age is cleared and no timeout of that tag is taken.
 
 Recovery
 --------
@@ -315,7 +325,7 @@ register.
      - Asserts ``tx_retrain`` until ``rx_trained`` is seen low, then releases it and waits for ``rx_trained`` high
      - RESYNC, or RETRAIN again after 4,096 cycles without progress
    * - RESYNC
-     - Sends one SYNC frame, waits for a SYNC_ACK with sequence 0 and loads the credit counters from it
+     - Sends one SYNC frame, waits for a SYNC_ACK with sequence 0 and the current sync number, and loads the credit counters from it
      - REPLAY, or RETRAIN after 2,048 cycles without an answer
    * - REPLAY
      - The replay engine sends every valid tag, in issue order
@@ -324,9 +334,10 @@ register.
      - Live traffic
      - QUIESCE on any cause
 
-An error in RESYNC or REPLAY starts recovery again from QUIESCE. Errors
-in QUIESCE and RETRAIN are not causes, because everything received then is
-discarded, but they still set their ERROR bits.
+An error in REPLAY starts recovery again from QUIESCE. Errors in QUIESCE,
+RETRAIN and RESYNC are not causes, because everything received then is
+discarded, but they still set their ERROR bits, except for the frames that
+RESYNC discards as stale.
 
 Because every command is logged when it is accepted, the framer's queue and
 both FIFOs can simply be dropped: whatever was in them is still valid in the
@@ -335,9 +346,12 @@ log and is replayed.
 Replay
 ~~~~~~
 
-The replay engine walks both rings from their oldest valid tag, reads the two
-heads from the tag log SRAMs and picks the one with the older sequence number
-(modulo 1024), skipping tags that have retired in the meantime. Write data and
+The replay engine walks each ring over all 256 slots, starting from the
+scheduler's next tag of that type, which is the oldest slot in round-robin
+order, and skips invalid slots. It reads the two heads from the tag log SRAMs
+and picks the one with the older sequence number (modulo 1024), skipping tags
+that retire in the meantime. The replay also ends when the last tags retire
+before they are sent. Write data and
 masks are read from their SRAMs by the framer exactly as for live writes. The
 replay runs at the full frame rate, limited only by credits.
 
@@ -361,9 +375,11 @@ Match window
 
 Each replayed write enters the match window when its frame is started. The
 window is a ring of ``MATCH_WINDOW_DEPTH`` entries (line address and tag) that
-keeps the newest replayed writes, and an entry leaves when its completion
-passes the receive checks. A counter keeps the number of replayed writes still
-in flight, whether or not they are in the window.
+keeps the newest replayed writes, and an entry leaves when its tag retires,
+normally or with an error. A replayed bit per write tag is set when the tag is
+replayed and cleared when it retires or recovery starts, and a counter keeps
+the number of write tags with the bit set, whether or not they are in the
+window.
 
 Live reads resume only once the replay is complete and no more than
 ``MATCH_WINDOW_DEPTH`` replayed writes are in flight, so every replayed write
@@ -389,9 +405,12 @@ bit set, the tag is retired with an error instead:
   FAILED_WRITE register and ERROR.WRITE_FAILED is set, which raises
   ``cfg_irq`` while enabled (the default).
 
-The retry limit is therefore one replay per failing command. A late response to
-a tag that was retired this way names no outstanding tag and starts recovery as
-an unexpected tag.
+A tag retired after its second timeout also starts recovery, because the
+DIMM's answer may still be in flight. Without the recovery the scheduler could
+reuse the tag and the old answer would be taken for the new command. The retry
+limit is therefore one replay per failing command. A late response that
+arrives anyway names no outstanding tag and starts recovery as an unexpected
+tag.
 
 DIMM and PHY model
 ------------------
@@ -410,8 +429,9 @@ beyond it.
 * It grants 255 command credits and 128 write credits, and returns each credit
   T PHY cycles after the command arrived. That covers one round trip at the full
   frame rate (T commands and T/3 writes).
-* On SYNC it drops every queued command and pending response, keeps its
-  memory, and answers with a SYNC_ACK granting its full credits.
+* On a good SYNC, in any state and whatever its sequence number, it drops every
+  queued command and pending response, keeps its memory, and answers with a
+  SYNC_ACK granting its full credits and copying the SYNC's slot 0.
 
 The PHY model drops ``rx_trained`` within 8 ``phy_tx_clk`` cycles of seeing
 ``tx_retrain`` high, and raises it again 32 cycles after ``tx_retrain`` falls.
@@ -426,7 +446,11 @@ write W of A returns W's data if R's response is lost and both are replayed,
 because W already took effect. The scheduler therefore must not issue a write
 to a line while a read of that line is outstanding. With that rule every read
 returns the data of the newest write to its line issued before it, with or
-without recovery.
+without recovery. After a write retired with an error, a read of its line
+returns whatever the DIMM holds until the next write to that line.
+
+These rules were model-checked before the recovery RTL was written, as the
+Bise-ERU protocol models document describes.
 
 Resets
 ------
