@@ -130,7 +130,7 @@ arrival unless the pin is named.
    * - ``sch_rd_error``
      - out
      - 1
-     - The read was retired with an error and ``sch_rd_data`` has no meaning
+     - The read was retired with an error and ``sch_rd_data`` has no meaning (it holds its previous value after a timeout)
    * - ``sch_wr_done_valid``
      - out
      - 1
@@ -276,7 +276,9 @@ PHY handshakes
 --------------
 
 The beats of a frame appear on three consecutive ``phy_tx_clk`` cycles with
-``tx_valid`` high and ``tx_start`` high on the first. ``tx_valid`` is low
+``tx_valid`` high and ``tx_start`` high on the first. Only a reset of
+``rst_mc_n`` or ``rst_phy_tx_n`` can cut a frame short, and the link is then
+retrained before the next frame. ``tx_valid`` is low
 between frames. With commands waiting and credits available, frames follow
 each other with no idle cycle, one frame per three PHY cycles. ``tx_retrain``
 is a level that the PHY answers by dropping ``rx_trained``.
@@ -319,7 +321,7 @@ Both get an OKAY response. ``axi_wstrb`` selects the bytes written.
      - STATUS
      - RO
      - 0
-     - [2:0] sequencer state (0 DOWN, 1 QUIESCE, 2 RETRAIN, 3 RESYNC, 4 REPLAY, 5 NORMAL), [3] live reads held by the window
+     - [2:0] sequencer state (0 DOWN, 1 QUIESCE, 2 RETRAIN, 3 RESYNC, 4 REPLAY, 5 NORMAL), [3] a live read is held in the input stage by the window
    * - 0x10
      - ERROR
      - RW1C
@@ -344,7 +346,7 @@ Both get an OKAY response. ``axi_wstrb`` selects the bytes written.
      - FAILED_WRITE
      - RO
      - 0
-     - [7:0] tag of the last write retired with an error, [15:8] such writes, saturating
+     - [7:0] tag of the newest write retired with an error, [15:8] such writes, saturating
    * - 0x24
      - CREDITS
      - RO
@@ -425,7 +427,7 @@ Where requests meet
    * - Two write completions in one frame
      - Reported in slot order in consecutive cycles
    * - CONTROL.RETRAIN written during recovery
-     - Ignored. Recovery is already running.
+     - Ignored. It starts recovery only in NORMAL.
    * - TIMEOUT written while tags are outstanding
      - Takes effect from the next prescaler tick
    * - An ERROR bit cleared in the cycle its cause recurs

@@ -241,14 +241,17 @@ writes the tag log and, for a write, the data and mask SRAMs, sets the tag's
 valid bit and assigns the sequence number, so a command counts as issued from
 the cycle it is logged. Logged commands queue for the framer in issue order.
 
+Because the input stage holds one command and both readies come from
+registers, it takes a read at most every second cycle and a write every third.
 The framer packs the queue head into the next frame:
 
 * a write makes a WRITE frame, and the read right behind it, if one is
   queued, goes into slot 2;
 * a read makes a READ frame with the reads queued behind it, up to three, never
-  passing a write.
+  passing a write, and as many as the command credits allow. A frame never
+  waits for more commands or credits.
 
-A frame is started only when the transmit FIFO has room for its three beats
+A frame is started only when the transmit FIFO has at least 8 free entries
 and the credit counter holds a command credit for each command in it and a
 write credit for a write. The framer produces one beat per ``mc_clk`` cycle, so
 a frame takes three cycles, 3.75 ns, against 3.84 ns for three ``phy_tx_clk``
@@ -279,6 +282,23 @@ Responses that the DIMM queued before it saw the SYNC arrive there after
 almost every recovery, and each would otherwise start another one. A lost SYNC
 or SYNC_ACK is covered by the RESYNC time limit.
 
+Receive errors are counted by these rules:
+
+* a start bit always begins a new frame, and partial frames and stray beats
+  are dropped, counting as FRAMING errors only in REPLAY and NORMAL;
+* SEQUENCE errors count only in REPLAY and NORMAL, and the expected number
+  follows the last frame with a good CRC;
+* a CRC failure suppresses the frame's other error bits;
+* a response slot of the wrong kind is a FRAMING error, and two completions
+  of one write tag in one frame are a TAG error;
+* an error status with the retry bit clear sets that bit and starts recovery,
+  while the rest of the frame (other completions, credits) still takes
+  effect;
+* ``rx_trained`` falling, or a reset of a PHY side, starts recovery in RESYNC,
+  REPLAY and NORMAL, and only sets its ERROR bit in QUIESCE and RETRAIN. A
+  drop of ``rx_trained`` caused by a receive-side reset sets PHY_RESET, not
+  TRAINED, and PHY-side resets that come with ``rst_mc_n`` are not reported.
+
 A frame that passes returns its read data on ``sch_rd_*``, reports its write
 completions on ``sch_wr_done_*`` in slot order (one per cycle), clears the valid
 and retry bits of those tags, removes completed writes from the match window and
@@ -290,14 +310,18 @@ cycles after the ``phy_rx_clk`` edge that captures the frame's last beat.
 Timeouts
 ~~~~~~~~
 
-A prescaler divides ``mc_clk`` by the TIMEOUT register (default 2048). At each
+A prescaler divides ``mc_clk`` by the TIMEOUT register (default 2048), and
+reloads from it at each tick, so TIMEOUT = 0 stops the timeout after the
+current interval. At each
 of its ticks every valid tag's age counts up by one, and a tag whose age is
 already 3 has timed out. A tag therefore times out between 3 and 4 prescaler
 periods after it was last sent (6,144 to 8,192 cycles by default, against a
 worst-case queueing time of about 1,100 cycles for 256 reads). The age is
 cleared whenever the tag is sent, live or replayed, and ages stop counting
 outside normal operation and replay. Timeouts are handled one tag per cycle,
-lowest tag first, reads before writes. A send beats a timeout: in the cycle a
+lowest tag first, reads before writes, one every two cycles, and the other
+ages count on only once every expired tag has been handled. A tag whose
+response is in the receive pipeline waits. A send beats a timeout: in the cycle a
 tag is sent its age is cleared and no timeout of that tag is taken.
 
 Recovery
@@ -329,7 +353,7 @@ register.
      - REPLAY, or RETRAIN after 2,048 cycles without an answer
    * - REPLAY
      - The replay engine sends every valid tag, in issue order
-     - NORMAL when the last one is queued
+     - NORMAL when no replayed command is left in the framer's queue
    * - NORMAL
      - Live traffic
      - QUIESCE on any cause
@@ -341,14 +365,21 @@ RESYNC discards as stale.
 
 Because every command is logged when it is accepted, the framer's queue and
 both FIFOs can simply be dropped: whatever was in them is still valid in the
-log and is replayed.
+log and is replayed. QUIESCE lasts at least 32 cycles, and a frame already
+started is finished and the transmit FIFO drained before the flush, so a
+recovery never cuts a frame on ``tx_*``. A reset of ``rst_mc_n`` or
+``rst_phy_tx_n`` can cut one, and the link is retrained before the next frame.
+``tx_retrain`` is held for at least 16 ``mc_clk`` cycles.
+
+The first SYNC after ``rst_mc_n`` carries sync number 0, and every later SYNC,
+including one sent after a RESYNC restart, adds one. Credits are cleared in
+QUIESCE and loaded from the SYNC_ACK.
 
 Replay
 ~~~~~~
 
-The replay engine walks each ring over all 256 slots, starting from the
-scheduler's next tag of that type, which is the oldest slot in round-robin
-order, and skips invalid slots. It reads the two heads from the tag log SRAMs
+The replay engine walks each ring from its oldest outstanding slot up to the
+slot of the next issue, and skips invalid slots. It reads the two heads from the tag log SRAMs
 and picks the one with the older sequence number (modulo 1024), skipping tags
 that retire in the meantime. The replay also ends when the last tags retire
 before they are sent. Write data and

@@ -1,0 +1,318 @@
+// Port checks: transmit frames, returns, resets, interrupt and pass-through
+module bise_eru_checks (
+  input logic         mc_clk,
+  input logic         cfg_clk,
+  input logic         phy_tx_clk,
+  input logic         noc_clk,
+  input logic         rst_mc_n,
+  input logic         rst_cfg_n,
+  input logic         rst_phy_tx_n,
+  input logic         rst_phy_rx_n,
+  input logic         rst_noc_n,
+  input logic         sch_cmd_ready,
+  input logic         sch_wr_ready,
+  input logic         sch_rd_valid,
+  input logic [7:0]   sch_rd_tag,
+  input logic [511:0] sch_rd_data,
+  input logic         sch_rd_error,
+  input logic         sch_wr_done_valid,
+  input logic [7:0]   sch_wr_done_tag,
+  input logic [255:0] tx_data,
+  input logic         tx_valid,
+  input logic         tx_start,
+  input logic         tx_retrain,
+  input logic         axi_awready,
+  input logic         axi_wready,
+  input logic         axi_arready,
+  input logic         axi_bvalid,
+  input logic         axi_bready,
+  input logic         axi_rvalid,
+  input logic         axi_rready,
+  input logic [31:0]  axi_rdata,
+  input logic         cfg_irq,
+  output logic [575:0] pass_in,
+  input logic [575:0] pass_out
+);
+  import bise_eru_tb_pkg::*;
+
+  // Enabled once every reset has acted
+  bit enabled = 0;
+
+  // Cycles of each reset since it was asserted or released
+  int mc_reset_edges = 0;
+  int mc_release_edges = 100;
+  int tx_reset_edges = 0;
+  int tx_release_edges = 100;
+  int cfg_reset_edges = 0;
+  int noc_reset_edges = 0;
+  int noc_release_edges = 100;
+
+  always @(posedge mc_clk) begin
+    if (!rst_mc_n) begin
+      mc_reset_edges++;
+      mc_release_edges = 0;
+    end else begin
+      mc_reset_edges = 0;
+      mc_release_edges++;
+    end
+  end
+
+  always @(posedge phy_tx_clk) begin
+    if (!rst_phy_tx_n) begin
+      tx_reset_edges++;
+      tx_release_edges = 0;
+    end else begin
+      tx_reset_edges = 0;
+      tx_release_edges++;
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    if (!rst_cfg_n) cfg_reset_edges++;
+    else cfg_reset_edges = 0;
+  end
+
+  always @(posedge noc_clk) begin
+    if (!rst_noc_n) begin
+      noc_reset_edges++;
+      noc_release_edges = 0;
+    end else begin
+      noc_reset_edges = 0;
+      noc_release_edges++;
+    end
+  end
+
+  // Scheduler returns and readies
+  int syncs_at_mc_release = 0;
+  bit link_up_since_reset = 1;
+  int retrain_high_samples = 0;
+  int ready_in_reset = 0;
+
+  always @(negedge mc_clk) begin
+    if (enabled) begin
+      if (mc_reset_edges >= 3 || (!rst_mc_n && mc_reset_edges >= 3)) begin
+        if (sch_cmd_ready || sch_wr_ready) fail("scheduler ready high during rst_mc_n");
+        if (sch_rd_valid || sch_wr_done_valid) fail("scheduler return during rst_mc_n");
+      end else if (rst_mc_n) begin
+        if (sch_rd_valid) bise_eru_tb.model.read_return(sch_rd_tag, sch_rd_data, sch_rd_error, bise_eru_tb.mc_cycle);
+        if (sch_wr_done_valid) bise_eru_tb.model.write_return(sch_wr_done_tag, bise_eru_tb.mc_cycle);
+      end
+      if (!rst_mc_n) link_up_since_reset = 0;
+      if (!link_up_since_reset && rst_mc_n && bise_eru_tb.model.syncs > syncs_at_mc_release) link_up_since_reset = 1;
+      if (!link_up_since_reset && rst_mc_n && sch_cmd_ready)
+        fail("sch_cmd_ready high after rst_mc_n before the link came up");
+      retrain_high_samples = tx_retrain ? retrain_high_samples + 1 : 0;
+      if (retrain_high_samples > 4 && sch_cmd_ready) fail("sch_cmd_ready high while tx_retrain is asserted");
+    end
+    if (!rst_mc_n) begin
+      syncs_at_mc_release = bise_eru_tb.model.syncs;
+      sync_number = 0;
+    end
+  end
+
+  // Readies come from registers, so they never follow an input between clock edges
+  logic cmd_ready_sampled = 0;
+  logic wr_ready_sampled = 0;
+  logic [2:0] axi_ready_sampled = '0;
+
+  always @(negedge mc_clk) begin
+    cmd_ready_sampled = sch_cmd_ready;
+    wr_ready_sampled = sch_wr_ready;
+    if (cfg_clk) axi_ready_sampled = {axi_awready, axi_wready, axi_arready};
+  end
+
+  always @(posedge mc_clk) begin
+    if (enabled && (sch_cmd_ready !== cmd_ready_sampled || sch_wr_ready !== wr_ready_sampled))
+      fail("a scheduler ready changed between mc_clk edges");
+  end
+
+  always @(posedge cfg_clk) begin
+    if (enabled && {axi_awready, axi_wready, axi_arready} !== axi_ready_sampled)
+      fail("an AXI ready changed between cfg_clk edges");
+  end
+
+  // Transmit frames
+  frame_t tx_frame = '0;
+  int     tx_beat = 0;
+  int     tx_first_cycle = 0;
+  int     tx_expect = -1;
+  int     tx_frames = 0;
+  int     tx_truncated = 0;
+  bit     tx_relaxed = 0;
+  bit     record_tx = 0;
+  int     tx_first [$];
+  int     tx_last [$];
+  int     tx_sync_frames = 0;
+  int     sync_number = 0;
+  int     tx_retrain_rises = 0;
+  int     tx_retrain_rise_mc = 0;
+  bit     tx_retrain_seen = 0;
+
+  function automatic void check_tx_frame(input frame_t frame, input int first, input int last);
+    logic [3:0] kind;
+    logic [63:0] slot;
+    bit empty;
+    kind = frame_type(frame);
+    tx_frames++;
+    if (trace) $display("%0t tx type %0d seq %0d slots %h %h %h", $time, kind, frame_sequence(frame),
+                        frame_slot(frame, 0), frame_slot(frame, 1), frame_slot(frame, 2));
+    if (frame[767:736] != frame_crc(frame)) begin
+      fail($sformatf("tx frame %0d has a bad CRC", tx_frames));
+      return;
+    end
+    if (^frame[31:0] != 1'b0) fail($sformatf("tx frame %0d has bad header parity", tx_frames));
+    if (frame[30:12] != 0) fail($sformatf("tx frame %0d has nonzero credit or reserved bits", tx_frames));
+    if (!(kind inside {TYPE_READ, TYPE_WRITE, TYPE_SYNC})) begin
+      fail($sformatf("tx frame %0d has type %0d", tx_frames, kind));
+      return;
+    end
+
+    // Sequence numbers
+    if (kind == TYPE_SYNC) begin
+      if (frame_sequence(frame) != 0) fail("tx SYNC frame with a nonzero sequence number");
+      tx_expect = 1;
+      tx_sync_frames++;
+      if (frame[735:40] != 0) fail("tx SYNC frame with nonzero bits beside the sync number");
+      if (frame[39:32] != sync_number[7:0] && !tx_relaxed && sync_number >= 0)
+        fail($sformatf("tx SYNC number %0d, expected %0d", frame[39:32], sync_number[7:0]));
+      sync_number = (int'(frame[39:32]) + 1) % 256;
+      tx_relaxed = 0;
+      bise_eru_tb.model.sync_sent();
+      return;
+    end
+    if (tx_expect < 0) begin
+      if (!tx_relaxed && !bise_eru_tb.model.stale) fail("tx frame before any SYNC frame");
+    end else begin
+      if (frame_sequence(frame) != tx_expect[7:0] && !tx_relaxed)
+        fail($sformatf("tx frame sequence %0d, expected %0d", frame_sequence(frame), tx_expect[7:0]));
+      tx_expect = (frame_sequence(frame) + 1) % 256;
+    end
+
+    // Slots
+    if (kind == TYPE_READ) begin
+      empty = 0;
+      if (frame_data(frame) != 0) fail("tx READ frame with nonzero data");
+      for (int s = 0; s < 3; s++) begin
+        slot = frame_slot(frame, s);
+        if (slot == 0) begin
+          if (s == 0) fail("tx READ frame with an empty slot 0");
+          empty = 1;
+        end else begin
+          if (empty) fail("tx READ frame with a gap between slots");
+          if (slot[3:0] != 4'd1 || slot[63:62] != 0) fail($sformatf("tx READ frame slot %0d is not a read", s));
+          else bise_eru_tb.model.command_sent(slot, '0, '0, bise_eru_tb.mc_cycle, first, last);
+        end
+      end
+    end else begin
+      slot = frame_slot(frame, 0);
+      if (slot[3:0] != 4'd2 || slot[63:62] != 0) fail("tx WRITE frame slot 0 is not a write");
+      else bise_eru_tb.model.command_sent(slot, frame_slot(frame, 1), frame_data(frame), bise_eru_tb.mc_cycle,
+                                          first, last);
+      slot = frame_slot(frame, 2);
+      if (slot != 0) begin
+        if (slot[3:0] != 4'd1 || slot[63:62] != 0) fail("tx WRITE frame slot 2 is not a read");
+        else bise_eru_tb.model.command_sent(slot, '0, '0, bise_eru_tb.mc_cycle, first, last);
+      end
+    end
+  endfunction
+
+  always @(negedge phy_tx_clk) begin
+    if (tx_retrain && !tx_retrain_seen) begin
+      tx_retrain_rises++;
+      tx_retrain_rise_mc = bise_eru_tb.mc_cycle;
+    end
+    tx_retrain_seen = tx_retrain;
+    if (!enabled) begin
+      tx_beat = 0;
+    end else if (!rst_phy_tx_n || tx_release_edges < 2) begin
+      if (tx_reset_edges >= 3 && tx_valid) fail("tx_valid high during rst_phy_tx_n");
+      if (tx_beat != 0) tx_truncated++;
+      tx_beat = 0;
+      tx_expect = -1;
+      tx_relaxed = 1;
+    end else if (tx_valid) begin
+      if (tx_start && tx_beat != 0) begin
+        fail($sformatf("tx_start on beat %0d of a frame", tx_beat));
+        tx_beat = 0;
+      end
+      if (!tx_start && tx_beat == 0) begin
+        fail("tx beat without tx_start outside a frame");
+      end else begin
+        if (tx_beat == 0) tx_first_cycle = bise_eru_tb.tx_cycle;
+        tx_frame[256 * tx_beat +: 256] = tx_data;
+        tx_beat++;
+        if (tx_beat == 3) begin
+          tx_beat = 0;
+          if (record_tx) begin
+            tx_first.push_back(tx_first_cycle);
+            tx_last.push_back(bise_eru_tb.tx_cycle);
+          end
+          check_tx_frame(tx_frame, tx_first_cycle, bise_eru_tb.tx_cycle);
+        end
+      end
+    end else if (tx_beat != 0) begin
+      if (mc_reset_edges > 0 || mc_release_edges < 64)
+        fail($sformatf("tx frame cut after beat %0d around rst_mc_n", tx_beat));
+      else
+        fail($sformatf("tx frame not contiguous, tx_valid low on beat %0d", tx_beat));
+      tx_beat = 0;
+    end
+  end
+
+  // AXI readies during rst_cfg_n, responses held until taken, and cfg_irq against its expected level
+  int irq_expected = 0;
+  bit irq_checked = 1;
+  bit b_waiting = 0;
+  bit r_waiting = 0;
+  logic [31:0] r_held = '0;
+
+  always @(negedge mc_clk) begin
+    if (enabled && cfg_clk) begin
+      if (rst_cfg_n && cfg_reset_edges == 0) begin
+        if (b_waiting && !axi_bvalid) fail("axi_bvalid dropped before axi_bready");
+        if (r_waiting && (!axi_rvalid || axi_rdata != r_held)) fail("axi_rvalid or axi_rdata changed before axi_rready");
+      end
+      b_waiting = axi_bvalid && !axi_bready && rst_cfg_n;
+      r_waiting = axi_rvalid && !axi_rready && rst_cfg_n;
+      r_held = axi_rdata;
+      if (cfg_reset_edges >= 3) begin
+        if (axi_awready || axi_wready || axi_arready) fail("AXI ready high during rst_cfg_n");
+        if (axi_bvalid || axi_rvalid) fail("AXI response valid during rst_cfg_n");
+      end
+      if (irq_checked && rst_cfg_n && cfg_reset_edges == 0 && cfg_irq !== irq_expected[0])
+        fail($sformatf("cfg_irq is %b, expected %0d", cfg_irq, irq_expected));
+    end
+  end
+
+  // Pass-through, two noc_clk stages
+  logic [575:0] pass_history [4];
+  logic [63:0]  pass_random = 64'h1234_5678_9ABC_DEF1;
+  int           pass_checked = 0;
+
+  initial begin
+    pass_in = '0;
+    for (int i = 0; i < 4; i++) pass_history[i] = '0;
+  end
+
+  always @(negedge noc_clk) begin
+    logic [575:0] next;
+    if (enabled) begin
+      if (noc_reset_edges >= 4 || (rst_noc_n && noc_release_edges <= 2 && noc_release_edges > 0)) begin
+        if (pass_out != 0) fail("pass_out not zero during rst_noc_n");
+      end else if (rst_noc_n && noc_release_edges >= 6) begin
+        if (pass_out != pass_history[1]) fail("pass_out is not pass_in two noc_clk cycles later");
+        pass_checked++;
+      end
+    end
+    for (int i = 0; i < 9; i++) begin
+      pass_random = pass_random ^ (pass_random << 13);
+      pass_random = pass_random ^ (pass_random >> 7);
+      pass_random = pass_random ^ (pass_random << 17);
+      next[64 * i +: 64] = pass_random;
+    end
+    pass_history[1] = pass_history[0];
+    pass_history[0] = next;
+    pass_in <= next;
+  end
+
+endmodule

@@ -1,0 +1,1642 @@
+// Bise-ERU top-level testbench
+module bise_eru_tb;
+  import bise_eru_tb_pkg::*;
+
+  // Clocks and resets
+  logic mc_clk = 0;
+  logic cfg_clk = 0;
+  logic phy_tx_clk = 0;
+  logic phy_rx_clk = 0;
+  logic noc_clk = 0;
+  logic scan_clk = 0;
+  logic rst_mc_n = 0;
+  logic rst_cfg_n = 0;
+  logic rst_phy_tx_n = 0;
+  logic rst_phy_rx_n = 0;
+  logic rst_noc_n = 0;
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  wire  [15:0] scan_out;
+
+  int mc_cycle = 0;
+  int cfg_cycle = 0;
+  int tx_cycle = 0;
+  int rx_cycle = 0;
+  int noc_cycle = 0;
+
+  real mc_period = 1.25;
+  real tx_period = 1.28;
+  real rx_period = 1.2796;
+  real noc_period = 1.0;
+  real scan_period = 10.0;
+  real tx_offset = 0.0;
+  real rx_offset = 0.0;
+  real noc_offset = 0.0;
+  bit  clocks_ready = 0;
+
+  string test_name = "workload";
+  int    seed = 1;
+  real   watchdog_ns = 60000.0;
+  logic [63:0] random_state = 64'h5EED_0000_0000_0001;
+
+  // Scheduler port
+  wire         sch_cmd_valid;
+  wire         sch_cmd_ready;
+  wire [63:0]  sch_cmd;
+  wire         sch_wr_valid;
+  wire         sch_wr_ready;
+  wire [511:0] sch_wr_data;
+  wire [63:0]  sch_wr_mask;
+  wire         sch_rd_valid;
+  wire [7:0]   sch_rd_tag;
+  wire [511:0] sch_rd_data;
+  wire         sch_rd_error;
+  wire         sch_wr_done_valid;
+  wire [7:0]   sch_wr_done_tag;
+
+  // PHY port
+  wire [255:0] tx_data;
+  wire         tx_valid;
+  wire         tx_start;
+  wire         tx_retrain;
+  wire [255:0] rx_data;
+  wire         rx_valid;
+  wire         rx_start;
+  wire         rx_trained;
+
+  // Control port
+  wire        axi_awvalid;
+  wire        axi_awready;
+  wire [7:0]  axi_awaddr;
+  wire        axi_wvalid;
+  wire        axi_wready;
+  wire [31:0] axi_wdata;
+  wire [3:0]  axi_wstrb;
+  wire        axi_bvalid;
+  wire        axi_bready;
+  wire [1:0]  axi_bresp;
+  wire        axi_arvalid;
+  wire        axi_arready;
+  wire [7:0]  axi_araddr;
+  wire        axi_rvalid;
+  wire        axi_rready;
+  wire [31:0] axi_rdata;
+  wire [1:0]  axi_rresp;
+  wire        cfg_irq;
+
+  // Pass-through
+  wire [575:0] pass_in;
+  wire [575:0] pass_out;
+
+  bise_eru dut (
+    .mc_clk           (mc_clk),
+    .cfg_clk          (cfg_clk),
+    .phy_tx_clk       (phy_tx_clk),
+    .phy_rx_clk       (phy_rx_clk),
+    .noc_clk          (noc_clk),
+    .scan_clk         (scan_clk),
+    .rst_mc_n         (rst_mc_n),
+    .rst_cfg_n        (rst_cfg_n),
+    .rst_phy_tx_n     (rst_phy_tx_n),
+    .rst_phy_rx_n     (rst_phy_rx_n),
+    .rst_noc_n        (rst_noc_n),
+    .scan_mode        (scan_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .sch_cmd_valid    (sch_cmd_valid),
+    .sch_cmd_ready    (sch_cmd_ready),
+    .sch_cmd          (sch_cmd),
+    .sch_wr_valid     (sch_wr_valid),
+    .sch_wr_ready     (sch_wr_ready),
+    .sch_wr_data      (sch_wr_data),
+    .sch_wr_mask      (sch_wr_mask),
+    .sch_rd_valid     (sch_rd_valid),
+    .sch_rd_tag       (sch_rd_tag),
+    .sch_rd_data      (sch_rd_data),
+    .sch_rd_error     (sch_rd_error),
+    .sch_wr_done_valid(sch_wr_done_valid),
+    .sch_wr_done_tag  (sch_wr_done_tag),
+    .tx_data          (tx_data),
+    .tx_valid         (tx_valid),
+    .tx_start         (tx_start),
+    .tx_retrain       (tx_retrain),
+    .rx_data          (rx_data),
+    .rx_valid         (rx_valid),
+    .rx_start         (rx_start),
+    .rx_trained       (rx_trained),
+    .axi_awvalid      (axi_awvalid),
+    .axi_awready      (axi_awready),
+    .axi_awaddr       (axi_awaddr),
+    .axi_wvalid       (axi_wvalid),
+    .axi_wready       (axi_wready),
+    .axi_wdata        (axi_wdata),
+    .axi_wstrb        (axi_wstrb),
+    .axi_bvalid       (axi_bvalid),
+    .axi_bready       (axi_bready),
+    .axi_bresp        (axi_bresp),
+    .axi_arvalid      (axi_arvalid),
+    .axi_arready      (axi_arready),
+    .axi_araddr       (axi_araddr),
+    .axi_rvalid       (axi_rvalid),
+    .axi_rready       (axi_rready),
+    .axi_rdata        (axi_rdata),
+    .axi_rresp        (axi_rresp),
+    .cfg_irq          (cfg_irq),
+    .pass_in          (pass_in),
+    .pass_out         (pass_out)
+  );
+
+  bise_eru_model model (
+    .mc_clk(mc_clk)
+  );
+
+  bise_eru_scheduler sched (
+    .mc_clk       (mc_clk),
+    .rst_mc_n     (rst_mc_n),
+    .sch_cmd_valid(sch_cmd_valid),
+    .sch_cmd_ready(sch_cmd_ready),
+    .sch_cmd      (sch_cmd),
+    .sch_wr_valid (sch_wr_valid),
+    .sch_wr_ready (sch_wr_ready),
+    .sch_wr_data  (sch_wr_data),
+    .sch_wr_mask  (sch_wr_mask)
+  );
+
+  bise_eru_dimm dimm (
+    .phy_tx_clk(phy_tx_clk),
+    .phy_rx_clk(phy_rx_clk),
+    .tx_data   (tx_data),
+    .tx_valid  (tx_valid),
+    .tx_start  (tx_start),
+    .tx_retrain(tx_retrain),
+    .rx_data   (rx_data),
+    .rx_valid  (rx_valid),
+    .rx_start  (rx_start),
+    .rx_trained(rx_trained)
+  );
+
+  bise_eru_axi axi (
+    .mc_clk     (mc_clk),
+    .cfg_clk    (cfg_clk),
+    .rst_cfg_n  (rst_cfg_n),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr (axi_awaddr),
+    .axi_wvalid (axi_wvalid),
+    .axi_wready (axi_wready),
+    .axi_wdata  (axi_wdata),
+    .axi_wstrb  (axi_wstrb),
+    .axi_bvalid (axi_bvalid),
+    .axi_bready (axi_bready),
+    .axi_bresp  (axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr (axi_araddr),
+    .axi_rvalid (axi_rvalid),
+    .axi_rready (axi_rready),
+    .axi_rdata  (axi_rdata),
+    .axi_rresp  (axi_rresp)
+  );
+
+  bise_eru_checks checks (
+    .mc_clk           (mc_clk),
+    .cfg_clk          (cfg_clk),
+    .phy_tx_clk       (phy_tx_clk),
+    .noc_clk          (noc_clk),
+    .rst_mc_n         (rst_mc_n),
+    .rst_cfg_n        (rst_cfg_n),
+    .rst_phy_tx_n     (rst_phy_tx_n),
+    .rst_phy_rx_n     (rst_phy_rx_n),
+    .rst_noc_n        (rst_noc_n),
+    .sch_cmd_ready    (sch_cmd_ready),
+    .sch_wr_ready     (sch_wr_ready),
+    .sch_rd_valid     (sch_rd_valid),
+    .sch_rd_tag       (sch_rd_tag),
+    .sch_rd_data      (sch_rd_data),
+    .sch_rd_error     (sch_rd_error),
+    .sch_wr_done_valid(sch_wr_done_valid),
+    .sch_wr_done_tag  (sch_wr_done_tag),
+    .tx_data          (tx_data),
+    .tx_valid         (tx_valid),
+    .tx_start         (tx_start),
+    .tx_retrain       (tx_retrain),
+    .axi_awready      (axi_awready),
+    .axi_wready       (axi_wready),
+    .axi_arready      (axi_arready),
+    .axi_bvalid       (axi_bvalid),
+    .axi_bready       (axi_bready),
+    .axi_rvalid       (axi_rvalid),
+    .axi_rready       (axi_rready),
+    .axi_rdata        (axi_rdata),
+    .cfg_irq          (cfg_irq),
+    .pass_in          (pass_in),
+    .pass_out         (pass_out)
+  );
+
+  // Clock generation
+
+  // cfg_clk toggles on every mc_clk rising edge in the same step, so registers crossing between the two see
+  // no delta race.
+  initial begin
+    wait (clocks_ready);
+    forever begin
+      #(mc_period / 2.0);
+      mc_clk = ~mc_clk;
+      if (mc_clk) cfg_clk = ~cfg_clk;
+    end
+  end
+
+  // Edges at absolute times keep the average period exact at 1 ps resolution
+  initial begin
+    real edge_time;
+    wait (clocks_ready);
+    edge_time = tx_offset;
+    forever begin
+      edge_time = edge_time + tx_period / 2.0;
+      #(edge_time - $realtime);
+      phy_tx_clk = ~phy_tx_clk;
+    end
+  end
+
+  initial begin
+    real edge_time;
+    wait (clocks_ready);
+    edge_time = rx_offset;
+    forever begin
+      edge_time = edge_time + rx_period / 2.0;
+      #(edge_time - $realtime);
+      phy_rx_clk = ~phy_rx_clk;
+    end
+  end
+
+  initial begin
+    real edge_time;
+    wait (clocks_ready);
+    edge_time = noc_offset;
+    forever begin
+      edge_time = edge_time + noc_period / 2.0;
+      #(edge_time - $realtime);
+      noc_clk = ~noc_clk;
+    end
+  end
+
+  initial begin
+    wait (clocks_ready);
+    forever begin
+      #(scan_period / 2.0);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  always @(posedge mc_clk) mc_cycle++;
+  always @(posedge cfg_clk) cfg_cycle++;
+  always @(posedge phy_tx_clk) tx_cycle++;
+  always @(posedge phy_rx_clk) rx_cycle++;
+  always @(posedge noc_clk) noc_cycle++;
+
+  // Helpers
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_below(input int limit);
+    if (limit <= 1) return 0;
+    return int'(random32() % limit);
+  endfunction
+
+  task automatic mc_wait(input int cycles);
+    repeat (cycles) @(negedge mc_clk);
+  endtask
+
+  task automatic finish_run();
+    if (model.outstanding() != 0 && failures == 0)
+      fail($sformatf("%0d commands still outstanding at the end", model.outstanding()));
+    $display("run %s: %0d reads and %0d writes returned, %0d read errors, %0d failed writes, %0d SYNC frames",
+             test_name, model.reads_returned, model.writes_done, model.read_errors, model.write_failures,
+             model.syncs);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d failed checks, first: %s", failures, first_failure);
+    end
+    $finish;
+  endtask
+
+
+
+
+  task automatic read_status(output int state);
+    logic [31:0] data;
+    control_port::read(REG_STATUS, data);
+    state = int'(data[2:0]);
+  endtask
+
+  task automatic wait_normal(input int timeout, input string what);
+    int start;
+    int state;
+    start = mc_cycle;
+    forever begin
+      read_status(state);
+      if (state == STATE_NORMAL) return;
+      if (state > STATE_NORMAL) fail($sformatf("STATUS state %0d", state));
+      if (mc_cycle - start > timeout) begin
+        fail($sformatf("%s: link not back in normal operation after %0d cycles (state %0d)", what, timeout, state));
+        return;
+      end
+      mc_wait(16);
+    end
+  endtask
+
+  task automatic wait_sync(input int syncs_before, input int timeout, input string what);
+    int start;
+    start = mc_cycle;
+    while (model.syncs <= syncs_before) begin
+      @(negedge mc_clk);
+      if (mc_cycle - start > timeout) begin
+        fail($sformatf("%s: no SYNC frame within %0d cycles", what, timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Stop new traffic and wait for every outstanding command to return
+  task automatic drain(input int timeout, input string what);
+    int start;
+    int index;
+    sched.rate = 0;
+    start = mc_cycle;
+    while (!sched.idle() || model.outstanding() != 0) begin
+      @(negedge mc_clk);
+      if (mc_cycle - start > timeout) begin
+        if (model.by_index.first(index))
+          fail($sformatf("%s: %0d commands never returned, oldest %0d (tag value %0d)", what,
+                         model.outstanding(), index, model.by_index[index]));
+        else
+          fail($sformatf("%s: scheduler could not issue its last commands", what));
+        return;
+      end
+    end
+  endtask
+
+
+
+
+  // Power-on, PHY and pass-through resets first
+  task automatic power_on();
+    int order [4];
+    rst_mc_n = 0;
+    rst_cfg_n = 0;
+    rst_phy_tx_n = 0;
+    rst_phy_rx_n = 0;
+    rst_noc_n = 0;
+    #(20.0);
+    for (int i = 0; i < 4; i++) order[i] = i;
+    for (int i = 3; i > 0; i--) begin
+      int j;
+      int swap;
+      j = random_below(i + 1);
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+    for (int i = 0; i < 4; i++) begin
+      case (order[i])
+        0: begin @(negedge phy_tx_clk); rst_phy_tx_n <= 1; end
+        1: begin @(negedge phy_rx_clk); rst_phy_rx_n <= 1; end
+        2: begin @(negedge noc_clk); rst_noc_n <= 1; end
+        default: begin @(negedge mc_clk); rst_cfg_n <= 1; end
+      endcase
+      #(random_below(3000) / 1000.0);
+    end
+    mc_wait(8);
+    rst_mc_n <= 1;
+    mc_wait(2);
+    checks.enabled = 1;
+  endtask
+
+  task automatic wait_link_up(input int timeout, input string what);
+    int start;
+    start = mc_cycle;
+    while (!sch_cmd_ready) begin
+      @(negedge mc_clk);
+      if (mc_cycle - start > timeout) begin
+        fail($sformatf("%s: sch_cmd_ready never rose", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic bring_up();
+    logic [31:0] value;
+    power_on();
+    wait_link_up(20000, "power-on");
+    control_port::read(REG_CONFIG, value);
+    model.window_depth = int'(value[7:0]);
+    if (value[7:0] < 16 || value[7:0] > 48) fail($sformatf("CONFIG depth %0d outside 16 to 48", value[7:0]));
+  endtask
+
+  // Known answers of the frame CRC
+  task automatic self_test();
+    frame_t frame;
+    frame = '0;
+    if (frame_crc(frame) != 32'h189B_52BC) fail("CRC of the all-zero frame");
+    for (int i = 0; i < 736; i += 7) frame[i] = 1'b1;
+    if (frame_crc(frame) != 32'h0A6A_F841) fail("CRC of the every-seventh-bit frame");
+    frame = '0;
+    frame[31:0] = 32'h1234_5678;
+    frame[63:32] = 32'hB15E_0100;
+    frame[731:700] = 32'hDEAD_BEEF;
+    if (frame_crc(frame) != 32'h6C49_0368) fail("CRC of the mixed frame");
+    frame = seal(frame);
+    frame[500] = ~frame[500];
+    if (frame[767:736] == frame_crc(frame)) fail("CRC missed a flipped bit");
+  endtask
+
+  // Reset pulses, asserted and released a little after an edge of their own clock. One process serves
+  // them all, which keeps every caller small.
+  int reset_requests [5];
+  int reset_lengths [5];
+  int resets_served [5];
+
+  task automatic reset_pulse(input int which, input int cycles);
+    int ticket;
+    ticket = resets_served[which];
+    reset_lengths[which] = cycles;
+    reset_requests[which]++;
+    wait (resets_served[which] != ticket);
+  endtask
+
+  initial begin
+    for (int i = 0; i < 5; i++) begin
+      reset_requests[i] = 0;
+      reset_lengths[i] = 4;
+      resets_served[i] = 0;
+    end
+  end
+
+  always @(reset_requests[0]) begin
+    @(posedge mc_clk);
+    #(0.3);
+    rst_mc_n = 0;
+    model.forget_all();
+    repeat (reset_lengths[0]) @(posedge mc_clk);
+    #(0.3);
+    rst_mc_n = 1;
+    resets_served[0]++;
+  end
+
+  always @(reset_requests[1]) begin
+    @(posedge cfg_clk);
+    #(0.3);
+    rst_cfg_n = 0;
+    repeat (reset_lengths[1]) @(posedge cfg_clk);
+    #(0.3);
+    rst_cfg_n = 1;
+    resets_served[1]++;
+  end
+
+  always @(reset_requests[2]) begin
+    @(posedge phy_tx_clk);
+    #(0.3);
+    rst_phy_tx_n = 0;
+    repeat (reset_lengths[2]) @(posedge phy_tx_clk);
+    #(0.3);
+    rst_phy_tx_n = 1;
+    resets_served[2]++;
+  end
+
+  always @(reset_requests[3]) begin
+    @(posedge phy_rx_clk);
+    #(0.3);
+    rst_phy_rx_n = 0;
+    repeat (reset_lengths[3]) @(posedge phy_rx_clk);
+    #(0.3);
+    rst_phy_rx_n = 1;
+    resets_served[3]++;
+  end
+
+  always @(reset_requests[4]) begin
+    @(posedge noc_clk);
+    #(0.3);
+    rst_noc_n = 0;
+    repeat (reset_lengths[4]) @(posedge noc_clk);
+    #(0.3);
+    rst_noc_n = 1;
+    resets_served[4]++;
+  end
+
+  // Error causes
+  typedef enum int {
+    CAUSE_CRC,
+    CAUSE_PARITY,
+    CAUSE_SEQUENCE,
+    CAUSE_NO_START,
+    CAUSE_LATE_START,
+    CAUSE_TYPE_SYNC_ACK,
+    CAUSE_TYPE_UNKNOWN,
+    CAUSE_TAG_READ,
+    CAUSE_TAG_WRITE,
+    CAUSE_NAK,
+    CAUSE_STATUS_READ,
+    CAUSE_STATUS_WRITE,
+    CAUSE_TIMEOUT,
+    CAUSE_TRAINED,
+    CAUSE_RETRAIN,
+    CAUSE_TX_RESET,
+    CAUSE_RX_RESET
+  } cause_t;
+
+  function automatic string cause_name(input cause_t cause);
+    case (cause)
+      CAUSE_CRC: return "CRC";
+      CAUSE_PARITY: return "parity";
+      CAUSE_SEQUENCE: return "sequence";
+      CAUSE_NO_START: return "missing start of frame";
+      CAUSE_LATE_START: return "misplaced start of frame";
+      CAUSE_TYPE_SYNC_ACK: return "SYNC_ACK in normal operation";
+      CAUSE_TYPE_UNKNOWN: return "unknown frame type";
+      CAUSE_TAG_READ: return "unexpected read tag";
+      CAUSE_TAG_WRITE: return "unexpected write tag";
+      CAUSE_NAK: return "NAK";
+      CAUSE_STATUS_READ: return "read error status";
+      CAUSE_STATUS_WRITE: return "write error status";
+      CAUSE_TIMEOUT: return "timeout";
+      CAUSE_TRAINED: return "rx_trained falling";
+      CAUSE_RETRAIN: return "CONTROL.RETRAIN";
+      CAUSE_TX_RESET: return "rst_phy_tx_n";
+      default: return "rst_phy_rx_n";
+    endcase
+  endfunction
+
+  // ERROR bits that must and may follow each cause; frames after the bad one are checked in QUIESCE too
+  function automatic logic [31:0] cause_bits(input cause_t cause);
+    case (cause)
+      CAUSE_CRC: return 32'(1) << ERR_CRC;
+      CAUSE_PARITY: return 32'(1) << ERR_PARITY;
+      CAUSE_SEQUENCE: return 32'(1) << ERR_SEQUENCE;
+      CAUSE_NO_START, CAUSE_LATE_START, CAUSE_TYPE_SYNC_ACK, CAUSE_TYPE_UNKNOWN: return 32'(1) << ERR_FRAMING;
+      CAUSE_TAG_READ, CAUSE_TAG_WRITE: return 32'(1) << ERR_TAG;
+      CAUSE_NAK: return 32'(1) << ERR_NAK;
+      CAUSE_STATUS_READ, CAUSE_STATUS_WRITE: return 32'(1) << ERR_STATUS;
+      CAUSE_TIMEOUT: return 32'(1) << ERR_TIMEOUT;
+      CAUSE_TRAINED: return 32'(1) << ERR_TRAINED;
+      CAUSE_TX_RESET, CAUSE_RX_RESET: return 32'(1) << ERR_PHY_RESET;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  localparam logic [31:0] FRAME_ERRORS = (32'(1) << ERR_CRC) | (32'(1) << ERR_PARITY) | (32'(1) << ERR_SEQUENCE) |
+                                         (32'(1) << ERR_FRAMING);
+
+  function automatic logic [31:0] cause_extra_bits(input cause_t cause);
+    case (cause)
+      CAUSE_TRAINED, CAUSE_TX_RESET, CAUSE_RX_RESET, CAUSE_NO_START, CAUSE_LATE_START: return FRAME_ERRORS;
+      default: return 32'(1) << ERR_SEQUENCE;
+    endcase
+  endfunction
+
+  int timeout_period = 2048;
+  int timeout_tag = -1;
+
+  // Plant one cause; traffic must be running for the frame faults to land
+  task automatic plant(input cause_t cause);
+    logic [7:0] tag;
+    case (cause)
+      CAUSE_CRC: dimm.next_fault = FAULT_CRC;
+      CAUSE_PARITY: dimm.next_fault = FAULT_PARITY;
+      CAUSE_SEQUENCE: dimm.next_fault = FAULT_SEQUENCE;
+      CAUSE_NO_START: dimm.next_fault = FAULT_NO_START;
+      CAUSE_LATE_START: dimm.next_fault = FAULT_LATE_START;
+      CAUSE_TYPE_SYNC_ACK: dimm.next_fault = FAULT_TYPE_SYNC_ACK;
+      CAUSE_TYPE_UNKNOWN: dimm.next_fault = FAULT_TYPE_UNKNOWN;
+      CAUSE_TAG_READ: dimm.next_fault = FAULT_DUPLICATE_READ;
+      CAUSE_TAG_WRITE: dimm.next_fault = FAULT_DUPLICATE_WRITE;
+      CAUSE_NAK: dimm.corrupt_down_beat = 1;
+      CAUSE_STATUS_READ: dimm.next_fault = FAULT_STATUS;
+      CAUSE_STATUS_WRITE: begin
+        tag = sched.next_write_tag + 8'd2;
+        dimm.write_status_errors[tag] = 1;
+      end
+      CAUSE_TIMEOUT: begin
+        tag = sched.next_read_tag + 8'd2;
+        timeout_tag = int'(tag);
+        dimm.read_drops[tag] = 1;
+      end
+      CAUSE_TRAINED: begin
+        dimm.drop_trained_cycles = 24;
+        dimm.drop_trained_beat = 1;
+      end
+      CAUSE_RETRAIN: control_port::write(REG_CONTROL, 32'h1, 4'hF);
+      CAUSE_TX_RESET: reset_pulse(2, 4);
+      default: reset_pulse(3, 4);
+    endcase
+  endtask
+
+  // One cause under traffic: one recovery, its ERROR bit, and nothing lost
+  task automatic error_case(input cause_t cause, input int recoveries_added);
+    int prior;
+    int syncs;
+    int start;
+    string what;
+    what = cause_name(cause);
+    control_port::recoveries(prior);
+    syncs = model.syncs;
+    start = checks.tx_retrain_rises;
+    plant(cause);
+    wait_sync(syncs, 20000, what);
+    if (cause == CAUSE_TIMEOUT && timeout_tag >= 0) begin
+      int elapsed;
+      elapsed = checks.tx_retrain_rise_mc - model.read_sent_mc[timeout_tag];
+      if (elapsed < 3 * timeout_period - 16 || elapsed > 4 * timeout_period + 160)
+        fail($sformatf("timeout of read tag %0d after %0d cycles, TIMEOUT %0d", timeout_tag, elapsed,
+                       timeout_period));
+      timeout_tag = -1;
+    end
+    wait_normal(20000, what);
+    mc_wait(64);
+    control_port::expect_recoveries(prior, recoveries_added, what);
+    control_port::check_errors(cause_bits(cause), cause_extra_bits(cause), what);
+  endtask
+
+  // Fill the log with 256 reads prior 256 writes, then replay it all
+  task automatic full_replay(input string figure);
+    int syncs;
+    int start;
+    int cycles;
+    drain(20000, "before the full log");
+    dimm.hold_responses = 1;
+    for (int i = 0; i < 256; i++) sched.push_read(sched.pool_line(4096 + i));
+    for (int i = 0; i < 256; i++) sched.push_write(sched.pool_line(8192 + i), '1);
+    start = mc_cycle;
+    while (model.outstanding() < 512 || !sched.idle()) begin
+      @(negedge mc_clk);
+      if (mc_cycle - start > 6000) begin
+        fail($sformatf("log not filled, %0d commands outstanding", model.outstanding()));
+        break;
+      end
+    end
+    start = mc_cycle;
+    while (model.unsent() != 0 && mc_cycle - start < 4000) @(negedge mc_clk);
+    if (model.unsent() != 0) fail($sformatf("%0d logged commands never sent", model.unsent()));
+    mc_wait(50);
+    syncs = model.syncs;
+    control_port::write(REG_CONTROL, 32'h1, 4'hF);
+    wait_sync(syncs, 8000, "full replay");
+    start = mc_cycle;
+    while (model.replay_commands < 512) begin
+      @(negedge mc_clk);
+      if (mc_cycle - start > 4000) begin
+        fail($sformatf("full replay sent only %0d of 512 commands", model.replay_commands));
+        break;
+      end
+    end
+    cycles = model.replay_last_frame_end - dimm.trained_rise_tx;
+    $display("FIGURE %s %0d", figure, cycles);
+    if (cycles > 1300) fail($sformatf("full replay took %0d phy_tx_clk cycles, over 1300", cycles));
+    if (model.replay_first_index != model.oldest_index() && model.outstanding() == 512)
+      fail("full replay did not start with the oldest command");
+    drain(20000, "after the full replay");
+  endtask
+
+  task automatic random_traffic(input int rate, input int read_percent, input int cycles);
+    sched.rate = rate;
+    sched.read_percent = read_percent;
+    mc_wait(cycles);
+  endtask
+
+  // Register reads in the background keep the control port busy
+  bit poll_registers = 0;
+  task automatic register_poller();
+    logic [31:0] value;
+    while (poll_registers) begin
+      if (!control_port::request && rst_cfg_n) begin
+        case (random_below(4))
+          0: control_port::read(REG_STATUS, value);
+          1: control_port::read(REG_CREDITS, value);
+          2: control_port::read(REG_ID, value);
+          default: control_port::read(REG_RECOVERIES, value);
+        endcase
+      end
+      mc_wait(8 + random_below(24));
+    end
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    int first;
+    int frames;
+    int cycles;
+    bit rx_found;
+    int rx_reads;
+    bring_up();
+    poll_registers = 1;
+    fork
+      register_poller();
+    join_none
+
+    // Sustained traffic each way
+    sched.data_delay_max = 0;
+    random_traffic(100, 60, 800);
+    checks.record_tx = 1;
+    dimm.record_up = 1;
+    model.record_returns = 1;
+    first = mc_cycle;
+    while (checks.tx_first.size() < 420 || dimm.up_capture_mc.size() < 420) begin
+      @(negedge mc_clk);
+      if (mc_cycle - first > 8000) begin
+        fail("sustained traffic too slow to measure");
+        break;
+      end
+    end
+    checks.record_tx = 0;
+    dimm.record_up = 0;
+    mc_wait(40);
+    model.record_returns = 0;
+
+    frames = 360;
+    if (checks.tx_last.size() >= 420) begin
+      cycles = checks.tx_last[frames + 29] - checks.tx_first[30] + 1;
+      $display("FIGURE tx_cycles %0d", cycles);
+      $display("FIGURE tx_frames %0d", frames);
+      if (cycles > 3 * frames) fail($sformatf("tx_* took %0d cycles for %0d frames in sustained traffic", cycles, frames));
+    end
+
+    rx_found = 0;
+    rx_reads = 0;
+    if (dimm.up_capture_mc.size() >= 420 && dimm.up_first_rx.size() >= 420) begin
+      cycles = dimm.up_last_rx[frames + 29] - dimm.up_first_rx[30] + 1;
+      for (int i = 30; i < frames + 30; i++) begin
+        int tag;
+        tag = dimm.up_read_tag[i];
+        if (tag < 0) continue;
+        rx_reads++;
+        begin
+          bit found;
+          found = 0;
+          foreach (model.return_tag[r]) begin
+            if (model.return_tag[r] == tag && model.return_mc[r] >= dimm.up_capture_mc[i] &&
+                model.return_mc[r] <= dimm.up_capture_mc[i] + 17) found = 1;
+          end
+          if (!found) begin
+            fail($sformatf("read tag %0d of upstream frame %0d not returned with its frame", tag, i));
+            break;
+          end
+        end
+      end
+      if (rx_reads < frames / 3) fail($sformatf("only %0d of %0d upstream frames carried reads", rx_reads, frames));
+      $display("FIGURE rx_cycles %0d", cycles);
+      $display("FIGURE rx_frames %0d", frames);
+      if (cycles > 3 * frames) fail($sformatf("rx_* took %0d cycles for %0d frames in sustained traffic", cycles, frames));
+    end
+
+    // Full log replay
+    full_replay("replay_cycles");
+    random_traffic(100, 50, 1500);
+    poll_registers = 0;
+    drain(20000, "workload end");
+  endtask
+
+  task automatic test_errors();
+    cause_t causes [] = '{CAUSE_CRC, CAUSE_PARITY, CAUSE_SEQUENCE, CAUSE_NO_START, CAUSE_LATE_START,
+                          CAUSE_TYPE_SYNC_ACK, CAUSE_TYPE_UNKNOWN, CAUSE_TAG_READ, CAUSE_TAG_WRITE, CAUSE_NAK,
+                          CAUSE_STATUS_READ, CAUSE_STATUS_WRITE, CAUSE_TRAINED, CAUSE_RETRAIN};
+    int prior;
+    int syncs;
+    bring_up();
+    checks.irq_expected = 0;
+    sched.rate = 30;
+    sched.read_percent = 50;
+    sched.data_delay_max = 3;
+    mc_wait(300);
+    foreach (causes[i]) begin
+      error_case(causes[i], 1);
+      mc_wait(100 + random_below(200));
+    end
+
+    // Timeout with a short TIMEOUT, under light traffic
+    sched.rate = 8;
+    timeout_period = 128;
+    control_port::write(REG_TIMEOUT, 32'd128, 4'hF);
+    mc_wait(400);
+    error_case(CAUSE_TIMEOUT, 1);
+    drain(6000, "after the timeout");
+    timeout_period = 2048;
+    control_port::write(REG_TIMEOUT, 32'd2048, 4'hF);
+    sched.rate = 30;
+
+    // Two bad frames in a row make one recovery, the second lands in QUIESCE
+    control_port::recoveries(prior);
+    syncs = model.syncs;
+    dimm.next_fault = FAULT_CRC;
+    wait (dimm.next_fault == FAULT_NONE);
+    dimm.next_fault = FAULT_PARITY;
+    wait_sync(syncs, 20000, "two in a row");
+    wait_normal(20000, "two in a row");
+    control_port::expect_recoveries(prior, 1, "two bad frames in a row");
+    control_port::check_errors((32'(1) << ERR_CRC), FRAME_ERRORS, "two bad frames in a row");
+    dimm.next_fault = FAULT_NONE;
+
+    // CONTROL.RETRAIN during recovery is ignored
+    control_port::recoveries(prior);
+    syncs = model.syncs;
+    dimm.next_fault = FAULT_CRC;
+    wait (dimm.next_fault == FAULT_NONE);
+    mc_wait(40);
+    control_port::write(REG_CONTROL, 32'h1, 4'hF);
+    wait_sync(syncs, 20000, "retrain during recovery");
+    wait_normal(20000, "retrain during recovery");
+    mc_wait(64);
+    control_port::expect_recoveries(prior, 1, "CONTROL.RETRAIN during recovery");
+    control_port::check_errors((32'(1) << ERR_CRC), 32'(1) << ERR_SEQUENCE, "CONTROL.RETRAIN during recovery");
+
+    // A bad SYNC_ACK is discarded in RESYNC, which gives up after 2,048 cycles and retrains
+    control_port::recoveries(prior);
+    syncs = model.syncs;
+    dimm.sync_ack_fault = FAULT_CRC;
+    plant(CAUSE_PARITY);
+    wait_sync(syncs, 20000, "bad SYNC_ACK");
+    begin
+      int sync_mc;
+      int rises;
+      sync_mc = mc_cycle;
+      rises = checks.tx_retrain_rises;
+      while (checks.tx_retrain_rises == rises && mc_cycle - sync_mc < 3000) @(negedge mc_clk);
+      if (checks.tx_retrain_rises == rises) fail("RESYNC never gave up after a bad SYNC_ACK");
+      else if (checks.tx_retrain_rise_mc - sync_mc < 2000 || checks.tx_retrain_rise_mc - sync_mc > 2048 + 200)
+        fail($sformatf("RESYNC gave up %0d cycles after a bad SYNC_ACK, expected 2,048", checks.tx_retrain_rise_mc - sync_mc));
+    end
+    wait_normal(20000, "bad SYNC_ACK");
+    mc_wait(64);
+    control_port::expect_recoveries(prior, 1, "bad SYNC_ACK");
+    control_port::check_errors((32'(1) << ERR_PARITY) | (32'(1) << ERR_RESTART), (32'(1) << ERR_SEQUENCE) |
+                               (32'(1) << ERR_CRC), "bad SYNC_ACK");
+
+    // Twice in a row: the first response after the replay fails as well
+    control_port::recoveries(prior);
+    syncs = model.syncs;
+    plant(CAUSE_CRC);
+    wait_sync(syncs, 20000, "error after recovery");
+    dimm.next_fault = FAULT_PARITY;
+    wait_sync(syncs + 1, 20000, "error after recovery");
+    wait_normal(20000, "error after recovery");
+    mc_wait(64);
+    control_port::expect_recoveries(prior, 2, "errors in two recoveries");
+    control_port::check_errors((32'(1) << ERR_PARITY) | (32'(1) << ERR_CRC), 32'(1) << ERR_SEQUENCE, "errors in two recoveries");
+
+    drain(20000, "errors end");
+    control_port::expect_value(REG_FAILED_WRITE, 32'h0, 32'hFFFF, "no failed writes");
+  endtask
+
+  // Replayed writes in flight against live reads
+  task automatic test_window();
+    int syncs;
+    int start;
+    int held_seen;
+    int prior;
+    logic [7:0] held_tag;
+    logic [45:0] last_line;
+    logic [45:0] other_line;
+    logic [31:0] value;
+    bring_up();
+    random_traffic(40, 50, 600);
+    drain(20000, "window start");
+
+    // Writes logged and sent, with their completions held
+    dimm.hold_responses = 1;
+    for (int i = 0; i < 120; i++) sched.push_write(sched.pool_line(2048 + i), random_below(2) ? '1 : 64'h00FF_F0F0_0F0F_FF00);
+    for (int i = 0; i < 20; i++) sched.push_read(sched.pool_line(3000 + i));
+    start = mc_cycle;
+    while (!sched.idle()) @(negedge mc_clk);
+    mc_wait(300);
+
+    // Completions of the replayed writes come late, so the window stays full
+    dimm.write_extra_delay = 500;
+    control_port::recoveries(prior);
+    syncs = model.syncs;
+    control_port::write(REG_CONTROL, 32'h1, 4'hF);
+    last_line = sched.pool_line(2048 + 119);
+    other_line = sched.pool_line(3100);
+
+    // Live commands wait in the input stage during recovery
+    held_tag = sched.next_read_tag + 8'd1;
+    sched.push_read(other_line);
+    sched.push_read(last_line);
+    sched.push_read(sched.pool_line(3101));
+    sched.push_write(sched.pool_line(2048 + 118), '1);
+    sched.push_read(sched.pool_line(2048 + 118));
+    wait_sync(syncs, 8000, "window");
+
+    // STATUS shows the held read while the matching write is in flight
+    held_seen = 0;
+    start = mc_cycle;
+    while (!model.read_outstanding[held_tag] && mc_cycle - start < 4000) @(negedge mc_clk);
+    while (model.read_outstanding[held_tag] && mc_cycle - start < 6000) begin
+      control_port::read(REG_STATUS, value);
+      if (value[3]) held_seen++;
+      control_port::read(REG_CREDITS, value);
+      if (int'(value[23:16]) < model.replay_inflight_count() && model.replay_inflight_count() < 255)
+        fail($sformatf("CREDITS shows %0d replayed writes in flight, fewer than %0d", value[23:16],
+                       model.replay_inflight_count()));
+      mc_wait(10);
+    end
+    if (held_seen == 0) fail("STATUS never showed a live read held by the window");
+    if (model.window_max_seen < 1) fail("no live read went out while replayed writes were in flight");
+    dimm.write_extra_delay = 0;
+    drain(20000, "window drain");
+    control_port::expect_value(REG_STATUS, 32'h5, 32'hF, "STATUS after the window");
+    control_port::expect_recoveries(prior, 1, "window");
+
+    // The same with random traffic after a recovery with the window full
+    dimm.hold_responses = 1;
+    random_traffic(60, 30, 400);
+    sched.rate = 0;
+    while (!sched.idle()) @(negedge mc_clk);
+    dimm.write_extra_delay = 200;
+    syncs = model.syncs;
+    control_port::write(REG_CONTROL, 32'h1, 4'hF);
+    sched.rate = 50;
+    sched.read_percent = 70;
+    sched.recent_percent = 90;
+    wait_sync(syncs, 8000, "window random");
+    mc_wait(1500);
+    dimm.write_extra_delay = 0;
+    drain(20000, "window random drain");
+    control_port::check_errors(32'h0, 32'(1) << ERR_SEQUENCE, "window");
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] other;
+    int prior;
+    int syncs;
+    int states [$];
+    bring_up();
+
+    // Reset values
+    control_port::expect_value(REG_ID, 32'hB15E_0100, 32'hFFFF_FFFF, "ID");
+    control_port::expect_value(REG_CONFIG, 32'd32, 32'hFF, "CONFIG");
+    control_port::expect_value(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL");
+    control_port::expect_value(REG_STATUS, 32'h5, 32'hF, "STATUS");
+    control_port::expect_value(REG_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR");
+    control_port::expect_value(REG_IRQ_ENABLE, 32'h600, 32'h1FFF, "IRQ_ENABLE");
+    control_port::expect_value(REG_RECOVERIES, 32'h0, 32'hFFFF, "RECOVERIES");
+    control_port::expect_value(REG_TIMEOUT, 32'h800, 32'hFFFF, "TIMEOUT");
+    control_port::expect_value(REG_FAILED_WRITE, 32'h0, 32'hFFFF, "FAILED_WRITE");
+    control_port::expect_value(REG_CREDITS, 32'h0000_80FF, 32'hFF_FFFF, "CREDITS when idle");
+    for (int address = 8'h28; address < 256; address += 4 + 4 * random_below(6))
+      control_port::expect_value(8'(address), 32'h0, 32'hFFFF_FFFF, "undefined address");
+    checks.irq_expected = 0;
+
+    // Read-only registers ignore writes
+    control_port::write(REG_ID, 32'h0, 4'hF);
+    control_port::write(REG_CONFIG, 32'hFF, 4'hF);
+    control_port::write(REG_STATUS, 32'h0, 4'hF);
+    control_port::write(REG_RECOVERIES, 32'h1234, 4'hF);
+    control_port::write(REG_FAILED_WRITE, 32'hFFFF, 4'hF);
+    control_port::write(REG_CREDITS, 32'h0, 4'hF);
+    control_port::write(8'h40, 32'hFFFF_FFFF, 4'hF);
+    control_port::expect_value(REG_ID, 32'hB15E_0100, 32'hFFFF_FFFF, "ID after a write");
+    control_port::expect_value(REG_CONFIG, 32'd32, 32'hFF, "CONFIG after a write");
+    control_port::expect_value(REG_STATUS, 32'h5, 32'hF, "STATUS after a write");
+    control_port::expect_value(REG_RECOVERIES, 32'h0, 32'hFFFF, "RECOVERIES after a write");
+    control_port::expect_value(REG_FAILED_WRITE, 32'h0, 32'hFFFF, "FAILED_WRITE after a write");
+    control_port::expect_value(REG_CREDITS, 32'h0000_80FF, 32'hFF_FFFF, "CREDITS after a write");
+    control_port::expect_value(8'h40, 32'h0, 32'hFFFF_FFFF, "undefined address after a write");
+
+    // Read-write registers and byte strobes
+    control_port::write(REG_TIMEOUT, 32'h0000_1234, 4'hF);
+    control_port::expect_value(REG_TIMEOUT, 32'h1234, 32'hFFFF, "TIMEOUT");
+    control_port::write(REG_TIMEOUT, 32'h0000_ABCD, 4'h1);
+    control_port::expect_value(REG_TIMEOUT, 32'h12CD, 32'hFFFF, "TIMEOUT low byte");
+    control_port::write(REG_TIMEOUT, 32'h0000_5600, 4'h2);
+    control_port::expect_value(REG_TIMEOUT, 32'h56CD, 32'hFFFF, "TIMEOUT high byte");
+    control_port::write(REG_TIMEOUT, 32'h0000_0000, 4'h0);
+    control_port::expect_value(REG_TIMEOUT, 32'h56CD, 32'hFFFF, "TIMEOUT with no strobe");
+    control_port::write(REG_TIMEOUT, 32'h800, 4'hF);
+    control_port::write(REG_IRQ_ENABLE, 32'h0000_1FFF, 4'hF);
+    control_port::expect_value(REG_IRQ_ENABLE, 32'h1FFF, 32'h1FFF, "IRQ_ENABLE all");
+    control_port::write(REG_IRQ_ENABLE, 32'h0000_0000, 4'h2);
+    control_port::expect_value(REG_IRQ_ENABLE, 32'h00FF, 32'h1FFF, "IRQ_ENABLE strobe");
+
+    // A read and a write in the same cycle, the read sees the old value
+    control_port::access(1, REG_IRQ_ENABLE, 32'h0000_0601, 4'hF, 1, REG_IRQ_ENABLE, value);
+    if (value[12:0] != 13'h00FF) fail($sformatf("read beside a write returned %h, expected the old 00FF", value));
+    control_port::expect_value(REG_IRQ_ENABLE, 32'h0601, 32'h1FFF, "IRQ_ENABLE after the paired write");
+    control_port::access(1, REG_TIMEOUT, 32'h0000_0900, 4'hF, 1, REG_ID, value);
+    if (value != 32'hB15E_0100) fail("ID read beside a write");
+    control_port::expect_value(REG_TIMEOUT, 32'h900, 32'hFFFF, "TIMEOUT after the paired write");
+    control_port::write(REG_TIMEOUT, 32'h800, 4'hF);
+
+    // CONTROL.RETRAIN, STATUS through the states, RECOVERIES
+    random_traffic(20, 50, 200);
+    control_port::recoveries(prior);
+    syncs = model.syncs;
+    control_port::write(REG_CONTROL, 32'h1, 4'hF);
+    for (int i = 0; i < 200; i++) begin
+      int state;
+      read_status(state);
+      if ((states.size() > 0 || state != STATE_NORMAL) && (states.size() == 0 || states[$] != state))
+        states.push_back(state);
+      if (state == STATE_NORMAL && model.syncs > syncs) break;
+    end
+    for (int i = 1; i < states.size(); i++) begin
+      if (states[i] < states[i - 1] || states[i] == STATE_DOWN || states[i] > STATE_NORMAL)
+        fail($sformatf("STATUS went from state %0d to %0d in a recovery", states[i - 1], states[i]));
+    end
+    if (states.size() < 3) fail($sformatf("STATUS showed only %0d states in a recovery", states.size()));
+    control_port::expect_recoveries(prior, 1, "CONTROL.RETRAIN");
+    control_port::expect_value(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL reads zero");
+    control_port::expect_value(REG_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR after CONTROL.RETRAIN");
+
+    // W1C and byte strobes on ERROR, with cfg_irq following ERROR AND IRQ_ENABLE
+    control_port::write(REG_IRQ_ENABLE, 32'h0000_0601, 4'hF);
+    checks.irq_checked = 0;
+    dimm.next_fault = FAULT_CRC;
+    syncs = model.syncs;
+    wait_sync(syncs, 8000, "W1C");
+    wait_normal(8000, "W1C");
+    mc_wait(20);
+    checks.irq_expected = 1;
+    checks.irq_checked = 1;
+    control_port::read(REG_ERROR, value);
+    if (!value[ERR_CRC]) fail("ERROR.CRC not set");
+    control_port::write(REG_ERROR, 32'h0, 4'hF);
+    control_port::expect_value(REG_ERROR, value, 32'hFFFF_FFFF, "ERROR after writing zero");
+    control_port::write(REG_ERROR, 32'hFFFF_FFFF, 4'h0);
+    control_port::expect_value(REG_ERROR, value, 32'hFFFF_FFFF, "ERROR after a write with no strobe");
+    checks.irq_checked = 0;
+    control_port::write(REG_IRQ_ENABLE, 32'h0000_0600, 4'hF);
+    mc_wait(8);
+    checks.irq_expected = 0;
+    checks.irq_checked = 1;
+    mc_wait(8);
+    checks.irq_checked = 0;
+    control_port::write(REG_IRQ_ENABLE, 32'h0000_0001, 4'hF);
+    mc_wait(8);
+    checks.irq_expected = 1;
+    checks.irq_checked = 1;
+    mc_wait(8);
+    checks.irq_checked = 0;
+    control_port::write(REG_ERROR, 32'h0000_00FF, 4'h1);
+    mc_wait(8);
+    checks.irq_expected = 0;
+    checks.irq_checked = 1;
+    control_port::expect_value(REG_ERROR, value & 32'hFFFF_FF00, 32'hFFFF_FFFF, "ERROR after clearing the low byte");
+    control_port::write(REG_ERROR, 32'hFFFF_FFFF, 4'hF);
+    control_port::expect_value(REG_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR after clearing");
+    control_port::write(REG_IRQ_ENABLE, 32'h0000_0600, 4'hF);
+
+    // TIMEOUT 0 stops the timeout, and a new value takes effect at the next tick
+    drain(20000, "before TIMEOUT 0");
+    control_port::write(REG_TIMEOUT, 32'h0, 4'hF);
+    control_port::recoveries(prior);
+    syncs = model.syncs;
+    dimm.read_drops[sched.next_read_tag] = 1;
+    sched.push_read(sched.pool_line(77));
+    mc_wait(4000);
+    if (model.syncs != syncs) fail("a tag timed out with TIMEOUT at 0");
+    if (model.outstanding() != 1) fail("the unanswered read is not outstanding");
+    control_port::write(REG_TIMEOUT, 32'd64, 4'hF);
+    wait_sync(syncs, 2000, "TIMEOUT from 0 to 64");
+    wait_normal(4000, "TIMEOUT from 0 to 64");
+    drain(4000, "TIMEOUT from 0 to 64");
+    control_port::write(REG_TIMEOUT, 32'h800, 4'hF);
+    control_port::expect_recoveries(prior, 1, "TIMEOUT from 0 to 64");
+    control_port::check_errors(32'(1) << ERR_TIMEOUT, 32'h0, "TIMEOUT from 0 to 64");
+    control_port::expect_value(REG_CREDITS, 32'h0000_80FF, 32'hFF_FFFF, "CREDITS at the end");
+
+    random_traffic(30, 50, 500);
+    drain(20000, "registers end");
+  endtask
+
+  // Reads and writes that fail for good
+  task automatic test_persistent();
+    int prior;
+    int syncs;
+    logic [7:0] tag;
+    logic [31:0] value;
+    int failed_before;
+    bring_up();
+    random_traffic(20, 50, 300);
+
+    // A read whose response always has an error status
+    tag = sched.next_read_tag + 8'd3;
+    dimm.read_status_errors[tag] = 1000;
+    model.read_may_fail[tag] = 1;
+    model.read_must_fail[tag] = 1;
+    control_port::recoveries(prior);
+    syncs = model.syncs;
+    checks.irq_checked = 0;
+    wait (model.read_outstanding[tag]);
+    wait (!model.read_outstanding[tag]);
+    dimm.read_status_errors[tag] = 0;
+    mc_wait(100);
+    control_port::expect_recoveries(prior, 1, "persistent read error status");
+    if (model.read_errors != 1) fail("read with a persistent error status not retired with sch_rd_error");
+    control_port::read(REG_ERROR, value);
+    if (!value[ERR_STATUS] || !value[ERR_READ_FAILED]) fail($sformatf("ERROR %h after a failed read", value));
+    if (cfg_irq !== 1'b1) fail("cfg_irq low after a failed read");
+    control_port::write(REG_ERROR, value, 4'hF);
+    mc_wait(8);
+    checks.irq_expected = 0;
+    checks.irq_checked = 1;
+    random_traffic(20, 50, 300);
+
+    // A write the DIMM never answers times out twice and is retired
+    sched.rate = 6;
+    control_port::write(REG_TIMEOUT, 32'd128, 4'hF);
+    timeout_period = 128;
+    mc_wait(400);
+    tag = sched.next_write_tag + 8'd2;
+    dimm.write_drops[tag] = 1000;
+    model.write_may_fail[tag] = 1;
+    model.write_must_fail[tag] = 1;
+    control_port::recoveries(prior);
+    checks.irq_checked = 0;
+    wait (model.write_outstanding[tag]);
+    wait (!model.write_outstanding[tag]);
+    dimm.write_drops[tag] = 0;
+    mc_wait(100);
+    control_port::expect_recoveries(prior, 2, "write never answered");
+    if (model.write_failures != 1) fail("unanswered write not retired");
+    control_port::read(REG_FAILED_WRITE, value);
+    if (value[7:0] != tag || value[15:8] != 1) fail($sformatf("FAILED_WRITE %h after write tag %0d failed", value, tag));
+    control_port::read(REG_ERROR, value);
+    if (!value[ERR_TIMEOUT] || !value[ERR_WRITE_FAILED]) fail($sformatf("ERROR %h after a failed write", value));
+    if (cfg_irq !== 1'b1) fail("cfg_irq low after a failed write");
+    control_port::write(REG_ERROR, value, 4'hF);
+    mc_wait(8);
+    checks.irq_expected = 0;
+    checks.irq_checked = 1;
+
+    // A read the DIMM never answers
+    tag = sched.next_read_tag + 8'd2;
+    dimm.read_drops[tag] = 1000;
+    model.read_may_fail[tag] = 1;
+    model.read_must_fail[tag] = 1;
+    control_port::recoveries(prior);
+    checks.irq_checked = 0;
+    wait (model.read_outstanding[tag]);
+    wait (!model.read_outstanding[tag]);
+    dimm.read_drops[tag] = 0;
+    mc_wait(100);
+    control_port::expect_recoveries(prior, 2, "read never answered");
+    if (model.read_errors != 2) fail("unanswered read not retired with sch_rd_error");
+    control_port::read(REG_ERROR, value);
+    if (!value[ERR_TIMEOUT] || !value[ERR_READ_FAILED]) fail($sformatf("ERROR %h after an unanswered read", value));
+    control_port::write(REG_ERROR, value, 4'hF);
+    control_port::expect_value(REG_FAILED_WRITE, 32'h0000_0100 | 32'(tag), 32'hFF00, "FAILED_WRITE count");
+    mc_wait(8);
+    checks.irq_expected = 0;
+    checks.irq_checked = 1;
+    control_port::write(REG_TIMEOUT, 32'h800, 4'hF);
+    timeout_period = 2048;
+
+    // Traffic goes on
+    random_traffic(40, 50, 1500);
+    drain(20000, "after the failures");
+
+    // RESYNC without an answer starts over after 2,048 cycles
+    random_traffic(10, 50, 100);
+    dimm.ignore_sync = 1;
+    syncs = model.syncs;
+    control_port::recoveries(prior);
+    control_port::write(REG_CONTROL, 32'h1, 4'hF);
+    wait_sync(syncs, 4000, "RESYNC restart");
+    failed_before = checks.tx_retrain_rises;
+    begin
+      int sync_mc;
+      sync_mc = mc_cycle;
+      while (checks.tx_retrain_rises == failed_before && mc_cycle - sync_mc < 3000) @(negedge mc_clk);
+      if (checks.tx_retrain_rises == failed_before) fail("RESYNC never gave up");
+      else if (checks.tx_retrain_rise_mc - sync_mc < 2000 || checks.tx_retrain_rise_mc - sync_mc > 2048 + 200)
+        fail($sformatf("RESYNC gave up after %0d cycles, expected 2,048", checks.tx_retrain_rise_mc - sync_mc));
+    end
+    wait_normal(8000, "RESYNC restart");
+    mc_wait(50);
+    control_port::read(REG_ERROR, value);
+    if (!value[ERR_RESTART]) fail($sformatf("ERROR %h after RESYNC ran out of time", value));
+    control_port::write(REG_ERROR, value, 4'hF);
+
+    // RETRAIN without progress starts over after 4,096 cycles
+    dimm.ignore_retrain = 4400;
+    syncs = model.syncs;
+    control_port::write(REG_CONTROL, 32'h1, 4'hF);
+    wait_sync(syncs, 9000, "RETRAIN restart");
+    wait_normal(8000, "RETRAIN restart");
+    mc_wait(50);
+    control_port::read(REG_ERROR, value);
+    if (!value[ERR_RESTART]) fail($sformatf("ERROR %h after RETRAIN ran out of time", value));
+    control_port::write(REG_ERROR, value, 4'hF);
+    random_traffic(30, 50, 400);
+    drain(20000, "persistent end");
+  endtask
+
+  // Finding: one read held across more than 511 later issues
+  task automatic test_sequence_window();
+    logic [7:0] held;
+    int held_index;
+    int start;
+    int prior;
+    int syncs;
+    bring_up();
+    random_traffic(30, 50, 300);
+    drain(20000, "before the held read");
+    held = sched.next_read_tag;
+    dimm.read_drops[held] = 1;
+    sched.push_read(sched.pool_line(100));
+    for (int i = 0; i < 255; i++) sched.push_read(sched.pool_line(200 + i));
+    sched.rate = 100;
+    sched.read_percent = 0;
+    start = mc_cycle;
+    while (!model.read_outstanding[held]) @(negedge mc_clk);
+    held_index = model.read_index[held];
+
+    // The port must stall with the next issue 512 ahead
+    while (model.issued - held_index < 512 && mc_cycle - start < 8000) @(negedge mc_clk);
+    if (model.issued - held_index != 512) fail($sformatf("only %0d issues after the held read", model.issued - held_index));
+    start = mc_cycle;
+    while (mc_cycle - start < 300) begin
+      @(negedge mc_clk);
+      if (model.issued - held_index > 512) begin
+        fail("command taken 512 issues after an outstanding read");
+        break;
+      end
+    end
+    if (sched.presented == 0) fail("scheduler had nothing waiting at the stall");
+
+    // An error now must replay the held read first
+    control_port::recoveries(prior);
+    syncs = model.syncs;
+    dimm.send_nak();
+    wait_sync(syncs, 8000, "held read");
+    start = mc_cycle;
+    while (model.replay_first_index < 0 && mc_cycle - start < 4000) @(negedge mc_clk);
+    if (model.replay_first_index != held_index)
+      fail($sformatf("replay started with command %0d, not the held read %0d", model.replay_first_index, held_index));
+    wait_normal(8000, "held read");
+    sched.rate = 0;
+    drain(20000, "held read");
+    control_port::expect_recoveries(prior, 1, "held read");
+    control_port::check_errors(32'(1) << ERR_NAK, 32'(1) << ERR_SEQUENCE, "held read");
+
+    // Past the 1,024 wrap with commands outstanding, then an error
+    random_traffic(100, 50, 2500);
+    dimm.hold_responses = 1;
+    mc_wait(150);
+    syncs = model.syncs;
+    dimm.next_fault = FAULT_NONE;
+    control_port::write(REG_CONTROL, 32'h1, 4'hF);
+    wait_sync(syncs, 8000, "after the wrap");
+    random_traffic(60, 50, 1500);
+    dimm.hold_responses = 1;
+    mc_wait(200);
+    syncs = model.syncs;
+    control_port::write(REG_CONTROL, 32'h1, 4'hF);
+    wait_sync(syncs, 8000, "after the wrap");
+    drain(20000, "after the wrap");
+  endtask
+
+  task automatic test_long_trip();
+    dimm.round_trip = 200;
+    bring_up();
+    random_traffic(100, 50, 1500);
+    full_replay("replay_cycles_long");
+    random_traffic(60, 50, 800);
+    drain(20000, "long trip end");
+  endtask
+
+  // Finding: an error during the replay with the window full, then one in recovery
+  task automatic test_replay_errors();
+    int prior;
+    int syncs;
+    int start;
+    bring_up();
+    random_traffic(40, 50, 400);
+    drain(20000, "replay errors start");
+
+    // Many writes outstanding, then recovery, with late completions
+    dimm.hold_responses = 1;
+    for (int i = 0; i < 150; i++) sched.push_write(sched.pool_line(1024 + i), '1);
+    for (int i = 0; i < 40; i++) sched.push_read(sched.pool_line(1024 + 160 + i));
+    while (!sched.idle()) @(negedge mc_clk);
+    mc_wait(300);
+    dimm.write_extra_delay = 150;
+    control_port::recoveries(prior);
+    syncs = model.syncs;
+    control_port::write(REG_CONTROL, 32'h1, 4'hF);
+    wait_sync(syncs, 8000, "window full");
+
+    // The frame with the first completions fails, with the window full
+    start = mc_cycle;
+    while (model.replay_inflight_count() < model.window_depth && mc_cycle - start < 3000) @(negedge mc_clk);
+    if (model.replay_inflight_count() < model.window_depth) fail("window never filled in the replay");
+    dimm.next_fault = FAULT_CRC;
+    dimm.fault_skip = 0;
+    sched.rate = 40;
+    sched.read_percent = 80;
+    wait_sync(syncs + 1, 8000, "error with the window full");
+
+    // A second error during that recovery, on its SYNC_ACK, is left to the RESYNC time limit
+    dimm.sync_ack_fault = FAULT_PARITY;
+    wait_sync(syncs + 2, 8000, "error in RESYNC");
+    dimm.write_extra_delay = 0;
+    wait_normal(20000, "replay errors");
+    mc_wait(400);
+    drain(20000, "replay errors");
+    control_port::expect_recoveries(prior, 2, "replay errors");
+    control_port::check_errors((32'(1) << ERR_CRC) | (32'(1) << ERR_RESTART), (32'(1) << ERR_SEQUENCE) |
+                               (32'(1) << ERR_PARITY), "replay errors");
+
+    // An error during an ordinary replay, twice
+    for (int round = 0; round < 2; round++) begin
+      random_traffic(60, 50, 200);
+      dimm.hold_responses = 1;
+      mc_wait(300);
+      syncs = model.syncs;
+      control_port::recoveries(prior);
+      control_port::write(REG_CONTROL, 32'h1, 4'hF);
+      wait_sync(syncs, 8000, "error during replay");
+      dimm.next_fault = round == 0 ? FAULT_SEQUENCE : FAULT_DUPLICATE_READ;
+      wait_sync(syncs + 1, 8000, "error during replay");
+      wait_normal(20000, "error during replay");
+      mc_wait(100);
+      control_port::expect_recoveries(prior, 2, "error during replay");
+      control_port::check_errors(round == 0 ? (32'(1) << ERR_SEQUENCE) : (32'(1) << ERR_TAG), 32'(1) << ERR_SEQUENCE,
+                   "error during replay");
+    end
+    drain(20000, "replay errors end");
+  endtask
+
+  // Each reset alone in traffic, at its minimum length, then all together
+  task automatic reset_case(input int which, input string what);
+    int prior;
+    int syncs;
+    logic [31:0] value;
+    int aborted_state;
+    random_traffic(40, 50, 200 + random_below(400));
+    control_port::recoveries(prior);
+    syncs = model.syncs;
+    case (which)
+      0: begin
+        // Scheduler access in the first cycle after the reset
+        reset_pulse(0, 4);
+        wait_link_up(20000, what);
+        drain(20000, what);
+        control_port::check_errors(32'h0, FRAME_ERRORS | (32'(1) << ERR_TRAINED) | (32'(1) << ERR_PHY_RESET) |
+                     (32'(1) << ERR_NAK) | (32'(1) << ERR_TAG), what);
+      end
+      1: begin
+        control_port::write(REG_TIMEOUT, 32'h1000, 4'hF);
+        control_port::write(REG_IRQ_ENABLE, 32'h1FFF, 4'hF);
+        reset_pulse(1, 4);
+        control_port::read(REG_ID, value);
+        if (value != 32'hB15E_0100) fail($sformatf("%s: first read after the reset gave %h", what, value));
+        control_port::expect_value(REG_TIMEOUT, 32'h800, 32'hFFFF, what);
+        control_port::expect_value(REG_IRQ_ENABLE, 32'h600, 32'h1FFF, what);
+        control_port::expect_value(REG_RECOVERIES, 32'h0, 32'hFFFF, what);
+        control_port::expect_value(REG_ERROR, 32'h0, 32'hFFFF_FFFF, what);
+        control_port::expect_value(REG_STATUS, 32'h5, 32'hF, what);
+        prior = 0;
+        mc_wait(200);
+        control_port::expect_recoveries(prior, 0, what);
+      end
+      2, 3: begin
+        reset_pulse(which, 4);
+        wait_sync(syncs, 20000, what);
+        wait_normal(20000, what);
+        mc_wait(64);
+        control_port::expect_recoveries(prior, 1, what);
+        control_port::check_errors(32'(1) << ERR_PHY_RESET, FRAME_ERRORS | (32'(1) << ERR_NAK), what);
+      end
+      default: begin
+        reset_pulse(4, 4);
+        mc_wait(40);
+        if (checks.pass_checked == 0) fail("pass-through never checked");
+      end
+    endcase
+  endtask
+
+  task automatic test_resets();
+    bring_up();
+    poll_registers = 1;
+    fork
+      register_poller();
+    join_none
+    reset_case(2, "rst_phy_tx_n alone");
+    reset_case(3, "rst_phy_rx_n alone");
+    reset_case(4, "rst_noc_n alone");
+    poll_registers = 0;
+    mc_wait(40);
+    reset_case(1, "rst_cfg_n alone");
+    reset_case(0, "rst_mc_n alone");
+
+    // All five together, from random traffic
+    random_traffic(60, 50, 300 + random_below(500));
+    fork
+      reset_pulse(0, 4);
+      reset_pulse(1, 4);
+      reset_pulse(2, 4);
+      reset_pulse(3, 4);
+      reset_pulse(4, 4);
+    join
+    wait_link_up(20000, "all resets");
+    control_port::expect_value(REG_ERROR, 32'h0, ~(FRAME_ERRORS | (32'(1) << ERR_PHY_RESET) | (32'(1) << ERR_TRAINED) |
+                                        (32'(1) << ERR_NAK) | (32'(1) << ERR_TAG)), "all resets");
+    random_traffic(40, 50, 500);
+    drain(20000, "after all resets");
+
+    // Each reset again at a random point of a random start
+    for (int i = 0; i < 3; i++) begin
+      int which;
+      which = random_below(5);
+      reset_case(which, "random reset");
+    end
+    drain(20000, "resets end");
+  endtask
+
+  // Resets at each beat of a frame and each phase of a transfer between clocks
+  task automatic test_reset_offsets();
+    int syncs;
+    int prior;
+    bring_up();
+    for (int beat = 0; beat < 3; beat++) begin
+      random_traffic(60, 50, 300);
+      control_port::recoveries(prior);
+      syncs = model.syncs;
+      while (!(tx_valid && tx_start)) @(negedge phy_tx_clk);
+      repeat (beat) @(negedge phy_tx_clk);
+      rst_phy_tx_n = 0;
+      repeat (4) @(posedge phy_tx_clk);
+      #(0.2);
+      rst_phy_tx_n = 1;
+      wait_sync(syncs, 20000, "rst_phy_tx_n in a frame");
+      wait_normal(20000, "rst_phy_tx_n in a frame");
+      mc_wait(64);
+      control_port::expect_recoveries(prior, 1, "rst_phy_tx_n in a frame");
+      control_port::check_errors(32'(1) << ERR_PHY_RESET, FRAME_ERRORS | (32'(1) << ERR_NAK), "rst_phy_tx_n in a frame");
+
+      control_port::recoveries(prior);
+      syncs = model.syncs;
+      while (!(rx_valid && rx_start)) @(posedge phy_rx_clk);
+      repeat (beat) @(posedge phy_rx_clk);
+      #(0.2);
+      rst_phy_rx_n = 0;
+      repeat (4) @(posedge phy_rx_clk);
+      #(0.2);
+      rst_phy_rx_n = 1;
+      wait_sync(syncs, 20000, "rst_phy_rx_n in a frame");
+      wait_normal(20000, "rst_phy_rx_n in a frame");
+      mc_wait(64);
+      control_port::expect_recoveries(prior, 1, "rst_phy_rx_n in a frame");
+      control_port::check_errors(32'(1) << ERR_PHY_RESET, FRAME_ERRORS | (32'(1) << ERR_NAK), "rst_phy_rx_n in a frame");
+    end
+
+    // rst_mc_n at each mc_clk cycle of a frame and of a write data transfer
+    for (int offset = 0; offset < 4; offset++) begin
+      random_traffic(60, 40, 300);
+      if (offset < 3) begin
+        while (!(tx_valid && tx_start)) @(negedge phy_tx_clk);
+        repeat (offset) @(posedge mc_clk);
+      end else begin
+        while (!(sch_wr_ready && sch_wr_valid)) @(negedge mc_clk);
+      end
+      #(0.1);
+      rst_mc_n = 0;
+      model.forget_all();
+      repeat (4) @(posedge mc_clk);
+      #(0.1 + 0.1 * offset);
+      rst_mc_n = 1;
+      wait_link_up(20000, "rst_mc_n offset");
+      drain(20000, "rst_mc_n offset");
+    end
+    control_port::read(REG_ERROR, prior);
+    control_port::write(REG_ERROR, 32'hFFFF_FFFF, 4'hF);
+
+    // rst_cfg_n in each phase of an AXI access, on both mc_clk phases
+    for (int phase = 0; phase < 6; phase++) begin
+      logic [31:0] value;
+      fork
+        begin
+          if (phase % 3 == 2) control_port::read(REG_ID, value);
+          else control_port::write(REG_IRQ_ENABLE, 32'h1FFF, 4'hF);
+        end
+        begin
+          @(posedge cfg_clk);
+          repeat (phase % 3) @(posedge cfg_clk);
+          if (phase >= 3) @(posedge mc_clk);
+          #(0.1);
+          rst_cfg_n = 0;
+          repeat (4) @(posedge cfg_clk);
+          #(0.1);
+          rst_cfg_n = 1;
+        end
+      join
+      wait (!control_port::request);
+      control_port::read(REG_ID, value);
+      if (value != 32'hB15E_0100) fail($sformatf("first read after rst_cfg_n phase %0d gave %h", phase, value));
+      control_port::expect_value(REG_IRQ_ENABLE, 32'h600, 32'h1FFF, "IRQ_ENABLE after rst_cfg_n in an access");
+    end
+    drain(20000, "reset offsets end");
+  endtask
+
+  // Finding: one-sided resets with the transmit FIFO full, and rx_trained falling in each beat
+  task automatic test_fifo_resets();
+    int syncs;
+    int prior;
+    bring_up();
+    for (int which = 0; which < 3; which++) begin
+      // The slow phy_tx_clk lets the framer fill the transmit FIFO
+      random_traffic(100, 40, 600);
+      control_port::recoveries(prior);
+      syncs = model.syncs;
+      case (which)
+        0: reset_pulse(2, 4);
+        1: reset_pulse(3, 4);
+        default: reset_pulse(0, 4);
+      endcase
+      if (which < 2) begin
+        wait_sync(syncs, 20000, "reset with the FIFO full");
+        wait_normal(20000, "reset with the FIFO full");
+        mc_wait(64);
+        control_port::expect_recoveries(prior, 1, "reset with the FIFO full");
+        control_port::check_errors(32'(1) << ERR_PHY_RESET, FRAME_ERRORS | (32'(1) << ERR_NAK), "reset with the FIFO full");
+      end else begin
+        wait_link_up(20000, "rst_mc_n with the FIFO full");
+        control_port::read(REG_ERROR, prior);
+        control_port::write(REG_ERROR, 32'hFFFF_FFFF, 4'hF);
+      end
+      drain(30000, "reset with the FIFO full");
+    end
+
+    for (int beat = 0; beat < 3; beat++) begin
+      random_traffic(80, 60, 400);
+      control_port::recoveries(prior);
+      syncs = model.syncs;
+      dimm.drop_trained_cycles = 10 + 10 * beat;
+      dimm.drop_trained_beat = beat;
+      wait_sync(syncs, 20000, "rx_trained falling in a frame");
+      wait_normal(20000, "rx_trained falling in a frame");
+      mc_wait(64);
+      control_port::expect_recoveries(prior, 1, "rx_trained falling in a frame");
+      control_port::check_errors(32'(1) << ERR_TRAINED, FRAME_ERRORS, "rx_trained falling in a frame");
+    end
+    drain(30000, "FIFO resets end");
+  endtask
+
+  // Top level sequence
+  initial begin
+    int value;
+    if ($value$plusargs("test=%s", test_name)) ;
+    if ($value$plusargs("seed=%d", value)) seed = value;
+    if ($value$plusargs("period_ns=%f", mc_period)) ;
+    if ($test$plusargs("trace")) trace = 1;
+    random_state = 64'h5EED_0000_0000_0001 ^ (64'(seed) * 64'hD6E8_FEB8_6659_FD93);
+    void'(random32());
+    tx_offset = random_below(1280) / 1000.0;
+    rx_offset = random_below(1280) / 1000.0;
+    noc_offset = random_below(1000) / 1000.0;
+    if (test_name == "fifo_resets") tx_period = 2.56;
+    dimm.tx_period = tx_period;
+    sched.seed(seed);
+    clocks_ready = 1;
+    self_test();
+    case (test_name)
+      "workload": test_workload();
+      "errors": test_errors();
+      "window": test_window();
+      "registers": test_registers();
+      "persistent": test_persistent();
+      "sequence_window": test_sequence_window();
+      "long_trip": test_long_trip();
+      "replay_errors": test_replay_errors();
+      "resets": test_resets();
+      "reset_offsets": test_reset_offsets();
+      "fifo_resets": test_fifo_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // A run stops once it has failed often enough
+  initial begin
+    wait (distinct_failures >= failure_limit);
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    wait (clocks_ready);
+    #(watchdog_ns);
+    fail($sformatf("watchdog after %0.0f ns in test %s", watchdog_ns, test_name));
+    finish_run();
+  end
+
+endmodule
