@@ -556,7 +556,9 @@ Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Each
 domain's clock passes through a ``clock_mux`` at its root that selects
 ``scan_clk`` when ``scan_mode`` is 1. The ``func`` mode holds ``scan_mode`` at
 0. The ``shift`` mode holds ``scan_mode`` and ``scan_en`` at 1 and times every
-domain on ``scan_clk``.
+domain on ``scan_clk``. In ``shift`` the chain ports have a quarter of the
+``scan_clk`` period each way (0.1 ns minimum, 2.5 ns maximum), and the
+functional ports 5 ns both ways, because nothing samples them while shifting.
 
 Because cfg_clk is a divided copy of mc_clk, registers cross between the two
 directly. A one-cycle event in mc_clk that the CSR block must see is stretched

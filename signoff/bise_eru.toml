@@ -1,0 +1,83 @@
+include = "signoff/bise_eru.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Macros, with our own behavioural models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after synthesis"
+
+# Boundary cells
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Shift mode: chains at a quarter of the scan_clk period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.1, 2.5]
+output_ns = [0.1, 2.5]
+
+# Shift mode: functional ports are not sampled while shifting
+[[timing.port]]
+name = ["sch_*", "rx_*", "tx_*", "axi_*", "cfg_irq", "pass_*"]
+modes = ["shift"]
+input_ns = [5.0, 5.0]
+output_ns = [5.0, 5.0]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_fifo.write_gray[*]_reg", "u_tx_fifo.read_gray[*]_reg", "u_rx_fifo.write_gray[*]_reg", "u_rx_fifo.read_gray[*]_reg"]
+reason = "Gray-coded link FIFO pointers through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_fifo.u_write_clear.*_reg", "u_tx_fifo.u_read_clear.*_reg", "u_rx_fifo.u_write_clear.*_reg", "u_rx_fifo.u_read_clear.*_reg"]
+reason = "request, cause and acknowledge levels of the FIFO clear handshake, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_phy_rx_port.trained_reg", "u_recovery_sequencer.retrain_request_reg"]
+reason = "rx_trained and the retrain request are levels that last many cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.start_bits[*]_reg", "u_rx_fifo.start_bits[*]_reg"]
+reason = "an entry's start bit is written before the write pointer that lets the read side use it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_mc_n", "rst_cfg_n", "rst_phy_tx_n", "rst_phy_rx_n", "rst_noc_n"]
+reason = "each reset enters its own two-flop synchronizer"
