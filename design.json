@@ -109,7 +109,8 @@
       "+test=replay_errors +seed=8",
       "+test=resets +seed=9",
       "+test=reset_offsets +seed=10",
-      "+test=fifo_resets +seed=11"
+      "+test=fifo_resets +seed=11",
+      "+test=model_cases +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,5 +1,5 @@
 # Testbench build and runs in Verilator, with the files and runs that design.json lists
-BENCH_DIR := build/bench
+BENCH_DIR ?= build/bench
 BENCH_JOBS ?= 4
 BENCH_PERIOD := 1.25
 

@@ -137,7 +137,6 @@ module bise_eru_checks (
   int     tx_first_cycle = 0;
   int     tx_expect = -1;
   int     tx_frames = 0;
-  int     tx_truncated = 0;
   bit     tx_relaxed = 0;
   bit     record_tx = 0;
   int     tx_first [$];
@@ -216,21 +215,44 @@ module bise_eru_checks (
     end
   endfunction
 
+  // Only rst_mc_n or rst_phy_tx_n may cut a frame, and only while asserted or in the few cycles its
+  // synchronizer and the FIFO clear handshake take after the release. The link must then be retrained
+  // before the next frame starts.
+  localparam int CUT_AFTER_MC_RESET = 6;
+  localparam int CUT_AFTER_TX_RESET = 4;
+  int mc_release_tx_edges = 100;
+  bit tx_cut_pending = 0;
+  int tx_cuts = 0;
+
+  always @(posedge phy_tx_clk) begin
+    if (!rst_mc_n) mc_release_tx_edges = 0;
+    else mc_release_tx_edges++;
+  end
+
+  function automatic bit cut_allowed();
+    return !rst_mc_n || mc_release_tx_edges <= CUT_AFTER_MC_RESET || !rst_phy_tx_n ||
+           tx_release_edges <= CUT_AFTER_TX_RESET;
+  endfunction
+
   always @(negedge phy_tx_clk) begin
     if (tx_retrain && !tx_retrain_seen) begin
       tx_retrain_rises++;
       tx_retrain_rise_mc = bise_eru_tb.mc_cycle;
     end
     tx_retrain_seen = tx_retrain;
-    if (!enabled) begin
-      tx_beat = 0;
-    end else if (!rst_phy_tx_n || tx_release_edges < 2) begin
-      if (tx_reset_edges >= 3 && tx_valid) fail("tx_valid high during rst_phy_tx_n");
-      if (tx_beat != 0) tx_truncated++;
-      tx_beat = 0;
+    if (tx_retrain) tx_cut_pending = 0;
+    if (!rst_phy_tx_n || tx_release_edges < 2) begin
       tx_expect = -1;
       tx_relaxed = 1;
+    end
+    if (!enabled) begin
+      tx_beat = 0;
     end else if (tx_valid) begin
+      if (tx_reset_edges >= 3) fail("tx_valid high during rst_phy_tx_n");
+      if (tx_start && tx_cut_pending) begin
+        fail("tx frame started after a cut frame with no retrain between");
+        tx_cut_pending = 0;
+      end
       if (tx_start && tx_beat != 0) begin
         fail($sformatf("tx_start on beat %0d of a frame", tx_beat));
         tx_beat = 0;
@@ -251,10 +273,12 @@ module bise_eru_checks (
         end
       end
     end else if (tx_beat != 0) begin
-      if (mc_reset_edges > 0 || mc_release_edges < 64)
-        fail($sformatf("tx frame cut after beat %0d around rst_mc_n", tx_beat));
-      else
+      if (cut_allowed()) begin
+        tx_cuts++;
+        tx_cut_pending = 1;
+      end else begin
         fail($sformatf("tx frame not contiguous, tx_valid low on beat %0d", tx_beat));
+      end
       tx_beat = 0;
     end
   end
@@ -288,6 +312,8 @@ module bise_eru_checks (
   logic [575:0] pass_history [4];
   logic [63:0]  pass_random = 64'h1234_5678_9ABC_DEF1;
   int           pass_checked = 0;
+  bit           pass_fixed = 0;
+  logic [575:0] pass_value = '0;
 
   initial begin
     pass_in = '0;
@@ -312,7 +338,7 @@ module bise_eru_checks (
     end
     pass_history[1] = pass_history[0];
     pass_history[0] = next;
-    pass_in <= next;
+    pass_in <= pass_fixed ? pass_value : next;
   end
 
 endmodule

@@ -59,7 +59,22 @@ module bise_eru_dimm (
   int write_status_errors [256];
   int write_drops [256];
   int write_extra_delay = 0;
+  int write_delay_step = 0;
   bit hold_responses = 0;
+
+  // Directed-case hooks
+  bit line_status_errors [logic [45:0]];
+  int drop_before_sync_ack = 0;
+  int drop_timer_rx = -1;
+  bit stale_ack_on_sync = 0;
+  bit stale_reads_on_sync = 0;
+  int write_grant_delay = -1;
+  int write_grant_timer = -1;
+  bit stale_ack_released = 0;
+  bit stale_reads_released = 0;
+  int stale_sync_acks = 0;
+  int double_completions = 0;
+  int stale_responses = 0;
 
   // Upstream queues, due times in ns
   logic [7:0]   read_queue_tag [$];
@@ -171,14 +186,34 @@ module bise_eru_dimm (
     end
     flush_upstream();
     hold_responses = 0;
+    stale_ack_released = 0;
+    stale_reads_released = 0;
     ignoring = 0;
     down_expect = 8'd1;
     command_credits = COMMAND_CREDITS;
     write_credits = WRITE_CREDITS;
+    write_grant_timer = -1;
     sync_ack_pending = 1;
     sync_ack_slot = number;
     sync_ack_due = $realtime + (round_trip - 2) * tx_period;
     syncs_answered++;
+
+    // The link drops before this SYNC_ACK goes out, which then waits for the next SYNC to start. The
+    // drop waits a little, so that a stale SYNC_ACK already on its way reaches the unit in RESYNC.
+    if (drop_before_sync_ack > 0) begin
+      drop_before_sync_ack--;
+      drop_timer_rx = 40;
+      sync_ack_due = $realtime + 1.0e9;
+      stale_ack_on_sync = 1;
+    end
+  endfunction
+
+  // A held read answer goes out now, if the DIMM still has it
+  function automatic void release_read(input logic [7:0] tag);
+    read_extra_delay[tag] = 0;
+    for (int i = 0; i < read_queue_tag.size(); i++) begin
+      if (read_queue_tag[i] == tag) read_queue_due[i] = $realtime;
+    end
   endfunction
 
   function automatic void take_credit(input logic write);
@@ -204,6 +239,7 @@ module bise_eru_dimm (
       return;
     end
     status = 4'd0;
+    if (line_status_errors.exists(command_line(command))) status = 4'd3;
     if (read_status_errors[tag] > 0) begin
       read_status_errors[tag]--;
       status = 4'd3;
@@ -232,6 +268,7 @@ module bise_eru_dimm (
     writes_executed++;
     memory[line] = merge_bytes(line_value(line), data, mask);
     status = 4'd0;
+    if (line_status_errors.exists(line)) status = 4'd5;
     if (write_status_errors[tag] > 0) begin
       write_status_errors[tag]--;
       status = 4'd5;
@@ -239,6 +276,7 @@ module bise_eru_dimm (
     write_queue_tag.push_back(tag);
     write_queue_status.push_back(status);
     write_queue_due.push_back(due + write_extra_delay * tx_period);
+    write_extra_delay += write_delay_step;
   endfunction
 
   function automatic void receive_frame(input frame_t frame);
@@ -256,6 +294,8 @@ module bise_eru_dimm (
       return;
     end
     if (ignoring) return;
+    if (crc_good && parity_good && sync_ack_pending && kind inside {TYPE_READ, TYPE_WRITE})
+      fail("unit sent a command frame after its SYNC before the DIMM sent the SYNC_ACK");
     if (!crc_good || !parity_good || !(kind inside {TYPE_READ, TYPE_WRITE})) begin
       reject("check");
       return;
@@ -319,6 +359,19 @@ module bise_eru_dimm (
       if (tx_start) begin
         if (down_beat != 0) reject("start");
         down_beat = 0;
+        if (beat[3:0] == TYPE_SYNC) begin
+          if (stale_ack_on_sync && sync_ack_pending) begin
+            sync_ack_due = $realtime;
+            stale_ack_on_sync = 0;
+            stale_ack_released = 1;
+          end
+          if (stale_reads_on_sync) begin
+            hold_responses = 0;
+            stale_reads_released = 1;
+            for (int i = 0; i < read_queue_due.size(); i++) read_queue_due[i] = $realtime;
+            stale_reads_on_sync = 0;
+          end
+        end
       end
       if (!tx_start && down_beat == 0) begin
         reject("no start");
@@ -375,8 +428,16 @@ module bise_eru_dimm (
       frame[19:12] = COMMAND_CREDITS;
       frame[27:20] = WRITE_CREDITS;
       frame[95:32] = sync_ack_slot;
+      if (write_grant_delay >= 0) begin
+        frame[27:20] = 8'd0;
+        write_credits = 0;
+        write_grant_timer = write_grant_delay;
+        write_grant_delay = -1;
+      end
       up_sequence = 8'd1;
       sync_ack_pending = 0;
+      if (stale_ack_released) stale_sync_acks++;
+      stale_ack_released = 0;
       up_frame = seal(frame);
       up_good = 1;
       if (sync_ack_fault != FAULT_NONE) begin
@@ -412,7 +473,11 @@ module bise_eru_dimm (
       write_returns += credit_writes.pop_front();
       void'(credit_due.pop_front());
     end
-    if (read_pick < 0 && writes == 0 && commands == 0) return 0;
+    if (write_grant_timer == 0) begin
+      write_returns += WRITE_CREDITS;
+      write_grant_timer = -1;
+    end
+    if (read_pick < 0 && writes == 0 && commands == 0 && write_returns == 0) return 0;
 
     frame[3:0] = TYPE_RESP;
     frame[11:4] = up_sequence;
@@ -421,6 +486,7 @@ module bise_eru_dimm (
     frame[27:20] = write_returns;
     command_credits += commands;
     write_credits += write_returns;
+    if (read_pick >= 0 && stale_reads_released) stale_responses++;
     if (read_pick >= 0) begin
       frame[95:32] = response_slot(KIND_READ, read_queue_status[read_pick], read_queue_tag[read_pick]);
       frame[735:224] = read_queue_data[read_pick];
@@ -429,6 +495,7 @@ module bise_eru_dimm (
       read_queue_status.delete(read_pick);
       read_queue_due.delete(read_pick);
     end
+    if (writes == 2) double_completions++;
     for (int w = 0; w < writes; w++) begin
       frame[96 + 64 * w +: 64] = response_slot(KIND_WRITE, write_queue_status[0], write_queue_tag[0]);
       void'(write_queue_tag.pop_front());
@@ -511,8 +578,19 @@ module bise_eru_dimm (
 
     // A planted loss of training lands on the chosen beat
     next_beat = up_beat;
+    if (write_grant_timer > 0) write_grant_timer--;
+    if (drop_timer_rx > 0) drop_timer_rx--;
+    if (drop_timer_rx == 0) begin
+      drop_timer_rx = -1;
+      drop_trained_beat = 3;
+      drop_trained_cycles = 24;
+    end
     if (drop_trained_beat >= 0 && trained && force_down == 0) begin
-      if (up_beat == 0 && drop_trained_beat == 0) begin
+      if (up_beat == 0 && drop_trained_beat == 3) begin
+        // Between frames, with nothing cut
+        force_down = drop_trained_cycles;
+        drop_trained_beat = -1;
+      end else if (up_beat == 0 && drop_trained_beat == 0) begin
         if (build_frame($realtime)) begin
           up_beat = 0;
           next_beat = 0;

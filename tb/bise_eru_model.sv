@@ -54,6 +54,13 @@ module bise_eru_model (
   int write_failures = 0;
   int commands_sent = 0;
 
+  // Every command frame slot seen at tx_*, by tag, whatever the tag's state
+  int read_tx_seen [256];
+  int write_tx_seen [256];
+
+  // Retirements with an error, in order, as 256 * write + tag
+  int failure_order [$];
+
   // Replay tracking, reset by every SYNC frame
   bit stale = 0;
   int syncs = 0;
@@ -102,6 +109,8 @@ module bise_eru_model (
       write_retired_mc[t] = -1000;
       replay_inflight[t] = 0;
       replay_line[t] = '0;
+      read_tx_seen[t] = 0;
+      write_tx_seen[t] = 0;
     end
   end
 
@@ -237,6 +246,7 @@ module bise_eru_model (
     if (error) begin
       if (!read_may_fail[tag]) fail($sformatf("read tag %0d retired with sch_rd_error", tag));
       read_errors++;
+      failure_order.push_back(int'(tag));
     end else begin
       if (read_must_fail[tag]) fail($sformatf("read tag %0d returned data, expected sch_rd_error", tag));
       if (read_response_mc[tag] < 0) begin
@@ -275,6 +285,7 @@ module bise_eru_model (
         fail($sformatf("write tag %0d reported done with no completion from the DIMM", tag));
       poisoned[command_line(write_command[tag])] = 1;
       write_failures++;
+      failure_order.push_back(256 + int'(tag));
     end else if (write_must_fail[tag]) begin
       fail($sformatf("write tag %0d completed, expected a failure", tag));
     end
@@ -319,6 +330,8 @@ module bise_eru_model (
     write = command_is_write(command);
     tag = command_tag(command);
     commands_sent++;
+    if (write) write_tx_seen[tag]++;
+    else read_tx_seen[tag]++;
     if (stale) return;
 
     // Tag state and contents

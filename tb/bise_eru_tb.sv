@@ -652,8 +652,10 @@ module bise_eru_tb;
     wait_sync(syncs, 20000, what);
     if (cause == CAUSE_TIMEOUT && timeout_tag >= 0) begin
       int elapsed;
+      // tx_retrain rises only after the 32 cycles of QUIESCE, which covers the transmit latency from the
+      // send to the last beat on tx_*, so the count can start at three whole periods
       elapsed = checks.tx_retrain_rise_mc - model.read_sent_mc[timeout_tag];
-      if (elapsed < 3 * timeout_period - 16 || elapsed > 4 * timeout_period + 160)
+      if (elapsed < 3 * timeout_period || elapsed > 4 * timeout_period + 160)
         fail($sformatf("timeout of read tag %0d after %0d cycles, TIMEOUT %0d", timeout_tag, elapsed,
                        timeout_period));
       timeout_tag = -1;
@@ -823,9 +825,15 @@ module bise_eru_tb;
     // Timeout with a short TIMEOUT, under light traffic
     sched.rate = 8;
     timeout_period = 128;
+    // A new TIMEOUT takes effect at the next tick of the old period, so one old period passes first
     control_port::write(REG_TIMEOUT, 32'd128, 4'hF);
-    mc_wait(400);
-    error_case(CAUSE_TIMEOUT, 1);
+    mc_wait(2048 + 400);
+
+    // Several sends at random points of the prescaler period
+    for (int i = 0; i < 4; i++) begin
+      error_case(CAUSE_TIMEOUT, 1);
+      mc_wait(random_below(300));
+    end
     drain(6000, "after the timeout");
     timeout_period = 2048;
     control_port::write(REG_TIMEOUT, 32'd2048, 4'hF);
@@ -969,6 +977,65 @@ module bise_eru_tb;
     dimm.write_extra_delay = 0;
     drain(20000, "window random drain");
     control_port::check_errors(32'h0, 32'(1) << ERR_SEQUENCE, "window");
+
+    // Every window entry in use: as many replayed writes as entries complete one by one, and a live read
+    // of each one's line waits for exactly that completion
+    dimm.hold_responses = 1;
+    for (int i = 0; i < model.window_depth; i++) sched.push_write(sched.pool_line(3200 + i), '1);
+    while (!sched.idle() || model.unsent() != 0) @(negedge mc_clk);
+    mc_wait(40);
+    syncs = model.syncs;
+    dimm.write_extra_delay = 100;
+    dimm.write_delay_step = 60;
+    control_port::write(REG_CONTROL, 32'h1, 4'hF);
+    for (int i = 0; i < model.window_depth; i++) sched.push_read(sched.pool_line(3200 + i));
+    wait_sync(syncs, 8000, "every window entry");
+    start = mc_cycle;
+    while (model.replay_commands < model.window_depth && mc_cycle - start < 4000) @(negedge mc_clk);
+    mc_wait(20);
+    dimm.write_delay_step = 0;
+    dimm.write_extra_delay = 0;
+    drain(20000, "every window entry");
+
+    // Completions came two to a frame above. With every tag retired, a recovery must replay nothing.
+    if (dimm.double_completions == 0) fail("no frame carried two write completions");
+    begin
+      int sent_before;
+      sent_before = model.commands_sent;
+      syncs = model.syncs;
+      control_port::write(REG_CONTROL, 32'h1, 4'hF);
+      wait_sync(syncs, 8000, "recovery with nothing outstanding");
+      wait_normal(8000, "recovery with nothing outstanding");
+      mc_wait(100);
+      if (model.commands_sent != sent_before)
+        fail($sformatf("%0d commands sent by a recovery with nothing outstanding", model.commands_sent - sent_before));
+    end
+  endtask
+
+  // Scan mode puts every domain on scan_clk, seen here through the pass-through stages. It comes last in
+  // a run, because the switch of the clock muxes is not glitch free.
+  task automatic scan_mode_pass_through();
+    logic [575:0] value;
+    logic [575:0] previous;
+    drain(20000, "before scan mode");
+    checks.enabled = 0;
+    checks.pass_value = '0;
+    checks.pass_fixed = 1;
+    @(negedge scan_clk);
+    scan_mode = 1;
+    repeat (4) @(negedge scan_clk);
+    previous = '0;
+    for (int i = 0; i < 6; i++) begin
+      for (int word = 0; word < 18; word++) value[32 * word +: 32] = random32();
+      checks.pass_value = value;
+      @(negedge scan_clk);
+      if (pass_out !== previous) fail($sformatf("scan mode: pass_out changed after one scan_clk edge (step %0d)", i));
+      @(negedge scan_clk);
+      if (pass_out !== value) fail($sformatf("scan mode: pass_out is not pass_in two scan_clk edges later (step %0d)", i));
+      previous = value;
+    end
+    scan_mode = 0;
+    checks.pass_fixed = 0;
   endtask
 
   task automatic test_registers();
@@ -1114,6 +1181,36 @@ module bise_eru_tb;
 
     random_traffic(30, 50, 500);
     drain(20000, "registers end");
+    scan_mode_pass_through();
+  endtask
+
+  // No tag times out before three periods. With TIMEOUT at 64, every read and write tag is answered
+  // about 175 cycles after its send (transmit latency, T, 50 PHY cycles of delay and the receive path),
+  // against at least 192 for a timeout. Two passes see two phases of the prescaler.
+  task automatic no_early_timeout();
+    string what = "no timeout before three periods";
+    int prior;
+    logic [31:0] value;
+    drain(20000, what);
+    control_port::write(REG_TIMEOUT, 32'd64, 4'hF);
+    mc_wait(2048 + 64);
+    control_port::recoveries(prior);
+    dimm.write_extra_delay = 50;
+    for (int t = 0; t < 256; t++) dimm.read_extra_delay[t] = 50;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < 256; i++) begin
+        sched.push_write(sched.pool_line(7000 + i), '1);
+        sched.push_read(sched.pool_line(7300 + i));
+      end
+      drain(20000, what);
+      mc_wait(32);
+    end
+    dimm.write_extra_delay = 0;
+    for (int t = 0; t < 256; t++) dimm.read_extra_delay[t] = 0;
+    control_port::write(REG_TIMEOUT, 32'h800, 4'hF);
+    control_port::expect_recoveries(prior, 0, what);
+    control_port::read(REG_ERROR, value);
+    if (value[ERR_TIMEOUT]) fail($sformatf("%s: ERROR is %h", what, value));
   endtask
 
   // Reads and writes that fail for good
@@ -1237,6 +1334,7 @@ module bise_eru_tb;
     control_port::write(REG_ERROR, value, 4'hF);
     random_traffic(30, 50, 400);
     drain(20000, "persistent end");
+    no_early_timeout();
   endtask
 
   // Finding: one read held across more than 511 later issues
@@ -1591,6 +1689,649 @@ module bise_eru_tb;
     drain(30000, "FIFO resets end");
   endtask
 
+  // Directed cases from the counterexamples of the protocol models
+
+  task automatic drop_link_between_frames();
+    dimm.drop_trained_cycles = 24;
+    dimm.drop_trained_beat = 3;
+  endtask
+
+  // A new TIMEOUT takes effect at the next tick of the old period, so that period is waited out
+  task automatic set_timeout(input int period);
+    int old_period;
+    old_period = timeout_period;
+    control_port::write(REG_TIMEOUT, 32'(period), 4'hF);
+    timeout_period = period;
+    mc_wait(old_period + 64);
+  endtask
+
+  task automatic wait_returned(input bit write, input logic [7:0] tag, input int timeout, input string what);
+    int start;
+    start = mc_cycle;
+    while ((write ? model.write_outstanding[tag] : model.read_outstanding[tag]) && mc_cycle - start < timeout)
+      @(negedge mc_clk);
+    if (write ? model.write_outstanding[tag] : model.read_outstanding[tag])
+      fail($sformatf("%s: %s tag %0d never returned", what, write ? "write" : "read", tag));
+  endtask
+
+  task automatic wait_issued(input bit write, input logic [7:0] tag, input int timeout, input string what);
+    int start;
+    start = mc_cycle;
+    while (!(write ? model.write_outstanding[tag] : model.read_outstanding[tag]) && mc_cycle - start < timeout)
+      @(negedge mc_clk);
+    if (!(write ? model.write_outstanding[tag] : model.read_outstanding[tag]))
+      fail($sformatf("%s: %s tag %0d never taken", what, write ? "write" : "read", tag));
+  endtask
+
+  task automatic expect_replayed_writes(input int expected, input string what);
+    logic [31:0] value;
+    control_port::read(REG_CREDITS, value);
+    if (int'(value[23:16]) != expected)
+      fail($sformatf("%s: CREDITS shows %0d replayed writes in flight, expected %0d", what, value[23:16], expected));
+  endtask
+
+  task automatic clear_failure_irq();
+    logic [31:0] value;
+    control_port::read(REG_ERROR, value);
+    control_port::write(REG_ERROR, value, 4'hF);
+    mc_wait(8);
+    checks.irq_expected = 0;
+    checks.irq_checked = 1;
+  endtask
+
+  // Scheduler rule: r0 and r1 of a line, then w0 of it, with r1's answer lost to a link drop. The
+  // scheduler holds w0 until r1 returns, so the replayed r1 still reads the old data.
+  task automatic case_scheduler_rule();
+    string what = "scheduler rule";
+    logic [45:0] line;
+    logic [7:0] first_read;
+    logic [7:0] second_read;
+    logic [7:0] write_tag;
+    int prior;
+    int syncs;
+    int start;
+    bit early_write;
+    drain(20000, what);
+    line = sched.pool_line(5000);
+    first_read = sched.next_read_tag;
+    second_read = first_read + 8'd1;
+    write_tag = sched.next_write_tag;
+    dimm.read_extra_delay[second_read] = 100000;
+    control_port::recoveries(prior);
+    syncs = model.syncs;
+    sched.push_read(line);
+    sched.push_read(line);
+    sched.push_write(line, '1);
+    early_write = 0;
+    fork
+      begin
+        start = mc_cycle;
+        while (mc_cycle - start < 6000 && (model.read_outstanding[second_read] || !model.write_outstanding[write_tag])) begin
+          if (model.write_outstanding[write_tag] && model.read_outstanding[second_read]) early_write = 1;
+          @(negedge mc_clk);
+        end
+      end
+    join_none
+
+    // r0 answered, r1 executed with its answer held
+    wait_returned(0, first_read, 2000, what);
+    start = mc_cycle;
+    while (dimm.read_queue_tag.size() == 0 && mc_cycle - start < 2000) @(negedge mc_clk);
+
+    // Time for w0 to reach the DIMM, had it been taken
+    mc_wait(100);
+    if (model.write_outstanding[write_tag]) fail($sformatf("%s: write taken with a read of its line outstanding", what));
+    drop_link_between_frames();
+    wait_sync(syncs, 8000, what);
+    dimm.read_extra_delay[second_read] = 0;
+    wait_returned(0, second_read, 4000, what);
+    wait_returned(1, write_tag, 4000, what);
+    if (early_write) fail($sformatf("%s: write tag %0d taken while read tag %0d of its line was outstanding", what,
+                                    write_tag, second_read));
+
+    // A read behind the write gets the new data
+    sched.push_read(line);
+    drain(4000, what);
+    control_port::expect_recoveries(prior, 1, what);
+    control_port::check_errors(32'(1) << ERR_TRAINED, 32'h0, what);
+  endtask
+
+  // Retry limit: every command to one line gets an error status. Each is replayed exactly once and then
+  // retired with an error.
+  task automatic case_retry_limit();
+    string what = "retry limit";
+    logic [45:0] line;
+    logic [7:0] tag;
+    logic [31:0] value;
+    int prior;
+    int errors_before;
+    int failed_before;
+    drain(20000, what);
+    line = sched.pool_line(5100);
+    dimm.line_status_errors[line] = 1;
+    checks.irq_checked = 0;
+
+    tag = sched.next_read_tag;
+    model.read_may_fail[tag] = 1;
+    model.read_must_fail[tag] = 1;
+    errors_before = model.read_errors;
+    control_port::recoveries(prior);
+    sched.push_read(line);
+    wait_issued(0, tag, 2000, what);
+    wait_returned(0, tag, 8000, what);
+    mc_wait(40);
+    control_port::expect_recoveries(prior, 1, {what, ", read"});
+    if (model.read_errors != errors_before + 1) fail($sformatf("%s: read not retired with sch_rd_error", what));
+    control_port::check_errors((32'(1) << ERR_STATUS) | (32'(1) << ERR_READ_FAILED), 32'h0, {what, ", read"});
+    mc_wait(8);
+
+    tag = sched.next_write_tag;
+    model.write_may_fail[tag] = 1;
+    model.write_must_fail[tag] = 1;
+    control_port::read(REG_FAILED_WRITE, value);
+    failed_before = int'(value[15:8]);
+    control_port::recoveries(prior);
+    sched.push_write(line, '1);
+    wait_issued(1, tag, 2000, what);
+    wait_returned(1, tag, 8000, what);
+    mc_wait(40);
+    control_port::expect_recoveries(prior, 1, {what, ", write"});
+    control_port::expect_value(REG_FAILED_WRITE, {16'h0, 8'(failed_before + 1), tag}, 32'hFFFF, {what, ", write"});
+    if (cfg_irq !== 1'b1) fail($sformatf("%s: cfg_irq low after a failed write", what));
+    control_port::read(REG_ERROR, value);
+    if (value != ((32'(1) << ERR_STATUS) | (32'(1) << ERR_WRITE_FAILED)))
+      fail($sformatf("%s: ERROR is %h after the failed write", what, value));
+    clear_failure_irq();
+    dimm.line_status_errors.delete(line);
+  endtask
+
+  // Recovery clears the window: w0, w1 and a read, a link drop, then a second drop once the replayed w0
+  // has gone out. The in-flight count must follow the replayed writes actually outstanding.
+  task automatic case_window_clear();
+    string what = "window cleared by recovery";
+    logic [7:0] first_write;
+    logic [7:0] second_write;
+    logic [7:0] read_tag;
+    logic [31:0] value;
+    int prior;
+    int syncs;
+    int start;
+    int held_seen;
+    drain(20000, what);
+    first_write = sched.next_write_tag;
+    second_write = first_write + 8'd1;
+    read_tag = sched.next_read_tag;
+    dimm.hold_responses = 1;
+    dimm.write_extra_delay = 400;
+    control_port::recoveries(prior);
+    syncs = model.syncs;
+    sched.push_write(sched.pool_line(5200), '1);
+    sched.push_write(sched.pool_line(5201), '1);
+    sched.push_read(sched.pool_line(5202));
+    start = mc_cycle;
+    while ((!sched.idle() || model.unsent() != 0) && mc_cycle - start < 2000) @(negedge mc_clk);
+    mc_wait(20);
+    drop_link_between_frames();
+    wait_sync(syncs, 8000, what);
+
+    // Second drop just after the replayed w0 frame
+    start = mc_cycle;
+    while (model.write_sends[first_write] < 2 && mc_cycle - start < 4000) @(negedge mc_clk);
+    if (model.write_sends[first_write] < 2) fail($sformatf("%s: w0 never replayed", what));
+    drop_link_between_frames();
+    wait_sync(syncs + 1, 8000, what);
+    expect_replayed_writes(0, {what, ", in RESYNC"});
+
+    // Second replay, with the completions late
+    start = mc_cycle;
+    while ((model.write_sends[first_write] < 3 || model.write_sends[second_write] < 2) && mc_cycle - start < 4000)
+      @(negedge mc_clk);
+    mc_wait(30);
+    if (model.replay_inflight_count() != 2)
+      fail($sformatf("%s: %0d replayed writes in flight, expected both", what, model.replay_inflight_count()));
+    expect_replayed_writes(model.replay_inflight_count(), {what, ", after the replay"});
+
+    // Live reads: one of another line goes out, one of w0's line waits for w0
+    sched.push_read(sched.pool_line(5203));
+    sched.push_read(sched.pool_line(5200));
+    held_seen = 0;
+    start = mc_cycle;
+    while (model.write_outstanding[first_write] && mc_cycle - start < 4000) begin
+      control_port::read(REG_STATUS, value);
+      if (value[3]) held_seen++;
+      mc_wait(8);
+    end
+    if (held_seen == 0) fail($sformatf("%s: STATUS never showed the read of w0's line held", what));
+    if (model.live_reads_after_sync == 0) fail($sformatf("%s: no live read went out with w0 in flight", what));
+    dimm.write_extra_delay = 0;
+    drain(4000, what);
+    expect_replayed_writes(0, {what, ", at the end"});
+    control_port::expect_recoveries(prior, 2, what);
+    control_port::check_errors(32'(1) << ERR_TRAINED, 32'h0, what);
+  endtask
+
+  // The window releases on an error retirement: w0 lost once, timed out, and answered with an error
+  // status after the replay. Its entry must leave, so a read of its line goes out.
+  task automatic case_window_error_release();
+    string what = "window released by an error retirement";
+    logic [45:0] line;
+    logic [7:0] tag;
+    logic [7:0] read_tag;
+    int prior;
+    int syncs;
+    drain(20000, what);
+    set_timeout(128);
+    line = sched.pool_line(5300);
+    tag = sched.next_write_tag;
+    read_tag = sched.next_read_tag;
+    dimm.write_drops[tag] = 1;
+    dimm.write_status_errors[tag] = 1;
+    model.write_may_fail[tag] = 1;
+    model.write_must_fail[tag] = 1;
+    checks.irq_checked = 0;
+    control_port::recoveries(prior);
+    syncs = model.syncs;
+    sched.push_write(line, '1);
+    wait_sync(syncs, 4000, what);
+    sched.push_read(line);
+    wait_returned(1, tag, 4000, what);
+    mc_wait(20);
+    expect_replayed_writes(0, what);
+    wait_returned(0, read_tag, 4000, what);
+    mc_wait(20);
+    control_port::expect_recoveries(prior, 1, what);
+    control_port::expect_value(REG_FAILED_WRITE, 32'(tag), 32'hFF, what);
+    control_port::read(REG_ERROR, prior);
+    if (prior != ((32'(1) << ERR_TIMEOUT) | (32'(1) << ERR_STATUS) | (32'(1) << ERR_WRITE_FAILED)))
+      fail($sformatf("%s: ERROR is %h", what, prior));
+    clear_failure_irq();
+    set_timeout(2048);
+  endtask
+
+  // Stale responses in RESYNC: a read's answer held over a link drop goes out after the link is up and
+  // before the DIMM has the SYNC. It is discarded with no ERROR bit and no second recovery.
+  task automatic case_stale_response();
+    string what = "stale response in RESYNC";
+    logic [7:0] tag;
+    int prior;
+    int syncs;
+    int start;
+    int sends;
+    drain(20000, what);
+    tag = sched.next_read_tag;
+    dimm.hold_responses = 1;
+    sched.push_read(sched.pool_line(5400));
+    start = mc_cycle;
+    while (model.read_sends[tag] == 0 && mc_cycle - start < 2000) @(negedge mc_clk);
+    mc_wait(20);
+    control_port::recoveries(prior);
+    syncs = model.syncs;
+    dimm.stale_reads_on_sync = 1;
+    drop_link_between_frames();
+    wait_sync(syncs, 8000, what);
+    wait_returned(0, tag, 4000, what);
+    sends = model.read_sends[tag];
+    if (dimm.stale_responses != 1) fail($sformatf("%s: the held answer did not go out before the SYNC", what));
+    if (sends != 2) fail($sformatf("%s: read returned after %0d sends, expected its replay", what, sends));
+    wait_normal(4000, what);
+    mc_wait(40);
+    control_port::expect_recoveries(prior, 1, what);
+    control_port::check_errors(32'(1) << ERR_TRAINED, 32'h0, what);
+  endtask
+
+  // SYNC_ACK without its SYNC: twice the link drops after the DIMM has a SYNC and before its SYNC_ACK,
+  // which then arrives in the next RESYNC. Only the SYNC_ACK with the current slot 0 counts.
+  bit credits_polling = 0;
+  int credits_max_commands = 0;
+  int credits_max_writes = 0;
+
+  task automatic credits_poller();
+    logic [31:0] value;
+    while (credits_polling) begin
+      control_port::read(REG_CREDITS, value);
+      if (int'(value[7:0]) > credits_max_commands) credits_max_commands = int'(value[7:0]);
+      if (int'(value[15:8]) > credits_max_writes) credits_max_writes = int'(value[15:8]);
+      mc_wait(4);
+    end
+  endtask
+
+  task automatic case_sync_ack_echo();
+    string what = "SYNC_ACK without its SYNC";
+    logic [45:0] failing;
+    logic [7:0] failing_tag;
+    logic [7:0] good_tag;
+    int prior;
+    drain(20000, what);
+    failing = sched.pool_line(5500);
+    dimm.line_status_errors[failing] = 1;
+    failing_tag = sched.next_read_tag;
+    good_tag = failing_tag + 8'd1;
+    model.read_may_fail[failing_tag] = 1;
+    model.read_must_fail[failing_tag] = 1;
+    checks.irq_checked = 0;
+    control_port::recoveries(prior);
+    dimm.drop_before_sync_ack = 2;
+    dimm.stale_sync_acks = 0;
+    credits_polling = 1;
+    credits_max_commands = 0;
+    credits_max_writes = 0;
+    fork
+      credits_poller();
+    join_none
+    sched.push_read(failing);
+    sched.push_read(sched.pool_line(5501));
+    wait_issued(0, good_tag, 2000, what);
+    wait_returned(0, failing_tag, 20000, what);
+    wait_returned(0, good_tag, 4000, what);
+    credits_polling = 0;
+    mc_wait(40);
+    if (dimm.stale_sync_acks != 2) fail($sformatf("%s: %0d stale SYNC_ACK frames sent, expected 2", what,
+                                                  dimm.stale_sync_acks));
+    if (credits_max_commands > COMMAND_CREDITS || credits_max_writes > WRITE_CREDITS)
+      fail($sformatf("%s: CREDITS reached %0d and %0d", what, credits_max_commands, credits_max_writes));
+    control_port::expect_recoveries(prior, 3, what);
+    control_port::expect_value(REG_CREDITS, 32'h0000_80FF, 32'hFF_FFFF, {what, ", CREDITS when idle"});
+    control_port::read(REG_ERROR, prior);
+    if (prior != ((32'(1) << ERR_STATUS) | (32'(1) << ERR_TRAINED) | (32'(1) << ERR_READ_FAILED)))
+      fail($sformatf("%s: ERROR is %h", what, prior));
+    clear_failure_irq();
+    dimm.line_status_errors.delete(failing);
+  endtask
+
+  // Early timeout: a read times out twice while the DIMM holds its answer, from TIMEOUT at 1 up until the
+  // replay reaches the DIMM before the second timeout. Once the tag comes round again on another line,
+  // the held answer is released, and it must never be taken for the new read.
+  task automatic case_early_timeout();
+    string what = "early timeout";
+    logic [7:0] tag;
+    logic [31:0] value;
+    int prior;
+    bit held;
+    drain(20000, what);
+    held = 0;
+    for (int period = 1; period <= 8 && !held; period++) begin
+      set_timeout(period);
+      tag = sched.next_read_tag;
+      dimm.read_extra_delay[tag] = 1000000;
+      model.read_may_fail[tag] = 1;
+      model.read_must_fail[tag] = 1;
+      checks.irq_checked = 0;
+      control_port::recoveries(prior);
+      sched.push_read(sched.pool_line(5600 + period));
+      wait_issued(0, tag, 2000, what);
+      wait_returned(0, tag, 8000, what);
+      held = model.read_sends[tag] >= 2;
+      if (held) begin
+        $display("%s: replayed read reached the DIMM with TIMEOUT at %0d", what, period);
+        control_port::write(REG_TIMEOUT, 32'd2048, 4'hF);
+        timeout_period = 2048;
+
+        // Round-robin order brings the tag back after 255 other reads
+        for (int i = 0; i < 255; i++) sched.push_read(sched.pool_line(5700 + i));
+        sched.push_read(sched.pool_line(5690));
+        wait_issued(0, tag, 8000, what);
+        dimm.release_read(tag);
+      end
+      drain(8000, what);
+      mc_wait(20);
+      dimm.read_extra_delay[tag] = 0;
+      control_port::expect_recoveries(prior, 2, what);
+      control_port::read(REG_ERROR, value);
+      if (value != ((32'(1) << ERR_TIMEOUT) | (32'(1) << ERR_READ_FAILED)))
+        fail($sformatf("%s: ERROR is %h", what, value));
+      clear_failure_irq();
+    end
+    if (!held) fail($sformatf("%s: the replayed read never reached the DIMM before its second timeout", what));
+    set_timeout(2048);
+  endtask
+
+  // Issue stall with a write: w0's completion is lost while later commands issue and complete, up to
+  // the issue 512 ahead of w0. The port must stall there, and a replay must start with w0.
+  task automatic case_issue_stall();
+    string what = "issue stall behind a write";
+    logic [7:0] tag;
+    int held_index;
+    int start;
+    int prior;
+    int syncs;
+    drain(20000, what);
+    tag = sched.next_write_tag;
+    dimm.write_drops[tag] = 1;
+    sched.push_write(sched.pool_line(5800), '1);
+    wait_issued(1, tag, 2000, what);
+    held_index = model.write_index[tag];
+    sched.rate = 100;
+    sched.read_percent = 70;
+    start = mc_cycle;
+    while (model.issued - held_index < 512 && mc_cycle - start < 5000) @(negedge mc_clk);
+    if (model.issued - held_index != 512)
+      fail($sformatf("%s: %0d issues after w0, expected 512", what, model.issued - held_index));
+    start = mc_cycle;
+    while (mc_cycle - start < 300) begin
+      @(negedge mc_clk);
+      if (sch_cmd_ready) begin
+        fail($sformatf("%s: sch_cmd_ready high with the next issue 512 ahead of w0", what));
+        break;
+      end
+    end
+    if (model.issued - held_index != 512) fail($sformatf("%s: command taken 512 ahead of w0", what));
+    if (!sched.presented) fail($sformatf("%s: scheduler had nothing waiting at the stall", what));
+
+    // The replay must start with w0 and keep issue order
+    control_port::recoveries(prior);
+    syncs = model.syncs;
+    dimm.send_nak();
+    wait_sync(syncs, 8000, what);
+    start = mc_cycle;
+    while (model.replay_first_index < 0 && mc_cycle - start < 4000) @(negedge mc_clk);
+    if (model.replay_first_index != held_index)
+      fail($sformatf("%s: replay started with command %0d, not w0 (%0d)", what, model.replay_first_index, held_index));
+    wait_normal(8000, what);
+    drain(20000, what);
+    control_port::expect_recoveries(prior, 1, what);
+    control_port::check_errors(32'(1) << ERR_NAK, 32'(1) << ERR_SEQUENCE, what);
+  endtask
+
+  // Timeout in the cycle of a replay send: w0 times out once and then waits in the replay for a write
+  // credit, which a frame after the SYNC_ACK grants. A staircase on that delay settles where the send
+  // meets the second timeout. A w0 that is sent must complete, and one retired with an error must never
+  // reach tx_*.
+  task automatic case_send_beats_timeout();
+    string what = "timeout in the cycle of a replay send";
+    logic [7:0] tag;
+    int delay;
+    int step;
+    int prior;
+    int syncs;
+    int failures_before;
+    bit replayed;
+    bit failed;
+    bit last_replayed;
+    int replayed_count;
+    int retired_count;
+    drain(20000, what);
+    set_timeout(64);
+    delay = 230;
+    step = 16;
+    replayed_count = 0;
+    retired_count = 0;
+    for (int attempt = 0; attempt < 24; attempt++) begin
+      tag = sched.next_write_tag;
+      dimm.write_drops[tag] = 1;
+      model.write_may_fail[tag] = 1;
+      checks.irq_checked = 0;
+      control_port::recoveries(prior);
+      syncs = model.syncs;
+      failures_before = model.write_failures;
+      model.write_tx_seen[tag] = 0;
+      sched.push_write(sched.pool_line(5900 + attempt), '1);
+      wait_issued(1, tag, 2000, what);
+      dimm.write_grant_delay = delay;
+      wait_sync(syncs, 4000, what);
+      wait_returned(1, tag, 4000, what);
+      mc_wait(40);
+      replayed = model.write_tx_seen[tag] >= 2;
+      failed = model.write_failures != failures_before;
+      if (replayed && failed)
+        fail($sformatf("%s: write tag %0d replayed and also retired with an error (delay %0d)", what, tag, delay));
+      if (!replayed && !failed) fail($sformatf("%s: write tag %0d completed without a replay", what, tag));
+      wait_normal(8000, what);
+      mc_wait(40);
+      control_port::expect_recoveries(prior, replayed ? 1 : 2, what);
+      control_port::check_errors(32'(1) << ERR_TIMEOUT, replayed ? 32'h0 : 32'(1) << ERR_WRITE_FAILED, what);
+      clear_failure_irq();
+      dimm.write_grant_delay = -1;
+      if (replayed) replayed_count++;
+      else retired_count++;
+      if (attempt > 0 && replayed != last_replayed && step > 1) step = step / 2;
+      last_replayed = replayed;
+      delay = replayed ? delay + step : delay - step;
+    end
+    $display("%s: %0d attempts replayed, %0d retired, delay settled at %0d", what, replayed_count, retired_count, delay);
+    if (replayed_count < 4 || retired_count < 4)
+      fail($sformatf("%s: the grant delay never settled on the timeout (%0d replayed, %0d retired)", what,
+                     replayed_count, retired_count));
+    set_timeout(2048);
+  endtask
+
+  // Several tags time out together and are never answered. Each is handled alone, lowest tag first and
+  // reads before writes, and every handling starts a recovery, so each tag is retired with an error
+  // after its second timeout, in that order. Run from a fresh start, where the tags begin at 0.
+  task automatic case_timeout_order();
+    string what = "timeouts in tag order";
+    int prior;
+    int expected [$];
+    drain(20000, what);
+    if (sched.next_read_tag != 0 || sched.next_write_tag != 0) fail($sformatf("%s: tags do not start at 0", what));
+    set_timeout(32);
+    checks.irq_checked = 0;
+    control_port::recoveries(prior);
+    model.failure_order.delete();
+    for (int i = 0; i < 4; i++) begin
+      dimm.write_drops[i] = 1000;
+      model.write_may_fail[i] = 1;
+      model.write_must_fail[i] = 1;
+      sched.push_write(sched.pool_line(4900 + i), '1);
+    end
+    for (int i = 0; i < 6; i++) begin
+      dimm.read_drops[i] = 1000;
+      model.read_may_fail[i] = 1;
+      model.read_must_fail[i] = 1;
+      sched.push_read(sched.pool_line(4910 + i));
+      expected.push_back(i);
+    end
+    for (int i = 0; i < 4; i++) expected.push_back(256 + i);
+    drain(20000, what);
+    for (int i = 0; i < 6; i++) dimm.read_drops[i] = 0;
+    for (int i = 0; i < 4; i++) dimm.write_drops[i] = 0;
+    if (model.failure_order != expected) begin
+      string order = "";
+      foreach (model.failure_order[i])
+        order = {order, $sformatf(" %s%0d", model.failure_order[i] >= 256 ? "w" : "r", model.failure_order[i] % 256)};
+      fail($sformatf("%s: tags retired with errors in the order%s", what, order));
+    end
+    wait_normal(4000, what);
+    mc_wait(20);
+    control_port::expect_recoveries(prior, 20, what);
+    control_port::read(REG_ERROR, prior);
+    if (prior != ((32'(1) << ERR_TIMEOUT) | (32'(1) << ERR_READ_FAILED) | (32'(1) << ERR_WRITE_FAILED)))
+      fail($sformatf("%s: ERROR is %h", what, prior));
+    clear_failure_irq();
+    set_timeout(2048);
+  endtask
+
+  // A response in the receive pipeline beats its tag's timeout. After a primer read's timeout the
+  // replay sends w_b and r_a in one frame, r_a is answered late by a delay that a staircase settles onto
+  // its second timeout, and w_b is dropped again. Either r_a returns and w_b times out, or r_a times out
+  // first, and both return after one more recovery.
+  task automatic case_response_beats_timeout();
+    string what = "response against its timeout";
+    logic [7:0] primer;
+    logic [7:0] late;
+    logic [7:0] dropped;
+    int delay;
+    int step;
+    int prior;
+    int start;
+    bit answered;
+    bit last_answered;
+    int answered_count;
+    int struck_count;
+    drain(20000, what);
+    set_timeout(48);
+    delay = 60;
+    step = 16;
+    answered_count = 0;
+    struck_count = 0;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      // The two reads must not wrap, so that the primer is the lower
+      if (sched.next_read_tag == 8'd255) begin
+        sched.push_read(sched.pool_line(6100));
+        drain(4000, what);
+      end
+      primer = sched.next_read_tag;
+      late = primer + 8'd1;
+      dropped = sched.next_write_tag;
+      dimm.read_drops[primer] = 1;
+      dimm.read_drops[late] = 1;
+      dimm.write_drops[dropped] = 2;
+      control_port::recoveries(prior);
+      sched.push_read(sched.pool_line(6000 + 3 * attempt));
+      sched.push_write(sched.pool_line(6001 + 3 * attempt), '1);
+      sched.push_read(sched.pool_line(6002 + 3 * attempt));
+      wait_issued(0, late, 2000, what);
+
+      // The replay after the primer's timeout carries r_a with its late answer
+      start = mc_cycle;
+      while (model.read_sends[late] < 2 && mc_cycle - start < 4000) begin
+        if (model.read_sends[late] == 1 && dimm.read_drops[late] == 0) dimm.read_extra_delay[late] = delay;
+        @(negedge mc_clk);
+      end
+      mc_wait(8);
+      dimm.read_extra_delay[late] = 0;
+      start = mc_cycle;
+      while ((model.read_outstanding[late] || model.write_outstanding[dropped]) && mc_cycle - start < 3000)
+        @(negedge mc_clk);
+      if (model.read_outstanding[late] || model.write_outstanding[dropped])
+        fail($sformatf("%s: read tag %0d and write tag %0d not both returned (delay %0d)", what, late, dropped, delay));
+      answered = model.read_sends[late] == 2;
+      drain(4000, what);
+      wait_normal(4000, what);
+      mc_wait(20);
+      control_port::expect_recoveries(prior, 2, what);
+      control_port::check_errors(32'(1) << ERR_TIMEOUT, 32'h0, what);
+      if (answered) answered_count++;
+      else struck_count++;
+      if (attempt > 0 && answered != last_answered && step > 1) step = step / 2;
+      last_answered = answered;
+      delay = answered ? delay + step : delay - step;
+      if (delay < 0) delay = 0;
+    end
+    $display("%s: %0d answered in time, %0d timed out, delay settled at %0d", what, answered_count, struck_count, delay);
+    if (answered_count < 3 || struck_count < 3)
+      fail($sformatf("%s: the delay never settled on the timeout (%0d answered, %0d timed out)", what,
+                     answered_count, struck_count));
+    set_timeout(2048);
+  endtask
+
+  task automatic test_model_cases();
+    bring_up();
+    case_timeout_order();
+    random_traffic(40, 50, 300);
+    case_scheduler_rule();
+    case_retry_limit();
+    case_window_clear();
+    case_window_error_release();
+    case_stale_response();
+    case_sync_ack_echo();
+    case_early_timeout();
+    case_issue_stall();
+    case_send_beats_timeout();
+    case_response_beats_timeout();
+    random_traffic(40, 50, 500);
+    drain(20000, "model cases end");
+  endtask
+
   // Top level sequence
   initial begin
     int value;
@@ -1604,6 +2345,7 @@ module bise_eru_tb;
     rx_offset = random_below(1280) / 1000.0;
     noc_offset = random_below(1000) / 1000.0;
     if (test_name == "fifo_resets") tx_period = 2.56;
+    if (test_name == "model_cases") watchdog_ns = 200000.0;
     dimm.tx_period = tx_period;
     sched.seed(seed);
     clocks_ready = 1;
@@ -1620,6 +2362,7 @@ module bise_eru_tb;
       "resets": test_resets();
       "reset_offsets": test_reset_offsets();
       "fifo_resets": test_fifo_resets();
+      "model_cases": test_model_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
