@@ -2,10 +2,10 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-MATCH_WINDOW_DEPTH ?= 32
+MATCH_WINDOW_DEPTH ?= 16
 SIGNOFF_CONFIG := signoff/bise_eru.toml
 
-.PHONY: all test mutants early signoff clean
+.PHONY: all test mutants ci-function early clean
 
 all: place
 
@@ -15,6 +15,14 @@ test:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+# Landing checks
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function -j 8
+
+early:
+	@test -f build/flow/ci_legalized.odb || { echo "early: build/flow/ci_legalized.odb is missing, run make flow-ci first"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/ci_legalized.odb --out build/signoff/early -j 8
 
 include $(sort $(wildcard mk/*.mk))
 

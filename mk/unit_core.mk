@@ -2,7 +2,7 @@
 
 CORE_BUILD ?= build/core
 CORE_THREADS ?= 4
-CORE_SOURCES = $(shell jq -r '.files[]' design.json)
+CORE_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CORE_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_64x64.sv tests/unit/core_cell_models.sv
 
 .PHONY: unit-core unit-core-lint

@@ -1,0 +1,87 @@
+# Implementation flow: synthesis to placement-stage repair
+
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 8
+FLOW_SDC ?= constraints/func.sdc
+DESIGN_JSON ?= design.json
+SYNTH_FRONTEND ?= slang
+SYNTH_SLANG_ARGS ?=
+SYNTH_PERIOD_PS ?= 1250
+MATCH_WINDOW_DEPTH ?= 16
+
+export FLOW_BUILD FLOW_THREADS FLOW_SDC DESIGN_JSON SYNTH_FRONTEND SYNTH_SLANG_ARGS SYNTH_PERIOD_PS MATCH_WINDOW_DEPTH
+
+FLOW_COMMON := flow/settings.tcl flow/floorplan_size.tcl flow/libraries.tcl
+FLOW_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+OPENROAD := openroad -no_init -exit
+FLOW_LOG = set -o pipefail; mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports;
+
+.PHONY: synth floorplan pdn global_place place flow-ci flow-checks check-floorplan flow-image flow-clean FORCE
+
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/floorplan.odb
+pdn: $(FLOW_BUILD)/pdn.odb
+global_place: $(FLOW_BUILD)/global_place.odb
+place: $(FLOW_BUILD)/place.odb
+
+# Stage inputs
+# A checkout is laid anew each session while build/ is kept, so a stage
+# reruns when the content of its inputs changes, not their dates. Each stamp
+# is rewritten only when its checksum list differs.
+SYNTH_PARAMS = MATCH_WINDOW_DEPTH=$(MATCH_WINDOW_DEPTH) SYNTH_FRONTEND=$(SYNTH_FRONTEND) SYNTH_SLANG_ARGS=$(SYNTH_SLANG_ARGS) SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS)
+STAMP_PARAMS_synth = $(SYNTH_PARAMS)
+STAMP_INPUTS_synth = flow/synth.tcl $(FLOW_COMMON) $(DESIGN_JSON) $(FLOW_SOURCES)
+STAMP_INPUTS_floorplan = flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl $(FLOW_COMMON)
+STAMP_INPUTS_pdn = flow/pdn.tcl $(FLOW_COMMON)
+STAMP_INPUTS_global_place = flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC)
+STAMP_INPUTS_place = flow/place.tcl flow/scan_ties.tcl flow/report_place.tcl $(FLOW_COMMON) $(FLOW_SDC)
+
+$(FLOW_BUILD)/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(STAMP_PARAMS_$*)"; sha256sum $(STAMP_INPUTS_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# A stage removes its old database first, so a failed run never leaves one behind
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/stamps/synth.sha
+	@rm -f $@
+	$(FLOW_LOG) yosys -c flow/synth.tcl 2>&1 | tee $(FLOW_BUILD)/logs/synth.log > /dev/null
+	@grep -A3 "Chip area" $(FLOW_BUILD)/reports/synth_stat.txt
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/stamps/floorplan.sha
+	@rm -f $@
+	$(FLOW_LOG) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/logs/floorplan.log | \
+	  { grep -E "Scan swap|tie cells|utilization|Error|ERROR" || true; }
+
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/stamps/pdn.sha
+	@rm -f $@
+	$(FLOW_LOG) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_BUILD)/logs/pdn.log | { grep -E "Error|ERROR" || true; }
+
+$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/pdn.odb $(FLOW_BUILD)/stamps/global_place.sha
+	@rm -f $@
+	$(FLOW_LOG) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/global_place.log | \
+	  { grep -E "Error|ERROR|GPL-1002" || true; }
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/global_place.odb $(FLOW_BUILD)/stamps/place.sha
+	@rm -f $@
+	$(FLOW_LOG) $(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/place.log | tail -12
+
+# CI: through global placement, then the flow's own checks
+flow-ci: global_place flow-checks
+
+flow-checks: $(FLOW_BUILD)/global_place.odb
+	@$(FLOW_LOG) status=0; \
+	$(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(FLOW_BUILD)/logs/ci_checks.log | grep -E "^(CHECK|FAIL|PASS)" || status=1; \
+	PLACED_DB=$(FLOW_BUILD)/ci_legalized.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | \
+	  tee $(FLOW_BUILD)/logs/check_floorplan.log | grep -E "^(CHECK|FAIL|PASS)" || status=1; \
+	exit $$status
+
+# The floorplan checks on the repaired placement
+check-floorplan: $(FLOW_BUILD)/place.odb
+	@$(FLOW_LOG) PLACED_DB=$(FLOW_BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | \
+	  tee $(FLOW_BUILD)/logs/check_floorplan_place.log | grep -E "^(CHECK|FAIL|PASS)"
+
+flow-image: $(FLOW_BUILD)/place.odb
+	$$PYTHON_EXE flow/image.py $(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.png
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/synth.* $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
