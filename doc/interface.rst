@@ -17,7 +17,7 @@ Parameter
      - Range
      - Meaning
    * - ``MATCH_WINDOW_DEPTH``
-     - 32
+     - 16
      - 16 to 48
      - Entries of the match window
 

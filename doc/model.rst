@@ -84,6 +84,15 @@ both heads are present the older sequence number goes first, and when one
 ring is finished the other goes alone. QUIESCE, RETRAIN and RESYNC are
 collapsed into one cycle.
 
+The RTL pipeline differs from the model in three ways, which the model does
+not cover and the testbench's replay-order and no-skip checks do. The replay
+engine walks each ring from its oldest outstanding slot to the next issue
+slot, which visits the same valid slots in the same order. Each ring reads
+one word per cycle ahead of the merge into a four-place buffer, with every
+SRAM access arbitrated a cycle ahead, so data arrives two cycles after its
+request. The oldest-sequence register reloads two cycles after its pointer
+moves, which only errs further towards stalling issue.
+
 Checks
 ------
 

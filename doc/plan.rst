@@ -129,8 +129,8 @@ outstanding command lies within 511 issues of the newest. The framer therefore
 holds ``sch_cmd_ready`` low while the next issue would be 512 or more ahead
 of the oldest outstanding command. The oldest sequence number of each log is
 kept in a register. While a ring is not empty its oldest pointer moves past
-invalid entries one per cycle, and the register reloads from the log SRAM one
-cycle after the pointer moves. An empty ring's register is ignored, and an
+invalid entries one per cycle, and the register reloads from the log SRAM two
+cycles after the pointer moves. An empty ring's register is ignored, and an
 issue into an empty ring loads it directly. A stale value is older than the
 true one, so the check errs towards stalling.
 
@@ -237,9 +237,12 @@ Normal operation
 The framer's input stage holds one command. It logs a read as soon as the
 sequencer is in normal operation and the match window lets the read go, and a
 write once its data and mask have also been taken on ``sch_wr_*``. Logging
-writes the tag log and, for a write, the data and mask SRAMs, sets the tag's
-valid bit and assigns the sequence number, so a command counts as issued from
-the cycle it is logged. Logged commands queue for the framer in issue order.
+assigns the sequence number, so a command counts as issued from the cycle it
+is logged, and queues the command for the framer in issue order. One cycle
+later the tag log and, for a write, the data and mask SRAMs are written and
+the tag's valid bit is set. Every log SRAM takes its address, enable and write
+straight from registers, with each access arbitrated a cycle ahead, so read
+data arrives two cycles after a request.
 
 Because the input stage holds one command and both readies come from
 registers, it takes a read at most every second cycle and a write every third.
@@ -421,7 +424,8 @@ Recovery clears the window and the counter, and writes enter again as they are
 replayed again.
 
 Depth only trades how long live reads stall after a recovery, and is the area
-parameter: 32 entries by default, 16 to 48 accepted.
+parameter: 16 entries, the smallest of the 16 to 48 accepted, as the Sizes
+section derives.
 
 Persistent errors
 ~~~~~~~~~~~~~~~~~
@@ -670,8 +674,36 @@ Sizes
      - 3 to 4 x TIMEOUT cycles
      - Two-bit age per tag
 
-The flip-flops are about 1,152 in the pass-through, 2,048 in tag state, 1,760
-in a 32-entry window, 576 in the write data input stage, and the frame and
-beat registers of both directions. The window costs about 150 cells an entry.
-``MATCH_WINDOW_DEPTH`` is set from the first synthesis to come nearest 50,000
-placed cells. The counts are in the run records.
+The flip-flops are about 1,152 in the pass-through, 2,300 in tag state
+(valid, retry, replayed and age bits, and the oldest-sequence registers), 55
+per window entry, 576 in the write data input stage, and the frame and beat
+registers of both directions. The flops are SDFHx1, which has only an inverted
+output, so each costs an inverter too.
+
+``MATCH_WINDOW_DEPTH`` was set from the first synthesis to come nearest 50,000
+placed cells. A window entry costs about 224 cells, not the 150 first
+estimated, and even the smallest accepted depth is above the plan:
+
+.. list-table:: Cells by window depth, first synthesis
+   :header-rows: 1
+
+   * - Depth
+     - Cells after scan swap
+     - Cell area (um2)
+   * - 16
+     - 54,316
+     - 8,238
+   * - 32
+     - 57,899
+     - 8,870
+   * - 48
+     - 62,575
+     - 9,557
+
+The depth is therefore 16, and the planned size is corrected to about 54,000
+cells after synthesis and 64,000 placed, with port, repair and scan-enable
+buffers. The core is sized from the depth-16 synthesis:
+(8,238 + 9,597) / 0.52 = 34,300 um2, which at 1.5:1 is a core of 226.8 x
+151.2 um (560 rows of 0.27 um, 4,200 sites of 0.054 um) in a die of 231.12 x
+155.52 um. The 15 macros take 9,597 um2. The record of the first placement
+holds the figures.

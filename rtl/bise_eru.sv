@@ -2,7 +2,7 @@
 module bise_eru
   import bise_eru_pkg::*;
 #(
-  parameter int MATCH_WINDOW_DEPTH = 32
+  parameter int MATCH_WINDOW_DEPTH = 16
 ) (
   // Clocks, resets and test
   input  logic          mc_clk,
@@ -194,6 +194,7 @@ module bise_eru
   logic                      replay_valid;
   logic                      replay_ready;
   command_body_t             replay_command;
+  logic                      replay_expiring;
   logic [1:0]                take_commands;
   logic                      take_write;
   logic [CREDIT_WIDTH-1:0]   command_credits;
@@ -307,9 +308,14 @@ module bise_eru
     .sent_read_tag       (sent_read_tag),
     .sent_write          (sent_write),
     .sent_write_tag      (sent_write_tag),
+    .expire_act          (expire_act),
+    .expire_fail         (expire_fail),
+    .expire_write        (expire_write),
+    .expire_tag          (expire_tag),
     .replay_valid        (replay_valid),
     .replay_ready        (replay_ready),
     .replay_command      (replay_command),
+    .replay_expiring     (replay_expiring),
     .command_credits     (command_credits),
     .write_credits       (write_credits),
     .take_commands       (take_commands),
@@ -476,9 +482,12 @@ module bise_eru
     .walk_valid       (walk_valid),
     .walk_start       (walk_start),
     .walk_length      (walk_length),
+    .expire_write     (expire_write),
+    .expire_tag       (expire_tag),
     .replay_valid     (replay_valid),
     .replay_ready     (replay_ready),
-    .replay_command   (replay_command)
+    .replay_command   (replay_command),
+    .replay_expiring  (replay_expiring)
   );
 
   match_window #(

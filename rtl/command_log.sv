@@ -1,9 +1,11 @@
 // Command log: every command issued, by tag, until the DIMM completes it.
 // Tag words sit in two 256x64 SRAMs, write data and masks in five more, and
-// each tag's valid bit, retry bit and two-bit timeout age are flops. The
-// issue sequence number and a register with each ring's oldest number keep
-// issue within 511 of the oldest outstanding command, and a timeout sweep
-// after every prescaler tick hands expired tags to the receive checker.
+// each tag's valid bit, retry bit and two-bit timeout age are flops. Every
+// SRAM access is decided a cycle ahead and driven from flops, so read data
+// comes two cycles after a request. The issue sequence number and a register
+// with each ring's oldest number keep issue within 511 of the oldest
+// outstanding command, and a timeout sweep after every prescaler tick hands
+// expired tags to the receive checker.
 module command_log
   import bise_eru_pkg::*;
 (
@@ -17,7 +19,7 @@ module command_log
   input  logic [MASK_WIDTH-1:0]       log_mask,
   output logic                        issue_allowed,
 
-  // Write data for the framer
+  // Write data for the framer, two cycles after the request
   input  logic                        data_read,
   input  logic [TAG_WIDTH-1:0]        data_read_tag,
   output logic [DATA_WIDTH-1:0]       data_read_data,
@@ -29,7 +31,8 @@ module command_log
   input  logic                        sent_write,
   input  logic [TAG_WIDTH-1:0]        sent_write_tag,
 
-  // Replay walk, index 0 the read ring and 1 the write ring
+  // Replay walk, index 0 the read ring and 1 the write ring. A word comes
+  // two cycles after its request.
   input  logic [1:0]                  replay_read,
   input  logic [1:0][TAG_WIDTH-1:0]   replay_read_tag,
   output log_word_t [1:0]             replay_read_word,
@@ -88,48 +91,98 @@ module command_log
     end
   end
 
-  // Tag log SRAMs, shared by logging, the replay walk and oldest reloads
-  logic [1:0][TAG_WIDTH-1:0]       oldest_tag;
-  logic [1:0]                      reload_read;
-  logic [1:0][TAG_WIDTH-1:0]       tag_log_address;
-  log_word_t [1:0]                 tag_log_read_data;
+  // Tag log SRAMs, shared by logging, the replay walk and oldest reloads.
+  // A log is written in the cycle after it is decided, and the tag's state
+  // follows in the same cycle. The input stage still holds the command then,
+  // because it takes the next one a cycle later at the earliest, so only the
+  // sequence number needs a copy. The tag state has its own copy of the log
+  // tag, which keeps the wide decode off the SRAM address.
+  logic [1:0][TAG_WIDTH-1:0] oldest_tag;
+  logic [1:0]                reload_read;
+  logic [SEQUENCE_WIDTH-1:0] log_sequence;
+  logic [1:0]                logged_ring;
+  logic [TAG_WIDTH-1:0]      logged_tag;
+  logic [1:0]                tag_log_enable;
+  logic [1:0]                tag_log_write;
+  logic [1:0][TAG_WIDTH-1:0] tag_log_address;
+  log_word_t [1:0]           tag_log_read_data;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      logged_ring <= '0;
+    end else begin
+      logged_ring <= log_ring;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (log_valid) begin
+      log_sequence <= next_sequence;
+      logged_tag <= log_tag;
+    end
+  end
 
   for (genvar r = 0; r < 2; r++) begin : g_tag_log
-    always_comb begin
-      if (log_ring[r]) begin
-        tag_log_address[r] = log_tag;
-      end else if (replay_read[r]) begin
-        tag_log_address[r] = replay_read_tag[r];
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        tag_log_enable[r] <= 1'b0;
+        tag_log_write[r] <= 1'b0;
       end else begin
-        tag_log_address[r] = oldest_tag[r];
+        tag_log_enable[r] <= log_ring[r] || replay_read[r] || reload_read[r];
+        tag_log_write[r] <= log_ring[r];
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (log_ring[r]) begin
+        tag_log_address[r] <= log_tag;
+      end else if (replay_read[r]) begin
+        tag_log_address[r] <= replay_read_tag[r];
+      end else begin
+        tag_log_address[r] <= oldest_tag[r];
       end
     end
 
     sram_256x64 u_tag_log (
       .clock      (clock),
-      .enable     (log_ring[r] || replay_read[r] || reload_read[r]),
-      .write      (log_ring[r]),
+      .enable     (tag_log_enable[r]),
+      .write      (tag_log_write[r]),
       .address    (tag_log_address[r]),
-      .write_data ({next_sequence, log_command.opcode, log_command.address}),
+      .write_data ({log_sequence, log_command.opcode, log_command.address}),
       .read_data  (tag_log_read_data[r])
     );
   end
 
   assign replay_read_word = tag_log_read_data;
 
-  // Write data and mask SRAMs. The framer never reads them in a cycle that
-  // logs a write.
+  // Write data and mask SRAMs, written a cycle after the log like the tag
+  // words. The framer never asks for them in a cycle that logs a write.
   logic                 data_log;
+  logic                 data_enable;
+  logic                 data_write;
   logic [TAG_WIDTH-1:0] data_address;
 
   assign data_log = log_ring[1];
-  assign data_address = data_log ? log_tag : data_read_tag;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      data_enable <= 1'b0;
+      data_write <= 1'b0;
+    end else begin
+      data_enable <= data_log || data_read;
+      data_write <= data_log;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    data_address <= data_log ? log_tag : data_read_tag;
+  end
 
   for (genvar k = 0; k < 4; k++) begin : g_data_log
     sram_256x128 u_data_log (
       .clock      (clock),
-      .enable     (data_log || data_read),
-      .write      (data_log),
+      .enable     (data_enable),
+      .write      (data_write),
       .address    (data_address),
       .write_data (log_data[128*k +: 128]),
       .read_data  (data_read_data[128*k +: 128])
@@ -138,12 +191,27 @@ module command_log
 
   sram_256x64 u_mask_log (
     .clock      (clock),
-    .enable     (data_log || data_read),
-    .write      (data_log),
+    .enable     (data_enable),
+    .write      (data_write),
     .address    (data_address),
     .write_data (log_mask),
     .read_data  (mask_read_data)
   );
+
+  // Logging and the reads it shares a port with never meet
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      data_port_shared: assert (!(data_log && data_read));
+    end
+  end
+
+  for (genvar r = 0; r < 2; r++) begin : g_tag_port
+    always_ff @(posedge clock) begin
+      if (!reset) begin
+        tag_port_shared: assert (!(log_ring[r] && replay_read[r]));
+      end
+    end
+  end
 
   // Oldest outstanding command of each ring. Reads retire in any order, so
   // the pointer steps over retired tags one per cycle while the ring holds
@@ -156,13 +224,14 @@ module command_log
   logic [1:0]                     oldest_valid;
   logic [1:0]                     ring_empty;
   logic [1:0]                     ring_active;
+  logic [1:0]                     reload_access;
   logic [1:0]                     reload_pending;
   logic [1:0][TAG_WIDTH-1:0]      reload_tag;
 
   for (genvar r = 0; r < 2; r++) begin : g_oldest
     assign oldest_valid[r] = tag_valid[r][oldest_tag[r]];
     assign ring_empty[r] = !(|tag_valid[r]);
-    assign reload_read[r] = !oldest_current[r] && oldest_valid[r] && !reload_pending[r] && !log_ring[r] && !replay_read[r];
+    assign reload_read[r] = !oldest_current[r] && oldest_valid[r] && !reload_access[r] && !reload_pending[r] && !log_ring[r] && !replay_read[r];
 
     always_ff @(posedge clock) begin
       if (reset) begin
@@ -171,12 +240,15 @@ module command_log
         oldest_sequence[r] <= '0;
         oldest_current[r] <= 1'b0;
         ring_active[r] <= 1'b0;
+        reload_access[r] <= 1'b0;
         reload_pending[r] <= 1'b0;
         reload_tag[r] <= '0;
       end else begin
         ring_active[r] <= !ring_empty[r];
-        reload_pending[r] <= reload_read[r];
-        if (reload_read[r]) begin
+        reload_access[r] <= reload_read[r];
+        reload_pending[r] <= reload_access[r];
+        // The tag follows the pointer until a reload is in flight
+        if (!reload_access[r] && !reload_pending[r]) begin
           reload_tag[r] <= oldest_tag[r];
         end
         if (reload_pending[r]) begin
@@ -187,12 +259,12 @@ module command_log
           oldest_tag[r] <= oldest_tag[r] + 1'b1;
           oldest_current[r] <= 1'b0;
         end
-        if (log_ring[r]) begin
-          issue_tag[r] <= log_tag + 1'b1;
+        if (logged_ring[r]) begin
+          issue_tag[r] <= logged_tag + 1'b1;
         end
-        if (log_ring[r] && ring_empty[r]) begin
-          oldest_tag[r] <= log_tag;
-          oldest_sequence[r] <= next_sequence;
+        if (logged_ring[r] && ring_empty[r]) begin
+          oldest_tag[r] <= logged_tag;
+          oldest_sequence[r] <= log_sequence;
           oldest_current[r] <= 1'b1;
         end
       end
@@ -200,8 +272,8 @@ module command_log
   end
 
   // Issue check for the next command, with and without a log this cycle.
-  // The activity flags lag a cycle, which is safe because a ring that has
-  // just filled holds only the newest command.
+  // The activity flags lag the log by two cycles, which is safe because a
+  // ring that has just filled holds only the newest commands.
   logic [SEQUENCE_WIDTH-1:0] following_sequence;
   logic [1:0]                room_now;
   logic [1:0]                room_after_log;
@@ -221,12 +293,14 @@ module command_log
 
   // Replay walk over the ring. The oldest pointer never passes a valid tag,
   // so every valid tag lies between it and the next issue slot, and a ring
-  // that holds any tag with the pointer on the issue slot is full.
+  // that holds any tag with the pointer on the issue slot is full. The walk
+  // is taken in the first cycle of REPLAY, and no tag is logged or retired
+  // in RESYNC before it, so the registered activity flag is current then.
   for (genvar r = 0; r < 2; r++) begin : g_walk
     logic [TAG_WIDTH-1:0] span;
     assign span = issue_tag[r] - oldest_tag[r];
     assign walk_start[r] = oldest_tag[r];
-    assign walk_length[r] = ring_empty[r] ? 9'd0 : span == '0 ? 9'd256 : {1'b0, span};
+    assign walk_length[r] = !ring_active[r] ? 9'd0 : span == '0 ? 9'd256 : {1'b0, span};
     assign walk_valid[r] = tag_valid[r][walk_tag[r]];
   end
 
@@ -278,7 +352,7 @@ module command_log
   logic                  candidate_retry;
   logic                  age_increment;
 
-  function automatic logic [8:0] lowest_set(input logic [TAGS-1:0] bits);
+  function automatic logic [7:0] lowest_set(input logic [TAGS-1:0] bits);
     logic [TAGS-1:0]      any;
     logic [TAGS-1:0][7:0] index;
     any = bits;
@@ -289,14 +363,15 @@ module command_log
         any[node] = any[2*node] || any[2*node+1];
       end
     end
-    return {any[0], index[0]};
+    return index[0];
   endfunction
 
   for (genvar r = 0; r < 2; r++) begin : g_expired
     for (genvar i = 0; i < TAGS; i++) begin : g_tag
       assign expired[r][i] = tag_valid[r][i] && tag_age[r][i] == 2'd3;
     end
-    assign {expired_any[r], expired_lowest[r]} = lowest_set(expired[r]);
+    assign expired_any[r] = |expired[r];
+    assign expired_lowest[r] = lowest_set(expired[r]);
   end
 
   assign candidate_live = expired[candidate_write][candidate_tag];
@@ -341,13 +416,19 @@ module command_log
     end
   end
 
-  // Per-tag state, from one decoder per tag bus
+  // Per-tag state, from one decoder per tag bus. The timeout is applied
+  // with each tag's own expired, sent and retry bits rather than through
+  // expire_act, which keeps the lookups and the frame decision out of the
+  // wide fanout to every tag.
   function automatic logic [TAGS-1:0] decode(input logic enable, input logic [TAG_WIDTH-1:0] tag);
     return {{(TAGS-1){1'b0}}, enable} << tag;
   endfunction
 
   logic [TAGS-1:0]      commit_read_hit;
   logic [1:0][TAGS-1:0] commit_write_hit;
+  logic [TAGS-1:0]      candidate_hit;
+  logic [1:0]           expire_ring;
+  logic [1:0][TAGS-1:0] send_hit;
   logic [1:0][TAGS-1:0] expire_hit;
   logic [1:0][TAGS-1:0] logged;
   logic [1:0][TAGS-1:0] retired;
@@ -357,19 +438,26 @@ module command_log
   assign commit_read_hit = decode(1'b1, commit_read_tag);
   assign commit_write_hit[0] = decode(1'b1, commit_write_tag[0]);
   assign commit_write_hit[1] = decode(1'b1, commit_write_tag[1]);
-  assign expire_hit[0] = decode(expire_act && !candidate_write, candidate_tag);
-  assign expire_hit[1] = decode(expire_act && candidate_write, candidate_tag);
+  assign candidate_hit = decode(1'b1, candidate_tag);
+  assign expire_ring[0] = expire_valid && expire_allowed && !candidate_write;
+  assign expire_ring[1] = expire_valid && expire_allowed && candidate_write;
+  assign send_hit[0] = decode(sent_read[0], sent_read_tag[0]) | decode(sent_read[1], sent_read_tag[1]) | decode(sent_read[2], sent_read_tag[2]);
+  assign send_hit[1] = decode(sent_write, sent_write_tag);
 
-  assign logged[0] = decode(log_ring[0], log_tag);
-  assign logged[1] = decode(log_ring[1], log_tag);
-  assign retired[0] = (commit_read_hit & {TAGS{commit_read_retire}}) | (expire_hit[0] & {TAGS{candidate_retry}});
-  assign retired[1] = (commit_write_hit[0] & {TAGS{commit_write_retire[0]}}) | (commit_write_hit[1] & {TAGS{commit_write_retire[1]}}) | (expire_hit[1] & {TAGS{candidate_retry}});
-  assign retried[0] = (commit_read_hit & {TAGS{commit_read_retry}}) | (expire_hit[0] & {TAGS{!candidate_retry}});
-  assign retried[1] = (commit_write_hit[0] & {TAGS{commit_write_retry[0]}}) | (commit_write_hit[1] & {TAGS{commit_write_retry[1]}}) | (expire_hit[1] & {TAGS{!candidate_retry}});
+  for (genvar r = 0; r < 2; r++) begin : g_hit
+    assign expire_hit[r] = {TAGS{expire_ring[r]}} & candidate_hit & expired[r] & ~send_hit[r];
+    assign logged[r] = decode(logged_ring[r], logged_tag);
+  end
+
+  assign retired[0] = (commit_read_hit & {TAGS{commit_read_retire}}) | (expire_hit[0] & tag_retry[0]);
+  assign retired[1] = (commit_write_hit[0] & {TAGS{commit_write_retire[0]}}) | (commit_write_hit[1] & {TAGS{commit_write_retire[1]}}) | (expire_hit[1] & tag_retry[1]);
+  assign retried[0] = (commit_read_hit & {TAGS{commit_read_retry}}) | (expire_hit[0] & ~tag_retry[0]);
+  assign retried[1] = (commit_write_hit[0] & {TAGS{commit_write_retry[0]}}) | (commit_write_hit[1] & {TAGS{commit_write_retry[1]}}) | (expire_hit[1] & ~tag_retry[1]);
 
   // A timeout with the retry bit clear restarts the tag's age like a send
-  assign sent[0] = decode(sent_read[0], sent_read_tag[0]) | decode(sent_read[1], sent_read_tag[1]) | decode(sent_read[2], sent_read_tag[2]) | logged[0] | (expire_hit[0] & {TAGS{!candidate_retry}});
-  assign sent[1] = decode(sent_write, sent_write_tag) | logged[1] | (expire_hit[1] & {TAGS{!candidate_retry}});
+  for (genvar r = 0; r < 2; r++) begin : g_sent
+    assign sent[r] = send_hit[r] | logged[r] | (expire_hit[r] & ~tag_retry[r]);
+  end
 
   // Retry bits and ages count only while a tag is valid and are cleared when
   // it is logged, so they need no reset.

@@ -7,7 +7,7 @@
 // same cycle are served read first. The mc_clk status inputs are sampled
 // directly, because cfg_clk is mc_clk divided by two.
 module csr_axi #(
-  parameter int MATCH_WINDOW_DEPTH = 32
+  parameter int MATCH_WINDOW_DEPTH = 16
 ) (
   input  logic        clock,
   input  logic        reset,

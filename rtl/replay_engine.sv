@@ -1,9 +1,10 @@
 // Replay engine: walks the read and write logs in ring order from their
 // oldest outstanding slot to the next issue slot, and merges them by issue
-// sequence number into the framer's queue. Each ring reads one tag word per
-// cycle into a two-entry buffer, and a head whose tag is not valid is
-// dropped. The merge waits for both heads, or for the other ring to run out,
-// so commands leave in issue order.
+// sequence number into the framer's queue. Each ring asks for one tag word
+// per cycle, a cycle ahead of the SRAM read, and keeps up to four words in a
+// small ring buffer. A head whose tag is not valid is dropped. The merge
+// waits for both heads, or for the other ring to run out, so commands leave
+// in issue order.
 module replay_engine
   import bise_eru_pkg::*;
 (
@@ -13,7 +14,7 @@ module replay_engine
   input  logic                      active,
   output logic                      done,
 
-  // Command log
+  // Command log, each word two cycles after its request
   output logic [1:0]                replay_read,
   output logic [1:0][TAG_WIDTH-1:0] replay_read_tag,
   input  log_word_t [1:0]           replay_read_word,
@@ -21,44 +22,53 @@ module replay_engine
   input  logic [1:0]                walk_valid,
   input  logic [1:0][TAG_WIDTH-1:0] walk_start,
   input  logic [1:0][8:0]           walk_length,
+  input  logic                      expire_write,
+  input  logic [TAG_WIDTH-1:0]      expire_tag,
 
   // Framer queue
   output logic                      replay_valid,
   input  logic                      replay_ready,
-  output command_body_t             replay_command
+  output command_body_t             replay_command,
+  output logic                      replay_expiring
 );
 
-  typedef struct packed {
-    logic [TAG_WIDTH-1:0] tag;
-    log_word_t            word;
-  } head_t;
+  // A word asked for now lands two cycles later. The request does not wait
+  // to see whether the head leaves in the same cycle, which keeps it off the
+  // merge, so four places are needed for one word a cycle.
+  localparam int BUFFER_DEPTH = 4;
 
-  logic                       started;
-  logic [1:0][TAG_WIDTH-1:0]  walk_next;
-  logic [1:0][8:0]            walk_left;
-  logic [1:0]                 reading;
-  logic [1:0][TAG_WIDTH-1:0]  reading_tag;
-  head_t [1:0][1:0]           buffer;
-  logic [1:0][1:0]            buffer_count;
-  logic [1:0]                 head_present;
-  logic [1:0]                 head_live;
-  logic [1:0]                 ring_done;
-  logic                       read_older;
-  logic [SEQUENCE_WIDTH-1:0]  sequence_gap;
-  logic [1:0]                 pick;
-  logic [1:0]                 pop;
-  logic [1:0]                 room;
+  logic                               started;
+  logic [1:0][TAG_WIDTH-1:0]          walk_next;
+  logic [1:0][8:0]                    walk_left;
+  logic [1:0]                         accessing;
+  logic [1:0]                         reading;
+  log_word_t [1:0][BUFFER_DEPTH-1:0]  buffer;
+  logic [1:0][2:0]                    buffer_count;
+  logic [1:0][1:0]                    write_place;
+  logic [1:0][1:0]                    read_place;
+  log_word_t [1:0]                    head;
+  logic [1:0][TAG_WIDTH-1:0]          head_tag;
+  logic [1:0]                         head_present;
+  logic [1:0]                         head_live;
+  logic [1:0]                         ring_done;
+  logic                               read_older;
+  logic [SEQUENCE_WIDTH-1:0]          sequence_gap;
+  logic [1:0]                         pick;
+  logic [1:0]                         pop;
+  logic [1:0]                         room;
 
-  // Heads, checked against the valid bits every cycle
+  // Heads, checked against the valid bits every cycle. Words arrive in walk
+  // order, so the head's tag is a count from the walk's start.
   for (genvar r = 0; r < 2; r++) begin : g_head
-    assign head_present[r] = buffer_count[r] != 2'd0;
-    assign walk_tag[r] = buffer[r][0].tag;
+    assign head_present[r] = buffer_count[r] != 3'd0;
+    assign head[r] = buffer[r][read_place[r]];
+    assign walk_tag[r] = head_tag[r];
     assign head_live[r] = head_present[r] && walk_valid[r];
-    assign ring_done[r] = walk_left[r] == '0 && !reading[r] && !head_present[r];
+    assign ring_done[r] = walk_left[r] == '0 && !accessing[r] && !reading[r] && !head_present[r];
   end
 
   // The read head goes first when its number is older modulo 1024
-  assign sequence_gap = buffer[1][0].word.sequence_number - buffer[0][0].word.sequence_number;
+  assign sequence_gap = head[1].sequence_number - head[0].sequence_number;
   assign read_older = !sequence_gap[SEQUENCE_WIDTH-1];
 
   always_comb begin
@@ -73,76 +83,77 @@ module replay_engine
   end
 
   assign replay_valid = active && started && |pick;
-  assign replay_command = pick[1] ? {buffer[1][0].word.address, buffer[1][0].tag, buffer[1][0].word.opcode} : {buffer[0][0].word.address, buffer[0][0].tag, buffer[0][0].word.opcode};
+  assign replay_command = pick[1] ? {head[1].address, head_tag[1], head[1].opcode} : {head[0].address, head_tag[0], head[0].opcode};
+
+  // The command offered is the timeout sweep's candidate, compared ahead of
+  // the merge
+  logic [1:0] head_expiring;
+
+  assign head_expiring[0] = !expire_write && head_tag[0] == expire_tag;
+  assign head_expiring[1] = expire_write && head_tag[1] == expire_tag;
+  assign replay_expiring = pick[1] ? head_expiring[1] : head_expiring[0];
 
   for (genvar r = 0; r < 2; r++) begin : g_ring
+    logic [TAG_WIDTH-1:0] next_now;
+    logic [8:0]           left_now;
+
     assign pop[r] = (pick[r] && replay_ready) || (head_present[r] && !walk_valid[r]);
 
-    // One word may be in the SRAM and one in the buffer behind the head
-    assign room[r] = 2'(buffer_count[r]) + 2'(reading[r]) - 2'(pop[r]) < 2'd2;
-    assign replay_read[r] = active && started && walk_left[r] != '0 && room[r];
-    assign replay_read_tag[r] = walk_next[r];
+    // The first request goes out in the first cycle of the replay, straight
+    // from the walk's start.
+    assign next_now = started ? walk_next[r] : walk_start[r];
+    assign left_now = started ? walk_left[r] : walk_length[r];
+
+    // Words held, at the SRAM output and in the SRAM, with room for one more
+    assign room[r] = buffer_count[r] + 3'(reading[r]) + 3'(accessing[r]) < 3'(BUFFER_DEPTH);
+    assign replay_read[r] = active && left_now != '0 && room[r];
+    assign replay_read_tag[r] = next_now;
 
     always_ff @(posedge clock) begin
       if (reset || !active) begin
         walk_next[r] <= '0;
         walk_left[r] <= '0;
+        accessing[r] <= 1'b0;
         reading[r] <= 1'b0;
         buffer_count[r] <= '0;
-      end else if (!started) begin
-        walk_next[r] <= walk_start[r];
-        walk_left[r] <= walk_length[r];
+        write_place[r] <= '0;
+        read_place[r] <= '0;
+        head_tag[r] <= '0;
       end else begin
-        reading[r] <= replay_read[r];
-        if (replay_read[r]) begin
-          walk_next[r] <= walk_next[r] + 1'b1;
-          walk_left[r] <= walk_left[r] - 1'b1;
+        walk_next[r] <= next_now + TAG_WIDTH'(replay_read[r]);
+        walk_left[r] <= left_now - 9'(replay_read[r]);
+        accessing[r] <= replay_read[r];
+        reading[r] <= accessing[r];
+        buffer_count[r] <= buffer_count[r] + 3'(reading[r]) - 3'(pop[r]);
+        write_place[r] <= write_place[r] + 2'(reading[r]);
+        read_place[r] <= read_place[r] + 2'(pop[r]);
+        if (!started) begin
+          head_tag[r] <= walk_start[r];
+        end else if (pop[r]) begin
+          head_tag[r] <= head_tag[r] + 1'b1;
         end
-        buffer_count[r] <= buffer_count[r] + 2'(reading[r]) - 2'(pop[r]);
       end
     end
 
-    always_ff @(posedge clock) begin
-      if (replay_read[r]) begin
-        reading_tag[r] <= walk_next[r];
+    // Each word read is written at the next place of the ring buffer, so the
+    // writes do not depend on the merge.
+    for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_place
+      logic      place_gated_clock;
+      log_word_t word;
+
+      clock_gate u_place_clock_gate (
+        .clock       (clock),
+        .enable      (reading[r] && write_place[r] == 2'(i)),
+        .test_enable (scan_en),
+        .gated_clock (place_gated_clock)
+      );
+
+      always_ff @(posedge place_gated_clock) begin
+        word <= replay_read_word[r];
       end
+
+      assign buffer[r][i] = word;
     end
-
-    // The word read goes behind the head, or becomes the head when the
-    // buffer empties in the same cycle
-    logic  fill_head;
-    logic  head_gated_clock;
-    logic  second_gated_clock;
-    head_t arriving;
-    head_t first;
-    head_t second;
-
-    assign fill_head = reading[r] && buffer_count[r] - 2'(pop[r]) == 2'd0;
-    assign arriving = '{tag: reading_tag[r], word: replay_read_word[r]};
-
-    clock_gate u_head_clock_gate (
-      .clock       (clock),
-      .enable      (pop[r] || fill_head),
-      .test_enable (scan_en),
-      .gated_clock (head_gated_clock)
-    );
-
-    clock_gate u_second_clock_gate (
-      .clock       (clock),
-      .enable      (reading[r] && !fill_head),
-      .test_enable (scan_en),
-      .gated_clock (second_gated_clock)
-    );
-
-    always_ff @(posedge head_gated_clock) begin
-      first <= fill_head ? arriving : second;
-    end
-
-    always_ff @(posedge second_gated_clock) begin
-      second <= arriving;
-    end
-
-    assign buffer[r] = {second, first};
   end
 
   always_ff @(posedge clock) begin

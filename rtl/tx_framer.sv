@@ -2,8 +2,9 @@
 // The input stage holds one command (and a write's data) until it is logged,
 // and logged or replayed commands wait in a four-entry queue in issue order.
 // A frame is decided in one cycle, its write data is read from the log SRAMs
-// in the next, and its three beats then pass one per cycle through the CRC
-// stage into the transmit FIFO, so frames follow each other every three cycles.
+// in the next and arrives for its first beat, and the three beats pass one
+// per cycle through the CRC stage into the transmit FIFO, so frames follow
+// each other every three cycles.
 module tx_framer
   import bise_eru_pkg::*;
 (
@@ -50,11 +51,16 @@ module tx_framer
   output logic [2:0][TAG_WIDTH-1:0] sent_read_tag,
   output logic                      sent_write,
   output logic [TAG_WIDTH-1:0]      sent_write_tag,
+  input  logic                      expire_act,
+  input  logic                      expire_fail,
+  input  logic                      expire_write,
+  input  logic [TAG_WIDTH-1:0]      expire_tag,
 
   // Replay engine
   input  logic                      replay_valid,
   output logic                      replay_ready,
   input  command_body_t             replay_command,
+  input  logic                      replay_expiring,
 
   // Credits
   input  logic [CREDIT_WIDTH-1:0]   command_credits,
@@ -76,11 +82,6 @@ module tx_framer
   // free count that lags the write pointer by a cycle, so eight free entries
   // always cover the frame.
   localparam int FIFO_RESERVE = 8;
-
-  typedef struct packed {
-    logic          replayed;
-    command_body_t command;
-  } queue_entry_t;
 
   logic link_normal;
   logic link_replay;
@@ -168,38 +169,39 @@ module tx_framer
   assign log_mask = stage_mask;
 
   // Frame queue
-  queue_entry_t [QUEUE_DEPTH-1:0] queue_entry;
-  logic [1:0]                     queue_head;
-  logic [2:0]                     queue_count;
-  logic                           queue_push;
-  queue_entry_t                   queue_push_entry;
-  logic [1:0]                     queue_pop_count;
-  queue_entry_t [2:0]             head_entry;
-  logic [2:0]                     head_valid;
-  logic [2:0]                     head_write;
+  command_body_t [QUEUE_DEPTH-1:0] queue_entry;
+  logic [1:0]                      queue_head;
+  logic [2:0]                      queue_count;
+  logic                            queue_push;
+  command_body_t                   queue_push_entry;
+  logic [1:0]                      queue_pop_count;
+  command_body_t [2:0]             head_entry;
+  logic [2:0]                      head_valid;
+  logic [2:0]                      head_write;
+  logic [QUEUE_DEPTH-1:0]          entry_retired;
+  logic [2:0]                      head_retired;
+  logic                            drop_head;
 
   assign queue_room = queue_count != 3'(QUEUE_DEPTH);
   assign replay_ready = link_replay && queue_room;
   assign queue_push = log_valid || (replay_valid && replay_ready);
-  assign queue_push_entry = log_valid ? {1'b0, stage_command} : {1'b1, replay_command};
+  assign queue_push_entry = log_valid ? stage_command : replay_command;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       head_entry[k] = queue_entry[2'(queue_head + 2'(k))];
       head_valid[k] = queue_count > 3'(k);
-      head_write[k] = head_entry[k].command.opcode[1];
+      head_write[k] = head_entry[k].opcode[1];
+      head_retired[k] = entry_retired[2'(queue_head + 2'(k))];
     end
   end
 
   // Replayed commands still waiting for their frame. Live traffic resumes
   // only when they have all started, so that every replayed write in flight
-  // is already in the match window.
-  always_comb begin
-    replay_queued = 1'b0;
-    for (int k = 0; k < QUEUE_DEPTH; k++) begin
-      replay_queued = replay_queued || (queue_count > 3'(k) && queue_entry[2'(queue_head + 2'(k))].replayed);
-    end
-  end
+  // is already in the match window. Only replayed commands are queued in
+  // REPLAY, and NORMAL starts with the queue empty, so the link state tells
+  // the two kinds apart.
+  assign replay_queued = link_replay && queue_count != '0;
 
   // Frame decision
   logic             decided_delay;
@@ -226,6 +228,7 @@ module tx_framer
   logic [SLOT_WIDTH-1:0] slot2;
   logic             queue_frame;
   logic             decided_write;
+  logic [1:0]       frame_commands;
 
   assign slot_free = !decided_delay && !beat_active[0];
   assign fifo_room = fifo_write_free >= 7'(FIFO_RESERVE) && !fifo_write_clear;
@@ -235,13 +238,16 @@ module tx_framer
   assign write_credit = write_credits != '0;
   assign queue_frames = link_normal || link_replay;
 
-  // A live write being logged holds the data SRAMs for the cycle, so a write
-  // frame waits one cycle rather than read them.
+  // A live write being logged takes the data SRAMs' next cycle, so a write
+  // frame waits one cycle rather than read them. A retired command at the
+  // head leaves the queue without a frame, and one further back ends the
+  // frame before it.
+  assign drop_head = head_valid[0] && head_retired[0];
   assign send_sync = link_resync && sync_pending;
-  assign send_write = queue_frames && head_valid[0] && head_write[0] && credit_one && write_credit && !log_write;
-  assign send_read = queue_frames && head_valid[0] && !head_write[0] && credit_one;
-  assign second_read = head_valid[1] && !head_write[1] && credit_two;
-  assign third_read = send_read && second_read && head_valid[2] && !head_write[2] && credit_three;
+  assign send_write = queue_frames && head_valid[0] && !head_retired[0] && head_write[0] && credit_one && write_credit && !log_write;
+  assign send_read = queue_frames && head_valid[0] && !head_retired[0] && !head_write[0] && credit_one;
+  assign second_read = head_valid[1] && !head_retired[1] && !head_write[1] && credit_two;
+  assign third_read = send_read && second_read && head_valid[2] && !head_retired[2] && !head_write[2] && credit_three;
   assign decide = slot_free && fifo_room && (send_sync || send_write || send_read);
 
   always_comb begin
@@ -257,34 +263,35 @@ module tx_framer
   assign header = frame_header(decided_type, frame_sequence);
 
   // The SYNC names itself with the sync number, which its SYNC_ACK echoes
-  assign slot0 = send_sync ? {56'h0, sync_number} : {2'b00, head_entry[0].command};
-  assign slot1 = (send_read && second_read) ? {2'b00, head_entry[1].command} : '0;
+  assign slot0 = send_sync ? {56'h0, sync_number} : {2'b00, head_entry[0]};
+  assign slot1 = (send_read && second_read) ? {2'b00, head_entry[1]} : '0;
 
   always_comb begin
     if (send_sync) begin
       slot2 = '0;
     end else if (send_write) begin
-      slot2 = second_read ? {2'b00, head_entry[1].command} : '0;
+      slot2 = second_read ? {2'b00, head_entry[1]} : '0;
     end else begin
-      slot2 = third_read ? {2'b00, head_entry[2].command} : '0;
+      slot2 = third_read ? {2'b00, head_entry[2]} : '0;
     end
   end
 
   always_comb begin
     if (!queue_frame) begin
-      queue_pop_count = 2'd0;
+      frame_commands = 2'd0;
     end else if (third_read) begin
-      queue_pop_count = 2'd3;
+      frame_commands = 2'd3;
     end else if (second_read) begin
-      queue_pop_count = 2'd2;
+      frame_commands = 2'd2;
     end else begin
-      queue_pop_count = 2'd1;
+      frame_commands = 2'd1;
     end
   end
 
   assign queue_frame = decide && !send_sync;
+  assign queue_pop_count = drop_head ? 2'd1 : frame_commands;
   assign decided_write = queue_frame && send_write;
-  assign take_commands = queue_pop_count;
+  assign take_commands = frame_commands;
   assign take_write = decided_write;
 
   // Queue storage
@@ -299,8 +306,8 @@ module tx_framer
   end
 
   for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_queue
-    queue_entry_t entry;
-    logic         entry_gated_clock;
+    command_body_t entry;
+    logic          entry_gated_clock;
 
     clock_gate u_entry_clock_gate (
       .clock       (clock),
@@ -316,32 +323,55 @@ module tx_framer
     assign queue_entry[k] = entry;
   end
 
+  // Retired commands in the queue. A replayed command waits here for credits,
+  // and its tag can be retired meanwhile by its second timeout, which must
+  // keep it off the link. Nothing else retires a tag that has not been sent
+  // since the SYNC. A send in the same cycle wins, because the log then
+  // takes no timeout. Only replayed commands are queued in REPLAY.
+  logic timeout_retire;
+  logic push_retiring;
+
+  assign timeout_retire = expire_act && expire_fail;
+  assign push_retiring = timeout_retire && link_replay && replay_expiring;
+
+  always_ff @(posedge clock) begin
+    if (reset || link_stopped) begin
+      entry_retired <= '0;
+    end else begin
+      for (int k = 0; k < QUEUE_DEPTH; k++) begin
+        if (queue_push && 2'(queue_head + 2'(queue_count)) == 2'(k)) begin
+          entry_retired[k] <= push_retiring;
+        end else if (timeout_retire && queue_entry[k].opcode[1] == expire_write && queue_entry[k].tag == expire_tag) begin
+          entry_retired[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // Reports of the commands sent
   assign data_read = decided_write;
-  assign data_read_tag = head_entry[0].command.tag;
+  assign data_read_tag = head_entry[0].tag;
 
   assign sent_read[0] = queue_frame && send_read;
   assign sent_read[1] = queue_frame && send_read && second_read;
   assign sent_read[2] = queue_frame && (send_read ? third_read : second_read);
-  assign sent_read_tag[0] = head_entry[0].command.tag;
-  assign sent_read_tag[1] = head_entry[1].command.tag;
-  assign sent_read_tag[2] = send_read ? head_entry[2].command.tag : head_entry[1].command.tag;
+  assign sent_read_tag[0] = head_entry[0].tag;
+  assign sent_read_tag[1] = head_entry[1].tag;
+  assign sent_read_tag[2] = send_read ? head_entry[2].tag : head_entry[1].tag;
   assign sent_write = decided_write;
-  assign sent_write_tag = head_entry[0].command.tag;
+  assign sent_write_tag = head_entry[0].tag;
 
-  assign window_push = decided_write && head_entry[0].replayed;
-  assign window_push_address = head_entry[0].command.address;
-  assign window_push_tag = head_entry[0].command.tag;
+  assign window_push = decided_write && link_replay;
+  assign window_push_address = head_entry[0].address;
+  assign window_push_tag = head_entry[0].tag;
 
   // Frame header, slots and sequence
   logic [31:0]           header_q;
   logic [SLOT_WIDTH-1:0] slot0_q;
   logic [SLOT_WIDTH-1:0] slot1_q;
   logic [SLOT_WIDTH-1:0] slot2_q;
-  logic                  write_delay;
-  logic [DATA_WIDTH-1:0] frame_data;
+  logic                  frame_write;
   logic                  head_gated_clock;
-  logic                  mask_gated_clock;
   logic                  frame_gated_clock;
 
   // The SYNC is the first frame after every stop, so it carries sequence 0
@@ -367,31 +397,31 @@ module tx_framer
   always_ff @(posedge head_gated_clock) begin
     header_q <= header;
     slot0_q <= slot0;
+    slot1_q <= slot1;
     slot2_q <= slot2;
+    frame_write <= decided_write;
   end
 
-  // Slot 1 takes a read command, or a write's mask from its SRAM a cycle later
-  clock_gate u_mask_clock_gate (
-    .clock       (clock),
-    .enable      (decide || write_delay),
-    .test_enable (scan_en),
-    .gated_clock (mask_gated_clock)
-  );
+  // A write's mask and data leave the SRAMs in the cycle of its first beat,
+  // two cycles after the decision. That beat takes the mask and the first
+  // data bits straight from the SRAM outputs, and the rest of the data slot
+  // is held for the next two beats.
+  logic [SLOT_WIDTH-1:0]             slot1_sent;
+  logic [DATA_IN_BEAT0-1:0]          data_first;
+  logic [DATA_WIDTH-1:DATA_IN_BEAT0] frame_data;
 
-  always_ff @(posedge mask_gated_clock) begin
-    slot1_q <= write_delay ? mask_read_data : slot1;
-  end
+  assign slot1_sent = frame_write ? mask_read_data : slot1_q;
+  assign data_first = frame_write ? data_read_data[DATA_IN_BEAT0-1:0] : '0;
 
-  // Write data arrives from the SRAMs one cycle after the decision
   clock_gate u_frame_clock_gate (
     .clock       (clock),
-    .enable      (decided_delay),
+    .enable      (beat_active[0]),
     .test_enable (scan_en),
     .gated_clock (frame_gated_clock)
   );
 
   always_ff @(posedge frame_gated_clock) begin
-    frame_data <= data_read_data & {DATA_WIDTH{write_delay}};
+    frame_data <= frame_write ? data_read_data[DATA_WIDTH-1:DATA_IN_BEAT0] : '0;
   end
 
   // Beat sequence. A frame already decided is finished when the link stops,
@@ -401,11 +431,9 @@ module tx_framer
   always_ff @(posedge clock) begin
     if (reset) begin
       decided_delay <= 1'b0;
-      write_delay <= 1'b0;
       beat_active <= '0;
     end else begin
       decided_delay <= decide;
-      write_delay <= decided_write;
       beat_active <= {beat_active[1:0], decided_delay};
     end
   end
@@ -413,7 +441,7 @@ module tx_framer
   always_comb begin
     beat = '0;
     if (beat_active[0]) begin
-      beat = {frame_data[DATA_IN_BEAT0-1:0], slot2_q, slot1_q, slot0_q, header_q};
+      beat = {data_first, slot2_q, slot1_sent, slot0_q, header_q};
     end
     if (beat_active[1]) begin
       beat = frame_data[DATA_IN_BEAT0 +: DATA_IN_BEAT1];

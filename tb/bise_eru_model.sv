@@ -73,7 +73,7 @@ module bise_eru_model (
   int replay_last_frame_end = -1;
   int replay_commands = 0;
   int live_reads_after_sync = 0;
-  int window_depth = 32;
+  int window_depth = 16;
   int window_max_seen = 0;
 
   // Replay skip checks, resolved a little later

@@ -1048,7 +1048,7 @@ module bise_eru_tb;
 
     // Reset values
     control_port::expect_value(REG_ID, 32'hB15E_0100, 32'hFFFF_FFFF, "ID");
-    control_port::expect_value(REG_CONFIG, 32'd32, 32'hFF, "CONFIG");
+    control_port::expect_value(REG_CONFIG, 32'd16, 32'hFF, "CONFIG");
     control_port::expect_value(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL");
     control_port::expect_value(REG_STATUS, 32'h5, 32'hF, "STATUS");
     control_port::expect_value(REG_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR");
@@ -1070,7 +1070,7 @@ module bise_eru_tb;
     control_port::write(REG_CREDITS, 32'h0, 4'hF);
     control_port::write(8'h40, 32'hFFFF_FFFF, 4'hF);
     control_port::expect_value(REG_ID, 32'hB15E_0100, 32'hFFFF_FFFF, "ID after a write");
-    control_port::expect_value(REG_CONFIG, 32'd32, 32'hFF, "CONFIG after a write");
+    control_port::expect_value(REG_CONFIG, 32'd16, 32'hFF, "CONFIG after a write");
     control_port::expect_value(REG_STATUS, 32'h5, 32'hF, "STATUS after a write");
     control_port::expect_value(REG_RECOVERIES, 32'h0, 32'hFFFF, "RECOVERIES after a write");
     control_port::expect_value(REG_FAILED_WRITE, 32'h0, 32'hFFFF, "FAILED_WRITE after a write");
