@@ -1,0 +1,59 @@
+Runs
+====
+
+One row per run that decided something. Setup is at SS with 5% OCV. Before
+the clock tree the clocks are ideal and the parasitics estimated, so hold,
+overflow and DRC have no figure yet. Area is standard-cell area without taps
+and end caps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``flow_window_depth``: synthesis at depths 16, 32, 48
+     - floorplan
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 8,238 / 8,870 / 9,557
+   * - ``flow_repair_stall``: first global placement
+     - global placement, stopped
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - ``flow_first_placement``: depth 16, first RTL
+     - placement repair
+     - +1.4 (mc_clk)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,081
+   * - ``flow_checks``: CI checks on a broken copy
+     - global placement
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - ``flow_rtl_fix_placement``: depth 16, log SRAM inputs registered
+     - placement repair
+     - +0.9 (mc_clk)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,756
