@@ -20,27 +20,27 @@ top-level testbench (``+test=NAME``) unless another file is named.
      - An 8-bit tag, a 46-bit address and a 10-bit sequence number need 66 bits of opcode, address and sequence in a 64-bit log word. Keeping the numbers in flops would cost 5,120 flops.
      - serious
      - The command word is opcode and attributes, tag, address and two reserved bits. The log word drops the tag, which is its address, and keeps the 10-bit sequence number.
-     - The word layouts in the specification, and the replay-order check in ``seqwrap``
+     - The word layouts in the specification, and the replay-order check in ``sequence_window``
    * - 2
      - A read held outstanding while 699 later commands issue is ranked newer than a write numbered 699, modulo 1024, and is replayed after it.
      - serious
      - ``sch_cmd_ready`` is held low while the next issue would be 512 ahead of the oldest outstanding command.
-     - ``seqwrap`` (one read held across more than 511 issues, then an error, with replay order asserted at the DIMM model), and the replay pipeline model with a 3-bit sequence number
+     - ``sequence_window`` (one read held across more than 511 issues, then an error, with replay order asserted at the DIMM model), and the replay pipeline model with a 3-bit sequence number
    * - 3
      - With replay waiting for window entries, 16 entries and a round trip of 84 PHY cycles let 256 writes take 1,344 cycles, over the 1,300 budget.
      - serious
      - Replay runs at the full frame rate, and only live reads wait for the window. The specification derives the replay time as T plus 808 to 1,066 cycles.
-     - ``replay_cycles`` from ``workload`` with all reads logged before all writes, and ``longtrip`` at T = 200
+     - ``replay_cycles`` from ``workload`` with all reads logged before all writes, and ``long_trip`` at T = 200
    * - 4
      - A reset of one side of a link FIFO leaves the other side's pointer behind, so stale data is sent and ``tx_start`` slips for good. ``rx_trained`` falling mid-frame shifts every later frame.
      - serious
      - A reset or flush of either side clears both sides through a synchronized handshake. Each FIFO entry carries a start-of-frame bit, and recovery empties both FIFOs.
-     - ``resets`` (each of ``rst_mc_n``, ``rst_phy_tx_n`` and ``rst_phy_rx_n`` alone with the FIFOs full) and ``trained`` (``rx_trained`` falling in each beat of a frame)
+     - ``fifo_resets`` (each of ``rst_mc_n``, ``rst_phy_tx_n`` and ``rst_phy_rx_n`` alone with the transmit FIFO full, and ``rx_trained`` falling in each beat of a frame), ``resets`` and ``reset_offsets``, and the link FIFO unit bench (resets at every offset of a pointer transfer)
    * - 5
      - 32 replayed writes fill the window and the frame with their completions fails. The DIMM never completes them again, so live reads never resume.
      - serious
      - Recovery clears the window, and writes enter again when they are replayed again.
-     - ``errors`` (an error during replay with the window full, and a second error during recovery), and the message model with two errors
+     - ``replay_errors`` (an error during replay with the window full, and a second error during recovery), the window case of ``model_cases``, and the message model with two errors
    * - 6
      - A scan chain from a phy_tx_clk flop through a lock-up latch into an mc_clk flop's SI fails setup in ``func``, because the scan flop checks SI whatever ``scan_en`` is.
      - moderate
@@ -80,9 +80,9 @@ A second reading of the plan found two more cases.
      - A line with an uncorrectable error returns an error status on every read. Each one starts recovery, the replayed read fails again, and the channel never leaves recovery. A command the DIMM never answers does the same through its timeout.
      - serious
      - Each tag has a retry bit. A second failure after a replay retires the tag with an error: ``sch_rd_error`` for a read, FAILED_WRITE and ``cfg_irq`` for a write.
-     - ``persistent`` and the message model's liveness check
+     - ``persistent``, the retry-limit case of ``model_cases``, and the message model's liveness check
    * - 11
      - A read of line A is followed by a write of A. The read's response is lost, and the replayed read returns the written data, which the original order forbids.
      - serious
      - The scheduler must not issue a write to a line while a read of that line is outstanding. The DIMM model and the reference model follow this rule.
-     - The message model, with a counterexample when the rule is dropped, and the reference model's read check in every run
+     - The message model, with a counterexample when the rule is dropped, the scheduler-rule case of ``model_cases``, and the reference model's read check in every run
