@@ -35,7 +35,7 @@ top-level testbench (``+test=NAME``) unless another file is named.
      - A reset of one side of a link FIFO leaves the other side's pointer behind, so stale data is sent and ``tx_start`` slips for good. ``rx_trained`` falling mid-frame shifts every later frame.
      - serious
      - A reset or flush of either side clears both sides through a synchronized handshake. Each FIFO entry carries a start-of-frame bit, and recovery empties both FIFOs.
-     - ``fifo_resets`` (each of ``rst_mc_n``, ``rst_phy_tx_n`` and ``rst_phy_rx_n`` alone with the transmit FIFO full, and ``rx_trained`` falling in each beat of a frame), ``resets`` and ``reset_offsets``, and the link FIFO unit bench (resets at every offset of a pointer transfer)
+     - ``fifo_resets`` (each of ``rst_mc_n``, ``rst_phy_tx_n`` and ``rst_phy_rx_n`` alone with the transmit FIFO full, and ``rx_trained`` falling in each beat of a frame), ``resets`` and ``reset_offsets``, and the link FIFO unit bench (resets at every offset of a pointer transfer). The receive FIFO cannot fill within the specification, since mc_clk drains it faster than phy_rx_clk fills it, so its resets are tested with traffic in flight.
    * - 5
      - 32 replayed writes fill the window and the frame with their completions fails. The DIMM never completes them again, so live reads never resume.
      - serious

@@ -51,6 +51,22 @@ clock trees, typical-corner hold, the hold-buffer share and the hand-off views
 are not written yet, because they need the stages after placement. The
 cell count is over the plan's 50,000 at the smallest depth.
 
+Weaknesses found and not yet answered:
+
+* The workload run with seeds 32 and 34, which are not among the listed runs,
+  measures 1,081 receive cycles for 360 frames, one cycle over 3.0 per frame.
+  It was not traced, so it is not known whether the DIMM model or the unit
+  leaves the gap.
+* Two mutants survive the bench (28 of 30 caught): the read-side reset gating
+  of the link FIFO's read valid, which changes nothing at the ports, and one
+  tag's age bit inverted, which only shows when another tag must time out
+  while that tag waits for a late answer.
+* The receive FIFO cannot be filled within the specification, because the
+  mc_clk side drains it faster than phy_rx_clk fills it, so its one-sided
+  resets are tested with traffic in flight rather than with it full.
+* The shift mode is timed by the constraints but never simulated: the scan
+  chains are not stitched yet.
+
 ## Tools
 
 The project needs these on the machine: the `signoff` command (the project's
