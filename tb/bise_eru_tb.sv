@@ -735,8 +735,12 @@ module bise_eru_tb;
     int first;
     int frames;
     int cycles;
-    bit rx_found;
+    int rx_start;
+    int rx_run;
     int rx_reads;
+    int rx_idle;
+    int rx_span;
+    int rx_idle_limit;
     bring_up();
     poll_registers = 1;
     fork
@@ -750,7 +754,7 @@ module bise_eru_tb;
     dimm.record_up = 1;
     model.record_returns = 1;
     first = mc_cycle;
-    while (checks.tx_first.size() < 420 || dimm.up_capture_mc.size() < 420) begin
+    while (checks.tx_first.size() < 420 || dimm.up_capture_mc.size() < 840) begin
       @(negedge mc_clk);
       if (mc_cycle - first > 8000) begin
         fail("sustained traffic too slow to measure");
@@ -770,26 +774,49 @@ module bise_eru_tb;
       if (cycles > 3 * frames) fail($sformatf("tx_* took %0d cycles for %0d frames in sustained traffic", cycles, frames));
     end
 
-    rx_found = 0;
-    rx_reads = 0;
-    if (dimm.up_capture_mc.size() >= 420 && dimm.up_first_rx.size() >= 420) begin
-      cycles = dimm.up_last_rx[frames + 29] - dimm.up_first_rx[30] + 1;
-      for (int i = 30; i < frames + 30; i++) begin
+    // Upstream frames are paced by the commands that the DIMM receives at the phy_tx_clk rate, while
+    // phy_rx_clk runs 300 ppm faster. The DIMM therefore runs dry for one cycle about every 3,200
+    // cycles, so the figure is taken over the first 360 back-to-back frames after the first 30, and
+    // idle cycles beyond that drift are failed.
+    if (dimm.up_first_rx.size() > 30) begin
+      rx_idle = 0;
+      for (int i = 31; i < dimm.up_first_rx.size(); i++) rx_idle += dimm.up_first_rx[i] - dimm.up_last_rx[i - 1] - 1;
+      rx_span = dimm.up_last_rx[dimm.up_last_rx.size() - 1] - dimm.up_first_rx[30] + 1;
+      rx_idle_limit = int'($floor(rx_span * (tx_period - rx_period) / rx_period)) + 1;
+      $display("rx_* idle for %0d of %0d cycles in sustained traffic, %0d allowed by the clock offset", rx_idle,
+               rx_span, rx_idle_limit);
+      if (rx_idle > rx_idle_limit)
+        fail($sformatf("rx_* idle for %0d cycles of %0d in sustained traffic, over the %0d of the clock offset",
+                       rx_idle, rx_span, rx_idle_limit));
+    end
+
+    rx_start = -1;
+    rx_run = 0;
+    for (int i = 30; i < dimm.up_first_rx.size() && rx_start < 0; i++) begin
+      if (i > 30 && dimm.up_first_rx[i] == dimm.up_last_rx[i - 1] + 1) rx_run++;
+      else rx_run = 1;
+      if (rx_run == frames) rx_start = i - frames + 1;
+    end
+    if (rx_start < 0) begin
+      fail($sformatf("no %0d back-to-back frames on rx_* among %0d in sustained traffic", frames,
+                     dimm.up_first_rx.size()));
+    end else begin
+      cycles = dimm.up_last_rx[rx_start + frames - 1] - dimm.up_first_rx[rx_start] + 1;
+      rx_reads = 0;
+      for (int i = rx_start; i < rx_start + frames; i++) begin
         int tag;
+        bit found;
         tag = dimm.up_read_tag[i];
         if (tag < 0) continue;
         rx_reads++;
-        begin
-          bit found;
-          found = 0;
-          foreach (model.return_tag[r]) begin
-            if (model.return_tag[r] == tag && model.return_mc[r] >= dimm.up_capture_mc[i] &&
-                model.return_mc[r] <= dimm.up_capture_mc[i] + 17) found = 1;
-          end
-          if (!found) begin
-            fail($sformatf("read tag %0d of upstream frame %0d not returned with its frame", tag, i));
-            break;
-          end
+        found = 0;
+        foreach (model.return_tag[r]) begin
+          if (model.return_tag[r] == tag && model.return_mc[r] >= dimm.up_capture_mc[i] &&
+              model.return_mc[r] <= dimm.up_capture_mc[i] + 17) found = 1;
+        end
+        if (!found) begin
+          fail($sformatf("read tag %0d of upstream frame %0d not returned with its frame", tag, i));
+          break;
         end
       end
       if (rx_reads < frames / 3) fail($sformatf("only %0d of %0d upstream frames carried reads", rx_reads, frames));
@@ -1213,6 +1240,34 @@ module bise_eru_tb;
     if (value[ERR_TIMEOUT]) fail($sformatf("%s: ERROR is %h", what, value));
   endtask
 
+  // A timeout while nearly every tag waits for a late answer. With TIMEOUT at 1024, each answer comes
+  // about 2,800 cycles after its send, so the waiting tags pass two or three prescaler ticks without
+  // timing out, while the dropped read must still time out within three to four periods.
+  task automatic timeout_among_late_answers();
+    string what = "timeout among late answers";
+    drain(20000, what);
+    control_port::write(REG_TIMEOUT, 32'd1024, 4'hF);
+    timeout_period = 1024;
+    mc_wait(2048 + 64);
+    dimm.write_extra_delay = 2600;
+    for (int t = 0; t < 256; t++) dimm.read_extra_delay[t] = 2600;
+
+    // Every tag busy before each drop, and five drops to vary where the sends fall between ticks
+    for (int round = 0; round < 5; round++) begin
+      random_traffic(30, 50, 4500);
+      if (model.outstanding() < 400)
+        fail($sformatf("%s: only %0d commands outstanding before the drop", what, model.outstanding()));
+      error_case(CAUSE_TIMEOUT, 1);
+    end
+
+    sched.rate = 0;
+    drain(20000, what);
+    dimm.write_extra_delay = 0;
+    for (int t = 0; t < 256; t++) dimm.read_extra_delay[t] = 0;
+    control_port::write(REG_TIMEOUT, 32'h800, 4'hF);
+    timeout_period = 2048;
+  endtask
+
   // Reads and writes that fail for good
   task automatic test_persistent();
     int prior;
@@ -1335,6 +1390,7 @@ module bise_eru_tb;
     random_traffic(30, 50, 400);
     drain(20000, "persistent end");
     no_early_timeout();
+    timeout_among_late_answers();
   endtask
 
   // Finding: one read held across more than 511 later issues
@@ -2346,6 +2402,7 @@ module bise_eru_tb;
     noc_offset = random_below(1000) / 1000.0;
     if (test_name == "fifo_resets") tx_period = 2.56;
     if (test_name == "model_cases") watchdog_ns = 200000.0;
+    if (test_name == "persistent") watchdog_ns = 150000.0;
     dimm.tx_period = tx_period;
     sched.seed(seed);
     clocks_ready = 1;

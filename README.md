@@ -53,14 +53,16 @@ cell count is over the plan's 50,000 at the smallest depth.
 
 Weaknesses found and not yet answered:
 
-* The workload run with seeds 32 and 34, which are not among the listed runs,
-  measures 1,081 receive cycles for 360 frames, one cycle over 3.0 per frame.
-  It was not traced, so it is not known whether the DIMM model or the unit
-  leaves the gap.
-* Two mutants survive the bench (28 of 30 caught): the read-side reset gating
-  of the link FIFO's read valid, which changes nothing at the ports, and one
+* Two mutants survived the bench at 28 of 30: the read-side reset gating of
+  the link FIFO's read valid, which changes nothing at the ports, and one
   tag's age bit inverted, which only shows when another tag must time out
-  while that tag waits for a late answer.
+  while that tag waits for a late answer. The ``persistent`` run now has a
+  phase for the second, tried on a copy of the log with the bit inverted for
+  24 sampled tags, and the mutant check is rerun by CI.
+* The DIMM model's upstream slots run 300 ppm ahead of its responses, so
+  ``rx_*`` idles about once in 3,200 cycles. The workload takes its receive
+  figure over 360 back-to-back frames and fails if more idle cycles appear
+  than the clock offset explains.
 * The receive FIFO cannot be filled within the specification, because the
   mc_clk side drains it faster than phy_rx_clk fills it, so its one-sided
   resets are tested with traffic in flight rather than with it full.
