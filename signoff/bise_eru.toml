@@ -36,6 +36,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after synthesis"
 
+# Lock-up latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lock-up latches where a scan chain changes clock domain, transparent while the clock of the domain that it leaves is low"
+
 # Boundary cells
 [[timing.port]]
 name = ["*"]
