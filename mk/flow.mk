@@ -16,13 +16,18 @@ FLOW_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 OPENROAD := openroad -no_init -exit
 FLOW_LOG = set -o pipefail; mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports;
 
-.PHONY: synth floorplan pdn global_place place flow-ci flow-checks check-floorplan flow-image flow-clean FORCE
+.PHONY: synth floorplan pdn global_place place cts cts_repair route final gds flow-ci flow-checks check-floorplan flow-image flow-clean FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
 global_place: $(FLOW_BUILD)/global_place.odb
 place: $(FLOW_BUILD)/place.odb
+cts: $(FLOW_BUILD)/cts.odb
+cts_repair: $(FLOW_BUILD)/cts_repair.odb
+route: $(FLOW_BUILD)/route.odb
+final: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
 
 # Stage inputs
 # A checkout is laid anew each session while build/ is kept, so a stage
@@ -35,6 +40,11 @@ STAMP_INPUTS_floorplan = flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl f
 STAMP_INPUTS_pdn = flow/pdn.tcl $(FLOW_COMMON)
 STAMP_INPUTS_global_place = flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_place = flow/place.tcl flow/scan_ties.tcl flow/report_place.tcl $(FLOW_COMMON) $(FLOW_SDC)
+STAMP_INPUTS_cts = flow/cts.tcl flow/clock_procs.tcl $(FLOW_COMMON) $(FLOW_SDC)
+STAMP_INPUTS_cts_repair = flow/cts_repair.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)
+STAMP_INPUTS_route = flow/route.tcl $(FLOW_COMMON) $(FLOW_SDC)
+STAMP_INPUTS_final = flow/final.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)
+STAMP_INPUTS_gds = flow/gds.sh
 
 $(FLOW_BUILD)/stamps/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -64,6 +74,28 @@ $(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/pdn.odb $(FLOW_BUILD)/stamps/globa
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/global_place.odb $(FLOW_BUILD)/stamps/place.sha
 	@rm -f $@
 	$(FLOW_LOG) $(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/place.log | tail -12
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/scan.odb $(FLOW_BUILD)/stamps/cts.sha
+	@rm -f $@
+	$(FLOW_LOG) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/cts.log | \
+	  { grep -E "^(Clock tree|Insertion)|Error|ERROR" || true; }
+
+$(FLOW_BUILD)/cts_repair.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/stamps/cts_repair.sha
+	@rm -f $@
+	$(FLOW_LOG) $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(FLOW_BUILD)/logs/cts_repair.log | tail -16
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts_repair.odb $(FLOW_BUILD)/stamps/route.sha
+	@rm -f $@
+	$(FLOW_LOG) $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route.log | \
+	  { grep -E "GRT-0096|DRT-0199|violations|Error|ERROR" || true; }
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/stamps/final.sha
+	@rm -f $@
+	$(FLOW_LOG) $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/final.log | tail -16
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/stamps/gds.sha
+	@rm -f $@
+	$(FLOW_LOG) flow/gds.sh $(FLOW_BUILD) 2>&1 | tee $(FLOW_BUILD)/logs/gds.log | tail -5
 
 # CI: through global placement, then the flow's own checks
 flow-ci: global_place flow-checks

@@ -1,0 +1,330 @@
+# Clock tree placement, macro taps and insertion delay
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc inst_of_pin {pin} {
+  return [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc iterm_point {iterm} {
+  if {[catch {$iterm getAvgXY} point] || [lindex $point 0] == 0} {
+    return [inst_centre [$iterm getInst]]
+  }
+  return [lrange $point 1 2]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Register clock pins of a functional clock
+proc domain_sinks {domain} {
+  return [all_registers -clock [get_clocks $domain] -clock_pins]
+}
+
+# Root mux beside its clock port, so the port drives only a short wire
+proc move_to_port {inst port} {
+  global dbu
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set core [[ord::get_db_block] getCoreArea]
+  set inset [expr {round(2.0 * $dbu)}]
+  set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, $x))}]
+  set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, $y))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc move_to_centre {inst points} {
+  if {![llength $points]} {
+    return
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  set count [llength $points]
+  set master [$inst getMaster]
+  $inst setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+proc sink_points {pins} {
+  return [lmap pin $pins {inst_centre [inst_of_pin $pin]}]
+}
+
+proc net_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend points [inst_centre [$iterm getInst]]
+    }
+  }
+  return $points
+}
+
+proc arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Macro clock pins, with their nets and clocks, taken off their nets
+proc detach_macro_clocks {} {
+  global macro_masters
+  set block [ord::get_db_block]
+  set detached {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} {
+      continue
+    }
+    foreach pin {clk wclk rclk} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set clocks [get_property [get_pins [$inst getName]/$pin] clocks]
+      if {[llength $clocks] != 1} {
+        error "macro clock pin [$inst getName]/$pin has [llength $clocks] clocks"
+      }
+      lappend detached [list [$inst getName] $pin [[$iterm getNet] getName] [get_name [lindex $clocks 0]]]
+      $iterm disconnect
+    }
+  }
+  return $detached
+}
+
+# Nets of the tree below a root net, through the tree's buffers
+proc tree_nets {root} {
+  set nets [list $root]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [$output getNet] ni $nets} {
+        lappend nets [$output getNet]
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Registers of a domain near a point
+proc nearby_sinks {domain point radius} {
+  global dbu
+  set radius [expr {$radius * $dbu}]
+  set near {}
+  foreach pin [domain_sinks $domain] {
+    if {[distance [inst_centre [inst_of_pin $pin]] $point] <= $radius} {
+      lappend near $pin
+    }
+  }
+  if {![llength $near]} {
+    return [domain_sinks $domain]
+  }
+  return $near
+}
+
+# Macro clock taps
+# Each macro clock pin gets a buffer of its own on the tree net whose driver
+# arrives closest to its target, the mean arrival of the registers near the pin
+# less the lead. Arrivals are read once for all macros, then the choice is
+# corrected twice by the error that was measured at each pin.
+proc tap_candidates {root_name point {reach 0}} {
+  global tap_search dbu
+  if {$reach == 0} {
+    set reach $tap_search
+  }
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach net [tree_nets [$block findNet $root_name]] {
+    set driver [driver_pin $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set length [expr {[distance [inst_centre [$driver getInst]] $point] / double($dbu)}]
+    if {$length <= $reach} {
+      set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+      lappend candidates [list $net [arrival $name] $length]
+    }
+  }
+  # Where gated branches surround the macro, the search widens
+  if {![llength $candidates] && $reach < 250.0} {
+    return [tap_candidates $root_name $point [expr {2 * $reach}]]
+  }
+  return $candidates
+}
+
+proc best_candidate {candidates target} {
+  set best NULL
+  set best_cost 1e9
+  foreach candidate $candidates {
+    lassign $candidate net at length
+    set cost [expr {abs($at - $target) + 0.2 * $length}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $net
+    }
+  }
+  return $best
+}
+
+proc tap_macro_clocks {macro_clocks leads} {
+  global tap_radius tap_buffer tap_passes
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $tap_buffer]
+
+  # Targets and candidates from the tree as built
+  set plans {}
+  foreach entry $macro_clocks {
+    lassign $entry inst_name pin root_name domain
+    set macro_pin [[$block findInst $inst_name] findITerm $pin]
+    set point [iterm_point $macro_pin]
+    set reference [mean_arrival [nearby_sinks $domain $point $tap_radius]]
+    set target [expr {$reference - [dict get $leads $domain $pin]}]
+    set candidates [tap_candidates $root_name $point]
+    if {![llength $candidates]} {
+      error "no clock tree net within reach of $inst_name/$pin"
+    }
+    lappend plans [list $inst_name $pin $point $target $candidates]
+  }
+
+  # First choice, then corrections
+  set offsets [lrepeat [llength $plans] 0.0]
+  for {set pass 0} {$pass < $tap_passes} {incr pass} {
+    set index 0
+    foreach plan $plans {
+      lassign $plan inst_name pin point target candidates
+      set net [best_candidate $candidates [expr {$target - [lindex $offsets $index]}]]
+      set name [string map {. _ "\\" ""} $inst_name]_${pin}_tap
+      set buffer [$block findInst $name]
+      if {$buffer eq "NULL"} {
+        set buffer [odb::dbInst_create $block $master $name]
+        set tap_net [odb::dbNet_create $block $name]
+        $tap_net setSigType CLOCK
+        [$buffer findITerm Y] connect $tap_net
+        [[$block findInst $inst_name] findITerm $pin] connect $tap_net
+        $buffer setLocation [lindex $point 0] [lindex $point 1]
+        $buffer setPlacementStatus PLACED
+      } else {
+        [$buffer findITerm A] disconnect
+      }
+      [$buffer findITerm A] connect $net
+      incr index
+    }
+    estimate_parasitics -placement
+    set index 0
+    foreach plan $plans {
+      lassign $plan inst_name pin point target candidates
+      set error [expr {[arrival $inst_name/$pin] - $target}]
+      lset offsets $index [expr {[lindex $offsets $index] + $error}]
+      puts [format "Macro tap pass %d: %s/%s %+.1f ps from target" $pass $inst_name $pin $error]
+      incr index
+    }
+  }
+}
+
+proc report_macro_leads {macro_clocks file} {
+  global tap_radius
+  set handle [open $file w]
+  puts $handle [format "%-48s %-11s %9s %9s %7s" "macro clock pin" clock "pin (ps)" "regs (ps)" "lead"]
+  set block [ord::get_db_block]
+  foreach entry $macro_clocks {
+    lassign $entry inst pin net domain
+    set point [iterm_point [[$block findInst $inst] findITerm $pin]]
+    set at_pin [arrival $inst/$pin]
+    set reference [mean_arrival [nearby_sinks $domain $point $tap_radius]]
+    puts $handle [format "%-48s %-11s %9.1f %9.1f %7.1f" $inst/$pin $domain $at_pin $reference [expr {$reference - $at_pin}]]
+  }
+  close $handle
+}
+
+# Buffers between a clock port and its root mux until the mean register
+# arrival reaches the target
+proc pad_insertion {domain target_ps} {
+  global insertion_buffer
+  set block [ord::get_db_block]
+  set mux [$block findInst u_[string map {_clk ""} $domain]_clock_mux.u_mux]
+  set input [$mux findITerm A1]
+  set sinks [domain_sinks $domain]
+  set mean [mean_arrival $sinks]
+  set step 0
+  while {1} {
+    set before $mean
+    set net [$input getNet]
+    set name ${domain}_insertion_$step
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $insertion_buffer] $name]
+    set new_net [odb::dbNet_create $block $name]
+    $new_net setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    $input connect $new_net
+    lassign [inst_centre $mux] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set mean [mean_arrival $sinks]
+    puts [format "Insertion %s: %.1f ps after %d buffers" $domain $mean [expr {$step + 1}]]
+    # The last buffer stays only if it brings the mean nearer the target
+    if {abs($mean - $target_ps) > abs($before - $target_ps)} {
+      $input disconnect
+      [$buffer findITerm A] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $new_net
+      $input connect $net
+      estimate_parasitics -placement
+      break
+    }
+    incr step
+    if {$mean >= $target_ps} {
+      break
+    }
+  }
+}
+
+proc report_insertion {file} {
+  global functional_clocks
+  set handle [open $file w]
+  puts $handle [format "%-11s %6s %9s %9s %9s %9s" clock sinks "min (ps)" "mean" "max" "skew"]
+  foreach domain $functional_clocks {
+    set values [lmap pin [domain_sinks $domain] {get_property $pin arrival_max_rise}]
+    set values [lsort -real $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts $handle [format "%-11s %6d %9.1f %9.1f %9.1f %9.1f" $domain [llength $values] \
+      [lindex $values 0] $mean [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+  }
+  close $handle
+}

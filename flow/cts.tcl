@@ -1,0 +1,107 @@
+# Clock tree stage: scan.odb to cts.odb
+
+source [file join [file dirname [info script]] settings.tcl]
+set build $::env(FLOW_BUILD)
+set_thread_count $::env(FLOW_THREADS)
+source [file join [file dirname [info script]] libraries.tcl]
+set corners {SS TT FF}
+read_libraries $corners
+read_db $build/scan.odb
+apply_dont_use
+read_sdc $::env(FLOW_SDC)
+
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+source [file join [file dirname [info script]] clock_procs.tcl]
+
+# Clock tree settings
+set functional_clocks {mc_clk cfg_clk phy_tx_clk phy_rx_clk noc_clk}
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set insertion_target_ps 350
+set insertion_buffer BUFx4_ASAP7_75t_L
+
+# Macro clock leads (ps)
+# The SRAMs need 50 ps of hold on every input, 55 with the derate. Their
+# clocks arrive about 40 ps ahead of the registers around them, except the
+# receive FIFO's write clock, whose inputs get delay cells instead because the
+# phy_rx_clk tree is short.
+set macro_clock_lead [dict create \
+  mc_clk {clk 40 wclk 40 rclk 40} \
+  phy_tx_clk {rclk 40} \
+  phy_rx_clk {wclk 0}]
+set tap_radius 25.0
+set tap_search 40.0
+set tap_buffer BUFx4_ASAP7_75t_SL
+set tap_passes 3
+
+# Clock wires
+# The platform estimates clock wires at the M2 to M3 average. The trunks are
+# routed on M5 and above, which has a third of that resistance.
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock roots and gates
+# Each domain's root mux sits beside its clock port, and the tree's root buffer
+# then drives the long wire. Each clock gate sits at the centre of the registers
+# that it gates. The placer puts them wherever their few signal pins pull them.
+foreach domain $functional_clocks {
+  set mux [$block findInst u_[string map {_clk ""} $domain]_clock_mux.u_mux]
+  move_to_port $mux $domain
+}
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    move_to_centre $gate [net_points [[$gate findITerm GCLK] getNet]]
+  }
+}
+detailed_placement
+
+# Slew and fanout after stitching
+# The scan_in wires and a few long chain steps break the slew limit. The scan
+# enable's case analysis is lifted so that its tree is repaired too.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+# SRAM clock pins
+# The macros come off the tree while it is built and are tapped in after it,
+# ahead of the registers around them, to give their inputs hold margin.
+set macro_clocks [detach_macro_clocks]
+puts "Clock tree: [llength $macro_clocks] macro clock pins detached"
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+repair_clock_nets
+detailed_placement
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# Early taps for the macros
+# A macro's lead is measured against the mean clock arrival of the registers
+# within tap_radius of its clock pin, at SS.
+tap_macro_clocks $macro_clocks $macro_clock_lead
+detailed_placement
+estimate_parasitics -placement
+report_macro_leads $macro_clocks $build/reports/cts_macro_leads.txt
+
+# Insertion delay of mc_clk and cfg_clk
+# mc_clk is brought up to the scheduler's insertion delay and the short
+# cfg_clk tree to mc_clk's mean, by buffers between the port and the root mux,
+# which only the functional clock passes.
+pad_insertion mc_clk $insertion_target_ps
+pad_insertion cfg_clk [mean_arrival [domain_sinks mc_clk]]
+detailed_placement
+estimate_parasitics -placement
+report_insertion $build/reports/cts_insertion.txt
+
+global_connect
+write_db $build/cts.odb

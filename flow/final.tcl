@@ -1,0 +1,32 @@
+# Final stage: route.odb to final.odb, the hand-off netlist and parasitics
+
+source [file join [file dirname [info script]] settings.tcl]
+set build $::env(FLOW_BUILD)
+set_thread_count $::env(FLOW_THREADS)
+source [file join [file dirname [info script]] libraries.tcl]
+set corners {SS TT FF}
+read_libraries $corners
+read_db $build/route.odb
+apply_dont_use
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+global_connect
+check_placement -verbose
+
+# Databases first, because extraction drops the router's patches
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd $build/final_pg.v
+write_abstract_lef -bloat_occupied_layers $build/final.lef
+
+# Parasitics of the routed wires, one set of rules for every corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+
+set stage final
+source [file join [file dirname [info script]] report_stage.tcl]
+

@@ -1,0 +1,88 @@
+# Stage reports: setup at SS by clock, hold at each loaded corner, cells
+
+set reports $build/reports
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Slack by clock
+set handle [open $reports/${stage}_slack.txt w]
+puts $handle [format "%-12s %10s %10s %9s" group "WNS (ps)" "TNS (ps)" failing]
+foreach clock [concat [lsort [lmap c [all_clocks] {get_name $c}]] [list "path delay"]] {
+  set worst [find_timing_paths -path_delay max -scenes SS -path_group $clock -group_path_count 1]
+  set worst [expr {$worst eq "" ? "-" : [format %.1f [get_property [lindex $worst 0] slack]]}]
+  set failing [find_timing_paths -path_delay max -scenes SS -path_group $clock -group_path_count 100000 -slack_max 0]
+  set total 0
+  foreach path $failing {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  puts $handle [format "%-12s %10s %10.1f %9d" [string map {" " _} $clock] $worst $total [llength $failing]]
+}
+close $handle
+
+# Hold by corner, once the clocks are propagated
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set handle [open $reports/${stage}_hold.txt w]
+  puts $handle [format "%-6s %10s %10s %9s" corner "WNS (ps)" "TNS (ps)" failing]
+  foreach corner $corners {
+    set worst [find_timing_paths -path_delay min -scenes $corner -group_path_count 1]
+    set worst [expr {$worst eq "" ? "-" : [format %.1f [get_property [lindex $worst 0] slack]]}]
+    set failing [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 -slack_max 0]
+    set total 0
+    foreach path $failing {
+      set total [expr {$total + [get_property $path slack]}]
+    }
+    puts $handle [format "%-6s %10s %10.1f %9d" $corner $worst $total [llength $failing]]
+  }
+  close $handle
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/${stage}_hold_paths.txt
+}
+
+report_checks -path_delay max -scenes SS -group_path_count 3 -fields {slew cap fanout} -digits 1 > $reports/${stage}_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
+report_tns -max > $reports/${stage}_summary.txt
+report_wns -max >> $reports/${stage}_summary.txt
+report_design_area >> $reports/${stage}_summary.txt
+
+# Cell counts, area and Vt shares
+set cells 0
+set area 0.0
+set physical 0
+set flops 0
+set hold_cells 0
+set hold_area 0.0
+foreach vt {L R SL} {
+  set by_vt($vt) 0
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+    incr physical
+    continue
+  }
+  incr cells
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} {
+    incr by_vt($vt)
+  }
+  if {[string match HB* [$master getName]] || [string match hold* [$inst getName]]} {
+    incr hold_cells
+    set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  if {[string match SDF* [$master getName]]} {
+    incr flops
+  }
+}
+set handle [open $reports/${stage}_cells.txt w]
+puts $handle [format "standard cells      %8d" $cells]
+puts $handle [format "cell area (um2)     %8.1f" $area]
+puts $handle [format "scan flops          %8d" $flops]
+puts $handle [format "taps and end caps   %8d" $physical]
+puts $handle [format "hold cells          %8d  %5.1f%% of area" $hold_cells [expr {100.0 * $hold_area / $area}]]
+foreach vt {L R SL} {
+  puts $handle [format "%-4s cells           %8d  %5.1f%%" ${vt}VT $by_vt($vt) [expr {100.0 * $by_vt($vt) / $cells}]]
+}
+close $handle
+puts [exec cat $reports/${stage}_slack.txt $reports/${stage}_cells.txt]

@@ -1,0 +1,23 @@
+# Full sign-off: every stage to GDS, the sign-off command, then our own checks
+
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT ?= build/signoff/bise_eru
+SIGNOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics/%.spef
+
+.PHONY: signoff own-checks
+
+# Every check runs after a miss, and the target fails at the end
+signoff: $(FLOW_BUILD)/final.gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) 2>&1 | tee $(FLOW_BUILD)/logs/signoff.log || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks: $(FLOW_BUILD)/final.odb
+	@status=0; \
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FLOW_BUILD)/final.odb || status=1; \
+	$(MAKE) --no-print-directory gatesim-scan gatesim-reset GATE_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory report-clocks report-cells METRICS_DB=$(FLOW_BUILD)/final.odb METRICS_SPEF=$(SIGNOFF_SPEF) || status=1; \
+	$(MAKE) --no-print-directory report-hold METRICS_DB=$(FLOW_BUILD)/final.odb METRICS_SPEF=$(SIGNOFF_SPEF) HOLD_REPORT_DIR=runs/hold || status=1; \
+	if [ $$status -ne 0 ]; then echo "OWN CHECKS FAIL"; else echo "OWN CHECKS PASS"; fi; \
+	exit $$status
