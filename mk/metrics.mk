@@ -1,0 +1,59 @@
+# Own layout metrics: clock trees, hold per corner and mode, cell shares
+
+METRICS_DB ?= $(FLOW_BUILD)/final.odb
+METRICS_START_DB ?= $(FLOW_BUILD)/floorplan.odb
+# Parasitics per corner, with % standing for the corner (for example build/signoff/bise_eru/parasitics/%.spef).
+# Left empty, the scripts estimate them from placement and say so.
+METRICS_SPEF ?=
+METRICS_REPORT_DIR ?= build/metrics
+HOLD_REPORT_DIR ?= $(METRICS_REPORT_DIR)/hold
+METRICS_CORNERS ?= SS TT FF
+METRICS_MODES ?= func shift
+METRICS_THREADS ?= 4
+
+.PHONY: metrics report-clocks report-hold report-cells
+
+metrics: report-clocks report-hold report-cells
+
+# One openroad session per corner and mode. Every run goes ahead after a miss,
+# and the target fails at the end. A run that stops without a FAIL line is a
+# failure too.
+# $(1) script, $(2) name, $(3) report folder
+define metrics_runs
+@mkdir -p $(METRICS_REPORT_DIR)/logs $(3); \
+test -f $(METRICS_DB) || { echo "FAIL $(2): $(METRICS_DB) is missing"; exit 1; }; \
+status=0; \
+for corner in $(METRICS_CORNERS); do \
+  for mode in $(METRICS_MODES); do \
+    log=$(METRICS_REPORT_DIR)/logs/$(2)_$${mode}_$${corner}.log; \
+    spef='$(METRICS_SPEF)'; \
+    DB=$(METRICS_DB) SPEF=$${spef//%/$$corner} MODE=$$mode CORNER=$$corner REPORT_DIR=$(3) THREADS=$(METRICS_THREADS) \
+      $(OPENROAD) $(1) > $$log 2>&1; \
+    result=$$?; \
+    grep -E "^(PASS|FAIL|NOTE)" $$log; \
+    if [ $$result -ne 0 ]; then \
+      status=1; \
+      grep -q "^FAIL" $$log || { echo "FAIL $(2) $$mode $$corner: the script stopped, see $$log"; tail -1 $$log; }; \
+    fi; \
+  done; \
+done; \
+exit $$status
+endef
+
+report-clocks:
+	$(call metrics_runs,scripts/report_clocks.tcl,clocks,$(METRICS_REPORT_DIR))
+
+report-hold:
+	$(call metrics_runs,scripts/report_hold.tcl,hold,$(HOLD_REPORT_DIR))
+
+report-cells:
+	@mkdir -p $(METRICS_REPORT_DIR)/logs; \
+	log=$(METRICS_REPORT_DIR)/logs/cells.log; \
+	DB=$(METRICS_DB) START_DB=$(METRICS_START_DB) REPORT_DIR=$(METRICS_REPORT_DIR) \
+	  $(OPENROAD) scripts/report_cells.tcl > $$log 2>&1; \
+	result=$$?; \
+	grep -E "^(PASS|FAIL|NOTE)" $$log; \
+	if [ $$result -ne 0 ]; then \
+	  grep -q "^FAIL" $$log || { echo "FAIL cells: the script stopped, see $$log"; tail -1 $$log; }; \
+	  exit 1; \
+	fi

@@ -1,0 +1,112 @@
+# Hold at one corner in one mode
+
+set flow_dir [file join [file dirname [info script]] .. flow]
+source $flow_dir/settings.tcl
+source $flow_dir/libraries.tcl
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set report_dir $::env(REPORT_DIR)
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+read_libraries [list $corner]
+read_db $::env(DB)
+set ::clock_tree_built 1
+read_sdc [file join $flow_dir .. constraints $mode.sdc]
+
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  set parasitics "extracted ($::env(SPEF))"
+} else {
+  source $platform_dir/setRC.tcl
+  # Clock wires as the tree is built, on M5
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+  puts "NOTE parasitics are estimated from placement, so every figure below is an estimate"
+}
+
+proc slack_text {slack} {
+  return [expr {abs($slack) > 1e20 ? "no path" : [format %.1f $slack]}]
+}
+
+# Summary
+set worst [worst_slack -min]
+set total [total_negative_slack -min]
+set violators [sta::endpoint_violation_count min]
+
+file mkdir $report_dir
+set report_file [file join $report_dir hold_${mode}_$corner.txt]
+set report [open $report_file w]
+puts $report "Hold, $mode mode, $corner corner"
+puts $report "Written by scripts/report_hold.tcl from $::env(DB), parasitics $parasitics"
+puts $report ""
+puts $report [format "worst hold slack (ps)   %10s" [slack_text $worst]]
+puts $report [format "TNS (ps)                %10.1f" $total]
+puts $report [format "violating endpoints     %10d" $violators]
+
+# Ten worst paths, over every path group
+set ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1]
+set ends [lrange $ends 0 9]
+puts $report ""
+puts $report "Ten worst hold paths"
+puts $report [format "%9s  %-12s %-12s %-48s %s" "slack" launch capture startpoint endpoint]
+foreach end $ends {
+  set start_clock [get_property $end startpoint_clock]
+  set end_clock [get_property $end endpoint_clock]
+  puts $report [format "%9.1f  %-12s %-12s %-48s %s" [get_property $end slack] \
+    [expr {$start_clock eq "" ? "-" : [get_name $start_clock]}] [expr {$end_clock eq "" ? "-" : [get_name $end_clock]}] \
+    [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+}
+puts $report ""
+close $report
+sta::redirect_file_append_begin $report_file
+sta::report_path_ends $ends
+sta::redirect_file_end
+set report [open $report_file a]
+
+# PHY receive inputs
+puts $report ""
+puts $report "Hold slack at the rx_* inputs (ps)"
+set rx_worst 1e30
+foreach port [lsort -dictionary [lmap port [get_ports -filter "direction == input" rx_*] {get_full_name $port}]] {
+  set slack [get_property [get_ports $port] slack_min]
+  set rx_worst [expr {min($rx_worst, $slack)}]
+  puts $report [format "%-20s %10s" $port [slack_text $slack]]
+}
+
+# SRAM inputs
+puts $report ""
+puts $report "Hold slack at the macro inputs (ps)"
+set macro_worst 1e30
+foreach master $macro_masters {
+  set clock_ports [lsort -unique [lmap port [get_lib_pins -quiet -filter "is_clock == 1" */$master/*] {get_name $port}]]
+  foreach inst [get_cells -quiet -filter "ref_name == $master" *] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] in $clock_ports} {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      set macro_worst [expr {min($macro_worst, $slack)}]
+      puts $report [format "%-56s %10s" [get_full_name $pin] [slack_text $slack]]
+    }
+  }
+}
+close $report
+
+puts [format "NOTE hold $mode $corner: worst %s ps, TNS %.1f ps, %d violating endpoints, worst at rx_* %s ps, worst at macro inputs %s ps" \
+  [slack_text $worst] $total $violators [slack_text $rx_worst] [slack_text $macro_worst]]
+puts "Report: $report_file"
+
+# Verdict
+# Hold at SS and FF is judged by signoff, so only the typical corner is a
+# target here.
+if {$corner ne "TT"} {
+  puts "NOTE hold $mode $corner is not judged here: signoff judges hold at this corner"
+  exit 0
+}
+if {$worst < 0} {
+  puts "FAIL hold $mode TT: worst slack [slack_text $worst] ps, $violators violating endpoints"
+  exit 1
+}
+puts "PASS hold $mode TT: worst slack [slack_text $worst] ps"
