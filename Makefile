@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/bise_eru.toml
 
 .PHONY: all test mutants ci-function early clean
 
-all: place
+all: views
 
 # Sign-off groups run while working
 test:

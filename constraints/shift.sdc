@@ -62,3 +62,31 @@ set_output_delay {*}$scan_boundary -min 5000 $functional_outputs
 # synchronizer, so it gets a bound instead of an input delay and no hold check.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_*_n]
 set_false_path -hold -from [get_ports rst_*_n]
+
+# Functional paths between domains
+# Each domain's registers are those below its root clock mux. While shifting,
+# scan_en holds SE high at every scan flop, whose Liberty function then selects
+# SI, so no D input is captured in this mode (the scan shift simulation runs
+# with exactly these case values). A D path between two domains that the
+# functional mode times as unrelated meets, here, the gap between two domain
+# trees on one clock, and would get hold buffers that only this mode asks for.
+# Hold is removed from those paths alone. The scan paths between domains end
+# on SI through a lock-up latch and keep their checks.
+proc domain_flops {root} {
+  set sinks [get_fanout -from [get_pins u_${root}_clock_mux.u_mux/Y] -flat -only_cells -endpoints_only]
+  return [get_cells -filter "ref_name =~ SDF*" $sinks]
+}
+set domain_roots {mc cfg phy_tx phy_rx noc}
+foreach root $domain_roots {
+  set flops($root) [domain_flops $root]
+  set data_pins($root) [get_pins -of_objects $flops($root) -filter "name == D"]
+}
+foreach launch $domain_roots {
+  foreach capture $domain_roots {
+    if {$launch eq $capture || ([lsearch {mc cfg} $launch] >= 0 && [lsearch {mc cfg} $capture] >= 0)} {
+      continue
+    }
+    # D inputs are not captured while shifting
+    set_false_path -hold -from $flops($launch) -to $data_pins($capture)
+  }
+}

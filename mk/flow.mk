@@ -16,7 +16,7 @@ FLOW_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 OPENROAD := openroad -no_init -exit
 FLOW_LOG = set -o pipefail; mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports;
 
-.PHONY: synth floorplan pdn global_place place cts cts_repair route final gds flow-ci flow-checks check-floorplan flow-image flow-clean FORCE
+.PHONY: synth floorplan pdn global_place place cts cts_repair route final gds views flow-ci flow-checks check-floorplan flow-image flow-clean FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -96,6 +96,17 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/stamps/final.sha
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/stamps/gds.sha
 	@rm -f $@
 	$(FLOW_LOG) flow/gds.sh $(FLOW_BUILD) 2>&1 | tee $(FLOW_BUILD)/logs/gds.log | tail -5
+
+# Hand-off views: GDS, abstract LEF, netlist, SPEF, Liberty per corner, SDC by mode
+VIEW_CORNERS := SS TT FF
+views: $(FLOW_BUILD)/final.gds $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/views/bise_eru_$(corner).lib)
+	@mkdir -p $(FLOW_BUILD)/views
+	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.lef $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/views/
+	cp constraints/func.sdc constraints/shift.sdc $(FLOW_BUILD)/views/
+
+$(FLOW_BUILD)/views/bise_eru_%.lib: $(FLOW_BUILD)/final.odb flow/views.tcl
+	$(FLOW_LOG) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_$*.log | { grep -E "Error|ERROR" || true; }
+	@test -s $@
 
 # CI: through global placement, then the flow's own checks
 flow-ci: global_place flow-checks

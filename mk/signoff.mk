@@ -7,7 +7,7 @@ SIGNOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics/%.spef
 .PHONY: signoff own-checks
 
 # Every check runs after a miss, and the target fails at the end
-signoff: $(FLOW_BUILD)/final.gds
+signoff: views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) 2>&1 | tee $(FLOW_BUILD)/logs/signoff.log || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
