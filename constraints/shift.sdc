@@ -67,11 +67,12 @@ set_false_path -hold -from [get_ports rst_*_n]
 # Each domain's registers are those below its root clock mux. While shifting,
 # scan_en holds SE high at every scan flop, whose Liberty function then selects
 # SI, so no D input is captured in this mode (the scan shift simulation runs
-# with exactly these case values). A D path between two domains that the
-# functional mode times as unrelated meets, here, the gap between two domain
-# trees on one clock, and would get hold buffers that only this mode asks for.
-# Hold is removed from those paths alone. The scan paths between domains end
-# on SI through a lock-up latch and keep their checks.
+# with exactly these case values). A D path between two domains meets, here,
+# the gap between two domain trees on one clock, because scan_clk reaches each
+# root mux over its own wire and the cfg_clk padding sits before its mux, and
+# would get hold buffers that only this mode asks for. Hold is removed from
+# those paths alone. The scan paths between domains end on SI through a
+# lock-up latch and keep their checks, and D paths inside a domain keep theirs.
 proc domain_flops {root} {
   set sinks [get_fanout -from [get_pins u_${root}_clock_mux.u_mux/Y] -flat -only_cells -endpoints_only]
   return [get_cells -filter "ref_name =~ SDF*" $sinks]
@@ -83,7 +84,7 @@ foreach root $domain_roots {
 }
 foreach launch $domain_roots {
   foreach capture $domain_roots {
-    if {$launch eq $capture || ([lsearch {mc cfg} $launch] >= 0 && [lsearch {mc cfg} $capture] >= 0)} {
+    if {$launch eq $capture} {
       continue
     }
     # D inputs are not captured while shifting

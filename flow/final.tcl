@@ -1,4 +1,4 @@
-# Final stage: route.odb to final.odb, the hand-off netlist and parasitics
+# Final stage: the routed database after its ECO to final.odb, the hand-off netlist and parasitics
 
 source [file join [file dirname [info script]] settings.tcl]
 set build $::env(FLOW_BUILD)
@@ -6,7 +6,7 @@ set_thread_count $::env(FLOW_THREADS)
 source [file join [file dirname [info script]] libraries.tcl]
 set corners {SS TT FF}
 read_libraries $corners
-read_db $build/route.odb
+read_db $build/$::env(FINAL_INPUT).odb
 apply_dont_use
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

@@ -19,6 +19,7 @@ set_wire_rc -clock -layer M5
 # M2 and M3 carry the cells' pin access, so they keep more room back.
 set layer_adjustments {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set repair_hold_margin 10
+set route_setup_margin 30
 set antenna_margin 15
 
 # Global routing
@@ -31,36 +32,34 @@ estimate_parasitics -global_routing
 report_worst_slack -max > $build/reports/route_before_repair.txt
 report_worst_slack -min >> $build/reports/route_before_repair.txt
 
-# Repair on global-route parasitics
-global_route -start_incremental
+# Repair before routing again
+# Repair inside an incremental global route reroutes after every move and had
+# not finished its first pass after 20 minutes. The repairs are made on the
+# placement estimate instead, with a setup margin for the 74 ps that the
+# global route read worse, and the design is then routed again.
+estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -skip_last_gasp
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_last_gasp
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $repair_hold_margin
 apply_dont_use
 detailed_placement
-global_route -end_incremental -guide_file $build/route.guide \
+global_route -guide_file $build/route.guide -congestion_iterations 100 \
   -congestion_report_file $build/reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
+report_worst_slack -max > $build/reports/route_after_repair.txt
+report_worst_slack -min >> $build/reports/route_after_repair.txt
 
 # Antennas
 repair_antennas -ratio_margin $antenna_margin -iterations 5
 check_placement -verbose
 
-# Filler
-# Decap first, where it fits, then plain filler. Both go in before detailed
-# routing so that the router sees their shapes.
-set fillers {}
-foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fillers ${cell}_ASAP7_75t_R
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
+source [file join [file dirname [info script]] filler.tcl]
+
+write_db $build/global_route.odb
 
 # Detailed routing
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/route_maze.log -verbose 1
+detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/route_maze.log -verbose 1
 check_antennas -report_file $build/reports/route_antenna.rpt
 
 global_connect

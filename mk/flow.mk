@@ -16,7 +16,7 @@ FLOW_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 OPENROAD := openroad -no_init -exit
 FLOW_LOG = set -o pipefail; mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports;
 
-.PHONY: synth floorplan pdn global_place place cts cts_repair route final gds views flow-ci flow-checks check-floorplan flow-image flow-clean FORCE
+.PHONY: synth floorplan pdn global_place place cts cts_repair route eco final gds views flow-ci flow-checks check-floorplan flow-image flow-clean FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -26,6 +26,7 @@ place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 cts_repair: $(FLOW_BUILD)/cts_repair.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
@@ -42,7 +43,9 @@ STAMP_INPUTS_global_place = flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_place = flow/place.tcl flow/scan_ties.tcl flow/report_place.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_cts = flow/cts.tcl flow/clock_procs.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_cts_repair = flow/cts_repair.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)
-STAMP_INPUTS_route = flow/route.tcl $(FLOW_COMMON) $(FLOW_SDC)
+STAMP_INPUTS_route = flow/route.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
+STAMP_INPUTS_eco_shift = flow/eco.tcl flow/filler.tcl $(FLOW_COMMON) constraints/shift.sdc
+STAMP_INPUTS_eco = flow/eco.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_final = flow/final.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_gds = flow/gds.sh
 
@@ -89,7 +92,23 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts_repair.odb $(FLOW_BUILD)/stamps/route
 	$(FLOW_LOG) $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route.log | \
 	  { grep -E "GRT-0096|DRT-0199|violations|Error|ERROR" || true; }
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/stamps/final.sha
+# Routed ECO, shift mode first, then func
+$(FLOW_BUILD)/eco_shift.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/stamps/eco_shift.sha
+	@rm -f $@
+	$(FLOW_LOG) ECO_MODE=shift ECO_INPUT=route ECO_OUTPUT=eco_shift $(OPENROAD) flow/eco.tcl 2>&1 | \
+	  tee $(FLOW_BUILD)/logs/eco_shift.log | { grep -E "RSZ-00(32|46)|violations|Error|ERROR" || true; }
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_shift.odb $(FLOW_BUILD)/stamps/eco.sha
+	@rm -f $@
+	$(FLOW_LOG) ECO_MODE=func ECO_INPUT=eco_shift ECO_OUTPUT=eco $(OPENROAD) flow/eco.tcl 2>&1 | \
+	  tee $(FLOW_BUILD)/logs/eco.log | { grep -E "RSZ-00(32|46)|violations|Error|ERROR" || true; }
+
+# FINAL_INPUT=route skips the ECO
+FINAL_INPUT ?= eco
+export FINAL_INPUT
+STAMP_PARAMS_final = FINAL_INPUT=$(FINAL_INPUT)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/$(FINAL_INPUT).odb $(FLOW_BUILD)/stamps/final.sha
 	@rm -f $@
 	$(FLOW_LOG) $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/final.log | tail -16
 
