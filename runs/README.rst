@@ -57,3 +57,27 @@ and end caps.
      - not run
      - not run
      - 8,756
+   * - ``own_checks``: scan stitching, own checks on bad inputs
+     - scan stitching
+     - -12.2 (ideal clocks)
+     - -66.6
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - ``flow_clock_tree``: first trees, repair after the tree
+     - repair after the tree
+     - -0.2 (mc_clk)
+     - -0.2
+     - +19.5 (FF, func)
+     - not run
+     - not run
+     - 9,414
+   * - ``flow_first_route``: fourth try
+     - detailed routing
+     - -73.0 (global-route estimate)
+     - not measured
+     - -25.2 (global-route estimate)
+     - 0
+     - 0
+     - not measured

@@ -1,0 +1,61 @@
+First routing
+=============
+
+``make route`` on the repaired clock tree database of ``runs/flow_clock_tree.rst``,
+8 threads, flow of commit b4df2c6. It took three tries, each stopped by the
+flow itself, before the fourth routed.
+
+.. list-table:: Tries
+   :header-rows: 1
+
+   * - Try
+     - Where it stopped
+     - Cause and fix
+   * - 1
+     - setup repair after global routing, still at its first line after 20 minutes::
+
+          0* |  0 |  0 |  0 |  0 |  0 | +0.0% | -74.207 | -44285.6 | -7232.1 | 317
+
+     - Repair inside ``global_route -start_incremental`` reroutes after every
+       move. We stopped it and now repair on the placement estimate with a
+       30 ps setup margin, then route globally again (2 minutes).
+   * - 2
+     - ``[ERROR DPL-0050] No fillers found for LVTN.``
+     - Rows of LVT and SLVT cells need filler of their own implant. The filler
+       list now holds all three flavours (``flow/filler.tcl``).
+   * - 3
+     - ``[ERROR DRT-0509] -bottom_routing_layer is deprecated.``
+     - The layers come from ``set_routing_layers`` alone.
+   * - 4
+     - routed
+     -
+
+Results
+-------
+
+.. list-table:: Fourth try
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Global-route overflow
+     - 0 on every layer; M2 39.5%, M3 36.4%, M4 35.6%, M5 20.3%, M6 34.1%, M7 2.5% used
+   * - Setup and hold at SS, global-route estimate, after repair
+     - -73.0 ps and -25.2 ps (``route_after_repair.txt``)
+   * - Repair before the second global route
+     - 38 buffers on 18 slew violations, 28 cells resized (27 Vt swaps), no hold violation on the placement estimate
+   * - Antenna violations after repair
+     - 0 nets, 0 pins (the kit has no diode cell, ``GRT-0246``)
+   * - Detailed routing
+     - 0 violations after the last iteration (21,224 after the first), 1 h 32 min
+   * - Signal wire, vias
+     - 658,164 um, 702,427
+   * - Peak memory
+     - 29.6 GB
+
+The placement estimate read setup at -0.2 ps and the global-route estimate at
+-73 ps for the same netlist, so the 30 ps margin did not cover the gap. The
+routed figures on extracted parasitics come from the final stage, and the
+routed ECO (``flow/eco.tcl``) is the stage that mends what remains. Neither
+had run when this record was written, and no sign-off run has read this
+database yet.

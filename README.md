@@ -14,10 +14,17 @@ The picture is the placed design (macros grey, flops blue, buffers orange,
 logic green, pins red), from the run record `runs/flow_rtl_fix_placement.rst`.
 
 **Status: not signed off.** The RTL, testbench, protocol models, constraints
-and flow through placement-stage repair are done. The clock tree, routing,
-GDS, hand-off views and a whole sign-off run are not, so every layout and
-hold target below is still open. Figures come from commit `d0471e6` unless a
-row says otherwise.
+and the flow through scan stitching, clock trees, repair after the tree,
+routing, a routed ECO stage, the final database, GDS and hand-off views are
+written. The first pass through routing is recorded in `runs/`; a whole
+`make signoff` from a clean checkout has not run yet. Figures come from the
+runs named in each row, on commit `b4df2c6` or earlier.
+
+**RTL freeze.** The RTL is frozen at commit `d0471e6` (no file under `rtl/`
+has changed since). At placement the standard cells take 8,755.5 um2 and the
+15 macros 9,597.2 um2, in a core of 226.8 x 151.2 um (`runs/flow_rtl_fix_placement.rst`);
+after the clock tree and its repair the cells take 9,414.0 um2
+(`runs/flow_clock_tree.rst`).
 
 ## Targets
 
@@ -26,39 +33,46 @@ row says otherwise.
 | Transmit rate | at most 3.0 PHY cycles per frame | 3.0 (1,080 cycles, 360 frames) | bench `workload` |
 | Receive rate | at most 3.0 PHY cycles per frame | 3.0 (1,080 cycles, 360 frames) | bench `workload` |
 | Full-log replay | within 1,300 PHY cycles of retrain | 1,174 at T = 96, 1,277 at T = 200 | bench `workload`, `long_trip` |
-| Setup at SS, 5% OCV | no negative slack | +0.9 ps on mc_clk, ideal clocks, after placement | `runs/flow_rtl_fix_placement.rst` |
-| Hold at SS, TT, FF | no negative slack | not run (no clock tree) | |
-| Hold buffers and delay cells | at most 10% of cell area | not run | |
-| SLVT cells | at most 25% | 0% after placement | `runs/flow_rtl_fix_placement.rst` |
-| Skew, per domain and mc_clk to cfg_clk | at most 80 ps | not run | |
-| mc_clk insertion delay | 350 ps at SS | not run | |
+| Setup at SS, 5% OCV | no negative slack | -0.2 ps on mc_clk after the tree, estimated parasitics | `runs/flow_clock_tree.rst` |
+| Hold at SS, TT, FF, func | no negative slack | +58.2, +34.5, +19.5 ps after the tree, estimated | `runs/flow_clock_tree.rst` |
+| Hold at TT, shift | no negative slack | -153.5 ps at two `scan_in` paths, estimated, before the routed ECO | `runs/flow_clock_tree.rst` |
+| Hold buffers and delay cells | at most 10% of cell area | 4.6% (4,203 cells) after the tree | `runs/flow_clock_tree.rst` |
+| SLVT cells | at most 25% | 1.7% after the tree | `runs/flow_clock_tree.rst` |
+| Skew per domain | at most 80 ps | mc_clk 165.8, phy_tx_clk 82.7, phy_rx_clk 8.3, noc_clk 33.9 ps | `runs/flow_clock_tree.rst` |
+| Skew mc_clk to cfg_clk | at most 80 ps | means 448.4 and 449.4 ps, but mc_clk spreads over 165.8 ps | `runs/flow_clock_tree.rst` |
+| mc_clk insertion delay | 350 ps at SS | 448.4 ps mean | `runs/flow_clock_tree.rst` |
 | Outline | 1.5:1, long side south, 52% start | 226.8 x 151.2 um core, 52% | `runs/flow_window_depth.rst` |
-| Size | about 50,000 cells | 59,735 placed at depth 16 (19% over) | `runs/flow_rtl_fix_placement.rst` |
-| Routing layers | signals on M1 to M7 | not routed | |
+| Size | about 50,000 cells | 59,735 placed at depth 16 (19% over), 64,724 after the tree | `runs/flow_rtl_fix_placement.rst` |
+| Routing layers | signals on M1 to M7 | M2 to M7, no overflow, 0 router violations, 0 antenna violations | `runs/flow_first_route.rst` |
 | Static IR drop | 3% per rail | not run | |
-| Scan | 16 chains within 10%, lock-up latches | flops swapped, chains not stitched | |
-| Mutants | 85% of 30, 70% of 20 in control | 90%, 100% | CI sign-off run |
-| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | sign-off coverage run on `d0471e6` |
+| Scan | 16 chains within 10%, lock-up latches | 686 or 687 flops, 0.15% spread, 4 latches | `runs/own_checks.rst` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | CI sign-off run on `812a77c` |
+| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | sign-off coverage run on `1670b3d` |
 
 `MATCH_WINDOW_DEPTH` is 16, the smallest accepted depth, because even that is
 above the planned cell count (the Bise-ERU specification, Sizes).
 
 ## Open items
 
-Every miss is a row in `signoff/pending`. The checks that need a routed
-database, parasitics or a GDS have not run. Our own checks for scan chains,
-clock trees, typical-corner hold, the hold-buffer share and the hand-off views
-are not written yet, because they need the stages after placement. The
-cell count is over the plan's 50,000 at the smallest depth.
+Every miss is a row in `signoff/pending`. The clock trees miss their targets:
+the tree builder pads the ungated mc_clk registers behind ten delay buffers
+to match the clock gates' branches and overshoots, and leaf clusters west of
+the log SRAMs hang on a 140 um wire, so mc_clk arrives 448 ps on average with
+166 ps of skew. The diagnosis and the changes for the next tree are in
+`runs/flow_clock_tree.rst`.
 
 Weaknesses found and not yet answered:
 
-* Two mutants survived the bench at 28 of 30: the read-side reset gating of
-  the link FIFO's read valid, which changes nothing at the ports, and one
-  tag's age bit inverted, which only shows when another tag must time out
-  while that tag waits for a late answer. The ``persistent`` run now has a
-  phase for the second, tried on a copy of the log with the bit inverted for
-  24 sampled tags, and the mutant check is rerun by CI.
+* Two mutants of the sign-off draw survive, and no test written from the
+  specification can catch them. Inverting the reload-tag hold in
+  `command_log` changes no output, because the oldest-tag pointer cannot move
+  between a reload's request and its access; an induction proof of that
+  invariant (SBY, smtbmc with z3) passed on the module and failed on the
+  mutant, in a scratch copy that is not kept here. Holding the transmit
+  FIFO's read reset low in its read-valid term changes `tx_data` only in
+  cycles where `tx_valid` is low, where the interface leaves the bus free;
+  the design itself changes it there when it loads a frame's first beat
+  early. A bounded comparison held for 28 steps; a full proof did not finish.
 * The DIMM model's upstream slots run 300 ppm ahead of its responses, so
   ``rx_*`` idles about once in 3,200 cycles. The workload takes its receive
   figure over 360 back-to-back frames and fails if more idle cycles appear
@@ -66,16 +80,23 @@ Weaknesses found and not yet answered:
 * The receive FIFO cannot be filled within the specification, because the
   mc_clk side drains it faster than phy_rx_clk fills it, so its one-sided
   resets are tested with traffic in flight rather than with it full.
-* The shift mode is timed by the constraints but never simulated: the scan
-  chains are not stitched yet.
+* The gate-level simulations have no delays, so they cannot see a lock-up
+  latch on the wrong clock phase; that is left to the timing run in the
+  `shift` mode (`runs/own_checks.rst`).
+* The tree stage places every root mux beside its clock port, yet the muxes
+  end in the middle of their domains after the tree, for a reason not yet
+  found (`runs/flow_clock_tree.rst`).
+* The sequence-window stall of `sch_cmd_ready` has no stated bound on how
+  soon it ends after the oldest command retires, so no test holds it.
 
 ## Tools
 
 The project needs these on the machine: the `signoff` command (the project's
 sign-off, which no script here wraps or repeats), Yosys with `read_slang`,
-OpenROAD, Verilator, rumur (Debian package, for `make model` only), and the
-ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. KLayout's Python
-module (`$PYTHON_EXE`) draws the layout picture.
+OpenROAD, Verilator, Icarus Verilog (gate-level simulations), KLayout (GDS
+stream-out, with `$PYTHON_EXE` for the layout picture), rumur (Debian
+package, for `make model` only), and the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Use
 
@@ -88,6 +109,10 @@ module (`$PYTHON_EXE`) draws the layout picture.
 | `make unit unit-core` | Unit benches of the link FIFO, PHY ports, CSR block and a core smoke test |
 | `make model` | Both Murphi models; `make model-counterexamples` shows each guarded rule failing |
 | `make place` | Synthesis, floorplan, power grid, global and detailed placement, repair |
+| `make scan cts cts_repair route eco final gds` | Scan stitching, clock trees, repair after the tree, routing, routed ECO, final database, GDS |
+| `make views` | Hand-off views in `build/flow/views/`: GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, SDC |
+| `make signoff` | Every stage to the views, then `signoff run` and our own checks (`make own-checks`) |
+| `make check-scan`, `make gatesim-scan gatesim-reset`, `make metrics` | Our own checks: chains, shift and four-state simulations, clocks, hold per corner and mode, cell shares |
 | `make flow-ci` | The flow through global placement with its own checks and the floorplan checks |
 | `make early` | `signoff run --early` on the placed database |
 
@@ -100,10 +125,10 @@ reruns when the content of its inputs changes.
 |---|---|
 | `doc/` | Specification (`plan.rst`), interface specification, protocol models, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | Top-level testbench, reference model, DIMM and PHY model, and macro models in `tb/models/` |
+| `tb/` | Top-level testbench, reference model, DIMM and PHY model, macro models in `tb/models/`, gate-level benches in `tb/gate/` |
 | `model/` | Murphi models of the ordering and replay rules |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/`, `scripts/` | Yosys and OpenROAD scripts, one per stage, and the floorplan check |
+| `flow/`, `scripts/` | Yosys and OpenROAD scripts, one per stage, and our own checks |
 | `signoff/` | Sign-off configuration, the specification's limits, pending items |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/unit/` | Unit benches |
