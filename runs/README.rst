@@ -73,11 +73,11 @@ and end caps.
      - not run
      - not run
      - 9,414
-   * - ``flow_first_route``: fourth try
-     - detailed routing
-     - -73.0 (global-route estimate)
-     - not measured
-     - -25.2 (global-route estimate)
+   * - ``flow_first_route``: fourth try, final stage without the ECO
+     - final database and GDS
+     - -63.6 (mc_clk, extracted)
+     - -3,284.4
+     - -215.6 TNS at FF (16 endpoints)
      - 0
-     - 0
-     - not measured
+     - 0 (router)
+     - 9,423

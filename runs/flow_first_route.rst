@@ -54,8 +54,40 @@ Results
      - 29.6 GB
 
 The placement estimate read setup at -0.2 ps and the global-route estimate at
--73 ps for the same netlist, so the 30 ps margin did not cover the gap. The
-routed figures on extracted parasitics come from the final stage, and the
-routed ECO (``flow/eco.tcl``) is the stage that mends what remains. Neither
-had run when this record was written, and no sign-off run has read this
-database yet.
+-73 ps for the same netlist, so the 30 ps margin did not cover the gap.
+
+Final stage without the ECO
+---------------------------
+
+``make final gds FINAL_INPUT=route`` wrote the final database, netlist, LEF,
+SPEF and GDS from the routed database, skipping the routed ECO, which has not
+run. Timing below is OpenROAD's on its own extraction (one rule set for every
+corner), from ``final_slack.txt`` and ``final_hold.txt``; no sign-off run has
+read this database yet.
+
+.. list-table:: Routed, extracted
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup at SS
+     - mc_clk -63.6 ps, TNS -3,284.4 ps, 123 endpoints; cfg_clk +455.0, phy_tx_clk +213.8, phy_rx_clk +554.3, noc_clk +143.5 ps
+   * - Hold, func
+     - SS met; TT 7 endpoints, TNS -39.4 ps; FF 16 endpoints, TNS -215.6 ps
+   * - Cells, cell area
+     - 64,762, 9,422.5 um2 (taps, end caps, filler and decap aside)
+   * - Hold cells
+     - 4,203, 4.6% of cell area
+   * - SLVT cells
+     - 1,098, 1.7%
+
+The WNS column of ``final_hold.txt`` shows the first path group's worst path
+rather than the worst of all groups, which is why it reads positive beside a
+negative TNS; the stage report needs that fixed.
+
+.. image:: flow_first_route.png
+
+The picture is drawn from ``final.def``: macros grey, flops blue, buffers
+orange, other cells green, pins red. Filler and decap cells are drawn as
+other cells, so the green areas beside the FIFOs and under the log SRAMs are
+mostly filler.

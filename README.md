@@ -8,23 +8,24 @@ resynchronizes credits and replays the log in issue order. It is one flat
 ASAP7 block, `bise_eru`, at 800 MHz, with 15 SRAM macros, five functional
 clocks and a scan shift mode.
 
-![Placed layout](runs/flow_rtl_fix_placement.png)
+![Routed layout](runs/flow_first_route.png)
 
-The picture is the placed design (macros grey, flops blue, buffers orange,
-logic green, pins red), from the run record `runs/flow_rtl_fix_placement.rst`.
+The picture is the first routed design (macros grey, flops blue, buffers
+orange, other cells and filler green, pins red), from the run record
+`runs/flow_first_route.rst`.
 
 **Status: not signed off.** The RTL, testbench, protocol models, constraints
 and the flow through scan stitching, clock trees, repair after the tree,
 routing, a routed ECO stage, the final database, GDS and hand-off views are
-written. The first pass through routing is recorded in `runs/`; a whole
-`make signoff` from a clean checkout has not run yet. Figures come from the
+written. The first pass reached a routed final database and a GDS without
+the routed ECO (`runs/flow_first_route.rst`); no `signoff run` has read it
+yet, and a whole `make signoff` from a clean checkout has not run. Figures come from the
 runs named in each row, on commit `b4df2c6` or earlier.
 
 **RTL freeze.** The RTL is frozen at commit `d0471e6` (no file under `rtl/`
 has changed since). At placement the standard cells take 8,755.5 um2 and the
 15 macros 9,597.2 um2, in a core of 226.8 x 151.2 um (`runs/flow_rtl_fix_placement.rst`);
-after the clock tree and its repair the cells take 9,414.0 um2
-(`runs/flow_clock_tree.rst`).
+after routing the cells take 9,422.5 um2 (`runs/flow_first_route.rst`).
 
 ## Targets
 
@@ -33,16 +34,16 @@ after the clock tree and its repair the cells take 9,414.0 um2
 | Transmit rate | at most 3.0 PHY cycles per frame | 3.0 (1,080 cycles, 360 frames) | bench `workload` |
 | Receive rate | at most 3.0 PHY cycles per frame | 3.0 (1,080 cycles, 360 frames) | bench `workload` |
 | Full-log replay | within 1,300 PHY cycles of retrain | 1,174 at T = 96, 1,277 at T = 200 | bench `workload`, `long_trip` |
-| Setup at SS, 5% OCV | no negative slack | -0.2 ps on mc_clk after the tree, estimated parasitics | `runs/flow_clock_tree.rst` |
-| Hold at SS, TT, FF, func | no negative slack | +58.2, +34.5, +19.5 ps after the tree, estimated | `runs/flow_clock_tree.rst` |
+| Setup at SS, 5% OCV | no negative slack | -63.6 ps on mc_clk, 123 endpoints, routed, own extraction, before the ECO | `runs/flow_first_route.rst` |
+| Hold at SS, TT, FF, func | no negative slack | SS met; TT -39.4 ps TNS (7 endpoints), FF -215.6 ps TNS (16), routed, before the ECO | `runs/flow_first_route.rst` |
 | Hold at TT, shift | no negative slack | -153.5 ps at two `scan_in` paths, estimated, before the routed ECO | `runs/flow_clock_tree.rst` |
-| Hold buffers and delay cells | at most 10% of cell area | 4.6% (4,203 cells) after the tree | `runs/flow_clock_tree.rst` |
-| SLVT cells | at most 25% | 1.7% after the tree | `runs/flow_clock_tree.rst` |
+| Hold buffers and delay cells | at most 10% of cell area | 4.6% (4,203 cells), routed | `runs/flow_first_route.rst` |
+| SLVT cells | at most 25% | 1.7%, routed | `runs/flow_first_route.rst` |
 | Skew per domain | at most 80 ps | mc_clk 165.8, phy_tx_clk 82.7, phy_rx_clk 8.3, noc_clk 33.9 ps | `runs/flow_clock_tree.rst` |
 | Skew mc_clk to cfg_clk | at most 80 ps | means 448.4 and 449.4 ps, but mc_clk spreads over 165.8 ps | `runs/flow_clock_tree.rst` |
 | mc_clk insertion delay | 350 ps at SS | 448.4 ps mean | `runs/flow_clock_tree.rst` |
 | Outline | 1.5:1, long side south, 52% start | 226.8 x 151.2 um core, 52% | `runs/flow_window_depth.rst` |
-| Size | about 50,000 cells | 59,735 placed at depth 16 (19% over), 64,724 after the tree | `runs/flow_rtl_fix_placement.rst` |
+| Size | about 50,000 cells | 59,735 placed at depth 16 (19% over), 64,762 routed | `runs/flow_rtl_fix_placement.rst`, `runs/flow_first_route.rst` |
 | Routing layers | signals on M1 to M7 | M2 to M7, no overflow, 0 router violations, 0 antenna violations | `runs/flow_first_route.rst` |
 | Static IR drop | 3% per rail | not run | |
 | Scan | 16 chains within 10%, lock-up latches | 686 or 687 flops, 0.15% spread, 4 latches | `runs/own_checks.rst` |
