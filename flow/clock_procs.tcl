@@ -40,7 +40,7 @@ proc move_to_port {inst port} {
   set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, $x))}]
   set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, $y))}]
   $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  $inst setPlacementStatus FIRM
 }
 
 proc move_to_centre {inst points} {
@@ -187,6 +187,14 @@ proc tap_candidates {root_name point {reach 0}} {
   return $candidates
 }
 
+proc closest_arrival {candidates target} {
+  set best 1e9
+  foreach candidate $candidates {
+    set best [expr {min($best, abs([lindex $candidate 1] - $target))}]
+  }
+  return $best
+}
+
 proc best_candidate {candidates target} {
   set best NULL
   set best_cost 1e9
@@ -218,6 +226,13 @@ proc tap_macro_clocks {macro_clocks leads} {
     if {![llength $candidates]} {
       error "no clock tree net within reach of $inst_name/$pin"
     }
+    # Where every net within reach arrives far from the target, the search
+    # widens, and the wire's length is weighed against the error
+    set reach $::tap_search
+    while {[closest_arrival $candidates [expr {$target - $::tap_buffer_delay}]] > $::tap_tolerance && $reach < 250.0} {
+      set reach [expr {2 * $reach}]
+      set candidates [tap_candidates $root_name $point $reach]
+    }
     lappend plans [list $inst_name $pin $point $target $candidates]
   }
 
@@ -228,11 +243,11 @@ proc tap_macro_clocks {macro_clocks leads} {
     foreach plan $plans {
       lassign $plan inst_name pin point target candidates
       set net [best_candidate $candidates [expr {$target - [lindex $offsets $index]}]]
-      set name [string map {. _ "\\" ""} $inst_name]_${pin}_tap
+      set name [string map {. _ "\\" "" \[ _ \] _} $inst_name]_${pin}_tap
       set buffer [$block findInst $name]
       if {$buffer eq "NULL"} {
         set buffer [odb::dbInst_create $block $master $name]
-        set tap_net [odb::dbNet_create $block $name]
+        set tap_net [odb::dbNet_create $block ${name}_net]
         $tap_net setSigType CLOCK
         [$buffer findITerm Y] connect $tap_net
         [[$block findInst $inst_name] findITerm $pin] connect $tap_net
@@ -271,27 +286,29 @@ proc report_macro_leads {macro_clocks file} {
   close $handle
 }
 
-# Buffers between a clock port and its root mux until the mean register
-# arrival reaches the target
+# Buffers between a root mux and its tree until the mean register arrival
+# reaches the target. Both of the mux's clocks pass them, so scan_clk in shift
+# mode sees the same insertion as the functional clock.
 proc pad_insertion {domain target_ps} {
   global insertion_buffer
   set block [ord::get_db_block]
   set mux [$block findInst u_[string map {_clk ""} $domain]_clock_mux.u_mux]
-  set input [$mux findITerm A1]
+  set output [$mux findITerm Y]
+  set tree_net [$output getNet]
   set sinks [domain_sinks $domain]
   set mean [mean_arrival $sinks]
   set step 0
   while {1} {
     set before $mean
-    set net [$input getNet]
+    set net [$output getNet]
     set name ${domain}_insertion_$step
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $insertion_buffer] $name]
-    set new_net [odb::dbNet_create $block $name]
+    set new_net [odb::dbNet_create $block ${name}_in]
     $new_net setSigType CLOCK
-    $input disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $new_net
-    $input connect $new_net
+    $output disconnect
+    $output connect $new_net
+    [$buffer findITerm A] connect $new_net
+    [$buffer findITerm Y] connect $net
     lassign [inst_centre $mux] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -300,11 +317,12 @@ proc pad_insertion {domain target_ps} {
     puts [format "Insertion %s: %.1f ps after %d buffers" $domain $mean [expr {$step + 1}]]
     # The last buffer stays only if it brings the mean nearer the target
     if {abs($mean - $target_ps) > abs($before - $target_ps)} {
-      $input disconnect
+      $output disconnect
       [$buffer findITerm A] disconnect
+      [$buffer findITerm Y] disconnect
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $new_net
-      $input connect $net
+      $output connect $net
       estimate_parasitics -placement
       break
     }
@@ -328,3 +346,4 @@ proc report_insertion {file} {
   }
   close $handle
 }
+

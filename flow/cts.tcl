@@ -35,6 +35,8 @@ set macro_clock_lead [dict create \
   phy_rx_clk {wclk 0}]
 set tap_radius 25.0
 set tap_search 40.0
+set tap_tolerance 20.0
+set tap_buffer_delay 20.0
 set tap_buffer BUFx4_ASAP7_75t_SL
 set tap_passes 3
 
@@ -80,6 +82,10 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 repair_clock_nets
 detailed_placement
+foreach domain $functional_clocks {
+  set mux [$block findInst u_[string map {_clk ""} $domain]_clock_mux.u_mux]
+  puts "Clock tree: $domain root mux at [$mux getLocation] ([$mux getPlacementStatus])"
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

@@ -14,6 +14,33 @@ read_sdc $::env(FLOW_SDC)
 global_connect
 check_placement -verbose
 
+# Verilog gives nets and instances one name space, and reads a bare bracket
+# as a bus index: a net named like an instance, and a name with a bracket
+# that is not escaped, is renamed
+set block [ord::get_db_block]
+proc plain_name {name} {
+  return [regsub -all {(^|[^\\])[\[\]]} [regsub -all {(^|[^\\])[\[\]]} $name {\1_}] {\1_}]
+}
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[plain_name $name] ne $name} {
+    $inst rename [plain_name $name]
+    incr renamed
+  }
+}
+foreach net [$block getNets] {
+  set name [plain_name [$net getName]]
+  if {[$block findInst $name] ne "NULL"} {
+    set name ${name}_net
+  }
+  if {$name ne [$net getName]} {
+    $net rename $name
+    incr renamed
+  }
+}
+puts "Final: $renamed names made plain"
+
 # Databases first, because extraction drops the router's patches
 write_db $build/final.odb
 write_def $build/final.def

@@ -19,7 +19,7 @@ set_wire_rc -clock -layer M5
 # M2 and M3 carry the cells' pin access, so they keep more room back.
 set layer_adjustments {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set repair_hold_margin 10
-set route_setup_margin 30
+set route_setup_margin 60
 set antenna_margin 15
 
 # Global routing
@@ -35,8 +35,9 @@ report_worst_slack -min >> $build/reports/route_before_repair.txt
 # Repair before routing again
 # Repair inside an incremental global route reroutes after every move and had
 # not finished its first pass after 20 minutes. The repairs are made on the
-# placement estimate instead, with a setup margin for the 74 ps that the
-# global route read worse, and the design is then routed again.
+# placement estimate instead, with a setup margin for most of the 74 ps that
+# the global route read worse in the first routing, and the design is then
+# routed again. The routed ECO takes the rest.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_last_gasp

@@ -2,6 +2,9 @@
 
 FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 8
+# Routing and the routed ECO, where the detailed router takes most of the
+# time; the results repeat exactly at a fixed count
+ROUTE_THREADS ?= 12
 FLOW_SDC ?= constraints/func.sdc
 DESIGN_JSON ?= design.json
 SYNTH_FRONTEND ?= slang
@@ -16,7 +19,7 @@ FLOW_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 OPENROAD := openroad -no_init -exit
 FLOW_LOG = set -o pipefail; mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports;
 
-.PHONY: synth floorplan pdn global_place place cts cts_repair route eco final gds views flow-ci flow-checks check-floorplan flow-image flow-clean FORCE
+.PHONY: synth floorplan pdn global_place place cts cts_repair route eco_shift eco final gds views flow-ci flow-checks check-floorplan flow-image flow-clean FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -26,6 +29,7 @@ place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 cts_repair: $(FLOW_BUILD)/cts_repair.odb
 route: $(FLOW_BUILD)/route.odb
+eco_shift: $(FLOW_BUILD)/eco_shift.odb
 eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
@@ -89,18 +93,18 @@ $(FLOW_BUILD)/cts_repair.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/stamps/cts_rep
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts_repair.odb $(FLOW_BUILD)/stamps/route.sha
 	@rm -f $@
-	$(FLOW_LOG) $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route.log | \
+	$(FLOW_LOG) FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route.log | \
 	  { grep -E "GRT-0096|DRT-0199|violations|Error|ERROR" || true; }
 
 # Routed ECO, shift mode first, then func
 $(FLOW_BUILD)/eco_shift.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/stamps/eco_shift.sha
 	@rm -f $@
-	$(FLOW_LOG) ECO_MODE=shift ECO_INPUT=route ECO_OUTPUT=eco_shift $(OPENROAD) flow/eco.tcl 2>&1 | \
+	$(FLOW_LOG) FLOW_THREADS=$(ROUTE_THREADS) ECO_MODE=shift ECO_INPUT=route ECO_OUTPUT=eco_shift $(OPENROAD) flow/eco.tcl 2>&1 | \
 	  tee $(FLOW_BUILD)/logs/eco_shift.log | { grep -E "RSZ-00(32|46)|violations|Error|ERROR" || true; }
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_shift.odb $(FLOW_BUILD)/stamps/eco.sha
 	@rm -f $@
-	$(FLOW_LOG) ECO_MODE=func ECO_INPUT=eco_shift ECO_OUTPUT=eco $(OPENROAD) flow/eco.tcl 2>&1 | \
+	$(FLOW_LOG) FLOW_THREADS=$(ROUTE_THREADS) ECO_MODE=func ECO_INPUT=eco_shift ECO_OUTPUT=eco $(OPENROAD) flow/eco.tcl 2>&1 | \
 	  tee $(FLOW_BUILD)/logs/eco.log | { grep -E "RSZ-00(32|46)|violations|Error|ERROR" || true; }
 
 # FINAL_INPUT=route skips the ECO
