@@ -40,7 +40,7 @@ proc move_to_port {inst port} {
   set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, $x))}]
   set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, $y))}]
   $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
+  $inst setPlacementStatus PLACED
 }
 
 proc move_to_centre {inst points} {

@@ -62,6 +62,11 @@ foreach gate [$block getInsts] {
   }
 }
 detailed_placement
+# Legalized beside their ports, the root muxes are then held there: the tree
+# stage otherwise moves them back to the middle of their domains
+foreach domain $functional_clocks {
+  [$block findInst u_[string map {_clk ""} $domain]_clock_mux.u_mux] setPlacementStatus FIRM
+}
 
 # Slew and fanout after stitching
 # The scan_in wires and a few long chain steps break the slew limit. The scan

@@ -1,19 +1,23 @@
-# Routed timing ECO in one mode: ECO_INPUT to ECO_OUTPUT
+# Routed timing ECO in three steps: ECO_INPUT to ECO_OUTPUT
 #
-# Runs once in shift mode and once in func mode, each with its own SDC, on
-# extracted parasitics. The shift run mends hold from the scan_in pins into
-# chains that start in the mc_clk tree, which the functional constraints
-# leave unchecked. It takes the wires off the nets that it changes and leaves
-# them to the func run, so that the detailed router runs once: on a routed
-# database its first pass visits every region, about half an hour at 8
-# threads here.
+# Each step runs on extracted parasitics with its own constraints:
+#   shift  hold in shift mode (shift.sdc), at SS, TT and FF: the scan_in pins
+#          into chains that start in the mc_clk tree, which the functional
+#          constraints leave unchecked
+#   setup  setup in func mode at SS alone: with three corners loaded, the
+#          repair had not finished ten moves in ten minutes
+#   hold   hold in func mode at SS, TT and FF, then the routing
+# The first two take the wires off the nets that they change and leave them
+# to the last, so that the detailed router runs once: on a routed database
+# its first pass visits every region.
 
 source [file join [file dirname [info script]] settings.tcl]
 set build $::env(FLOW_BUILD)
-set mode $::env(ECO_MODE)
+set step $::env(ECO_MODE)
+set mode [expr {$step eq "shift" ? "shift" : "func"}]
 set_thread_count $::env(FLOW_THREADS)
 source [file join [file dirname [info script]] libraries.tcl]
-set corners {SS TT FF}
+set corners [expr {$step eq "setup" ? {SS} : {SS TT FF}}]
 read_libraries $corners
 read_db $build/$::env(ECO_INPUT).odb
 apply_dont_use
@@ -24,11 +28,20 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 set eco_hold_margin 5
 set eco_setup_margin 5
-set stage eco_$mode
+set stage eco_$step
 
-# Parasitics of the routed wires
+# Parasitics of the routed wires. The extractor annotates one timing corner
+# only, so they are written out and read back for each corner.
+proc extract_routed {file} {
+  global platform_dir corners
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $file
+  foreach corner $corners {
+    read_spef -corner $corner $file
+  }
+}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed $build/${stage}_before.spef
 report_worst_slack -max > $build/reports/${stage}_before.txt
 report_worst_slack -min >> $build/reports/${stage}_before.txt
 report_tns >> $build/reports/${stage}_before.txt
@@ -57,12 +70,13 @@ proc net_signatures {} {
 # detailed router routes the nets without wires.
 remove_fillers
 set sigs_before [net_signatures]
-if {$mode eq "func"} {
+if {$step eq "setup"} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+} else {
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin $eco_hold_margin
+  apply_dont_use
 }
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin $eco_hold_margin
-apply_dont_use
 detailed_placement
 set sigs_after [net_signatures]
 set rerouted 0
@@ -75,7 +89,7 @@ foreach name [dict keys $sigs_after] {
   }
 }
 puts "ECO: [expr {[dict size $sigs_after] - [dict size $sigs_before]}] more nets, detailed wires removed from $rerouted changed nets"
-if {$mode eq "shift"} {
+if {$step ne "hold"} {
   write_db $build/$::env(ECO_OUTPUT).odb
   exit
 }
@@ -91,7 +105,7 @@ global_connect
 source [file join [file dirname [info script]] filler.tcl]
 write_db $build/$::env(ECO_OUTPUT).odb
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed $build/${stage}_after.spef
 report_worst_slack -max > $build/reports/${stage}_after.txt
 report_worst_slack -min >> $build/reports/${stage}_after.txt
 report_tns >> $build/reports/${stage}_after.txt

@@ -15,8 +15,8 @@ global_connect
 check_placement -verbose
 
 # Verilog gives nets and instances one name space, and reads a bare bracket
-# as a bus index: a net named like an instance, and a name with a bracket
-# that is not escaped, is renamed
+# as a bus index: a net named like an instance, and a cell or internal net
+# with a bracket that is not escaped, is renamed
 set block [ord::get_db_block]
 proc plain_name {name} {
   return [regsub -all {(^|[^\\])[\[\]]} [regsub -all {(^|[^\\])[\[\]]} $name {\1_}] {\1_}]
@@ -30,6 +30,10 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
+  # A port's net keeps the port's name, bus index and all
+  if {[llength [$net getBTerms]]} {
+    continue
+  }
   set name [plain_name [$net getName]]
   if {[$block findInst $name] ne "NULL"} {
     set name ${name}_net
@@ -52,7 +56,9 @@ write_abstract_lef -bloat_occupied_layers $build/final.lef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/final.spef
-read_spef $build/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/final.spef
+}
 
 set stage final
 source [file join [file dirname [info script]] report_stage.tcl]

@@ -19,7 +19,7 @@ FLOW_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 OPENROAD := openroad -no_init -exit
 FLOW_LOG = set -o pipefail; mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports;
 
-.PHONY: synth floorplan pdn global_place place cts cts_repair route eco_shift eco final gds views flow-ci flow-checks check-floorplan flow-image flow-clean FORCE
+.PHONY: synth floorplan pdn global_place place cts cts_repair route eco_shift eco_setup eco final gds views flow-ci flow-checks check-floorplan flow-image flow-clean FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -30,6 +30,7 @@ cts: $(FLOW_BUILD)/cts.odb
 cts_repair: $(FLOW_BUILD)/cts_repair.odb
 route: $(FLOW_BUILD)/route.odb
 eco_shift: $(FLOW_BUILD)/eco_shift.odb
+eco_setup: $(FLOW_BUILD)/eco_setup.odb
 eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
@@ -49,6 +50,7 @@ STAMP_INPUTS_cts = flow/cts.tcl flow/clock_procs.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_cts_repair = flow/cts_repair.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_route = flow/route.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_eco_shift = flow/eco.tcl flow/filler.tcl $(FLOW_COMMON) constraints/shift.sdc
+STAMP_INPUTS_eco_setup = flow/eco.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_eco = flow/eco.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_final = flow/final.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_gds = flow/gds.sh
@@ -102,9 +104,14 @@ $(FLOW_BUILD)/eco_shift.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/stamps/eco_sh
 	$(FLOW_LOG) FLOW_THREADS=$(ROUTE_THREADS) ECO_MODE=shift ECO_INPUT=route ECO_OUTPUT=eco_shift $(OPENROAD) flow/eco.tcl 2>&1 | \
 	  tee $(FLOW_BUILD)/logs/eco_shift.log | { grep -E "RSZ-00(32|46)|violations|Error|ERROR" || true; }
 
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_shift.odb $(FLOW_BUILD)/stamps/eco.sha
+$(FLOW_BUILD)/eco_setup.odb: $(FLOW_BUILD)/eco_shift.odb $(FLOW_BUILD)/stamps/eco_setup.sha
 	@rm -f $@
-	$(FLOW_LOG) FLOW_THREADS=$(ROUTE_THREADS) ECO_MODE=func ECO_INPUT=eco_shift ECO_OUTPUT=eco $(OPENROAD) flow/eco.tcl 2>&1 | \
+	$(FLOW_LOG) FLOW_THREADS=$(ROUTE_THREADS) ECO_MODE=setup ECO_INPUT=eco_shift ECO_OUTPUT=eco_setup $(OPENROAD) flow/eco.tcl 2>&1 | \
+	  tee $(FLOW_BUILD)/logs/eco_setup.log | { grep -E "RSZ-00(32|46|94)|ECO:|Error|ERROR" || true; }
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_setup.odb $(FLOW_BUILD)/stamps/eco.sha
+	@rm -f $@
+	$(FLOW_LOG) FLOW_THREADS=$(ROUTE_THREADS) ECO_MODE=hold ECO_INPUT=eco_setup ECO_OUTPUT=eco $(OPENROAD) flow/eco.tcl 2>&1 | \
 	  tee $(FLOW_BUILD)/logs/eco.log | { grep -E "RSZ-00(32|46)|violations|Error|ERROR" || true; }
 
 # FINAL_INPUT=route skips the ECO
