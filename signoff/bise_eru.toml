@@ -42,6 +42,22 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lock-up latches where a scan chain changes clock domain, transparent while the clock of the domain that it leaves is low"
 
+# AXI4-Lite ports that the register map leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[*]", "axi_rresp[*]", "axi_rdata[25]", "axi_rdata[26]", "axi_rdata[27]", "axi_rdata[30]"]
+reason = "every write and read is answered OKAY, and read data bits 31 to 24 come from the ID register alone, whose bits 30, 27, 26 and 25 are 0 (interface specification, register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[*]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "registers are 32-bit words at word addresses, and none has more than 16 writable bits, so address bits 1 and 0, write data bits 31 to 16 and their strobes 3 and 2 reach no register (interface specification, register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["sch_cmd[62]", "sch_cmd[63]"]
+reason = "the two reserved bits at the top of the scheduler's command word, which the block does not read (interface specification, command word)"
+
 # Boundary cells
 [[timing.port]]
 name = ["*"]
