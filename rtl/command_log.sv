@@ -103,7 +103,10 @@ module command_log
   logic [1:0]                logged_ring;
   logic [TAG_WIDTH-1:0]      logged_tag;
   logic [1:0]                tag_log_enable;
+  // A ring's tag log is written on the edge after the command is logged,
+  // which is when logged_ring holds it
   logic [1:0]                tag_log_write;
+  assign tag_log_write = logged_ring;
   logic [1:0][TAG_WIDTH-1:0] tag_log_address;
   log_word_t [1:0]           tag_log_read_data;
 
@@ -126,10 +129,8 @@ module command_log
     always_ff @(posedge clock) begin
       if (reset) begin
         tag_log_enable[r] <= 1'b0;
-        tag_log_write[r] <= 1'b0;
       end else begin
         tag_log_enable[r] <= log_ring[r] || replay_read[r] || reload_read[r];
-        tag_log_write[r] <= log_ring[r];
       end
     end
 
