@@ -16,6 +16,7 @@ read_spef $build/final.spef
 
 # The SDC's driving cells would be counted into every arc of the view, and the
 # chip's own drivers are added where the view is used.
+set_drive 0 [all_inputs]
 set_input_transition 0 [all_inputs]
 
 file mkdir $build/views
