@@ -131,12 +131,26 @@ set_false_path -hold -from [get_clocks phy_rx_clk] -to [get_clocks {mc_clk cfg_c
 # although it carries no data. These paths get the crossings' bound, set only
 # once the latches exist, because the synthesized netlist has none and an
 # exception must match a path.
-proc lockup_latches {clocks} {
+proc clocked_by {cell clocks} {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
+    foreach clock [get_property $pin clocks] {
+      if {[get_name $clock] in $clocks} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+# Latches clocked from one set of clocks whose chain goes on into the other
+proc lockup_latches {from_clocks to_clocks} {
   set latches {}
   foreach latch [get_cells -quiet -filter "ref_name =~ DLL*" *] {
-    set clock_pin [get_pins -of_objects $latch -filter "is_register_clock == 1"]
-    foreach clock [get_property $clock_pin clocks] {
-      if {[get_name $clock] in $clocks} {
+    if {![clocked_by $latch $from_clocks]} {
+      continue
+    }
+    set output [get_pins -of_objects $latch -filter "direction == output"]
+    foreach next [get_fanout -from $output -flat -only_cells -endpoints_only] {
+      if {[clocked_by $next $to_clocks]} {
         lappend latches $latch
         break
       }
@@ -146,7 +160,7 @@ proc lockup_latches {clocks} {
 }
 
 # Into phy_tx_clk
-set latches [lockup_latches {mc_clk cfg_clk phy_rx_clk noc_clk}]
+set latches [lockup_latches {mc_clk cfg_clk phy_rx_clk noc_clk} {phy_tx_clk}]
 if {[llength $latches]} {
   # Lock-up latches from unrelated clocks, idle in this mode
   set_max_delay 1250 -ignore_clock_latency -from $latches -to [get_clocks phy_tx_clk]
@@ -154,7 +168,7 @@ if {[llength $latches]} {
 }
 
 # Into phy_rx_clk
-set latches [lockup_latches {mc_clk cfg_clk phy_tx_clk noc_clk}]
+set latches [lockup_latches {mc_clk cfg_clk phy_tx_clk noc_clk} {phy_rx_clk}]
 if {[llength $latches]} {
   # Lock-up latches from unrelated clocks, idle in this mode
   set_max_delay 1250 -ignore_clock_latency -from $latches -to [get_clocks phy_rx_clk]
@@ -162,7 +176,7 @@ if {[llength $latches]} {
 }
 
 # Into noc_clk
-set latches [lockup_latches {mc_clk cfg_clk phy_tx_clk phy_rx_clk}]
+set latches [lockup_latches {mc_clk cfg_clk phy_tx_clk phy_rx_clk} {noc_clk}]
 if {[llength $latches]} {
   # Lock-up latches from unrelated clocks, idle in this mode
   set_max_delay 1250 -ignore_clock_latency -from $latches -to [get_clocks noc_clk]
@@ -170,7 +184,7 @@ if {[llength $latches]} {
 }
 
 # Into mc_clk and cfg_clk
-set latches [lockup_latches {phy_tx_clk phy_rx_clk noc_clk}]
+set latches [lockup_latches {phy_tx_clk phy_rx_clk noc_clk} {mc_clk cfg_clk}]
 if {[llength $latches]} {
   # Lock-up latches from unrelated clocks, idle in this mode
   set_max_delay 1250 -ignore_clock_latency -from $latches -to [get_clocks {mc_clk cfg_clk}]

@@ -69,7 +69,7 @@ set_false_path -hold -from [get_ports rst_*_n]
 # SI, so no D input is captured in this mode (the scan shift simulation runs
 # with exactly these case values). A D path between two domains meets, here,
 # the gap between two domain trees on one clock, because scan_clk reaches each
-# root mux over its own wire and the cfg_clk padding sits before its mux, and
+# root mux over its own wire and each tree has its own insertion delay, and
 # would get hold buffers that only this mode asks for. Hold is removed from
 # those paths alone. The scan paths between domains end on SI through a
 # lock-up latch and keep their checks, and D paths inside a domain keep theirs.
