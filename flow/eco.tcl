@@ -21,8 +21,6 @@ set corners [expr {$step eq "setup" ? {SS} : {SS TT FF}}]
 read_libraries $corners
 read_db $build/$::env(ECO_INPUT).odb
 apply_dont_use
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
@@ -42,6 +40,11 @@ proc extract_routed {file} {
 }
 define_process_corner -ext_model_index 0 X
 extract_routed $build/${stage}_before.spef
+
+# The SDC after the parasitics, because its port budgets take the register
+# nearest each clock's mean arrival as their reference, as sign-off does
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
 report_worst_slack -max > $build/reports/${stage}_before.txt
 report_worst_slack -min >> $build/reports/${stage}_before.txt
 report_tns >> $build/reports/${stage}_before.txt

@@ -8,8 +8,6 @@ set corners {SS TT FF}
 read_libraries $corners
 read_db $build/$::env(FINAL_INPUT).odb
 apply_dont_use
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 
 global_connect
 check_placement -verbose
@@ -59,6 +57,11 @@ write_spef $build/final.spef
 foreach corner $corners {
   read_spef -corner $corner $build/final.spef
 }
+
+# The SDC after the parasitics, because its port budgets take the register
+# nearest each clock's mean arrival as their reference, as sign-off does
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 
 set stage final
 source [file join [file dirname [info script]] report_stage.tcl]

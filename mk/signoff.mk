@@ -3,13 +3,16 @@
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= build/signoff/bise_eru
 SIGNOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics/%.spef
+# SIGNOFF_ARGS=--record writes this run's main figures to runs/signoff.csv,
+# which the record check of later runs compares with
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff own-checks
 
 # Every check runs after a miss, and the target fails at the end
 signoff: views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) 2>&1 | tee $(FLOW_BUILD)/logs/signoff.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_BUILD)/logs/signoff.log || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -78,7 +78,13 @@ gave:
 The ``rtl`` finding: ``tag_log_write[r]`` and ``logged_ring[r]`` in
 ``command_log`` are equal registers (same input ``log_ring[r]``, same
 reset), and synthesis merged them. The RTL now drives the tag log's write
-from ``logged_ring`` and drops the duplicate.
+from ``logged_ring`` and drops the duplicate (commit 3436eb9). On that
+change ``signoff run --only lock,design,bench,mutants`` passed (bench 20 of
+20, the same two surviving mutants) and the core smoke test passed.
+``make synth`` of it in a scratch build gave 17,116.5 um2 with the macros,
+7,519.3 um2 of standard cells in 58,014 cells, against 17,098.1 um2 and
+57,612 cells for the previous RTL; the sequential area is the same,
+3,201.2 um2, since the two registers had already been one.
 
 Clock slew at the mux inputs. The root muxes had ended in the middle of the
 die (``runs/flow_clock_tree.rst``), so each clock port drove a long wire.
@@ -124,12 +130,14 @@ than 50 ps before the latest, with BUFx2 cells ahead of its input; it added
 1,080 cells, measured 30.4 ps a cell against the 20 ps assumed, so leaves
 overshot, and the earliest registers (356 ps) did not move; why they did
 not was not traced. It was taken out. The tree that went on has the
-builder's stock settings, as the first routing's had: min, mean and max
-357.9, 425.8 and 506.8 ps, skew 148.9 ps, against 165.8 ps of skew and a
-448.4 ps mean in the first routing (the root muxes at their ports account
-for the difference). The SRAM taps now search wider
+builder's stock settings, as the first routing's had. On commit eb2bedc
+(``make cts``, 8 threads) mc_clk arrives at 355.3, 425.8 and 507.0 ps (min,
+mean, max), skew 151.7 ps, against 165.8 ps of skew and a 448.4 ps mean in
+the first routing; the root muxes at their ports account for the
+difference. cfg_clk is padded after its mux to a 442.6 ps mean with 13
+buffers. The SRAM taps now search wider
 when no net nearby arrives within 20 ps of the target: every mc_clk tap
-came within 26 to 59 ps of lead (the write clock of ``u_tx_fifo.g_sram[0]``
+leads its registers by 27 to 61 ps (the write clock of ``u_tx_fifo.g_sram[0]``
 had been 165 ps late), and only ``u_rx_fifo.g_sram[3]``'s write clock stays
 63 ps late.
 

@@ -22,12 +22,16 @@ proc verdict {passed target message} {
 read_libraries [list $corner]
 read_db $::env(DB)
 set ::clock_tree_built 1
-read_sdc $sdc_file
 
+# The SDC after the parasitics where they are extracted, because its port
+# budgets take the register nearest each clock's mean arrival as their
+# reference, as sign-off does. Estimated clock wires need the clocks first.
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics "extracted ($::env(SPEF))"
+  read_sdc $sdc_file
 } else {
+  read_sdc $sdc_file
   source $platform_dir/setRC.tcl
   # Clock wires as the tree is built, on M5
   set_wire_rc -clock -layer M5

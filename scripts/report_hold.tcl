@@ -12,12 +12,16 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 read_libraries [list $corner]
 read_db $::env(DB)
 set ::clock_tree_built 1
-read_sdc [file join $flow_dir .. constraints $mode.sdc]
 
+# The SDC after the parasitics where they are extracted, because its port
+# budgets take the register nearest each clock's mean arrival as their
+# reference, as sign-off does. Estimated clock wires need the clocks first.
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics "extracted ($::env(SPEF))"
+  read_sdc [file join $flow_dir .. constraints $mode.sdc]
 } else {
+  read_sdc [file join $flow_dir .. constraints $mode.sdc]
   source $platform_dir/setRC.tcl
   # Clock wires as the tree is built, on M5
   set_wire_rc -clock -layer M5

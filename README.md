@@ -22,10 +22,15 @@ the routed ECO (`runs/flow_first_route.rst`); no `signoff run` has read it
 yet, and a whole `make signoff` from a clean checkout has not run. Figures come from the
 runs named in each row, on commit `b4df2c6` or earlier.
 
-**RTL freeze.** The RTL is frozen at commit `d0471e6` (no file under `rtl/`
-has changed since). At placement the standard cells take 8,755.5 um2 and the
-15 macros 9,597.2 um2, in a core of 226.8 x 151.2 um (`runs/flow_rtl_fix_placement.rst`);
-after routing the cells take 9,422.5 um2 (`runs/flow_first_route.rst`).
+**RTL freeze.** The RTL is frozen at commit `3436eb9`. Its one change since
+the previous freeze at `d0471e6` drives the command log's tag-log write from
+`logged_ring` instead of from an equal register that synthesis merged into it,
+which sign-off's `rtl` check could not match (`runs/flow_signoff_first.rst`).
+Synthesized (`make synth` of this RTL, `runs/flow_signoff_first.rst`), the
+standard cells take 7,519.3 um2 (58,014 cells) and the 15 macros 9,597.2 um2. The measured layout areas are still those of `d0471e6`:
+8,755.5 um2 of cells at placement in a core of 226.8 x 151.2 um
+(`runs/flow_rtl_fix_placement.rst`) and 9,422.5 um2 after the first routing
+(`runs/flow_first_route.rst`).
 
 ## Targets
 
