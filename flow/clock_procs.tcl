@@ -347,3 +347,77 @@ proc report_insertion {file} {
   close $handle
 }
 
+
+# Long leaf nets
+# Behind the widest clock gates the tree builder lets its last buffers drive
+# 10 to 18 registers over up to 100 um of net span, and sign-off read 98 ps
+# of clock slew at those registers at TT against its 60 ps. Each such net's
+# sinks are split along the net's longer side into as many groups as the
+# span holds max_span, and every group gets a buffer of its own at its
+# centre.
+proc split_long_leaves {max_span buffer_master} {
+  global dbu
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set split_nets 0
+  set buffers 0
+  set nets {}
+  foreach pin [all_registers -clock_pins] {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  foreach net [dict values $nets] {
+    set driver [driver_pin $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        lappend sinks [list $iterm {*}[inst_centre [$iterm getInst]]]
+      }
+    }
+    if {[llength $sinks] < 4} {
+      continue
+    }
+    # The span counts the driver: a compact group far from its driver has a
+    # long wire too
+    lassign [inst_centre [$driver getInst]] driver_x driver_y
+    set xs [concat $driver_x [lmap sink $sinks {lindex $sink 1}]]
+    set ys [concat $driver_y [lmap sink $sinks {lindex $sink 2}]]
+    set dx [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+    set dy [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$dx + $dy <= $max_span} {
+      continue
+    }
+    set groups [expr {int(ceil(($dx + $dy) / $max_span))}]
+    set axis [expr {$dx >= $dy ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+    for {set start 0} {$start < [llength $sinks]} {incr start $size} {
+      set group [lrange $sinks $start [expr {$start + $size - 1}]]
+      set name clock_split_[incr ::clock_split_count]
+      set buffer [odb::dbInst_create $block $master $name]
+      set group_net [odb::dbNet_create $block ${name}_y]
+      $group_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $group_net
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        lassign $sink iterm x y
+        $iterm disconnect
+        $iterm connect $group_net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr buffers
+    }
+    incr split_nets
+  }
+  puts "Clock tree: $split_nets leaf nets over $max_span um split, $buffers buffers"
+}

@@ -24,6 +24,11 @@ set clock_cluster_diameter 40
 set insertion_target_ps 350
 set insertion_buffer BUFx4_ASAP7_75t_L
 
+# Leaf nets longer than this (um, driver included) are split
+set leaf_max_span 60.0
+set leaf_split_buffer BUFx8_ASAP7_75t_SL
+set clock_split_count 0
+
 # Macro clock leads (ps)
 # The SRAMs need 50 ps of hold on every input, 55 with the derate. Their
 # clocks arrive about 40 ps ahead of the registers around them, except the
@@ -92,8 +97,12 @@ foreach domain $functional_clocks {
   puts "Clock tree: $domain root mux at [$mux getLocation] ([$mux getPlacementStatus])"
 }
 
+# Long leaf nets behind the wide clock gates get buffers near their registers
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+split_long_leaves $leaf_max_span $leaf_split_buffer
+detailed_placement
+
 estimate_parasitics -placement
 
 # Early taps for the macros

@@ -81,3 +81,11 @@ and end caps.
      - 0
      - 0 (router)
      - 9,423
+   * - ``flow_signoff_first``: first whole ``signoff run`` on the first routing
+     - sign-off (FAIL)
+     - -63.6 (func SS)
+     - -3,284
+     - -10.5 TT, -26.1 FF (func); -32.6 SS (shift)
+     - 0
+     - pass (deck on 77 of 384 windows)
+     - 9,423

@@ -38,6 +38,19 @@ Results
      - open: setup -63.6 ps at SS in func (123 endpoints, TNS -3.284 ns);
        hold -10.5 ps at TT and -26.1 ps at FF in func (7 and 16 endpoints),
        -32.6 ps at SS in shift (``scan_in[2]``)
+   * - clocks
+     - open: clock slew at registers 97.7 ps at TT against 60 ps, 80 pins,
+       all behind ``u_tx_framer``'s head and queue-entry clock gates
+   * - exceptions
+     - open: the two lock-up latch exceptions into phy_tx_clk
+       (``func.sdc`` lines 152 and 153) match no path
+   * - sdc, constrained
+     - pass (``fail pending``)
+   * - record
+     - open: ``runs/signoff.csv`` has no row yet (written by a run with
+       ``--record``)
+   * - goals
+     - pass
 
 Its slack figures equal the final stage's own (``final_slack.txt``, setup
 -63.6 ps), so the project's extraction and sign-off's agree on this database.
@@ -158,3 +171,56 @@ Three findings on the first routing's database, each in a scratch build:
   setup from -62.0 ps to +5.6 ps in 201 s (75 cells resized, 4 threads). The
   ECO is now three steps: shift-mode hold at SS, TT and FF; func setup at SS
   alone; func hold at SS, TT and FF, then the global and detailed routing.
+
+Clock slew at the registers
+---------------------------
+
+The 80 pins hang on the last buffers of the H-trees that the builder puts
+behind ``u_tx_framer``'s widest clock gates: each of those buffers drives 10
+to 19 registers over a net span of 60 to 100 um, driver included. The tree
+stage now splits every register leaf net whose span exceeds 60 um along its
+longer side, with a BUFx8 at the centre of each group. On the tree of commit
+eb2bedc, in a scratch build at TT on the placement estimate, that split 25
+nets with 50 buffers and took the worst register clock slew from 133.6 ps to
+48.0 ps (pins over 45 ps: 210 to 2). A first version took the span over the
+registers alone, missed the worst net, whose registers sit close together
+far from their driver, and left the worst pin unchanged. The whole tree
+stage with the split (commit of this record, scratch build, 3 threads) ran
+to its end: mc_clk 355.3 / 426.3 / 507.0 ps (skew 151.7), phy_tx_clk skew
+60.1 ps (67.3 without the split), noc_clk 56.4 ps (33.9), phy_rx_clk 8.3 ps,
+cfg_clk padded to 442.6 ps. It has not been routed yet.
+
+Own checks on the first routing
+-------------------------------
+
+``make check-scan gatesim-scan gatesim-reset report-clocks report-cells
+report-hold`` on the renamed final database and netlist of the first routing,
+with sign-off's extracted parasitics, in a scratch build:
+
+- scan: 16 chains of 686 or 687 flops, 4 lock-up latches, every rule met; the
+  scan shift simulation through every chain and the four-state reset run
+  (13 control outputs known from reset release to 3,000 ns) pass on the
+  final netlist.
+- cells: hold cells 4.55% of cell area, SLVT 1.70% of cells, outline
+  1.486:1, utilization 55.5% on the routed database.
+- clocks: mc_clk mean insertion 390.4 ps at SS on extracted wires (target
+  350 +/- 40 ps), skew 164.0 ps at FF; every other domain within 80 ps.
+- hold: func TT -10.5 ps (7 endpoints), as sign-off reads it. Shift TT read
+  -101.3 ps, where sign-off reads -10.5 ps on a func path and the scan_in
+  paths only at SS (-32.6 ps). The port budgets take the register nearest
+  each clock's mean arrival as their reference, chosen when the SDC is read,
+  and the script read the SDC before the parasitics. Read after them, shift
+  SS gives -7.1 ps (one endpoint; sign-off weighs the choice over every
+  corner, the script has one loaded). The ECO, the final stage and both
+  report scripts now read the SDC after the parasitics.
+
+Constraints
+-----------
+
+``lockup_latches`` in ``func.sdc`` picked latches by the clock that they
+leave only, so the cfg_clk latch, whose chain goes on into mc_clk, was given
+an exception into phy_tx_clk that matches no path. It now also asks for the
+domain that the chain enters. Read on the first routing's database, the
+exceptions go to ``scan_lockup_15_0`` into phy_rx_clk, ``scan_lockup_13_0``
+into noc_clk and ``scan_lockup_1_0`` into mc_clk and cfg_clk; none goes into
+phy_tx_clk, and the cfg_clk to mc_clk latch is timed.
