@@ -24,8 +24,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set handle [open $reports/${stage}_hold.txt w]
   puts $handle [format "%-6s %10s %10s %9s" corner "WNS (ps)" "TNS (ps)" failing]
   foreach corner $corners {
-    set worst [find_timing_paths -path_delay min -scenes $corner -group_path_count 1]
-    set worst [expr {$worst eq "" ? "-" : [format %.1f [get_property [lindex $worst 0] slack]]}]
+    # One path a group comes back, so the worst is the least of them
+    set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 1]
+    set worst [expr {$paths eq "" ? "-" : [format %.1f [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]]}]
     set failing [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 -slack_max 0]
     set total 0
     foreach path $failing {

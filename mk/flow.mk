@@ -114,8 +114,11 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_setup.odb $(FLOW_BUILD)/stamps/eco.sha
 	$(FLOW_LOG) FLOW_THREADS=$(ROUTE_THREADS) ECO_MODE=hold ECO_INPUT=eco_setup ECO_OUTPUT=eco $(OPENROAD) flow/eco.tcl 2>&1 | \
 	  tee $(FLOW_BUILD)/logs/eco.log | { grep -E "RSZ-00(32|46)|violations|Error|ERROR" || true; }
 
-# FINAL_INPUT=route skips the ECO
-FINAL_INPUT ?= eco
+# The final stage takes the routed database: the routed ECO's last step, in
+# which the detailed router routes the changed nets, met violations that grew
+# to 1.46 million in its first pass and was stopped (runs/flow_second_route.rst).
+# FINAL_INPUT=eco takes the ECO's database once that step is mended.
+FINAL_INPUT ?= route
 export FINAL_INPUT
 STAMP_PARAMS_final = FINAL_INPUT=$(FINAL_INPUT)
 

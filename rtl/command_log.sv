@@ -164,14 +164,14 @@ module command_log
   logic [TAG_WIDTH-1:0] data_address;
 
   assign data_log = log_ring[1];
+  // Written on the edge after a write is logged, when logged_ring holds it
+  assign data_write = logged_ring[1];
 
   always_ff @(posedge clock) begin
     if (reset) begin
       data_enable <= 1'b0;
-      data_write <= 1'b0;
     end else begin
       data_enable <= data_log || data_read;
-      data_write <= data_log;
     end
   end
 

@@ -89,3 +89,11 @@ and end caps.
      - 0
      - pass (deck on 77 of 384 windows)
      - 9,423
+   * - ``flow_second_route``: trees at the ports, ECO stopped, final without it
+     - final database, GDS, sign-off without drc and the SDC audits
+     - -46.0 (func SS, sign-off)
+     - -1,639
+     - -26.4 SS, -50.9 TT, -65.5 FF (func); -51.7 SS (shift)
+     - 0
+     - 0 (router); drc not run
+     - 9,411

@@ -160,8 +160,8 @@ Routed ECO
 Three findings on the first routing's database, each in a scratch build:
 
 - The router's first pass on a routed database visits every region: after a
-  shift-mode hold repair of 51 endpoints, it was at 20% after 14 minutes at
-  4 threads (stopped). The ECO now routes once, at its last step.
+  shift-mode hold repair of 51 endpoints inside an incremental global route,
+  it was at 20% after 14 minutes at 4 threads, with 0 violations (stopped). The ECO now routes once, at its last step.
 - ``extract_parasitics`` annotates one timing corner only. With SS, TT and FF
   loaded, the ECO read setup +204 ps and hold -55 ps where sign-off reads
   -63.6 and -26.1. The ECO and the final stage now write the parasitics and

@@ -8,29 +8,41 @@ resynchronizes credits and replays the log in issue order. It is one flat
 ASAP7 block, `bise_eru`, at 800 MHz, with 15 SRAM macros, five functional
 clocks and a scan shift mode.
 
-![Routed layout](runs/flow_first_route.png)
+![Routed layout](runs/flow_second_route.png)
 
-The picture is the first routed design (macros grey, flops blue, buffers
+The picture is the second routed design (macros grey, flops blue, buffers
 orange, other cells and filler green, pins red), from the run record
-`runs/flow_first_route.rst`.
+`runs/flow_second_route.rst`.
 
-**Status: not signed off.** The RTL, testbench, protocol models, constraints
-and the flow through scan stitching, clock trees, repair after the tree,
-routing, a routed ECO stage, the final database, GDS and hand-off views are
-written. The first pass reached a routed final database and a GDS without
-the routed ECO (`runs/flow_first_route.rst`); no `signoff run` has read it
-yet, and a whole `make signoff` from a clean checkout has not run. Figures come from the
-runs named in each row, on commit `b4df2c6` or earlier.
+**Status: not signed off.** Every stage from RTL to GDS and hand-off views
+is written, and `signoff run` has read two routed designs. The first whole
+run (`runs/flow_signoff_first.rst`, on the first routing) ended SIGNOFF FAIL:
+it passed design, size, bench, coverage, mutants, placement, macros, grid,
+routing, antenna, corners, LVS and DRC, and found the netlist unreadable
+(names), the tap parasitics unannotated, clock slew at 80 registers, two
+exceptions matching no path, and the timing misses. Those findings were
+fixed in the flow. The second routing (`runs/flow_second_route.rst`, flow of
+`eb2bedc`) was judged by `signoff run` without `drc` and the four checks
+that audit the SDC: everything it ran passes except `rtl`, `electrical` and
+`slack`. Its routed ECO's last step does not route yet, so the final stage
+takes the routed database and the timing misses stand. A whole
+`make signoff` from a clean checkout has not run. Figures come from the
+runs named in each row; the flow has changed since in the clock tree stage
+(`b33c2c1`), the final stage's input and the RTL (see RTL freeze), none of
+which has been routed yet.
 
-**RTL freeze.** The RTL is frozen at commit `3436eb9`. Its one change since
-the previous freeze at `d0471e6` drives the command log's tag-log write from
-`logged_ring` instead of from an equal register that synthesis merged into it,
-which sign-off's `rtl` check could not match (`runs/flow_signoff_first.rst`).
-Synthesized (`make synth` of this RTL, `runs/flow_signoff_first.rst`), the
-standard cells take 7,519.3 um2 (58,014 cells) and the 15 macros 9,597.2 um2. The measured layout areas are still those of `d0471e6`:
-8,755.5 um2 of cells at placement in a core of 226.8 x 151.2 um
-(`runs/flow_rtl_fix_placement.rst`) and 9,422.5 um2 after the first routing
-(`runs/flow_first_route.rst`).
+**RTL freeze.** The RTL is frozen at the commit that carries this
+paragraph (after `b33c2c1`). Its changes since the previous freeze at
+`d0471e6` take two duplicate registers out of `command_log`: the tag logs'
+and the data log's write enables now come from `logged_ring`, to which
+they were equal and into which synthesis merged them, which sign-off's `rtl`
+check could not match (`runs/flow_signoff_first.rst`,
+`runs/flow_second_route.rst`). The measured layout areas are those of
+`d0471e6`'s RTL: 8,755.5 um2 of standard cells at placement in a core of
+226.8 x 151.2 um (`runs/flow_rtl_fix_placement.rst`), 9,411.4 um2 after the
+second routing; the 15 macros take 9,597.2 um2. Synthesized, the frozen RTL
+has 58,078 cells and 7,517.8 um2 of standard cells (`make synth`, recorded
+in `runs/flow_second_route.rst`).
 
 ## Targets
 
