@@ -31,8 +31,7 @@ runs named in each row; the flow has changed since in the clock tree stage
 (`b33c2c1`), the final stage's input and the RTL (see RTL freeze), none of
 which has been routed yet.
 
-**RTL freeze.** The RTL is frozen at the commit that carries this
-paragraph (after `b33c2c1`). Its changes since the previous freeze at
+**RTL freeze.** The RTL is frozen at commit `62c22b4`. Its changes since the previous freeze at
 `d0471e6` take two duplicate registers out of `command_log`: the tag logs'
 and the data log's write enables now come from `logged_ring`, to which
 they were equal and into which synthesis merged them, which sign-off's `rtl`
@@ -51,20 +50,22 @@ in `runs/flow_second_route.rst`).
 | Transmit rate | at most 3.0 PHY cycles per frame | 3.0 (1,080 cycles, 360 frames) | bench `workload` |
 | Receive rate | at most 3.0 PHY cycles per frame | 3.0 (1,080 cycles, 360 frames) | bench `workload` |
 | Full-log replay | within 1,300 PHY cycles of retrain | 1,174 at T = 96, 1,277 at T = 200 | bench `workload`, `long_trip` |
-| Setup at SS, 5% OCV | no negative slack | -63.6 ps on mc_clk, 123 endpoints, routed, own extraction, before the ECO | `runs/flow_first_route.rst` |
-| Hold at SS, TT, FF, func | no negative slack | SS met; TT -39.4 ps TNS (7 endpoints), FF -215.6 ps TNS (16), routed, before the ECO | `runs/flow_first_route.rst` |
-| Hold at TT, shift | no negative slack | -153.5 ps at two `scan_in` paths, estimated, before the routed ECO | `runs/flow_clock_tree.rst` |
-| Hold buffers and delay cells | at most 10% of cell area | 4.6% (4,203 cells), routed | `runs/flow_first_route.rst` |
-| SLVT cells | at most 25% | 1.7%, routed | `runs/flow_first_route.rst` |
-| Skew per domain | at most 80 ps | mc_clk 165.8, phy_tx_clk 82.7, phy_rx_clk 8.3, noc_clk 33.9 ps | `runs/flow_clock_tree.rst` |
-| Skew mc_clk to cfg_clk | at most 80 ps | means 448.4 and 449.4 ps, but mc_clk spreads over 165.8 ps | `runs/flow_clock_tree.rst` |
-| mc_clk insertion delay | 350 ps at SS | 448.4 ps mean | `runs/flow_clock_tree.rst` |
+| Setup at SS, 5% OCV | no negative slack | -46.0 ps on mc_clk, 69 endpoints, second routing without the ECO, sign-off | `runs/flow_second_route.rst` |
+| Hold at SS, TT, FF, func | no negative slack | -26.4, -50.9, -65.5 ps (8, 18, 47 endpoints), second routing without the ECO, sign-off | `runs/flow_second_route.rst` |
+| Hold at SS, TT, FF, shift | no negative slack | -51.7 ps at SS from `scan_in[2]`, output hold -24.4 ps at `scan_out[13]`, second routing without the ECO, sign-off | `runs/flow_second_route.rst` |
+| Hold buffers and delay cells | at most 10% of cell area | 4.4% (4,103 cells), second routing | `runs/flow_second_route.rst` |
+| SLVT cells | at most 25% | 2.1%, second routing | `runs/flow_second_route.rst` |
+| Skew per domain | at most 80 ps | mc_clk 151.7, phy_tx_clk 67.3, phy_rx_clk 8.3, noc_clk 33.9 ps at SS, estimated, second routing's tree | `runs/flow_second_route.rst` |
+| Skew mc_clk to cfg_clk | at most 80 ps | means 425.8 and 442.6 ps, but mc_clk spreads over 151.7 ps | `runs/flow_second_route.rst` |
+| mc_clk insertion delay | 350 ps at SS | 425.8 ps mean, estimated; 390.4 ps on extracted wires of the first routing | `runs/flow_second_route.rst`, `runs/flow_signoff_first.rst` |
 | Outline | 1.5:1, long side south, 52% start | 226.8 x 151.2 um core, 52% | `runs/flow_window_depth.rst` |
-| Size | about 50,000 cells | 59,735 placed at depth 16 (19% over), 64,762 routed | `runs/flow_rtl_fix_placement.rst`, `runs/flow_first_route.rst` |
-| Routing layers | signals on M1 to M7 | M2 to M7, no overflow, 0 router violations, 0 antenna violations | `runs/flow_first_route.rst` |
-| Static IR drop | 3% per rail | not run | |
+| Size | about 50,000 cells | 58,078 synthesized (frozen RTL), 64,659 routed (second routing, previous RTL) | `runs/flow_second_route.rst` |
+| Routing layers | signals on M1 to M7 | M2 to M7, no overflow, 0 router violations, 0 antenna violations, sign-off routing and antenna pass | `runs/flow_second_route.rst` |
+| Static IR drop | 3% per rail | 2.43% (17.0 mV), sign-off, second routing | `runs/flow_second_route.rst` |
 | Scan | 16 chains within 10%, lock-up latches | 686 or 687 flops, 0.15% spread, 4 latches | `runs/own_checks.rst` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | CI sign-off run on `812a77c` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% on `812a77c`; pass on the frozen RTL with the same two survivors | CI sign-off run on `812a77c`; `runs/flow_second_route.rst` |
+| Clock slew at registers | at most 60 ps at TT (sign-off) | 97.7 ps on 80 pins, first routing; 48.0 ps estimated with the leaf split, not routed | `runs/flow_signoff_first.rst` |
+| Power | none stated | 102.6 mW, 78.3 mW of it the SRAMs (by their stated figures), sign-off workload | `runs/flow_second_route.rst` |
 | Coverage | 90% of lines and branches | 100% lines, 99.4% branches | sign-off coverage run on `1670b3d` |
 
 `MATCH_WINDOW_DEPTH` is 16, the smallest accepted depth, because even that is
@@ -72,12 +73,27 @@ above the planned cell count (the Bise-ERU specification, Sizes).
 
 ## Open items
 
-Every miss is a row in `signoff/pending`. The clock trees miss their targets:
-the tree builder pads the ungated mc_clk registers behind ten delay buffers
-to match the clock gates' branches and overshoots, and leaf clusters west of
-the log SRAMs hang on a 140 um wire, so mc_clk arrives 448 ps on average with
-166 ps of skew. The diagnosis and the changes for the next tree are in
-`runs/flow_clock_tree.rst`.
+Every miss is a row in `signoff/pending`. In the order to take them:
+
+* The routed ECO's last step does not route: a full global route after the
+  repairs, on a database whose other nets keep their detailed wires, led the
+  detailed router to 1.46 million violations in its first pass. The ECO
+  should keep an incremental global route open around each step's repair;
+  in a trial that way the router's first pass met no violation over the 20%
+  of the die that it reached before we stopped it
+  (`runs/flow_second_route.rst`). Until then
+  the final stage takes the routed database, and setup (-46.0 ps) and hold
+  (-65.5 ps at FF) miss.
+* scan_clk reaches the five root muxes, now at their ports, over one
+  unbuffered net, and its slew at the muxes is 0.525 ns at SS against
+  0.32 ns: it needs buffers placed by the tree stage.
+* The mc_clk tree: 151.7 ps of skew and a 425.8 ps mean against 80 and 350.
+  Neither the tree builder's balancing settings nor our first leaf
+  balancing met it (`runs/flow_signoff_first.rst`).
+* The layout of the frozen RTL, the clock tree's leaf split, the lock-up
+  latch exceptions and `drc` and the SDC audits on the second routing have
+  not run: the next run is `make signoff SIGNOFF_ARGS=--record` from a clean
+  checkout, which also writes `runs/signoff.csv` for the `record` check.
 
 Weaknesses found and not yet answered:
 
@@ -86,7 +102,8 @@ Weaknesses found and not yet answered:
   `command_log` changes no output, because the oldest-tag pointer cannot move
   between a reload's request and its access; an induction proof of that
   invariant (SBY, smtbmc with z3) passed on the module and failed on the
-  mutant, in a scratch copy that is not kept here. Holding the transmit
+  mutant, in a scratch copy that is not kept here (it is survivor 23 in the
+  draw on the frozen RTL). Holding the transmit
   FIFO's read reset low in its read-valid term changes `tx_data` only in
   cycles where `tx_valid` is low, where the interface leaves the bus free;
   the design itself changes it there when it loads a frame's first beat
@@ -101,9 +118,12 @@ Weaknesses found and not yet answered:
 * The gate-level simulations have no delays, so they cannot see a lock-up
   latch on the wrong clock phase; that is left to the timing run in the
   `shift` mode (`runs/own_checks.rst`).
-* The tree stage places every root mux beside its clock port, yet the muxes
-  end in the middle of their domains after the tree, for a reason not yet
-  found (`runs/flow_clock_tree.rst`).
+* The tree stage now fixes each root mux at its port after legalizing it;
+  what moved them back to the middle of their domains before was not found
+  (`runs/flow_clock_tree.rst`).
+* Our hold report picks its port-budget reference with one corner loaded,
+  sign-off with every corner, so the two can name different registers and
+  differ at the scan ports (-7.1 against -32.6 ps on the first routing).
 * The sequence-window stall of `sch_cmd_ready` has no stated bound on how
   soon it ends after the oldest command retires, so no test holds it.
 
@@ -127,9 +147,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make unit unit-core` | Unit benches of the link FIFO, PHY ports, CSR block and a core smoke test |
 | `make model` | Both Murphi models; `make model-counterexamples` shows each guarded rule failing |
 | `make place` | Synthesis, floorplan, power grid, global and detailed placement, repair |
-| `make scan cts cts_repair route eco final gds` | Scan stitching, clock trees, repair after the tree, routing, routed ECO, final database, GDS |
+| `make scan cts cts_repair route eco final gds` | Scan stitching, clock trees, repair after the tree, routing, routed ECO (shift hold, setup, func hold with routing), final database, GDS; `final` takes the routed database unless `FINAL_INPUT=eco` |
 | `make views` | Hand-off views in `build/flow/views/`: GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, SDC |
-| `make signoff` | Every stage to the views, then `signoff run` and our own checks (`make own-checks`) |
+| `make signoff` | Every stage to the views, then `signoff run` and our own checks (`make own-checks`); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make check-scan`, `make gatesim-scan gatesim-reset`, `make metrics` | Our own checks: chains, shift and four-state simulations, clocks, hold per corner and mode, cell shares |
 | `make flow-ci` | The flow through global placement with its own checks and the floorplan checks |
 | `make early` | `signoff run --early` on the placed database |
