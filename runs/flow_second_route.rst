@@ -124,6 +124,30 @@ cells and 17,115.0 um2 with the macros, so 7,517.8 um2 of standard cells;
 both ``logged_ring`` registers are kept, and every log SRAM's write enable
 comes from one of them. No layout of this RTL exists yet.
 
+Own checks
+----------
+
+``make check-scan gatesim-scan gatesim-reset report-cells report-hold
+report-clocks`` on this final database and netlist, with the parasitics
+that sign-off extracted in the run above; the hold reports are in
+``runs/hold/`` (written by ``scripts/report_hold.tcl``):
+
+- scan: every rule met; the scan shift simulation through all 16 chains and
+  the four-state reset run pass on the final netlist.
+- cells: hold cells 4.45% of cell area, SLVT 2.06% of cells, outline
+  1.486:1, utilization 55.4%.
+- clocks at SS on extracted wires: mc_clk mean 379.4 ps (target 350 +/- 40,
+  met), skew 146.2 ps; cfg_clk mean 409.5 ps (padded to the estimated
+  mc_clk mean, which the extracted wires read lower), so mc_clk to cfg_clk
+  reads 104.0 ps against 80 at SS and 68.4 ps at TT; phy_tx_clk 60.3,
+  phy_rx_clk 64.7, noc_clk 40.0 ps. SRAM clock pins lead the registers
+  around them by -57.9 to +48.8 ps.
+- hold: func -26.4, -50.9 and -65.4 ps at SS, TT and FF, as sign-off reads
+  it; worst ``rx_*`` input +45.1, +38.4 and +31.2 ps; worst SRAM input
+  +80.3, +36.8 and +5.5 ps. In shift mode the script reads -150.6 ps at SS
+  where sign-off reads -51.7: the scan ports' reference register, chosen
+  with one corner loaded, differs from sign-off's.
+
 Layout picture
 --------------
 

@@ -55,9 +55,9 @@ in `runs/flow_second_route.rst`).
 | Hold at SS, TT, FF, shift | no negative slack | -51.7 ps at SS from `scan_in[2]`, output hold -24.4 ps at `scan_out[13]`, second routing without the ECO, sign-off | `runs/flow_second_route.rst` |
 | Hold buffers and delay cells | at most 10% of cell area | 4.4% (4,103 cells), second routing | `runs/flow_second_route.rst` |
 | SLVT cells | at most 25% | 2.1%, second routing | `runs/flow_second_route.rst` |
-| Skew per domain | at most 80 ps | mc_clk 151.7, phy_tx_clk 67.3, phy_rx_clk 8.3, noc_clk 33.9 ps at SS, estimated, second routing's tree | `runs/flow_second_route.rst` |
-| Skew mc_clk to cfg_clk | at most 80 ps | means 425.8 and 442.6 ps, but mc_clk spreads over 151.7 ps | `runs/flow_second_route.rst` |
-| mc_clk insertion delay | 350 ps at SS | 425.8 ps mean, estimated; 390.4 ps on extracted wires of the first routing | `runs/flow_second_route.rst`, `runs/flow_signoff_first.rst` |
+| Skew per domain | at most 80 ps | mc_clk 146.2, phy_tx_clk 60.3, phy_rx_clk 64.7, noc_clk 40.0, cfg_clk 3.6 ps at SS, extracted, second routing | `runs/flow_second_route.rst` |
+| Skew mc_clk to cfg_clk | at most 80 ps | 104.0 ps at SS, 68.4 ps at TT, extracted, second routing | `runs/flow_second_route.rst` |
+| mc_clk insertion delay | 350 ps at SS | 379.4 ps mean on extracted wires (425.8 ps estimated), second routing | `runs/flow_second_route.rst` |
 | Outline | 1.5:1, long side south, 52% start | 226.8 x 151.2 um core, 52% | `runs/flow_window_depth.rst` |
 | Size | about 50,000 cells | 58,078 synthesized (frozen RTL), 64,659 routed (second routing, previous RTL) | `runs/flow_second_route.rst` |
 | Routing layers | signals on M1 to M7 | M2 to M7, no overflow, 0 router violations, 0 antenna violations, sign-off routing and antenna pass | `runs/flow_second_route.rst` |
@@ -87,7 +87,8 @@ Every miss is a row in `signoff/pending`. In the order to take them:
 * scan_clk reaches the five root muxes, now at their ports, over one
   unbuffered net, and its slew at the muxes is 0.525 ns at SS against
   0.32 ns: it needs buffers placed by the tree stage.
-* The mc_clk tree: 151.7 ps of skew and a 425.8 ps mean against 80 and 350.
+* The mc_clk tree: 146.2 ps of skew at SS against 80 (mean 379.4 ps on
+  extracted wires), and cfg_clk, padded on the estimate, 104.0 ps from it.
   Neither the tree builder's balancing settings nor our first leaf
   balancing met it (`runs/flow_signoff_first.rst`).
 * The layout of the frozen RTL, the clock tree's leaf split, the lock-up
@@ -123,7 +124,8 @@ Weaknesses found and not yet answered:
   (`runs/flow_clock_tree.rst`).
 * Our hold report picks its port-budget reference with one corner loaded,
   sign-off with every corner, so the two can name different registers and
-  differ at the scan ports (-7.1 against -32.6 ps on the first routing).
+  differ at the scan ports (-150.6 against -51.7 ps at SS on the second
+  routing).
 * The sequence-window stall of `sch_cmd_ready` has no stated bound on how
   soon it ends after the oldest command retires, so no test holds it.
 
