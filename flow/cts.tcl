@@ -75,10 +75,18 @@ foreach domain $functional_clocks {
 
 # Slew and fanout after stitching
 # The scan_in wires and a few long chain steps break the slew limit. The scan
-# enable's case analysis is lifted so that its tree is repaired too.
+# enable's case analysis is lifted so that its tree is repaired too, and
+# scan_mode's: held constant, its net was left out of the repair, and it runs
+# from its port to the five root muxes at their own ports (select pin B2;
+# sign-off read 0.525 ns of slew there at SS against 0.32 ns,
+# runs/flow_second_route.rst). The scan_clk net to the muxes' B1 pins is
+# repaired with it. A trial on the stitched database of the second routing:
+# 20 nets over the limit at placement before, none after, 43 buffers.
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 
 # SRAM clock pins
