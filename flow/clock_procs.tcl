@@ -353,12 +353,14 @@ proc report_insertion {file} {
 # 10 to 18 registers over up to 100 um of net span, and sign-off read 98 ps
 # of clock slew at those registers at TT against its 60 ps. Each such net's
 # sinks are split along the net's longer side into as many groups as the
-# span holds max_span, and every group gets a buffer of its own at its
-# centre.
-proc split_long_leaves {max_span buffer_master} {
+# span holds max_span. The first group stays on the leaf buffer, which moves
+# to its centre, and every other group gets a copy of the leaf buffer at its
+# centre, driven from the leaf buffer's own input: a buffer in series after
+# the leaf buffer (b33c2c1) made those registers the latest of mc_clk, 470 to
+# 501 ps at SS against 420 to 450 for the other ungated registers.
+proc split_long_leaves {max_span} {
   global dbu
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer_master]
   set split_nets 0
   set buffers 0
   set nets {}
@@ -373,6 +375,11 @@ proc split_long_leaves {max_span buffer_master} {
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
+    set leaf [$driver getInst]
+    set input_net [[$leaf findITerm A] getNet]
+    if {$input_net eq "NULL"} {
+      continue
+    }
     set sinks {}
     foreach iterm [$net getITerms] {
       if {$iterm ne $driver} {
@@ -384,7 +391,7 @@ proc split_long_leaves {max_span buffer_master} {
     }
     # The span counts the driver: a compact group far from its driver has a
     # long wire too
-    lassign [inst_centre [$driver getInst]] driver_x driver_y
+    lassign [inst_centre $leaf] driver_x driver_y
     set xs [concat $driver_x [lmap sink $sinks {lindex $sink 1}]]
     set ys [concat $driver_y [lmap sink $sinks {lindex $sink 2}]]
     set dx [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
@@ -396,28 +403,301 @@ proc split_long_leaves {max_span buffer_master} {
     set axis [expr {$dx >= $dy ? 1 : 2}]
     set sinks [lsort -integer -index $axis $sinks]
     set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+    set master [$leaf getMaster]
+    set half_w [expr {[$master getWidth] / 2}]
+    set half_h [expr {[$master getHeight] / 2}]
     for {set start 0} {$start < [llength $sinks]} {incr start $size} {
       set group [lrange $sinks $start [expr {$start + $size - 1}]]
-      set name clock_split_[incr ::clock_split_count]
-      set buffer [odb::dbInst_create $block $master $name]
-      set group_net [odb::dbNet_create $block ${name}_y]
-      $group_net setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $group_net
+      if {$start == 0} {
+        set buffer $leaf
+        set group_net $net
+      } else {
+        set name clock_split_[incr ::clock_split_count]
+        set buffer [odb::dbInst_create $block $master $name]
+        set group_net [odb::dbNet_create $block ${name}_y]
+        $group_net setSigType CLOCK
+        [$buffer findITerm A] connect $input_net
+        [$buffer findITerm Y] connect $group_net
+        incr buffers
+      }
       set sum_x 0
       set sum_y 0
       foreach sink $group {
         lassign $sink iterm x y
-        $iterm disconnect
-        $iterm connect $group_net
+        if {$start != 0} {
+          $iterm disconnect
+          $iterm connect $group_net
+        }
         incr sum_x $x
         incr sum_y $y
       }
-      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setLocation [expr {$sum_x / [llength $group] - $half_w}] [expr {$sum_y / [llength $group] - $half_h}]
       $buffer setPlacementStatus PLACED
-      incr buffers
     }
     incr split_nets
   }
-  puts "Clock tree: $split_nets leaf nets over $max_span um split, $buffers buffers"
+  puts "Clock tree: $split_nets leaf nets over $max_span um split, $buffers buffers added"
+}
+
+# Clock gates against the ungated registers
+# The tree builder balances gated branches against ungated ones coarsely:
+# behind the transmit framer's and the receive checker's wide gates, 1,888
+# registers arrived 362 to 408 ps at SS (placement estimate), where the
+# ungated registers of mc_clk arrived 420 to 450 ps. Each gate whose
+# registers' mean arrival lies more than tolerance below the ungated mean
+# gets delay buffers ahead of its clock pin. All gates are handled together,
+# with one estimate of the whole design per round: one buffer each, then as
+# many more as that buffer's measured step calls for, then one off again
+# wherever that brings the mean nearer. (One estimate per buffer took 30
+# minutes.)
+proc gate_sinks {gate} {
+  set pins {}
+  set output [$gate findITerm GCLK]
+  if {[$output getNet] eq "NULL"} {
+    return {}
+  }
+  foreach net [tree_nets [$output getNet]] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+proc gate_delay_add {name master} {
+  set block [ord::get_db_block]
+  set gate [$block findInst $name]
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set index [llength [dict get $::gate_delays $name]]
+  set buffer_name [regsub -all {[^A-Za-z0-9_]} ${name}_delay_$index _]
+  set buffer [odb::dbInst_create $block $master $buffer_name]
+  set new_net [odb::dbNet_create $block ${buffer_name}_y]
+  $new_net setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $new_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  lassign [inst_centre $gate] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict lappend ::gate_delays $name [list $buffer $net $new_net]
+}
+
+proc gate_delay_remove {name} {
+  set block [ord::get_db_block]
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  lassign [lindex [dict get $::gate_delays $name] end] buffer net new_net
+  $clock_pin disconnect
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $new_net
+  $clock_pin connect $net
+  dict set ::gate_delays $name [lrange [dict get $::gate_delays $name] 0 end-1]
+}
+
+proc balance_gates {domain buffer_master tolerance_ps max_steps} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set sinks [domain_sinks $domain]
+  set gated {}
+  set gates {}
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set clocks [get_property [get_pins [$gate getName]/CLK] clocks]
+    if {[lsearch -exact [lmap c $clocks {get_name $c}] $domain] < 0} {
+      continue
+    }
+    set pins [gate_sinks $gate]
+    if {![llength $pins]} {
+      continue
+    }
+    dict set gates [$gate getName] $pins
+    foreach pin $pins {
+      dict set gated [get_full_name $pin] 1
+    }
+  }
+  set free {}
+  foreach pin $sinks {
+    set inst_master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![dict exists $gated [get_full_name $pin]] && ![string match fake* $inst_master]} {
+      lappend free $pin
+    }
+  }
+  set target [mean_arrival $free]
+  puts [format "Clock gates: %s ungated mean %.1f ps over %d registers" $domain $target [llength $free]]
+  set ::gate_delays [dict create]
+  set early [dict create]
+  dict for {name pins} $gates {
+    set mean [mean_arrival $pins]
+    if {$mean < $target - $tolerance_ps} {
+      dict set early $name $mean
+      dict set ::gate_delays $name {}
+    }
+  }
+  if {![dict size $early]} {
+    puts "Clock gates: $domain 0 delay buffers"
+    return
+  }
+  # Round 1: one buffer each, and its measured step
+  dict for {name mean} $early {
+    gate_delay_add $name $master
+  }
+  estimate_parasitics -placement
+  set steps [dict create]
+  dict for {name before} $early {
+    set after [mean_arrival [dict get $gates $name]]
+    dict set steps $name [expr {max(1.0, $after - $before)}]
+    dict set early $name $after
+  }
+  # Round 2: the rest of each gate's buffers, by its step
+  set more 0
+  dict for {name mean} $early {
+    set count [expr {min($max_steps - 1, int(round(($target - $mean) / [dict get $steps $name])))}]
+    for {set i 0} {$i < $count} {incr i} {
+      gate_delay_add $name $master
+      incr more
+    }
+  }
+  if {$more} {
+    estimate_parasitics -placement
+  }
+  # Round 3: one off wherever the mean lies further past the target than
+  # half a step
+  set removed 0
+  dict for {name before} $early {
+    set mean [mean_arrival [dict get $gates $name]]
+    if {$mean - $target > [dict get $steps $name] / 2.0 && [llength [dict get $::gate_delays $name]]} {
+      gate_delay_remove $name
+      incr removed
+    }
+  }
+  if {$removed} {
+    estimate_parasitics -placement
+  }
+  set added 0
+  dict for {name before} $early {
+    set count [llength [dict get $::gate_delays $name]]
+    incr added $count
+    puts [format "Clock gates: %s %d registers at %.1f ps after %d buffers (step %.1f ps)" $name \
+      [llength [dict get $gates $name]] [mean_arrival [dict get $gates $name]] $count [dict get $steps $name]]
+  }
+  puts "Clock gates: $domain $added delay buffers"
+}
+
+# Late branches
+# Where the tree builder serves a far cluster through a long repeater chain,
+# that cluster's registers arrive last: at the die's west edge, beyond the
+# SRAM column, 34 registers of u_recovery_sequencer and u_match_window
+# arrived at 492 ps at SS (placement estimate) against an ungated mean of
+# 446 ps. Each buffer that drives a late branch (a leaf buffer's driver) is
+# moved one level up the tree, onto its own driver's input net, so that
+# the branch skips one buffer. All moves are made together and one estimate
+# judges them; a move that leaves its branch further from the mean is undone.
+# The stage can repeat this while moves are kept; it runs one round, since
+# three rounds moved the large level-4 branches up again and again and left
+# mc_clk at 157.2 ps of skew (runs/flow_clock_balance.rst).
+proc branch_sinks {buffer} {
+  set pins {}
+  foreach net [tree_nets [[$buffer findITerm Y] getNet]] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+proc advance_late_branches {domain tolerance_ps} {
+  set block [ord::get_db_block]
+  set free {}
+  foreach pin [domain_sinks $domain] {
+    if {![string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend free $pin
+    }
+  }
+  set target [mean_arrival $free]
+  # Leaf nets and their registers
+  set leaves [dict create]
+  foreach pin $free {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net ne "NULL"} {
+      dict lappend leaves [$net getName] $pin
+    }
+  }
+  set moves {}
+  set seen [dict create]
+  dict for {name pins} $leaves {
+    if {[mean_arrival $pins] <= $target + $tolerance_ps} {
+      continue
+    }
+    set leaf [driver_pin [$block findNet $name]]
+    if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+      continue
+    }
+    set up_net [[[$leaf getInst] findITerm A] getNet]
+    set branch [driver_pin $up_net]
+    if {$branch eq "NULL" || ![string match BUF* [[[$branch getInst] getMaster] getName]]} {
+      continue
+    }
+    set branch_inst [$branch getInst]
+    if {[dict exists $seen [$branch_inst getName]]} {
+      continue
+    }
+    dict set seen [$branch_inst getName] 1
+    set from_net [[$branch_inst findITerm A] getNet]
+    set parent [driver_pin $from_net]
+    if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+      continue
+    }
+    set to_net [[[$parent getInst] findITerm A] getNet]
+    if {$to_net eq "NULL"} {
+      continue
+    }
+    set sinks [branch_sinks $branch_inst]
+    set before [mean_arrival $sinks]
+    if {$before <= $target + $tolerance_ps} {
+      continue
+    }
+    lappend moves [list $branch_inst $from_net $to_net $sinks $before]
+  }
+  foreach move $moves {
+    lassign $move inst from_net to_net
+    set input [$inst findITerm A]
+    $input disconnect
+    $input connect $to_net
+  }
+  estimate_parasitics -placement
+  set kept 0
+  set undone 0
+  foreach move $moves {
+    lassign $move inst from_net to_net sinks before
+    set after [mean_arrival $sinks]
+    if {abs($after - $target) >= abs($before - $target)} {
+      set input [$inst findITerm A]
+      $input disconnect
+      $input connect $from_net
+      incr undone
+      set result undone
+    } else {
+      incr kept
+      set result kept
+    }
+    puts [format "Late branches: %s %d registers %.1f to %.1f ps, %s" [$inst getName] [llength $sinks] $before $after $result]
+  }
+  if {$undone} {
+    estimate_parasitics -placement
+  }
+  puts [format "Late branches: %s mean %.1f ps, %d moves kept, %d undone" $domain $target $kept $undone]
+  return $kept
 }

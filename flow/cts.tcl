@@ -26,8 +26,17 @@ set insertion_buffer BUFx4_ASAP7_75t_L
 
 # Leaf nets longer than this (um, driver included) are split
 set leaf_max_span 60.0
-set leaf_split_buffer BUFx8_ASAP7_75t_SL
 set clock_split_count 0
+
+# Clock gates more than this below their domain's ungated registers (ps) get
+# delay buffers ahead of them, at most gate_max_steps each
+set gate_tolerance_ps 10.0
+set gate_delay_buffer BUFx4_ASAP7_75t_L
+set gate_max_steps 4
+# Branches whose registers arrive more than this after their domain's mean (ps)
+# move one level up the tree
+set branch_tolerance_ps 20.0
+set branch_rounds 1
 
 # Macro clock leads (ps)
 # The SRAMs need 50 ps of hold on every input, 55 with the derate. Their
@@ -81,9 +90,12 @@ foreach domain $functional_clocks {
 # sign-off read 0.525 ns of slew there at SS against 0.32 ns,
 # runs/flow_second_route.rst). The scan_clk net to the muxes' B1 pins is
 # repaired with it. A trial on the stitched database of the second routing:
-# 20 nets over the limit at placement before, none after, 43 buffers.
+# 20 nets over the limit at placement before, none after, 43 buffers. The
+# repair needs the placement estimate: without it (EST-0027, wire load
+# models) this stage repaired nothing, in every run up to 3e5cb4e.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
@@ -108,9 +120,25 @@ foreach domain $functional_clocks {
 # Long leaf nets behind the wide clock gates get buffers near their registers
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-split_long_leaves $leaf_max_span $leaf_split_buffer
+split_long_leaves $leaf_max_span
 detailed_placement
+estimate_parasitics -placement
 
+# Late branches moved up the tree, then gated branches brought up to the
+# ungated registers of their domain
+foreach domain $functional_clocks {
+  for {set round 0} {$round < $branch_rounds} {incr round} {
+    if {![advance_late_branches $domain $branch_tolerance_ps]} {
+      break
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach domain $functional_clocks {
+  balance_gates $domain $gate_delay_buffer $gate_tolerance_ps $gate_max_steps
+}
+detailed_placement
 estimate_parasitics -placement
 
 # Early taps for the macros

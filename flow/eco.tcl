@@ -4,12 +4,15 @@
 #   shift  hold in shift mode (shift.sdc), at SS, TT and FF: the scan_in pins
 #          into chains that start in the mc_clk tree, which the functional
 #          constraints leave unchecked
-#   setup  setup in func mode at SS alone: with three corners loaded, the
-#          repair had not finished ten moves in ten minutes
-#   hold   hold in func mode at SS, TT and FF, then the routing
-# The first two take the wires off the nets that they change and leave them
-# to the last, so that the detailed router runs once: on a routed database
-# its first pass visits every region.
+#   setup  slew, then setup, in func mode at SS alone: with three corners
+#          loaded, the repair had not finished ten moves in ten minutes
+#   hold   hold in func mode at SS, TT and FF
+# Each step is routed in full before the next reads its parasitics: the
+# repair runs inside an incremental global route, the nets whose pins
+# changed or moved lose their detailed wires, and the detailed router routes
+# them within their new guides. A full global route of the routed database
+# instead gave every net new guides, and the detailed router then met 1.46
+# million violations in its first pass (runs/flow_second_route.rst).
 
 source [file join [file dirname [info script]] settings.tcl]
 set build $::env(FLOW_BUILD)
@@ -28,18 +31,22 @@ set eco_hold_margin 5
 set eco_setup_margin 5
 set stage eco_$step
 
-# Parasitics of the routed wires. The extractor annotates one timing corner
-# only, so they are written out and read back for each corner.
-proc extract_routed {file} {
-  global platform_dir corners
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $file
+# Parasitics of the routed wires. The extractor rewrites the wires that it
+# reads, so that the detailed router finds them broken: the input is
+# extracted in a session of its own (extract.tcl), and this one extracts only
+# after it has written its database. The extractor annotates one timing
+# corner, so the SPEF is read back for each.
+proc read_corners {file} {
+  global corners
   foreach corner $corners {
     read_spef -corner $corner $file
   }
 }
-define_process_corner -ext_model_index 0 X
-extract_routed $build/${stage}_before.spef
+set ::env(EXTRACT_DB) $build/$::env(ECO_INPUT).odb
+set ::env(EXTRACT_SPEF) $build/${stage}_before.spef
+exec openroad -no_init -exit [file join [file dirname [info script]] extract.tcl] \
+  > $build/logs/${stage}_extract.log 2>@1
+read_corners $build/${stage}_before.spef
 
 # The SDC after the parasitics, because its port budgets take the register
 # nearest each clock's mean arrival as their reference, as sign-off does
@@ -50,7 +57,9 @@ report_worst_slack -min >> $build/reports/${stage}_before.txt
 report_tns >> $build/reports/${stage}_before.txt
 
 # Each net's pins (supplies aside), with their cells' masters and places: a net whose
-# signature changes in the repair loses its detailed wires and is routed again
+# signature changes in the repair loses its detailed wires and is routed again.
+# The Vt flavours of a cell share one layout, so a swap of flavour alone keeps
+# the wires.
 proc net_signatures {} {
   set sigs [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -58,22 +67,33 @@ proc net_signatures {} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+      set master [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {_ASAP7_75t}]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] $master [$inst getLocation] [$inst getOrient]"
     }
     dict set sigs [$net getName] [lsort $pins]
   }
   return $sigs
 }
 
-# Repair with the filler out. Repair inside global_route -start_incremental
-# reroutes after every move and stalled at the routing stage, so the
-# resizer estimates the nets that it changes from their placement, and the
-# routing is redone after it: the nets whose pins changed or moved lose their
-# detailed wires, a full global route gives every net its guide, and the
-# detailed router routes the nets without wires.
+# The routing stage's layer adjustments
+foreach {layer adjustment} {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Repair with the filler out, inside an incremental global route. The
+# resizer estimates the nets that it changes from their placement (it is not
+# given the global route as its source, with which it rerouted after every
+# move and stalled in the routing stage); the global router collects the
+# changed nets and routes them when the increment ends.
 remove_fillers
 set sigs_before [net_signatures]
+global_route -start_incremental
 if {$step eq "setup"} {
+  # Slew first: sign-off read 43 pins over 0.32 ns at SS on the release
+  # run's routed design (data nets of u_pass_through and u_tx_framer, and
+  # the scan_mode net to the root muxes), which no stage after placement
+  # had repaired
+  repair_design
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 } else {
   unset_dont_use [get_lib_cells */HB*]
@@ -81,34 +101,42 @@ if {$step eq "setup"} {
   apply_dont_use
 }
 detailed_placement
+source [file join [file dirname [info script]] filler.tcl]
 set sigs_after [net_signatures]
-set rerouted 0
+set changed {}
 foreach name [dict keys $sigs_after] {
   if {[dict exists $sigs_before $name] && [dict get $sigs_before $name] eq [dict get $sigs_after $name]} { continue }
   set net [[ord::get_db_block] findNet $name]
+  lappend changed $net
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
   }
 }
-puts "ECO: [expr {[dict size $sigs_after] - [dict size $sigs_before]}] more nets, detailed wires removed from $rerouted changed nets"
-if {$step ne "hold"} {
-  write_db $build/$::env(ECO_OUTPUT).odb
-  exit
+puts "ECO: [expr {[dict size $sigs_after] - [dict size $sigs_before]}] more nets, [llength $changed] changed nets routed again"
+global_route -end_incremental -congestion_report_file $build/reports/${stage}_congestion.rpt
+
+# Detailed routing of the changed nets. If the router stops on a pin without
+# an access point (DRT-1231) on nets that were not touched, every signal wire
+# is taken off, the guides kept, and the whole design routed again.
+if {[catch {detailed_route -output_drc $build/reports/${stage}_drc.rpt -verbose 1} message]} {
+  puts "ECO: detailed routing stopped: $message"
+  puts "ECO: taking every signal wire off and routing again within the guides"
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $build/reports/${stage}_drc.rpt -verbose 1
 }
-# The routing stage's layer adjustments
-foreach {layer adjustment} {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 100 -verbose
-detailed_route -output_drc $build/reports/${stage}_drc.rpt -verbose 1
 check_antennas -report_file $build/reports/${stage}_antenna.rpt
 global_connect
-
-source [file join [file dirname [info script]] filler.tcl]
 write_db $build/$::env(ECO_OUTPUT).odb
 
-extract_routed $build/${stage}_after.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/${stage}_after.spef
+read_corners $build/${stage}_after.spef
 report_worst_slack -max > $build/reports/${stage}_after.txt
 report_worst_slack -min >> $build/reports/${stage}_after.txt
 report_tns >> $build/reports/${stage}_after.txt

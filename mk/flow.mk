@@ -49,9 +49,9 @@ STAMP_INPUTS_place = flow/place.tcl flow/scan_ties.tcl flow/report_place.tcl $(F
 STAMP_INPUTS_cts = flow/cts.tcl flow/clock_procs.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_cts_repair = flow/cts_repair.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_route = flow/route.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
-STAMP_INPUTS_eco_shift = flow/eco.tcl flow/filler.tcl $(FLOW_COMMON) constraints/shift.sdc
-STAMP_INPUTS_eco_setup = flow/eco.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
-STAMP_INPUTS_eco = flow/eco.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
+STAMP_INPUTS_eco_shift = flow/eco.tcl flow/extract.tcl flow/filler.tcl $(FLOW_COMMON) constraints/shift.sdc
+STAMP_INPUTS_eco_setup = flow/eco.tcl flow/extract.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
+STAMP_INPUTS_eco = flow/eco.tcl flow/extract.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_final = flow/final.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_gds = flow/gds.sh
 

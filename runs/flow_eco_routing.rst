@@ -1,0 +1,113 @@
+Routed ECO: why the detailed router broke, and the fix
+=====================================================
+
+The routed ECO's last step had been stopped twice in the detailed router's
+first pass: 910,790 and then 1,463,561 violations (second routing,
+``runs/flow_second_route.rst``). The record there blamed the full global
+route of that step. That was wrong; this record gives the cause that was
+found and the fix.
+
+Trial 1: incremental global route (stopped)
+-------------------------------------------
+
+``flow/eco.tcl`` changed so that each step repairs inside
+``global_route -start_incremental`` ... ``-end_incremental`` and routes its
+own changes, on the second routing's ``route.odb`` (scratch build, 6
+threads). Shift step: 8 hold buffers on 7 endpoints, 20 changed nets; the
+incremental global route gave them guides (655,127 guides read by the router
+against 655,102 in ``route.odb``). The detailed router then reported::
+
+    Completing 10% with 0 violations.
+    Completing 20% with 0 violations.
+    Completing 30% with 926634 violations.
+        elapsed time = 00:11:00, memory = 32531.22 (MB).
+
+the same count as with the full global route. Stopped.
+
+Finding the cause
+-----------------
+
+The router's own checker (``drt::check_drc``) over one strip of the die,
+x = 46 to 58 um, full height, on databases read from disk and changed in
+one session each (2 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database in the session
+     - Violations in the strip
+   * - ``route.odb`` as read
+     - 18 (12 end-of-line keep-out, 4 metal spacing, 1 corner spacing,
+       1 end-of-line spacing)
+   * - after ``remove_fillers`` and ``filler.tcl``
+     - 18, the same
+   * - after ``remove_fillers`` and ``detailed_placement``
+     - 18, the same
+   * - after ``extract_parasitics``
+     - 10,000 shorts, 10,000 rect-only, 10,000 min-area (the checker stops
+       counting a type at 10,000), 3,831 metal spacing, 2,028 end-of-line
+       keep-out, 1,949 end-of-line spacing, 617 corner spacing, 490
+       enclosure
+   * - the ECO's database just before detailed routing (extraction, repair,
+       filler, incremental global route)
+     - as after extraction (501 enclosure)
+
+The extractor rewrites the wires of the database that it reads; the
+detailed router of the same session then finds them broken and reroutes
+everything. The ECO had extracted its input in the session that later
+routed; the old three-step ECO also wrote its first two steps' databases
+after extracting, so its last step read broken wires from disk. The final
+stage (``flow/final.tcl``) writes its database, DEF and netlist before it
+extracts, so the final databases and GDS were not affected.
+
+Fix
+---
+
+``flow/extract.tcl`` extracts a routed database in a session of its own;
+the ECO reads that SPEF for each corner, and extracts its own result only
+after writing its database. Each step repairs inside an incremental global
+route, takes the wires off the nets whose pins changed or moved (a swap of
+Vt flavour alone keeps them: the three flavours' LEF macros differ only in
+their implant layers), and routes those nets.
+
+Trial 2 on the second routing's database (4 threads, with the release run
+routing beside it): the shift step's router pass reached 10% with 0
+violations at 12.7 GB, and memory use kept rising with the release run's
+29 GB beside it, so the trial was stopped to keep the release run safe.
+
+Trial 3 on the release run's routed database (frozen RTL, commit 3e5cb4e;
+6 threads, with the release run's sign-off beside it): the separate
+extraction and the SPEF read back per corner worked; shift step 7 hold
+buffers on 6 endpoints, 16 changed nets. The router's first pass::
+
+    Completing 10% with 0 violations.
+        elapsed time = 00:03:00, memory = 13073.13 (MB).
+    Completing 20% with 0 violations.
+        elapsed time = 00:06:58, memory = 22208.41 (MB).
+    Completing 30% with 136 violations.
+        elapsed time = 00:09:42, memory = 28495.11 (MB).
+
+136 violations where the broken wires gave 926,634: the ordinary count of a
+first pass, which the later passes clear (the routing stage's own first
+pass stood at 4,183 at 30%). The machine then had 266 MB free, with
+sign-off's checks beside it, and the trial was stopped. The step was not
+run to its end, and the setup and hold steps were not run: the ECO is
+still not taken by the final stage (``FINAL_INPUT`` stays ``route``).
+
+The router's first pass on a routed database is as slow and as large as on
+a fresh one (the routing stage at 12 threads: 22.6 GB at 30%, peak
+31.2 GB), because it visits every region however few nets changed; each
+ECO step will cost one such pass. An earlier full-die
+``drt::check_drc`` of our own on the routed database grew to 41.5 GB and
+was stopped by the kernel's out-of-memory killer (it had been given the
+highest kill score, as every trial beside the release run was).
+
+Tree stage finding on the way
+-----------------------------
+
+The tree stage's ``repair_design`` ran without a parasitic estimate and
+repaired nothing (``EST-0027``: wire load models; "0 buffers, 0 nets
+repaired" in every run up to 3e5cb4e), so the scan_mode and scan_clk nets to
+the root muxes were never buffered. ``flow/cts.tcl`` now estimates first; on
+the release run's stitched database that repair found 16 slew violations and
+inserted 36 buffers in 16 nets.
