@@ -7,12 +7,18 @@
 #   setup  slew, then setup, in func mode at SS alone: with three corners
 #          loaded, the repair had not finished ten moves in ten minutes
 #   hold   hold in func mode at SS, TT and FF
-# Each step is routed in full before the next reads its parasitics: the
-# repair runs inside an incremental global route, the nets whose pins
+# The repair runs inside an incremental global route, the nets whose pins
 # changed or moved lose their detailed wires, and the detailed router routes
 # them within their new guides. A full global route of the routed database
-# instead gave every net new guides, and the detailed router then met 1.46
-# million violations in its first pass (runs/flow_second_route.rst).
+# instead gave every net new guides (runs/flow_second_route.rst), and an
+# extraction in the routing session broke the wires
+# (runs/flow_eco_routing.rst). The detailed router's first pass visits the
+# whole die however few nets changed (about 25 minutes at 8 threads), so
+# only the steps with ECO_ROUTE=1 route: by default the last. The steps
+# before it leave their changed nets with guides and without wires, and
+# the next step's extraction gives those nets no wire load: optimistic for
+# setup and pessimistic for hold on those nets, until the last step routes
+# them and sign-off extracts them.
 
 source [file join [file dirname [info script]] settings.tcl]
 set build $::env(FLOW_BUILD)
@@ -112,8 +118,13 @@ foreach name [dict keys $sigs_after] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: [expr {[dict size $sigs_after] - [dict size $sigs_before]}] more nets, [llength $changed] changed nets routed again"
+puts "ECO: [expr {[dict size $sigs_after] - [dict size $sigs_before]}] more nets, [llength $changed] changed nets lose their wires"
 global_route -end_incremental -congestion_report_file $build/reports/${stage}_congestion.rpt
+if {!$::env(ECO_ROUTE)} {
+  global_connect
+  write_db $build/$::env(ECO_OUTPUT).odb
+  exit
+}
 
 # Detailed routing of the changed nets. If the router stops on a pin without
 # an access point (DRT-1231) on nets that were not touched, every signal wire

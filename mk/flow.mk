@@ -5,6 +5,9 @@ FLOW_THREADS ?= 8
 # Routing and the routed ECO, where the detailed router takes most of the
 # time; the results repeat exactly at a fixed count
 ROUTE_THREADS ?= 12
+# The routed ECO's first two steps route their own changes only when this is 1;
+# by default the last step routes them all (flow/eco.tcl)
+ECO_ROUTE_EVERY_STEP ?= 0
 FLOW_SDC ?= constraints/func.sdc
 DESIGN_JSON ?= design.json
 SYNTH_FRONTEND ?= slang
@@ -49,6 +52,8 @@ STAMP_INPUTS_place = flow/place.tcl flow/scan_ties.tcl flow/report_place.tcl $(F
 STAMP_INPUTS_cts = flow/cts.tcl flow/clock_procs.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_cts_repair = flow/cts_repair.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_route = flow/route.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
+STAMP_PARAMS_eco_shift = ECO_ROUTE=$(ECO_ROUTE_EVERY_STEP)
+STAMP_PARAMS_eco_setup = ECO_ROUTE=$(ECO_ROUTE_EVERY_STEP)
 STAMP_INPUTS_eco_shift = flow/eco.tcl flow/extract.tcl flow/filler.tcl $(FLOW_COMMON) constraints/shift.sdc
 STAMP_INPUTS_eco_setup = flow/eco.tcl flow/extract.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_eco = flow/eco.tcl flow/extract.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
@@ -101,17 +106,17 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts_repair.odb $(FLOW_BUILD)/stamps/route
 # Routed ECO, shift mode first, then func
 $(FLOW_BUILD)/eco_shift.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/stamps/eco_shift.sha
 	@rm -f $@
-	$(FLOW_LOG) FLOW_THREADS=$(ROUTE_THREADS) ECO_MODE=shift ECO_INPUT=route ECO_OUTPUT=eco_shift $(OPENROAD) flow/eco.tcl 2>&1 | \
+	$(FLOW_LOG) FLOW_THREADS=$(ROUTE_THREADS) ECO_ROUTE=$(ECO_ROUTE_EVERY_STEP) ECO_MODE=shift ECO_INPUT=route ECO_OUTPUT=eco_shift $(OPENROAD) flow/eco.tcl 2>&1 | \
 	  tee $(FLOW_BUILD)/logs/eco_shift.log | { grep -E "RSZ-00(32|46)|violations|Error|ERROR" || true; }
 
 $(FLOW_BUILD)/eco_setup.odb: $(FLOW_BUILD)/eco_shift.odb $(FLOW_BUILD)/stamps/eco_setup.sha
 	@rm -f $@
-	$(FLOW_LOG) FLOW_THREADS=$(ROUTE_THREADS) ECO_MODE=setup ECO_INPUT=eco_shift ECO_OUTPUT=eco_setup $(OPENROAD) flow/eco.tcl 2>&1 | \
+	$(FLOW_LOG) FLOW_THREADS=$(ROUTE_THREADS) ECO_ROUTE=$(ECO_ROUTE_EVERY_STEP) ECO_MODE=setup ECO_INPUT=eco_shift ECO_OUTPUT=eco_setup $(OPENROAD) flow/eco.tcl 2>&1 | \
 	  tee $(FLOW_BUILD)/logs/eco_setup.log | { grep -E "RSZ-00(32|46|94)|ECO:|Error|ERROR" || true; }
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_setup.odb $(FLOW_BUILD)/stamps/eco.sha
 	@rm -f $@
-	$(FLOW_LOG) FLOW_THREADS=$(ROUTE_THREADS) ECO_MODE=hold ECO_INPUT=eco_setup ECO_OUTPUT=eco $(OPENROAD) flow/eco.tcl 2>&1 | \
+	$(FLOW_LOG) FLOW_THREADS=$(ROUTE_THREADS) ECO_ROUTE=1 ECO_MODE=hold ECO_INPUT=eco_setup ECO_OUTPUT=eco $(OPENROAD) flow/eco.tcl 2>&1 | \
 	  tee $(FLOW_BUILD)/logs/eco.log | { grep -E "RSZ-00(32|46)|violations|Error|ERROR" || true; }
 
 # The final stage takes the routed database: the routed ECO's last step, in

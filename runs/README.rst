@@ -97,3 +97,29 @@ and end caps.
      - 0
      - 0 (router); drc not run
      - 9,411
+   * - ``flow_release``: ``make signoff`` from a clean checkout of 3e5cb4e,
+       frozen RTL, no routed ECO
+     - whole sign-off (FAIL) and own checks
+     - -12.2 (func SS, sign-off)
+     - -35.6
+     - -9.2 TT, -23.6 FF (func); -2.5 SS, output -27.8 SS (shift)
+     - 0
+     - 0 (router); drc pass
+     - 9,400
+   * - ``flow_eco_routing``: cause of the ECO's router failure, fix, trials
+     - routed ECO, first step (trial)
+     - not timed
+     - not timed
+     - shift step: 7 hold buffers on 6 endpoints
+     - not run
+     - 926,634 at 30% before the fix; 2 after the fourth pass with it
+     - not measured
+   * - ``flow_clock_balance``: mc_clk skew, tree stage trials on the
+       release run's stitched database
+     - clock tree (estimate)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not measured

@@ -54,4 +54,69 @@ Stages
 Sign-off
 --------
 
-Filled in below from ``build/signoff/bise_eru`` of this run.
+``signoff run`` whole, ``-j 8``, 100 minutes: every check but the four that
+audit the SDC had ended within 30 minutes, and those ended at 100. Its last
+line::
+
+    SIGNOFF FAIL bise_eru (not signed off): 23 passed; failed: rtl,
+    exceptions, record; open: slack, clocks, electrical; not applicable:
+    frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, placement, grid, crossings, equiv,
+       lvs, parasitics, corners, bench, coverage, macros, power, routing,
+       ir, gatesim, drc, mutants, constrained, sdc, goals
+     - pass. bench 20 of 20; coverage 100% of 761 lines, 99.4% of 331
+       branches; mutants 93.3% (28 of 30), control 100% (20 of 20),
+       survivors 6 and 23 as before; power 102.7 mW; static IR drop 2.43%
+       (17.0 mV); drc 3 of 3
+   * - rtl
+     - fail only on its pending row: "nothing fails under the pending row
+       bise_eru:rtl: remove the row"; the comparison itself passed (2 of
+       36,320 compare points on 20,000 random cycles:
+       ``u_tx_framer.slot1_q[1]``, ``slot2_q[1]``)
+   * - exceptions
+     - fail only on its pending row (the lock-up latch exceptions now
+       match); note: the false paths inside one clock at
+       ``constraints/shift.sdc`` lines 85 to 91 were not proved by sign-off
+   * - record
+     - fail only on its pending row; 21 figures written to
+       ``runs/signoff.csv``
+   * - slack
+     - open: setup -12.2 ps at SS (7 of 23,398 endpoints,
+       ``u_tx_framer.queue_head[0]_reg`` to
+       ``u_command_log.tag_age[783]_reg``); func hold -9.2 ps at TT (6),
+       -23.6 ps at FF (29, ``u_tx_framer.g_queue[3].entry[17]_reg`` to
+       ``u_tx_framer.frame_data[449]_reg/SI``); shift hold -2.5 ps at SS
+       (``scan_in[5]``), -9.2 at TT, -23.6 at FF; shift output hold
+       -27.8 / -20.1 / -11.8 ps at SS / TT / FF at ``scan_out[0]``
+   * - electrical
+     - open: 43 pins over 0.32 ns at SS, 4 at TT and FF: the root muxes'
+       ``B2`` pins (scan_mode, 0.539 ns at SS) and data nets of
+       ``u_pass_through`` and ``u_tx_framer``
+   * - clocks
+     - open: clock slew 131.4 ps at TT (at most 60) at
+       ``u_tx_framer.slot0_q[19]_reg/CLK``, 27 of 10,982 pins, in both modes
+
+The three pending rows that made rtl, exceptions and record fail are
+removed. Figures recorded by ``--record`` are committed as
+``runs/signoff.csv``.
+
+Own checks
+----------
+
+``make own-checks`` in the same run, on the final database and netlist with
+sign-off's parasitics: scan rules pass (16 chains of 686 or 687 flops,
+0.15% apart, 4 lock-up latches, each clocked from the domain it leaves, no
+chain ending on a synchronizer's first stage); the scan shift simulation
+through all 16 chains and the four-state reset run (13 control outputs
+known after their resets' release) pass on the final netlist. Clocks on
+extracted wires at SS: mc_clk skew 164.5 ps over 8,473 sinks (277.7 to
+442.3 ps, SRAM pins included), mean 372.6 ps (350 +/- 40 met); cfg_clk
+mean 383.6 ps, skew 6.1; phy_tx_clk 66.8, phy_rx_clk 25.5, noc_clk 56.7
+ps; mc_clk to cfg_clk 108.9 ps (cfg_clk late). Per-corner hold reports in
+``runs/hold/``.

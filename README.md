@@ -8,40 +8,42 @@ resynchronizes credits and replays the log in issue order. It is one flat
 ASAP7 block, `bise_eru`, at 800 MHz, with 15 SRAM macros, five functional
 clocks and a scan shift mode.
 
-![Routed layout](runs/flow_second_route.png)
+![Routed layout](runs/flow_release.png)
 
-The picture is the second routed design (macros grey, flops blue, buffers
-orange, other cells and filler green, pins red), from the run record
-`runs/flow_second_route.rst`.
+The picture is the release run's routed design (macros grey, flops blue,
+buffers orange, other cells and filler green, pins red), from
+`runs/flow_release.rst`.
 
-**Status: not signed off.** Every stage from RTL to GDS and hand-off views
-is written, and `signoff run` has read two routed designs. The first whole
-run (`runs/flow_signoff_first.rst`, on the first routing) ended SIGNOFF FAIL:
-it passed design, size, bench, coverage, mutants, placement, macros, grid,
-routing, antenna, corners, LVS and DRC, and found the netlist unreadable
-(names), the tap parasitics unannotated, clock slew at 80 registers, two
-exceptions matching no path, and the timing misses. Those findings were
-fixed in the flow. The second routing (`runs/flow_second_route.rst`, flow of
-`eb2bedc`) was judged by `signoff run` without `drc` and the four checks
-that audit the SDC: everything it ran passes except `rtl`, `electrical` and
-`slack`. Its routed ECO's last step does not route yet, so the final stage
-takes the routed database and the timing misses stand. A whole
-`make signoff` from a clean checkout has not run. Figures come from the
-runs named in each row; the flow has changed since in the clock tree stage
-(`b33c2c1`), the final stage's input and the RTL (see RTL freeze), none of
-which has been routed yet.
+**Status: not signed off.** `make signoff SIGNOFF_ARGS=--record` has run to
+the end from a clean checkout of commit `3e5cb4e` (the frozen RTL, every
+stage to GDS and hand-off views, `signoff run` whole in both modes, then our
+own checks; `runs/flow_release.rst`). Verdict: **SIGNOFF FAIL**, 23 checks
+passed (among them design, size, bench, coverage, mutants, rtl's
+comparison, equiv, gatesim, crossings, structure, placement, macros, grid,
+routing, lvs, drc, corners, parasitics, power, ir, constrained, sdc and
+goals). `rtl`, `exceptions` and `record` failed only because their pending
+rows were still listed after the findings were fixed; the rows are gone
+since. Open: `slack` (setup -12.2 ps at SS on 7 endpoints, hold -23.6 ps at
+FF on 29, shift output hold -27.8 ps at `scan_out[0]`), `electrical` (43
+pins over the 0.32 ns slew limit at SS) and `clocks` (clock slew 131.4 ps
+at TT at 27 registers). That run's final stage took the routed database:
+the routed ECO did not route then. Since that run (commit `df78469` and
+later) the cause of the ECO's router failure is found and the fix routed its first step in a trial
+(`runs/flow_eco_routing.rst`), the tree stage's slew repair works, and the
+tree stage balances mc_clk's gated and late branches
+(`runs/flow_clock_balance.rst`); none of that has been routed through to a
+sign-off run yet. Figures below name their run.
 
 **RTL freeze.** The RTL is frozen at commit `62c22b4`. Its changes since the previous freeze at
 `d0471e6` take two duplicate registers out of `command_log`: the tag logs'
 and the data log's write enables now come from `logged_ring`, to which
 they were equal and into which synthesis merged them, which sign-off's `rtl`
 check could not match (`runs/flow_signoff_first.rst`,
-`runs/flow_second_route.rst`). The measured layout areas are those of
-`d0471e6`'s RTL: 8,755.5 um2 of standard cells at placement in a core of
-226.8 x 151.2 um (`runs/flow_rtl_fix_placement.rst`), 9,411.4 um2 after the
-second routing; the 15 macros take 9,597.2 um2. Synthesized, the frozen RTL
-has 58,078 cells and 7,517.8 um2 of standard cells (`make synth`, recorded
-in `runs/flow_second_route.rst`).
+`runs/flow_second_route.rst`); sign-off's `rtl` comparison passes on the
+release run. Measured on the frozen RTL in the release run
+(`runs/flow_release.rst`): 58,078 cells and 7,517.8 um2 of standard cells
+after synthesis, 8,769.1 um2 after placement and 9,400.4 um2 routed, in a
+core of 226.8 x 151.2 um; the 15 macros take 9,597.2 um2.
 
 ## Targets
 
@@ -50,23 +52,23 @@ in `runs/flow_second_route.rst`).
 | Transmit rate | at most 3.0 PHY cycles per frame | 3.0 (1,080 cycles, 360 frames) | bench `workload` |
 | Receive rate | at most 3.0 PHY cycles per frame | 3.0 (1,080 cycles, 360 frames) | bench `workload` |
 | Full-log replay | within 1,300 PHY cycles of retrain | 1,174 at T = 96, 1,277 at T = 200 | bench `workload`, `long_trip` |
-| Setup at SS, 5% OCV | no negative slack | -46.0 ps on mc_clk, 69 endpoints, second routing without the ECO, sign-off | `runs/flow_second_route.rst` |
-| Hold at SS, TT, FF, func | no negative slack | -26.4, -50.9, -65.5 ps (8, 18, 47 endpoints), second routing without the ECO, sign-off | `runs/flow_second_route.rst` |
-| Hold at SS, TT, FF, shift | no negative slack | -51.7 ps at SS from `scan_in[2]`, output hold -24.4 ps at `scan_out[13]`, second routing without the ECO, sign-off | `runs/flow_second_route.rst` |
-| Hold buffers and delay cells | at most 10% of cell area | 4.4% (4,103 cells), second routing | `runs/flow_second_route.rst` |
-| SLVT cells | at most 25% | 2.1%, second routing | `runs/flow_second_route.rst` |
-| Skew per domain | at most 80 ps | mc_clk 146.2, phy_tx_clk 60.3, phy_rx_clk 64.7, noc_clk 40.0, cfg_clk 3.6 ps at SS, extracted, second routing | `runs/flow_second_route.rst` |
-| Skew mc_clk to cfg_clk | at most 80 ps | 104.0 ps at SS, 68.4 ps at TT, extracted, second routing | `runs/flow_second_route.rst` |
-| mc_clk insertion delay | 350 ps at SS | 379.4 ps mean on extracted wires (425.8 ps estimated), second routing | `runs/flow_second_route.rst` |
+| Setup at SS, 5% OCV | no negative slack | -12.2 ps on mc_clk, 7 endpoints, release run without the routed ECO, sign-off | `runs/flow_release.rst` |
+| Hold at SS, TT, FF, func | no negative slack | met at SS, -9.2 ps at TT (6 endpoints), -23.6 ps at FF (29), release run without the routed ECO, sign-off | `runs/flow_release.rst` |
+| Hold at SS, TT, FF, shift | no negative slack | -2.5 ps at SS from `scan_in[5]`, -9.2 at TT, -23.6 at FF; output hold -27.8 ps at SS at `scan_out[0]`, release run without the routed ECO, sign-off | `runs/flow_release.rst` |
+| Hold buffers and delay cells | at most 10% of cell area | 4.1% (3,805 cells), release run | `runs/flow_release.rst` |
+| SLVT cells | at most 25% | 2.0%, release run | `runs/flow_release.rst` |
+| Skew per domain | at most 80 ps | mc_clk 164.5, phy_tx_clk 66.8, phy_rx_clk 25.5, noc_clk 56.7, cfg_clk 6.1 ps at SS, extracted, release run (mc_clk 138.7 ps on the tree stage's estimate there; 89.9 ps estimated in a tree-stage trial of `df78469`) | `runs/flow_release.rst`, `runs/flow_clock_balance.rst` |
+| Skew mc_clk to cfg_clk | at most 80 ps | 108.9 ps at SS (cfg_clk late), extracted, release run | `runs/flow_release.rst` |
+| mc_clk insertion delay | 350 ps at SS | 372.6 ps mean on extracted wires (422.0 ps estimated), release run; cfg_clk 383.6 ps | `runs/flow_release.rst` |
 | Outline | 1.5:1, long side south, 52% start | 226.8 x 151.2 um core, 52% | `runs/flow_window_depth.rst` |
-| Size | about 50,000 cells | 58,078 synthesized (frozen RTL), 64,659 routed (second routing, previous RTL) | `runs/flow_second_route.rst` |
-| Routing layers | signals on M1 to M7 | M2 to M7, no overflow, 0 router violations, 0 antenna violations, sign-off routing and antenna pass | `runs/flow_second_route.rst` |
-| Static IR drop | 3% per rail | 2.43% (17.0 mV), sign-off, second routing | `runs/flow_second_route.rst` |
+| Size | about 50,000 cells | 58,078 synthesized, 64,802 routed (release run, frozen RTL) | `runs/flow_release.rst` |
+| Routing layers | signals on M1 to M7 | M2 to M7, no overflow, 0 router violations, 0 antenna violations, 664,546 um; sign-off routing, lvs and drc pass | `runs/flow_release.rst` |
+| Static IR drop | 3% per rail | 2.43% (17.0 mV), sign-off, release run | `runs/flow_release.rst` |
 | Scan | 16 chains within 10%, lock-up latches | 686 or 687 flops, 0.15% spread, 4 latches | `runs/own_checks.rst` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% on `812a77c`; pass on the frozen RTL with the same two survivors | CI sign-off run on `812a77c`; `runs/flow_second_route.rst` |
-| Clock slew at registers | at most 60 ps at TT (sign-off) | 97.7 ps on 80 pins, first routing; 48.0 ps estimated with the leaf split, not routed | `runs/flow_signoff_first.rst` |
-| Power | none stated | 102.6 mW, 78.3 mW of it the SRAMs (by their stated figures), sign-off workload | `runs/flow_second_route.rst` |
-| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | sign-off coverage run on `1670b3d` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20), release run on the frozen RTL; survivors 6 and 23 | `runs/flow_release.rst` |
+| Clock slew at registers | at most 60 ps at TT (sign-off) | 131.4 ps at 27 of 10,982 pins, release run | `runs/flow_release.rst` |
+| Power | none stated | 102.7 mW, sign-off workload, release run | `runs/flow_release.rst` |
+| Coverage | 90% of lines and branches | 100% lines (761), 99.4% branches (329 of 331), release run | `runs/flow_release.rst` |
 
 `MATCH_WINDOW_DEPTH` is 16, the smallest accepted depth, because even that is
 above the planned cell count (the Bise-ERU specification, Sizes).
@@ -75,26 +77,36 @@ above the planned cell count (the Bise-ERU specification, Sizes).
 
 Every miss is a row in `signoff/pending`. In the order to take them:
 
-* The routed ECO's last step does not route: a full global route after the
-  repairs, on a database whose other nets keep their detailed wires, led the
-  detailed router to 1.46 million violations in its first pass. The ECO
-  should keep an incremental global route open around each step's repair;
-  in a trial that way the router's first pass met no violation over the 20%
-  of the die that it reached before we stopped it
-  (`runs/flow_second_route.rst`). Until then
-  the final stage takes the routed database, and setup (-46.0 ps) and hold
-  (-65.5 ps at FF) miss.
-* scan_clk reaches the five root muxes, now at their ports, over one
-  unbuffered net, and its slew at the muxes is 0.525 ns at SS against
-  0.32 ns: it needs buffers placed by the tree stage.
-* The mc_clk tree: 146.2 ps of skew at SS against 80 (mean 379.4 ps on
-  extracted wires), and cfg_clk, padded on the estimate, 104.0 ps from it.
-  Neither the tree builder's balancing settings nor our first leaf
-  balancing met it (`runs/flow_signoff_first.rst`).
-* The layout of the frozen RTL, the clock tree's leaf split, the lock-up
-  latch exceptions and `drc` and the SDC audits on the second routing have
-  not run: the next run is `make signoff SIGNOFF_ARGS=--record` from a clean
-  checkout, which also writes `runs/signoff.csv` for the `record` check.
+* The routed ECO. Its detailed router had met up to 1.46 million
+  violations because the ECO extracted parasitics in the session that then
+  routed, and the extractor rewrites the wires it reads
+  (`runs/flow_eco_routing.rst`); extraction now runs in a session of its own.
+  On the release run's routed database the shift step's router pass went
+  from 926,634 violations to 369 after its first pass, 289 after the second
+  and 2 in the fourth (trial beside other runs); the setup and hold steps
+  and a sign-off run on the result have not run, so the final stage still
+  takes the routed database (`FINAL_INPUT = route`). The timing misses of the
+  release run (setup -12.2 ps on 7 endpoints, hold -23.6 ps at FF on 29,
+  shift output hold -27.8 ps) are what the ECO is for.
+* Slew: 43 pins over 0.32 ns at SS in the release run. The scan_mode net to
+  the root muxes stayed unbuffered because the tree stage's `repair_design`
+  had no parasitic estimate and repaired nothing; it estimates first since
+  `df78469` (16 nets, 36 buffers in a trial). The data nets over the limit
+  are left to the ECO's setup step, which runs `repair_design` first.
+* Clock slew at registers: 131.4 ps at TT at 27 pins, worst on the leaf
+  net of `clkbuf_4_1_0_u_tx_framer.head_gated_clock` (a BUFx12f driving 10
+  registers and a dummy load), which the leaf split (nets over 60 um) did
+  not take. Not yet diagnosed further.
+* The mc_clk tree: 164.5 ps of skew at SS on extracted wires in the release
+  run (138.7 ps estimated), and cfg_clk 108.9 ps from it. The tree stage now
+  splits long leaves by sibling buffers, moves late branches up one level
+  and balances clock gates against the ungated registers: 89.9 ps
+  estimated in a trial on the release run's stitched database, not routed
+  (`runs/flow_clock_balance.rst`). The SRAM taps and cfg_clk padding follow
+  the estimate, which reads mean insertion about 50 ps above extraction.
+* The next run is `make signoff` from a clean checkout with the routed ECO
+  (`FINAL_INPUT=eco`) once its three steps have run through on a routed
+  database.
 
 Weaknesses found and not yet answered:
 
@@ -128,6 +140,15 @@ Weaknesses found and not yet answered:
   routing).
 * The sequence-window stall of `sch_cmd_ready` has no stated bound on how
   soon it ends after the oldest command retires, so no test holds it.
+* `constraints/shift.sdc` removes hold from D paths between domains while
+  shifting (false paths inside the one shift clock). Sign-off notes that it
+  did not prove them. What stands for them is the scan shift simulation on
+  the final netlist with the same case values: a flop that took D instead
+  of SI while shifting would corrupt the flushed pattern. That simulation
+  has no delays, and no formal proof was run.
+* `signoff run` takes 100 minutes on this design: in the release run every
+  check ended within 30 minutes but the four that audit the SDC, which
+  ended at 100.
 
 ## Tools
 
