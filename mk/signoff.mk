@@ -9,7 +9,9 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff own-checks
 
-# Every check runs after a miss, and the target fails at the end
+# Every check runs after a miss, and the target fails at the end. Each report
+# is its own make call: with two goals in one call, a failed skew report had
+# stopped make before the cell report (release run, runs/flow_release.rst).
 signoff: views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_BUILD)/logs/signoff.log || status=1; \
@@ -20,7 +22,8 @@ own-checks: $(FLOW_BUILD)/final.odb
 	@status=0; \
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FLOW_BUILD)/final.odb || status=1; \
 	$(MAKE) --no-print-directory gatesim-scan gatesim-reset GATE_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
-	$(MAKE) --no-print-directory report-clocks report-cells METRICS_DB=$(FLOW_BUILD)/final.odb METRICS_SPEF=$(SIGNOFF_SPEF) || status=1; \
+	$(MAKE) --no-print-directory report-clocks METRICS_DB=$(FLOW_BUILD)/final.odb METRICS_SPEF=$(SIGNOFF_SPEF) || status=1; \
+	$(MAKE) --no-print-directory report-cells METRICS_DB=$(FLOW_BUILD)/final.odb METRICS_SPEF=$(SIGNOFF_SPEF) || status=1; \
 	$(MAKE) --no-print-directory report-hold METRICS_DB=$(FLOW_BUILD)/final.odb METRICS_SPEF=$(SIGNOFF_SPEF) HOLD_REPORT_DIR=runs/hold || status=1; \
 	if [ $$status -ne 0 ]; then echo "OWN CHECKS FAIL"; else echo "OWN CHECKS PASS"; fi; \
 	exit $$status

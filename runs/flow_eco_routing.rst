@@ -88,11 +88,31 @@ buffers on 6 endpoints, 16 changed nets. The router's first pass::
         elapsed time = 00:09:42, memory = 28495.11 (MB).
 
 136 violations where the broken wires gave 926,634: the ordinary count of a
-first pass, which the later passes clear (the routing stage's own first
-pass stood at 4,183 at 30%). The machine then had 266 MB free, with
-sign-off's checks beside it, and the trial was stopped. The step was not
-run to its end, and the setup and hold steps were not run: the ECO is
-still not taken by the final stage (``FINAL_INPUT`` stays ``route``).
+first pass (the routing stage's own first pass stood at 4,183 at 30%). With
+sign-off's checks beside it the machine had 266 MB free, and the trial was
+stopped there.
+
+Trial 4, the same step again at 8 threads once sign-off's largest checks
+had ended (our own checks and CI beside it). Shift step: 7 hold buffers on
+6 endpoints (hold in shift mode -130.9 ps before, on our extraction), 16
+changed nets. The router::
+
+    [INFO DRT-0199]   Number of violations = 369.     (first pass)
+    [INFO DRT-0199]   Number of violations = 289.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.       (5th, stubborn tiles)
+    [INFO DRT-0267] cpu time = 08:05:06, elapsed time = 01:04:51,
+                    memory = 27992.82 (MB), peak = 30718.00 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+
+664,543 um of wire and 712,156 vias (664,546 and 712,074 before). The
+database was written. The step then stopped at its last report (``invalid
+command name "rbose"``): ``flow/eco.tcl`` had been edited while the step
+ran, and OpenROAD reads its script as it goes, so the step met a line cut
+in half. Scripts that a run uses are no longer edited during it; trials run
+from copies. The setup step (without routing) and the hold step (with
+routing) of ``df78469``'s successor were then started on that database.
 
 The router's first pass on a routed database is as slow and as large as on
 a fresh one (the routing stage at 12 threads: 22.6 GB at 30%, peak

@@ -119,4 +119,19 @@ extracted wires at SS: mc_clk skew 164.5 ps over 8,473 sinks (277.7 to
 442.3 ps, SRAM pins included), mean 372.6 ps (350 +/- 40 met); cfg_clk
 mean 383.6 ps, skew 6.1; phy_tx_clk 66.8, phy_rx_clk 25.5, noc_clk 56.7
 ps; mc_clk to cfg_clk 108.9 ps (cfg_clk late). Per-corner hold reports in
-``runs/hold/``.
+``runs/hold/``: func hold met at SS (+15.3 ps), -9.2 ps at TT (6
+endpoints), -23.6 ps at FF (29), as sign-off; the worst ``rx_*`` hold is
++43.5, +36.1 and +28.7 ps at SS, TT and FF; hold at the SRAM inputs +68.3,
++26.1 and +2.7 ps. In shift mode our report reads -130.9 / -87.6 / -69.9 ps
+at SS / TT / FF where sign-off reads -2.5 / -9.2 / -23.6 (the port-budget
+reference register, picked with one corner loaded; a known weakness). The
+target ended with ``OWN CHECKS FAIL`` (mc_clk skew, mc_clk to cfg_clk, hold
+at TT).
+
+The cell report did not run inside the target: it shared one make call
+with the clock report, whose failure stopped make first. It was run by
+hand afterwards in the same checkout on the same database and parasitics
+(``make report-cells``): hold cells 4.13% of standard-cell area (3,805
+cells, 388.3 um2), SLVT 2.02% of cells (1,307), outline 231.12 x 155.52 um
+(1.486:1), utilization 51.7% at the floorplan and 55.4% routed. Each
+report is now its own make call (``mk/signoff.mk``).

@@ -81,10 +81,11 @@ Every miss is a row in `signoff/pending`. In the order to take them:
   violations because the ECO extracted parasitics in the session that then
   routed, and the extractor rewrites the wires it reads
   (`runs/flow_eco_routing.rst`); extraction now runs in a session of its own.
-  On the release run's routed database the shift step's router pass went
-  from 926,634 violations to 369 after its first pass, 289 after the second
-  and 2 in the fourth (trial beside other runs); the setup and hold steps
-  and a sign-off run on the result have not run, so the final stage still
+  On the release run's routed database the shift step (7 hold buffers)
+  routed to 0 violations and 0 antenna violations in 1 h 05 min at 8
+  threads beside other runs (peak 30.7 GB; `runs/flow_eco_routing.rst`);
+  the setup and hold steps and a sign-off run on the result have not run
+  to their end, so the final stage still
   takes the routed database (`FINAL_INPUT = route`). The timing misses of the
   release run (setup -12.2 ps on 7 endpoints, hold -23.6 ps at FF on 29,
   shift output hold -27.8 ps) are what the ECO is for.
