@@ -45,17 +45,17 @@ top-level testbench (``+test=NAME``) unless another file is named.
      - A scan chain from a phy_tx_clk flop through a lock-up latch into an mc_clk flop's SI fails setup in ``func``, because the scan flop checks SI whatever ``scan_en`` is.
      - moderate
      - ``func.sdc`` bounds every lock-up latch path between asynchronous domains with a maximum delay and no hold check.
-     - The first whole sign-off run (``runs/flow_signoff_first.rst``): the ``exceptions`` check found the two bounds into phy_tx_clk matching no path, since the cfg_clk latch goes on into mc_clk; ``func.sdc`` now bounds ``scan_lockup_15_0``, ``scan_lockup_13_0`` and ``scan_lockup_1_0`` into the domains that their chains enter, and times the cfg_clk to mc_clk latch. Not yet judged by a whole run after that change.
+     - The first whole sign-off run (``runs/flow_signoff_first.rst``): the ``exceptions`` check found the two bounds into phy_tx_clk matching no path, since the cfg_clk latch goes on into mc_clk; ``func.sdc`` now bounds ``scan_lockup_15_0``, ``scan_lockup_13_0`` and ``scan_lockup_1_0`` into the domains that their chains enter, and times the cfg_clk to mc_clk latch. The release run's whole sign-off (``runs/flow_release.rst``, commit 3e5cb4e) judged that: every exception matched a path; the check failed only on its stale pending row, since removed.
    * - 7
      - Against the clock pin, ``rx_*`` data arrives 100 ps after the edge at SS, while a tree for about 260 registers inserts about 155 ps, so every input misses hold.
      - moderate
      - About 100 ps of delay cells on every ``rx_*`` input, inside the hold-buffer budget, and no lead on the receive FIFO's write clock.
-     - Per-corner hold reports for ``rx_*`` and the hold-buffer share, on the second routing with sign-off's extracted parasitics (``runs/hold/``, ``runs/flow_second_route.rst``): the worst ``rx_*`` hold is +45.1, +38.4 and +31.2 ps at SS, TT and FF, and hold cells take 4.45% of cell area
+     - Per-corner hold reports for ``rx_*`` and the hold-buffer share, on the second routing with sign-off's extracted parasitics (``runs/hold/``, ``runs/flow_second_route.rst``): the worst ``rx_*`` hold is +45.1, +38.4 and +31.2 ps at SS, TT and FF, and hold cells take 4.45% of cell area. On the release run (``runs/flow_release.rst``): +43.5, +36.1 and +28.7 ps, hold cells 4.13% of standard-cell area
    * - 8
      - Fifteen SRAM clock pins tapped 60 ps early, with 30 ps of spread among the flops, give 90 ps of skew.
      - moderate
      - Skew counts every sink including the SRAM clock pins, and the lead is 40 ps at SS.
-     - The skew report over all sinks and the FF hold report at the SRAM inputs, on the second routing with extracted parasitics (``runs/flow_second_route.rst``): the SRAM clock pins lead the registers around them by -57.9 to +48.8 ps at SS (one receive FIFO write clock late), and FF hold at the SRAM inputs is +5.5 ps in func and +5.9 ps in shift
+     - The skew report over all sinks and the FF hold report at the SRAM inputs, on the second routing with extracted parasitics (``runs/flow_second_route.rst``): the SRAM clock pins lead the registers around them by -57.9 to +48.8 ps at SS (one receive FIFO write clock late), and FF hold at the SRAM inputs is +5.5 ps in func and +5.9 ps in shift. On the release run (``runs/flow_release.rst``): mc_clk skew over all 8,473 sinks 164.5 ps at SS (a miss against 80), SRAM leads -17.2 to +72.5 ps at SS, FF hold at the SRAM inputs +2.7 ps in func and +16.5 ps in shift
    * - 9
      - The core was to be sized from a synthesis at depth 32 before the depth is chosen.
      - minor
