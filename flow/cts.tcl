@@ -25,7 +25,11 @@ set insertion_target_ps 350
 set insertion_buffer BUFx4_ASAP7_75t_L
 
 # Leaf nets longer than this (um, driver included) are split
-set leaf_max_span 60.0
+# 60 um left a leaf of 59.6 um (driver at x = 78.6 um, ten registers at 35
+# to 42 um) at 131.4 ps of clock slew at TT on extracted wires in the release
+# run, against sign-off's 60 ps: the leaves route on the lower layers, not at
+# the M5 resistance that the estimate assumes
+set leaf_max_span 40.0
 set clock_split_count 0
 
 # Clock gates more than this below their domain's ungated registers (ps) get

@@ -78,6 +78,21 @@ Results
      - 157.2
      - 27 min at 3 threads
 
+   * - one round, leaves split above 40 um instead of 60 (54 nets, 61
+       buffers)
+     - 385.8 / 431.7 / 475.7
+     - 89.9; phy_tx_clk 46.0 (from 67.9), noc_clk 36.3
+     - 20 min at 3 threads
+
+The last row answers the release run's clock slew miss: sign-off read
+131.4 ps at TT at ``u_tx_framer.slot0_q[19]_reg/CLK``, on the leaf of
+``clkbuf_4_1_0_u_tx_framer.head_gated_clock``, whose driver sits at
+x = 78.6 um and its ten registers at 35 to 42 um: a span of 59.6 um, just
+under the 60 um at which the stage split leaves. The clock wires are
+estimated at M5's resistance, but a leaf reaches its registers on the lower
+layers. The clock slew of the 40 um tree has not been measured on routed
+wires.
+
 Three rounds moved eleven level-4 branches of 101 to 320 registers up the
 tree, one level a round, and each move loads the net above it, which the
 move's own test (its branch's mean) does not see; the stage now runs one

@@ -96,8 +96,10 @@ Every miss is a row in `signoff/pending`. In the order to take them:
   are left to the ECO's setup step, which runs `repair_design` first.
 * Clock slew at registers: 131.4 ps at TT at 27 pins, worst on the leaf
   net of `clkbuf_4_1_0_u_tx_framer.head_gated_clock` (a BUFx12f driving 10
-  registers and a dummy load), which the leaf split (nets over 60 um) did
-  not take. Not yet diagnosed further.
+  registers and a dummy load over a span of 59.6 um, just under the 60 um
+  at which the tree stage split leaves). The stage now splits above 40 um
+  (54 nets in a trial, phy_tx_clk skew 67.9 to 46.0 ps estimated); not
+  routed (`runs/flow_clock_balance.rst`).
 * The mc_clk tree: 164.5 ps of skew at SS on extracted wires in the release
   run (138.7 ps estimated), and cfg_clk 108.9 ps from it. The tree stage now
   splits long leaves by sibling buffers, moves late branches up one level
