@@ -111,8 +111,21 @@ database was written. The step then stopped at its last report (``invalid
 command name "rbose"``): ``flow/eco.tcl`` had been edited while the step
 ran, and OpenROAD reads its script as it goes, so the step met a line cut
 in half. Scripts that a run uses are no longer edited during it; trials run
-from copies. The setup step (without routing) and the hold step (with
-routing) of ``df78469``'s successor were then started on that database.
+from copies.
+
+The setup and hold steps of f2d4e04 followed on that database, the setup
+step without routing (``ECO_ROUTE=0``), the hold step routing all the
+changes:
+
+- setup (SS): setup -12.2 ps before on our extraction (TNS -35.7 ps); 12
+  slew violations, 4 cells resized and 11 buffers by ``repair_design``; 8
+  setup endpoints, 2 Vt swaps, worst setup +7.0 ps after; 36 nets lost
+  their wires.
+- hold (SS, TT, FF): 40 endpoints, 41 hold buffers; 130 nets lost their
+  wires. The router's first pass ended with 950 violations after 27 min at
+  8 threads (peak 30.1 GB); the second pass was at 20% when the session
+  had to end, and the step was stopped there. Its result, and a sign-off
+  run on it, are still to come.
 
 The router's first pass on a routed database is as slow and as large as on
 a fresh one (the routing stage at 12 threads: 22.6 GB at 30%, peak
