@@ -105,7 +105,19 @@ figure = "rx_cycles_per_frame"
 value = "bench_rx_cycles / bench_rx_frames"
 max = 3.0
 
-# Full log replayed within 1,300 PHY cycles of retrain
+# Full log replayed within 1,300 PHY cycles of retrain, at the stated and at
+# the longest DIMM round trip
 [[goal]]
 figure = "bench_replay_cycles"
 max = 1300
+
+[[goal]]
+figure = "bench_replay_cycles_long"
+max = 1300
+
+# Outline at 52% starting utilization and 1.5:1, set at RTL freeze: a core of
+# 226.8 x 151.2 um (51.7% at the floorplan of the frozen RTL) in a die of
+# 231.12 x 155.52 um (35,943.8 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 36000
