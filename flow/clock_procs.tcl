@@ -290,7 +290,7 @@ proc report_macro_leads {macro_clocks file} {
 # reaches the target. Both of the mux's clocks pass them, so scan_clk in shift
 # mode sees the same insertion as the functional clock.
 proc pad_insertion {domain target_ps} {
-  global insertion_buffer
+  global insertion_buffer insertion_delay_cell insertion_delay_cell_ps
   set block [ord::get_db_block]
   set mux [$block findInst u_[string map {_clk ""} $domain]_clock_mux.u_mux]
   set output [$mux findITerm Y]
@@ -302,7 +302,8 @@ proc pad_insertion {domain target_ps} {
     set before $mean
     set net [$output getNet]
     set name ${domain}_insertion_$step
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $insertion_buffer] $name]
+    set cell [expr {$target_ps - $mean > $insertion_delay_cell_ps ? $insertion_delay_cell : $insertion_buffer}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
     set new_net [odb::dbNet_create $block ${name}_in]
     $new_net setSigType CLOCK
     $output disconnect

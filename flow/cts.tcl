@@ -22,7 +22,12 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set insertion_target_ps 350
-set insertion_buffer BUFx4_ASAP7_75t_L
+set insertion_buffer BUFx4_ASAP7_75t_SL
+# Long padding takes slow delay cells in the tree's Vt: cfg_clk needs about
+# 330 ps at SS, which took 13 BUFx4 LVT in series. HB4xp67 SLVT gives 53.7 ps
+# a stage at SS and scales to FF by 1.65, near the tree's SLVT buffers (1.54).
+set insertion_delay_cell HB4xp67_ASAP7_75t_SL
+set insertion_delay_cell_ps 50.0
 
 # Leaf nets longer than this (um, driver included) are split
 # 60 um left a leaf of 59.6 um (driver at x = 78.6 um, ten registers at 35
