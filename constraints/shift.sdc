@@ -73,6 +73,7 @@ set_false_path -hold -from [get_ports rst_*_n]
 # would get hold buffers that only this mode asks for. Hold is removed from
 # those paths alone. The scan paths between domains end on SI through a
 # lock-up latch and keep their checks, and D paths inside a domain keep theirs.
+# scripts/check_scan_enable.tcl proves that every SE pin follows scan_en through buffers.
 proc domain_flops {root} {
   set sinks [get_fanout -from [get_pins u_${root}_clock_mux.u_mux/Y] -flat -only_cells -endpoints_only]
   return [get_cells -filter "ref_name =~ SDF*" $sinks]

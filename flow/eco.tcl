@@ -27,7 +27,11 @@ set mode [expr {$step eq "shift" ? "shift" : "func"}]
 set_thread_count $::env(FLOW_THREADS)
 source [file join [file dirname [info script]] libraries.tcl]
 set corners [expr {$step eq "setup" ? {SS} : {SS TT FF}}]
-read_libraries $corners
+# The clock gates' GCLK arcs without their when condition, as sign-off reads
+# them: with the kit's, scan_en at 1 stops scan_clk at every gate, and the
+# shift step saw no register behind a gate (release run)
+source [file join [file dirname [info script]] ungated_liberty.tcl]
+read_ungated_libraries $corners $build/liberty
 read_db $build/$::env(ECO_INPUT).odb
 apply_dont_use
 source $platform_dir/setRC.tcl

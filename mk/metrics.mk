@@ -7,6 +7,8 @@ METRICS_START_DB ?= $(FLOW_BUILD)/floorplan.odb
 METRICS_SPEF ?=
 METRICS_REPORT_DIR ?= build/metrics
 HOLD_REPORT_DIR ?= $(METRICS_REPORT_DIR)/hold
+# Sequential Liberty copies that the hold report writes and reads
+METRICS_LIBERTY_DIR ?= $(METRICS_REPORT_DIR)/liberty
 METRICS_CORNERS ?= SS TT FF
 METRICS_MODES ?= func shift
 METRICS_THREADS ?= 4
@@ -28,6 +30,7 @@ for corner in $(METRICS_CORNERS); do \
     log=$(METRICS_REPORT_DIR)/logs/$(2)_$${mode}_$${corner}.log; \
     spef='$(METRICS_SPEF)'; \
     DB=$(METRICS_DB) SPEF=$${spef//%/$$corner} MODE=$$mode CORNER=$$corner REPORT_DIR=$(3) THREADS=$(METRICS_THREADS) \
+      LIBERTY_DIR=$(METRICS_LIBERTY_DIR) \
       $(OPENROAD) $(1) > $$log 2>&1; \
     result=$$?; \
     grep -E "^(PASS|FAIL|NOTE)" $$log; \

@@ -1,8 +1,8 @@
-# Scan chain stitching and the chain check
+# Scan chain stitching, the chain check and the scan enable check
 
 SCAN_DB ?= $(FLOW_BUILD)/scan.odb
 
-.PHONY: scan check-scan
+.PHONY: scan check-scan check-scan-enable
 
 scan: $(FLOW_BUILD)/scan.odb
 
@@ -16,3 +16,7 @@ $(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/stamps/scan.sha
 check-scan: $(SCAN_DB)
 	@$(FLOW_LOG) SCAN_DB=$(SCAN_DB) $(OPENROAD) scripts/check_scan.tcl 2>&1 | \
 	  tee $(FLOW_BUILD)/logs/check_scan.log | grep -E "^(FAIL|PASS)|^ *[0-9]+ +[0-9]+ +[0-9]+ |^chain|Error"
+
+check-scan-enable: $(SCAN_DB)
+	@$(FLOW_LOG) SCAN_DB=$(SCAN_DB) $(OPENROAD) scripts/check_scan_enable.tcl 2>&1 | \
+	  tee $(FLOW_BUILD)/logs/check_scan_enable.log | grep -E "^(FAIL|PASS|NOTE)|Error"

@@ -19,7 +19,13 @@ proc verdict {passed target message} {
   puts "[expr {$passed ? "PASS" : "FAIL"}] $target: $message"
 }
 
-read_libraries [list $corner]
+# Sequential Liberty without the clock gates' conditional arcs, as sign-off
+# reads it: with the kit's, scan_clk stops at every gate in shift mode
+source $flow_dir/ungated_liberty.tcl
+if {[catch {read_ungated_libraries [list $corner] $::env(LIBERTY_DIR)} message]} {
+  puts "FAIL clocks $mode $corner: $message"
+  exit 1
+}
 read_db $::env(DB)
 set ::clock_tree_built 1
 

@@ -7,19 +7,29 @@ source $flow_dir/libraries.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set report_dir $::env(REPORT_DIR)
+set liberty_dir $::env(LIBERTY_DIR)
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
-read_libraries [list $corner]
+# Sequential Liberty without the clock gates' conditional arcs, as sign-off
+# reads it (flow/ungated_liberty.tcl)
+source $flow_dir/ungated_liberty.tcl
+if {[catch {read_ungated_libraries [list $corner] $liberty_dir} message]} {
+  puts "FAIL hold $mode $corner: $message"
+  exit 1
+}
 read_db $::env(DB)
 set ::clock_tree_built 1
 
 # The SDC after the parasitics where they are extracted, because its port
-# budgets take the register nearest each clock's mean arrival as their
-# reference, as sign-off does. Estimated clock wires need the clocks first.
+# budgets take the register nearest each clock's mean arrival at this corner
+# as their reference, as sign-off does. The parasitics are read once more
+# after the SDC, since a net's reduced model is kept from the first arrival
+# that the SDC asked for. Estimated clock wires need the clocks first.
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics "extracted ($::env(SPEF))"
   read_sdc [file join $flow_dir .. constraints $mode.sdc]
+  read_spef $::env(SPEF)
 } else {
   read_sdc [file join $flow_dir .. constraints $mode.sdc]
   source $platform_dir/setRC.tcl
@@ -29,6 +39,8 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   set parasitics "estimated from placement"
   puts "NOTE parasitics are estimated from placement, so every figure below is an estimate"
 }
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
 proc slack_text {slack} {
   return [expr {abs($slack) > 1e20 ? "no path" : [format %.1f $slack]}]
@@ -48,6 +60,36 @@ puts $report ""
 puts $report [format "worst hold slack (ps)   %10s" [slack_text $worst]]
 puts $report [format "TNS (ps)                %10.1f" $total]
 puts $report [format "violating endpoints     %10d" $violators]
+
+# Port budget references, the register nearest each clock's mean arrival
+puts $report ""
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock pin
+  puts $report [format "reference %-12s %s" $clock $pin]
+}
+
+# By check, one path per endpoint
+# Register inputs (hold) and output ports (output hold) are counted apart, as
+# sign-off reports them.
+set checks [dict create]
+foreach end [find_timing_paths -path_delay min -group_path_count 100000000 -endpoint_path_count 1] {
+  set pin [$end pin]
+  set slack [get_property $end slack]
+  dict update checks [$end check_role] entry {
+    dict incr entry endpoints
+    dict incr entry violators [expr {$slack < 0}]
+    if {![dict exists $entry worst] || $slack < [dict get $entry worst]} {
+      dict set entry worst $slack
+      dict set entry path "[get_full_name [get_property $end startpoint]] to [get_full_name $pin]"
+    }
+  }
+}
+puts $report ""
+puts $report [format "%-14s %10s %10s %10s  %s" check "worst (ps)" violating endpoints "worst path"]
+dict for {check entry} $checks {
+  puts $report [format "%-14s %10s %10d %10d  %s" $check [slack_text [dict get $entry worst]] \
+    [dict get $entry violators] [dict get $entry endpoints] [dict get $entry path]]
+}
 
 # Ten worst paths, over every path group
 set ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1]
@@ -100,6 +142,10 @@ close $report
 
 puts [format "NOTE hold $mode $corner: worst %s ps, TNS %.1f ps, %d violating endpoints, worst at rx_* %s ps, worst at macro inputs %s ps" \
   [slack_text $worst] $total $violators [slack_text $rx_worst] [slack_text $macro_worst]]
+dict for {check entry} $checks {
+  puts [format "NOTE hold $mode $corner, %s: worst %s ps, %d of %d endpoints violating, %s" $check \
+    [slack_text [dict get $entry worst]] [dict get $entry violators] [dict get $entry endpoints] [dict get $entry path]]
+}
 puts "Report: $report_file"
 
 # Verdict
