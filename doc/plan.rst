@@ -575,41 +575,177 @@ flops), a two-flop synchronizer or a request and acknowledge pair of them. Each
 crossing is bounded by a maximum delay of 1.25 ns without clock latency.
 
 Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, with the test
-enable on ``scan_en``.
+enable on ``scan_en``. Synthesis gives 43 of them, one for each register
+enable that it gates.
+
+Clock trees
+~~~~~~~~~~~
+
+The tree stage builds one tree for each functional clock and then balances
+it on the placement estimate at SS. In order:
+
+#. Each root ``clock_mux`` is placed beside its clock pin and fixed there,
+   so the pin drives only a short wire and the tree's root buffer drives the
+   long one. Each clock gate is moved to the centre of the registers it
+   gates.
+#. The SRAM clock pins (23 of them) are taken off their nets, and
+   OpenROAD's tree builder builds the register trees: a BUFx16f root,
+   BUFx4, BUFx8 and BUFx12f buffers, all SLVT, and clusters of at most 20
+   sinks within 40 um. Clock wires are estimated at M5's resistance and
+   routed on M4 to M7 between buffers.
+#. Leaf split. A leaf net whose span, driver included, exceeds 40 um is cut
+   along its longer side into groups of at most 40 um. The first group keeps
+   the leaf buffer, moved to its centre, and every other group gets a copy
+   of that buffer driven from its input, so no register gains a level.
+#. Late branches. Where a leaf's registers arrive more than 20 ps after the
+   domain's mean, the buffer that drives the leaf's driver moves one level up
+   the tree. All moves are judged on one estimate, and a move that leaves its
+   branch further from the mean is undone. One round is made, because each
+   move also loads the net above it.
+#. Gate balancing. A clock gate whose registers arrive on average more than
+   10 ps before the domain's ungated registers gets up to four BUFx4 delay
+   buffers ahead of its clock pin, sized from the step that the first one
+   gives.
+#. SRAM taps. Each SRAM clock pin gets a BUFx4 SLVT of its own, hung on the
+   tree net whose arrival comes nearest to the mean arrival of the registers
+   within 25 um, less the pin's lead: 40 ps for mc_clk's SRAM pins and the
+   transmit FIFO's read clock, 0 for the receive FIFO's write clock. Three
+   passes correct the choice by the error measured at each pin.
+#. Insertion. Cells between the root mux and the tree bring mc_clk's mean
+   register arrival up to 350 ps and cfg_clk's to mc_clk's mean. Both
+   clocks of the mux pass them, so ``scan_clk`` sees the same padding.
+
+The release run of 3e5cb4e split leaves above 60 um (26 nets, 52 buffers),
+made no branch moves or gate balancing, and tapped the SRAMs with leads of
+-22.0 to 66.4 ps where 40 (or 0) was aimed at. On its estimate mc_clk read
+362.2 / 422.0 / 500.8 ps (min, mean, max) with 138.7 ps of skew. Extracted
+at sign-off, mc_clk read 277.7 / 372.6 / 442.3 ps over registers and SRAM
+pins (164.5 ps, against the 80 ps allowed), cfg_clk a mean of 383.6 ps with
+6.1 ps of skew, phy_tx_clk 66.8 ps of skew, phy_rx_clk 25.5 and noc_clk 56.7.
+The current steps read 89.9 ps of mc_clk skew on the estimate in a trial on
+that run's stitched database (df78469 with the 40 um split of 57fb87a,
+which cut 54 leaves with 61 buffers), not yet routed.
+
+Two parts are being reworked. cfg_clk's padding was 12 BUFx4 LVT in series
+in the release run (416.0 ps on the estimate). It now takes HB4xp67 SLVT
+delay cells, 53.7 ps a stage at SS, while more than 50 ps is missing and
+BUFx4 SLVT after that, so the padding scales between corners like the SLVT
+tree (1173701, trial on the release run's stitched database: 6 stages to
+380.4 ps). The estimate itself puts every clock wire at M5's resistance,
+while the leaves route on M2 and M3. Against sign-off's extraction of the
+release run, mc_clk's estimate came out 18.7 ps late on average and was
+wrong by up to 65 ps from one sink to another, as much as the skew it
+balances. A balance on a global-route estimate gained nothing in a trial
+(``runs/flow_clock_estimate.rst``).
 
 Scan
 ~~~~
 
-Every flop is swapped to SDFHx1 after synthesis and stitched by location into
+Every flop is swapped to SDFHx1 at the floorplan and stitched by location
+after placement into
 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, balanced within 10%,
 with a DLLx1 lock-up latch at every change of domain. Lock-up latch paths
 between asynchronous domains are bounded in the ``func`` mode like any other
 crossing, because the ASAP7 scan flops check SI unconditionally. No chain ends
-on a synchronizer's first stage.
+on a synchronizer's first stage. The release run has chains of 686 and 687
+flops (0.15% apart) and four lock-up latches: two in chain 1 (phy_tx_clk to
+cfg_clk to mc_clk), one in chain 13 (mc_clk to noc_clk) and one in chain 15
+(noc_clk to phy_rx_clk).
 
 Floorplan
 ---------
 
-The outline is a 1.5:1 rectangle with the long side south against the PHY. The
-core is sized so that standard cells after scan swap plus macros fill 52% of
-it, and is then fixed.
+The outline is a 1.5:1 rectangle with the long side south against the PHY:
+a core of 226.8 x 151.2 um in a die of 231.12 x 155.52 um (a margin of
+2.16 um), sized so that standard cells after scan swap plus macros fill 52%
+of the core and then fixed. The frozen RTL fills 51.7% at the floorplan and
+55.4% once routed (release run of 3e5cb4e).
 
-The seven log SRAMs stand in the north-west under the scheduler's command and
-write-data pins as three facing groups with channels of about 10 um, leaving a
-strip along the north edge for the port registers. The framer, replay engine,
-window and credits sit below them. The transmit FIFO and ``phy_tx_port`` sit
-on the south edge in the west half under the ``tx_*`` pins. The receive FIFO
-and ``phy_rx_port`` sit on the south edge in the east half under the ``rx_*``
-pins, and the receive checker rises through the east half to the read-return
-pins on the north edge, with a register stage halfway up. ``csr_axi`` sits on
-the west edge by the ``axi_*`` pins. The pass-through pins take one band of the
-west and east edges at matching heights, its first stage is placed along the
-west edge and its second along the east edge, and its wires cross on M6 over
-the macros.
+Macro origins sit on a grid of 0.108 x 2.16 um, so every SRAM pin lands on
+an M4 track. Every macro has its pins on its west edge, so the left macro of
+each facing pair is mirrored (MY) to turn its pins east into the channel
+they share.
 
-Signals are routed on M2 to M7, with M1 inside the cells. The grid has M1 and
-M2 rails, M5 and M6 straps that also reach every macro's M4 supply pins, and M7
-and M8 straps, with the block's supply pins on M8.
+.. list-table:: Macros as placed (origin, um)
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Orientation
+   * - Data logs 0 to 3 (256x128)
+     - one row at y = 56.16, x = 16.20, 42.98, 59.72 and 86.51: two facing pairs with 10 um channels, 14.04 um from the west core edge
+     - MY, R0, MY, R0
+   * - Tag logs 0 and 1 (256x64)
+     - stacked at x = 103.25, y = 54.00 and 97.20
+     - MY
+   * - Mask log (256x64)
+     - x = 130.03, y = 97.20, facing the upper tag log across 10 um
+     - R0
+   * - Transmit FIFO (four 64x64)
+     - y = 6.48, x = 34.24 to 83.85, two facing pairs with 8 um channels, centred on the west quarter
+     - MY, R0, MY, R0
+   * - Receive FIFO (four 64x64)
+     - y = 6.48, x = 147.64 to 197.25, centred on the east quarter
+     - MY, R0, MY, R0
+
+The log SRAMs end 13.2 um below the north core edge, which leaves a strip
+for the scheduler's port registers, and the FIFOs stand 4.32 um above the
+south core edge. Every macro has a 2 um halo. Taps stand every 25 um.
+
+Pins are on M5 along the north and south edges and on M4 along the west and
+east edges (the Bise-ERU integration notes list them). ``sch_wr_data`` spans
+the data logs, the command and mask bits the tag and mask logs, and
+``sch_rd_*`` the north edge east of the logs. ``tx_*`` take the west half of
+the south edge and ``rx_*`` the east half, each with its clock and reset at
+the outer end. The pass-through takes the band from y = 20.0 to 75.4 um on
+both the west and the east edge, at least two M4 tracks apart and at the
+same height on both sides, with ``noc_clk`` and ``rst_noc_n`` just below it. The AXI
+port, ``cfg_clk`` and ``rst_cfg_n`` sit 12 um above the band on the west
+edge, and the scan ports below it.
+
+Nothing is fenced, and timing-driven placement at a density of 0.58 puts
+the units where their pins and macros pull them. In the release run of
+3e5cb4e (median flop positions, um) ``csr_axi`` sits on the west edge by its
+pins (x = 6, y = 89), the PHY ports along the south edge under their pins,
+the transmit framer among the log SRAMs (x = 70, y = 89), the match window in
+the north strip (y = 143) and the receive checker in the east (x = 180),
+reaching up to the read-return pins. The command log's 2,210 flops landed in
+the east half (x = 149 to 221) rather than beside its SRAMs. The
+pass-through's stages are not held to their edges: the west stage spread
+from x = 4 to 142 um (median 113) and the east stage from 95 to 227 um
+(median 131). The bus therefore crosses most of the die on both sides of its
+full-cycle path, and the longest ``pass_out`` wires carry 40 to 65 ps from
+their output buffer to the pin at SS.
+
+Signals are routed on M2 to M7 and clock nets between tree buffers on M4 to
+M7, with M1 inside the cells.
+
+.. list-table:: Power grid as built
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Width / pitch (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018 / 0.54
+   * - M5
+     - vertical, over the macros too, dropping to their M4 supply pins
+     - 0.12 / 5.4
+   * - M6
+     - horizontal
+     - 0.288 / 5.4
+   * - M7
+     - vertical
+     - 0.544 / 10.8
+   * - M8
+     - horizontal, the block's supply pins, seven pairs
+     - 1.6 / 21.6
+
+Vias between M6 and M7 and between M7 and M8 use a cut pitch of 0.078 and
+0.1 um, because pdngen's default arrays break the deck's via spacing. Fed
+at its M8 pins, the grid dropped 2.43% on VDD and 1.76% on VSS at 102.7 mW
+(sign-off, TT, release run of 3e5cb4e), against 3% per rail.
 
 Timing and hold plan
 --------------------
@@ -626,16 +762,57 @@ depend on them are estimates). Paths that bind setup are fixed in the RTL:
 * the pass-through has a full ``noc_clk`` cycle between its west and east
   stages.
 
+In the release run of 3e5cb4e, setup at SS missed by 12.2 ps on 7 endpoints
+(``u_tx_framer.queue_head`` to ``u_command_log.tag_age``), and the rest of
+the design met it. The routed ECO is for that miss and the hold misses
+below.
+
 Hold is planned by cause, within 10% of cell area for hold buffers and delay
-cells. The SRAMs need 50 ps (55 ps with the derate) on every input, so in
-mc_clk and phy_tx_clk their clock pins are tapped about 40 ps (at SS) before the
-registers around them, which keeps within the 80 ps skew bound. The ``rx_*``
-inputs are timed against the clock pin with a 60 ps minimum, and a tree for
-about 260 capture registers costs about 150 ps, so each ``rx_*`` input gets
-about 100 ps of delay cells, about 650 small cells in all. The receive FIFO's
-write clock gets no lead. The cfg_clk to mc_clk crossing is held by the skew
-bound, and shift-mode domain changes by lock-up latches. The pass-through band
-is kept at a low placement density to leave room for hold buffers.
+cells. After the tree, the repair stage fixes hold at SS, TT and FF together
+with a margin of 15 ps, using the HB delay cells, which are barred in every
+earlier stage. The release run placed 3,805 of them on 3,642 endpoints,
+388.3 um2 or 4.1% of standard-cell area, and SLVT stayed at 2.0% of cells.
+
+.. list-table:: Hold by cause (release run of 3e5cb4e, extracted, SS / TT / FF)
+   :header-rows: 1
+
+   * - Cause
+     - Plan
+     - As built
+   * - SRAM inputs
+     - 50 ps hold, 55 with the derate. The clock pins lead the registers
+       around them by 40 ps, so the data path needs only about 15 ps more,
+       and the 80 ps skew bound keeps 40 ps for the registers.
+     - Leads of -22.0 to 66.4 ps at the tree stage. Worst slack at an SRAM
+       input +68.3 / +26.1 / +2.7 ps (estimate, typical-only view).
+   * - ``rx_*`` inputs
+     - 60 ps minimum at the pin against a phy_rx_clk tree of about 150 ps,
+       so about 100 ps of delay on every input.
+     - The tree is 158 to 184 ps at SS, so each input needs about
+       164 - 60 + 8 = 112 ps. Repair put it in. Worst slack +43.5 / +36.1 /
+       +28.7 ps.
+   * - Receive FIFO write clock
+     - No lead, delay cells on its inputs instead.
+     - Tapped with no lead (one pin 22 ps late). Included in the SRAM row.
+   * - cfg_clk and mc_clk
+     - Held by the 80 ps skew bound.
+     - cfg_clk's mean sits 11 ps after mc_clk's at SS. Crossing hold margin
+       85.5 / 75.4 / 77.2 ps from mc_clk to cfg_clk and 144.7 / 60.8 /
+       6.2 ps back.
+   * - Shift-mode domain changes
+     - Lock-up latches.
+     - Four latches. Shift hold missed by 2.5 ps at ``scan_in[5]`` at SS and
+       by 27.8 / 20.1 / 11.8 ps at ``scan_out[0]``.
+   * - Pass-through band
+     - A low placement density in the band to leave room for hold cells.
+     - No density of its own was needed. ``pass_in`` hold +20.4 / +16.4 /
+       +14.4 ps.
+   * - Inside mc_clk
+     - Covered by the skew bound.
+     - Missed at TT and FF (-9.2 ps on 6 endpoints, -23.6 ps on 29), on
+       ``u_tx_framer`` paths whose launch and capture branches were balanced
+       at SS but drift apart at FF, one through cell delay and one through
+       long wires.
 
 Sizes
 -----
@@ -674,15 +851,10 @@ Sizes
      - 3 to 4 x TIMEOUT cycles
      - Two-bit age per tag
 
-The flip-flops are about 1,152 in the pass-through, 2,300 in tag state
-(valid, retry, replayed and age bits, and the oldest-sequence registers), 55
-per window entry, 576 in the write data input stage, and the frame and beat
-registers of both directions. The flops are SDFHx1, which has only an inverted
-output, so each costs an inverter too.
-
 ``MATCH_WINDOW_DEPTH`` was set from the first synthesis to come nearest 50,000
-placed cells. A window entry costs about 224 cells, not the 150 first
-estimated, and even the smallest accepted depth is above the plan:
+placed cells. Each window entry costs about 224 cells (3,583 from 16 to 32
+entries) and 292 more from 32 to 48, not the 150 first estimated, and even
+the smallest accepted depth is above the plan:
 
 .. list-table:: Cells by window depth, first synthesis
    :header-rows: 1
@@ -700,10 +872,68 @@ estimated, and even the smallest accepted depth is above the plan:
      - 62,575
      - 9,557
 
-The depth is therefore 16, and the planned size is corrected to about 54,000
-cells after synthesis and 64,000 placed, with port, repair and scan-enable
-buffers. The core is sized from the depth-16 synthesis:
-(8,238 + 9,597) / 0.52 = 34,300 um2, which at 1.5:1 is a core of 226.8 x
-151.2 um (560 rows of 0.27 um, 4,200 sites of 0.054 um) in a die of 231.12 x
-155.52 um. The 15 macros take 9,597 um2. The record of the first placement
-holds the figures.
+The depth is therefore 16, and the core is sized from the depth-16
+synthesis: (8,238 + 9,597) / 0.52 = 34,300 um2, which at 1.5:1 is a core of
+226.8 x 151.2 um (560 rows of 0.27 um, 4,200 sites of 0.054 um). The 15
+macros take 9,597 um2.
+
+The design stays above the statement of work's estimate of about 50,000
+cells. The frozen RTL synthesizes to 58,078 cells (7,517.8 um2), of which
+5,205 are synthesis buffers that the floorplan removes, and routes to 64,802
+(9,400.4 um2) in the release run of 3e5cb4e. The planned size is corrected
+to those figures. No logic is added or removed to reach a size. Three
+causes account for the excess.
+
+The first is the flops. The plan counted about 9,000 at 32 window entries,
+which is about 8,100 at 16. The release netlist has 10,978, all scan flops
+(10,814 SDFHx1, 105 SDFHx2, 46 SDFHx4 and 13 SDFHx3 after repair), with 43
+ICGx1 clock gates and 4 DLLx1 lock-up latches:
+
+.. list-table:: Flops by unit, release netlist
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Plan
+   * - ``u_command_log``
+     - 2,210
+     - tag state, about 2,300 with the replayed bits
+   * - ``u_tx_framer``
+     - 1,881
+     - 576 write data input stage, frame registers
+   * - ``u_rx_checker``
+     - 1,831
+     - frame registers, midway stage
+   * - ``u_match_window``
+     - 1,158
+     - 55 an entry (880 at 16), with 256 replayed bits and their counter
+   * - ``u_pass_through``
+     - 1,152
+     - 1,152
+   * - ``u_tx_fifo``, ``u_rx_fifo``
+     - 717, 689
+     - start-of-frame bits, pointers, read and skid registers
+   * - ``u_replay_engine``
+     - 581
+     - not counted
+   * - ``u_phy_tx_port``, ``u_phy_rx_port``
+     - 263, 259
+     - beat registers
+   * - ``u_csr_axi``, ``u_recovery_sequencer``, ``u_credit_counter``, resets and synchronizers
+     - 132, 77, 16, 12
+     - not counted
+
+The frame registers of both directions, the FIFOs' registers and the replay
+engine, which the plan did not count, make up most of the 2,900 over it.
+
+The second is the inverted outputs. Synthesis maps every flop to DFFHQNx1,
+whose only output is QN, because its scan twin SDFHx1 has only QN too. 6,316
+of the 7,772 inverters after synthesis sit directly on a flop's QN, and the
+routed netlist still has 4,945 of them.
+
+The third is the window, at about 224 cells an entry instead of 150, which
+is 3,584 cells at 16 entries, 1,184 more than planned.
+
+From synthesis to routing the design gains 3,805 hold cells and 2,768 more
+buffers (port buffers, clock trees, insertion padding and repair) than the
+5,205 that synthesis had, with 146 more inverters.

@@ -54,9 +54,9 @@ STAMP_INPUTS_cts_repair = flow/cts_repair.tcl flow/report_stage.tcl $(FLOW_COMMO
 STAMP_INPUTS_route = flow/route.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_PARAMS_eco_shift = ECO_ROUTE=$(ECO_ROUTE_EVERY_STEP)
 STAMP_PARAMS_eco_setup = ECO_ROUTE=$(ECO_ROUTE_EVERY_STEP)
-STAMP_INPUTS_eco_shift = flow/eco.tcl flow/extract.tcl flow/filler.tcl $(FLOW_COMMON) constraints/shift.sdc
-STAMP_INPUTS_eco_setup = flow/eco.tcl flow/extract.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
-STAMP_INPUTS_eco = flow/eco.tcl flow/extract.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
+STAMP_INPUTS_eco_shift = flow/eco.tcl flow/ungated_liberty.tcl flow/extract.tcl flow/filler.tcl $(FLOW_COMMON) constraints/shift.sdc
+STAMP_INPUTS_eco_setup = flow/eco.tcl flow/ungated_liberty.tcl flow/extract.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
+STAMP_INPUTS_eco = flow/eco.tcl flow/ungated_liberty.tcl flow/extract.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_final = flow/final.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_gds = flow/gds.sh
 
@@ -134,17 +134,6 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/$(FINAL_INPUT).odb $(FLOW_BUILD)/stamps/f
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/stamps/gds.sha
 	@rm -f $@
 	$(FLOW_LOG) flow/gds.sh $(FLOW_BUILD) 2>&1 | tee $(FLOW_BUILD)/logs/gds.log | tail -5
-
-# Hand-off views: GDS, abstract LEF, netlist, SPEF, Liberty per corner, SDC by mode
-VIEW_CORNERS := SS TT FF
-views: $(FLOW_BUILD)/final.gds $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/views/bise_eru_$(corner).lib)
-	@mkdir -p $(FLOW_BUILD)/views
-	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.lef $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/views/
-	cp constraints/func.sdc constraints/shift.sdc $(FLOW_BUILD)/views/
-
-$(FLOW_BUILD)/views/bise_eru_%.lib: $(FLOW_BUILD)/final.odb flow/views.tcl
-	$(FLOW_LOG) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_$*.log | { grep -E "Error|ERROR" || true; }
-	@test -s $@
 
 # CI: through global placement, then the flow's own checks
 flow-ci: global_place flow-checks

@@ -7,23 +7,32 @@ SIGNOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics/%.spef
 # which the record check of later runs compares with
 SIGNOFF_ARGS ?=
 
+# The steps are called through SUBMAKE, not MAKE: make runs a recipe line
+# that names MAKE even under -n, and 'make -n signoff' then ran sign-off
+SUBMAKE = $(MAKE) --no-print-directory
+
 .PHONY: signoff own-checks
 
 # Every check runs after a miss, and the target fails at the end. Each report
 # is its own make call: with two goals in one call, a failed skew report had
 # stopped make before the cell report (release run, runs/flow_release.rst).
-signoff: views
+# Sign-off reads none of the views, and the views take its parasitics, so
+# they are built after it.
+signoff: $(FLOW_BUILD)/final.gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_BUILD)/logs/signoff.log || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SUBMAKE) views || status=1; \
+	$(SUBMAKE) check-views || status=1; \
+	$(SUBMAKE) own-checks || status=1; \
 	exit $$status
 
 own-checks: $(FLOW_BUILD)/final.odb
 	@status=0; \
-	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FLOW_BUILD)/final.odb || status=1; \
-	$(MAKE) --no-print-directory gatesim-scan gatesim-reset GATE_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
-	$(MAKE) --no-print-directory report-clocks METRICS_DB=$(FLOW_BUILD)/final.odb METRICS_SPEF=$(SIGNOFF_SPEF) || status=1; \
-	$(MAKE) --no-print-directory report-cells METRICS_DB=$(FLOW_BUILD)/final.odb METRICS_SPEF=$(SIGNOFF_SPEF) || status=1; \
-	$(MAKE) --no-print-directory report-hold METRICS_DB=$(FLOW_BUILD)/final.odb METRICS_SPEF=$(SIGNOFF_SPEF) HOLD_REPORT_DIR=runs/hold || status=1; \
+	$(SUBMAKE) check-scan SCAN_DB=$(FLOW_BUILD)/final.odb || status=1; \
+	$(SUBMAKE) check-scan-enable SCAN_DB=$(FLOW_BUILD)/final.odb || status=1; \
+	$(SUBMAKE) gatesim-scan gatesim-reset GATE_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	$(SUBMAKE) report-clocks METRICS_DB=$(FLOW_BUILD)/final.odb METRICS_SPEF=$(SIGNOFF_SPEF) || status=1; \
+	$(SUBMAKE) report-cells METRICS_DB=$(FLOW_BUILD)/final.odb METRICS_SPEF=$(SIGNOFF_SPEF) || status=1; \
+	$(SUBMAKE) report-hold METRICS_DB=$(FLOW_BUILD)/final.odb METRICS_SPEF=$(SIGNOFF_SPEF) HOLD_REPORT_DIR=runs/hold || status=1; \
 	if [ $$status -ne 0 ]; then echo "OWN CHECKS FAIL"; else echo "OWN CHECKS PASS"; fi; \
 	exit $$status

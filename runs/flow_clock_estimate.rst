@@ -190,5 +190,36 @@ drift a little and adds skew. The cfg_clk padding of the trials (HB4xp67
 SLVT delay cells, 53.3 ps a stage: five stages to 376.9 ps in trial A, in
 place of 13 BUFx4 LVT) was taken (1173701).
 
-Not done: a balance on the global-route estimate, and the leaves held to M4
-and above. This router offers no layer range for leaf clock nets.
+A balance on the global-route estimate
+--------------------------------------
+
+The tree of 1173701 (the current stage with the new cfg_clk padding) read
+89.9 ps of mc_clk skew at SS on the placement estimate, and 122.5 ps on a
+global route of its repaired database (``cts_repair.odb``), which came
+nearer extraction in the comparison above. The same two balancing steps were
+then run on the global-route estimate in a scratch session (late branches at
+15 ps, clock gates at 10 ps; each estimate an incremental global route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mc_clk at SS, global-route estimate
+     - min / mean / max (ps)
+     - skew (ps)
+   * - before
+     - 378.2 / 436.4 / 500.8
+     - 122.5
+   * - after 2 branch moves and 9 gate buffers
+     - 375.1 / 439.9 / 500.8
+     - 125.6
+
+It gained nothing. 86% of the sinks lie between 420 and 450 ps; the skew is
+set by the SRAM pins at 375 to 392 ps (tapped 45 to 65 ps ahead of the
+mean where 40 is aimed at) and by about 400 registers at 460 to 501 ps.
+Most late branches came out later when moved one level up (a branch of
+``u_rx_checker.beat_gated_clock``: 462.0 to 520.4 ps), because the level
+above is loaded more heavily. The tail needs its own buffers rather than a
+shorter path, and the taps a tighter tolerance than 20 ps.
+
+Not done: the leaves held to M4 and above; this router offers no layer range
+for leaf clock nets.

@@ -174,9 +174,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make model` | Both Murphi models; `make model-counterexamples` shows each guarded rule failing |
 | `make place` | Synthesis, floorplan, power grid, global and detailed placement, repair |
 | `make scan cts cts_repair route eco final gds` | Scan stitching, clock trees, repair after the tree, routing, routed ECO (shift hold, setup, func hold with routing), final database, GDS; `final` takes the routed database unless `FINAL_INPUT=eco` |
-| `make views` | Hand-off views in `build/flow/views/`: GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, SDC |
-| `make signoff` | Every stage to the views, then `signoff run` and our own checks (`make own-checks`); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
-| `make check-scan`, `make gatesim-scan gatesim-reset`, `make metrics` | Our own checks: chains, shift and four-state simulations, clocks, hold per corner and mode, cell shares |
+| `make views` | Hand-off views in `build/flow/views/`: `bise_eru.gds`, `.lef`, `.v`, Liberty and SPEF at SS, TT and FF from sign-off's extraction, SDC of both modes; needs a sign-off run first |
+| `make check-views` | Each view against the block: LEF outline and pins, netlist, GDS top cell and box, Liberty setup, hold and clock-to-output per port group at each corner |
+| `make signoff` | Every stage to GDS, then `signoff run`, the views and their check, and our own checks (`make own-checks`); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make check-scan`, `make check-scan-enable`, `make gatesim-scan gatesim-reset`, `make metrics` | Our own checks: chains, scan enable through buffers alone, shift and four-state simulations, clocks, hold per corner and mode, cell shares |
 | `make flow-ci` | The flow through global placement with its own checks and the floorplan checks |
 | `make early` | `signoff run --early` on the placed database |
 
