@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/bise_eru.toml
 
 .PHONY: all test mutants ci-function early clean
 
-all: views
+all: signoff
 
 # Sign-off groups run while working
 test:

@@ -61,7 +61,7 @@ core of 226.8 x 151.2 um; the 15 macros take 9,597.2 um2.
 | Skew mc_clk to cfg_clk | at most 80 ps | 108.9 ps at SS (cfg_clk late), extracted, release run | `runs/flow_release.rst` |
 | mc_clk insertion delay | 350 ps at SS | 372.6 ps mean on extracted wires (422.0 ps estimated), release run; cfg_clk 383.6 ps | `runs/flow_release.rst` |
 | Outline | 1.5:1, long side south, 52% start | 226.8 x 151.2 um core, 52% | `runs/flow_window_depth.rst` |
-| Size | about 50,000 cells | 58,078 synthesized, 64,802 routed (release run, frozen RTL) | `runs/flow_release.rst` |
+| Size | about 50,000 cells in the statement of work; corrected in the specification (Sizes) to the frozen RTL's 58,078 synthesized and 64,802 routed, for its 10,978 flops (about 8,100 planned), an inverter on each QN-only flop and 224 cells a window entry | 58,078 synthesized, 64,802 routed (release run, frozen RTL) | `runs/flow_release.rst` |
 | Routing layers | signals on M1 to M7 | M2 to M7, no overflow, 0 router violations, 0 antenna violations, 664,546 um; sign-off routing, lvs and drc pass | `runs/flow_release.rst` |
 | Static IR drop | 3% per rail | 2.43% (17.0 mV), sign-off, release run | `runs/flow_release.rst` |
 | Scan | 16 chains within 10%, lock-up latches | 686 or 687 flops, 0.15% spread, 4 latches | `runs/own_checks.rst` |
@@ -71,7 +71,8 @@ core of 226.8 x 151.2 um; the 15 macros take 9,597.2 um2.
 | Coverage | 90% of lines and branches | 100% lines (761), 99.4% branches (329 of 331), release run | `runs/flow_release.rst` |
 
 `MATCH_WINDOW_DEPTH` is 16, the smallest accepted depth, because even that is
-above the planned cell count (the Bise-ERU specification, Sizes).
+above the statement of work's cell estimate; the specification's Sizes section
+gives the corrected size and its causes.
 
 ## Open items
 
