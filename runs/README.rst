@@ -123,3 +123,30 @@ and end caps.
      - not run
      - not run
      - not measured
+   * - ``own_hold_reference``: our hold reports against sign-off's on the
+       release database, clock gates timed as sign-off times them
+     - reports only
+     - not timed
+     - not timed
+     - equal to sign-off's to 0.1 ps in both modes at SS, TT and FF
+     - not run
+     - not run
+     - 9,400
+   * - ``flow_clock_estimate``: clock arrivals of the estimate against
+       extraction, tree-stage trials A to C, balance on the global route
+     - clock tree (estimate, global route)
+     - not timed
+     - not timed
+     - not run
+     - none at global route (trial)
+     - not run
+     - not measured
+   * - ``flow_tree_route``: tree stage of 1173701 routed on the release
+       run's stitched database, ECO hold step stopped, final without it
+     - final database, GDS, partial sign-off (timing from its sessions)
+     - -0.4 (func SS, sign-off)
+     - -0.4
+     - +4.4 SS, -17.9 TT, -34.6 FF (func); -44.2 SS output (shift)
+     - 0
+     - 0 (router); drc not run
+     - 9,433

@@ -8,31 +8,28 @@ resynchronizes credits and replays the log in issue order. It is one flat
 ASAP7 block, `bise_eru`, at 800 MHz, with 15 SRAM macros, five functional
 clocks and a scan shift mode.
 
-![Routed layout](runs/flow_release.png)
+![Routed layout](runs/flow_tree_route.png)
 
-The picture is the release run's routed design (macros grey, flops blue,
-buffers orange, other cells and filler green, pins red), from
-`runs/flow_release.rst`.
+The picture is the latest routed design (macros grey, flops blue, buffers
+orange, other cells and filler green, pins red), from
+`runs/flow_tree_route.rst`: the tree stage of `1173701` routed on the
+release run's stitched database, final stage on the routed database.
 
-**Status: not signed off.** `make signoff SIGNOFF_ARGS=--record` has run to
-the end from a clean checkout of commit `3e5cb4e` (the frozen RTL, every
-stage to GDS and hand-off views, `signoff run` whole in both modes, then our
-own checks; `runs/flow_release.rst`). Verdict: **SIGNOFF FAIL**, 23 checks
-passed (among them design, size, bench, coverage, mutants, rtl's
-comparison, equiv, gatesim, crossings, structure, placement, macros, grid,
-routing, lvs, drc, corners, parasitics, power, ir, constrained, sdc and
-goals). `rtl`, `exceptions` and `record` failed only because their pending
-rows were still listed after the findings were fixed; the rows are gone
-since. Open: `slack` (setup -12.2 ps at SS on 7 endpoints, hold -23.6 ps at
-FF on 29, shift output hold -27.8 ps at `scan_out[0]`), `electrical` (43
-pins over the 0.32 ns slew limit at SS) and `clocks` (clock slew 131.4 ps
-at TT at 27 registers). That run's final stage took the routed database:
-the routed ECO did not route then. Since that run (commit `df78469` and
-later) the cause of the ECO's router failure is found and the fix routed its first step in a trial
-(`runs/flow_eco_routing.rst`), the tree stage's slew repair works, and the
-tree stage balances mc_clk's gated and late branches
-(`runs/flow_clock_balance.rst`); none of that has been routed through to a
-sign-off run yet. Figures below name their run.
+**Status: not signed off.** The last whole run, `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit `3e5cb4e`
+(`runs/flow_release.rst`), gave **SIGNOFF FAIL** with 23 checks passed and
+`slack`, `electrical` and `clocks` open; its final stage took the routed
+database, without the routed ECO. Since then the tree stage was routed again
+(`runs/flow_tree_route.rst`, a working build, not a clean checkout, with a
+partial `signoff run`): mc_clk skew 164.5 to 111.2 ps at SS on extracted
+wires, mc_clk to cfg_clk 108.9 to 78.4 ps (met), setup -12.2 to -0.4 ps
+(sign-off, one endpoint), slew misses at SS 43 to 22 pins; func hold is
+worse there (-17.9 ps at TT, -34.6 at FF) and shift output hold -44.2 ps at
+SS, which the routed ECO repairs once its router gets through. The routed
+ECO's hold step stopped on a pin without an access point (`DRT-1231`), and
+its fallback reroutes the whole design, which did not fit the session; so
+no database with the routed ECO has been signed off yet. Figures below name
+their run.
 
 **RTL freeze.** The RTL is frozen at commit `62c22b4`. Its changes since the previous freeze at
 `d0471e6` take two duplicate registers out of `command_log`: the tag logs'
@@ -52,21 +49,21 @@ core of 226.8 x 151.2 um; the 15 macros take 9,597.2 um2.
 | Transmit rate | at most 3.0 PHY cycles per frame | 3.0 (1,080 cycles, 360 frames) | bench `workload` |
 | Receive rate | at most 3.0 PHY cycles per frame | 3.0 (1,080 cycles, 360 frames) | bench `workload` |
 | Full-log replay | within 1,300 PHY cycles of retrain | 1,174 at T = 96, 1,277 at T = 200 | bench `workload`, `long_trip` |
-| Setup at SS, 5% OCV | no negative slack | -12.2 ps on mc_clk, 7 endpoints, release run without the routed ECO, sign-off | `runs/flow_release.rst` |
-| Hold at SS, TT, FF, func | no negative slack | met at SS, -9.2 ps at TT (6 endpoints), -23.6 ps at FF (29), release run without the routed ECO, sign-off | `runs/flow_release.rst` |
-| Hold at SS, TT, FF, shift | no negative slack | -2.5 ps at SS from `scan_in[5]`, -9.2 at TT, -23.6 at FF; output hold -27.8 ps at SS at `scan_out[0]`, release run without the routed ECO, sign-off | `runs/flow_release.rst` |
-| Hold buffers and delay cells | at most 10% of cell area | 4.1% (3,805 cells), release run | `runs/flow_release.rst` |
-| SLVT cells | at most 25% | 2.0%, release run | `runs/flow_release.rst` |
-| Skew per domain | at most 80 ps | mc_clk 164.5, phy_tx_clk 66.8, phy_rx_clk 25.5, noc_clk 56.7, cfg_clk 6.1 ps at SS, extracted, release run (mc_clk 138.7 ps on the tree stage's estimate there; 89.9 ps estimated in a tree-stage trial of `df78469`) | `runs/flow_release.rst`, `runs/flow_clock_balance.rst` |
-| Skew mc_clk to cfg_clk | at most 80 ps | 108.9 ps at SS (cfg_clk late), extracted, release run | `runs/flow_release.rst` |
-| mc_clk insertion delay | 350 ps at SS | 372.6 ps mean on extracted wires (422.0 ps estimated), release run; cfg_clk 383.6 ps | `runs/flow_release.rst` |
+| Setup at SS, 5% OCV | no negative slack | -0.4 ps on mc_clk, 1 endpoint, sign-off, routed tree of `1173701` without the routed ECO (release run: -12.2 ps, 7) | `runs/flow_tree_route.rst` |
+| Hold at SS, TT, FF, func | no negative slack | +4.4 ps at SS, -17.9 ps at TT (7 endpoints), -34.6 ps at FF (48), sign-off, routed tree of `1173701` without the routed ECO (release run: met, -9.2, -23.6) | `runs/flow_tree_route.rst` |
+| Hold at SS, TT, FF, shift | no negative slack | -44.2 ps at SS (output hold at `scan_out[14]`), -26.4 at TT, -34.6 at FF, sign-off, routed tree of `1173701` without the routed ECO (release run: -27.8, -20.1, -23.6) | `runs/flow_tree_route.rst` |
+| Hold buffers and delay cells | at most 10% of cell area | 4.4% (4,030 cells), routed tree of `1173701` | `runs/flow_tree_route.rst` |
+| SLVT cells | at most 25% | 1.8%, routed tree of `1173701` | `runs/flow_tree_route.rst` |
+| Skew per domain | at most 80 ps | mc_clk 111.2, phy_tx_clk 40.4, phy_rx_clk 27.2, noc_clk 38.9, cfg_clk 6.5 ps at SS on OpenROAD's extraction, SRAM pins included, routed tree of `1173701` (release run on sign-off's extraction: mc_clk 164.5) | `runs/flow_tree_route.rst` |
+| Skew mc_clk to cfg_clk | at most 80 ps | 78.4 ps at SS (88.0 at FF), routed tree of `1173701`, OpenROAD's extraction (release run: 108.9) | `runs/flow_tree_route.rst` |
+| mc_clk insertion delay | 350 ps at SS | 383.6 ps mean (cfg_clk 375.5), routed tree of `1173701`, OpenROAD's extraction; 350 +/- 40 met | `runs/flow_tree_route.rst` |
 | Outline | 1.5:1, long side south, 52% start | 226.8 x 151.2 um core, 52% | `runs/flow_window_depth.rst` |
 | Size | about 50,000 cells in the statement of work; corrected in the specification (Sizes) to the frozen RTL's 58,078 synthesized and 64,802 routed, for its 10,978 flops (about 8,100 planned), an inverter on each QN-only flop and 224 cells a window entry | 58,078 synthesized, 64,802 routed (release run, frozen RTL) | `runs/flow_release.rst` |
 | Routing layers | signals on M1 to M7 | M2 to M7, no overflow, 0 router violations, 0 antenna violations, 664,546 um; sign-off routing, lvs and drc pass | `runs/flow_release.rst` |
 | Static IR drop | 3% per rail | 2.43% (17.0 mV), sign-off, release run | `runs/flow_release.rst` |
 | Scan | 16 chains within 10%, lock-up latches | 686 or 687 flops, 0.15% spread, 4 latches | `runs/own_checks.rst` |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20), release run on the frozen RTL; survivors 6 and 23 | `runs/flow_release.rst` |
-| Clock slew at registers | at most 60 ps at TT (sign-off) | 131.4 ps at 27 of 10,982 pins, release run | `runs/flow_release.rst` |
+| Clock slew at registers | at most 60 ps at TT (sign-off) | 131.4 ps at 27 of 10,982 pins, release run; 83.7 ps at 1 register (`u_tx_framer.slot2_q[23]_reg`) in the routed tree of `1173701`, read from sign-off's timing tables | `runs/flow_release.rst`, `runs/flow_tree_route.rst` |
 | Power | none stated | 102.7 mW, sign-off workload, release run | `runs/flow_release.rst` |
 | Coverage | 90% of lines and branches | 100% lines (761), 99.4% branches (329 of 331), release run | `runs/flow_release.rst` |
 
@@ -78,39 +75,41 @@ gives the corrected size and its causes.
 
 Every miss is a row in `signoff/pending`. In the order to take them:
 
-* The routed ECO. Its detailed router had met up to 1.46 million
-  violations because the ECO extracted parasitics in the session that then
-  routed, and the extractor rewrites the wires it reads
-  (`runs/flow_eco_routing.rst`); extraction now runs in a session of its own.
-  On the release run's routed database the shift step (7 hold buffers)
-  routed to 0 violations and 0 antenna violations in 1 h 05 min at 8
-  threads beside other runs (peak 30.7 GB; `runs/flow_eco_routing.rst`);
-  the setup and hold steps and a sign-off run on the result have not run
-  to their end, so the final stage still
-  takes the routed database (`FINAL_INPUT = route`). The timing misses of the
-  release run (setup -12.2 ps on 7 endpoints, hold -23.6 ps at FF on 29,
-  shift output hold -27.8 ps) are what the ECO is for.
-* Slew: 43 pins over 0.32 ns at SS in the release run. The scan_mode net to
-  the root muxes stayed unbuffered because the tree stage's `repair_design`
-  had no parasitic estimate and repaired nothing; it estimates first since
-  `df78469` (16 nets, 36 buffers in a trial). The data nets over the limit
-  are left to the ECO's setup step, which runs `repair_design` first.
-* Clock slew at registers: 131.4 ps at TT at 27 pins, worst on the leaf
-  net of `clkbuf_4_1_0_u_tx_framer.head_gated_clock` (a BUFx12f driving 10
-  registers and a dummy load over a span of 59.6 um, just under the 60 um
-  at which the tree stage split leaves). The stage now splits above 40 um
-  (54 nets in a trial, phy_tx_clk skew 67.9 to 46.0 ps estimated); not
-  routed (`runs/flow_clock_balance.rst`).
-* The mc_clk tree: 164.5 ps of skew at SS on extracted wires in the release
-  run (138.7 ps estimated), and cfg_clk 108.9 ps from it. The tree stage now
-  splits long leaves by sibling buffers, moves late branches up one level
-  and balances clock gates against the ungated registers: 89.9 ps
-  estimated in a trial on the release run's stitched database, not routed
-  (`runs/flow_clock_balance.rst`). The SRAM taps and cfg_clk padding follow
-  the estimate, which reads mean insertion about 50 ps above extraction.
-* The next run is `make signoff` from a clean checkout with the routed ECO
-  (`FINAL_INPUT=eco`) once its three steps have run through on a routed
-  database.
+* The routed ECO's router. On the routed tree of `1173701` its shift and
+  setup steps ran (57 hold buffers in shift mode, 11 slew nets and 7 setup
+  endpoints), and its hold step (23 buffers) stopped in the router's second
+  pass on `DRT-1231`, a pin without an access point on a net the step had
+  not touched; the fallback takes every wire off and routes the whole
+  design again (about 75 minutes), and was stopped
+  (`runs/flow_tree_route.rst`). The cure reported for this stop is to take
+  off only the wires of the nets on that pin and route again; the flow
+  needs the router's log to name them. Every routed ECO step also costs two
+  whole-die router passes (about 25 minutes each), because this router has
+  no incremental mode. Until it routes, `FINAL_INPUT` stays `route`.
+* Hold, func and shift: -17.9 ps at TT and -34.6 ps at FF in func, shift
+  output hold -44.2 ps at `scan_out[14]` at SS (sign-off, routed tree of
+  `1173701` without the ECO). The ECO's shift and hold steps repair them
+  on our extraction; they need the router above.
+* The mc_clk tree: 111.2 ps of skew at SS on extracted wires, against 80.
+  The SRAM taps land 45 to 65 ps ahead of the registers' mean where 40 is
+  aimed at, and about 400 registers arrive 20 to 60 ps after it; the
+  placement estimate misses extraction by up to 83 ps from sink to sink in
+  this domain because the leaves route on M2 and M3 and the estimate uses
+  M5 (`runs/flow_clock_estimate.rst`). Attempts: the tree stage's balancing
+  (df78469, routed here: 164.5 to 111.2 ps), SLVT gates and CTS buffer
+  distance (trials, not taken), balancing on the global-route estimate (no
+  gain).
+* Clock slew at registers: one register over 60 ps at TT (83.7 ps), on a
+  leaf that the split left with a far register and a dummy load at the old
+  driver position; `split_long_leaves` must move the dummy load and keep
+  every register within the span.
+* Slew: 22 pins over 0.32 ns at SS (worst 0.390 ns at a lock-up latch's D),
+  left to the ECO's setup step, which ran but whose nets the stopped hold
+  step did not route.
+* Setup: -0.4 ps at SS on one endpoint (sign-off), repaired by the ECO's
+  setup step on our extraction.
+* Then `make signoff SIGNOFF_ARGS=--record` from a clean checkout with
+  `FINAL_INPUT=eco`.
 
 Weaknesses found and not yet answered:
 
@@ -138,18 +137,15 @@ Weaknesses found and not yet answered:
 * The tree stage now fixes each root mux at its port after legalizing it;
   what moved them back to the middle of their domains before was not found
   (`runs/flow_clock_tree.rst`).
-* Our hold report picks its port-budget reference with one corner loaded,
-  sign-off with every corner, so the two can name different registers and
-  differ at the scan ports (-150.6 against -51.7 ps at SS on the second
-  routing).
 * The sequence-window stall of `sch_cmd_ready` has no stated bound on how
   soon it ends after the oldest command retires, so no test holds it.
 * `constraints/shift.sdc` removes hold from D paths between domains while
-  shifting (false paths inside the one shift clock). Sign-off notes that it
-  did not prove them. What stands for them is the scan shift simulation on
-  the final netlist with the same case values: a flop that took D instead
-  of SI while shifting would corrupt the flushed pattern. That simulation
-  has no delays, and no formal proof was run.
+  shifting (false paths inside the one shift clock). They rest on every scan
+  flop selecting SI while `scan_en` is 1: `scripts/check_scan_enable.tcl`
+  shows every SE pin driven from `scan_en` through buffers alone on the
+  final database (seen failing on a tie, an inverter, a second driver and
+  an undriven net), and the scan shift simulation flushes every chain.
+  Sign-off notes that it does not prove them itself.
 * `signoff run` takes 100 minutes on this design: in the release run every
   check ended within 30 minutes but the four that audit the SDC, which
   ended at 100.
