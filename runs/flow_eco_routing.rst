@@ -144,3 +144,25 @@ repaired" in every run up to 3e5cb4e), so the scan_mode and scan_clk nets to
 the root muxes were never buffered. ``flow/cts.tcl`` now estimates first; on
 the release run's stitched database that repair found 16 slew violations and
 inserted 36 buffers in 16 nets.
+
+Routing only the changed nets
+-----------------------------
+
+``flow/eco_route.tcl`` (with ``flow/eco_route.py``) routes the nets without
+wires in a scratch database cut to the area around their guides, where
+every other net is held as a blockage, and copies the new wires back into
+the session. It then checks that every held net's wire data is unchanged (a
+checksum over 67,223 nets), that each routed net is one connected piece
+equal to its scratch routing, the router's DRC along the routed wires and
+the antenna rule on them. It stops with an error where any of these fails
+(seen on a held net given an extra segment, a routed net left unrouted and
+a routed net cut open).
+
+On ``eco_setup.odb`` of the release run (44 nets without wires) at 4
+threads: 21 min 15 s (routing 15 min 46 s, check 4 min 17 s), peak 7.1 GB,
+against about an hour and 30 GB for the ECO's whole-die pass; router
+violations 241, 15, 0 over its passes; no DRC marker on the routed nets or
+their cells, no antenna violation, ``check_placement`` clean; worst setup
++13.04 to +13.07 ps and hold -23.30 to -23.46 ps on a fresh extraction.
+It has not yet run inside ``flow/eco.tcl`` and is not called from it; the
+ECO's hold step still uses the whole-die router and its fallback.
