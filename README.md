@@ -85,7 +85,10 @@ Every miss is a row in `signoff/pending`. In the order to take them:
   off only the wires of the nets on that pin and route again; the flow
   needs the router's log to name them. Every routed ECO step also costs two
   whole-die router passes (about 25 minutes each), because this router has
-  no incremental mode. Until it routes, `FINAL_INPUT` stays `route`.
+  no incremental mode; `flow/eco_route.tcl` routes the changed nets alone
+  (44 nets in 21 minutes, 7.1 GB, on the release run's database,
+  `runs/flow_eco_routing.rst`) but is not yet called from the ECO. Until the
+  ECO routes, `FINAL_INPUT` stays `route`.
 * Hold, func and shift: -17.9 ps at TT and -34.6 ps at FF in func, shift
   output hold -44.2 ps at `scan_out[14]` at SS (sign-off, routed tree of
   `1173701` without the ECO). The ECO's shift and hold steps repair them
