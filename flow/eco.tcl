@@ -1,6 +1,10 @@
-# Routed timing ECO in three steps: ECO_INPUT to ECO_OUTPUT
+# Routed timing ECO in four steps: ECO_INPUT to ECO_OUTPUT
 #
 # Each step runs on extracted parasitics with its own constraints:
+#   clock  clock slew and mc_clk's skew against cfg_clk and itself, at SS:
+#          clock cells resized or swapped in flavour (clock_eco.tcl); this
+#          step always routes its changes, since the steps after it time
+#          the clocks on their wires
 #   shift  hold in shift mode (shift.sdc), at SS, TT and FF: the scan_in pins
 #          into chains that start in the mc_clk tree, which the functional
 #          constraints leave unchecked
@@ -9,12 +13,11 @@
 #   hold   hold in func mode at SS, TT and FF
 # The repair runs inside an incremental global route, the nets whose pins
 # changed or moved lose their detailed wires, and the detailed router routes
-# them within their new guides. A full global route of the routed database
-# instead gave every net new guides (runs/flow_second_route.rst), and an
-# extraction in the routing session broke the wires
-# (runs/flow_eco_routing.rst). The detailed router's first pass visits the
-# whole die however few nets changed (about 25 minutes at 8 threads), so
-# only the steps with ECO_ROUTE=1 route: by default the last. The steps
+# them within their new guides, in a window around them (eco_route.tcl). A
+# full global route of the routed database instead gave every net new
+# guides (runs/flow_second_route.rst), and an extraction in the routing
+# session broke the wires (runs/flow_eco_routing.rst). Only the steps with
+# ECO_ROUTE=1 route: by default the last. The steps
 # before it leave their changed nets with guides and without wires, and
 # the next step's extraction gives those nets no wire load: optimistic for
 # setup and pessimistic for hold on those nets, until the last step routes
@@ -26,7 +29,7 @@ set step $::env(ECO_MODE)
 set mode [expr {$step eq "shift" ? "shift" : "func"}]
 set_thread_count $::env(FLOW_THREADS)
 source [file join [file dirname [info script]] libraries.tcl]
-set corners [expr {$step eq "setup" ? {SS} : {SS TT FF}}]
+set corners [expr {$step in {setup clock} ? {SS} : {SS TT FF}}]
 # The clock gates' GCLK arcs without their when condition, as sign-off reads
 # them: with the kit's, scan_en at 1 stops scan_clk at every gate, and the
 # shift step saw no register behind a gate (release run)
@@ -98,7 +101,10 @@ foreach {layer adjustment} {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15} {
 remove_fillers
 set sigs_before [net_signatures]
 global_route -start_incremental
-if {$step eq "setup"} {
+if {$step eq "clock"} {
+  source [file join [file dirname [info script]] clock_eco.tcl]
+  clock_eco $build/reports/${stage}_changes.txt
+} elseif {$step eq "setup"} {
   # Slew first: sign-off read 43 pins over 0.32 ns at SS on the release
   # run's routed design (data nets of u_pass_through and u_tx_framer, and
   # the scan_mode net to the root muxes), which no stage after placement
@@ -130,20 +136,13 @@ if {!$::env(ECO_ROUTE)} {
   exit
 }
 
-# Detailed routing of the changed nets. If the router stops on a pin without
-# an access point (DRT-1231) on nets that were not touched, every signal wire
-# is taken off, the guides kept, and the whole design routed again.
-if {[catch {detailed_route -output_drc $build/reports/${stage}_drc.rpt -verbose 1} message]} {
-  puts "ECO: detailed routing stopped: $message"
-  puts "ECO: taking every signal wire off and routing again within the guides"
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} { continue }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $build/reports/${stage}_drc.rpt -verbose 1
-}
+# Detailed routing of the changed nets alone, in a scratch copy of the
+# window around their guides with every other wire held
+# (flow/eco_route.tcl). The whole-design router visits every region of the
+# die in its first two passes however few nets changed, and on the routed
+# tree of 1173701 it stopped in its second pass on DRT-1231 at a net that
+# the step had not touched (runs/flow_tree_route.rst).
+source [file join [file dirname [info script]] eco_route.tcl]
 check_antennas -report_file $build/reports/${stage}_antenna.rpt
 global_connect
 write_db $build/$::env(ECO_OUTPUT).odb

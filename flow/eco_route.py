@@ -265,15 +265,21 @@ def cut_die(block, window, keep_names):
     the terminals of other nets that fall off it."""
     gcells = block.getGCellGrid()
     bounds = window.bounds()
+    old_die = block.getDieArea()
     patterns = []
-    for axis, low, high in (("X", bounds[0], bounds[2]), ("Y", bounds[1], bounds[3])):
+    edges = []
+    # The grid's last cell stops short of the die's far edges (229.7 of
+    # 231.12 um here): a window that reaches it keeps the die's own edge, or
+    # a port there falls off the die and has no access point (DRT-1231)
+    for axis, low, high, die_low, die_high in (("X", bounds[0], bounds[2], old_die.xMin(), old_die.xMax()),
+                                               ("Y", bounds[1], bounds[3], old_die.yMin(), old_die.yMax())):
         origin, count, step = getattr(gcells, f"getGridPattern{axis}")(0)
         first = max((low - origin) // step, 0)
         last = min(-(-(high - origin) // step), count)
         patterns.append((origin + first * step, last - first, step))
-    die = odb.Rect(patterns[0][0], patterns[1][0],
-                   patterns[0][0] + patterns[0][1] * patterns[0][2],
-                   patterns[1][0] + patterns[1][1] * patterns[1][2])
+        edges.append((die_low if first == 0 else origin + first * step,
+                      die_high if last == count else origin + last * step))
+    die = odb.Rect(edges[0][0], edges[1][0], edges[0][1], edges[1][1])
     block.setDieArea(die)
     gcells.resetGrid()
     gcells.addGridPatternX(*patterns[0])
@@ -324,6 +330,7 @@ def route(args):
     tech_db = block.getDb().getTech()
     library = odb.dbLib_create(block.getDb(), "eco_route_held", tech_db, "/")
     held = 0
+    held_names = []
     held_shapes = 0
     blocks = 0
     for net in block.getNets():
@@ -345,6 +352,7 @@ def route(args):
                 odb.dbBox_create(master, layer, box[0] - x, box[1] - y, box[2] - x, box[3] - y)
             master.setFrozen()
             inst = odb.dbInst_create(block, master, f"held_{held}")
+            held_names.append((f"held_{held}", net.getName()))
             inst.setLocation(x, y)
             inst.setPlacementStatus("FIRM")
             held_shapes += len(shapes)
@@ -354,6 +362,11 @@ def route(args):
         net.setSpecial()
         held += 1
     say(f"{held} held nets, {held_shapes} of their shapes near the window in {blocks} blocks")
+    # Which net each block holds, for the caller to read the router's
+    # markers, which name the block
+    with open(f"{args.output}.held", "w") as names:
+        for name, net_name in held_names:
+            names.write(f"{name} {net_name}\n")
 
     # The router's first passes visit every region of the die, so the die
     # is cut to the window as well.
@@ -383,7 +396,12 @@ def route(args):
     design.evalTclString(f"set_thread_count {args.threads}")
     design.evalTclString(f"set_routing_layers -signal {args.signal_layers} -clock {args.clock_layers}")
     routing_started = time.time()
-    design.evalTclString(f"detailed_route -output_drc {{{args.drc_report}}} -verbose 1")
+    # A capped run: violations that the router has not cleared by then it
+    # did not clear at all (the hold step of the routed tree of 1173701 sat
+    # at 2 from its 5th to its 39th iteration, a minute each); the caller
+    # then routes the nets that they name again with those nets' neighbours
+    end_iteration = f" -droute_end_iter {args.end_iteration}" if args.end_iteration > 0 else ""
+    design.evalTclString(f"detailed_route -output_drc {{{args.drc_report}}} -verbose 1{end_iteration}")
     violations = int(design.evalTclString("drt::detailed_route_num_drvs"))
     say(f"detailed routing took {time.time() - routing_started:.0f} s, {violations} violations")
     if violations:
@@ -597,6 +615,7 @@ def main():
     route_command.add_argument("--clock-layers", required=True)
     route_command.add_argument("--margin", type=float, default=1.0)
     route_command.add_argument("--keep-margin", type=float, default=0.5)
+    route_command.add_argument("--end-iteration", type=int, default=0)
     check_command = commands.add_parser("check")
     check_command.add_argument("input")
     check_command.add_argument("scratch")

@@ -22,7 +22,7 @@ FLOW_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 OPENROAD := openroad -no_init -exit
 FLOW_LOG = set -o pipefail; mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports;
 
-.PHONY: synth floorplan pdn global_place place cts cts_repair route eco_shift eco_setup eco final gds views flow-ci flow-checks check-floorplan flow-image flow-clean FORCE
+.PHONY: synth floorplan pdn global_place place cts cts_repair route eco_clock eco_shift eco_setup eco final gds views flow-ci flow-checks check-floorplan flow-image flow-clean FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -32,6 +32,7 @@ place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 cts_repair: $(FLOW_BUILD)/cts_repair.odb
 route: $(FLOW_BUILD)/route.odb
+eco_clock: $(FLOW_BUILD)/eco_clock.odb
 eco_shift: $(FLOW_BUILD)/eco_shift.odb
 eco_setup: $(FLOW_BUILD)/eco_setup.odb
 eco: $(FLOW_BUILD)/eco.odb
@@ -54,9 +55,10 @@ STAMP_INPUTS_cts_repair = flow/cts_repair.tcl flow/report_stage.tcl $(FLOW_COMMO
 STAMP_INPUTS_route = flow/route.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_PARAMS_eco_shift = ECO_ROUTE=$(ECO_ROUTE_EVERY_STEP)
 STAMP_PARAMS_eco_setup = ECO_ROUTE=$(ECO_ROUTE_EVERY_STEP)
-STAMP_INPUTS_eco_shift = flow/eco.tcl flow/ungated_liberty.tcl flow/extract.tcl flow/filler.tcl $(FLOW_COMMON) constraints/shift.sdc
-STAMP_INPUTS_eco_setup = flow/eco.tcl flow/ungated_liberty.tcl flow/extract.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
-STAMP_INPUTS_eco = flow/eco.tcl flow/ungated_liberty.tcl flow/extract.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
+STAMP_INPUTS_eco_clock = flow/eco.tcl flow/clock_eco.tcl flow/eco_route.tcl flow/eco_route.py flow/ungated_liberty.tcl flow/extract.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
+STAMP_INPUTS_eco_shift = flow/eco.tcl flow/eco_route.tcl flow/eco_route.py flow/ungated_liberty.tcl flow/extract.tcl flow/filler.tcl $(FLOW_COMMON) constraints/shift.sdc
+STAMP_INPUTS_eco_setup = flow/eco.tcl flow/eco_route.tcl flow/eco_route.py flow/ungated_liberty.tcl flow/extract.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
+STAMP_INPUTS_eco = flow/eco.tcl flow/eco_route.tcl flow/eco_route.py flow/ungated_liberty.tcl flow/extract.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_final = flow/final.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_gds = flow/gds.sh
 
@@ -103,10 +105,15 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts_repair.odb $(FLOW_BUILD)/stamps/route
 	$(FLOW_LOG) FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route.log | \
 	  { grep -E "GRT-0096|DRT-0199|violations|Error|ERROR" || true; }
 
-# Routed ECO, shift mode first, then func
-$(FLOW_BUILD)/eco_shift.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/stamps/eco_shift.sha
+# Routed ECO: the clock trees first, routed, then shift-mode hold, then func
+$(FLOW_BUILD)/eco_clock.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/stamps/eco_clock.sha
 	@rm -f $@
-	$(FLOW_LOG) FLOW_THREADS=$(ROUTE_THREADS) ECO_ROUTE=$(ECO_ROUTE_EVERY_STEP) ECO_MODE=shift ECO_INPUT=route ECO_OUTPUT=eco_shift $(OPENROAD) flow/eco.tcl 2>&1 | \
+	$(FLOW_LOG) FLOW_THREADS=$(ROUTE_THREADS) ECO_ROUTE=1 ECO_MODE=clock ECO_INPUT=route ECO_OUTPUT=eco_clock $(OPENROAD) flow/eco.tcl 2>&1 | \
+	  tee $(FLOW_BUILD)/logs/eco_clock.log | { grep -E "Clock ECO|ECO route:|violations|Error|ERROR" || true; }
+
+$(FLOW_BUILD)/eco_shift.odb: $(FLOW_BUILD)/eco_clock.odb $(FLOW_BUILD)/stamps/eco_shift.sha
+	@rm -f $@
+	$(FLOW_LOG) FLOW_THREADS=$(ROUTE_THREADS) ECO_ROUTE=$(ECO_ROUTE_EVERY_STEP) ECO_MODE=shift ECO_INPUT=eco_clock ECO_OUTPUT=eco_shift $(OPENROAD) flow/eco.tcl 2>&1 | \
 	  tee $(FLOW_BUILD)/logs/eco_shift.log | { grep -E "RSZ-00(32|46)|violations|Error|ERROR" || true; }
 
 $(FLOW_BUILD)/eco_setup.odb: $(FLOW_BUILD)/eco_shift.odb $(FLOW_BUILD)/stamps/eco_setup.sha
@@ -119,11 +126,11 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_setup.odb $(FLOW_BUILD)/stamps/eco.sha
 	$(FLOW_LOG) FLOW_THREADS=$(ROUTE_THREADS) ECO_ROUTE=1 ECO_MODE=hold ECO_INPUT=eco_setup ECO_OUTPUT=eco $(OPENROAD) flow/eco.tcl 2>&1 | \
 	  tee $(FLOW_BUILD)/logs/eco.log | { grep -E "RSZ-00(32|46)|violations|Error|ERROR" || true; }
 
-# The final stage takes the routed database: the routed ECO's last step, in
-# which the detailed router routes the changed nets, met violations that grew
-# to 1.46 million in its first pass and was stopped (runs/flow_second_route.rst).
-# FINAL_INPUT=eco takes the ECO's database once that step is mended.
-FINAL_INPUT ?= route
+# The final stage takes the routed ECO's last step. FINAL_INPUT=route takes
+# the routed database without the ECO (the release run and the routed tree
+# of 1173701, whose ECO router stopped on DRT-1231 and then rerouted the
+# whole design).
+FINAL_INPUT ?= eco
 export FINAL_INPUT
 STAMP_PARAMS_final = FINAL_INPUT=$(FINAL_INPUT)
 
