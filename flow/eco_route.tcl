@@ -88,13 +88,17 @@ proc read_file {path} {
 #     every net that they name, and every net of a cell that they name,
 #     loses its wires;
 #   - the check of the spliced result finds check_drc markers on a routed
-#     net: every net named by such a marker, held ones included, loses its
+#     net that come back in a box centred on them (not only at a tile's
+#     edge): every net named by such a marker, held ones included, and
+#     every net with a shape within 0.05 um of it on its layer loses its
 #     wires, so that the router meets the pair as nets and not as a held
 #     shape (held shapes are blocks, against which the router did not keep
-#     corner spacing in one case: the clock step of the routed tree of
-#     1173701, M4, a routed net against a held one).
+#     corner spacing or end-of-line keep-out: the clock and hold steps of
+#     the routed tree of 1173701, a routed net against a held one). A
+#     marker on one net's own shapes, with no other net near, is listed by
+#     the check and not judged there (see eco_route.py).
 # Any other failure stops the step.
-set route_attempts 4
+set route_attempts 6
 for {set attempt 1} {1} {incr attempt} {
   set route_log $build/logs/${stage}_route.log
   set check_log $build/logs/${stage}_route_check.log
