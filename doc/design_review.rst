@@ -55,7 +55,7 @@ top-level testbench (``+test=NAME``) unless another file is named.
      - Fifteen SRAM clock pins tapped 60 ps early, with 30 ps of spread among the flops, give 90 ps of skew.
      - moderate
      - Skew counts every sink including the SRAM clock pins, and the lead is 40 ps at SS.
-     - The skew report over all sinks and the FF hold report at the SRAM inputs, on the second routing with extracted parasitics (``runs/flow_second_route.rst``): the SRAM clock pins lead the registers around them by -57.9 to +48.8 ps at SS (one receive FIFO write clock late), and FF hold at the SRAM inputs is +5.5 ps in func and +5.9 ps in shift. On the release run (``runs/flow_release.rst``): mc_clk skew over all 8,473 sinks 164.5 ps at SS (a miss against 80), SRAM leads -17.2 to +72.5 ps at SS, FF hold at the SRAM inputs +2.7 ps in func and +16.5 ps in shift
+     - The skew report over all sinks and the FF hold report at the SRAM inputs, on the second routing with extracted parasitics (``runs/flow_second_route.rst``): the SRAM clock pins lead the registers around them by -57.9 to +48.8 ps at SS (one receive FIFO write clock late), and FF hold at the SRAM inputs is +5.5 ps in func and +5.9 ps in shift. On the release run (``runs/flow_release.rst``): mc_clk skew over all 8,473 sinks 164.5 ps at SS (a miss against 80), SRAM leads -17.2 to +72.5 ps at SS, FF hold at the SRAM inputs +2.7 ps in func and +16.5 ps in shift. After the routed ECO's clock step on the routed tree of 1173701 (``runs/flow_clock_eco.rst``, sign-off's extraction): mc_clk skew 67.1 / 73.4 / 79.7 ps at SS / TT / FF over all 8,473 sinks, SRAM leads -18.8 to +38.0 ps at SS, FF hold at the SRAM inputs +3.2 ps in func and shift (the worst hold endpoint of the design)
    * - 9
      - The core was to be sized from a synthesis at depth 32 before the depth is chosen.
      - minor

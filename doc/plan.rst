@@ -614,6 +614,16 @@ it on the placement estimate at SS. In order:
 #. Insertion. Cells between the root mux and the tree bring mc_clk's mean
    register arrival up to 350 ps and cfg_clk's to mc_clk's mean. Both
    clocks of the mux pass them, so ``scan_clk`` sees the same padding.
+#. Rebalancing on the routed wires, the routed ECO's first step
+   (``flow/clock_eco.tcl``). On the extracted routing at SS, a leaf whose
+   registers see more than 58 ps of clock slew gets the tree builder's
+   dummy loads beside its driver and a larger driver; then, one cell at a
+   time, the clock buffers, gates and delay cells on the paths of the latest
+   and earliest sinks are sized or swapped in threshold flavour, keeping the
+   change that most lowers the worst of mc_clk's skew and the two mc_clk to
+   cfg_clk spreads, with mc_clk's mean insertion held within 320 to 375 ps.
+   The changed nets are routed again and extracted before the hold and
+   setup steps.
 
 The release run of 3e5cb4e split leaves above 60 um (26 nets, 52 buffers),
 made no branch moves or gate balancing, and tapped the SRAMs with leads of
@@ -636,7 +646,14 @@ while the leaves route on M2 and M3. Against sign-off's extraction of the
 release run, mc_clk's estimate came out 18.7 ps late on average and was
 wrong by up to 65 ps from one sink to another, as much as the skew it
 balances. A balance on a global-route estimate gained nothing in a trial
-(``runs/flow_clock_estimate.rst``).
+(``runs/flow_clock_estimate.rst``). The routed tree of 1173701 still read
+111.2 ps of mc_clk skew at SS on extracted wires: the transmit framer's
+frame gate branch, balanced on the estimate with two delay buffers ahead of
+its gate, arrived up to 55 ps later extracted than estimated, behind a 174
+um net to its far leaves. The rebalancing step on the routed wires took it
+to 67.0 ps at SS (74.9 at TT, 80.3 at FF) with 79 cells changed, mc_clk to
+cfg_clk 49.6 ps and a mean insertion of 377.7 ps, on OpenROAD's extraction
+(``runs/flow_clock_eco.rst``); it weighs SS alone.
 
 Scan
 ~~~~
@@ -765,7 +782,11 @@ depend on them are estimates). Paths that bind setup are fixed in the RTL:
 In the release run of 3e5cb4e, setup at SS missed by 12.2 ps on 7 endpoints
 (``u_tx_framer.queue_head`` to ``u_command_log.tag_age``), and the rest of
 the design met it. The routed ECO is for that miss and the hold misses
-below.
+below. Run to its end on the routed tree of 1173701 (working build,
+``runs/flow_clock_eco.rst``), it left setup at +5.7 ps at SS and hold at
++16.8 / +10.9 / +3.2 ps at SS / TT / FF in both modes by sign-off, with
+4,133 hold cells (4.5% of area) and SLVT at 1.8% of cells; 3 pins on one
+flop's output net stayed over the 0.32 ns slew limit at SS.
 
 Hold is planned by cause, within 10% of cell area for hold buffers and delay
 cells. After the tree, the repair stage fixes hold at SS, TT and FF together

@@ -150,3 +150,12 @@ and end caps.
      - 0
      - 0 (router); drc not run
      - 9,433
+   * - ``flow_clock_eco``: routed ECO with its clock step and the
+       changed-net router, on the routed tree of 1173701 (working build)
+     - final database, GDS, sign-off without the SDC audits and clocks
+     - +5.7 (func SS, sign-off)
+     - 0
+     - +16.8 SS, +10.9 TT, +3.2 FF (func and shift); output +21.8 SS (shift)
+     - 0
+     - 0 (router); routing and drc (77 of 384 windows) passed
+     - 9,445

@@ -8,28 +8,36 @@ resynchronizes credits and replays the log in issue order. It is one flat
 ASAP7 block, `bise_eru`, at 800 MHz, with 15 SRAM macros, five functional
 clocks and a scan shift mode.
 
-![Routed layout](runs/flow_tree_route.png)
+![Routed layout](runs/flow_clock_eco.png)
 
 The picture is the latest routed design (macros grey, flops blue, buffers
 orange, other cells and filler green, pins red), from
-`runs/flow_tree_route.rst`: the tree stage of `1173701` routed on the
-release run's stitched database, final stage on the routed database.
+`runs/flow_clock_eco.rst`: the routed tree of `1173701` through the whole
+routed ECO (clock rebalancing, shift hold, setup, func hold) and the final
+stage, in the working build.
 
-**Status: not signed off.** The last whole run, `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit `3e5cb4e`
-(`runs/flow_release.rst`), gave **SIGNOFF FAIL** with 23 checks passed and
-`slack`, `electrical` and `clocks` open; its final stage took the routed
-database, without the routed ECO. Since then the tree stage was routed again
-(`runs/flow_tree_route.rst`, a working build, not a clean checkout, with a
-partial `signoff run`): mc_clk skew 164.5 to 111.2 ps at SS on extracted
-wires, mc_clk to cfg_clk 108.9 to 78.4 ps (met), setup -12.2 to -0.4 ps
-(sign-off, one endpoint), slew misses at SS 43 to 22 pins; func hold is
-worse there (-17.9 ps at TT, -34.6 at FF) and shift output hold -44.2 ps at
-SS, which the routed ECO repairs once its router gets through. The routed
-ECO's hold step stopped on a pin without an access point (`DRT-1231`), and
-its fallback reroutes the whole design, which did not fit the session; so
-no database with the routed ECO has been signed off yet. Figures below name
-their run.
+**Status: not signed off.** The last whole run from a clean checkout,
+`make signoff SIGNOFF_ARGS=--record` on commit `3e5cb4e`
+(`runs/flow_release.rst`), gave **SIGNOFF FAIL** with `slack`,
+`electrical` and `clocks` open. Since then the tree stage was routed again
+(`runs/flow_tree_route.rst`), and the routed ECO now runs to its end
+(`runs/flow_clock_eco.rst`, a working build, not a clean checkout): its
+new first step rebalances the clock trees on the extracted routing (mc_clk
+skew 111.2 to 67.0 ps at SS on OpenROAD's extraction, 80.3 at FF), and
+every step that routes uses the changed-net router, which takes the
+router's and the check's stops as nets to route again. A `signoff run` on
+its final database and GDS (all checks; stopped after 64 minutes while its
+four SDC audits and the `clocks` check behind them were still running) read:
+`slack` met in every mode at every corner (setup +5.7 ps at SS, hold +16.8
+/ +10.9 / +3.2 ps at SS / TT / FF; it failed only on its pending row, now
+removed), `electrical` open on 3 pins at SS (one flop's QN net, 0.354 ns
+against 0.32), and `placement`, `size`, `structure`, `design`, `grid`,
+`crossings`, `parasitics`, `corners`, `lvs`, `equiv`, `coverage`,
+`bench`, `power`, `routing`, `macros`, `ir`, `gatesim`, `rtl`, `drc` and
+`mutants` passed. `make own-checks` on it with sign-off's extraction: OWN
+CHECKS PASS (mc_clk skew 67.1 / 73.4 / 79.7 ps at SS / TT / FF). The
+figures come from commit 5d4e8c4 with the scripts that landed after it,
+run as `runs/flow_clock_eco.rst` says. Figures below name their run.
 
 **RTL freeze.** The RTL is frozen at commit `62c22b4`. Its changes since the previous freeze at
 `d0471e6` take two duplicate registers out of `command_log`: the tag logs'
@@ -49,21 +57,21 @@ core of 226.8 x 151.2 um; the 15 macros take 9,597.2 um2.
 | Transmit rate | at most 3.0 PHY cycles per frame | 3.0 (1,080 cycles, 360 frames) | bench `workload` |
 | Receive rate | at most 3.0 PHY cycles per frame | 3.0 (1,080 cycles, 360 frames) | bench `workload` |
 | Full-log replay | within 1,300 PHY cycles of retrain | 1,174 at T = 96, 1,277 at T = 200 | bench `workload`, `long_trip` |
-| Setup at SS, 5% OCV | no negative slack | -0.4 ps on mc_clk, 1 endpoint, sign-off, routed tree of `1173701` without the routed ECO (release run: -12.2 ps, 7) | `runs/flow_tree_route.rst` |
-| Hold at SS, TT, FF, func | no negative slack | +4.4 ps at SS, -17.9 ps at TT (7 endpoints), -34.6 ps at FF (48), sign-off, routed tree of `1173701` without the routed ECO (release run: met, -9.2, -23.6) | `runs/flow_tree_route.rst` |
-| Hold at SS, TT, FF, shift | no negative slack | -44.2 ps at SS (output hold at `scan_out[14]`), -26.4 at TT, -34.6 at FF, sign-off, routed tree of `1173701` without the routed ECO (release run: -27.8, -20.1, -23.6) | `runs/flow_tree_route.rst` |
-| Hold buffers and delay cells | at most 10% of cell area | 4.4% (4,030 cells), routed tree of `1173701` | `runs/flow_tree_route.rst` |
-| SLVT cells | at most 25% | 1.8%, routed tree of `1173701` | `runs/flow_tree_route.rst` |
-| Skew per domain | at most 80 ps | mc_clk 111.2, phy_tx_clk 40.4, phy_rx_clk 27.2, noc_clk 38.9, cfg_clk 6.5 ps at SS on OpenROAD's extraction, SRAM pins included, routed tree of `1173701` (release run on sign-off's extraction: mc_clk 164.5) | `runs/flow_tree_route.rst` |
-| Skew mc_clk to cfg_clk | at most 80 ps | 78.4 ps at SS (88.0 at FF), routed tree of `1173701`, OpenROAD's extraction (release run: 108.9) | `runs/flow_tree_route.rst` |
-| mc_clk insertion delay | 350 ps at SS | 383.6 ps mean (cfg_clk 375.5), routed tree of `1173701`, OpenROAD's extraction; 350 +/- 40 met | `runs/flow_tree_route.rst` |
+| Setup at SS, 5% OCV | no negative slack | +5.7 ps (sign-off), routed ECO of the routed tree of `1173701`, working build (release run: -12.2 ps, 7 endpoints) | `runs/flow_clock_eco.rst` |
+| Hold at SS, TT, FF, func | no negative slack | +16.8 / +10.9 / +3.2 ps at SS / TT / FF (sign-off), routed ECO of the routed tree of `1173701` (release run: met, -9.2, -23.6) | `runs/flow_clock_eco.rst` |
+| Hold at SS, TT, FF, shift | no negative slack | +16.8 / +10.9 / +3.2 ps (registers and macros), output hold +21.8 / +28.8 / +27.9 ps at SS / TT / FF (sign-off), routed ECO of the routed tree of `1173701` (release run: -27.8, -20.1, -23.6) | `runs/flow_clock_eco.rst` |
+| Hold buffers and delay cells | at most 10% of cell area | 4.47% (4,133 cells), routed ECO of the routed tree of `1173701` | `runs/flow_clock_eco.rst` |
+| SLVT cells | at most 25% | 1.77% by count, routed ECO of the routed tree of `1173701` | `runs/flow_clock_eco.rst` |
+| Skew per domain | at most 80 ps | mc_clk 67.1 / 73.4 / 79.7 ps at SS / TT / FF; phy_tx_clk 40.0, phy_rx_clk 27.2, noc_clk 38.4, cfg_clk 6.7 ps at SS; sign-off's extraction, SRAM pins included, routed ECO of the routed tree of `1173701` (routed tree without the clock step: mc_clk 111.2; release run 164.5) | `runs/flow_clock_eco.rst` |
+| Skew mc_clk to cfg_clk | at most 80 ps | 48.9 / 69.2 / 78.4 ps at SS / TT / FF, sign-off's extraction, routed ECO of the routed tree of `1173701` (release run: 108.9 at SS) | `runs/flow_clock_eco.rst` |
+| mc_clk insertion delay | 350 ps at SS | 377.7 ps mean (cfg_clk 375.7), 350 +/- 40 met, sign-off's extraction, routed ECO of the routed tree of `1173701` | `runs/flow_clock_eco.rst` |
 | Outline | 1.5:1, long side south, 52% start | 226.8 x 151.2 um core, 52% | `runs/flow_window_depth.rst` |
 | Size | about 50,000 cells in the statement of work; corrected in the specification (Sizes) to the frozen RTL's 58,078 synthesized and 64,802 routed, for its 10,978 flops (about 8,100 planned), an inverter on each QN-only flop and 224 cells a window entry | 58,078 synthesized, 64,802 routed (release run, frozen RTL) | `runs/flow_release.rst` |
 | Routing layers | signals on M1 to M7 | M2 to M7, no overflow, 0 router violations, 0 antenna violations, 664,546 um; sign-off routing, lvs and drc pass | `runs/flow_release.rst` |
 | Static IR drop | 3% per rail | 2.43% (17.0 mV), sign-off, release run | `runs/flow_release.rst` |
 | Scan | 16 chains within 10%, lock-up latches | 686 or 687 flops, 0.15% spread, 4 latches | `runs/own_checks.rst` |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20), release run on the frozen RTL; survivors 6 and 23 | `runs/flow_release.rst` |
-| Clock slew at registers | at most 60 ps at TT (sign-off) | 131.4 ps at 27 of 10,982 pins, release run; 83.7 ps at 1 register (`u_tx_framer.slot2_q[23]_reg`) in the routed tree of `1173701`, read from sign-off's timing tables | `runs/flow_release.rst`, `runs/flow_tree_route.rst` |
+| Clock slew at registers | at most 60 ps at TT (sign-off) | 50.7 ps at worst (an SRAM clock pin; registers 44 ps) read from sign-off's timing tables, routed ECO of the routed tree of `1173701`, the `clocks` verdict not reached; release run 131.4 ps at 27 of 10,982 pins | `runs/flow_clock_eco.rst`, `runs/flow_release.rst` |
 | Power | none stated | 102.7 mW, sign-off workload, release run | `runs/flow_release.rst` |
 | Coverage | 90% of lines and branches | 100% lines (761), 99.4% branches (329 of 331), release run | `runs/flow_release.rst` |
 
@@ -75,46 +83,47 @@ gives the corrected size and its causes.
 
 Every miss is a row in `signoff/pending`. In the order to take them:
 
-* The routed ECO's router. On the routed tree of `1173701` its shift and
-  setup steps ran (57 hold buffers in shift mode, 11 slew nets and 7 setup
-  endpoints), and its hold step (23 buffers) stopped in the router's second
-  pass on `DRT-1231`, a pin without an access point on a net the step had
-  not touched; the fallback takes every wire off and routes the whole
-  design again (about 75 minutes), and was stopped
-  (`runs/flow_tree_route.rst`). The cure reported for this stop is to take
-  off only the wires of the nets on that pin and route again; the flow
-  needs the router's log to name them. Every routed ECO step also costs two
-  whole-die router passes (about 25 minutes each), because this router has
-  no incremental mode; `flow/eco_route.tcl` routes the changed nets alone
-  (44 nets in 21 minutes, 7.1 GB, on the release run's database,
-  `runs/flow_eco_routing.rst`) but is not yet called from the ECO. Until the
-  ECO routes, `FINAL_INPUT` stays `route`.
-* Hold, func and shift: -17.9 ps at TT and -34.6 ps at FF in func, shift
-  output hold -44.2 ps at `scan_out[14]` at SS (sign-off, routed tree of
-  `1173701` without the ECO). The ECO's shift and hold steps repair them
-  on our extraction; they need the router above.
-* The mc_clk tree: 111.2 ps of skew at SS on extracted wires, against 80.
-  The SRAM taps land 45 to 65 ps ahead of the registers' mean where 40 is
-  aimed at, and about 400 registers arrive 20 to 60 ps after it; the
-  placement estimate misses extraction by up to 83 ps from sink to sink in
-  this domain because the leaves route on M2 and M3 and the estimate uses
-  M5 (`runs/flow_clock_estimate.rst`). Attempts: the tree stage's balancing
-  (df78469, routed here: 164.5 to 111.2 ps), SLVT gates and CTS buffer
-  distance (trials, not taken), balancing on the global-route estimate (no
-  gain).
-* Clock slew at registers: one register over 60 ps at TT (83.7 ps), on a
-  leaf that the split left with a far register and a dummy load at the old
-  driver position; `split_long_leaves` must move the dummy load and keep
-  every register within the span.
-* Slew: 22 pins over 0.32 ns at SS (worst 0.390 ns at a lock-up latch's D),
-  left to the ECO's setup step, which ran but whose nets the stopped hold
-  step did not route.
-* Setup: -0.4 ps at SS on one endpoint (sign-off), repaired by the ECO's
-  setup step on our extraction.
-* Then `make signoff SIGNOFF_ARGS=--record` from a clean checkout with
-  `FINAL_INPUT=eco`.
+* A `make signoff SIGNOFF_ARGS=--record` from a clean checkout. Every
+  figure of the routed ECO comes from a working build
+  (`runs/flow_clock_eco.rst`) whose clock, shift and setup steps ran with an
+  earlier version of the changed-net router's check; a clean checkout runs
+  the tree stage, routing and the whole ECO again, about six hours with
+  sign-off.
+* Slew: 3 pins over 0.32 ns at SS on one net, the QN of
+  `u_tx_framer.frame_data[202]_reg` (0.354 ns at its far load), which
+  OpenROAD's extraction in the ECO's setup step read under the limit. The
+  ECO repairs slew only in that step, on that extraction, before the hold
+  step adds its buffers; it needs a margin there and a slew repair after
+  the hold step.
+* The `clocks` check's verdict: sign-off's timing tables give 50.7 ps of
+  clock slew at TT at worst, but the check waits behind the SDC audits
+  (about 100 minutes), and the run was stopped before they ended, so its
+  port-register items were not read.
+* mc_clk's skew at FF: 79.7 ps against 80 on sign-off's extraction (67.1 at
+  SS, 73.4 at TT), and mc_clk to cfg_clk 78.4 ps at FF. The clock step
+  weighs SS alone; the frame gate's far leaves, behind long wires, are
+  relatively later at FF. A trial that weighs SS and FF together walks
+  the timing paths of every sink that a tried change moves; its second
+  round had not ended after 7 minutes, where the SS step takes about 27 s
+  a round, and it was stopped.
+* `split_long_leaves` groups registers by count, not position, and leaves
+  the tree builder's dummy loads at the old driver position; the clock step
+  now moves the dummy loads on the routed tree. A grouping by position (a
+  trial at the tree stage on the release run's stitched database) left 2
+  leaf nets over 40 um instead of 29, but raised the estimate's mc_clk skew
+  from 89.9 to 104.1 ps, so it was not taken.
 
 Weaknesses found and not yet answered:
+
+* The changed-net router's check (`flow/eco_route.py`) lists and does not
+  judge a marker of the router's own checker that names one routed net
+  alone with no other net's shape within 0.05 um (two end-of-line markers
+  between the router's patches on one track came back unchanged after every
+  reroute in the hold step). The reason is that the same kinds of marker
+  stand on nets that no step touched, whose routing sign-off's routing
+  check passed; sign-off's routing check passed on the database with those
+  two as well (`runs/flow_clock_eco.rst`), but the check itself no longer
+  stops on that kind.
 
 * Two mutants of the sign-off draw survive, and no test written from the
   specification can catch them. Inverting the reload-tag hold in
@@ -173,7 +182,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make unit unit-core` | Unit benches of the link FIFO, PHY ports, CSR block and a core smoke test |
 | `make model` | Both Murphi models; `make model-counterexamples` shows each guarded rule failing |
 | `make place` | Synthesis, floorplan, power grid, global and detailed placement, repair |
-| `make scan cts cts_repair route eco final gds` | Scan stitching, clock trees, repair after the tree, routing, routed ECO (shift hold, setup, func hold with routing), final database, GDS; `final` takes the routed database unless `FINAL_INPUT=eco` |
+| `make scan cts cts_repair route eco final gds` | Scan stitching, clock trees, repair after the tree, routing, routed ECO (clock rebalancing on the extracted routing, shift hold, setup, func hold; the clock and last steps route their changed nets alone), final database, GDS; `final` takes the ECO's database, or the routed one with `FINAL_INPUT=route` |
 | `make views` | Hand-off views in `build/flow/views/`: `bise_eru.gds`, `.lef`, `.v`, Liberty and SPEF at SS, TT and FF from sign-off's extraction, SDC of both modes; needs a sign-off run first |
 | `make check-views` | Each view against the block: LEF outline and pins, netlist, GDS top cell and box, Liberty setup, hold and clock-to-output per port group at each corner |
 | `make signoff` | Every stage to GDS, then `signoff run`, the views and their check, and our own checks (`make own-checks`); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
