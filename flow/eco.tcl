@@ -10,7 +10,7 @@
 #          constraints leave unchecked
 #   setup  slew, then setup, in func mode at SS alone: with three corners
 #          loaded, the repair had not finished ten moves in ten minutes
-#   hold   hold in func mode at SS, TT and FF
+#   hold   hold in func mode at SS, TT and FF, then slew again
 # The repair runs inside an incremental global route, the nets whose pins
 # changed or moved lose their detailed wires, and the detailed router routes
 # them within their new guides, in a window around them (eco_route.tcl). A
@@ -42,6 +42,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 set eco_hold_margin 5
 set eco_setup_margin 5
+# repair_design's slew margin, in percent of the limit. At none it found the
+# one net over the limit on the routed tree of 1173701 (a scan flop's QN into
+# 20.5 fF of wire, 0.344 ns against 0.32 at SS) and left it as it was; at 10
+# it sized the flop up (runs/flow_slew_repair.rst)
+set eco_slew_margin 10
 set stage eco_$step
 
 # Parasitics of the routed wires. The extractor rewrites the wires that it
@@ -109,12 +114,18 @@ if {$step eq "clock"} {
   # run's routed design (data nets of u_pass_through and u_tx_framer, and
   # the scan_mode net to the root muxes), which no stage after placement
   # had repaired
-  repair_design
+  repair_design -slew_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 } else {
   unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin $eco_hold_margin
   apply_dont_use
+  # Slew again after the hold buffers (the delay cells are free only for
+  # hold): their pins load the nets that they split, and no later step
+  # repairs slew
+  if {$step eq "hold"} {
+    repair_design -slew_margin $eco_slew_margin
+  }
 }
 detailed_placement
 source [file join [file dirname [info script]] filler.tcl]
