@@ -159,3 +159,14 @@ and end caps.
      - 0
      - 0 (router); routing and drc (77 of 384 windows) passed
      - 9,445
+   * - ``flow_slew_repair``: slew repaired in the routed ECO, whole
+       sign-off and own checks (working build); a clean checkout built to
+       the same final database
+     - final database, GDS, views, whole sign-off (FAIL only on two pending
+       rows and ``record``), own checks
+     - +6.1 (func SS, sign-off)
+     - 0
+     - +17.2 SS, +11.2 TT, +4.7 FF (func and shift); output +21.5 SS (shift)
+     - 0
+     - 0 (router); routing, lvs and drc (77 of 384 windows) passed
+     - 9,446

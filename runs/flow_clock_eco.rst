@@ -313,9 +313,12 @@ kind:
 
 The three slew pins are one net: the QN of
 ``u_tx_framer.frame_data[202]_reg`` (an SDFHx1) at 0.344 ns, its loads
-``_65774_/C2`` at 0.354 and ``frame_data[180]_reg/SI`` at 0.344. The ECO's
-setup step repairs slew on OpenROAD's extraction, which read this net under
-0.32 ns, and no step repairs slew after the hold step. Clock slew at the
+``_65774_/C2`` at 0.354 and ``frame_data[180]_reg/SI`` at 0.344. (This
+record first said that OpenROAD's extraction read the net under 0.32 ns in
+the setup step. That was wrong: read again on the setup step's input with
+its extraction, the net is at 0.343 ns, and ``repair_design`` reported it
+among its violations and left it unchanged; ``runs/flow_slew_repair.rst``.)
+Clock slew at the
 registers, from the same tables: at most 50.7 ps at TT (an SRAM clock pin;
 44.0 ps at a register, ``u_pass_through.stage_west[502]_reg``), none over
 60 at TT or FF.

@@ -8,36 +8,35 @@ resynchronizes credits and replays the log in issue order. It is one flat
 ASAP7 block, `bise_eru`, at 800 MHz, with 15 SRAM macros, five functional
 clocks and a scan shift mode.
 
-![Routed layout](runs/flow_clock_eco.png)
+![Routed layout](runs/flow_slew_repair.png)
 
 The picture is the latest routed design (macros grey, flops blue, buffers
 orange, other cells and filler green, pins red), from
-`runs/flow_clock_eco.rst`: the routed tree of `1173701` through the whole
-routed ECO (clock rebalancing, shift hold, setup, func hold) and the final
-stage, in the working build.
+`runs/flow_slew_repair.rst`: the routed tree of `1173701` through the whole
+routed ECO (clock rebalancing, shift hold, setup and slew, func hold and
+slew) and the final stage, in the working build.
 
 **Status: not signed off.** The last whole run from a clean checkout,
 `make signoff SIGNOFF_ARGS=--record` on commit `3e5cb4e`
 (`runs/flow_release.rst`), gave **SIGNOFF FAIL** with `slack`,
-`electrical` and `clocks` open. Since then the tree stage was routed again
-(`runs/flow_tree_route.rst`), and the routed ECO now runs to its end
-(`runs/flow_clock_eco.rst`, a working build, not a clean checkout): its
-new first step rebalances the clock trees on the extracted routing (mc_clk
-skew 111.2 to 67.0 ps at SS on OpenROAD's extraction, 80.3 at FF), and
-every step that routes uses the changed-net router, which takes the
-router's and the check's stops as nets to route again. A `signoff run` on
-its final database and GDS (all checks; stopped after 64 minutes while its
-four SDC audits and the `clocks` check behind them were still running) read:
-`slack` met in every mode at every corner (setup +5.7 ps at SS, hold +16.8
-/ +10.9 / +3.2 ps at SS / TT / FF; it failed only on its pending row, now
-removed), `electrical` open on 3 pins at SS (one flop's QN net, 0.354 ns
-against 0.32), and `placement`, `size`, `structure`, `design`, `grid`,
-`crossings`, `parasitics`, `corners`, `lvs`, `equiv`, `coverage`,
-`bench`, `power`, `routing`, `macros`, `ir`, `gatesim`, `rtl`, `drc` and
-`mutants` passed. `make own-checks` on it with sign-off's extraction: OWN
-CHECKS PASS (mc_clk skew 67.1 / 73.4 / 79.7 ps at SS / TT / FF). The
-figures come from commit 5d4e8c4 with the scripts that landed after it,
-run as `runs/flow_clock_eco.rst` says. Figures below name their run.
+`electrical` and `clocks` open. The latest whole `signoff run`, on the
+working build's final database and GDS from commit `3d4542f`
+(`runs/flow_slew_repair.rst`), gave SIGNOFF FAIL on three items that
+are not misses of the design: `electrical` and `clocks` failed only on
+their pending rows (now removed, since every item under them passed), and
+`record` failed because `runs/signoff.csv` still holds the release run's
+hold slack (-27.8 ps, against +4.7 ps now; the next run with `--record`
+renews it). Every other check passed, among them `slack` in both modes at
+SS, TT and FF (setup +6.1 ps, hold +17.2 / +11.2 / +4.7 ps), `electrical`
+(worst slew 0.3095 ns against 0.32), `clocks` (clock slew at most 44.0 ps
+at TT, every port register within its bound), the four SDC audits,
+`routing`, `drc` and `lvs`. `make own-checks` on it: OWN CHECKS PASS, and
+`make check-views` passed on its views. A clean checkout of
+`3d4542f` (with an empty `build/`; its stages to the tree's repair ran at
+`09d7385`, whose inputs to them are the same) rebuilt every database from synthesis
+to the final one byte for byte the same as that working build's (its GDS
+differs only in its dates); its sign-off has not run yet. Figures below
+name their run.
 
 **RTL freeze.** The RTL is frozen at commit `62c22b4`. Its changes since the previous freeze at
 `d0471e6` take two duplicate registers out of `command_log`: the tag logs'
@@ -57,23 +56,23 @@ core of 226.8 x 151.2 um; the 15 macros take 9,597.2 um2.
 | Transmit rate | at most 3.0 PHY cycles per frame | 3.0 (1,080 cycles, 360 frames) | bench `workload` |
 | Receive rate | at most 3.0 PHY cycles per frame | 3.0 (1,080 cycles, 360 frames) | bench `workload` |
 | Full-log replay | within 1,300 PHY cycles of retrain | 1,174 at T = 96, 1,277 at T = 200 | bench `workload`, `long_trip` |
-| Setup at SS, 5% OCV | no negative slack | +5.7 ps (sign-off), routed ECO of the routed tree of `1173701`, working build (release run: -12.2 ps, 7 endpoints) | `runs/flow_clock_eco.rst` |
-| Hold at SS, TT, FF, func | no negative slack | +16.8 / +10.9 / +3.2 ps at SS / TT / FF (sign-off), routed ECO of the routed tree of `1173701` (release run: met, -9.2, -23.6) | `runs/flow_clock_eco.rst` |
-| Hold at SS, TT, FF, shift | no negative slack | +16.8 / +10.9 / +3.2 ps (registers and macros), output hold +21.8 / +28.8 / +27.9 ps at SS / TT / FF (sign-off), routed ECO of the routed tree of `1173701` (release run: -27.8, -20.1, -23.6) | `runs/flow_clock_eco.rst` |
-| Hold buffers and delay cells | at most 10% of cell area | 4.47% (4,133 cells), routed ECO of the routed tree of `1173701` | `runs/flow_clock_eco.rst` |
-| SLVT cells | at most 25% | 1.77% by count, routed ECO of the routed tree of `1173701` | `runs/flow_clock_eco.rst` |
-| Skew per domain | at most 80 ps | mc_clk 67.1 / 73.4 / 79.7 ps at SS / TT / FF; phy_tx_clk 40.0, phy_rx_clk 27.2, noc_clk 38.4, cfg_clk 6.7 ps at SS; sign-off's extraction, SRAM pins included, routed ECO of the routed tree of `1173701` (routed tree without the clock step: mc_clk 111.2; release run 164.5) | `runs/flow_clock_eco.rst` |
-| Skew mc_clk to cfg_clk | at most 80 ps | 48.9 / 69.2 / 78.4 ps at SS / TT / FF, sign-off's extraction, routed ECO of the routed tree of `1173701` (release run: 108.9 at SS) | `runs/flow_clock_eco.rst` |
-| mc_clk insertion delay | 350 ps at SS | 377.7 ps mean (cfg_clk 375.7), 350 +/- 40 met, sign-off's extraction, routed ECO of the routed tree of `1173701` | `runs/flow_clock_eco.rst` |
+| Setup at SS, 5% OCV | no negative slack | +6.1 ps (sign-off), routed ECO with slew repair on the routed tree of `1173701`, working build (release run: -12.2 ps, 7 endpoints) | `runs/flow_slew_repair.rst` |
+| Hold at SS, TT, FF, func | no negative slack | +17.2 / +11.2 / +4.7 ps at SS / TT / FF (sign-off), routed ECO with slew repair on the routed tree of `1173701`, working build (release run: met, -9.2, -23.6) | `runs/flow_slew_repair.rst` |
+| Hold at SS, TT, FF, shift | no negative slack | +17.2 / +11.2 / +4.7 ps (registers and macros), output hold +21.5 / +28.9 / +32.6 ps at SS / TT / FF (sign-off), routed ECO with slew repair on the routed tree of `1173701`, working build (release run: -27.8, -20.1, -23.6) | `runs/flow_slew_repair.rst` |
+| Hold buffers and delay cells | at most 10% of cell area | 4.47% (4,133 cells), routed ECO with slew repair on the routed tree of `1173701`, working build | `runs/flow_slew_repair.rst` |
+| SLVT cells | at most 25% | 1.77% by count, routed ECO with slew repair on the routed tree of `1173701`, working build | `runs/flow_slew_repair.rst` |
+| Skew per domain | at most 80 ps | mc_clk 64.4 / 71.3 / 78.7 ps at SS / TT / FF; phy_tx_clk 40.2, phy_rx_clk 27.2, noc_clk 38.4, cfg_clk 6.7 ps at SS; sign-off's extraction, SRAM pins included, routed ECO with slew repair on the routed tree of `1173701`, working build (routed tree without the clock step: mc_clk 111.2; release run 164.5) | `runs/flow_slew_repair.rst` |
+| Skew mc_clk to cfg_clk | at most 80 ps | 46.8 / 67.3 / 77.5 ps at SS / TT / FF, sign-off's extraction, routed ECO with slew repair on the routed tree of `1173701`, working build (release run: 108.9 at SS) | `runs/flow_slew_repair.rst` |
+| mc_clk insertion delay | 350 ps at SS | 378.0 ps mean (cfg_clk 375.7), 350 +/- 40 met, sign-off's extraction, routed ECO with slew repair on the routed tree of `1173701`, working build | `runs/flow_slew_repair.rst` |
 | Outline | 1.5:1, long side south, 52% start | 226.8 x 151.2 um core, 52% | `runs/flow_window_depth.rst` |
 | Size | about 50,000 cells in the statement of work; corrected in the specification (Sizes) to the frozen RTL's 58,078 synthesized and 64,802 routed, for its 10,978 flops (about 8,100 planned), an inverter on each QN-only flop and 224 cells a window entry | 58,078 synthesized, 64,802 routed (release run, frozen RTL) | `runs/flow_release.rst` |
-| Routing layers | signals on M1 to M7 | M2 to M7, no overflow, 0 router violations, 0 antenna violations, 664,546 um; sign-off routing, lvs and drc pass | `runs/flow_release.rst` |
-| Static IR drop | 3% per rail | 2.43% (17.0 mV), sign-off, release run | `runs/flow_release.rst` |
+| Routing layers | signals on M1 to M7 | M2 to M7, no overflow, 0 router violations, 0 antenna violations, 664,920 um; sign-off routing, lvs and drc pass, routed ECO with slew repair on the routed tree of `1173701`, working build | `runs/flow_slew_repair.rst` |
+| Static IR drop | 3% per rail | 2.43% VDD (17.0 mV), 1.76% VSS, sign-off, routed ECO with slew repair on the routed tree of `1173701`, working build | `runs/flow_slew_repair.rst` |
 | Scan | 16 chains within 10%, lock-up latches | 686 or 687 flops, 0.15% spread, 4 latches | `runs/own_checks.rst` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20), release run on the frozen RTL; survivors 6 and 23 | `runs/flow_release.rst` |
-| Clock slew at registers | at most 60 ps at TT (sign-off) | 50.7 ps at worst (an SRAM clock pin; registers 44 ps) read from sign-off's timing tables, routed ECO of the routed tree of `1173701`, the `clocks` verdict not reached; release run 131.4 ps at 27 of 10,982 pins | `runs/flow_clock_eco.rst`, `runs/flow_release.rst` |
-| Power | none stated | 102.7 mW, sign-off workload, release run | `runs/flow_release.rst` |
-| Coverage | 90% of lines and branches | 100% lines (761), 99.4% branches (329 of 331), release run | `runs/flow_release.rst` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20), sign-off, routed ECO with slew repair on the routed tree of `1173701`, working build; survivors 6 and 23 | `runs/flow_slew_repair.rst` |
+| Clock slew at registers | at most 60 ps at TT (sign-off) | 44.0 ps at worst (`u_pass_through.stage_west[502]_reg`), 0 of 10,982 pins over, sign-off `clocks`, routed ECO with slew repair on the routed tree of `1173701`, working build; release run 131.4 ps at 27 pins | `runs/flow_slew_repair.rst` |
+| Power | none stated | 102.9 mW, sign-off workload at TT, routed ECO with slew repair on the routed tree of `1173701`, working build | `runs/flow_slew_repair.rst` |
+| Coverage | 90% of lines and branches | 100% lines (761), 99.4% branches (329 of 331), sign-off, routed ECO with slew repair on the routed tree of `1173701`, working build | `runs/flow_slew_repair.rst` |
 
 `MATCH_WINDOW_DEPTH` is 16, the smallest accepted depth, because even that is
 above the statement of work's cell estimate; the specification's Sizes section
@@ -81,27 +80,22 @@ gives the corrected size and its causes.
 
 ## Open items
 
-Every miss is a row in `signoff/pending`. In the order to take them:
+Every miss of the design is a row in `signoff/pending`, which is empty: no
+check failed on the latest sign-off but for the pending rows and `record`.
+What stands open, in the order to take it:
 
-* A `make signoff SIGNOFF_ARGS=--record` from a clean checkout. Every
-  figure of the routed ECO comes from a working build
-  (`runs/flow_clock_eco.rst`) whose clock, shift and setup steps ran with an
-  earlier version of the changed-net router's check; a clean checkout runs
-  the tree stage, routing and the whole ECO again, about six hours with
-  sign-off.
-* Slew: 3 pins over 0.32 ns at SS on one net, the QN of
-  `u_tx_framer.frame_data[202]_reg` (0.354 ns at its far load), which
-  OpenROAD's extraction in the ECO's setup step read under the limit. The
-  ECO repairs slew only in that step, on that extraction, before the hold
-  step adds its buffers; it needs a margin there and a slew repair after
-  the hold step.
-* The `clocks` check's verdict: sign-off's timing tables give 50.7 ps of
-  clock slew at TT at worst, but the check waits behind the SDC audits
-  (about 100 minutes), and the run was stopped before they ended, so its
-  port-register items were not read.
-* mc_clk's skew at FF: 79.7 ps against 80 on sign-off's extraction (67.1 at
-  SS, 73.4 at TT), and mc_clk to cfg_clk 78.4 ps at FF. The clock step
-  weighs SS alone; the frame gate's far leaves, behind long wires, are
+* A `make signoff SIGNOFF_ARGS=--record` from a clean checkout. A clone of
+  `3d4542f` with an empty `build/` has been built to the GDS
+  (`runs/flow_slew_repair.rst`): its final database, netlist and DEF are
+  the same, byte for byte, as the working build's that sign-off read. Its
+  sign-off (about 100 minutes) and our own checks on it have not run.
+* `record`: `runs/signoff.csv` holds the release run's figures, and hold
+  slack has moved by more than 2% of the period since (to +4.7 ps), so
+  `record` fails until a run with `--record` renews the file.
+* mc_clk's skew at FF: 78.7 ps against 80 on sign-off's extraction (64.4 at
+  SS, 71.3 at TT), and mc_clk to cfg_clk 77.5 ps at FF
+  (`runs/flow_slew_repair.rst`). Both pass with little margin. The clock
+  step weighs SS alone; the frame gate's far leaves, behind long wires, are
   relatively later at FF. A trial that weighs SS and FF together walks
   the timing paths of every sink that a tried change moves; its second
   round had not ended after 7 minutes, where the SS step takes about 27 s
@@ -115,6 +109,13 @@ Every miss is a row in `signoff/pending`. In the order to take them:
 
 Weaknesses found and not yet answered:
 
+* The routed ECO's repair commands have no parasitic estimate for the nets
+  they change (OpenROAD's EST-0027 in the setup and hold steps), so a new
+  or changed net is timed without wire until the step's routing and
+  extraction. After the hold buffers, `repair_design` at its 10% margin
+  reported 3 nets as repaired with no change made; on the routed result
+  they were under the limit (worst slew 0.3095 ns against 0.32,
+  `runs/flow_slew_repair.rst`), but the repair did not show it.
 * The changed-net router's check (`flow/eco_route.py`) lists and does not
   judge a marker of the router's own checker that names one routed net
   alone with no other net's shape within 0.05 um (two end-of-line markers
