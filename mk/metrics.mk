@@ -13,7 +13,7 @@ METRICS_CORNERS ?= SS TT FF
 METRICS_MODES ?= func shift
 METRICS_THREADS ?= 4
 
-.PHONY: metrics report-clocks report-hold report-cells
+.PHONY: metrics report-clocks report-hold report-cells report-ports
 
 metrics: report-clocks report-hold report-cells
 
@@ -48,6 +48,11 @@ report-clocks:
 
 report-hold:
 	$(call metrics_runs,scripts/report_hold.tcl,hold,$(HOLD_REPORT_DIR))
+
+# Setup and hold margin per port group and across mc_clk and cfg_clk (func),
+# and at the chain ports (shift), for the integration notes
+report-ports:
+	$(call metrics_runs,scripts/report_ports.tcl,ports,$(METRICS_REPORT_DIR))
 
 report-cells:
 	@mkdir -p $(METRICS_REPORT_DIR)/logs; \
