@@ -50,12 +50,12 @@ top-level testbench (``+test=NAME``) unless another file is named.
      - Against the clock pin, ``rx_*`` data arrives 100 ps after the edge at SS, while a tree for about 260 registers inserts about 155 ps, so every input misses hold.
      - moderate
      - About 100 ps of delay cells on every ``rx_*`` input, inside the hold-buffer budget, and no lead on the receive FIFO's write clock.
-     - Per-corner hold reports for ``rx_*`` and the hold-buffer share, on the second routing with sign-off's extracted parasitics (``runs/hold/``, ``runs/flow_second_route.rst``): the worst ``rx_*`` hold is +45.1, +38.4 and +31.2 ps at SS, TT and FF, and hold cells take 4.45% of cell area. On the release run (``runs/flow_release.rst``): +43.5, +36.1 and +28.7 ps, hold cells 4.13% of standard-cell area
+     - Per-corner hold reports for ``rx_*`` and the hold-buffer share, on the second routing with sign-off's extracted parasitics (``runs/hold/``, ``runs/flow_second_route.rst``): the worst ``rx_*`` hold is +45.1, +38.4 and +31.2 ps at SS, TT and FF, and hold cells take 4.45% of cell area. On the release run (``runs/flow_release.rst``): +43.5, +36.1 and +28.7 ps, hold cells 4.13% of standard-cell area. Release 1.0 (``runs/flow_release_1_0.rst``, sign-off's extraction): +41.0, +33.9 and +26.6 ps, hold cells 4.47% of standard-cell area
    * - 8
      - Fifteen SRAM clock pins tapped 60 ps early, with 30 ps of spread among the flops, give 90 ps of skew.
      - moderate
      - Skew counts every sink including the SRAM clock pins, and the lead is 40 ps at SS.
-     - The skew report over all sinks and the FF hold report at the SRAM inputs, on the second routing with extracted parasitics (``runs/flow_second_route.rst``): the SRAM clock pins lead the registers around them by -57.9 to +48.8 ps at SS (one receive FIFO write clock late), and FF hold at the SRAM inputs is +5.5 ps in func and +5.9 ps in shift. On the release run (``runs/flow_release.rst``): mc_clk skew over all 8,473 sinks 164.5 ps at SS (a miss against 80), SRAM leads -17.2 to +72.5 ps at SS, FF hold at the SRAM inputs +2.7 ps in func and +16.5 ps in shift. After the routed ECO's clock step on the routed tree of 1173701 (``runs/flow_clock_eco.rst``, sign-off's extraction): mc_clk skew 67.1 / 73.4 / 79.7 ps at SS / TT / FF over all 8,473 sinks, SRAM leads -18.8 to +38.0 ps at SS, FF hold at the SRAM inputs +3.2 ps in func and shift (the worst hold endpoint of the design)
+     - The skew report over all sinks and the FF hold report at the SRAM inputs, on the second routing with extracted parasitics (``runs/flow_second_route.rst``): the SRAM clock pins lead the registers around them by -57.9 to +48.8 ps at SS (one receive FIFO write clock late), and FF hold at the SRAM inputs is +5.5 ps in func and +5.9 ps in shift. On the release run (``runs/flow_release.rst``): mc_clk skew over all 8,473 sinks 164.5 ps at SS (a miss against 80), SRAM leads -17.2 to +72.5 ps at SS, FF hold at the SRAM inputs +2.7 ps in func and +16.5 ps in shift. After the routed ECO's clock step on the routed tree of 1173701 (``runs/flow_clock_eco.rst``, sign-off's extraction): mc_clk skew 67.1 / 73.4 / 79.7 ps at SS / TT / FF over all 8,473 sinks, SRAM leads -18.8 to +38.0 ps at SS, FF hold at the SRAM inputs +3.2 ps in func and shift (the worst hold endpoint of the design). Release 1.0 (``runs/flow_release_1_0.rst``, sign-off's extraction): mc_clk skew 64.4 / 71.3 / 78.7 ps at SS / TT / FF over all 8,473 sinks, SRAM leads -18.8 to +38.2 ps at SS, FF hold at the SRAM inputs +4.7 ps in func and shift (the worst hold endpoint of the design).
    * - 9
      - The core was to be sized from a synthesis at depth 32 before the depth is chosen.
      - minor

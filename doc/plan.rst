@@ -315,17 +315,17 @@ Timeouts
 
 A prescaler divides ``mc_clk`` by the TIMEOUT register (default 2048), and
 reloads from it at each tick, so TIMEOUT = 0 stops the timeout after the
-current interval. At each
-of its ticks every valid tag's age counts up by one, and a tag whose age is
-already 3 has timed out. A tag therefore times out between 3 and 4 prescaler
-periods after it was last sent (6,144 to 8,192 cycles by default, against a
-worst-case queueing time of about 1,100 cycles for 256 reads). The age is
-cleared whenever the tag is sent, live or replayed, and ages stop counting
-outside normal operation and replay. Timeouts are handled one tag per cycle,
-lowest tag first, reads before writes, one every two cycles, and the other
-ages count on only once every expired tag has been handled. A tag whose
-response is in the receive pipeline waits. A send beats a timeout: in the cycle a
-tag is sent its age is cleared and no timeout of that tag is taken.
+current interval. At each of its ticks every valid tag's age counts up by
+one, and a tag whose age is already 3 has timed out. A tag therefore times
+out between 3 and 4 prescaler periods after it was last sent (6,144 to 8,192
+cycles by default, against a worst-case queueing time of about 1,100 cycles
+for 256 reads). The age is cleared whenever the tag is sent, live or
+replayed, and ages stop counting outside normal operation and replay.
+Timeouts are handled one tag per cycle, lowest tag first, reads before
+writes, one every two cycles, and the other ages count on only once every
+expired tag has been handled. A tag whose response is in the receive
+pipeline waits. A send beats a timeout: in the cycle a tag is sent its age
+is cleared and no timeout of that tag is taken.
 
 Recovery
 --------
@@ -382,12 +382,12 @@ Replay
 ~~~~~~
 
 The replay engine walks each ring from its oldest outstanding slot up to the
-slot of the next issue, and skips invalid slots. It reads the two heads from the tag log SRAMs
-and picks the one with the older sequence number (modulo 1024), skipping tags
-that retire in the meantime. The replay also ends when the last tags retire
-before they are sent. Write data and
-masks are read from their SRAMs by the framer exactly as for live writes. The
-replay runs at the full frame rate, limited only by credits.
+slot of the next issue, and skips invalid slots. It reads the two heads from
+the tag log SRAMs and picks the one with the older sequence number (modulo
+1024), skipping tags that retire in the meantime. The replay also ends when
+the last tags retire before they are sent. Write data and masks are read
+from their SRAMs by the framer exactly as for live writes. The replay runs
+at the full frame rate, limited only by credits.
 
 With a round trip of T PHY cycles from a frame's last beat at ``tx_*`` to its
 response's last beat at ``rx_*``, a replay of the full log (256 reads and 256
@@ -625,47 +625,103 @@ it on the placement estimate at SS. In order:
    The changed nets are routed again and extracted before the hold and
    setup steps.
 
-The release run of 3e5cb4e split leaves above 60 um (26 nets, 52 buffers),
-made no branch moves or gate balancing, and tapped the SRAMs with leads of
--22.0 to 66.4 ps where 40 (or 0) was aimed at. On its estimate mc_clk read
-362.2 / 422.0 / 500.8 ps (min, mean, max) with 138.7 ps of skew. Extracted
-at sign-off, mc_clk read 277.7 / 372.6 / 442.3 ps over registers and SRAM
-pins (164.5 ps, against the 80 ps allowed), cfg_clk a mean of 383.6 ps with
-6.1 ps of skew, phy_tx_clk 66.8 ps of skew, phy_rx_clk 25.5 and noc_clk 56.7.
-The current steps read 89.9 ps of mc_clk skew on the estimate in a trial on
-that run's stitched database (df78469 with the 40 um split of 57fb87a,
-which cut 54 leaves with 61 buffers), not yet routed.
+As built in release 1.0 (tree stage of 1173701 on the stitched database of
+the frozen RTL, ``runs/flow_tree_route.rst``; routed ECO of 3d4542f,
+``runs/flow_clock_eco.rst`` and ``runs/flow_slew_repair.rst``):
 
-Two parts are being reworked. cfg_clk's padding was 12 BUFx4 LVT in series
-in the release run (416.0 ps on the estimate). It now takes HB4xp67 SLVT
-delay cells, 53.7 ps a stage at SS, while more than 50 ps is missing and
-BUFx4 SLVT after that, so the padding scales between corners like the SLVT
-tree (1173701, trial on the release run's stitched database: 6 stages to
-380.4 ps). The estimate itself puts every clock wire at M5's resistance,
-while the leaves route on M2 and M3. Against sign-off's extraction of the
-release run, mc_clk's estimate came out 18.7 ps late on average and was
-wrong by up to 65 ps from one sink to another, as much as the skew it
-balances. A balance on a global-route estimate gained nothing in a trial
-(``runs/flow_clock_estimate.rst``). The routed tree of 1173701 still read
-111.2 ps of mc_clk skew at SS on extracted wires: the transmit framer's
-frame gate branch, balanced on the estimate with two delay buffers ahead of
-its gate, arrived up to 55 ps later extracted than estimated, behind a 174
-um net to its far leaves. The rebalancing step on the routed wires took it
-to 67.0 ps at SS (74.9 at TT, 80.3 at FF) with 79 cells changed, mc_clk to
-cfg_clk 49.6 ps and a mean insertion of 377.7 ps, on OpenROAD's extraction
-(``runs/flow_clock_eco.rst``); it weighs SS alone.
+.. list-table:: Clock trees as built
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Leaf split
+     - 54 leaf nets over 40 um split, 61 buffers added. The split groups a
+       leaf's registers by count, not by position, so 29 leaf nets of the
+       routed tree still span more than 40 um (up to 98 um).
+   * - Late branches
+     - 5 moves kept, 1 undone (mc_clk mean 428.9 ps on the estimate)
+   * - Gate balancing
+     - 28 BUFx4 delay buffers ahead of mc_clk's clock gates
+   * - cfg_clk padding
+     - 6 cells in series ahead of its root mux: 5 HB4xp67 SLVT delay cells
+       (53.7 ps a stage at SS) and one BUFx4 SLVT, 411.1 ps on the estimate,
+       where the release run of 3e5cb4e had 13 buffers
+   * - Rebalancing on the routed wires
+     - 79 cells changed (48 SLVT to LVT, 9 LVT to RVT, 4 LVT to SLVT, 2 RVT
+       to LVT, 16 resizes, the frame and head gates among them); its cost,
+       the worst of mc_clk's skew and the two mc_clk to cfg_clk spreads,
+       from 128.4 to 60.0 ps on the routed wires at SS
+   * - SRAM taps, lead over the registers within 25 um at SS
+     - mc_clk pins 4.1 to 38.2 ps (aimed at 40), the transmit FIFO's read
+       clock 25.5 to 27.8 ps (aimed at 40), the receive FIFO's write clock
+       -18.8 to 3.9 ps (aimed at 0)
+
+Extracted at sign-off (``scripts/report_clocks.tcl`` with sign-off's
+parasitics, registers and SRAM clock pins), release 1.0 reads:
+
+.. list-table:: Clock trees, extracted (ps)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Limit
+   * - mc_clk skew
+     - 64.4
+     - 71.3
+     - 78.7
+     - 80
+   * - mc_clk to cfg_clk
+     - 46.8
+     - 67.3
+     - 77.5
+     - 80
+   * - mc_clk mean insertion
+     - 378.0
+     - 290.9
+     - 244.7
+     - 350 +/- 40 at SS
+   * - cfg_clk mean insertion
+     - 375.7
+     - 277.2
+     - 224.7
+     - mc_clk's
+   * - phy_tx_clk, phy_rx_clk, noc_clk, cfg_clk skew
+     - 40.2, 27.2, 38.4, 6.7
+     - 27.7, 21.2, 34.7, 6.9
+     - 28.6, 18.1, 32.8, 7.3
+     - 80
+   * - worst clock slew at a register
+     - 
+     - 44.0
+     - 
+     - 60 at TT (sign-off)
+
+The margins that follow from them: mc_clk's skew leaves 15.6 ps of the
+80 ps at SS and 1.3 ps at FF, and mc_clk to cfg_clk 2.5 ps at FF. The
+rebalancing weighs SS alone, and the late tail, the transmit framer's
+frame-gated leaves behind a 174 um branch net, is relatively later at FF
+where the cells are faster. The tree was first balanced on the placement
+estimate, which puts every clock wire at M5's resistance while the leaves
+route on M2 and M3; against sign-off's extraction of the release run of
+3e5cb4e it came out 18.7 ps late on average and wrong by up to 65 ps from
+one sink to another. A balance on a global-route estimate gained nothing
+(``runs/flow_clock_estimate.rst``), and the routed tree before the
+rebalancing read 111.2 ps of mc_clk skew at SS, which is why the
+rebalancing runs on the routed wires.
 
 Scan
 ~~~~
 
 Every flop is swapped to SDFHx1 at the floorplan and stitched by location
-after placement into
-16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, balanced within 10%,
-with a DLLx1 lock-up latch at every change of domain. Lock-up latch paths
-between asynchronous domains are bounded in the ``func`` mode like any other
-crossing, because the ASAP7 scan flops check SI unconditionally. No chain ends
-on a synchronizer's first stage. The release run has chains of 686 and 687
-flops (0.15% apart) and four lock-up latches: two in chain 1 (phy_tx_clk to
+after placement into 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
+balanced within 10%, with a DLLx1 lock-up latch at every change of domain.
+Lock-up latch paths between asynchronous domains are bounded in the ``func``
+mode like any other crossing, because the ASAP7 scan flops check SI
+unconditionally. No chain ends on a synchronizer's first stage. Release 1.0,
+stitched as in the release run of 3e5cb4e, has chains of 686 and 687 flops
+(0.15% apart) and four lock-up latches: two in chain 1 (phy_tx_clk to
 cfg_clk to mc_clk), one in chain 13 (mc_clk to noc_clk) and one in chain 15
 (noc_clk to phy_rx_clk).
 
@@ -676,7 +732,8 @@ The outline is a 1.5:1 rectangle with the long side south against the PHY:
 a core of 226.8 x 151.2 um in a die of 231.12 x 155.52 um (a margin of
 2.16 um), sized so that standard cells after scan swap plus macros fill 52%
 of the core and then fixed. The frozen RTL fills 51.7% at the floorplan and
-55.4% once routed (release run of 3e5cb4e).
+55.5% in release 1.0 with the ECO's cells (``scripts/report_cells.tcl``;
+sign-off counts 56.1% with the tap and tie cells).
 
 Macro origins sit on a grid of 0.108 x 2.16 um, so every SRAM pin lands on
 an M4 track. Every macro has its pins on its west edge, so the left macro of
@@ -716,23 +773,24 @@ the data logs, the command and mask bits the tag and mask logs, and
 the south edge and ``rx_*`` the east half, each with its clock and reset at
 the outer end. The pass-through takes the band from y = 20.0 to 75.4 um on
 both the west and the east edge, at least two M4 tracks apart and at the
-same height on both sides, with ``noc_clk`` and ``rst_noc_n`` just below it. The AXI
-port, ``cfg_clk`` and ``rst_cfg_n`` sit 12 um above the band on the west
-edge, and the scan ports below it.
+same height on both sides, with ``noc_clk`` and ``rst_noc_n`` just below it.
+The AXI port, ``cfg_clk`` and ``rst_cfg_n`` sit 12 um above the band on the
+west edge, and the scan ports below it.
 
-Nothing is fenced, and timing-driven placement at a density of 0.58 puts
-the units where their pins and macros pull them. In the release run of
-3e5cb4e (median flop positions, um) ``csr_axi`` sits on the west edge by its
-pins (x = 6, y = 89), the PHY ports along the south edge under their pins,
-the transmit framer among the log SRAMs (x = 70, y = 89), the match window in
-the north strip (y = 143) and the receive checker in the east (x = 180),
-reaching up to the read-return pins. The command log's 2,210 flops landed in
-the east half (x = 149 to 221) rather than beside its SRAMs. The
-pass-through's stages are not held to their edges: the west stage spread
-from x = 4 to 142 um (median 113) and the east stage from 95 to 227 um
-(median 131). The bus therefore crosses most of the die on both sides of its
-full-cycle path, and the longest ``pass_out`` wires carry 40 to 65 ps from
-their output buffer to the pin at SS.
+Nothing is fenced, and timing-driven placement at a density of 0.58 puts the
+units where their pins and macros pull them. In the placement of the release
+run of 3e5cb4e, which release 1.0 keeps (median flop positions, um),
+``csr_axi`` sits on the west edge by its pins (x = 6, y = 89), the PHY ports
+along the south edge under their pins, the transmit framer among the log
+SRAMs (x = 70, y = 89), the match window in the north strip (y = 143) and
+the receive checker in the east (x = 180), reaching up to the read-return
+pins. The command log's 2,210 flops landed in the east half (x = 149 to 221)
+rather than beside its SRAMs. The pass-through's stages are not held to
+their edges: the west stage spread from x = 4 to 142 um (median 113) and the
+east stage from 95 to 227 um (median 131). The bus therefore crosses most of
+the die on both sides of its full-cycle path, and the longest ``pass_out``
+wires carry up to 36.7 ps from their output buffer to the pin at SS (release
+1.0, ``make check-views``).
 
 Signals are routed on M2 to M7 and clock nets between tree buffers on M4 to
 M7, with M1 inside the cells.
@@ -761,8 +819,8 @@ M7, with M1 inside the cells.
 
 Vias between M6 and M7 and between M7 and M8 use a cut pitch of 0.078 and
 0.1 um, because pdngen's default arrays break the deck's via spacing. Fed
-at its M8 pins, the grid dropped 2.43% on VDD and 1.76% on VSS at 102.7 mW
-(sign-off, TT, release run of 3e5cb4e), against 3% per rail.
+at its M8 pins, the grid dropped 2.43% on VDD and 1.76% on VSS at 102.9 mW
+(sign-off, TT, release 1.0), against 3% per rail.
 
 Timing and hold plan
 --------------------
@@ -780,21 +838,22 @@ depend on them are estimates). Paths that bind setup are fixed in the RTL:
   stages.
 
 In the release run of 3e5cb4e, setup at SS missed by 12.2 ps on 7 endpoints
-(``u_tx_framer.queue_head`` to ``u_command_log.tag_age``), and the rest of
-the design met it. The routed ECO is for that miss and the hold misses
-below. Run to its end on the routed tree of 1173701 (working build,
-``runs/flow_clock_eco.rst``), it left setup at +5.7 ps at SS and hold at
-+16.8 / +10.9 / +3.2 ps at SS / TT / FF in both modes by sign-off, with
-4,133 hold cells (4.5% of area) and SLVT at 1.8% of cells; 3 pins on one
-flop's output net stayed over the 0.32 ns slew limit at SS.
+(the decode of the sent tag to the 512 age counters), with the rest of the
+design met; the routed ECO's setup step closed it. In release 1.0 sign-off
+reads setup +6.1 ps at SS (``u_rx_checker.commit_slot[42]`` to
+``u_command_log.tag_age[1016]``) and hold +17.2 / +11.2 / +4.7 ps at SS /
+TT / FF in both modes, with no pin over the 0.32 ns slew limit (worst
+0.3095 ns).
 
 Hold is planned by cause, within 10% of cell area for hold buffers and delay
 cells. After the tree, the repair stage fixes hold at SS, TT and FF together
 with a margin of 15 ps, using the HB delay cells, which are barred in every
-earlier stage. The release run placed 3,805 of them on 3,642 endpoints,
-388.3 um2 or 4.1% of standard-cell area, and SLVT stayed at 2.0% of cells.
+earlier stage; the routed ECO adds what the routed wires still need (55 in
+its shift step, 48 in its hold step). Release 1.0 has 4,133 of them,
+421.8 um2 or 4.5% of standard-cell area, and SLVT at 1.8% of cells (2.6%
+of area).
 
-.. list-table:: Hold by cause (release run of 3e5cb4e, extracted, SS / TT / FF)
+.. list-table:: Hold by cause (release 1.0, sign-off's extraction, SS / TT / FF)
    :header-rows: 1
 
    * - Cause
@@ -804,36 +863,37 @@ earlier stage. The release run placed 3,805 of them on 3,642 endpoints,
      - 50 ps hold, 55 with the derate. The clock pins lead the registers
        around them by 40 ps, so the data path needs only about 15 ps more,
        and the 80 ps skew bound keeps 40 ps for the registers.
-     - Leads of -22.0 to 66.4 ps at the tree stage. Worst slack at an SRAM
-       input +68.3 / +26.1 / +2.7 ps (estimate, typical-only view).
+     - Leads of 4.1 to 38.2 ps at SS on mc_clk's SRAM pins. The worst hold
+       of the block is at an SRAM input at FF, +4.7 ps at
+       ``g_data_log[0]`` ``wd_in[60]`` (estimate, typical-only view).
    * - ``rx_*`` inputs
      - 60 ps minimum at the pin against a phy_rx_clk tree of about 150 ps,
        so about 100 ps of delay on every input.
-     - The tree is 158 to 184 ps at SS, so each input needs about
-       164 - 60 + 8 = 112 ps. Repair put it in. Worst slack +43.5 / +36.1 /
-       +28.7 ps.
+     - The tree is 160 to 188 ps at SS, so each input needs about
+       166 - 60 + 8 = 114 ps. Repair put it in. Worst slack +41.0 / +33.9 /
+       +26.6 ps.
    * - Receive FIFO write clock
      - No lead, delay cells on its inputs instead.
-     - Tapped with no lead (one pin 22 ps late). Included in the SRAM row.
+     - Tapped at -18.8 to 3.9 ps. Included in the SRAM row.
    * - cfg_clk and mc_clk
      - Held by the 80 ps skew bound.
-     - cfg_clk's mean sits 11 ps after mc_clk's at SS. Crossing hold margin
-       85.5 / 75.4 / 77.2 ps from mc_clk to cfg_clk and 144.7 / 60.8 /
-       6.2 ps back.
+     - cfg_clk's mean sits 2.3 ps before mc_clk's at SS. Crossing hold
+       margin 50.0 / 48.0 / 49.3 ps from mc_clk to cfg_clk and 148.4 /
+       62.6 / 5.1 ps back.
    * - Shift-mode domain changes
      - Lock-up latches.
-     - Four latches. Shift hold missed by 2.5 ps at ``scan_in[5]`` at SS and
-       by 27.8 / 20.1 / 11.8 ps at ``scan_out[0]``.
+     - Four latches. Shift hold met: +17.2 / +11.2 / +4.7 ps at registers
+       and macros, output hold +21.5 / +28.9 / +32.6 ps at
+       ``scan_out[15]``.
    * - Pass-through band
      - A low placement density in the band to leave room for hold cells.
-     - No density of its own was needed. ``pass_in`` hold +20.4 / +16.4 /
-       +14.4 ps.
+     - No density of its own was needed. ``pass_in`` hold +25.1 / +23.2 /
+       +21.1 ps.
    * - Inside mc_clk
      - Covered by the skew bound.
-     - Missed at TT and FF (-9.2 ps on 6 endpoints, -23.6 ps on 29), on
-       ``u_tx_framer`` paths whose launch and capture branches were balanced
-       at SS but drift apart at FF, one through cell delay and one through
-       long wires.
+     - Met. The release run of 3e5cb4e missed at TT and FF (-9.2 and -23.6
+       ps) on ``u_tx_framer`` paths whose branches drifted apart at FF;
+       the routed rebalancing and the ECO's hold step closed them.
 
 Sizes
 -----
@@ -901,12 +961,14 @@ macros take 9,597 um2.
 The design stays above the statement of work's estimate of about 50,000
 cells. The frozen RTL synthesizes to 58,078 cells (7,517.8 um2), of which
 5,205 are synthesis buffers that the floorplan removes, and routes to 64,802
-(9,400.4 um2) in the release run of 3e5cb4e. The planned size is corrected
-to those figures. No logic is added or removed to reach a size. Three
+(9,400.4 um2) in the release run of 3e5cb4e, and to 65,196 (9,446.4 um2)
+in release 1.0 with the routed ECO. The planned size is corrected to those
+figures. No logic is added or removed to reach a size. Three
 causes account for the excess.
 
 The first is the flops. The plan counted about 9,000 at 32 window entries,
-which is about 8,100 at 16. The release netlist has 10,978, all scan flops
+which is about 8,100 at 16. The netlist of the release run of 3e5cb4e has
+10,978, all scan flops
 (10,814 SDFHx1, 105 SDFHx2, 46 SDFHx4 and 13 SDFHx3 after repair), with 43
 ICGx1 clock gates and 4 DLLx1 lock-up latches:
 
@@ -955,6 +1017,7 @@ routed netlist still has 4,945 of them.
 The third is the window, at about 224 cells an entry instead of 150, which
 is 3,584 cells at 16 entries, 1,184 more than planned.
 
-From synthesis to routing the design gains 3,805 hold cells and 2,768 more
+From synthesis to routing in the release run of 3e5cb4e, without the
+routed ECO, the design gains 3,805 hold cells and 2,768 more
 buffers (port buffers, clock trees, insertion padding and repair) than the
 5,205 that synthesis had, with 146 more inverters.

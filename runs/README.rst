@@ -170,3 +170,13 @@ and end caps.
      - 0
      - 0 (router); routing, lvs and drc (77 of 384 windows) passed
      - 9,446
+   * - ``flow_release_1_0``: release 1.0, ``make signoff`` from clean
+       checkouts, with ``--record`` (3b3dd1c) and then with ``--release``
+     - final database, GDS, views, whole sign-off (SIGNOFF PASS, 28
+       checks), own checks
+     - +6.1 (func SS, sign-off)
+     - 0
+     - +17.2 SS, +11.2 TT, +4.7 FF (func and shift); output +21.5 SS (shift)
+     - 0
+     - 0 (router); routing, lvs and drc (77 of 384 windows) passed
+     - 9,446

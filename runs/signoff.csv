@@ -5,18 +5,18 @@ bise_eru,bench_rx_cycles,1080
 bise_eru,bench_rx_frames,360
 bise_eru,bench_tx_cycles,1080
 bise_eru,bench_tx_frames,360
-bise_eru,cell_area_um2,9400.35
+bise_eru,cell_area_um2,9446.35
 bise_eru,core_area_um2,34292.2
 bise_eru,die_area_um2,35943.8
 bise_eru,excepted_endpoints,2438
 bise_eru,exceptions,27
-bise_eru,hold_slack_ns,-0.027835
+bise_eru,hold_slack_ns,0.004712
 bise_eru,max_delays_ns,1.25
 bise_eru,period_ns,1.25
-bise_eru,power_mw,102.734
+bise_eru,power_mw,102.859
 bise_eru,rx_cycles_per_frame,3
-bise_eru,setup_slack_ns,-0.01222
+bise_eru,setup_slack_ns,0.006092
 bise_eru,synth_cells,58063
 bise_eru,timed_endpoints,49632
 bise_eru,tx_cycles_per_frame,3
-bise_eru,wire_length_um,664546
+bise_eru,wire_length_um,664924

@@ -10,44 +10,43 @@ clocks and a scan shift mode.
 
 ![Routed layout](runs/flow_slew_repair.png)
 
-The picture is the latest routed design (macros grey, flops blue, buffers
-orange, other cells and filler green, pins red), from
-`runs/flow_slew_repair.rst`: the routed tree of `1173701` through the whole
-routed ECO (clock rebalancing, shift hold, setup and slew, func hold and
-slew) and the final stage, in the working build.
+The picture is release 1.0's routed layout (macros grey, flops blue,
+buffers orange, other cells and filler green, pins red), drawn by
+`flow/image.py` from the final DEF of `runs/flow_slew_repair.rst`; the
+clean build's final DEF of release 1.0 is the same file and draws the same
+picture.
 
-**Status: not signed off.** The last whole run from a clean checkout,
-`make signoff SIGNOFF_ARGS=--record` on commit `3e5cb4e`
-(`runs/flow_release.rst`), gave **SIGNOFF FAIL** with `slack`,
-`electrical` and `clocks` open. The latest whole `signoff run`, on the
-working build's final database and GDS from commit `3d4542f`
-(`runs/flow_slew_repair.rst`), gave SIGNOFF FAIL on three items that
-are not misses of the design: `electrical` and `clocks` failed only on
-their pending rows (now removed, since every item under them passed), and
-`record` failed because `runs/signoff.csv` still holds the release run's
-hold slack (-27.8 ps, against +4.7 ps now; the next run with `--record`
-renews it). Every other check passed, among them `slack` in both modes at
-SS, TT and FF (setup +6.1 ps, hold +17.2 / +11.2 / +4.7 ps), `electrical`
-(worst slew 0.3095 ns against 0.32), `clocks` (clock slew at most 44.0 ps
-at TT, every port register within its bound), the four SDC audits,
-`routing`, `drc` and `lvs`. `make own-checks` on it: OWN CHECKS PASS, and
-`make check-views` passed on its views. A clean checkout of
-`3d4542f` (with an empty `build/`; its stages to the tree's repair ran at
-`09d7385`, whose inputs to them are the same) rebuilt every database from synthesis
-to the final one byte for byte the same as that working build's (its GDS
-differs only in its dates); its sign-off has not run yet. Figures below
-name their run.
+**Status: signed off, SIGNOFF PASS.** `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of commit `3b3dd1c` (a clone beside the
+specification's lock, an empty HOME, a bare environment; `build/` the
+clean build of `runs/flow_slew_repair.rst`, whose every stage had run from
+an empty folder and whose databases are byte for byte the working
+build's) gave **SIGNOFF PASS bise_eru: 28 passed**, with `frozen`,
+`antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable
+(`runs/flow_release_1_0.rst`). `runs/signoff.csv` holds that run's figures.
+Among them: setup +6.1 ps at SS; hold +17.2 / +11.2 / +4.7 ps at SS / TT /
+FF in both modes; worst slew 0.3095 ns against 0.32; clock slew 44.0 ps
+at TT against 60; 102.9 mW; IR drop 2.43%. `signoff/pending` is empty.
+Our own checks on the same database (`make own-checks`, working build):
+OWN CHECKS PASS.
+
+**Release 1.0** is the design of that run with its record, its release
+documents and the port report for the shift mode: the commit that first
+carries this paragraph. Its release run, `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of it, is recorded in
+`runs/flow_release_1_0.rst`.
 
 **RTL freeze.** The RTL is frozen at commit `62c22b4`. Its changes since the previous freeze at
 `d0471e6` take two duplicate registers out of `command_log`: the tag logs'
 and the data log's write enables now come from `logged_ring`, to which
 they were equal and into which synthesis merged them, which sign-off's `rtl`
 check could not match (`runs/flow_signoff_first.rst`,
-`runs/flow_second_route.rst`); sign-off's `rtl` comparison passes on the
-release run. Measured on the frozen RTL in the release run
+`runs/flow_second_route.rst`); sign-off's `rtl` comparison passes on
+release 1.0. Measured on the frozen RTL in the release run of `3e5cb4e`
 (`runs/flow_release.rst`): 58,078 cells and 7,517.8 um2 of standard cells
-after synthesis, 8,769.1 um2 after placement and 9,400.4 um2 routed, in a
-core of 226.8 x 151.2 um; the 15 macros take 9,597.2 um2.
+after synthesis, 8,769.1 um2 after placement and 9,400.4 um2 routed without
+the ECO, in a core of 226.8 x 151.2 um; the 15 macros take 9,597.2 um2.
+Release 1.0 has 65,196 cells and 9,446.4 um2 with the routed ECO.
 
 ## Targets
 
@@ -56,23 +55,23 @@ core of 226.8 x 151.2 um; the 15 macros take 9,597.2 um2.
 | Transmit rate | at most 3.0 PHY cycles per frame | 3.0 (1,080 cycles, 360 frames) | bench `workload` |
 | Receive rate | at most 3.0 PHY cycles per frame | 3.0 (1,080 cycles, 360 frames) | bench `workload` |
 | Full-log replay | within 1,300 PHY cycles of retrain | 1,174 at T = 96, 1,277 at T = 200 | bench `workload`, `long_trip` |
-| Setup at SS, 5% OCV | no negative slack | +6.1 ps (sign-off), routed ECO with slew repair on the routed tree of `1173701`, working build (release run: -12.2 ps, 7 endpoints) | `runs/flow_slew_repair.rst` |
-| Hold at SS, TT, FF, func | no negative slack | +17.2 / +11.2 / +4.7 ps at SS / TT / FF (sign-off), routed ECO with slew repair on the routed tree of `1173701`, working build (release run: met, -9.2, -23.6) | `runs/flow_slew_repair.rst` |
-| Hold at SS, TT, FF, shift | no negative slack | +17.2 / +11.2 / +4.7 ps (registers and macros), output hold +21.5 / +28.9 / +32.6 ps at SS / TT / FF (sign-off), routed ECO with slew repair on the routed tree of `1173701`, working build (release run: -27.8, -20.1, -23.6) | `runs/flow_slew_repair.rst` |
-| Hold buffers and delay cells | at most 10% of cell area | 4.47% (4,133 cells), routed ECO with slew repair on the routed tree of `1173701`, working build | `runs/flow_slew_repair.rst` |
-| SLVT cells | at most 25% | 1.77% by count, routed ECO with slew repair on the routed tree of `1173701`, working build | `runs/flow_slew_repair.rst` |
-| Skew per domain | at most 80 ps | mc_clk 64.4 / 71.3 / 78.7 ps at SS / TT / FF; phy_tx_clk 40.2, phy_rx_clk 27.2, noc_clk 38.4, cfg_clk 6.7 ps at SS; sign-off's extraction, SRAM pins included, routed ECO with slew repair on the routed tree of `1173701`, working build (routed tree without the clock step: mc_clk 111.2; release run 164.5) | `runs/flow_slew_repair.rst` |
-| Skew mc_clk to cfg_clk | at most 80 ps | 46.8 / 67.3 / 77.5 ps at SS / TT / FF, sign-off's extraction, routed ECO with slew repair on the routed tree of `1173701`, working build (release run: 108.9 at SS) | `runs/flow_slew_repair.rst` |
-| mc_clk insertion delay | 350 ps at SS | 378.0 ps mean (cfg_clk 375.7), 350 +/- 40 met, sign-off's extraction, routed ECO with slew repair on the routed tree of `1173701`, working build | `runs/flow_slew_repair.rst` |
+| Setup at SS, 5% OCV | no negative slack | +6.1 ps (sign-off), release 1.0 (release run of `3e5cb4e`: -12.2 ps, 7 endpoints) | `runs/flow_release_1_0.rst` |
+| Hold at SS, TT, FF, func | no negative slack | +17.2 / +11.2 / +4.7 ps at SS / TT / FF (sign-off), release 1.0 (release run of `3e5cb4e`: met, -9.2, -23.6) | `runs/flow_release_1_0.rst` |
+| Hold at SS, TT, FF, shift | no negative slack | +17.2 / +11.2 / +4.7 ps (registers and macros), output hold +21.5 / +28.9 / +32.6 ps at SS / TT / FF (sign-off), release 1.0 (release run of `3e5cb4e`: -27.8, -20.1, -23.6) | `runs/flow_release_1_0.rst` |
+| Hold buffers and delay cells | at most 10% of cell area | 4.47% (4,133 cells), release 1.0 | `runs/flow_release_1_0.rst` |
+| SLVT cells | at most 25% | 1.77% by count, release 1.0 | `runs/flow_release_1_0.rst` |
+| Skew per domain | at most 80 ps | mc_clk 64.4 / 71.3 / 78.7 ps at SS / TT / FF; phy_tx_clk 40.2, phy_rx_clk 27.2, noc_clk 38.4, cfg_clk 6.7 ps at SS; sign-off's extraction, SRAM pins included, release 1.0 (routed tree without the clock step: mc_clk 111.2; release run of `3e5cb4e` 164.5) | `runs/flow_release_1_0.rst` |
+| Skew mc_clk to cfg_clk | at most 80 ps | 46.8 / 67.3 / 77.5 ps at SS / TT / FF, sign-off's extraction, release 1.0 (release run of `3e5cb4e`: 108.9 at SS) | `runs/flow_release_1_0.rst` |
+| mc_clk insertion delay | 350 ps at SS | 378.0 ps mean (cfg_clk 375.7), 350 +/- 40 met, sign-off's extraction, release 1.0 | `runs/flow_release_1_0.rst` |
 | Outline | 1.5:1, long side south, 52% start | 226.8 x 151.2 um core, 52% | `runs/flow_window_depth.rst` |
-| Size | about 50,000 cells in the statement of work; corrected in the specification (Sizes) to the frozen RTL's 58,078 synthesized and 64,802 routed, for its 10,978 flops (about 8,100 planned), an inverter on each QN-only flop and 224 cells a window entry | 58,078 synthesized, 64,802 routed (release run, frozen RTL) | `runs/flow_release.rst` |
-| Routing layers | signals on M1 to M7 | M2 to M7, no overflow, 0 router violations, 0 antenna violations, 664,920 um; sign-off routing, lvs and drc pass, routed ECO with slew repair on the routed tree of `1173701`, working build | `runs/flow_slew_repair.rst` |
-| Static IR drop | 3% per rail | 2.43% VDD (17.0 mV), 1.76% VSS, sign-off, routed ECO with slew repair on the routed tree of `1173701`, working build | `runs/flow_slew_repair.rst` |
+| Size | about 50,000 cells in the statement of work; corrected in the specification (Sizes) to the frozen RTL's 58,078 synthesized and 64,802 routed, for its 10,978 flops (about 8,100 planned), an inverter on each QN-only flop and 224 cells a window entry | 58,078 synthesized; 65,196 routed with the routed ECO, 9,446.4 um2 (release 1.0; 64,802 routed without the ECO in the release run of `3e5cb4e`) | `runs/flow_release_1_0.rst` |
+| Routing layers | signals on M1 to M7 | M2 to M7, no overflow, 0 router violations, 0 antenna violations, 664,920 um; sign-off routing, lvs and drc pass, release 1.0 | `runs/flow_release_1_0.rst` |
+| Static IR drop | 3% per rail | 2.43% VDD (17.0 mV), 1.76% VSS, sign-off, release 1.0 | `runs/flow_release_1_0.rst` |
 | Scan | 16 chains within 10%, lock-up latches | 686 or 687 flops, 0.15% spread, 4 latches | `runs/own_checks.rst` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20), sign-off, routed ECO with slew repair on the routed tree of `1173701`, working build; survivors 6 and 23 | `runs/flow_slew_repair.rst` |
-| Clock slew at registers | at most 60 ps at TT (sign-off) | 44.0 ps at worst (`u_pass_through.stage_west[502]_reg`), 0 of 10,982 pins over, sign-off `clocks`, routed ECO with slew repair on the routed tree of `1173701`, working build; release run 131.4 ps at 27 pins | `runs/flow_slew_repair.rst` |
-| Power | none stated | 102.9 mW, sign-off workload at TT, routed ECO with slew repair on the routed tree of `1173701`, working build | `runs/flow_slew_repair.rst` |
-| Coverage | 90% of lines and branches | 100% lines (761), 99.4% branches (329 of 331), sign-off, routed ECO with slew repair on the routed tree of `1173701`, working build | `runs/flow_slew_repair.rst` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20), sign-off, release 1.0; survivors 6 and 23 | `runs/flow_release_1_0.rst` |
+| Clock slew at registers | at most 60 ps at TT (sign-off) | 44.0 ps at worst (`u_pass_through.stage_west[502]_reg`), 0 of 10,982 pins over, sign-off `clocks`, release 1.0; release run of `3e5cb4e` 131.4 ps at 27 pins | `runs/flow_release_1_0.rst` |
+| Power | none stated | 102.9 mW, sign-off workload at TT, release 1.0 | `runs/flow_release_1_0.rst` |
+| Coverage | 90% of lines and branches | 100% lines (761), 99.4% branches (329 of 331), sign-off, release 1.0 | `runs/flow_release_1_0.rst` |
 
 `MATCH_WINDOW_DEPTH` is 16, the smallest accepted depth, because even that is
 above the statement of work's cell estimate; the specification's Sizes section
@@ -80,26 +79,21 @@ gives the corrected size and its causes.
 
 ## Open items
 
-Every miss of the design is a row in `signoff/pending`, which is empty: no
-check failed on the latest sign-off but for the pending rows and `record`.
-What stands open, in the order to take it:
+`signoff/pending` is empty: no check of sign-off is open. What stands, as
+margins and work left rather than misses:
 
-* A `make signoff SIGNOFF_ARGS=--record` from a clean checkout. A clone of
-  `3d4542f` with an empty `build/` has been built to the GDS
-  (`runs/flow_slew_repair.rst`): its final database, netlist and DEF are
-  the same, byte for byte, as the working build's that sign-off read. Its
-  sign-off (about 100 minutes) and our own checks on it have not run.
-* `record`: `runs/signoff.csv` holds the release run's figures, and hold
-  slack has moved by more than 2% of the period since (to +4.7 ps), so
-  `record` fails until a run with `--record` renews the file.
 * mc_clk's skew at FF: 78.7 ps against 80 on sign-off's extraction (64.4 at
   SS, 71.3 at TT), and mc_clk to cfg_clk 77.5 ps at FF
-  (`runs/flow_slew_repair.rst`). Both pass with little margin. The clock
+  (`runs/flow_release_1_0.rst`). Both pass with little margin. The clock
   step weighs SS alone; the frame gate's far leaves, behind long wires, are
   relatively later at FF. A trial that weighs SS and FF together walks
   the timing paths of every sink that a tried change moves; its second
   round had not ended after 7 minutes, where the SS step takes about 27 s
   a round, and it was stopped.
+* `cfg_clk` may arrive at its pin at most 5.1 ps before `mc_clk` (the
+  cfg_clk to mc_clk hold margin at FF, `scripts/report_ports.tcl` on the
+  release database); the integration notes hand this to the chip as a
+  matched-pair requirement.
 * `split_long_leaves` groups registers by count, not position, and leaves
   the tree builder's dummy loads at the old driver position; the clock step
   now moves the dummy loads on the routed tree. A grouping by position (a
@@ -188,6 +182,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make check-views` | Each view against the block: LEF outline and pins, netlist, GDS top cell and box, Liberty setup, hold and clock-to-output per port group at each corner |
 | `make signoff` | Every stage to GDS, then `signoff run`, the views and their check, and our own checks (`make own-checks`); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make check-scan`, `make check-scan-enable`, `make gatesim-scan gatesim-reset`, `make metrics` | Our own checks: chains, scan enable through buffers alone, shift and four-state simulations, clocks, hold per corner and mode, cell shares |
+| `make report-ports METRICS_SPEF=build/signoff/bise_eru/parasitics/%.spef` | Setup and hold margin per port group and between mc_clk and cfg_clk (func), and at the chain ports (shift), at SS, TT and FF, into `build/metrics/ports_*.txt`; the integration notes' port tables |
 | `make flow-ci` | The flow through global placement with its own checks and the floorplan checks |
 | `make early` | `signoff run --early` on the placed database |
 
