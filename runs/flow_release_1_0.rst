@@ -11,10 +11,12 @@ with the record; write it in a run of your own"):
 
 #. the record run, on commit 3b3dd1c with ``SIGNOFF_ARGS=--record``, which
    renewed ``runs/signoff.csv``;
-#. the release run, on the release commit, the one that adds this record
-   (3b3dd1c with the renewed record, the release documents and
-   ``scripts/report_ports.tcl`` for the shift mode; no stage input
-   changed), with ``SIGNOFF_ARGS=--release``.
+#. the release run, on the release commit 2272327 (3b3dd1c with the
+   renewed record, the release documents and ``scripts/report_ports.tcl``
+   for the shift mode; no stage input changed), with
+   ``SIGNOFF_ARGS=--release``.
+
+Both gave SIGNOFF PASS, and our own checks passed in both.
 
 How they were run
 -----------------
@@ -48,7 +50,7 @@ which every check but the four that wait for the SDC audits (``clocks``,
 ``record`` wrote 21 figures to ``runs/signoff.csv`` without comparing, as
 ``--record`` does. Every one of the 118 figures in sign-off's report equals
 that of the working build's sign-off in ``runs/flow_slew_repair.rst`` but
-the bench's simulation time (15.8 against 12.9 s).
+the bench's simulation time (12.9 s here, 15.8 s there).
 
 .. list-table:: Sign-off of release 1.0 (record run)
    :header-rows: 1
@@ -92,33 +94,80 @@ the bench's simulation time (15.8 against 12.9 s).
 Release run (``--release``)
 ---------------------------
 
-Started from a clean checkout of the release commit after it was made; its
-verdict is added by the commit that follows it.
+A clone of the release commit, 2272327, beside the lock, with an empty HOME
+and a bare environment; ``make signoff SIGNOFF_ARGS=--release``. Started
+22:59 UTC; ``signoff run`` took 91 minutes. Its last line::
+
+    SIGNOFF PASS bise_eru: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+With ``--release`` nothing may be open, and nothing was: ``signoff/pending``
+is empty and the report marks the run as a release. ``record`` compared the
+run's 23 main figures with the ``runs/signoff.csv`` that the record run
+wrote and the release commit carries, and all 23 lay within their bounds.
+Every one of the 118 figures in the report equals the record run's but the
+bench's simulation time (14.4 s against 12.9 s), and every item of every
+check reads as the record run's but for the paths of its build folder;
+``record``, which the record run wrote and did not compare, passed 23 of
+23.
+
+``make views``, ``make check-views`` and ``make own-checks`` followed:
+VIEWS PASS and OWN CHECKS PASS, with every line of the views' check and
+every hold report in ``runs/hold/`` the same as the record run's (the
+clone's tree stayed clean after its own checks rewrote ``runs/hold/``).
+The release run took 2 h 7 min in all: 91 minutes of sign-off, 36 of
+views, their check and our own checks.
 
 Our own checks
 --------------
 
-On the working build's final database, the same file as release 1.0's,
-with sign-off's extraction (``runs/flow_slew_repair.rst``): OWN CHECKS
-PASS. Scan rules, scan enable through buffers alone, the shift and
-four-state simulations pass; mc_clk skew 64.4 / 71.3 / 78.7 ps at SS / TT /
-FF; mc_clk to cfg_clk 46.8 / 67.3 / 77.5 ps; mean insertion 378.0 ps
-(cfg_clk 375.7); hold cells 4.47% of cell area, SLVT 1.77% of cells; hold
-at TT +11.2 ps in both modes. The record run's own checks were running
-when the release commit was made.
+``make own-checks`` in the record run, on the clean build's final
+database with that run's sign-off extraction: OWN CHECKS PASS. Excerpt of
+its summary:
 
-The hold reports in ``runs/hold/`` are, at the release commit, those of
-``runs/flow_slew_repair.rst`` (the same database); the release run's own
-checks write them again.
+.. code-block:: text
+
+    PASS chains: 16 chains, each from scan_in[i] to scan_out[i]
+    PASS scan: every rule met
+    PASS scan_enable: SE of 10978 scan flops and 43 clock gates follows
+         scan_en through buffers, at most 32 cells deep
+    PASS skew mc_clk func SS: 64.4 ps over 8473 sinks (354.7 to 419.1 ps)
+    PASS skew mc_clk func TT: 71.3 ps over 8473 sinks (269.7 to 341.0 ps)
+    PASS skew mc_clk func FF: 78.7 ps over 8473 sinks (219.8 to 298.5 ps)
+    PASS insertion mc_clk SS: mean 378.0 ps, target 350 +/- 40 ps
+    PASS insertion cfg_clk SS: mean 375.7 ps, target 350 +/- 40 ps
+    PASS skew mc_clk to cfg_clk SS: 46.8 ps (TT 67.3, FF 77.5), limit 80 ps
+    PASS hold cell share: 4.47% of standard-cell area (4133 cells,
+         421.8 um2), limit 10%
+    PASS SLVT share: 1.77% of standard cells by count (1156), 2.59% by
+         area, limit 25% by count
+    PASS outline: die 231.12 x 155.52 um, 1.486:1 (1.5 +/- 0.02)
+    PASS utilization: 51.7% at the floorplan, 55.5% on this database
+    PASS hold func TT: worst slack 11.2 ps
+    PASS hold shift TT: worst slack 11.2 ps
+    OWN CHECKS PASS
+
+(Lines shortened; the skew limit is 80 ps in each.) phy_tx_clk,
+phy_rx_clk, noc_clk and cfg_clk read 40.2, 27.2, 38.4 and 6.7 ps of skew
+at SS. The hold reports it wrote to ``runs/hold/`` are the same, byte for
+byte, as those of ``runs/flow_slew_repair.rst``.
+
+``make report-ports`` on the same build (``scripts/report_ports.tcl`` of
+the release commit) wrote ``runs/ports/``, the source of the integration
+notes' port tables; the figures are those that the notes carry.
 
 Views
 -----
 
-``make views`` and ``make check-views`` on the working build's sign-off
+``make views`` and ``make check-views`` in the record run, on its sign-off
 output: VIEWS PASS (LEF outline and 2,991 pins, netlist with 168,858
 instances, GDS top cell and box, Liberty at SS, TT and FF against the
-block's own timing). The Bise-ERU integration notes list what each view
-holds and how it was checked.
+block's own timing). The check's report and the LEF, netlist and Liberty
+views are the same, byte for byte, as the working build's. The Bise-ERU
+integration notes list what each view holds and how it was checked.
+
+The record run took 2 h 16 min in all: 92 minutes of sign-off, then 46 of
+views, their check and our own checks.
 
 What this does not show
 -----------------------

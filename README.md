@@ -16,25 +16,23 @@ buffers orange, other cells and filler green, pins red), drawn by
 clean build's final DEF of release 1.0 is the same file and draws the same
 picture.
 
-**Status: signed off, SIGNOFF PASS.** `make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of commit `3b3dd1c` (a clone beside the
-specification's lock, an empty HOME, a bare environment; `build/` the
-clean build of `runs/flow_slew_repair.rst`, whose every stage had run from
-an empty folder and whose databases are byte for byte the working
-build's) gave **SIGNOFF PASS bise_eru: 28 passed**, with `frozen`,
-`antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable
-(`runs/flow_release_1_0.rst`). `runs/signoff.csv` holds that run's figures.
-Among them: setup +6.1 ps at SS; hold +17.2 / +11.2 / +4.7 ps at SS / TT /
-FF in both modes; worst slew 0.3095 ns against 0.32; clock slew 44.0 ps
-at TT against 60; 102.9 mW; IR drop 2.43%. `signoff/pending` is empty.
-Our own checks on the same database (`make own-checks`, working build):
-OWN CHECKS PASS.
-
-**Release 1.0** is the design of that run with its record, its release
-documents and the port report for the shift mode: the commit that first
-carries this paragraph. Its release run, `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of it, is recorded in
-`runs/flow_release_1_0.rst`.
+**Status: signed off. Release 1.0 is commit `2272327`.** Its release run,
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of `2272327`
+(a clone beside the specification's lock, an empty HOME, a bare
+environment), gave **SIGNOFF PASS bise_eru: 29 passed**, with `frozen`,
+`antenna`, `rebuilt`, `levels` and `faults` not applicable, nothing open,
+and `record` within its bounds on every figure; `make check-views` gave
+VIEWS PASS and `make own-checks` OWN CHECKS PASS (`runs/flow_release_1_0.rst`).
+Before it, the record run, `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout of `3b3dd1c` (the same design; `2272327` adds the record and
+documents), gave SIGNOFF PASS with 28 checks and wrote `runs/signoff.csv`.
+Both runs used the clean build of `runs/flow_slew_repair.rst`, whose every
+stage had run from an empty `build/` and whose databases are byte for byte
+the working build's, so make ran no stage again. Main figures (sign-off):
+setup +6.1 ps at SS; hold +17.2 / +11.2 / +4.7 ps at SS / TT / FF in both
+modes; worst slew 0.3095 ns against 0.32; clock slew 44.0 ps at TT
+against 60; mc_clk skew 64.4 / 71.3 / 78.7 ps (our report); 102.9 mW; IR
+drop 2.43%. `signoff/pending` is empty.
 
 **RTL freeze.** The RTL is frozen at commit `62c22b4`. Its changes since the previous freeze at
 `d0471e6` take two duplicate registers out of `command_log`: the tag logs'
