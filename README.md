@@ -95,7 +95,8 @@ margins and work left rather than misses:
 * `split_long_leaves` groups registers by count, not position, and leaves
   the tree builder's dummy loads at the old driver position; the clock step
   now moves the dummy loads on the routed tree. A grouping by position (a
-  trial at the tree stage on the release run's stitched database) left 2
+  trial at the tree stage on the stitched database of the release run of
+  `3e5cb4e`) left 2
   leaf nets over 40 um instead of 29, but raised the estimate's mc_clk skew
   from 89.9 to 104.1 ps, so it was not taken.
 
@@ -151,9 +152,10 @@ Weaknesses found and not yet answered:
   final database (seen failing on a tie, an inverter, a second driver and
   an undriven net), and the scan shift simulation flushes every chain.
   Sign-off notes that it does not prove them itself.
-* `signoff run` takes 100 minutes on this design: in the release run every
-  check ended within 30 minutes but the four that audit the SDC, which
-  ended at 100.
+* `signoff run` takes about 90 minutes on this design: in the release run
+  of release 1.0 every check ended within 32 minutes but the four that wait
+  for the SDC audits (`clocks`, `exceptions`, `constrained`, `sdc`), which
+  ended at 91 (`runs/flow_release_1_0.rst`).
 
 ## Tools
 
