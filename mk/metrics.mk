@@ -7,11 +7,15 @@ METRICS_START_DB ?= $(FLOW_BUILD)/floorplan.odb
 METRICS_SPEF ?=
 METRICS_REPORT_DIR ?= build/metrics
 HOLD_REPORT_DIR ?= $(METRICS_REPORT_DIR)/hold
+PORTS_REPORT_DIR ?= $(METRICS_REPORT_DIR)
 # Sequential Liberty copies that the hold report writes and reads
 METRICS_LIBERTY_DIR ?= $(METRICS_REPORT_DIR)/liberty
 METRICS_CORNERS ?= SS TT FF
 METRICS_MODES ?= func shift
 METRICS_THREADS ?= 4
+# Each mode's SDC files; left empty, the mode's own file in constraints/
+METRICS_SDC_func ?=
+METRICS_SDC_shift ?=
 
 .PHONY: metrics report-clocks report-hold report-cells report-ports
 
@@ -29,7 +33,8 @@ for corner in $(METRICS_CORNERS); do \
   for mode in $(METRICS_MODES); do \
     log=$(METRICS_REPORT_DIR)/logs/$(2)_$${mode}_$${corner}.log; \
     spef='$(METRICS_SPEF)'; \
-    DB=$(METRICS_DB) SPEF=$${spef//%/$$corner} MODE=$$mode CORNER=$$corner REPORT_DIR=$(3) THREADS=$(METRICS_THREADS) \
+    case $$mode in func) sdc='$(METRICS_SDC_func)';; shift) sdc='$(METRICS_SDC_shift)';; *) sdc=;; esac; \
+    DB=$(METRICS_DB) SPEF=$${spef//%/$$corner} SDC="$$sdc" MODE=$$mode CORNER=$$corner REPORT_DIR=$(3) THREADS=$(METRICS_THREADS) \
       LIBERTY_DIR=$(METRICS_LIBERTY_DIR) \
       $(OPENROAD) $(1) > $$log 2>&1; \
     result=$$?; \
@@ -52,7 +57,7 @@ report-hold:
 # Setup and hold margin per port group and across mc_clk and cfg_clk (func),
 # and at the chain ports (shift), for the integration notes
 report-ports:
-	$(call metrics_runs,scripts/report_ports.tcl,ports,$(METRICS_REPORT_DIR))
+	$(call metrics_runs,scripts/report_ports.tcl,ports,$(PORTS_REPORT_DIR))
 
 report-cells:
 	@mkdir -p $(METRICS_REPORT_DIR)/logs; \

@@ -7,7 +7,8 @@ source $flow_dir/libraries.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set report_dir $::env(REPORT_DIR)
-set sdc_file [file join $flow_dir .. constraints $mode.sdc]
+# The mode's SDC files, by default its own file in constraints/
+set sdc_files [expr {[info exists ::env(SDC)] && $::env(SDC) ne "" ? $::env(SDC) : [file join $flow_dir .. constraints $mode.sdc]}]
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 set failures 0
@@ -35,9 +36,9 @@ set ::clock_tree_built 1
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics "extracted ($::env(SPEF))"
-  read_sdc $sdc_file
+  foreach sdc $sdc_files { read_sdc $sdc }
 } else {
-  read_sdc $sdc_file
+  foreach sdc $sdc_files { read_sdc $sdc }
   source $platform_dir/setRC.tcl
   # Clock wires as the tree is built, on M5
   set_wire_rc -clock -layer M5
@@ -327,11 +328,14 @@ if {[llength $leads]} {
 
 # Clock-path slew
 # Only a set_max_transition -clock_path in the SDC would make this a target.
-set handle [open $sdc_file]
-set sdc_text [read $handle]
-close $handle
+set sdc_text ""
+foreach sdc $sdc_files {
+  set handle [open $sdc]
+  append sdc_text [read $handle]
+  close $handle
+}
 if {[regexp -line {^\s*set_max_transition\s.*-clock_path} $sdc_text]} {
-  verdict 0 "clock-path slew $mode $corner" "$sdc_file limits clock-path slew, which this script does not measure"
+  verdict 0 "clock-path slew $mode $corner" "$sdc_files limit clock-path slew, which this script does not measure"
 } else {
   puts "NOTE clock-path slew is not a target: $mode.sdc sets no clock-path max transition"
 }

@@ -5,6 +5,8 @@ source $flow_dir/settings.tcl
 source $flow_dir/libraries.tcl
 
 set mode $::env(MODE)
+# The mode's SDC files, by default its own file in constraints/
+set sdc_files [expr {[info exists ::env(SDC)] && $::env(SDC) ne "" ? $::env(SDC) : [file join $flow_dir .. constraints $mode.sdc]}]
 set corner $::env(CORNER)
 set report_dir $::env(REPORT_DIR)
 set liberty_dir $::env(LIBERTY_DIR)
@@ -28,10 +30,10 @@ set ::clock_tree_built 1
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics "extracted ($::env(SPEF))"
-  read_sdc [file join $flow_dir .. constraints $mode.sdc]
+  foreach sdc $sdc_files { read_sdc $sdc }
   read_spef $::env(SPEF)
 } else {
-  read_sdc [file join $flow_dir .. constraints $mode.sdc]
+  foreach sdc $sdc_files { read_sdc $sdc }
   source $platform_dir/setRC.tcl
   # Clock wires as the tree is built, on M5
   set_wire_rc -clock -layer M5

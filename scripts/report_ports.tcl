@@ -12,6 +12,8 @@ if {$mode ni {func shift}} {
   exit 1
 }
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 3}]
+# The mode's SDC files, by default its own file in constraints/
+set sdc_files [expr {[info exists ::env(SDC)] && $::env(SDC) ne "" ? $::env(SDC) : [file join $flow_dir .. constraints $mode.sdc]}]
 
 # Sequential Liberty without the clock gates' conditional arcs, as sign-off
 # reads it (flow/ungated_liberty.tcl): with the kit's own, every register
@@ -26,7 +28,7 @@ if {[catch {read_ungated_libraries [list $corner] $liberty_dir} message]} {
 read_db $::env(DB)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
-read_sdc [file join $flow_dir .. constraints $mode.sdc]
+foreach sdc $sdc_files { read_sdc $sdc }
 
 # The SDC's output loads are timed wrongly until the parasitics are read again
 read_spef $::env(SPEF)
@@ -76,7 +78,7 @@ if {[info exists ::env(REPORT_DIR)] && $::env(REPORT_DIR) ne ""} {
   file mkdir $::env(REPORT_DIR)
   set report_file [open [file join $::env(REPORT_DIR) ports_${mode}_$corner.txt] w]
   puts $report_file "Port margins, $mode mode, $corner corner"
-  puts $report_file "Written by scripts/report_ports.tcl from $::env(DB), parasitics $::env(SPEF)"
+  puts $report_file "Written by scripts/report_ports.tcl from $::env(DB), parasitics $::env(SPEF), SDC $sdc_files"
   puts $report_file ""
 }
 proc report {line} {
@@ -127,14 +129,31 @@ if {$mode ne "func"} {
 }
 
 # Between mc_clk and cfg_clk, which the block times as one clock divided by
-# two at its pin: an offset between the two pins counts against these margins
+# two at its pin: an offset between the two pins counts against these
+# margins, unless the SDC files already allow for it (an inter-clock
+# uncertainty on the pair). A negative margin fails.
+set short {}
 foreach {from to} {mc_clk cfg_clk cfg_clk mc_clk} {
   set slack {}
   foreach side {min max} {
     set end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side]
-    lappend slack [expr {$end eq "" ? "none" : [format %.1f [expr {[$end slack] * 1e12}]]}]
+    if {$end eq ""} {
+      lappend slack none
+      lappend short "$from to $to [expr {$side eq "min" ? "hold" : "setup"}] has no path"
+      continue
+    }
+    set value [expr {[$end slack] * 1e12}]
+    lappend slack [format %.1f $value]
+    if {$value < 0} {
+      lappend short [format "%s to %s %s %.1f ps" $from $to [expr {$side eq "min" ? "hold" : "setup"}] $value]
+    }
   }
   report [format "%-4s %-22s hold %s ps, setup %s ps" $corner "$from to $to" {*}$slack]
+}
+if {[llength $short]} {
+  if {$report_file ne ""} { close $report_file }
+  puts "FAIL ports: between mc_clk and cfg_clk at $corner: [join $short {, }]"
+  exit 1
 }
 if {$report_file ne ""} {
   close $report_file
