@@ -44,7 +44,9 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb $(ECO_BUILD)/stamps/eco_gds.sha
 	$(ECO_LOG) flow/gds.sh $(ECO_BUILD) 2>&1 | tee $(ECO_BUILD)/logs/gds.log | tail -5
 
 # The pair's paths at each corner, on sign-off's parasitics of a database
-# (release 1.0's by default)
+# (release 1.0's by default). Hold endpoints are listed within 40 ps, and
+# within 200 ps at SS, so that the endpoints that limit hold at FF show their
+# setup slack at SS too.
 PAIR_DB ?= $(FLOW_BUILD)/final.odb
 PAIR_SPEF ?= $(SIGNOFF_OUT)/parasitics/%.spef
 PAIR_REPORT_DIR ?= $(ECO_REPORT_DIR)/pair
@@ -53,7 +55,9 @@ eco-pair:
 	status=0; \
 	for corner in SS TT FF; do \
 	  spef='$(PAIR_SPEF)'; \
+	  hold_limit=40; [ $$corner = SS ] && hold_limit=200; \
 	  DB=$(PAIR_DB) SPEF=$${spef//%/$$corner} SDC="$(ECO_SDC)" CORNER=$$corner REPORT_DIR=$(PAIR_REPORT_DIR) \
+	    LIMIT=40 HOLD_LIMIT=$$hold_limit \
 	    LIBERTY_DIR=$(METRICS_LIBERTY_DIR) THREADS=$(METRICS_THREADS) \
 	    $(OPENROAD) eco/report_pair.tcl > $(PAIR_REPORT_DIR)/logs/pair_$$corner.log 2>&1 || \
 	    { status=1; echo "FAIL pair $$corner: the script stopped, see $(PAIR_REPORT_DIR)/logs/pair_$$corner.log"; }; \

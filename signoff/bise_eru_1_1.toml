@@ -19,5 +19,3 @@ sdc = ["constraints/shift.sdc"]
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "the delay cells take sites that filler held, and the filler around them is placed again"
