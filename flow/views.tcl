@@ -1,7 +1,6 @@
 # Hand-off timing view at one corner, from the final database
 
 source [file join [file dirname [info script]] settings.tcl]
-set build $::env(FLOW_BUILD)
 set corner $::env(VIEW_CORNER)
 set_thread_count $::env(FLOW_THREADS)
 source [file join [file dirname [info script]] libraries.tcl]
@@ -9,7 +8,7 @@ source [file join [file dirname [info script]] libraries.tcl]
 # One corner a session, because with several loaded the fast view takes the
 # slow corner's clock-to-output
 read_libraries [list $corner]
-read_db $build/final.odb
+read_db $::env(VIEW_DB)
 
 # Sign-off's parasitics of this corner, then the SDC, whose port budgets take
 # their reference register from the extracted clock arrivals
@@ -21,7 +20,9 @@ set ::clock_tree_built 1
 # cell. The chip's own drivers are added where the view is used.
 rename ::set_driving_cell ::sdc_set_driving_cell
 proc ::set_driving_cell {args} {}
-read_sdc $::env(FLOW_SDC)
+foreach sdc $::env(VIEW_SDC_FILES) {
+  read_sdc $sdc
+}
 rename ::set_driving_cell {}
 rename ::sdc_set_driving_cell ::set_driving_cell
 set_input_transition 0 [all_inputs]

@@ -23,11 +23,13 @@ SUBMAKE = $(MAKE) --no-print-directory
 signoff: $(ECO_BUILD)/final.gds
 	@status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_BUILD)/logs/signoff.log || status=1; \
-	$(SUBMAKE) views $(ECO_VIEW_ARGS) || status=1; \
-	$(SUBMAKE) check-views $(ECO_VIEW_ARGS) || status=1; \
+	$(SUBMAKE) -j $(VIEW_JOBS) views $(ECO_VIEW_ARGS) || status=1; \
+	$(SUBMAKE) -j $(VIEW_JOBS) check-views $(ECO_VIEW_ARGS) || status=1; \
 	$(SUBMAKE) own-checks || status=1; \
 	exit $$status
 
+# The views' sessions, side by side
+VIEW_JOBS ?= 3
 ECO_VIEW_ARGS = VIEW_DB_DIR=$(ECO_BUILD) VIEW_DIR=$(ECO_BUILD)/views VIEW_CHECK_DIR=$(ECO_BUILD)/reports/views \
   SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) VIEW_SDC_func="$(ECO_SDC)"
 
@@ -35,8 +37,8 @@ ECO_VIEW_ARGS = VIEW_DB_DIR=$(ECO_BUILD) VIEW_DIR=$(ECO_BUILD)/views VIEW_CHECK_
 signoff-1.0: $(FLOW_BUILD)/final.gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_BUILD)/logs/signoff.log || status=1; \
-	$(SUBMAKE) views || status=1; \
-	$(SUBMAKE) check-views || status=1; \
+	$(SUBMAKE) -j $(VIEW_JOBS) views || status=1; \
+	$(SUBMAKE) -j $(VIEW_JOBS) check-views || status=1; \
 	$(SUBMAKE) own-checks-1.0 || status=1; \
 	exit $$status
 
