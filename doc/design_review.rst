@@ -86,3 +86,30 @@ A second reading of the plan found two more cases.
      - serious
      - The scheduler must not issue a write to a line while a read of that line is outstanding. The DIMM model and the reference model follow this rule.
      - The message model, with a counterexample when the rule is dropped, the scheduler-rule case of ``model_cases``, and the reference model's read check in every run
+
+Hand-off review
+---------------
+
+Reading release 1.0's hand-off as chip integration reads a hard block found
+two faults that would stop it being taken as it was.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - The integration notes asked the chip to bring ``cfg_clk`` to its pin at most 5.1 ps before ``mc_clk``, the hold margin at FF from ``u_csr_axi.timeout_period[8]_reg`` to ``u_command_log.prescaler[8]_reg``. A top-level tree that feeds sixteen tiles from one divider cannot hold two pins that close, and the chip cannot repair hold inside the block.
+     - serious
+     - Release 1.1 allows the two pins 20 ps apart either way, stated as an inter-clock uncertainty on the pair (``eco/cfg_window.sdc``), and an ECO on release 1.0's database puts eight delay cells ahead of the prescaler inputs that then missed hold. Nothing of release 1.0 moves.
+     - ``runs/flow_window_eco.rst``: the pair's paths before and after at SS, TT and FF (cfg_clk to mc_clk hold at FF -14.9 ps before, +8.4 ps after, with the window), and sign-off of ``signoff/bise_eru_1_1.toml`` with its frozen check (8 cells added, 16 nets rerouted, nothing moved); ``runs/flow_release_1_1.rst``
+   * - 13
+     - The SDC views were copies of the constraints, which source a file of the sign-off tool's installation and pick each port budget's reference register while they are read. Chip integration has neither the tool nor our flow, so it could not read them.
+     - serious
+     - The views are written per mode and corner as plain SDC, with each reference pin as sign-off resolves it at that corner and the cfg_clk window in the func views (``flow/sdc_view.tcl``).
+     - ``make check-views``: each SDC view read alone on the kit's Liberty with the netlist and SPEF views, worst setup and hold per clock pair and port group equal to the block's; ``make check-views-counterexample`` fails on a view without the ``tx_*`` output budgets (integration notes, Hand-off views)
+

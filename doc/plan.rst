@@ -876,10 +876,15 @@ of area).
      - No lead, delay cells on its inputs instead.
      - Tapped at -18.8 to 3.9 ps. Included in the SRAM row.
    * - cfg_clk and mc_clk
-     - Held by the 80 ps skew bound.
-     - cfg_clk's mean sits 2.3 ps before mc_clk's at SS. Crossing hold
-       margin 50.0 / 48.0 / 49.3 ps from mc_clk to cfg_clk and 148.4 /
-       62.6 / 5.1 ps back.
+     - Held by the 80 ps skew bound. From release 1.1 the two pins may
+       also stand 20 ps apart either way, timed as an inter-clock
+       uncertainty on the pair.
+     - cfg_clk's mean sits 2.3 ps before mc_clk's at SS. Release 1.0
+       left crossing hold margins of 50.0 / 48.0 / 49.3 ps from mc_clk to
+       cfg_clk and 148.4 / 62.6 / 5.1 ps back. With the window, release 1.1
+       leaves 30.0 / 28.0 / 29.3 and 155.6 / 67.5 / 8.4 ps, after eight
+       delay cells on the timeout prescaler's inputs
+       (``runs/flow_window_eco.rst``).
    * - Shift-mode domain changes
      - Lock-up latches.
      - Four latches. Shift hold met: +17.2 / +11.2 / +4.7 ps at registers

@@ -180,3 +180,14 @@ and end caps.
      - 0
      - 0 (router); routing, lvs and drc (77 of 384 windows) passed
      - 9,446
+   * - ``flow_window_eco``: release 1.1's ECO on release 1.0's final
+       database, the cfg_clk window of 20 ps (working build)
+     - final database, GDS, sign-off's frozen, slack, routing and seven
+       more checks
+     - +6.1 (func SS, sign-off, with the window); cfg_clk to mc_clk +8.7
+     - 0
+     - +17.2 SS, +11.2 TT, +4.7 FF (func and shift); cfg_clk to mc_clk
+       -14.9 before, +8.4 after at FF, with the window
+     - 0
+     - 0 (router, 16 nets); routing passed
+     - 9,447

@@ -17,6 +17,20 @@ if {[regexp {^timing_(\w+)$} $facts_name -> corner]} {
   error "unknown facts $facts_name"
 }
 
+# The netlist view on the kit's LEFs
+proc link_netlist_view {} {
+  global tech_lef cell_lefs macro_masters lef_dir view_dir
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach master $macro_masters {
+    read_lef $lef_dir/$master.lef
+  }
+  read_verilog $view_dir/bise_eru.v
+  link_design bise_eru
+}
+
 proc um {value} {
   return [format %.3f [expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
 }
@@ -97,15 +111,7 @@ if {$part eq "netlist"} {
   require $view_dir/bise_eru.v
   source $flow_dir/libraries.tcl
   read_libraries {TT}
-  read_lef $tech_lef
-  foreach lef $cell_lefs {
-    read_lef $lef
-  }
-  foreach master $macro_masters {
-    read_lef $lef_dir/$master.lef
-  }
-  read_verilog $view_dir/bise_eru.v
-  link_design bise_eru
+  link_netlist_view
   set block [ord::get_db_block]
   set facts [open $check_dir/netlist.tsv w]
   puts $facts "top\t[$block getName]"
@@ -267,15 +273,7 @@ if {$part eq "sdc_view"} {
   foreach master $macro_masters {
     read_liberty $lib_dir/$master.lib
   }
-  read_lef $tech_lef
-  foreach lef $cell_lefs {
-    read_lef $lef
-  }
-  foreach master $macro_masters {
-    read_lef $lef_dir/$master.lef
-  }
-  read_verilog $view_dir/bise_eru.v
-  link_design bise_eru
+  link_netlist_view
   read_spef $spef
 
   # Every warning while the view is read is a fault of the view

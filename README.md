@@ -88,10 +88,9 @@ margins and work left rather than misses:
   the timing paths of every sink that a tried change moves; its second
   round had not ended after 7 minutes, where the SS step takes about 27 s
   a round, and it was stopped.
-* `cfg_clk` may arrive at its pin at most 5.1 ps before `mc_clk` (the
-  cfg_clk to mc_clk hold margin at FF, `scripts/report_ports.tcl` on the
-  release database); the integration notes hand this to the chip as a
-  matched-pair requirement.
+* The cfg_clk window of release 1.1 leaves 8.4 ps of cfg_clk to mc_clk
+  hold at FF and 8.7 ps of cfg_clk to mc_clk setup at SS, with the 20 ps
+  window already taken (`runs/flow_window_eco.rst`).
 * `split_long_leaves` groups registers by count, not position, and leaves
   the tree builder's dummy loads at the old driver position; the clock step
   now moves the dummy loads on the routed tree. A grouping by position (a
@@ -178,9 +177,13 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make model` | Both Murphi models; `make model-counterexamples` shows each guarded rule failing |
 | `make place` | Synthesis, floorplan, power grid, global and detailed placement, repair |
 | `make scan cts cts_repair route eco final gds` | Scan stitching, clock trees, repair after the tree, routing, routed ECO (clock rebalancing on the extracted routing, shift hold, setup, func hold; the clock and last steps route their changed nets alone), final database, GDS; `final` takes the ECO's database, or the routed one with `FINAL_INPUT=route` |
-| `make views` | Hand-off views in `build/flow/views/`: `bise_eru.gds`, `.lef`, `.v`, Liberty and SPEF at SS, TT and FF from sign-off's extraction, SDC of both modes; needs a sign-off run first |
-| `make check-views` | Each view against the block: LEF outline and pins, netlist, GDS top cell and box, Liberty setup, hold and clock-to-output per port group at each corner |
-| `make signoff` | Every stage to GDS, then `signoff run`, the views and their check, and our own checks (`make own-checks`); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make eco` | Release 1.1's ECO on release 1.0's final database: delay cells on the cfg_clk to mc_clk hold paths under the cfg_clk window, their nets routed alone, then the final stage and GDS, into `build/eco/` |
+| `make eco-pair` | The paths between cfg_clk and mc_clk at SS, TT and FF with the window (`PAIR_DB`, `PAIR_SPEF`; release 1.0's database and sign-off parasitics by default) |
+| `make views` | Hand-off views of a final database (`VIEW_DB_DIR`, the flow's by default; `make signoff` takes the ECO's) into `VIEW_DIR`: `bise_eru.gds`, `.lef`, `.v`, Liberty and SPEF at SS, TT and FF from sign-off's extraction, and plain SDC views of both modes at each corner (`flow/sdc_view.tcl`); needs a sign-off run first |
+| `make check-views` | Each view against the block: LEF outline and pins, netlist, GDS top cell and box, Liberty setup, hold and clock-to-output per port group, and each SDC view read alone on the kit's Liberty with the netlist and SPEF views, its worst setup and hold per clock pair and port group against the block's own timing, at each corner |
+| `make check-views-counterexample` | The SDC check seen failing: the func view at SS without the `tx_*` output budgets must fail on that group |
+| `make signoff` | Release 1.1: every stage of release 1.0 to GDS, the ECO, `signoff run signoff/bise_eru_1_1.toml`, the views of the ECO's database and their check, and our own checks (`make own-checks`); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make signoff-1.0` | Release 1.0 on its own configuration, `signoff/bise_eru.toml`, with its views and own checks (`make own-checks-1.0`) |
 | `make check-scan`, `make check-scan-enable`, `make gatesim-scan gatesim-reset`, `make metrics` | Our own checks: chains, scan enable through buffers alone, shift and four-state simulations, clocks, hold per corner and mode, cell shares |
 | `make report-ports METRICS_SPEF=build/signoff/bise_eru/parasitics/%.spef` | Setup and hold margin per port group and between mc_clk and cfg_clk (func), and at the chain ports (shift), at SS, TT and FF, into `build/metrics/ports_*.txt`; the integration notes' port tables |
 | `make flow-ci` | The flow through global placement with its own checks and the floorplan checks |
@@ -198,7 +201,8 @@ reruns when the content of its inputs changes.
 | `tb/` | Top-level testbench, reference model, DIMM and PHY model, macro models in `tb/models/`, gate-level benches in `tb/gate/` |
 | `model/` | Murphi models of the ordering and replay rules |
 | `constraints/` | `func.sdc` and `shift.sdc` |
+| `eco/` | Release 1.1's ECO: the cfg_clk window (`cfg_window.sdc`), the ECO script and the pair report |
 | `flow/`, `scripts/` | Yosys and OpenROAD scripts, one per stage, and our own checks |
-| `signoff/` | Sign-off configuration, the specification's limits, pending items |
+| `signoff/` | Sign-off configurations of release 1.0 (`bise_eru.toml`) and release 1.1 (`bise_eru_1_1.toml`), what both share (`bise_eru_design.toml`), the specification's limits, pending items |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/unit/` | Unit benches |
