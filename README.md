@@ -8,13 +8,13 @@ resynchronizes credits and replays the log in issue order. It is one flat
 ASAP7 block, `bise_eru`, at 800 MHz, with 15 SRAM macros, five functional
 clocks and a scan shift mode.
 
-![Routed layout](runs/flow_slew_repair.png)
+![Routed layout](runs/flow_window_eco.png)
 
-The picture is release 1.0's routed layout (macros grey, flops blue,
+The picture is release 1.1's routed layout (macros grey, flops blue,
 buffers orange, other cells and filler green, pins red), drawn by
-`flow/image.py` from the final DEF of `runs/flow_slew_repair.rst`; the
-clean build's final DEF of release 1.0 is the same file and draws the same
-picture.
+`flow/image.py` from the final DEF of the ECO (`runs/flow_window_eco.rst`).
+Release 1.1 differs from release 1.0 by eight delay cells, too small to
+see at this scale.
 
 **Status: signed off. Release 1.0 is commit `2272327`.** Its release run,
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout of `2272327`
@@ -117,6 +117,18 @@ Weaknesses found and not yet answered:
   check passed; sign-off's routing check passed on the database with those
   two as well (`runs/flow_clock_eco.rst`), but the check itself no longer
   stops on that kind.
+
+* The SDC views' check reads each view and the block in OpenSTA alike, so
+  a reading particular to OpenSTA (of `-reference_pin`, say) would go
+  unseen; no other timer was tried. The shift views read right only on
+  sequential Liberty with the clock gates' conditional arc removed, which
+  chip integration must do too (integration notes, Hand-off views). The
+  failing case of the check drops budget lines by pattern, so it rests on
+  `write_sdc` writing one `set_output_delay` a line.
+* The window ECO sizes each delay cell from the hold that it needs at its
+  worst corner by a fixed rule (one cell size per 6 ps) rather than from
+  the cell's delay, and would add a second cell in a later round if one
+  fell short; on this database one round sufficed.
 
 * Two mutants of the sign-off draw survive, and no test written from the
   specification can catch them. Inverting the reload-tag hold in
