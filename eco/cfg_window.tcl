@@ -15,10 +15,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 file mkdir $build/logs $build/reports
 
 # Hold slack that the repair leaves on every path between the two clocks, at
-# every corner, with the window in the SDC. It covers the difference between
-# this extraction and sign-off's (under 2 ps on the release database).
+# every corner, with the window in the SDC. It is margin for the difference
+# between this extraction and sign-off's, which agreed to the tenth of a
+# picosecond on these paths of release 1.0.
 set hold_target 5.0
-# Setup slack that an endpoint must keep at SS after its delay cell
+# Setup slack that an endpoint must have to get a delay cell
 set setup_floor 40.0
 set rounds 4
 
@@ -103,7 +104,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
       puts "Window ECO: $name keeps its hold slack of [format %.1f $slack] ps, since its setup slack is [format %.1f $setup] ps"
       continue
     }
-    # The bigger cells for the bigger needs, FF delays of about 12, 18, 24 and 30 ps
+    # The bigger cells for the bigger needs. HB1, HB2 and HB3 gave about 13,
+    # 22 and 32 ps at FF on these paths.
     set index [expr {min(3, max(0, int(ceil($need / 6.0)) - 2))}]
     set cell [lindex $delay_cells $index]
     set load [sta::sta_to_db_pin $pin]
