@@ -20,3 +20,24 @@ bise_eru,synth_cells,58063
 bise_eru,timed_endpoints,49632
 bise_eru,tx_cycles_per_frame,3
 bise_eru,wire_length_um,664924
+bise_eru_1_1,bench_replay_cycles,1174
+bise_eru_1_1,bench_replay_cycles_long,1277
+bise_eru_1_1,bench_rx_cycles,1080
+bise_eru_1_1,bench_rx_frames,360
+bise_eru_1_1,bench_tx_cycles,1080
+bise_eru_1_1,bench_tx_frames,360
+bise_eru_1_1,cell_area_um2,9446.97
+bise_eru_1_1,core_area_um2,34292.2
+bise_eru_1_1,die_area_um2,35943.8
+bise_eru_1_1,excepted_endpoints,2438
+bise_eru_1_1,exceptions,27
+bise_eru_1_1,hold_slack_ns,0.004712
+bise_eru_1_1,max_delays_ns,1.25
+bise_eru_1_1,period_ns,1.25
+bise_eru_1_1,power_mw,102.859
+bise_eru_1_1,rx_cycles_per_frame,3
+bise_eru_1_1,setup_slack_ns,0.006092
+bise_eru_1_1,synth_cells,58063
+bise_eru_1_1,timed_endpoints,49632
+bise_eru_1_1,tx_cycles_per_frame,3
+bise_eru_1_1,wire_length_um,664931
