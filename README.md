@@ -53,23 +53,24 @@ Release 1.0 has 65,196 cells and 9,446.4 um2 with the routed ECO.
 | Transmit rate | at most 3.0 PHY cycles per frame | 3.0 (1,080 cycles, 360 frames) | bench `workload` |
 | Receive rate | at most 3.0 PHY cycles per frame | 3.0 (1,080 cycles, 360 frames) | bench `workload` |
 | Full-log replay | within 1,300 PHY cycles of retrain | 1,174 at T = 96, 1,277 at T = 200 | bench `workload`, `long_trip` |
-| Setup at SS, 5% OCV | no negative slack | +6.1 ps (sign-off), release 1.0 (release run of `3e5cb4e`: -12.2 ps, 7 endpoints) | `runs/flow_release_1_0.rst` |
-| Hold at SS, TT, FF, func | no negative slack | +17.2 / +11.2 / +4.7 ps at SS / TT / FF (sign-off), release 1.0 (release run of `3e5cb4e`: met, -9.2, -23.6) | `runs/flow_release_1_0.rst` |
-| Hold at SS, TT, FF, shift | no negative slack | +17.2 / +11.2 / +4.7 ps (registers and macros), output hold +21.5 / +28.9 / +32.6 ps at SS / TT / FF (sign-off), release 1.0 (release run of `3e5cb4e`: -27.8, -20.1, -23.6) | `runs/flow_release_1_0.rst` |
-| Hold buffers and delay cells | at most 10% of cell area | 4.47% (4,133 cells), release 1.0 | `runs/flow_release_1_0.rst` |
-| SLVT cells | at most 25% | 1.77% by count, release 1.0 | `runs/flow_release_1_0.rst` |
-| Skew per domain | at most 80 ps | mc_clk 64.4 / 71.3 / 78.7 ps at SS / TT / FF; phy_tx_clk 40.2, phy_rx_clk 27.2, noc_clk 38.4, cfg_clk 6.7 ps at SS; sign-off's extraction, SRAM pins included, release 1.0 (routed tree without the clock step: mc_clk 111.2; release run of `3e5cb4e` 164.5) | `runs/flow_release_1_0.rst` |
-| Skew mc_clk to cfg_clk | at most 80 ps | 46.8 / 67.3 / 77.5 ps at SS / TT / FF, sign-off's extraction, release 1.0 (release run of `3e5cb4e`: 108.9 at SS) | `runs/flow_release_1_0.rst` |
-| mc_clk insertion delay | 350 ps at SS | 378.0 ps mean (cfg_clk 375.7), 350 +/- 40 met, sign-off's extraction, release 1.0 | `runs/flow_release_1_0.rst` |
+| Setup at SS, 5% OCV | no negative slack | +6.1 ps (sign-off), release 1.1 with the cfg_clk window (release run of `3e5cb4e`: -12.2 ps, 7 endpoints) | `runs/flow_release_1_1.rst` |
+| Hold at SS, TT, FF, func | no negative slack | +17.2 / +11.2 / +4.7 ps at SS / TT / FF (sign-off), release 1.1 with the cfg_clk window (release run of `3e5cb4e`: met, -9.2, -23.6) | `runs/flow_release_1_1.rst` |
+| Hold at SS, TT, FF, shift | no negative slack | +17.2 / +11.2 / +4.7 ps (registers and macros), output hold +21.5 / +28.9 / +32.6 ps at SS / TT / FF (sign-off), release 1.1 with the cfg_clk window (release run of `3e5cb4e`: -27.8, -20.1, -23.6) | `runs/flow_release_1_1.rst` |
+| Hold buffers and delay cells | at most 10% of cell area | 4.47% (4,141 cells, the window ECO's 8 among them), release 1.1 | `runs/flow_release_1_1.rst` |
+| SLVT cells | at most 25% | 1.77% by count, release 1.1 | `runs/flow_release_1_1.rst` |
+| Skew per domain | at most 80 ps | mc_clk 64.4 / 71.3 / 78.7 ps at SS / TT / FF; phy_tx_clk 40.2, phy_rx_clk 27.2, noc_clk 38.4, cfg_clk 6.7 ps at SS; sign-off's extraction, SRAM pins included, release 1.1 as release 1.0 (routed tree without the clock step: mc_clk 111.2; release run of `3e5cb4e` 164.5) | `runs/flow_release_1_1.rst` |
+| cfg_clk window at the pins | cfg_clk within 20 ps of mc_clk either way (release 1.1 hand-off) | met: with the window in the SDC, cfg_clk to mc_clk hold +8.4 ps at FF and setup +8.7 ps at SS, mc_clk to cfg_clk hold +28.0 ps at worst (TT), sign-off's extraction, release 1.1 (release 1.0: -14.9 ps hold at FF with the window) | `runs/flow_window_eco.rst` |
+| Skew mc_clk to cfg_clk | at most 80 ps | 46.8 / 67.3 / 77.5 ps at SS / TT / FF, sign-off's extraction, release 1.1 with the cfg_clk window (release run of `3e5cb4e`: 108.9 at SS) | `runs/flow_release_1_1.rst` |
+| mc_clk insertion delay | 350 ps at SS | 378.0 ps mean (cfg_clk 375.7), 350 +/- 40 met, sign-off's extraction, release 1.1 | `runs/flow_release_1_1.rst` |
 | Outline | 1.5:1, long side south, 52% start | 226.8 x 151.2 um core, 52% | `runs/flow_window_depth.rst` |
-| Size | about 50,000 cells in the statement of work; corrected in the specification (Sizes) to the frozen RTL's 58,078 synthesized and 64,802 routed, for its 10,978 flops (about 8,100 planned), an inverter on each QN-only flop and 224 cells a window entry | 58,078 synthesized; 65,196 routed with the routed ECO, 9,446.4 um2 (release 1.0; 64,802 routed without the ECO in the release run of `3e5cb4e`) | `runs/flow_release_1_0.rst` |
-| Routing layers | signals on M1 to M7 | M2 to M7, no overflow, 0 router violations, 0 antenna violations, 664,920 um; sign-off routing, lvs and drc pass, release 1.0 | `runs/flow_release_1_0.rst` |
-| Static IR drop | 3% per rail | 2.43% VDD (17.0 mV), 1.76% VSS, sign-off, release 1.0 | `runs/flow_release_1_0.rst` |
+| Size | about 50,000 cells in the statement of work; corrected in the specification (Sizes) to the frozen RTL's 58,078 synthesized and 64,802 routed, for its 10,978 flops (about 8,100 planned), an inverter on each QN-only flop and 224 cells a window entry | 58,078 synthesized; 65,204 routed, 9,447.0 um2 (release 1.1; release 1.0 65,196 with the routed ECO; 64,802 routed without the ECO in the release run of `3e5cb4e`) | `runs/flow_release_1_1.rst` |
+| Routing layers | signals on M1 to M7 | M2 to M7, no overflow, 0 router violations, 0 antenna violations, 664,931 um; sign-off routing, lvs and drc pass, release 1.1 | `runs/flow_release_1_1.rst` |
+| Static IR drop | 3% per rail | 2.43% VDD (17.0 mV), 1.76% VSS, sign-off, release 1.1 | `runs/flow_release_1_1.rst` |
 | Scan | 16 chains within 10%, lock-up latches | 686 or 687 flops, 0.15% spread, 4 latches | `runs/own_checks.rst` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20), sign-off, release 1.0; survivors 6 and 23 | `runs/flow_release_1_0.rst` |
-| Clock slew at registers | at most 60 ps at TT (sign-off) | 44.0 ps at worst (`u_pass_through.stage_west[502]_reg`), 0 of 10,982 pins over, sign-off `clocks`, release 1.0; release run of `3e5cb4e` 131.4 ps at 27 pins | `runs/flow_release_1_0.rst` |
-| Power | none stated | 102.9 mW, sign-off workload at TT, release 1.0 | `runs/flow_release_1_0.rst` |
-| Coverage | 90% of lines and branches | 100% lines (761), 99.4% branches (329 of 331), sign-off, release 1.0 | `runs/flow_release_1_0.rst` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20), sign-off, release 1.1; survivors 6 and 23 | `runs/flow_release_1_1.rst` |
+| Clock slew at registers | at most 60 ps at TT (sign-off) | 44.0 ps at worst (`u_pass_through.stage_west[502]_reg`), 0 of 10,982 pins over, sign-off `clocks`, release 1.1; release run of `3e5cb4e` 131.4 ps at 27 pins | `runs/flow_release_1_1.rst` |
+| Power | none stated | 102.9 mW, sign-off workload at TT, release 1.1 | `runs/flow_release_1_1.rst` |
+| Coverage | 90% of lines and branches | 100% lines (761), 99.4% branches (329 of 331), sign-off, release 1.1 | `runs/flow_release_1_1.rst` |
 
 `MATCH_WINDOW_DEPTH` is 16, the smallest accepted depth, because even that is
 above the statement of work's cell estimate; the specification's Sizes section
