@@ -111,5 +111,5 @@ two faults that would stop it being taken as it was.
      - The SDC views were copies of the constraints, which source a file of the sign-off tool's installation and pick each port budget's reference register while they are read. Chip integration has neither the tool nor our flow, so it could not read them.
      - serious
      - The views are written per mode and corner as plain SDC, with each reference pin as sign-off resolves it at that corner and the cfg_clk window in the func views (``flow/sdc_view.tcl``).
-     - ``make check-views``: each SDC view read alone on the kit's Liberty with the netlist and SPEF views, worst setup and hold per clock pair and port group equal to the block's; ``make check-views-counterexample`` fails on a view without the ``tx_*`` output budgets (integration notes, Hand-off views)
+     - ``make check-views`` in the release run of release 1.1 (``runs/flow_release_1_1.rst``, VIEWS PASS): each SDC view read alone on the kit's Liberty with the netlist and SPEF views, worst setup and hold per clock pair and port group equal to the block's at every corner; ``make check-views-counterexample`` fails on a view without the ``tx_*`` output budgets (integration notes, Hand-off views)
 

@@ -191,3 +191,16 @@ and end caps.
      - 0
      - 0 (router, 16 nets); routing passed
      - 9,447
+   * - ``flow_release_1_1``: release 1.1, ``make signoff`` from clean
+       checkouts, with ``--record`` (ed262d2) and then with ``--release``
+       (07b3991)
+     - the ECO, final database, GDS, views, whole sign-off of
+       ``bise_eru_1_1`` (SIGNOFF PASS, 30 checks with ``record`` and
+       ``frozen``), own checks
+     - +6.1 (func SS, sign-off, with the window)
+     - 0
+     - +17.2 SS, +11.2 TT, +4.7 FF (func and shift); cfg_clk to mc_clk
+       +8.4 FF with the window
+     - 0
+     - 0 (router); routing, lvs and drc (77 of 384 windows) passed
+     - 9,447

@@ -52,7 +52,73 @@ clock arrivals and skew within 0.003 ps. Setup +6.1 ps at SS and hold
 +17.2 / +11.2 / +4.7 ps at SS / TT / FF stand at the same endpoints as in
 release 1.0, with the cfg_clk window in the SDC.
 
+Our own checks on the ECO's database passed (OWN CHECKS PASS): scan rules
+and 16 chains, scan enable, the scan shift and four-state simulations,
+mc_clk skew 64.4 / 71.3 / 78.7 ps and mc_clk to cfg_clk 46.8 / 67.3 /
+77.5 ps at SS / TT / FF, mean insertion 378.0 ps (cfg_clk 375.7) at SS,
+hold cells 4.47% of cell area (4,141 cells), SLVT 1.77% by count, hold at
+TT +11.2 ps in both modes. The port report, with the window in the func
+SDC, gave the same margin at every port group as release 1.0 and these
+between the two clocks:
+
+.. list-table:: mc_clk and cfg_clk with the window, record run (ps)
+   :header-rows: 1
+
+   * - Paths
+     - Hold SS / TT / FF
+     - Setup SS / TT / FF
+   * - mc_clk to cfg_clk
+     - 30.0 / 28.0 / 29.3
+     - 367.6 / 590.7 / 711.1
+   * - cfg_clk to mc_clk
+     - 155.6 / 67.5 / 8.4
+     - 8.7 / 355.1 / 531.3
+
 The record run's views and their check ran the views code of ed262d2,
 which still copied the constraints and took release 1.0's database, so
 they say nothing of release 1.1 and are not used here. The stand-alone
 SDC views and their check came in 4de4ec9, after it.
+
+Release run (07b3991, ``--release``)
+------------------------------------
+
+Started 08:15 UTC on 2026-12-26. The ECO took 13 minutes and made the same
+final database, byte for byte. ``signoff run`` took 110 minutes (the SDC
+audits waited on one shift-mode timing session, slower than in the record
+run while a CI run shared the machine). Its last line::
+
+    SIGNOFF PASS bise_eru_1_1: 30 passed; not applicable: antenna, rebuilt,
+    levels, faults
+
+The report has the release flag set and nothing open. ``record`` passed
+23 of 23 items, every figure within its bound of the record, and
+``frozen`` 7 of 7 with the same figures as the record run. Every figure in
+sign-off's report equals the record run's but the bench's simulation time.
+
+.. list-table:: Sign-off of release 1.1 (release run)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - 36 of 36: setup +6.1 ps at SS (``u_rx_checker.commit_slot[42]`` to
+       ``u_command_log.tag_age[1016]``), hold +17.2 / +11.2 / +4.7 ps at
+       SS / TT / FF in both modes, with the cfg_clk window in the func SDC
+   * - frozen
+     - 7 of 7 against release 1.0's final database: ports, logic, pins,
+       pin order, outline, clock tree and placement unchanged; 8 cells
+       added, 16 nets rerouted, nothing removed, resized or moved
+   * - equiv, rtl
+     - 6 and 7 items: the final netlist equals the synthesized netlist and
+       the RTL
+   * - routing, drc, lvs
+     - 5, 3 and 7 items
+   * - clocks
+     - 22 of 22: clock slew 44.0 ps at TT (60 allowed)
+   * - sdc, constrained, exceptions
+     - 27, 19 and 3 items: 27 exceptions, 2,438 excepted endpoints of
+       49,632 timed
+   * - power, ir
+     - 102.9 mW at TT; static drop 2.43% (17.0 mV) on VDD
+   * - record
+     - 23 of 23

@@ -16,23 +16,38 @@ buffers orange, other cells and filler green, pins red), drawn by
 Release 1.1 differs from release 1.0 by eight delay cells, too small to
 see at this scale.
 
-**Status: signed off. Release 1.0 is commit `2272327`.** Its release run,
-`make signoff SIGNOFF_ARGS=--release` from a clean checkout of `2272327`
-(a clone beside the specification's lock, an empty HOME, a bare
-environment), gave **SIGNOFF PASS bise_eru: 29 passed**, with `frozen`,
-`antenna`, `rebuilt`, `levels` and `faults` not applicable, nothing open,
-and `record` within its bounds on every figure; `make check-views` gave
-VIEWS PASS and `make own-checks` OWN CHECKS PASS (`runs/flow_release_1_0.rst`).
-Before it, the record run, `make signoff SIGNOFF_ARGS=--record` from a
-clean checkout of `3b3dd1c` (the same design; `2272327` adds the record and
-documents), gave SIGNOFF PASS with 28 checks and wrote `runs/signoff.csv`.
-Both runs used the clean build of `runs/flow_slew_repair.rst`, whose every
-stage had run from an empty `build/` and whose databases are byte for byte
-the working build's, so make ran no stage again. Main figures (sign-off):
-setup +6.1 ps at SS; hold +17.2 / +11.2 / +4.7 ps at SS / TT / FF in both
-modes; worst slew 0.3095 ns against 0.32; clock slew 44.0 ps at TT
-against 60; mc_clk skew 64.4 / 71.3 / 78.7 ps (our report); 102.9 mW; IR
-drop 2.43%. `signoff/pending` is empty.
+**Status: signed off. Release 1.1 is commit `07b3991`**, on the base of
+release 1.0, commit `2272327`. Release 1.1 is release 1.0's final database
+after the cfg_clk window ECO (`make eco`, `runs/flow_window_eco.rst`):
+`cfg_clk` may now reach its pin anywhere from 20 ps before to 20 ps after
+`mc_clk` reaches its own, where release 1.0 allowed 5.1 ps before and
+28.7 after, and the SDC views stand alone. Its release run, `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of `07b3991` (a clone beside
+the specification's lock, an empty HOME, a bare environment), built the
+ECO and gave **SIGNOFF PASS bise_eru_1_1: 30 passed** on
+`signoff/bise_eru_1_1.toml`, with `frozen` passing against release 1.0's
+final database (8 cells added, 16 nets rerouted, nothing moved), nothing
+open and `record` within its bounds on every figure; then VIEWS_RESULT and
+OWN_RESULT (`runs/flow_release_1_1.rst`). Before it, the record run from a
+clean checkout of `ed262d2` gave SIGNOFF PASS with 29 checks and OWN
+CHECKS PASS, and wrote release 1.1's figures to `runs/signoff.csv`. Both
+runs took release 1.0's stages from its clean build, so make ran none of
+them again, and made the ECO themselves, with the same final database
+byte for byte. Release 1.0 stays signed off on its own configuration
+(`make signoff-1.0`; `runs/flow_release_1_0.rst`). Main figures of release
+1.1 (sign-off, with the window in the SDC): setup +6.1 ps at SS; hold
++17.2 / +11.2 / +4.7 ps at SS / TT / FF in both modes; cfg_clk to mc_clk
+hold +8.4 ps at FF and setup +8.7 ps at SS with the window taken; worst
+slew 0.3095 ns against 0.32; clock slew 44.0 ps at TT against 60; mc_clk
+skew 64.4 / 71.3 / 78.7 ps (our report); 102.9 mW; IR drop 2.43%.
+`signoff/pending` is empty.
+
+**Integration requirements.** The chip must bring `cfg_clk` to its pin
+within 20 ps of `mc_clk` at its pin, either way, at every corner, must
+read the shift-mode SDC views on sequential Liberty with the clock gates'
+conditional arc removed, and must time hold against our outputs from the
+budgets or from the netlist and SPEF views, not from the Liberty views
+(`doc/integration.rst`).
 
 **RTL freeze.** The RTL is frozen at commit `62c22b4`. Its changes since the previous freeze at
 `d0471e6` take two duplicate registers out of `command_log`: the tag logs'
@@ -164,10 +179,10 @@ Weaknesses found and not yet answered:
   final database (seen failing on a tie, an inverter, a second driver and
   an undriven net), and the scan shift simulation flushes every chain.
   Sign-off notes that it does not prove them itself.
-* `signoff run` takes about 90 minutes on this design: in the release run
-  of release 1.0 every check ended within 32 minutes but the four that wait
+* `signoff run` takes 90 to 110 minutes on this design: in the release run
+  of release 1.1 every check ended within 34 minutes but the four that wait
   for the SDC audits (`clocks`, `exceptions`, `constrained`, `sdc`), which
-  ended at 91 (`runs/flow_release_1_0.rst`).
+  ended at 110 (`runs/flow_release_1_1.rst`).
 
 ## Tools
 
