@@ -122,3 +122,22 @@ sign-off's report equals the record run's but the bench's simulation time.
      - 102.9 mW at TT; static drop 2.43% (17.0 mV) on VDD
    * - record
      - 23 of 23
+
+After sign-off, ``make views`` wrote the views of the ECO's database and
+``make check-views`` gave VIEWS PASS: the GDS, LEF, netlist and Liberty
+views against the database and the block, and each SDC view read alone on
+the kit's Liberty with the netlist and SPEF views, equal to the block's
+worst setup and hold at every clock pair and port group (largest
+difference 0.0000 ps in both modes at SS, TT and FF). ``make own-checks``
+gave OWN CHECKS PASS with the record run's figures, and its hold and port
+reports, now in ``runs/hold/`` and ``runs/ports/``, are the same files as
+the record run's. The whole ``make signoff`` took 2 hours 58 minutes.
+
+What was not run
+----------------
+
+No stage of release 1.0 was run again: both runs took them from release
+1.0's clean build, which ran every stage from an empty ``build/``.
+``make check-views-counterexample`` is not part of ``make signoff``; it was
+run on release 1.1's views in the working build (integration notes,
+Hand-off views).

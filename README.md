@@ -27,8 +27,9 @@ the specification's lock, an empty HOME, a bare environment), built the
 ECO and gave **SIGNOFF PASS bise_eru_1_1: 30 passed** on
 `signoff/bise_eru_1_1.toml`, with `frozen` passing against release 1.0's
 final database (8 cells added, 16 nets rerouted, nothing moved), nothing
-open and `record` within its bounds on every figure; then VIEWS_RESULT and
-OWN_RESULT (`runs/flow_release_1_1.rst`). Before it, the record run from a
+open and `record` within its bounds on every figure; then `make
+check-views` gave VIEWS PASS and `make own-checks` OWN CHECKS PASS
+(`runs/flow_release_1_1.rst`). Before it, the record run from a
 clean checkout of `ed262d2` gave SIGNOFF PASS with 29 checks and OWN
 CHECKS PASS, and wrote release 1.1's figures to `runs/signoff.csv`. Both
 runs took release 1.0's stages from its clean build, so make ran none of
