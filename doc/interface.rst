@@ -305,8 +305,8 @@ Both get an OKAY response. ``axi_wstrb`` selects the bytes written.
    * - 0x00
      - ID
      - RO
-     - 0xB15E0100
-     - Block identifier and version
+     - 0xB15E0102
+     - Block identifier and version (0xB15E0100 in releases 1.0 and 1.1)
    * - 0x04
      - CONFIG
      - RO
@@ -316,12 +316,12 @@ Both get an OKAY response. ``axi_wstrb`` selects the bytes written.
      - CONTROL
      - WO
      - 0
-     - [0] RETRAIN, writing 1 starts recovery. Reads return 0.
+     - [0] RETRAIN, writing 1 starts recovery. [1] INJECT_TX and [2] INJECT_RX, writing 1 arms one injection (added in release 1.2). Reads return 0.
    * - 0x0C
      - STATUS
      - RO
      - 0
-     - [2:0] sequencer state (0 DOWN, 1 QUIESCE, 2 RETRAIN, 3 RESYNC, 4 REPLAY, 5 NORMAL), [3] a live read is held in the input stage by the window
+     - [2:0] sequencer state (0 DOWN, 1 QUIESCE, 2 RETRAIN, 3 RESYNC, 4 REPLAY, 5 NORMAL), [3] a live read is held in the input stage by the window, [4] TX injection pending, [5] RX injection pending (both added in release 1.2)
    * - 0x10
      - ERROR
      - RW1C
@@ -402,6 +402,86 @@ Both get an OKAY response. ``axi_wstrb`` selects the bytes written.
 The STATUS, ERROR, RECOVERIES, FAILED_WRITE and CREDITS fields follow the
 mc_clk logic with at most two mc_clk cycles of delay.
 
+Link error injection
+~~~~~~~~~~~~~~~~~~~~
+
+CONTROL.INJECT_TX and CONTROL.INJECT_RX, added in release 1.2, let platform
+software cause a real link error in either direction and watch the unit
+recover. RETRAIN starts a recovery without an error, so it never exercises
+the DIMM's NAK, the discard of a failed frame or the ERROR bits. The mc_clk
+side of the injection is described in the Bise-ERU specification under Link
+error injection.
+
+.. list-table:: Injection fields
+   :header-rows: 1
+
+   * - Field
+     - Effect of writing 1
+     - What software sees
+   * - INJECT_TX
+     - The next READ or WRITE frame that the framer starts in REPLAY or
+       NORMAL (its first beat enters the CRC stage) carries its CRC with bit
+       0 (F[736]) inverted. The DIMM drops the frame and answers with a
+       NAK, and the unit recovers as for any NAK.
+     - STATUS[4] until the frame has been read out of the transmit FIFO, then
+       ERROR.NAK and RECOVERIES up by one
+   * - INJECT_RX
+     - The next RESP frame whose last beat the checker reads in REPLAY or
+       NORMAL fails its CRC check. Nothing of that frame is returned, retired
+       or credited, and recovery starts.
+     - STATUS[5] until that frame is checked, then ERROR.CRC and RECOVERIES up
+       by one
+
+Each write of 1 arms one injection, and a write while the same injection is
+already armed leaves one armed. Writing 0x6 arms both. An injection is armed
+in the mc_clk cycle after the cfg_clk edge that carries out the write, which is
+the edge where ``axi_bvalid`` rises, so a STATUS read accepted after the write
+response shows it pending unless it has already been carried out.
+
+An armed injection waits for its frame in every sequencer state. The framer
+starts READ and WRITE frames only in REPLAY and NORMAL, and RESP frames read
+in DOWN, QUIESCE, RETRAIN and RESYNC are discarded without taking the RX
+injection. An injection written during a recovery therefore hits a replayed
+frame, or the response to a replayed read, and starts a second recovery. With
+the link idle, the TX injection waits for the next command and the RX
+injection for the next response.
+
+A TX injection stays pending until its frame has been read out of the
+transmit FIFO. If the FIFO is cleared before that, the frame is never sent, so
+the injection is armed again and the next READ or WRITE frame carries it. This
+happens on ``rst_phy_tx_n`` and on a recovery whose drain ran into its limit
+because the PHY stopped reading. A TX injection armed while an earlier injected
+frame is still pending waits until that frame has been read out and the link
+has then stopped for the recovery that its NAK starts, because the DIMM ignores
+every frame after a bad one until the next SYNC. Two writes made so give two
+NAKs and two recoveries.
+
+The AXI write channel (``axi_awready``, ``axi_wready``) is low while the mc_clk
+logic is in reset, and rises one cfg_clk cycle after the first cfg_clk edge
+that sees the mc_clk logic out of reset, which is 6 to 8 mc_clk edges after
+``rst_mc_n`` is released. No write is therefore taken and then lost there.
+The read channel is not affected.
+
+.. list-table:: Resets and injections
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``rst_mc_n``
+     - Clears both armed injections and any injected frame still pending. A
+       CONTROL write carried out before the reset reaches cfg_clk is cleared
+       with them.
+   * - ``rst_cfg_n``
+     - Armed injections and injected frames stay as they are. A CONTROL write
+       carried out before the synchronized reset reaches the registers is
+       carried out, and the reset itself arms nothing.
+   * - ``rst_phy_tx_n``
+     - A TX injection whose frame had not been read out of the transmit FIFO
+       is armed again. The reset also starts a recovery (PHY_RESET).
+   * - ``rst_phy_rx_n``, ``rst_noc_n``
+     - No effect on the injections. An armed RX injection waits for the first
+       RESP frame after the recovery that ``rst_phy_rx_n`` starts.
+
 Where requests meet
 -------------------
 
@@ -444,3 +524,27 @@ Where requests meet
      - Discarded while waiting for the SYNC_ACK, with no recovery and no ERROR bit
    * - ``rst_mc_n`` with tags outstanding
      - The tags are forgotten and get no return
+   * - INJECT_TX or INJECT_RX written while the same injection is armed
+     - One injection stays armed. Two writes give two injections only when a
+       frame takes the first between them.
+   * - INJECT_TX written while an injected frame is pending in the framer or the transmit FIFO
+     - Armed. It waits until that frame has been read out of the FIFO and the
+       recovery that its NAK starts has stopped the link, and the first READ
+       or WRITE frame after that, normally a replayed one, carries it.
+   * - CONTROL = 0x6
+     - Both are armed, and each is taken by its own frame as if written
+       alone. One recovery or two follow, depending on which frame comes
+       first. ERROR.CRC is set. The DIMM sends one NAK, which sets ERROR.NAK
+       when it is received before the receive FIFO is flushed and is otherwise
+       discarded with the retrain.
+   * - CONTROL = 0x3 (RETRAIN and INJECT_TX)
+     - RETRAIN starts recovery in NORMAL. A READ or WRITE frame that starts
+       before the framer stops carries the injection, is sent while the
+       transmit FIFO drains, and its NAK arrives in QUIESCE, where it sets
+       ERROR.NAK without a second recovery. Otherwise the first replayed READ
+       or WRITE frame carries it and starts a second recovery.
+   * - An AXI write offered while the mc_clk logic is in reset
+     - Not taken from the first cfg_clk edge that sees the mc_clk logic in
+       reset until one cfg_clk cycle after it leaves reset, then carried out.
+       A write taken before that edge is carried out as usual, and an
+       injection that it arms is cleared by the reset.

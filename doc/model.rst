@@ -207,7 +207,10 @@ What the models leave out
 
 * Frame packing (three reads, or a write with a read), byte masks,
   attributes, opcodes and the CRC itself. A frame carries one command or one
-  response, and a corrupted frame is just marked bad.
+  response, and a corrupted frame is just marked bad. The link error
+  injection of release 1.2 corrupts one frame to the DIMM or makes the
+  checker fail one RESP frame, which is the model's corrupted frame in each
+  direction, so the models were neither changed nor run again for it.
 * Frame sequence numbers as numbers. A loss marks the next frame bad.
 * Write credits, the credit fields' width, and credits returned later than
   their response.

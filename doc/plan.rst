@@ -447,6 +447,134 @@ limit is therefore one replay per failing command. A late response that
 arrives anyway names no outstanding tag and starts recovery as an unexpected
 tag.
 
+Link error injection
+--------------------
+
+Release 1.2 adds two commands that make a real link error on purpose, so
+that platform validation can watch the whole recovery from software:
+INJECT_TX corrupts the CRC of a frame going to the DIMM, and INJECT_RX makes
+the checker fail a frame coming back. Their register fields and the outcome
+seen by software are in the Bise-ERU interface specification (Registers, Link
+error injection). Release 1.2 is built as a functional ECO on release 1.1, so
+the logic below is small and sits next to the registers it changes.
+
+Commands from cfg_clk
+~~~~~~~~~~~~~~~~~~~~~
+
+``csr_axi`` keeps one toggle register per command, ``inject_tx_toggle`` and
+``inject_rx_toggle``. A CONTROL write with byte 0 enabled and bit 1 (or bit 2)
+set inverts the toggle, at the same cfg_clk edge that raises ``axi_bvalid``.
+The framer and the checker each keep an mc_clk copy of their toggle
+(``inject_seen``, loaded every cycle) and arm on every difference, so two
+writes always make two changes. A level held for one cfg_clk cycle would last
+two mc_clk cycles, and a frame could take the flag in the first of them and
+see it again in the second, while an edge detector would merge two writes in
+consecutive cfg_clk cycles into one.
+
+The two clocks are synchronous (cfg_clk is mc_clk divided by two), so the
+toggles cross as timed paths, within the cfg_clk window of the integration
+notes. A change made at cfg_clk edge j is seen at the mc_clk edge half a
+cfg_clk cycle later.
+
+``rst_cfg_n`` returns both toggles to 0, which must not arm anything. The
+register ``inject_reset`` in ``csr_axi`` is the synchronized cfg_clk reset
+delayed by one cfg_clk cycle, and the mc_clk side ignores toggle changes while
+it is high. The delay lets a write carried out at the edge where the
+synchronized reset rises still arm its injection: its change is seen half a
+cycle later, while the change made by the reset comes a cycle after that.
+
+The AXI write channel stays not ready while the mc_clk logic is in reset.
+``mc_reset_seen`` is the mc_clk domain's synchronized reset sampled in cfg_clk
+(1 after ``rst_cfg_n``), and ``address_free`` and ``data_free``, the registers
+behind ``axi_awready`` and ``axi_wready``, are loaded with 0 while either the
+mc_clk reset or ``mc_reset_seen`` is high. The readies therefore rise one
+cfg_clk cycle after the first cfg_clk edge that sees the mc_clk side out of
+reset. A write offered during an mc_clk reset therefore waits and is carried
+out after it, instead of being taken with OKAY and lost. A write taken before
+the first cfg_clk edge that sees the reset (up to one cfg_clk cycle after
+the mc_clk side enters it), or held then behind an unaccepted write
+response, is still carried out, and an injection that it arms is cleared
+by the reset.
+
+Transmit injection
+~~~~~~~~~~~~~~~~~~
+
+The TX injection passes through four states in ``tx_framer``, each an
+ungated mc_clk register reset by ``rst_mc_n``, so that a command is seen while
+the framer's gated clocks are off:
+
+.. list-table:: Transmit injection states
+   :header-rows: 1
+
+   * - Register
+     - Set when
+     - Cleared when
+   * - ``inject_armed``
+     - the toggle changes, or a pending frame is cleared from the FIFO
+     - a frame takes the injection
+   * - ``inject_taken``
+     - the first beat of a READ or WRITE frame enters the CRC stage in REPLAY or NORMAL while armed and nothing is taken, queued or sent
+     - the frame's last beat is written to the transmit FIFO, or the FIFO clears
+   * - ``inject_queued``
+     - the taken frame's last beat is written
+     - the FIFO's read pointer, as seen in mc_clk, passes that beat, or the FIFO clears
+   * - ``inject_sent``
+     - the read pointer passes the queued frame's last beat
+     - the sequencer leaves REPLAY or NORMAL
+
+STATUS[4] is the OR of the first three. ``inject_sent`` holds a second
+injection back until the recovery that the first one's NAK starts, because
+the DIMM ignores every frame after a bad one until the next SYNC, and a
+second bad frame sent before that would draw no NAK. For the same reason a
+frame that starts after the sequencer has left REPLAY or NORMAL takes no
+injection: it goes out during the drain, possibly after a bad frame. A frame starts when its first beat enters
+the CRC stage, and its type is then still in ``header_q``, so SYNC frames are
+passed over. The frame that takes the injection is marked in ``crc_inject``,
+loaded with the first beat. In the last beat, ``crc_inject`` inverts bit 0 of
+the finished CRC, which is F[736] and bit 224 of the beat. ``crc_inject`` is clocked by the CRC
+stage's gate together with the CRC registers, because its path through one
+XOR into the transmit FIFO's write data must keep the SRAM clock lead that
+the CRC's own path has.
+
+When the last beat is written, ``inject_position`` keeps its FIFO address (the
+7-bit write pointer). The frame has been read out once the read pointer seen on
+the write side, ``read_pointer_seen``, has passed that address, which is bit 6
+of ``read_pointer_seen - inject_position - 1`` being 0. The subtraction stays
+unambiguous because the FIFO holds at most 64 words. The read pointer counts
+words fetched into the read side's output registers, so a frame counts as
+sent once its last beat is fetched. If ``rst_phy_tx_n`` then cuts it on
+``tx_*``, it is not sent again, and the DIMM rejects the partial frame instead.
+
+A recovery drains the transmit FIFO before its flush, so a taken frame is
+normally sent and its NAK arrives during QUIESCE, where it sets ERROR.NAK
+without starting a second recovery. Only a clear before the read-out arms the
+injection again: ``rst_phy_tx_n`` (through the FIFO's reset handshake) or a
+flush after the drain limit. The read pointer reaches mc_clk about five
+cycles after the fetch, so ``rst_phy_tx_n`` in those cycles can arm the
+injection again for a frame that did go out, which then gives a second
+NAK. Recovery does not change the armed flag, so an
+injection armed during recovery is taken by the first replayed READ or WRITE
+frame. SYNC frames never take it.
+
+Receive injection
+~~~~~~~~~~~~~~~~~
+
+``rx_checker`` keeps ``inject_armed`` as above. It is taken by a RESP frame
+whose last beat is in the beat stage while the sequencer is in REPLAY or
+NORMAL, and in that cycle bit 0 of the received CRC is inverted as
+``crc_received`` is loaded. The frame then fails its CRC compare in the next
+cycle exactly as a corrupted frame would: ERROR.CRC is set, its other checks
+are suppressed, nothing of it is returned, retired or credited, the expected
+sequence number is not advanced, and recovery starts. Whatever read
+response or write completion it carried is replayed and reported once. A
+RESP frame that carries only credits can take the injection as well. STATUS[5] is ``inject_armed``.
+
+The armed flag is cleared by ``rst_mc_n`` alone. A RESP frame discarded in
+QUIESCE or RESYNC does not take it, because an error there starts no recovery.
+If ``rst_phy_rx_n`` clears the receive FIFO in the cycle between the frame's
+last beat and its check, the injection is used without a CRC error. That
+reset starts a recovery of its own.
+
 DIMM and PHY model
 ------------------
 
@@ -504,11 +632,11 @@ be longer.
    * - Reset
      - Effect
    * - ``rst_mc_n``
-     - Clears the log, credits, window and sequencer. Outstanding tags are forgotten and get no return (the scheduler shares this reset). Both link FIFOs are cleared on both sides. After the reset the link is brought up as after a recovery (RETRAIN, RESYNC) with an empty log.
+     - Clears the log, credits, window and sequencer. Outstanding tags are forgotten and get no return (the scheduler shares this reset). Both link FIFOs are cleared on both sides, and both injections are disarmed. After the reset the link is brought up as after a recovery (RETRAIN, RESYNC) with an empty log.
    * - ``rst_cfg_n``
-     - Returns every register to its reset value and idles the AXI port. Traffic continues, with the default TIMEOUT and IRQ_ENABLE.
+     - Returns every register to its reset value and idles the AXI port. Traffic continues, with the default TIMEOUT and IRQ_ENABLE. Armed injections stay armed, and the reset arms none.
    * - ``rst_phy_tx_n``
-     - Idles ``tx_*`` and clears the transmit FIFO on both sides. The mc_clk side sees the reset and starts recovery, so nothing logged is lost.
+     - Idles ``tx_*`` and clears the transmit FIFO on both sides. The mc_clk side sees the reset and starts recovery, so nothing logged is lost. A TX injection whose frame was still in the FIFO is armed again.
    * - ``rst_phy_rx_n``
      - Ignores ``rx_*`` and clears the receive FIFO on both sides. Recovery follows as for the transmit side.
    * - ``rst_noc_n``
@@ -518,8 +646,10 @@ A reset of either side of a link FIFO resets both sides' pointers and
 start-of-frame bits through a synchronized request and acknowledge, and each
 side keeps its ready or valid low until both sides have finished. No port
 accepts a transfer while the logic behind it is in reset: ``sch_cmd_ready`` and
-``sch_wr_ready`` are low during ``rst_mc_n`` and until the link is up, and the
-AXI ready signals are low during ``rst_cfg_n``.
+``sch_wr_ready`` are low during ``rst_mc_n`` and until the link is up, the
+AXI ready signals are low during ``rst_cfg_n``, and from release 1.2 the AXI
+write channel is also low while the mc_clk logic is in reset and for one
+cfg_clk cycle after.
 
 Clocks and modes
 ----------------

@@ -16,7 +16,7 @@ STAMP_INPUTS_window = eco/cfg_window.tcl $(ECO_SDC) flow/eco_route.tcl flow/eco_
 STAMP_INPUTS_eco_final = flow/final.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_eco_gds = flow/gds.sh
 
-.PHONY: eco eco-pair signoff-1.0 signoff-1.1 own-checks-1.1 report-ports-1.1
+.PHONY: eco eco-pair
 
 eco: $(ECO_BUILD)/final.gds
 

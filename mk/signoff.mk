@@ -11,25 +11,37 @@ SIGNOFF_ARGS ?=
 # that names MAKE even under -n, and 'make -n signoff' then ran sign-off
 SUBMAKE = $(MAKE) --no-print-directory
 
-.PHONY: signoff signoff-1.0 own-checks own-checks-1.0
+.PHONY: signoff signoff-1.1 signoff-1.0 own-checks own-checks-1.1 own-checks-1.0
 
-# Release 1.1, the current release: release 1.0's database is built, the ECO
-# runs on it, and its own configuration is signed off.
+# Release 1.2, the current release: the patched RTL is synthesized, release
+# 1.0's database is built, both ECOs run on it in turn, and release 1.2's own
+# configuration is signed off.
 # Every check runs after a miss, and the target fails at the end. Each report
 # is its own make call: with two goals in one call, a failed skew report had
 # stopped make before the cell report (release run, runs/flow_release.rst).
 # Sign-off reads none of the views, and the views take its parasitics, so
 # they are built after it.
-signoff: $(ECO_BUILD)/final.gds
+signoff: $(INJECT_SYNTH_DIR)/synth.v $(INJECT_BUILD)/final.gds
+	@status=0; \
+	signoff run $(INJECT_SIGNOFF_CONFIG) --out $(INJECT_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(INJECT_BUILD)/logs/signoff.log || status=1; \
+	$(SUBMAKE) -j $(VIEW_JOBS) views $(INJECT_VIEW_ARGS) || status=1; \
+	$(SUBMAKE) -j $(VIEW_JOBS) check-views $(INJECT_VIEW_ARGS) || status=1; \
+	$(SUBMAKE) own-checks || status=1; \
+	exit $$status
+
+# Release 1.1 on its own configuration
+signoff-1.1: $(ECO_BUILD)/final.gds
 	@status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_BUILD)/logs/signoff.log || status=1; \
 	$(SUBMAKE) -j $(VIEW_JOBS) views $(ECO_VIEW_ARGS) || status=1; \
 	$(SUBMAKE) -j $(VIEW_JOBS) check-views $(ECO_VIEW_ARGS) || status=1; \
-	$(SUBMAKE) own-checks || status=1; \
+	$(SUBMAKE) own-checks-1.1 || status=1; \
 	exit $$status
 
 # The views' sessions, side by side
 VIEW_JOBS ?= 3
+INJECT_VIEW_ARGS = VIEW_DB_DIR=$(INJECT_BUILD) VIEW_DIR=$(INJECT_BUILD)/views VIEW_CHECK_DIR=$(INJECT_BUILD)/reports/views \
+  SIGNOFF_OUT=$(INJECT_SIGNOFF_OUT) VIEW_SDC_func="$(ECO_SDC)"
 ECO_VIEW_ARGS = VIEW_DB_DIR=$(ECO_BUILD) VIEW_DIR=$(ECO_BUILD)/views VIEW_CHECK_DIR=$(ECO_BUILD)/reports/views \
   SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) VIEW_SDC_func="$(ECO_SDC)"
 
@@ -57,9 +69,13 @@ if [ $$status -ne 0 ]; then echo "OWN CHECKS FAIL"; else echo "OWN CHECKS PASS";
 exit $$status
 endef
 
-own-checks: $(ECO_BUILD)/final.odb
-	$(call own_checks,$(ECO_BUILD),$(ECO_SPEF),METRICS_REPORT_DIR=$(ECO_REPORT_DIR) \
+# The current release's hold and port reports are the ones kept in runs/
+own-checks: $(INJECT_BUILD)/final.odb
+	$(call own_checks,$(INJECT_BUILD),$(INJECT_SPEF),METRICS_REPORT_DIR=$(INJECT_REPORT_DIR) \
 	  METRICS_SDC_func="$(ECO_SDC)" HOLD_REPORT_DIR=runs/hold PORTS_REPORT_DIR=runs/ports)
+
+own-checks-1.1: $(ECO_BUILD)/final.odb
+	$(call own_checks,$(ECO_BUILD),$(ECO_SPEF),METRICS_REPORT_DIR=$(ECO_REPORT_DIR) METRICS_SDC_func="$(ECO_SDC)")
 
 own-checks-1.0: $(FLOW_BUILD)/final.odb
 	$(call own_checks,$(FLOW_BUILD),$(SIGNOFF_SPEF),)

@@ -57,7 +57,7 @@ file mkdir $report_dir
 set report_file [file join $report_dir hold_${mode}_$corner.txt]
 set report [open $report_file w]
 puts $report "Hold, $mode mode, $corner corner"
-puts $report "Written by scripts/report_hold.tcl from $::env(DB), parasitics $parasitics"
+puts $report "Written by scripts/report_hold.tcl from $::env(DB), parasitics $parasitics, SDC $sdc_files"
 puts $report ""
 puts $report [format "worst hold slack (ps)   %10s" [slack_text $worst]]
 puts $report [format "TNS (ps)                %10.1f" $total]

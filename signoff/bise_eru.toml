@@ -1,5 +1,6 @@
 # Bise-ERU release 1.0
 include = "signoff/bise_eru_design.toml"
+design = "design.json"
 
 [files]
 synth = "build/flow/synth.v"

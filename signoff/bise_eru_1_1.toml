@@ -1,5 +1,6 @@
 # Bise-ERU release 1.1: release 1.0's database after the cfg_clk window ECO
 include = "signoff/bise_eru_design.toml"
+design = "design.json"
 
 [files]
 synth = "build/flow/synth.v"

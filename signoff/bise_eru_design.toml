@@ -1,6 +1,5 @@
 # Bise-ERU: what every release of the block shares
 include = "signoff/bise_eru.limits.toml"
-design = "design.json"
 patience = 4
 
 # Macros, with our own behavioural models
