@@ -48,7 +48,7 @@ foreach corner $corners {
   read_spef -corner $corner $build/${stage}_before.spef
 }
 
-# Netlist procedures
+# Netlist helpers
 set added {}
 set changed_nets {}
 set touched_pins {}
