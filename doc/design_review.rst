@@ -113,3 +113,44 @@ two faults that would stop it being taken as it was.
      - The views are written per mode and corner as plain SDC, with each reference pin as sign-off resolves it at that corner and the cfg_clk window in the func views (``flow/sdc_view.tcl``).
      - ``make check-views`` in the release run of release 1.1 (``runs/flow_release_1_1.rst``, VIEWS PASS): each SDC view read alone on the kit's Liberty with the netlist and SPEF views, worst setup and hold per clock pair and port group equal to the block's at every corner; ``make check-views-counterexample`` fails on a view without the ``tx_*`` output budgets (integration notes, Hand-off views)
 
+
+Release 1.2 review
+------------------
+
+The plan for release 1.2, the link error injection built as a functional ECO
+on release 1.1, was reviewed in the same way before its RTL was written.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - The TX armed flag is placed beside the framer, whose nearest mc_clk leaf is behind a clock gate enabled only while the CRC stage is busy. Software writes INJECT_TX with the link idle, the gate stays off for both mc_clk cycles of the command, the flag never sets and no NAK follows.
+     - serious
+     - Every new flop goes on a leaf of the clock that the patched RTL gives it: the armed, taken, queued and sent flags on ungated mc_clk leaves, ``crc_inject`` on the CRC stage's gated leaf. ``eco/inject.tcl`` traces each leaf it uses to the clock's root and stops if the clock gates passed differ from the RTL's.
+     - Sign-off ``equiv`` (clocks compared) and ``rtl`` on the ECO's netlist; the idle-link INJECT_TX case of ``errors``; the ECO log's list of each leaf and its gates (``runs/flow_inject_eco.rst``)
+   * - 15
+     - The CRC path into the transmit FIFO's SRAM write data had 4.7 ps of hold at FF with the SRAM's 40 ps clock lead. An armed flag beside the XOR on a leaf without that lead launches through one XOR into the SRAM pin and misses hold by about 35 ps at FF.
+     - serious
+     - The flag that inverts the CRC bit (``crc_inject``) is clocked from the CRC registers' own gated leaf. The ECO reads the new and changed endpoints at SS, TT and FF with the cfg_clk window before routing, and puts delay cells ahead of any under 5 ps, counted in the 10% budget.
+     - The ECO's endpoint reports before and after (``runs/inject_eco/``), sign-off ``slack`` in both modes at every corner, ``runs/hold`` and the hold-buffer share of release 1.2
+   * - 16
+     - With CONTROL = 0x6, a READ frame takes the TX injection, and the RX injection fails the next RESP frame a few cycles later. Recovery empties the transmit FIFO before the READ frame is sent, replay resends its command with a good CRC, and no NAK ever comes. ``rst_phy_tx_n`` alone does the same.
+     - moderate
+     - The TX injection stays pending (taken, then queued) until its frame has been read out of the transmit FIFO, and is armed again if the FIFO clears first. Recovery drains the FIFO before its flush, so the frame goes out and its NAK arrives in QUIESCE.
+     - CONTROL = 0x6 idle and in traffic in ``errors``; ``rst_phy_tx_n`` with the injected frame in a full transmit FIFO in ``fifo_resets`` (one bad-CRC frame at the DIMM and one NAK for it)
+   * - 17
+     - INJECT_TX written in two consecutive cfg_clk cycles holds a command level for four mc_clk cycles. An edge detector arms once, a frame takes the flag, and the second write makes no new edge, so one NAK comes instead of two.
+     - moderate
+     - ``csr_axi`` inverts a toggle on each INJECT write and the mc_clk side arms on every change. A second TX injection also waits, in ``inject_sent``, until the recovery of the first has stopped the link, because the DIMM ignores every frame after a bad one until the SYNC.
+     - Two writes in traffic and a sweep of 11 gaps between two writes in ``errors`` (two NAKs), and the testbench's count of injected frames against INJECT_TX writes in every run
+   * - 18
+     - With ``rst_mc_n`` asserted alone, ``csr_axi`` accepts an INJECT_TX write with OKAY while the mc_clk flops are held in reset, so the injection never happens, and whether a write near the reset's release is kept depends on its phase.
+     - moderate
+     - The AXI write channel is not ready from the first cfg_clk edge that sees the mc_clk domain's synchronized reset until one cfg_clk cycle after it clears, so a write offered then waits and is carried out. The specification states each reset's effect on armed injections and on a write in flight.
+     - INJECT_TX offered in each cfg_clk cycle from 5 before to 3 after the release of ``rst_mc_n`` in ``reset_offsets``; ``resets`` (armed flags and a write just before ``rst_mc_n`` and ``rst_cfg_n``, an access in the first cycle after each) and the testbench's check that the write readies stay low while the mc_clk logic is in reset

@@ -27,6 +27,7 @@ signoff: $(INJECT_SYNTH_DIR)/synth.v $(INJECT_BUILD)/final.gds
 	$(SUBMAKE) -j $(VIEW_JOBS) views $(INJECT_VIEW_ARGS) || status=1; \
 	$(SUBMAKE) -j $(VIEW_JOBS) check-views $(INJECT_VIEW_ARGS) || status=1; \
 	$(SUBMAKE) own-checks || status=1; \
+	$(SUBMAKE) inject-paths || status=1; \
 	exit $$status
 
 # Release 1.1 on its own configuration
