@@ -523,6 +523,30 @@ proc neighbours_centre {name placed_only} {
   return [expr {$count ? [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] : {}}]
 }
 
+# A new flop starts at the mean place of the flops on its clock net, so
+# that the clock net and its scan neighbours stay short
+proc clock_sinks_centre {name} {
+  set clock_net [[[inst $name] findITerm CLK] getNet]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$clock_net getITerms] {
+    set other_inst [$iterm getInst]
+    if {[$other_inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    lassign [$other_inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+foreach name $new_flops {
+  [inst $name] setLocation {*}[clock_sinks_centre $name]
+  [inst $name] setPlacementStatus PLACED
+}
 foreach placed_only {1 0} {
   foreach name $added {
     set cell_inst [inst $name]
@@ -543,9 +567,10 @@ foreach name $added {
 }
 
 # Hold
-# The new and changed paths are read before routing, with the start's
+# The new and changed paths are read before routing, first with the start's
 # parasitics on the nets that the ECO keeps and none on its new nets, which
-# errs early. Each round puts a delay cell ahead of every endpoint pin still
+# errs early, and again after the slew repair below on the placement's
+# estimate. Each round puts a delay cell ahead of every endpoint pin still
 # under the target at some corner, on that pin's branch alone.
 set hold_endpoints $touched_pins
 foreach name $new_flops {
@@ -554,53 +579,57 @@ foreach name $new_flops {
 set hold_endpoints [lsort -unique $hold_endpoints]
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_cells {}
-set report [open $build/reports/${stage}_hold.txt w]
-puts $report "round  endpoint  hold slack before (ps)  setup slack before (ps)  cell"
-for {set round 1} {$round <= $hold_rounds} {incr round} {
-  set rows {}
-  foreach name $hold_endpoints {
-    set pin [get_pins $name]
-    set slack [worst_slack $pin min]
-    if {$slack < $hold_target} {
-      lappend rows [list $name $slack [worst_slack $pin max]]
-    }
-  }
-  puts "Inject ECO: hold round $round, [llength $rows] of [llength $hold_endpoints] endpoints under $hold_target ps"
-  if {![llength $rows]} {
-    break
-  }
-  foreach row $rows {
-    lassign $row name slack setup
-    set need [expr {$hold_target - $slack}]
-    if {$setup < $setup_floor + $need} {
-      puts $report [format "%d  %s  %.1f  %.1f  none: setup too short" $round $name $slack $setup]
-      continue
-    }
-    # HB1 to HB4 give about 13, 22, 32 and 42 ps at FF
-    set index [expr {min(3, max(0, int(ceil($need / 10.0)) - 1))}]
-    set cell [lindex $delay_cells $index]
-    set pin [get_pins $name]
-    set load [sta::sta_to_db_pin $pin]
-    set origin [[$load getInst] getLocation]
-    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-      -location [list [ord::dbu_to_microns [lindex $origin 0]] [ord::dbu_to_microns [lindex $origin 1]]] \
-      -buffer_name inject_hold -net_name inject_hold_net
-    set buffer inject_hold_[llength $hold_cells]
-    set hold_net [$load getNet]
-    foreach iterm [$hold_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        [$iterm getInst] rename $buffer
-        lappend changed_nets [[[[$iterm getInst] findITerm A] getNet] getName]
+set hold_report [open $build/reports/${stage}_hold.txt w]
+puts $hold_report "pass  round  endpoint  hold slack before (ps)  setup slack before (ps)  cell"
+
+proc repair_hold {pass} {
+  global hold_endpoints hold_target hold_rounds setup_floor delay_cells hold_cells hold_report added changed_nets
+  for {set round 1} {$round <= $hold_rounds} {incr round} {
+    set rows {}
+    foreach name $hold_endpoints {
+      set pin [get_pins $name]
+      set slack [worst_slack $pin min]
+      if {$slack < $hold_target} {
+        lappend rows [list $name $slack [worst_slack $pin max]]
       }
     }
-    $hold_net rename ${buffer}_net
-    lappend changed_nets ${buffer}_net
-    lappend hold_cells $buffer
-    lappend added $buffer
-    puts $report [format "%d  %s  %.1f  %.1f  %s %s" $round $name $slack $setup $buffer $cell]
+    puts "Inject ECO: hold, $pass, round $round, [llength $rows] of [llength $hold_endpoints] endpoints under $hold_target ps"
+    if {![llength $rows]} {
+      return
+    }
+    foreach row $rows {
+      lassign $row name slack setup
+      set need [expr {$hold_target - $slack}]
+      if {$setup < $setup_floor + $need} {
+        puts $hold_report [format "%s  %d  %s  %.1f  %.1f  none: setup too short" $pass $round $name $slack $setup]
+        continue
+      }
+      # HB1 to HB4 give about 13, 22, 32 and 42 ps at FF
+      set index [expr {min(3, max(0, int(ceil($need / 10.0)) - 1))}]
+      set cell [lindex $delay_cells $index]
+      set pin [get_pins $name]
+      set load [sta::sta_to_db_pin $pin]
+      set origin [[$load getInst] getLocation]
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns [lindex $origin 0]] [ord::dbu_to_microns [lindex $origin 1]]] \
+        -buffer_name inject_hold -net_name inject_hold_net
+      set buffer inject_hold_[llength $hold_cells]
+      set hold_net [$load getNet]
+      foreach iterm [$hold_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          [$iterm getInst] rename $buffer
+          lappend changed_nets [[[[$iterm getInst] findITerm A] getNet] getName]
+        }
+      }
+      $hold_net rename ${buffer}_net
+      lappend changed_nets ${buffer}_net
+      lappend hold_cells $buffer
+      lappend added $buffer
+      puts $hold_report [format "%s  %d  %s  %.1f  %.1f  %s %s" $pass $round $name $slack $setup $buffer $cell]
+    }
   }
 }
-close $report
+repair_hold extracted
 puts "Inject ECO: [llength $hold_cells] delay cells"
 
 # Placement
@@ -609,10 +638,133 @@ puts "Inject ECO: [llength $hold_cells] delay cells"
 dict for {name status} $start_insts {
   [$block findInst $name] setPlacementStatus LOCKED
 }
-# A site of room on each side of a new cell, so that the router reaches the
-# pins of new cells placed side by side (end-of-line misses on M2 between
-# two new gates in the first trial)
-set_placement_padding -instances $added -left 1 -right 1
+# Two sites of room on each side of a new cell, so that the router reaches
+# the pins of new cells placed side by side (end-of-line misses on M2
+# between two new cells that no reroute could clear, in a trial without
+# room and in one with a single site)
+set_placement_padding -instances $added -left 2 -right 2
+detailed_placement
+dict for {name status} $start_insts {
+  [$block findInst $name] setPlacementStatus $status
+}
+# Slew and load
+# The ECO's nets cross the die (a toggle from the west edge to the framer, a
+# pending flag back), and a first routed trial left 21 pins over the slew
+# limit at SS, all on them. New loads of a start net far from its driver go
+# behind a buffer of their own, so that the start's loads keep their wire.
+# Then every net of the ECO is repaired alone on the placement's estimate
+# (rsz::repair_net_cmd, 10% of slew and load margin). Nets driven by a cell
+# of the start are left out, so no start cell is resized.
+proc far_new_loads {net} {
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[plain_name [[$iterm getInst] getName]] in $::added} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "NULL" || [plain_name [$driver getName]] in $::added || ![llength $loads]} {
+    return {}
+  }
+  lassign [$driver getLocation] x0 y0
+  set far 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
+  }
+  if {[ord::dbu_to_microns $far] < 20.0} {
+    return {}
+  }
+  return [list $driver $loads]
+}
+
+set isolated 0
+foreach name [lsort -unique $changed_nets] {
+  set changed_net [$block findNet $name]
+  if {$changed_net eq "NULL" || [$changed_net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  if {[string match *scan_en* $name] || [llength [$changed_net getITerms]] > 40} {
+    continue
+  }
+  set found [far_new_loads $changed_net]
+  if {![llength $found]} {
+    continue
+  }
+  lassign $found driver loads
+  lassign [$driver getLocation] x y
+  set pins [lmap iterm $loads {get_pins [plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name inject_branch -net_name inject_branch_net
+  set buffer inject_branch_$isolated
+  set branch_net [[[lindex $loads 0] getNet] getName]
+  foreach iterm [[$block findNet $branch_net] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] rename $buffer
+    }
+  }
+  [$block findNet $branch_net] rename ${buffer}_net
+  lappend changed_nets ${buffer}_net
+  lappend added $buffer
+  incr isolated
+}
+puts "Inject ECO: $isolated start nets give their far new loads a buffer"
+
+estimate_parasitics -placement
+set repair_before [dict create]
+foreach cell_inst [$block getInsts] {
+  dict set repair_before [$cell_inst getName] 1
+}
+foreach name [lsort -unique $changed_nets] {
+  set changed_net [$block findNet $name]
+  if {$changed_net eq "NULL" || [$changed_net getSigType] in {POWER GROUND CLOCK} || [string match *scan_en* $name]} {
+    continue
+  }
+  set driven_by_start 0
+  foreach iterm [$changed_net getITerms] {
+    if {[$iterm isOutputSignal] && ([dict exists $start_insts [[$iterm getInst] getName]] || \
+        [string match inject_hold_* [[$iterm getInst] getName]])} {
+      set driven_by_start 1
+    }
+  }
+  if {$driven_by_start} {
+    continue
+  }
+  set sta_net [sta::find_net [plain_name $name]]
+  if {$sta_net eq "NULL" || $sta_net eq ""} {
+    error "Inject ECO: the timer has no net $name"
+  }
+  rsz::repair_net_cmd $sta_net [rsz::find_max_wire_length] 10 10
+}
+set repaired {}
+foreach cell_inst [$block getInsts] {
+  if {![dict exists $repair_before [$cell_inst getName]]} {
+    set name [plain_name [$cell_inst getName]]
+    lappend repaired $name
+    lappend added $name
+    foreach iterm [$cell_inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend changed_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+puts "Inject ECO: [llength $repaired] buffers from the slew and load repair"
+
+# The repair can quicken a path as well as slow it, so hold is read again,
+# now on the placement's estimate for every net
+repair_hold estimated
+close $hold_report
+puts "Inject ECO: [llength $hold_cells] delay cells in all"
+
+# The repair's buffers are legalized as the first cells were
+dict for {name status} $start_insts {
+  [$block findInst $name] setPlacementStatus LOCKED
+}
+set_placement_padding -instances $added -left 2 -right 2
 detailed_placement
 dict for {name status} $start_insts {
   [$block findInst $name] setPlacementStatus $status

@@ -67,8 +67,13 @@ set pins {}
 foreach pattern $endpoint_patterns {
   set found [get_pins -quiet $pattern]
   if {![llength $found] && [string first * $pattern] < 0} {
-    puts $report "$pattern: not in the database"
-    incr missing
+    # Before the edit, the ECO's own registers are not there yet
+    if {[info exists ::env(BEFORE_EDIT)] && ([string match *inject* $pattern] || [string match *mc_reset_seen* $pattern])} {
+      puts $report "$pattern: added by the ECO"
+    } else {
+      puts $report "$pattern: not in the database"
+      incr missing
+    }
   }
   foreach pin $found {
     lappend pins [get_full_name $pin]

@@ -100,7 +100,7 @@ inject-paths:
 	status=0; \
 	for corner in SS TT FF; do \
 	  spef='$(INJECT_PATHS_SPEF)'; \
-	  DB=$(INJECT_PATHS_DB) SPEF=$${spef//%/$$corner} SDC="$(ECO_SDC)" CORNER=$$corner REPORT_DIR=$(INJECT_PATHS_DIR) \
+	  $(INJECT_PATHS_ENV) DB=$(INJECT_PATHS_DB) SPEF=$${spef//%/$$corner} SDC="$(ECO_SDC)" CORNER=$$corner REPORT_DIR=$(INJECT_PATHS_DIR) \
 	    LIBERTY_DIR=$(METRICS_LIBERTY_DIR) THREADS=$(METRICS_THREADS) \
 	    $(OPENROAD) eco/report_inject.tcl > $(INJECT_PATHS_DIR)/logs/inject_$$corner.log 2>&1 || \
 	    { status=1; echo "FAIL inject paths $$corner: see $(INJECT_PATHS_DIR)/logs/inject_$$corner.log"; }; \
@@ -110,4 +110,4 @@ inject-paths:
 
 inject-paths-before:
 	@$(SUBMAKE) inject-paths INJECT_PATHS_DB=$(ECO_BUILD)/final.odb INJECT_PATHS_SPEF=$(ECO_SPEF) \
-	  INJECT_PATHS_DIR=$(INJECT_REPORT_DIR)/inject_before
+	  INJECT_PATHS_DIR=$(INJECT_REPORT_DIR)/inject_before INJECT_PATHS_ENV=BEFORE_EDIT=1
