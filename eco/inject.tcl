@@ -580,6 +580,7 @@ set hold_endpoints [lsort -unique $hold_endpoints]
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_cells {}
 set hold_report [open $build/reports/${stage}_hold.txt w]
+puts $hold_report "Written by eco/inject.tcl"
 puts $hold_report "pass  round  endpoint  hold slack before (ps)  setup slack before (ps)  cell"
 
 proc repair_hold {pass} {
@@ -772,7 +773,7 @@ dict for {name status} $start_insts {
 source $flow_dir/filler.tcl
 
 set report [open $build/reports/${stage}_changes.txt w]
-puts $report "Cells added by the injection ECO, with their places (um)"
+puts $report "Written by eco/inject.tcl: cells added by the injection ECO, with their places (um)"
 foreach name $added {
   set cell_inst [inst $name]
   lassign [$cell_inst getLocation] x y

@@ -204,3 +204,19 @@ and end caps.
      - 0
      - 0 (router); routing, lvs and drc (77 of 384 windows) passed
      - 9,447
+   * - ``flow_inject_eco``: release 1.2's ECO on release 1.1, first run, sign-off of ``120e18c``
+     - ECO, sign-off
+     - +4.8
+     - 0
+     - +16.5 / +10.7 / +4.7 (SS / TT / FF)
+     - none
+     - 0 (drc passes); electrical and clocks fail
+     - 9,462.2
+   * - ``flow_inject_eco``: third run (slew repair), flow's extraction
+     - ECO, final
+     - not read at SS
+     - not read
+     - +11.0 / +4.7 (TT / FF)
+     - none
+     - router and its check clean
+     - not measured

@@ -41,3 +41,24 @@ bise_eru_1_1,synth_cells,58063
 bise_eru_1_1,timed_endpoints,49632
 bise_eru_1_1,tx_cycles_per_frame,3
 bise_eru_1_1,wire_length_um,664931
+bise_eru_1_2,bench_replay_cycles,1174
+bise_eru_1_2,bench_replay_cycles_long,1277
+bise_eru_1_2,bench_rx_cycles,1080
+bise_eru_1_2,bench_rx_frames,360
+bise_eru_1_2,bench_tx_cycles,1080
+bise_eru_1_2,bench_tx_frames,360
+bise_eru_1_2,cell_area_um2,9462.2
+bise_eru_1_2,core_area_um2,34292.2
+bise_eru_1_2,die_area_um2,35943.8
+bise_eru_1_2,excepted_endpoints,2445
+bise_eru_1_2,exceptions,27
+bise_eru_1_2,hold_slack_ns,0.004704
+bise_eru_1_2,max_delays_ns,1.25
+bise_eru_1_2,period_ns,1.25
+bise_eru_1_2,power_mw,102.907
+bise_eru_1_2,rx_cycles_per_frame,3
+bise_eru_1_2,setup_slack_ns,0.004842
+bise_eru_1_2,synth_cells,57893
+bise_eru_1_2,timed_endpoints,49708
+bise_eru_1_2,tx_cycles_per_frame,3
+bise_eru_1_2,wire_length_um,669843

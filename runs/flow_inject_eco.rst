@@ -1,0 +1,302 @@
+Link error injection ECO on release 1.1
+=======================================
+
+Release 1.2 adds INJECT_TX and INJECT_RX to CONTROL and their pending bits to
+STATUS (Bise-ERU interface specification, Registers, Link error injection).
+The released design is frozen, so the change is a patch of the RTL and
+testbench in ``eco/`` and a netlist ECO, ``eco/inject.tcl`` (``make
+eco-1.2``), on release 1.1's final database (``build/eco/final.odb``), which
+make still builds as before. This run built the ECO in a working build from
+that database.
+
+The netlist edit
+----------------
+
+Synthesis of the patched RTL alone with release 1.0's script
+(``make synth-1.2``) keeps every register of release 1.0 under its name and
+adds 19. The script builds each new register's logic, and the new logic of
+six existing registers and one SRAM pin, from registers of release 1.1,
+mostly from their inverted outputs, since SDFHx1 has only QN. Equivalence
+with that synthesis was proved by sign-off before routing (``equiv`` 6 of 6
+items, 79 s; ``rtl``, ``structure``, ``frozen`` and ``size`` also passed on
+the unrouted edit, in a scratch configuration that pointed at it).
+
+.. list-table:: Registers and pins changed
+   :header-rows: 1
+
+   * - Registers
+     - Clock net (gates above it, traced by the script)
+     - Logic
+   * - ``u_csr_axi.mc_reset_seen``, ``inject_reset``, ``inject_tx_toggle``, ``inject_rx_toggle``
+     - ``clknet_4_9_0_cfg_clock`` (none)
+     - mc_clk reset status, cfg_clk reset a cycle late, one toggle per command
+   * - ``u_tx_framer.inject_seen``, ``inject_armed``, ``inject_taken``, ``inject_queued``, ``inject_sent``
+     - ``clknet_leaf_149_mc_clock_regs`` (none)
+     - the transmit injection's states
+   * - ``u_tx_framer.inject_position[6:0]``
+     - ``clknet_leaf_148_mc_clock_regs`` (none)
+     - FIFO address of the injected frame's last beat, with the read-out compare
+   * - ``u_tx_framer.crc_inject``
+     - ``clknet_leaf_7_u_tx_framer.crc_gated_clock`` (``u_tx_framer.u_crc_clock_gate.u_icg``)
+     - marks the frame in the CRC stage, inverts ``wdata_in[32]`` of ``u_tx_fifo.g_sram[3]`` in its last beat
+   * - ``u_rx_checker.inject_seen``, ``inject_armed``
+     - ``clknet_leaf_141_mc_clock_regs`` (none)
+     - the receive injection, inverting ``crc_received[0]``'s data
+   * - ``u_csr_axi.address_free``, ``data_free`` (D)
+     - as before
+     - ANDed with the mc_clk reset and its cfg_clk copy
+   * - ``u_csr_axi.axi_rdata[1]``, ``[4]``, ``[5]`` (D)
+     - as before
+     - ORed with the ID's new bit and the two pending flags on an accepted read
+
+The 87 gates are plain ASAP7 RVT cells named ``inject_*``, and 12 of them
+are inverters that give a register's true value where no inverter hung on
+its QN net already. The new flops are stitched after a flop on their own
+clock net whose scan output fed the next flop on the same net, so no chain
+gains a domain change:
+
+::
+
+  u_csr_axi.address_held -> mc_reset_seen -> inject_reset -> inject_tx_toggle -> inject_rx_toggle -> u_csr_axi.axi_rdata[6]
+  u_tx_fifo.start_bits[17] -> inject_seen -> inject_armed -> inject_taken -> inject_queued -> inject_sent -> u_tx_fifo.start_bits[19]
+  u_tx_framer.crc_beat[190] -> crc_inject -> u_tx_framer.crc_beat[244]
+  u_tx_fifo.read_pointer_seen[1] -> inject_position[0..6] -> u_tx_fifo.read_pointer_seen[0]
+  u_recovery_sequencer.sync_number[0] -> u_rx_checker.inject_seen -> inject_armed -> u_recovery_sequencer.sync_number[2]
+
+Paths before the edit
+---------------------
+
+``make inject-paths-before`` (``eco/report_inject.tcl``, one corner a
+session) on release 1.1's database with release 1.1's sign-off parasitics
+and the cfg_clk window. Reports in ``runs/inject_eco/before_*.txt``.
+
+.. list-table:: Worst slack at the endpoints that the edit changes, release 1.1 (ps)
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup SS
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``u_tx_fifo.g_sram[3]`` ``wdata_in[32]``
+     - 530.2
+     - 100.8
+     - 51.8
+     - 24.7
+   * - ``u_rx_checker.crc_received[0]``
+     - 917.4
+     - 159.3
+     - 98.8
+     - 65.3
+   * - ``u_csr_axi.address_free``, ``data_free``
+     - 759.2, 795.0
+     - 126.9, 141.7
+     - 81.8, 89.3
+     - 58.1, 62.5
+   * - ``u_csr_axi.axi_rdata[1]``, ``[4]``, ``[5]``
+     - 609.5, 571.3, 596.5
+     - 132.5, 98.5, 125.3
+     - 84.1, 71.9, 79.5
+     - 58.4, 50.9, 56.0
+   * - ports ``axi_awready``, ``axi_wready``
+     - 695.7, 689.4
+     - 245.0, 247.6
+     - 194.4, 195.5
+     - 165.5, 165.8
+
+Every changed endpoint has over 500 ps of setup at SS, so a gate or two
+more on its path costs no setup. The SRAM pin's hold at FF, 24.7 ps, is
+from the CRC beat register on the CRC stage's own clock branch; the new
+path into it starts at ``crc_inject`` on that same branch.
+
+Runs of the ECO
+---------------
+
+Three working-build runs of ``eco/inject.tcl`` on release 1.1's final
+database, each judged before the next was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Script
+     - Result
+   * - first (``120e18c``)
+     - edit, hold repair, one site of room around new cells, new flops at the mean place of their data neighbours
+     - 114 cells added (19 flops, 87 gates, 8 delay cells), 188 nets routed in four attempts; its sign-off below failed ``electrical`` and ``clocks``
+   * - second
+     - slew and load repair of the ECO's own nets, hold read again after it, new flops at the centre of their clock net
+     - the changed-net router stopped: four end-of-line markers on M2 between two nets that it was routing itself (``u_tx_framer.inject_position[6]_n`` and a repair buffer's net, at 100.5, 25.2 um), which no further unwiring could free
+   * - third (``668776f``)
+     - two sites of room around new cells
+     - 152 cells added (19 flops, 87 gates, 8 delay cells, 7 branch buffers, 31 repair buffers), 226 nets routed in four attempts (1,347 s with 11 violations left against held wires, then clean, then 37 and 2 nets after the router's check); no slew or load miss and no new flop's clock pin over 27 ps of slew at any corner on the flow's own extraction (below); not yet signed off
+
+Hold before routing (first run)
+-------------------------------
+
+After the edit, with the start's extraction on every net that it kept and
+no wire on its new nets, the script read hold at SS, TT and FF on the 50
+endpoints that it added or changed (new flops' D and SI, every pin that it
+moved to a new net) and put a delay cell ahead of each one under 5 ps,
+checking 40 ps of setup first. Four rounds:
+
+.. list-table:: Delay cells (``runs/inject_eco/hold.txt``)
+   :header-rows: 1
+
+   * - Round
+     - Endpoint
+     - Hold before (ps, worst corner)
+     - Cell
+   * - 1
+     - ``u_tx_framer.inject_seen/D``
+     - -58.1
+     - HB4
+   * - 1
+     - ``u_rx_checker.inject_seen/D``
+     - -44.2
+     - HB4
+   * - 1
+     - ``u_tx_framer.inject_armed/D``
+     - -29.1
+     - HB4
+   * - 1
+     - ``u_rx_checker.inject_armed/D``
+     - -21.8
+     - HB3
+   * - 1
+     - ``u_csr_axi.mc_reset_seen/D``
+     - 3.6
+     - HB1
+   * - 2
+     - ``u_tx_framer.inject_seen/D``, ``u_rx_checker.inject_seen/D``
+     - -14.7, -1.1
+     - HB2, HB1
+   * - 3
+     - ``u_tx_framer.inject_seen/D``
+     - 4.8
+     - HB1
+
+Each miss is a cfg_clk to mc_clk path of one inverter, from a toggle to its
+mc_clk copy, which takes the window's 28 ps of hold uncertainty, or the
+mc_clk reset's synchronizer into cfg_clk. The SRAM pin needed nothing.
+
+Placement and routing (first run)
+---------------------------------
+
+Every cell of release 1.1 was locked while the 114 new cells were
+legalized into free sites near the mean place of the cells they connect to
+(largest move 14.6 um), each with a site of padding on both sides, and the
+filler was placed again. 188 nets lost their wires: the new cells' nets,
+the nets whose pins moved, the five clock nets and the scan-enable nets
+that gained a flop. The changed-net router (``flow/eco_route.tcl``) took
+four attempts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Nets routed
+     - Result
+   * - 1
+     - 188
+     - 9 violations left after 16 iterations (1,059 s), between new nets and held wires; 3 more nets unwired
+   * - 2
+     - 191
+     - clean route, but ``check_drc`` found 43 markers: held M2 wires of release 1.1 ran over sites where new cells were placed (shorts and corner spacing to the cells' pins)
+   * - 3
+     - 53 (the named nets and their neighbours)
+     - 3 markers left
+   * - 4
+     - 2
+     - clean, checks pass (87 s)
+
+A first trial without the padding had left two end-of-line misses on M2
+between two new gates placed side by side that no reroute could move,
+which is why the padding is there.
+
+Sign-off of the first run
+-------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of ``120e18c``,
+with release 1.0's and release 1.1's stages taken from the working build
+(their stamps unchanged, so make ran none of them) and the ECO's database
+from the first run above, made by the same script content. **SIGNOFF FAIL
+bise_eru_1_2: 27 passed; failed: clocks, electrical** (``record``,
+``antenna``, ``rebuilt``, ``levels``, ``faults`` not applicable). Sign-off
+took 100 minutes.
+
+::
+
+  FAIL  electrical   3 of 13 items passed, 285 s
+        fail slew/func/SS: 21 pins over; worst inject_rdata_4/A2 0.7005 ns (at most 0.32), inject_rx_armed_next/A2 0.5663 ns (at most 0.32)
+        fail capacitance/func/FF: 1 pins over; worst inject_tx_pending/Y 23.14 fF (at most 23.04)
+  FAIL  clocks       20 of 22 items passed, 5958 s
+        fail slew/func/TT: 93.465 ps (at most 60), u_tx_framer.inject_taken_reg/CLK; 3 of 11001 pins over
+
+Every slew miss is on a net of the ECO that crosses the die from a weak new
+cell (the pending flags from the framer and the checker to the CSR block on
+the west edge, the toggles back, the mc_clk reset into cfg_clk), and the
+clock slew misses are the three new flops on ``clknet_leaf_149``, placed
+near their data and far from the leaf. The second run repairs the first
+cause and starts each new flop at its clock net's centre.
+
+Everything else passed, among it ``frozen`` (114 cells added, 0 removed,
+resized or moved, 218 nets rerouted), ``equiv`` and ``rtl`` on the patched
+RTL, ``slack`` (setup +4.8 ps at SS; hold +16.5 / +10.7 / +4.7 ps at SS /
+TT / FF in func), ``drc``, ``lvs``, ``routing``, ``gatesim`` (24 items),
+``bench``, ``coverage`` (100% lines, 99.7% branches), ``mutants`` (28 of
+30, 20 of 20), ``crossings``, ``power`` (102.9 mW) and ``ir`` (2.43%). The
+run wrote release 1.2's figures to ``runs/signoff.csv``: cell area 9,462.2
+um2 (release 1.1 9,447.0), 65,318 cells, wire 669,843 um, setup slack
+4.842 ps and hold slack 4.704 ps.
+
+Paths after
+-----------
+
+The third run's final database was timed in one session a corner on the
+flow's own extraction of it (``final.spef``, ``flow/final.tcl``), with
+the func SDC and the window, by a short script that lists slew and load
+violators and the slew at every new flop's clock pin. The same script on
+the first run's database listed exactly sign-off's misses (inject_rdata_4/A2
+at 700.51 ps at SS, ``u_tx_framer.inject_taken_reg/CLK`` at 93.5 ps at
+TT), so it reads as sign-off does here.
+
+.. list-table:: First run (signed off above) and third run, own extraction
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Third run
+   * - Slew or load violators at SS / TT / FF
+     - 21 / 8 / 2 pins, 1 load
+     - none
+   * - Worst clock slew at a new flop, TT
+     - 93.5 ps (``inject_taken``)
+     - 26.5 ps (``inject_taken``)
+   * - Worst hold, func, TT / FF
+     - 10.7 / 4.7 ps
+     - 11.0 / 4.7 ps
+   * - Worst setup, func, TT / FF
+     - 236.1 / 285.1 ps
+     - 236.1 / 285.1 ps
+
+The worst hold at FF, 4.7 ps, is release 1.1's own path and not one of the
+ECO's.
+
+The third run's layout, drawn by ``flow/image.py`` from its final DEF, is
+``runs/flow_inject_eco.png``. Its 152 new cells are too few to see at that
+scale.
+
+Not checked here
+----------------
+
+* The third run has not been through sign-off; its figures above are the
+  flow's extraction. The release run of release 1.2 is the next run.
+* ``runs/signoff.csv``'s release 1.2 rows come from the first run's
+  database. The third run adds 38 buffers, which should move no recorded
+  figure by 2%, but that is not shown.
+* The ECO's endpoint report after the edit on sign-off's parasitics
+  (``make inject-paths``) was made for the first run only, inside its record
+  run, and is not kept here.
+* The re-arm of a TX injection after a drain that ran into its limit has
+  no test (the testbench's PHY never stops reading).

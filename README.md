@@ -16,32 +16,51 @@ buffers orange, other cells and filler green, pins red), drawn by
 Release 1.1 differs from release 1.0 by eight delay cells, too small to
 see at this scale.
 
-**Status: signed off. Release 1.1 is commit `07b3991`**, on the base of
-release 1.0, commit `2272327`. Release 1.1 is release 1.0's final database
-after the cfg_clk window ECO (`make eco`, `runs/flow_window_eco.rst`):
-`cfg_clk` may now reach its pin anywhere from 20 ps before to 20 ps after
-`mc_clk` reaches its own, where release 1.0 allowed 5.1 ps before and
-28.7 after, and the SDC views stand alone. Its release run, `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of `07b3991` (a clone beside
-the specification's lock, an empty HOME, a bare environment), built the
-ECO and gave **SIGNOFF PASS bise_eru_1_1: 30 passed** on
-`signoff/bise_eru_1_1.toml`, with `frozen` passing against release 1.0's
-final database (8 cells added, 16 nets rerouted, nothing moved), nothing
-open and `record` within its bounds on every figure; then `make
-check-views` gave VIEWS PASS and `make own-checks` OWN CHECKS PASS
-(`runs/flow_release_1_1.rst`). Before it, the record run from a
-clean checkout of `ed262d2` gave SIGNOFF PASS with 29 checks and OWN
-CHECKS PASS, and wrote release 1.1's figures to `runs/signoff.csv`. Both
-runs took release 1.0's stages from its clean build, so make ran none of
-them again, and made the ECO themselves, with the same final database
-byte for byte. Release 1.0 stays signed off on its own configuration
-(`make signoff-1.0`; `runs/flow_release_1_0.rst`). Main figures of release
-1.1 (sign-off, with the window in the SDC): setup +6.1 ps at SS; hold
-+17.2 / +11.2 / +4.7 ps at SS / TT / FF in both modes; cfg_clk to mc_clk
-hold +8.4 ps at FF and setup +8.7 ps at SS with the window taken; worst
-slew 0.3095 ns against 0.32; clock slew 44.0 ps at TT against 60; mc_clk
-skew 64.4 / 71.3 / 78.7 ps (our report); 102.9 mW; IR drop 2.43%.
-`signoff/pending` is empty.
+**Status: release 1.1 is signed off; release 1.2 is built and recorded,
+not yet released.** Release 1.1 is commit `07b3991`, on the base of
+release 1.0, commit `2272327`.
+
+Release 1.2 adds link error injection (CONTROL.INJECT_TX and INJECT_RX,
+STATUS[5:4], ID 0xB15E0102; interface specification, Link error
+injection) as a functional ECO on release 1.1's final database. `rtl/` and
+`tb/` stay at release 1.0: the RTL and testbench changes are patches in
+`eco/` that `make sources-1.2` applies to a copy, and `eco/inject.tcl`
+builds the change into release 1.1's database by plain netlist edits
+(`runs/flow_inject_eco.rst`). `make signoff` now signs off release 1.2 on
+`signoff/bise_eru_1_2.toml`; `make signoff-1.1` and `make signoff-1.0`
+keep the earlier releases. Its record run, `make signoff SIGNOFF_ARGS=--record` in a clean clone
+of `120e18c` with release 1.0's and release 1.1's stages taken from the
+working build, gave **SIGNOFF FAIL bise_eru_1_2: 27 passed; failed:
+electrical, clocks**. 21 pins on the ECO's new nets were over the slew
+limit at SS (worst 0.7005 ns against 0.32) and the clock pins of three new
+flops had 93.5 ps of slew at TT against 60 (`runs/flow_inject_eco.rst`,
+`signoff/pending`). `frozen` (114 cells added, none moved, resized or
+removed, 218 nets rerouted), `equiv` and `rtl` on the patched RTL, `slack`
+(setup +4.8 ps at SS, hold +16.5 / +10.7 / +4.7 ps at SS / TT / FF),
+`drc`, `lvs`, `gatesim`, `bench`, `coverage` and `mutants` passed, and the
+run wrote release 1.2's figures to `runs/signoff.csv`. The ECO script now
+repairs slew and load on its own nets and starts new flops at their clock
+net's centre (`668776f`); a working-build run of that script routed clean and, on the flow's own
+extraction, has no slew or load miss and at most 26.5 ps of clock slew at a
+new flop (`runs/flow_inject_eco.rst`), but has not been through sign-off.
+Release 1.2's release run, from an
+empty `build/`, has not been made.
+
+Release 1.1 allows `cfg_clk` to reach its pin anywhere from 20 ps before
+to 20 ps after `mc_clk` reaches its own, where release 1.0 allowed 5.1 ps
+before and 28.7 after, and its SDC views stand alone. Its release run,
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of `07b3991`,
+gave **SIGNOFF PASS bise_eru_1_1: 30 passed**, with `frozen` passing
+against release 1.0's final database (8 cells added, 16 nets rerouted,
+nothing moved), then VIEWS PASS and OWN CHECKS PASS
+(`runs/flow_release_1_1.rst`). Release 1.0 stays signed off on its own
+configuration (`runs/flow_release_1_0.rst`). Main figures of release 1.1
+(sign-off, with the window in the SDC): setup +6.1 ps at SS; hold +17.2 /
++11.2 / +4.7 ps at SS / TT / FF in both modes; cfg_clk to mc_clk hold
++8.4 ps at FF and setup +8.7 ps at SS with the window taken; worst slew
+0.3095 ns against 0.32; clock slew 44.0 ps at TT against 60; mc_clk skew
+64.4 / 71.3 / 78.7 ps (our report); 102.9 mW; IR drop 2.43%. The targets
+table below is release 1.1's until release 1.2's release run.
 
 **Integration requirements.** The chip must bring `cfg_clk` to its pin
 within 20 ps of `mc_clk` at its pin, either way, at every corner, must
@@ -94,7 +113,36 @@ gives the corrected size and its causes.
 
 ## Open items
 
-`signoff/pending` is empty: no check of sign-off is open. What stands, as
+Release 1.2 is not signed off. `signoff/pending` holds its two misses from
+the record run of `120e18c` (`electrical`, `clocks`), both on the ECO's own
+nets and flops, with the script's answer to each; the ECO's release run
+has not been made. Weaknesses of release 1.2 found and not yet answered:
+
+* The TX injection's re-arm after a recovery whose drain ran into its limit
+  is not tested, because the testbench's PHY model never stops reading.
+* ``rst_phy_tx_n`` in the five or so cycles between the fetch of an
+  injected frame's last beat and the read pointer's arrival in mc_clk arms
+  the injection again although the frame went out (specification, Link
+  error injection). A frame cut on ``tx_*`` by the reset draws a NAK of its
+  own, so the bench counts bad-CRC frames, not NAKs, there.
+* A CONTROL write taken before the first cfg_clk edge that sees an mc_clk
+  reset, or held then behind an unaccepted write response, is carried out
+  and its injection cleared by the reset.
+* An RX injection taken by a frame whose check a receive FIFO clear then
+  drops (``rst_phy_rx_n`` in that cycle) is used without a CRC error.
+* The testbench's ``no_early_timeout`` check in the ``persistent`` run
+  passes only while the prescaler's phase at its start stays where it is;
+  with failing-write bursts put before it, a read timed out at 205 cycles,
+  which the specification allows (3 to 4 periods).
+* The Murphi models were not changed or run again for the injection; the
+  corrupted frame that they already model stands for it (protocol models,
+  What the models leave out).
+* The ECO places new cells in free sites that release 1.1's M2 wires may
+  cross; the changed-net router then takes those wires too (43 markers in
+  the first run), which makes its routing slow (four attempts, about 40
+  minutes).
+
+Release 1.1 and 1.0: `signoff/pending` has no row of theirs. What stands, as
 margins and work left rather than misses:
 
 * mc_clk's skew at FF: 78.7 ps against 80 on sign-off's extraction (64.4 at
@@ -198,9 +246,12 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The landing checks: `make ci-function`, `make flow-ci`, `make early`, in about 15 minutes |
-| `make ci-function` | `signoff run` with lock, design, bench and mutants |
-| `make test` | `signoff run` with lock, design and bench |
+| `bash .ci/run` | The landing checks: `make ci-function`, `make flow-ci`, `make early` |
+| `make ci-function` | `signoff run signoff/bise_eru_1_2.toml` with lock, design, bench, coverage and mutants, on release 1.2's patched RTL and testbench |
+| `make test` | `signoff run` with lock, design and bench, on release 1.2 |
+| `make sources-1.2`, `make synth-1.2` | Release 1.2's RTL and testbench: copies of `rtl/` and `tb/` in `build/release_1_2/` with `eco/inject_rtl.patch` and `eco/inject_tb.patch` applied (design description `eco/inject_design.json`); its synthesis alone with release 1.0's script |
+| `make eco-1.2` | Release 1.2's ECO on release 1.1's final database (`eco/inject.tcl`): the injection's registers and gates, hold and slew repair on its own nets, its nets routed alone, then the final stage and GDS, into `build/eco_1_2/` |
+| `make inject-paths`, `make inject-paths-before` | The ECO's endpoints at SS, TT and FF with the cfg_clk window, on release 1.2 (or release 1.1 before the edit) with sign-off's parasitics |
 | `make bench` | The testbench in Verilator alone, every run in `design.json` |
 | `make unit unit-core` | Unit benches of the link FIFO, PHY ports, CSR block and a core smoke test |
 | `make model` | Both Murphi models; `make model-counterexamples` shows each guarded rule failing |
@@ -211,7 +262,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make views` | Hand-off views of a final database (`VIEW_DB_DIR`, the flow's by default; `make signoff` takes the ECO's) into `VIEW_DIR`: `bise_eru.gds`, `.lef`, `.v`, Liberty and SPEF at SS, TT and FF from sign-off's extraction, and plain SDC views of both modes at each corner (`flow/sdc_view.tcl`); needs a sign-off run first |
 | `make check-views` | Each view against the block: LEF outline and pins, netlist, GDS top cell and box, Liberty setup, hold and clock-to-output per port group, and each SDC view read alone on the kit's Liberty with the netlist and SPEF views, its worst setup and hold per clock pair and port group against the block's own timing, at each corner |
 | `make check-views-counterexample` | The SDC check seen failing: the func view at SS without the `tx_*` output budgets must fail on that group |
-| `make signoff` | Release 1.1: every stage of release 1.0 to GDS, the ECO, `signoff run signoff/bise_eru_1_1.toml`, the views of the ECO's database and their check, and our own checks (`make own-checks`); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | Release 1.2: every stage of release 1.0 to GDS, both ECOs, `signoff run signoff/bise_eru_1_2.toml`, the views of release 1.2's database and their check, our own checks (`make own-checks`) and the ECO's endpoint report; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make signoff-1.1` | Release 1.1 on its own configuration, `signoff/bise_eru_1_1.toml`, with its views and own checks (`make own-checks-1.1`) |
 | `make signoff-1.0` | Release 1.0 on its own configuration, `signoff/bise_eru.toml`, with its views and own checks (`make own-checks-1.0`) |
 | `make check-scan`, `make check-scan-enable`, `make gatesim-scan gatesim-reset`, `make metrics` | Our own checks: chains, scan enable through buffers alone, shift and four-state simulations, clocks, hold per corner and mode, cell shares |
 | `make report-ports METRICS_SPEF=build/signoff/bise_eru/parasitics/%.spef` | Setup and hold margin per port group and between mc_clk and cfg_clk (func), and at the chain ports (shift), at SS, TT and FF, into `build/metrics/ports_*.txt`; the integration notes' port tables |
@@ -230,8 +282,8 @@ reruns when the content of its inputs changes.
 | `tb/` | Top-level testbench, reference model, DIMM and PHY model, macro models in `tb/models/`, gate-level benches in `tb/gate/` |
 | `model/` | Murphi models of the ordering and replay rules |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `eco/` | Release 1.1's ECO: the cfg_clk window (`cfg_window.sdc`), the ECO script and the pair report |
+| `eco/` | Release 1.1's ECO (the cfg_clk window `cfg_window.sdc`, its script and the pair report) and release 1.2's (RTL and testbench patches, their design description, the netlist ECO `inject.tcl` and its endpoint report) |
 | `flow/`, `scripts/` | Yosys and OpenROAD scripts, one per stage, and our own checks |
-| `signoff/` | Sign-off configurations of release 1.0 (`bise_eru.toml`) and release 1.1 (`bise_eru_1_1.toml`), what both share (`bise_eru_design.toml`), the specification's limits, pending items |
+| `signoff/` | Sign-off configurations of release 1.0 (`bise_eru.toml`), release 1.1 (`bise_eru_1_1.toml`) and release 1.2 (`bise_eru_1_2.toml`), what they share (`bise_eru_design.toml`), the specification's limits, pending items |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/unit/` | Unit benches |
