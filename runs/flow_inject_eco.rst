@@ -248,7 +248,13 @@ TT / FF in func), ``drc``, ``lvs``, ``routing``, ``gatesim`` (24 items),
 30, 20 of 20), ``crossings``, ``power`` (102.9 mW) and ``ir`` (2.43%). The
 run wrote release 1.2's figures to ``runs/signoff.csv``: cell area 9,462.2
 um2 (release 1.1 9,447.0), 65,318 cells, wire 669,843 um, setup slack
-4.842 ps and hold slack 4.704 ps.
+4.842 ps and hold slack 4.704 ps. VIEWS PASS and OWN CHECKS PASS followed:
+16 chains of 686 to 693 flops (1.02% apart) with the shift simulation
+through every chain, the four-state reset simulation, mc_clk skew 78.5 ps
+at FF with the new sinks (release 1.1 78.7) and mc_clk to cfg_clk 77.0 ps,
+SLVT 1.77%, hold at TT met. The ECO's endpoint report after the edit on
+sign-off's parasitics gave a worst hold of 60.2 ps at SS over its 28
+endpoints.
 
 Paths after
 -----------

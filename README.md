@@ -38,7 +38,9 @@ flops had 93.5 ps of slew at TT against 60 (`runs/flow_inject_eco.rst`,
 removed, 218 nets rerouted), `equiv` and `rtl` on the patched RTL, `slack`
 (setup +4.8 ps at SS, hold +16.5 / +10.7 / +4.7 ps at SS / TT / FF),
 `drc`, `lvs`, `gatesim`, `bench`, `coverage` and `mutants` passed, and the
-run wrote release 1.2's figures to `runs/signoff.csv`. The ECO script now
+run wrote release 1.2's figures to `runs/signoff.csv`; VIEWS PASS and OWN
+CHECKS PASS followed on that database (16 chains of 686 to 693 flops,
+mc_clk skew 78.5 ps at FF with the new sinks). The ECO script now
 repairs slew and load on its own nets and starts new flops at their clock
 net's centre (`668776f`); a working-build run of that script routed clean and, on the flow's own
 extraction, has no slew or load miss and at most 26.5 ps of clock slew at a
@@ -246,7 +248,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The landing checks: `make ci-function`, `make flow-ci`, `make early` |
+| `bash .ci/run` | The landing checks: `make ci-function` beside `make flow-ci`, then `make early`; 14 min 42 s on a clean clone of `8ff786b` |
 | `make ci-function` | `signoff run signoff/bise_eru_1_2.toml` with lock, design, bench, coverage and mutants, on release 1.2's patched RTL and testbench |
 | `make test` | `signoff run` with lock, design and bench, on release 1.2 |
 | `make sources-1.2`, `make synth-1.2` | Release 1.2's RTL and testbench: copies of `rtl/` and `tb/` in `build/release_1_2/` with `eco/inject_rtl.patch` and `eco/inject_tb.patch` applied (design description `eco/inject_design.json`); its synthesis alone with release 1.0's script |
