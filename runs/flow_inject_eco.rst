@@ -302,7 +302,9 @@ Not checked here
   database. The third run adds 38 buffers, which should move no recorded
   figure by 2%, but that is not shown.
 * The ECO's endpoint report after the edit on sign-off's parasitics
-  (``make inject-paths``) was made for the first run only, inside its record
-  run, and is not kept here.
+  (``make inject-paths``) exists for the first run at SS only
+  (``runs/inject_eco/after_first_SS.txt``: every endpoint has at least
+  112.6 ps of setup and 60.2 ps of hold); its TT and FF sessions were still
+  running when this record was written.
 * The re-arm of a TX injection after a drain that ran into its limit has
   no test (the testbench's PHY never stops reading).
