@@ -26,7 +26,7 @@ injection) as a functional ECO on release 1.1's final database. `rtl/` and
 `tb/` stay at release 1.0: the RTL and testbench changes are patches in
 `eco/` that `make sources-1.2` applies to a copy, and `eco/inject.tcl`
 builds the change into release 1.1's database by plain netlist edits
-(`runs/flow_inject_eco.rst`). `make signoff` now signs off release 1.2 on
+(`runs/flow_inject_eco.rst`). `make signoff` now runs the sign-off of release 1.2 on
 `signoff/bise_eru_1_2.toml`; `make signoff-1.1` and `make signoff-1.0`
 keep the earlier releases. Its record run, `make signoff SIGNOFF_ARGS=--record` in a clean clone
 of `120e18c` with release 1.0's and release 1.1's stages taken from the
