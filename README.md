@@ -115,10 +115,13 @@ gives the corrected size and its causes.
 
 ## Open items
 
-Release 1.2 is not signed off. `signoff/pending` holds its two misses from
-the record run of `120e18c` (`electrical`, `clocks`), both on the ECO's own
-nets and flops, with the script's answer to each; the ECO's release run
-has not been made. Weaknesses of release 1.2 found and not yet answered:
+Release 1.2 is not signed off. The record run of `120e18c` missed
+`electrical` and `clocks`, both on the ECO's own nets and flops. Their rows
+have left `signoff/pending`, because the ECO script of `668776f` answers
+both (its working-build run has no slew, load or clock-slew miss on the
+flow's own extraction) and sign-off fails a pending row whose check
+passes; whether they pass in sign-off is open until the release run from
+an empty `build/` has been made. Weaknesses of release 1.2 found and not yet answered:
 
 * The TX injection's re-arm after a recovery whose drain ran into its limit
   is not tested, because the testbench's PHY model never stops reading.
