@@ -543,9 +543,52 @@ proc clock_sinks_centre {name} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+# A gate whose output feeds new flops alone is their data logic, and starts
+# at their mean place. Placed by its start neighbours alone, such a gate
+# (the armed flag's reset gating) went to the reset buffer that it reads,
+# 140 um from its flop, and the way there and back left the armed flag's
+# path 9.5 ps short of setup at SS in a routed trial.
+proc new_flop_loads_centre {name} {
+  set out NULL
+  foreach iterm [[inst $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set out [$iterm getNet]
+    }
+  }
+  if {$out eq "NULL"} {
+    return {}
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$out getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[plain_name [$load getName]] ni $::new_flops} {
+      return {}
+    }
+    lassign [$load getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  return [expr {$count ? [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] : {}}]
+}
+
+set held_places $new_flops
 foreach name $new_flops {
   [inst $name] setLocation {*}[clock_sinks_centre $name]
   [inst $name] setPlacementStatus PLACED
+}
+foreach name $added {
+  set centre [new_flop_loads_centre $name]
+  if {[llength $centre]} {
+    [inst $name] setLocation {*}$centre
+    [inst $name] setPlacementStatus PLACED
+    lappend held_places $name
+  }
 }
 foreach placed_only {1 0} {
   foreach name $added {
@@ -563,6 +606,20 @@ foreach placed_only {1 0} {
 foreach name $added {
   if {[[inst $name] getPlacementStatus] eq "NONE"} {
     error "Inject ECO: $name has no placed neighbour"
+  }
+}
+# The other new gates then move, in a few sweeps, to the mean place of every
+# placed cell that they share a net with, new cells included, so that a
+# chain of new gates lies along its way rather than at its start neighbours
+for {set sweep 0} {$sweep < 8} {incr sweep} {
+  foreach name $added {
+    if {$name in $held_places} {
+      continue
+    }
+    set centre [neighbours_centre $name 0]
+    if {[llength $centre]} {
+      [inst $name] setLocation {*}$centre
+    }
   }
 }
 
@@ -758,6 +815,59 @@ puts "Inject ECO: [llength $repaired] buffers from the slew and load repair"
 # The repair can quicken a path as well as slow it, so hold is read again,
 # now on the placement's estimate for every net
 repair_hold estimated
+
+# A delay cell slows its endpoint's setup paths too, by several times its
+# fast-corner delay at SS, and the first pass read setup without the new
+# nets' wire. On the estimate for every net, a delay cell whose endpoint is
+# under the setup floor steps down a size at a time while the endpoint's
+# hold stays at the target.
+proc hold_cell_endpoint {buffer} {
+  set cell_inst [inst $buffer]
+  while {1} {
+    set loads {}
+    foreach iterm [[[$cell_inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "Inject ECO: delay cell [$cell_inst getName] drives [llength $loads] pins, not one"
+    }
+    set load [lindex $loads 0]
+    set load_name [plain_name [[$load getInst] getName]]
+    if {![string match inject_hold_* $load_name]} {
+      return $load_name/[[$load getMTerm] getName]
+    }
+    set cell_inst [$load getInst]
+  }
+}
+
+puts $hold_report "pass  endpoint  cell  setup slack (ps)  hold slack (ps)  change"
+foreach buffer $hold_cells {
+  set cell_inst [inst $buffer]
+  set endpoint [hold_cell_endpoint $buffer]
+  set pin [get_pins $endpoint]
+  while {1} {
+    set setup [worst_slack $pin max]
+    set hold [worst_slack $pin min]
+    set cell [[$cell_inst getMaster] getName]
+    set index [lsearch $delay_cells $cell]
+    if {$setup >= $setup_floor || $index <= 0} {
+      puts $hold_report [format "setup  %s  %s %s  %.1f  %.1f  none" $endpoint $buffer $cell $setup $hold]
+      break
+    }
+    set smaller [lindex $delay_cells [expr {$index - 1}]]
+    $cell_inst swapMaster [$db findMaster $smaller]
+    set smaller_hold [worst_slack $pin min]
+    if {$smaller_hold < $hold_target} {
+      $cell_inst swapMaster [$db findMaster $cell]
+      puts $hold_report [format "setup  %s  %s %s  %.1f  %.1f  none: %s leaves hold at %.1f" \
+        $endpoint $buffer $cell $setup $hold $smaller $smaller_hold]
+      break
+    }
+    puts $hold_report [format "setup  %s  %s %s  %.1f  %.1f  to %s" $endpoint $buffer $cell $setup $hold $smaller]
+  }
+}
 close $hold_report
 puts "Inject ECO: [llength $hold_cells] delay cells in all"
 

@@ -129,7 +129,10 @@ database, each judged before the next was written:
      - the changed-net router stopped: four end-of-line markers on M2 between two nets that it was routing itself (``u_tx_framer.inject_position[6]_n`` and a repair buffer's net, at 100.5, 25.2 um), which no further unwiring could free
    * - third (``668776f``)
      - two sites of room around new cells
-     - 152 cells added (19 flops, 87 gates, 8 delay cells, 7 branch buffers, 31 repair buffers), 226 nets routed in four attempts (1,347 s with 11 violations left against held wires, then clean, then 37 and 2 nets after the router's check); no slew or load miss and no new flop's clock pin over 27 ps of slew at any corner on the flow's own extraction (below); not yet signed off
+     - 152 cells added (19 flops, 87 gates, 8 delay cells, 7 branch buffers, 31 repair buffers), 226 nets routed in four attempts (1,347 s with 11 violations left against held wires, then clean, then 37 and 2 nets after the router's check); no slew or load miss and no new flop's clock pin over 27 ps of slew at any corner on the flow's own extraction (below); a trial sign-off (below) missed setup at SS by 9.5 ps on a new path
+   * - fourth
+     - a gate whose output feeds new flops alone starts at those flops, the other new gates settle in eight sweeps to the mean place of every placed cell that they share a net with, and a delay cell steps down a size where its endpoint's setup on the placement's estimate is under the 40 ps floor
+     - 153 cells added (19 flops, 87 gates, 8 delay cells, 11 branch buffers, 28 repair buffers; two new flops sized to SDFHx2 by the repair), 227 nets routed in four attempts; no delay cell needed the step down (setup at their endpoints 327 ps and more on the estimate); the trial sign-off below passed ``slack``, with 338.4 ps of setup at SS on the path that the third run missed
 
 Hold before routing (first run)
 -------------------------------
@@ -256,6 +259,63 @@ SLVT 1.77%, hold at TT met. The ECO's endpoint report after the edit on
 sign-off's parasitics gave a worst hold of 60.2 ps at SS over its 28
 endpoints.
 
+Trial sign-off of the third and fourth runs
+-------------------------------------------
+
+``signoff run`` on a scratch configuration, the release 1.2 configuration
+with ``files.odb`` and ``files.gds`` pointed at the run's database and the
+function checks (``lock``, ``design``, ``bench``, ``coverage``,
+``mutants``) left out, at four jobs. Neither is a sign-off of record; each
+tells whether the release run can pass.
+
+Third run: ``electrical`` passed (13 of 13: no slew or load miss), as did
+``frozen``, ``equiv``, ``lvs``, ``crossings``, ``routing``, ``power``,
+``ir``, ``macros``, ``rtl``, ``gatesim`` (24 items) and ``drc`` (3 of 3).
+``slack`` failed one item:
+
+::
+
+  fail setup/func/SS: -0.009508 ns (at least 0), u_recovery_sequencer.link_state[2]_reg/QN
+       to u_tx_framer.inject_armed_reg/D; 1 of 23436 endpoints miss
+
+The path runs through the armed flag's take logic, two wire buffers, the
+reset gate ``inject_tx_armed_d`` (25.8 fF of load) and the HB4 delay cell
+that the hold repair put ahead of the flop (0.265 ns at SS with a 0.16 ns
+input slew). The reset gate and its neighbours (the gates ahead of
+``inject_taken``, ``inject_queued``, ``inject_sent`` and the checker's
+``inject_armed``) stood at 149, 103 um, beside the reset buffer that they
+read, which was their only neighbour of the start when they were placed;
+their flops stood at 86, 23 um (the framer) and 138, 55 um (the checker),
+so the path went out to the reset buffer and back. The hold repair had read
+688.9 ps of setup at that endpoint, with no wire on the new nets, so it
+took the HB4 as safe. The flow's own check of the third run above read
+setup at TT and FF only, so it did not see the miss either. The sign-off's
+``clocks``, ``constrained``, ``exceptions`` and ``sdc`` were stopped
+unfinished to free memory for the release run's router.
+
+Fourth run: ``placement``, ``size``, ``structure``, ``frozen``, ``lvs``,
+``equiv``, ``parasitics``, ``electrical``, ``slack`` (36 of 36) and
+``corners`` passed. Worst slack on sign-off's extraction:
+
+.. list-table:: Fourth run, trial sign-off (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Endpoint
+   * - Setup, func, SS
+     - +5.1
+     - ``u_command_log.tag_age[1016]`` (release 1.1's path; +6.1 there)
+   * - Setup at a new flop, func, SS
+     - +292.7
+     - ``u_rx_checker.inject_armed``
+   * - Setup at ``u_tx_framer.inject_armed``, SS
+     - +338.4
+     - (third run: -9.5)
+   * - Hold, func, SS / TT / FF
+     - +16.7 / +10.9 / +4.7
+     - release 1.1's paths
+
 Paths after
 -----------
 
@@ -296,11 +356,13 @@ scale.
 Not checked here
 ----------------
 
-* The third run has not been through sign-off; its figures above are the
-  flow's extraction. The release run of release 1.2 is the next run.
+* Neither the third nor the fourth run has been through a whole sign-off;
+  their figures above are the flow's extraction and the trial sign-offs'
+  items named there. The release run of release 1.2 is the next run.
 * ``runs/signoff.csv``'s release 1.2 rows come from the first run's
-  database. The third run adds 38 buffers, which should move no recorded
-  figure by 2%, but that is not shown.
+  database. The fourth run adds 39 cells more, which should move no
+  recorded figure by 2% (setup 4.842 ps there, 5.089 in the fourth run's
+  trial), but the whole comparison is the release run's ``record``.
 * The ECO's endpoint report after the edit on sign-off's parasitics
   (``make inject-paths``) exists for the first run at SS only
   (``runs/inject_eco/after_first_SS.txt``: every endpoint has at least

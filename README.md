@@ -44,9 +44,14 @@ mc_clk skew 78.5 ps at FF with the new sinks). The ECO script now
 repairs slew and load on its own nets and starts new flops at their clock
 net's centre (`668776f`); a working-build run of that script routed clean and, on the flow's own
 extraction, has no slew or load miss and at most 26.5 ps of clock slew at a
-new flop (`runs/flow_inject_eco.rst`), but has not been through sign-off.
-Release 1.2's release run, from an
-empty `build/`, has not been made.
+new flop, but a trial sign-off of it missed setup at SS by 9.5 ps on the
+armed flag's path, whose reset gate had been placed 140 um from its flop.
+The script now starts a gate that feeds new flops alone at those flops and
+settles the other new gates between their neighbours; its working-build
+run passed the trial sign-off's `slack` (setup +5.1 ps at SS on release
+1.1's own path, +338.4 ps on the armed flag's), `electrical`, `frozen`,
+`equiv` and `lvs` (`runs/flow_inject_eco.rst`). Release 1.2's release
+run, from an empty `build/`, has not been completed.
 
 Release 1.1 allows `cfg_clk` to reach its pin anywhere from 20 ps before
 to 20 ps after `mc_clk` reaches its own, where release 1.0 allowed 5.1 ps
