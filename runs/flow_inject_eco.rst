@@ -349,8 +349,8 @@ TT), so it reads as sign-off does here.
 The worst hold at FF, 4.7 ps, is release 1.1's own path and not one of the
 ECO's.
 
-The third run's layout, drawn by ``flow/image.py`` from its final DEF, is
-``runs/flow_inject_eco.png``. Its 152 new cells are too few to see at that
+The fourth run's layout, drawn by ``flow/image.py`` from its final DEF, is
+``runs/flow_inject_eco.png``. Its 153 new cells are too few to see at that
 scale.
 
 Not checked here
