@@ -293,9 +293,15 @@ setup at TT and FF only, so it did not see the miss either. The sign-off's
 ``clocks``, ``constrained``, ``exceptions`` and ``sdc`` were stopped
 unfinished to free memory for the release run's router.
 
-Fourth run: ``placement``, ``size``, ``structure``, ``frozen``, ``lvs``,
-``equiv``, ``parasitics``, ``electrical``, ``slack`` (36 of 36) and
-``corners`` passed. Worst slack on sign-off's extraction:
+Fourth run: ``placement``, ``size``, ``structure``, ``frozen`` (153 cells
+added, none removed, resized or moved, 251 nets rerouted), ``lvs``,
+``equiv``, ``parasitics``, ``electrical`` (13 of 13), ``slack`` (36 of 36),
+``corners``, ``routing``, ``drc`` (3 of 3) and ``clocks`` (22 of 22: clock
+slew 43.99 ps at TT at release 1.1's worst pin, every port register within
+its bound) passed, 13 checks in 108 minutes; its figures: cell area
+9,465.8 um2, wire 668,670 um, setup slack 5.089 ps, hold slack 4.712 ps,
+each within 0.3% of the first run's recorded figure. Worst slack on
+sign-off's extraction:
 
 .. list-table:: Fourth run, trial sign-off (ps)
    :header-rows: 1

@@ -49,8 +49,8 @@ armed flag's path, whose reset gate had been placed 140 um from its flop.
 The script now starts a gate that feeds new flops alone at those flops and
 settles the other new gates between their neighbours; its working-build
 run passed the trial sign-off's `slack` (setup +5.1 ps at SS on release
-1.1's own path, +338.4 ps on the armed flag's), `electrical`, `frozen`,
-`equiv` and `lvs` (`runs/flow_inject_eco.rst`). Release 1.2's release
+1.1's own path, +338.4 ps on the armed flag's), `electrical`, `clocks`,
+`frozen`, `equiv`, `lvs`, `routing` and `drc` (`runs/flow_inject_eco.rst`). Release 1.2's release
 run, from an empty `build/`, has not been completed.
 
 Release 1.1 allows `cfg_clk` to reach its pin anywhere from 20 ps before
