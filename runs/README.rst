@@ -220,3 +220,19 @@ and end caps.
      - none
      - router and its check clean
      - not measured
+   * - ``flow_inject_eco``: third run, trial sign-off (scratch configuration, function checks left out)
+     - sign-off items
+     - -9.5 (func SS, ``u_tx_framer.inject_armed``)
+     - 1
+     - +17.0 / +11.0 / +4.7 (SS / TT / FF)
+     - none
+     - 0 (routing, drc pass); electrical passes
+     - not read
+   * - ``flow_inject_eco``: fourth run (gates beside their flops), trial sign-off and own checks
+     - ECO, final, GDS, sign-off items, own checks
+     - +5.1 (func SS, release 1.1's path; +338.4 at ``inject_armed``)
+     - 0
+     - +16.7 / +10.9 / +4.7 (SS / TT / FF)
+     - none
+     - 0 (routing, drc, lvs pass); electrical and clocks pass
+     - 9,465.8

@@ -322,6 +322,21 @@ sign-off's extraction:
      - +16.7 / +10.9 / +4.7
      - release 1.1's paths
 
+A second trial on the fourth run ran ``crossings``, ``grid``, ``power``,
+``ir``, ``macros``, ``rtl`` and ``gatesim`` (24 items), which passed
+(``sdc``, ``constrained`` and ``exceptions`` below, under Not checked
+here). Our own checks, run one target at a time on the fourth run's
+database with the trial's parasitics, in a worktree: scan rules (16 chains,
+686 to 693 flops, 1.02% apart, 10,997 scan flops), the scan-enable
+structure, the scan shift simulation through every chain and the
+four-state reset simulation passed; mc_clk skew 64.6 ps at SS and 78.5 ps
+at FF, mc_clk to cfg_clk 46.4 ps at SS and 77.4 ps at FF (limit 80), mean
+insertion 378.4 ps (cfg_clk 376.3) at SS; hold cells 4.47% of cell area
+(4,150), SLVT 1.77% by count; hold at TT +10.9 ps in both modes. The
+utilization line failed at first only because the worktree had no
+floorplan database; with release 1.0's linked in, it passed (51.7% at the
+floorplan).
+
 Paths after
 -----------
 
