@@ -377,6 +377,11 @@ scale.
 Not checked here
 ----------------
 
+* The fourth run's ``sdc``, ``constrained`` and ``exceptions`` (the SDC
+  audits, the longest items) and its port report had not ended when this
+  record was written; the function checks (``bench``, ``coverage``,
+  ``mutants``) were not part of either trial, since the ECO does not touch
+  their inputs (``make ci-function`` on the same patches passed).
 * Neither the third nor the fourth run has been through a whole sign-off;
   their figures above are the flow's extraction and the trial sign-offs'
   items named there. The release run of release 1.2 is the next run.
