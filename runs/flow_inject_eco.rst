@@ -332,7 +332,10 @@ structure, the scan shift simulation through every chain and the
 four-state reset simulation passed; mc_clk skew 64.6 ps at SS and 78.5 ps
 at FF, mc_clk to cfg_clk 46.4 ps at SS and 77.4 ps at FF (limit 80), mean
 insertion 378.4 ps (cfg_clk 376.3) at SS; hold cells 4.47% of cell area
-(4,150), SLVT 1.77% by count; hold at TT +10.9 ps in both modes. The
+(4,150), SLVT 1.77% by count; hold at TT +10.9 ps in both modes; with
+the window, cfg_clk to mc_clk hold +8.9 ps at FF and setup +8.2 ps at SS,
+mc_clk to cfg_clk hold +27.7 ps at worst (TT) (release 1.1: +8.4, +8.7,
++28.0). The
 utilization line failed at first only because the worktree had no
 floorplan database; with release 1.0's linked in, it passed (51.7% at the
 floorplan).
@@ -378,8 +381,7 @@ Not checked here
 ----------------
 
 * The fourth run's ``sdc``, ``constrained`` and ``exceptions`` (the SDC
-  audits, the longest items) and its port report had not ended when this
-  record was written; the function checks (``bench``, ``coverage``,
+  audits, the longest items) had not ended when this record was written; the function checks (``bench``, ``coverage``,
   ``mutants``) were not part of either trial, since the ECO does not touch
   their inputs (``make ci-function`` on the same patches passed).
 * Neither the third nor the fourth run has been through a whole sign-off;
