@@ -51,7 +51,11 @@ settles the other new gates between their neighbours; its working-build
 run passed the trial sign-off's `slack` (setup +5.1 ps at SS on release
 1.1's own path, +338.4 ps on the armed flag's), `electrical`, `clocks`,
 `frozen`, `equiv`, `lvs`, `routing` and `drc` (`runs/flow_inject_eco.rst`). Release 1.2's release
-run, from an empty `build/`, has not been completed.
+run, from an empty `build/`, has not been completed: started on a clean
+clone of `70f5edc`, it had built release 1.0's stages through the setup
+step of its ECO (synthesis, route and the clock, shift and setup steps
+byte for byte the working build's) when it was stopped; the injection ECO,
+sign-off, views and own checks of that run are still to be made.
 
 Release 1.1 allows `cfg_clk` to reach its pin anywhere from 20 ps before
 to 20 ps after `mc_clk` reaches its own, where release 1.0 allowed 5.1 ps
