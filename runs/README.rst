@@ -236,3 +236,15 @@ and end caps.
      - none
      - 0 (routing, drc, lvs pass); electrical and clocks pass
      - 9,465.8
+   * - ``flow_release_1_2``: release 1.2, ``make signoff SIGNOFF_ARGS=--release``
+       from a clean checkout of 95e7cad and an empty ``build/``
+     - every stage of release 1.0, both ECOs, final database, GDS, views,
+       whole sign-off of ``bise_eru_1_2`` (SIGNOFF PASS, 30 checks with
+       ``record`` and ``frozen``), own checks
+     - +5.1 (func SS, sign-off, with the window)
+     - 0
+     - +16.7 SS, +10.9 TT, +4.7 FF (func and shift); shift output hold
+       +8.5 SS at ``scan_out[15]``
+     - 0
+     - 0 (router); routing, lvs and drc (77 of 384 windows) passed
+     - 9,466

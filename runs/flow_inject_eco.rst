@@ -380,6 +380,11 @@ scale.
 Not checked here
 ----------------
 
+Release 1.2's release run (``runs/flow_release_1_2.rst``) made the fourth
+run's database again, byte for byte, from an empty ``build/``, and its
+whole sign-off passed, the SDC audits and the function checks included.
+What follows was left out of the working-build runs themselves.
+
 * The fourth run's ``sdc``, ``constrained`` and ``exceptions`` (the SDC
   audits, the longest items) had not ended when this record was written; the function checks (``bench``, ``coverage``,
   ``mutants``) were not part of either trial, since the ECO does not touch

@@ -8,17 +8,24 @@ resynchronizes credits and replays the log in issue order. It is one flat
 ASAP7 block, `bise_eru`, at 800 MHz, with 15 SRAM macros, five functional
 clocks and a scan shift mode.
 
-![Routed layout](runs/flow_window_eco.png)
+![Routed layout](runs/flow_inject_eco.png)
 
-The picture is release 1.1's routed layout (macros grey, flops blue,
+The picture is release 1.2's routed layout (macros grey, flops blue,
 buffers orange, other cells and filler green, pins red), drawn by
-`flow/image.py` from the final DEF of the ECO (`runs/flow_window_eco.rst`).
-Release 1.1 differs from release 1.0 by eight delay cells, too small to
-see at this scale.
+`flow/image.py` from the final DEF of the injection ECO's fourth
+working-build run, whose database the release run made again byte for
+byte (`runs/flow_inject_eco.rst`, `runs/flow_release_1_2.rst`). Release
+1.2 differs from release 1.1 by 153 cells, and release 1.1 from release
+1.0 by eight, too few to see at this scale.
 
-**Status: release 1.1 is signed off; release 1.2 is built and recorded,
-not yet released.** Release 1.1 is commit `07b3991`, on the base of
-release 1.0, commit `2272327`.
+**Status: release 1.2 is signed off.** Releases, each with the commit of
+its release run:
+
+| Release | Commit | What it is | Record |
+|---|---|---|---|
+| 1.0 | `2272327` | the frozen RTL to GDS | `runs/flow_release_1_0.rst` |
+| 1.1 | `07b3991` | release 1.0 with the cfg_clk window ECO (8 delay cells) | `runs/flow_release_1_1.rst` |
+| 1.2 | `95e7cad` | release 1.1 with link error injection, a functional ECO (153 cells) | `runs/flow_release_1_2.rst` |
 
 Release 1.2 adds link error injection (CONTROL.INJECT_TX and INJECT_RX,
 STATUS[5:4], ID 0xB15E0102; interface specification, Link error
@@ -26,52 +33,34 @@ injection) as a functional ECO on release 1.1's final database. `rtl/` and
 `tb/` stay at release 1.0: the RTL and testbench changes are patches in
 `eco/` that `make sources-1.2` applies to a copy, and `eco/inject.tcl`
 builds the change into release 1.1's database by plain netlist edits
-(`runs/flow_inject_eco.rst`). `make signoff` now runs the sign-off of release 1.2 on
-`signoff/bise_eru_1_2.toml`; `make signoff-1.1` and `make signoff-1.0`
-keep the earlier releases. Its record run, `make signoff SIGNOFF_ARGS=--record` in a clean clone
-of `120e18c` with release 1.0's and release 1.1's stages taken from the
-working build, gave **SIGNOFF FAIL bise_eru_1_2: 27 passed; failed:
-electrical, clocks**. 21 pins on the ECO's new nets were over the slew
-limit at SS (worst 0.7005 ns against 0.32) and the clock pins of three new
-flops had 93.5 ps of slew at TT against 60 (`runs/flow_inject_eco.rst`,
-`signoff/pending`). `frozen` (114 cells added, none moved, resized or
-removed, 218 nets rerouted), `equiv` and `rtl` on the patched RTL, `slack`
-(setup +4.8 ps at SS, hold +16.5 / +10.7 / +4.7 ps at SS / TT / FF),
-`drc`, `lvs`, `gatesim`, `bench`, `coverage` and `mutants` passed, and the
-run wrote release 1.2's figures to `runs/signoff.csv`; VIEWS PASS and OWN
-CHECKS PASS followed on that database (16 chains of 686 to 693 flops,
-mc_clk skew 78.5 ps at FF with the new sinks). The ECO script now
-repairs slew and load on its own nets and starts new flops at their clock
-net's centre (`668776f`); a working-build run of that script routed clean and, on the flow's own
-extraction, has no slew or load miss and at most 26.5 ps of clock slew at a
-new flop, but a trial sign-off of it missed setup at SS by 9.5 ps on the
-armed flag's path, whose reset gate had been placed 140 um from its flop.
-The script now starts a gate that feeds new flops alone at those flops and
-settles the other new gates between their neighbours; its working-build
-run passed the trial sign-off's `slack` (setup +5.1 ps at SS on release
-1.1's own path, +338.4 ps on the armed flag's), `electrical`, `clocks`,
-`frozen`, `equiv`, `lvs`, `routing` and `drc` (`runs/flow_inject_eco.rst`). Release 1.2's release
-run, from an empty `build/`, has not been completed: started on a clean
-clone of `70f5edc`, it had built release 1.0's stages through the setup
-step of its ECO (synthesis, route and the clock, shift and setup steps
-byte for byte the working build's) when it was stopped; the injection ECO,
-sign-off, views and own checks of that run are still to be made.
+(`runs/flow_inject_eco.rst`). `make signoff` runs the sign-off of release
+1.2 on `signoff/bise_eru_1_2.toml`; `make signoff-1.1` and `make
+signoff-1.0` keep the earlier releases.
 
-Release 1.1 allows `cfg_clk` to reach its pin anywhere from 20 ps before
-to 20 ps after `mc_clk` reaches its own, where release 1.0 allowed 5.1 ps
-before and 28.7 after, and its SDC views stand alone. Its release run,
-`make signoff SIGNOFF_ARGS=--release` from a clean checkout of `07b3991`,
-gave **SIGNOFF PASS bise_eru_1_1: 30 passed**, with `frozen` passing
-against release 1.0's final database (8 cells added, 16 nets rerouted,
-nothing moved), then VIEWS PASS and OWN CHECKS PASS
-(`runs/flow_release_1_1.rst`). Release 1.0 stays signed off on its own
-configuration (`runs/flow_release_1_0.rst`). Main figures of release 1.1
-(sign-off, with the window in the SDC): setup +6.1 ps at SS; hold +17.2 /
-+11.2 / +4.7 ps at SS / TT / FF in both modes; cfg_clk to mc_clk hold
-+8.4 ps at FF and setup +8.7 ps at SS with the window taken; worst slew
-0.3095 ns against 0.32; clock slew 44.0 ps at TT against 60; mc_clk skew
-64.4 / 71.3 / 78.7 ps (our report); 102.9 mW; IR drop 2.43%. The targets
-table below is release 1.1's until release 1.2's release run.
+Release 1.2's release run, `make signoff SIGNOFF_ARGS=--release` from a
+clean clone of `95e7cad` with an **empty `build/`**, made every stage of
+release 1.0, both ECOs, sign-off, views and own checks itself, and gave
+**SIGNOFF PASS bise_eru_1_2: 30 passed**, with `frozen` passing against
+release 1.1's final database (153 cells added, 251 nets rerouted, nothing
+moved, resized or removed), `equiv` and `rtl` on the patched RTL and
+`record` within bounds of release 1.2's record; then VIEWS PASS and OWN
+CHECKS PASS (`runs/flow_release_1_2.rst`). The run was made in two parts:
+its stages through the setup step of release 1.0's ECO were made on
+`70f5edc`, whose inputs to them are the same, and make then went on at
+`95e7cad` from where it had stopped. Its final database is byte for byte
+the working build's at every stage compared. The record run of release
+1.2 (`120e18c`, the ECO's first run) had failed `electrical` and `clocks`
+on the ECO's own nets; the ECO script of `668776f` and `5f4b64f` answers
+both.
+
+Main figures of release 1.2 (release run, sign-off, with the cfg_clk
+window in the SDC): setup +5.1 ps at SS; hold +16.7 / +10.9 / +4.7 ps at
+SS / TT / FF in both modes; shift-mode output hold +8.5 ps at SS
+(`scan_out[15]`, 21.5 in release 1.1; Open items); worst slew 0.3099 ns
+against 0.32; clock slew 43.99 ps at TT against 60; mc_clk skew
+64.6 / 71.4 / 78.5 ps at SS / TT / FF (our report, with the new sinks);
+102.9 mW; IR drop 2.43%. The targets table below and these figures are
+from that release run of `95e7cad` unless a row says otherwise.
 
 **Integration requirements.** The chip must bring `cfg_clk` to its pin
 within 20 ps of `mc_clk` at its pin, either way, at every corner, must
@@ -99,24 +88,24 @@ Release 1.0 has 65,196 cells and 9,446.4 um2 with the routed ECO.
 | Transmit rate | at most 3.0 PHY cycles per frame | 3.0 (1,080 cycles, 360 frames) | bench `workload` |
 | Receive rate | at most 3.0 PHY cycles per frame | 3.0 (1,080 cycles, 360 frames) | bench `workload` |
 | Full-log replay | within 1,300 PHY cycles of retrain | 1,174 at T = 96, 1,277 at T = 200 | bench `workload`, `long_trip` |
-| Setup at SS, 5% OCV | no negative slack | +6.1 ps (sign-off), release 1.1 with the cfg_clk window (release run of `3e5cb4e`: -12.2 ps, 7 endpoints) | `runs/flow_release_1_1.rst` |
-| Hold at SS, TT, FF, func | no negative slack | +17.2 / +11.2 / +4.7 ps at SS / TT / FF (sign-off), release 1.1 with the cfg_clk window (release run of `3e5cb4e`: met, -9.2, -23.6) | `runs/flow_release_1_1.rst` |
-| Hold at SS, TT, FF, shift | no negative slack | +17.2 / +11.2 / +4.7 ps (registers and macros), output hold +21.5 / +28.9 / +32.6 ps at SS / TT / FF (sign-off), release 1.1 with the cfg_clk window (release run of `3e5cb4e`: -27.8, -20.1, -23.6) | `runs/flow_release_1_1.rst` |
-| Hold buffers and delay cells | at most 10% of cell area | 4.47% (4,141 cells, the window ECO's 8 among them), release 1.1 | `runs/flow_release_1_1.rst` |
-| SLVT cells | at most 25% | 1.77% by count, release 1.1 | `runs/flow_release_1_1.rst` |
-| Skew per domain | at most 80 ps | mc_clk 64.4 / 71.3 / 78.7 ps at SS / TT / FF; phy_tx_clk 40.2, phy_rx_clk 27.2, noc_clk 38.4, cfg_clk 6.7 ps at SS; sign-off's extraction, SRAM pins included, release 1.1 as release 1.0 (routed tree without the clock step: mc_clk 111.2; release run of `3e5cb4e` 164.5) | `runs/flow_release_1_1.rst` |
-| cfg_clk window at the pins | cfg_clk within 20 ps of mc_clk either way (release 1.1 hand-off) | met: with the window in the SDC, cfg_clk to mc_clk hold +8.4 ps at FF and setup +8.7 ps at SS, mc_clk to cfg_clk hold +28.0 ps at worst (TT), sign-off's extraction, release 1.1 (release 1.0: -14.9 ps hold at FF with the window) | `runs/flow_window_eco.rst` |
-| Skew mc_clk to cfg_clk | at most 80 ps | 46.8 / 67.3 / 77.5 ps at SS / TT / FF, sign-off's extraction, release 1.1 with the cfg_clk window (release run of `3e5cb4e`: 108.9 at SS) | `runs/flow_release_1_1.rst` |
-| mc_clk insertion delay | 350 ps at SS | 378.0 ps mean (cfg_clk 375.7), 350 +/- 40 met, sign-off's extraction, release 1.1 | `runs/flow_release_1_1.rst` |
+| Setup at SS, 5% OCV | no negative slack | +5.1 ps (sign-off), release 1.2 with the cfg_clk window, on release 1.1's path (+6.1 there); +292.7 ps at the worst new flop (release run of `3e5cb4e`: -12.2 ps, 7 endpoints) | `runs/flow_release_1_2.rst` |
+| Hold at SS, TT, FF, func | no negative slack | +16.7 / +10.9 / +4.7 ps at SS / TT / FF (sign-off), release 1.2 with the cfg_clk window (release 1.1: +17.2 / +11.2 / +4.7; release run of `3e5cb4e`: met, -9.2, -23.6) | `runs/flow_release_1_2.rst` |
+| Hold at SS, TT, FF, shift | no negative slack | +16.7 / +10.9 / +4.7 ps (registers and macros), output hold +8.5 / +17.4 / +22.3 ps at SS / TT / FF at `scan_out[15]` (sign-off), release 1.2 (release 1.1: output hold +21.5 / +28.9 / +32.6; Open items; release run of `3e5cb4e`: -27.8, -20.1, -23.6) | `runs/flow_release_1_2.rst` |
+| Hold buffers and delay cells | at most 10% of cell area | 4.47% (4,150 cells, 423.1 um2; 9 more than release 1.1, which had the window ECO's 8), release 1.2 | `runs/flow_release_1_2.rst` |
+| SLVT cells | at most 25% | 1.77% by count (1,156), 2.58% by area, release 1.2 | `runs/flow_release_1_2.rst` |
+| Skew per domain | at most 80 ps | mc_clk 64.6 / 71.4 / 78.5 ps at SS / TT / FF with the injection's new sinks; phy_tx_clk 40.2, phy_rx_clk 27.2, noc_clk 38.4, cfg_clk 6.6 ps at SS; sign-off's extraction, SRAM pins included, release 1.2 (release 1.1: mc_clk 64.4 / 71.3 / 78.7; routed tree without the clock step: mc_clk 111.2; release run of `3e5cb4e` 164.5) | `runs/flow_release_1_2.rst` |
+| cfg_clk window at the pins | cfg_clk within 20 ps of mc_clk either way (release 1.1 hand-off) | met: with the window in the SDC, cfg_clk to mc_clk hold +8.9 ps at FF and setup +8.2 ps at SS, mc_clk to cfg_clk hold +27.7 ps at worst (TT), sign-off's extraction, release 1.2 (release 1.1: +8.4, +8.7, +28.0; release 1.0: -14.9 ps hold at FF with the window) | `runs/flow_release_1_2.rst` |
+| Skew mc_clk to cfg_clk | at most 80 ps | 46.4 / 67.1 / 77.4 ps at SS / TT / FF, sign-off's extraction, release 1.2 with the cfg_clk window (release 1.1: 46.8 / 67.3 / 77.5; release run of `3e5cb4e`: 108.9 at SS) | `runs/flow_release_1_2.rst` |
+| mc_clk insertion delay | 350 ps at SS | 378.4 ps mean (cfg_clk 376.3), 350 +/- 40 met, sign-off's extraction, release 1.2 | `runs/flow_release_1_2.rst` |
 | Outline | 1.5:1, long side south, 52% start | 226.8 x 151.2 um core, 52% | `runs/flow_window_depth.rst` |
-| Size | about 50,000 cells in the statement of work; corrected in the specification (Sizes) to the frozen RTL's 58,078 synthesized and 64,802 routed, for its 10,978 flops (about 8,100 planned), an inverter on each QN-only flop and 224 cells a window entry | 58,078 synthesized; 65,204 routed, 9,447.0 um2 (release 1.1; release 1.0 65,196 with the routed ECO; 64,802 routed without the ECO in the release run of `3e5cb4e`) | `runs/flow_release_1_1.rst` |
-| Routing layers | signals on M1 to M7 | M2 to M7, no overflow, 0 router violations, 0 antenna violations, 664,931 um; sign-off routing, lvs and drc pass, release 1.1 | `runs/flow_release_1_1.rst` |
-| Static IR drop | 3% per rail | 2.43% VDD (17.0 mV), 1.76% VSS, sign-off, release 1.1 | `runs/flow_release_1_1.rst` |
-| Scan | 16 chains within 10%, lock-up latches | 686 or 687 flops, 0.15% spread, 4 latches | `runs/own_checks.rst` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20), sign-off, release 1.1; survivors 6 and 23 | `runs/flow_release_1_1.rst` |
-| Clock slew at registers | at most 60 ps at TT (sign-off) | 44.0 ps at worst (`u_pass_through.stage_west[502]_reg`), 0 of 10,982 pins over, sign-off `clocks`, release 1.1; release run of `3e5cb4e` 131.4 ps at 27 pins | `runs/flow_release_1_1.rst` |
-| Power | none stated | 102.9 mW, sign-off workload at TT, release 1.1 | `runs/flow_release_1_1.rst` |
-| Coverage | 90% of lines and branches | 100% lines (761), 99.4% branches (329 of 331), sign-off, release 1.1 | `runs/flow_release_1_1.rst` |
+| Size | about 50,000 cells in the statement of work; corrected in the specification (Sizes) to the frozen RTL's 58,078 synthesized and 64,802 routed, for its 10,978 flops (about 8,100 planned), an inverter on each QN-only flop and 224 cells a window entry | 58,078 synthesized (release 1.2's patched RTL alone: 57,893); 65,357 routed, 9,465.8 um2, 10,997 registers (release 1.2; release 1.1 65,204 and 9,447.0 um2; 64,802 routed without the ECOs in the release run of `3e5cb4e`) | `runs/flow_release_1_2.rst` |
+| Routing layers | signals on M1 to M7 | M2 to M7, 0 router violations, 0 antenna violations, 668,670 um; sign-off routing, lvs and drc pass, release 1.2 | `runs/flow_release_1_2.rst` |
+| Static IR drop | 3% per rail | 2.43% VDD (17.0 mV), 1.76% VSS, sign-off, release 1.2 | `runs/flow_release_1_2.rst` |
+| Scan | 16 chains within 10%, lock-up latches | 686 to 693 flops, 1.02% apart, 10,997 scan flops with the injection's 19, 4 latches; shift simulation through every chain, release 1.2 | `runs/flow_release_1_2.rst` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20), sign-off, release 1.2 on the patched RTL; survivors 6 and 23 | `runs/flow_release_1_2.rst` |
+| Clock slew at registers | at most 60 ps at TT (sign-off) | 43.99 ps at worst (`u_pass_through.stage_west[502]_reg`), 0 of 11,001 pins over, sign-off `clocks`, release 1.2; release run of `3e5cb4e` 131.4 ps at 27 pins | `runs/flow_release_1_2.rst` |
+| Power | none stated | 102.9 mW, sign-off workload at TT, release 1.2 | `runs/flow_release_1_2.rst` |
+| Coverage | 90% of lines and branches | 100% lines (799), 99.7% branches (344 of 345), sign-off, release 1.2 on the patched RTL and testbench | `runs/flow_release_1_2.rst` |
 
 `MATCH_WINDOW_DEPTH` is 16, the smallest accepted depth, because even that is
 above the statement of work's cell estimate; the specification's Sizes section
@@ -124,14 +113,30 @@ gives the corrected size and its causes.
 
 ## Open items
 
-Release 1.2 is not signed off. The record run of `120e18c` missed
-`electrical` and `clocks`, both on the ECO's own nets and flops. Their rows
-have left `signoff/pending`, because the ECO script of `668776f` answers
-both (its working-build run has no slew, load or clock-slew miss on the
-flow's own extraction) and sign-off fails a pending row whose check
-passes; whether they pass in sign-off is open until the release run from
-an empty `build/` has been made. Weaknesses of release 1.2 found and not yet answered:
+`signoff/pending` is empty: release 1.2 has no miss in sign-off, views or
+our own checks. What stands for release 1.2, as margins and weaknesses:
 
+* The ECO's changed-net router put a repair buffer's reset net
+  (`net16960`, ahead of `inject_rx_armed_d`) on the M5 track beside the
+  scan_clk branch that feeds the mc_clk root mux (`net12743`) for 62 um.
+  Its 6.7 fF of coupling takes that clock net from 12.3 to 16.6 fF, so in
+  the shift mode every mc_clk register clocks 14.3 ps later at SS (func is
+  untouched: that branch carries scan_clk alone). The shift SDC's chain
+  budgets take the mean arrival of the port registers, which rises by 10.8
+  ps, so the output hold at `scan_out[15]` (a phy_rx_clk register) falls
+  from 21.5 to 8.5 ps at SS (17.4 at TT, 22.3 at FF). It passes, but the
+  ECO's router does not keep new wires off clock nets' neighbouring tracks
+  (read in a short OpenSTA session on both databases with sign-off's
+  parasitics; `runs/flow_release_1_2.rst`).
+* mc_clk's skew at FF is 78.5 ps and mc_clk to cfg_clk 77.4 ps against
+  80 with the injection's new sinks, and the window leaves 8.9 ps of
+  cfg_clk to mc_clk hold at FF and 8.2 ps of setup at SS (release 1.1:
+  78.7, 77.5, 8.4, 8.7).
+* `runs/signoff.csv`'s release 1.2 figures come from the record run of
+  the ECO's first run (`120e18c`), 39 cells fewer; the release run's
+  `record` found every figure within its bound (cell area +0.04%, wire
+  -0.18%, setup slack 4.842 to 5.089 ps), and a release run cannot write
+  the record, so they stay.
 * The TX injection's re-arm after a recovery whose drain ran into its limit
   is not tested, because the testbench's PHY model never stops reading.
 * ``rst_phy_tx_n`` in the five or so cycles between the fetch of an
