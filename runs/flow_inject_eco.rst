@@ -400,6 +400,8 @@ What follows was left out of the working-build runs themselves.
   (``make inject-paths``) exists for the first run at SS only
   (``runs/inject_eco/after_first_SS.txt``: every endpoint has at least
   112.6 ps of setup and 60.2 ps of hold); its TT and FF sessions were still
-  running when this record was written.
+  running when this record was written. The release run's report on the
+  fourth run's database at all three corners is
+  ``runs/inject_eco/after_SS.txt``, ``after_TT.txt`` and ``after_FF.txt``.
 * The re-arm of a TX injection after a drain that ran into its limit has
   no test (the testbench's PHY never stops reading).

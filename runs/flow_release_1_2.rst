@@ -1,5 +1,5 @@
 Release 1.2: make signoff from a clean checkout and an empty build
-=================================================================
+==================================================================
 
 Release 1.2 is release 1.1's final database after the link error
 injection ECO of ``runs/flow_inject_eco.rst``, signed off on its own
@@ -69,11 +69,14 @@ finished was made again, and every stage's output in the run's
      - 03:47 (105 minutes)
      - the fourth working-build run's trial items and figures, every one that both have
    * - views and their check (VIEWS PASS)
-     - 04:06
+     - 04:04
      -
    * - own checks (OWN CHECKS PASS)
      - 04:48
      - the fourth run's own checks' figures, every one that both have
+   * - ECO endpoints after the edit (``make inject-paths``)
+     - 04:52
+     -
 
 Sign-off
 --------
@@ -273,6 +276,35 @@ now at ``axi_araddr[2]``, which reaches the new register decode, and
 output setup from 689.4 to 679.2 ps at ``axi_wready``; every other port
 group at SS is within 1 ps of release 1.1 (TT and FF were not compared
 group by group).
+
+The ECO's endpoints after the edit
+----------------------------------
+
+``make inject-paths`` (``eco/report_inject.tcl``, one corner a session,
+sign-off's parasitics of this run, func SDC with the window) read the 28
+endpoints that the edit added or changed, in
+``runs/inject_eco/after_SS.txt``, ``after_TT.txt`` and ``after_FF.txt``;
+those before the edit, on release 1.1, are ``before_*.txt`` there.
+
+.. list-table:: The ECO's endpoints after the edit, release run (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Worst setup
+     - Worst hold
+   * - SS
+     - +292.7 (``u_rx_checker.inject_armed``)
+     - +81.6 (``u_tx_framer.crc_inject``)
+   * - TT
+     - +615.6 (``u_rx_checker.inject_armed``)
+     - +53.1 (``u_tx_framer.crc_inject``)
+   * - FF
+     - +736.8 (``u_csr_axi.axi_rdata[4]``)
+     - +29.1 (``u_tx_framer.inject_position[4]``)
+
+The armed flag that the third run missed by 9.5 ps at SS has +338.4 ps.
+The make target ended at 04:52, 5 hours 23 minutes after it went on at
+95e7cad.
 
 What was not run
 ----------------
