@@ -245,6 +245,8 @@ module bise_eru
   logic                  tx_fifo_write_clear;
   logic                  tx_fifo_peer_reset;
   logic [6:0]            tx_fifo_write_free;
+  logic [6:0]            tx_fifo_write_position;
+  logic [6:0]            tx_fifo_write_read_position;
   logic                  tx_fifo_read_valid;
   logic                  tx_fifo_read_ready;
   logic [BEAT_WIDTH-1:0] tx_fifo_read_data;
@@ -271,6 +273,11 @@ module bise_eru
   logic                   write_failed_event;
   logic [TAG_WIDTH-1:0]   write_failed_tag;
   logic [7:0]             replay_writes_in_flight;
+  logic                   inject_tx_toggle;
+  logic                   inject_rx_toggle;
+  logic                   inject_reset;
+  logic                   inject_tx_pending;
+  logic                   inject_rx_pending;
 
   tx_framer u_tx_framer (
     .clock               (mc_clock),
@@ -320,11 +327,16 @@ module bise_eru
     .write_credits       (write_credits),
     .take_commands       (take_commands),
     .take_write          (take_write),
+    .inject_toggle       (inject_tx_toggle),
+    .inject_reset        (inject_reset),
+    .inject_pending      (inject_tx_pending),
     .fifo_write_valid    (tx_fifo_write_valid),
     .fifo_write_data     (tx_fifo_write_data),
     .fifo_write_start    (tx_fifo_write_start),
     .fifo_write_clear    (tx_fifo_write_clear),
-    .fifo_write_free     (tx_fifo_write_free)
+    .fifo_write_free     (tx_fifo_write_free),
+    .fifo_write_position (tx_fifo_write_position),
+    .fifo_read_position  (tx_fifo_write_read_position)
   );
 
   command_log u_command_log (
@@ -430,7 +442,10 @@ module bise_eru
     .sch_rd_error        (sch_rd_error),
     .sch_wr_done_valid   (sch_wr_done_valid),
     .sch_wr_done_tag     (sch_wr_done_tag),
-    .write_failed        (write_failed)
+    .write_failed        (write_failed),
+    .inject_toggle       (inject_rx_toggle),
+    .inject_reset        (inject_reset),
+    .inject_pending      (inject_rx_pending)
   );
 
   recovery_sequencer u_recovery_sequencer (
@@ -511,27 +526,29 @@ module bise_eru
 
   // Transmit path
   link_fifo u_tx_fifo (
-    .write_clock      (mc_clock),
-    .write_reset      (mc_reset),
-    .write_flush      (tx_flush),
-    .write_clear      (tx_fifo_write_clear),
-    .write_peer_reset (tx_fifo_peer_reset),
-    .write_valid      (tx_fifo_write_valid),
-    .write_ready      (),
-    .write_data       (tx_fifo_write_data),
-    .write_start      (tx_fifo_write_start),
-    .write_free       (tx_fifo_write_free),
-    .read_clock       (phy_tx_clock),
-    .read_reset       (phy_tx_reset),
-    .read_flush       (1'b0),
-    .read_clear       (tx_fifo_read_clear),
-    .read_peer_reset  (),
-    .read_valid       (tx_fifo_read_valid),
-    .read_ready       (tx_fifo_read_ready),
-    .read_data        (tx_fifo_read_data),
-    .read_start       (tx_fifo_read_start),
-    .read_count       (tx_fifo_read_count),
-    .scan_en          (scan_en)
+    .write_clock         (mc_clock),
+    .write_reset         (mc_reset),
+    .write_flush         (tx_flush),
+    .write_clear         (tx_fifo_write_clear),
+    .write_peer_reset    (tx_fifo_peer_reset),
+    .write_valid         (tx_fifo_write_valid),
+    .write_ready         (),
+    .write_data          (tx_fifo_write_data),
+    .write_start         (tx_fifo_write_start),
+    .write_free          (tx_fifo_write_free),
+    .write_position      (tx_fifo_write_position),
+    .write_read_position (tx_fifo_write_read_position),
+    .read_clock          (phy_tx_clock),
+    .read_reset          (phy_tx_reset),
+    .read_flush          (1'b0),
+    .read_clear          (tx_fifo_read_clear),
+    .read_peer_reset     (),
+    .read_valid          (tx_fifo_read_valid),
+    .read_ready          (tx_fifo_read_ready),
+    .read_data           (tx_fifo_read_data),
+    .read_start          (tx_fifo_read_start),
+    .read_count          (tx_fifo_read_count),
+    .scan_en             (scan_en)
   );
 
   phy_tx_port u_phy_tx_port (
@@ -566,27 +583,29 @@ module bise_eru
   );
 
   link_fifo u_rx_fifo (
-    .write_clock      (phy_rx_clock),
-    .write_reset      (phy_rx_reset),
-    .write_flush      (1'b0),
-    .write_clear      (),
-    .write_peer_reset (),
-    .write_valid      (rx_fifo_write_valid),
-    .write_ready      (rx_fifo_write_ready),
-    .write_data       (rx_fifo_write_data),
-    .write_start      (rx_fifo_write_start),
-    .write_free       (),
-    .read_clock       (mc_clock),
-    .read_reset       (mc_reset),
-    .read_flush       (rx_flush),
-    .read_clear       (rx_fifo_read_clear),
-    .read_peer_reset  (rx_fifo_peer_reset),
-    .read_valid       (rx_fifo_read_valid),
-    .read_ready       (rx_fifo_read_ready),
-    .read_data        (rx_fifo_read_data),
-    .read_start       (rx_fifo_read_start),
-    .read_count       (),
-    .scan_en          (scan_en)
+    .write_clock         (phy_rx_clock),
+    .write_reset         (phy_rx_reset),
+    .write_flush         (1'b0),
+    .write_clear         (),
+    .write_peer_reset    (),
+    .write_valid         (rx_fifo_write_valid),
+    .write_ready         (rx_fifo_write_ready),
+    .write_data          (rx_fifo_write_data),
+    .write_start         (rx_fifo_write_start),
+    .write_free          (),
+    .write_position      (),
+    .write_read_position (),
+    .read_clock          (mc_clock),
+    .read_reset          (mc_reset),
+    .read_flush          (rx_flush),
+    .read_clear          (rx_fifo_read_clear),
+    .read_peer_reset     (rx_fifo_peer_reset),
+    .read_valid          (rx_fifo_read_valid),
+    .read_ready          (rx_fifo_read_ready),
+    .read_data           (rx_fifo_read_data),
+    .read_start          (rx_fifo_read_start),
+    .read_count          (),
+    .scan_en             (scan_en)
   );
 
   sync_bit u_trained_sync (
@@ -601,6 +620,7 @@ module bise_eru
   ) u_csr_axi (
     .clock                   (cfg_clock),
     .reset                   (cfg_reset),
+    .mc_reset                (mc_reset),
     .axi_awvalid             (axi_awvalid),
     .axi_awready             (axi_awready),
     .axi_awaddr              (axi_awaddr),
@@ -620,9 +640,14 @@ module bise_eru
     .axi_rresp               (axi_rresp),
     .cfg_irq                 (cfg_irq),
     .retrain_pulse           (retrain_pulse),
+    .inject_tx_toggle        (inject_tx_toggle),
+    .inject_rx_toggle        (inject_rx_toggle),
+    .inject_reset            (inject_reset),
     .timeout_period          (timeout_period),
     .link_state              (link_state),
     .reads_held              (reads_held),
+    .inject_tx_pending       (inject_tx_pending),
+    .inject_rx_pending       (inject_rx_pending),
     .error_events            (error_events),
     .recovery_event          (recovery_event),
     .write_failed_event      (write_failed_event),

@@ -11,6 +11,7 @@ module csr_axi #(
 ) (
   input  logic        clock,
   input  logic        reset,
+  input  logic        mc_reset,
 
   // Address bits 1:0 and the upper half of write data reach no register
   /* verilator lint_off UNUSEDSIGNAL */
@@ -35,10 +36,15 @@ module csr_axi #(
   output logic        cfg_irq,
 
   output logic        retrain_pulse,
+  output logic        inject_tx_toggle,
+  output logic        inject_rx_toggle,
+  output logic        inject_reset,
   output logic [15:0] timeout_period,
 
   input  logic [2:0]  link_state,
   input  logic        reads_held,
+  input  logic        inject_tx_pending,
+  input  logic        inject_rx_pending,
   input  logic [12:0] error_events,
   input  logic        recovery_event,
   input  logic        write_failed_event,
@@ -59,7 +65,7 @@ module csr_axi #(
   localparam logic [5:0] FAILED_WRITE = 6'h08;
   localparam logic [5:0] CREDITS = 6'h09;
 
-  localparam logic [31:0] ID_VALUE = 32'hB15E0100;
+  localparam logic [31:0] ID_VALUE = 32'hB15E0102;
   localparam logic [12:0] IRQ_ENABLE_RESET = 13'h0600;
   localparam logic [15:0] TIMEOUT_RESET = 16'h0800;
 
@@ -82,6 +88,7 @@ module csr_axi #(
 
   logic        address_free;
   logic        data_free;
+  logic        mc_reset_seen;
 
   // The readies drop in the first cycle of reset, so nothing is taken while the registers clear
   assign axi_awready = address_free && !reset;
@@ -102,9 +109,22 @@ module csr_axi #(
     end else begin
       address_held <= address_held_next;
       data_held <= data_held_next;
-      address_free <= !address_held_next;
-      data_free <= !data_held_next;
       axi_bvalid <= write_now || (axi_bvalid && !axi_bready);
+
+      // Writes are held off from the first edge that sees the mc_clk reset
+      // until a cycle after it ends, because an INJECT write carried out then
+      // would be lost
+      address_free <= !address_held_next && !mc_reset && !mc_reset_seen;
+      data_free <= !data_held_next && !mc_reset && !mc_reset_seen;
+    end
+  end
+
+  // mc_clk reset status
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      mc_reset_seen <= 1'b1;
+    end else begin
+      mc_reset_seen <= mc_reset;
     end
   end
 
@@ -135,7 +155,7 @@ module csr_axi #(
     case (axi_araddr[7:2])
       ID:           read_value = ID_VALUE;
       CONFIG:       read_value[7:0] = 8'(MATCH_WINDOW_DEPTH);
-      STATUS:       read_value[3:0] = {reads_held, link_state};
+      STATUS:       read_value[5:0] = {inject_rx_pending, inject_tx_pending, reads_held, link_state};
       ERROR:        read_value[12:0] = error_bits;
       IRQ_ENABLE:   read_value[12:0] = irq_enable;
       RECOVERIES:   read_value[15:0] = recoveries;
@@ -182,9 +202,19 @@ module csr_axi #(
       failed_tag <= '0;
       failed_writes <= '0;
       retrain_pulse <= 1'b0;
+      inject_tx_toggle <= 1'b0;
+      inject_rx_toggle <= 1'b0;
       cfg_irq <= 1'b0;
     end else begin
       retrain_pulse <= write_control && write_strobe[0] && write_data[0];
+
+      // Each INJECT write flips its toggle, and mc_clk arms on every change
+      if (write_control && write_strobe[0] && write_data[1]) begin
+        inject_tx_toggle <= !inject_tx_toggle;
+      end
+      if (write_control && write_strobe[0] && write_data[2]) begin
+        inject_rx_toggle <= !inject_rx_toggle;
+      end
 
       // A cause in the cycle of its clear keeps the bit set
       if (write_error) begin
@@ -212,6 +242,13 @@ module csr_axi #(
 
       cfg_irq <= (error_bits & irq_enable) != '0;
     end
+  end
+
+  // The reset returns the toggles to 0, and mc_clk ignores their changes
+  // while this is high. It is a cycle late, so that a write carried out at
+  // the edge where the reset rises still arms its injection.
+  always_ff @(posedge clock) begin
+    inject_reset <= reset;
   end
 
 endmodule

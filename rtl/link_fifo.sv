@@ -17,6 +17,8 @@ module link_fifo (
   input  logic [255:0] write_data,
   input  logic         write_start,
   output logic [6:0]   write_free,
+  output logic [6:0]   write_position,
+  output logic [6:0]   write_read_position,
   input  logic         read_clock,
   input  logic         read_reset,
   input  logic         read_flush,
@@ -99,6 +101,9 @@ module link_fifo (
   assign write_ready = !write_reset && !write_clear && !write_full;
   assign write_accept = write_valid && write_ready;
   assign write_pointer_next = write_pointer + 7'(write_accept);
+
+  assign write_position = write_pointer;
+  assign write_read_position = read_pointer_seen;
 
   always_ff @(posedge write_clock) begin
     if (write_clearing) begin

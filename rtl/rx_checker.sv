@@ -58,7 +58,12 @@ module rx_checker
   output logic                        sch_rd_error,
   output logic                        sch_wr_done_valid,
   output logic [TAG_WIDTH-1:0]        sch_wr_done_tag,
-  output logic                        write_failed
+  output logic                        write_failed,
+
+  // Control registers
+  input  logic                        inject_toggle,
+  input  logic                        inject_reset,
+  output logic                        inject_pending
 );
 
   typedef struct packed {
@@ -187,6 +192,7 @@ module rx_checker
   // CRC, one beat per cycle. The last beat runs with its CRC field zeroed.
   logic [31:0] crc_remainder;
   logic [31:0] crc_received;
+  logic        inject_take;
 
   always_ff @(posedge clock) begin
     if (beat_first || beat_middle || beat_last) begin
@@ -207,7 +213,7 @@ module rx_checker
 
   always_ff @(posedge midway_gated_clock) begin
     data_midway <= {beat[DATA_IN_BEAT2-1:0], data_middle, data_first};
-    crc_received <= beat[BEAT_WIDTH-1 -: 32];
+    crc_received <= beat[BEAT_WIDTH-1 -: 32] ^ {31'h0, inject_take};
   end
 
   // Tag lookups in the log, taken while the last beat is in the beat stage.
@@ -287,6 +293,32 @@ module rx_checker
       expected_sequence <= 8'd0;
     end else if (check_valid && crc_ok) begin
       expected_sequence <= head_sequence + 8'd1;
+    end
+  end
+
+  // Error injection
+  // The next RESP frame checked while the link is live takes an armed
+  // injection. Bit 0 of its received CRC is inverted on the way into
+  // crc_received, so the frame fails as one received with a bad CRC would.
+  logic inject_command;
+  logic inject_seen;
+  logic inject_armed;
+
+  assign inject_command = (inject_toggle != inject_seen) && !inject_reset;
+  assign inject_take = inject_armed && beat_last && head_valid && type_response && link_live;
+  assign inject_pending = inject_armed;
+
+  // inject_seen has no reset and follows the toggle through an mc_clk reset,
+  // so the toggle's level is not taken for a command when the reset ends.
+  always_ff @(posedge clock) begin
+    inject_seen <= inject_toggle;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      inject_armed <= 1'b0;
+    end else begin
+      inject_armed <= (inject_armed && !inject_take) || inject_command;
     end
   end
 

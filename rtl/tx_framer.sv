@@ -68,12 +68,19 @@ module tx_framer
   output logic [1:0]                take_commands,
   output logic                      take_write,
 
+  // Control registers
+  input  logic                      inject_toggle,
+  input  logic                      inject_reset,
+  output logic                      inject_pending,
+
   // Transmit FIFO
   output logic                      fifo_write_valid,
   output logic [BEAT_WIDTH-1:0]     fifo_write_data,
   output logic                      fifo_write_start,
   input  logic                      fifo_write_clear,
-  input  logic [6:0]                fifo_write_free
+  input  logic [6:0]                fifo_write_free,
+  input  logic [6:0]                fifo_write_position,
+  input  logic [6:0]                fifo_read_position
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -457,6 +464,8 @@ module tx_framer
   logic                  crc_last;
   logic [BEAT_WIDTH-1:0] crc_beat;
   logic [31:0]           crc_remainder;
+  logic                  crc_inject;
+  logic                  inject_take;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -479,16 +488,87 @@ module tx_framer
     .gated_clock (crc_gated_clock)
   );
 
+  // crc_inject shares the CRC registers' gated clock, because its path into
+  // the FIFO SRAM's write data needs that branch's clock lead for hold.
   always_ff @(posedge crc_gated_clock) begin
     crc_beat <= beat;
     crc_remainder <= crc_update(beat_active[0] ? CRC_START : crc_remainder, beat);
+    if (beat_active[0]) begin
+      crc_inject <= inject_take;
+    end
   end
 
   assign busy = decided_delay || |beat_active || crc_valid;
 
+  // Error injection
+  // The next READ or WRITE frame to start after a command takes the
+  // injection, and it stays pending until the frame's CRC beat has left the
+  // transmit FIFO. A clear of the FIFO before then drops the frame, so the
+  // injection is armed again for the next one.
+  logic       inject_command;
+  logic       frame_read_write;
+  logic       inject_seen;
+  logic       inject_armed;
+  logic       inject_taken;
+  logic       inject_queued;
+  logic       inject_sent;
+  logic       inject_written;
+  logic       inject_left;
+  logic       inject_lost;
+  logic [6:0] inject_position;
+  logic [6:0] inject_distance;
+
+  assign inject_command = (inject_toggle != inject_seen) && !inject_reset;
+
+  // A frame starts as its first beat enters the CRC stage, with its type
+  // still in header_q. Only SYNC (3) has both low bits of the type set. A
+  // frame that starts after the link has stopped goes out while the DIMM may
+  // still ignore everything until the SYNC, so it takes no injection.
+  assign frame_read_write = header_q[1:0] != 2'b11;
+  assign inject_take = beat_active[0] && queue_frames && frame_read_write && inject_armed && !inject_taken && !inject_queued && !inject_sent;
+  assign inject_written = crc_last && crc_inject;
+
+  // The read pointer seen is at most 63 entries behind the CRC beat's entry,
+  // so the difference wraps to 64 or more until the pointer has passed it
+  assign inject_distance = 7'(fifo_read_position - inject_position - 7'd1);
+  assign inject_left = inject_distance < 7'd64;
+  assign inject_lost = (inject_taken || inject_queued) && fifo_write_clear;
+  assign inject_pending = inject_armed || inject_taken || inject_queued;
+
+  // inject_seen has no reset and follows the toggle through an mc_clk reset,
+  // so the toggle's level is not taken for a command when the reset ends.
+  always_ff @(posedge clock) begin
+    inject_seen <= inject_toggle;
+  end
+
+  // The flags run on the ungated clock, so a command is seen while the link is idle
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      inject_armed <= 1'b0;
+      inject_taken <= 1'b0;
+      inject_queued <= 1'b0;
+      inject_sent <= 1'b0;
+    end else begin
+      inject_armed <= (inject_armed && !inject_take) || inject_command || inject_lost;
+      inject_taken <= (inject_taken && !inject_written && !fifo_write_clear) || inject_take;
+      inject_queued <= (inject_queued && !inject_left && !fifo_write_clear) || (inject_taken && inject_written && !fifo_write_clear);
+
+      // The DIMM ignores every frame after the bad one until the next SYNC,
+      // so a second injection waits until the link has stopped
+      inject_sent <= (inject_sent && queue_frames) || (inject_queued && inject_left && !fifo_write_clear);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (inject_written) begin
+      inject_position <= fifo_write_position;
+    end
+  end
+
   // Transmit FIFO write
+  // An injected frame goes out with bit 0 of its CRC inverted
   assign fifo_write_valid = crc_valid;
   assign fifo_write_start = crc_start;
-  assign fifo_write_data = crc_last ? {crc_finish(crc_remainder), crc_beat[DATA_IN_BEAT2-1:0]} : crc_beat;
+  assign fifo_write_data = crc_last ? {crc_finish(crc_remainder) ^ {31'h0, crc_inject}, crc_beat[DATA_IN_BEAT2-1:0]} : crc_beat;
 
 endmodule

@@ -21,8 +21,13 @@ module bise_eru_checks (
   input logic         tx_valid,
   input logic         tx_start,
   input logic         tx_retrain,
+  input logic         axi_awvalid,
   input logic         axi_awready,
+  input logic [7:0]   axi_awaddr,
+  input logic         axi_wvalid,
   input logic         axi_wready,
+  input logic [31:0]  axi_wdata,
+  input logic [3:0]   axi_wstrb,
   input logic         axi_arready,
   input logic         axi_bvalid,
   input logic         axi_bready,
@@ -147,15 +152,26 @@ module bise_eru_checks (
   int     tx_retrain_rise_mc = 0;
   bit     tx_retrain_seen = 0;
 
+  // READ and WRITE frames whose CRC has bit 0 inverted by INJECT_TX
+  int tx_injected = 0;
+  int tx_injected_mc = -1;
+
   function automatic void check_tx_frame(input frame_t frame, input int first, input int last);
     logic [3:0] kind;
     logic [63:0] slot;
+    logic [31:0] crc;
     bit empty;
     kind = frame_type(frame);
     tx_frames++;
     if (trace) $display("%0t tx type %0d seq %0d slots %h %h %h", $time, kind, frame_sequence(frame),
                         frame_slot(frame, 0), frame_slot(frame, 1), frame_slot(frame, 2));
-    if (frame[767:736] != frame_crc(frame)) begin
+    crc = frame_crc(frame);
+    if (frame[767:736] == (crc ^ 32'h1) && kind inside {TYPE_READ, TYPE_WRITE}) begin
+      tx_injected++;
+      tx_injected_mc = bise_eru_tb.mc_cycle;
+      if (trace) $display("%0t tx frame %0d carries an injected CRC", $time, tx_frames);
+      bise_eru_tb.model.tx_frame_injected(tx_frames);
+    end else if (frame[767:736] != crc) begin
       fail($sformatf("tx frame %0d has a bad CRC", tx_frames));
       return;
     end
@@ -276,6 +292,7 @@ module bise_eru_checks (
       if (cut_allowed()) begin
         tx_cuts++;
         tx_cut_pending = 1;
+        bise_eru_tb.model.tx_frame_cut();
       end else begin
         fail($sformatf("tx frame not contiguous, tx_valid low on beat %0d", tx_beat));
       end
@@ -307,6 +324,71 @@ module bise_eru_checks (
         fail($sformatf("cfg_irq is %b, expected %0d", cfg_irq, irq_expected));
     end
   end
+
+  // CONTROL writes are carried out at the cfg_clk edge where axi_bvalid rises. The port is sampled a
+  // little after each edge, where the bench's inputs still hold their values at the edge and the unit's
+  // outputs already have their new ones, so a handshake at the edge pairs this valid with the ready of
+  // the sample before. The AXI master drives later in the cycle, so nothing races here.
+  bit          aw_ready_before = 0;
+  bit          w_ready_before = 0;
+  bit          b_valid_before = 0;
+  bit          aw_held = 0;
+  bit          w_held = 0;
+  logic [7:0]  aw_address = '0;
+  logic [31:0] w_data = '0;
+  logic [3:0]  w_strobe = '0;
+  int          write_taken_mc = -1;
+  int          control_writes = 0;
+  int          control_write_mc = -1;
+
+  always begin
+    bit aw_taken;
+    bit w_taken;
+    @(posedge cfg_clk);
+    #(0.2);
+    aw_taken = axi_awvalid && aw_ready_before;
+    w_taken = axi_wvalid && w_ready_before;
+    if (aw_taken) begin
+      aw_held = 1;
+      aw_address = axi_awaddr;
+      write_taken_mc = bise_eru_tb.mc_cycle;
+    end
+    if (w_taken) begin
+      w_held = 1;
+      w_data = axi_wdata;
+      w_strobe = axi_wstrb;
+      write_taken_mc = bise_eru_tb.mc_cycle;
+    end
+    if (trace && (aw_taken || w_taken || (axi_bvalid && !b_valid_before)))
+      $display("%0t AXI write at mc_clk edge %0d: aw %b w %b bvalid rises %b, address %h data %h", $time,
+               bise_eru_tb.mc_cycle, aw_taken, w_taken, axi_bvalid && !b_valid_before, axi_awaddr, axi_wdata);
+    if (axi_bvalid && !b_valid_before) begin
+      if (aw_held && w_held && aw_address[7:2] == REG_CONTROL[7:2]) begin
+        control_writes++;
+        control_write_mc = bise_eru_tb.mc_cycle;
+        if (w_strobe[0])
+          bise_eru_tb.model.inject_written(w_data[1], w_data[2], !rst_mc_n, mc_release_edges <= 3);
+      end
+      aw_held = 0;
+      w_held = 0;
+    end
+    aw_ready_before = axi_awready;
+    w_ready_before = axi_wready;
+    b_valid_before = axi_bvalid;
+  end
+
+  // The write channel is held off from the first cfg_clk edge that sees the mc_clk logic in reset until
+  // one cfg_clk cycle after the first edge that sees it out again. With two mc_clk edges of synchronizer
+  // each way, the readies must be low after the fourth mc_clk edge of the reset and stay low up to the
+  // fourth after its release.
+  always @(negedge mc_clk) begin
+    if (enabled && cfg_clk && rst_cfg_n && cfg_reset_edges == 0) begin
+      if (((!rst_mc_n && mc_reset_edges >= 4) || (rst_mc_n && mc_release_edges <= 4)) && (axi_awready || axi_wready))
+        fail("AXI write channel ready while the mc_clk logic is in reset");
+    end
+  end
+
+  always @(negedge rst_phy_tx_n) bise_eru_tb.model.tx_fifo_reset();
 
   // Pass-through, two noc_clk stages
   logic [575:0] pass_history [4];

@@ -45,6 +45,8 @@ module bise_eru_dimm (
   int     frames_received = 0;
   int     bad_frames = 0;
   int     naks_sent = 0;
+  int     crc_frames = 0;
+  int     crc_naks = 0;
   int     syncs_seen = 0;
   int     syncs_answered = 0;
   int     ignore_sync = 0;
@@ -166,6 +168,7 @@ module bise_eru_dimm (
     if (!ignoring) begin
       nak_pending = 1;
       naks_sent++;
+      if (reason == "CRC") crc_naks++;
     end
     ignoring = 1;
   endfunction
@@ -288,6 +291,7 @@ module bise_eru_dimm (
     kind = frame_type(frame);
     crc_good = frame[767:736] == frame_crc(frame);
     parity_good = ^frame[31:0] == 1'b0;
+    if (!crc_good) crc_frames++;
     // A good SYNC is taken in any state and whatever its sequence number
     if (crc_good && parity_good && kind == TYPE_SYNC) begin
       handle_sync(frame_slot(frame, 0));
@@ -296,7 +300,11 @@ module bise_eru_dimm (
     if (ignoring) return;
     if (crc_good && parity_good && sync_ack_pending && kind inside {TYPE_READ, TYPE_WRITE})
       fail("unit sent a command frame after its SYNC before the DIMM sent the SYNC_ACK");
-    if (!crc_good || !parity_good || !(kind inside {TYPE_READ, TYPE_WRITE})) begin
+    if (!crc_good) begin
+      reject("CRC");
+      return;
+    end
+    if (!parity_good || !(kind inside {TYPE_READ, TYPE_WRITE})) begin
       reject("check");
       return;
     end
@@ -658,6 +666,7 @@ module bise_eru_dimm (
     logic [63:0] slot_word;
     if (capture_pending) begin
       capture_pending = 0;
+      if (frame_type(capture_frame) == TYPE_RESP) bise_eru_tb.model.response_frame_captured();
       if (capture_good && frame_type(capture_frame) == TYPE_RESP) begin
         if (capture_frame[35:32] == KIND_READ)
           bise_eru_tb.model.read_response(capture_frame[47:40], capture_frame[39:36], bise_eru_tb.mc_cycle);

@@ -61,6 +61,10 @@ module bise_eru_model (
   // Retirements with an error, in order, as 256 * write + tag
   int failure_order [$];
 
+  // FAILED_WRITE as software reads it, cleared by rst_mc_n
+  int         failed_write_count = 0;
+  logic [7:0] failed_write_tag = '0;
+
   // Replay tracking, reset by every SYNC frame
   bit stale = 0;
   int syncs = 0;
@@ -79,6 +83,19 @@ module bise_eru_model (
   // Replay skip checks, resolved a little later
   int skip_index [$];
   int skip_deadline [$];
+
+  // Link error injections. A write made while the same injection is still armed merges with it, and
+  // the ports do not show whether a frame has taken the flag yet, so the TX count is kept between the
+  // injected frames that must still come and those that may.
+  int tx_inject_writes = 0;
+  int tx_inject_frames = 0;
+  int tx_inject_least = 0;
+  int tx_inject_most = 0;
+  int tx_inject_last_mc = -1000;
+  int rx_inject_writes = 0;
+  bit rx_inject_due = 0;
+  bit rx_inject_may = 0;
+  int read_sends_at_return [256];
 
   initial begin
     for (int t = 0; t < 256; t++) begin
@@ -111,6 +128,7 @@ module bise_eru_model (
       replay_line[t] = '0;
       read_tx_seen[t] = 0;
       write_tx_seen[t] = 0;
+      read_sends_at_return[t] = 0;
     end
   end
 
@@ -204,6 +222,8 @@ module bise_eru_model (
       write_must_fail[t] = 0;
       replay_inflight[t] = 0;
     end
+    failed_write_count = 0;
+    failed_write_tag = '0;
     by_index.delete();
     reads_on_line.delete();
     replay_pending.delete();
@@ -213,6 +233,77 @@ module bise_eru_model (
     last_sent_index = -1;
     replay_top = -1;
     stale = 1;
+
+    // Both injections are disarmed. A frame that took one before the reset may still finish on tx_*.
+    tx_inject_least = tx_inject_frames;
+    if (tx_inject_most > tx_inject_frames) tx_inject_most = tx_inject_frames + 1;
+    rx_inject_due = 0;
+    rx_inject_may = 0;
+  endfunction
+
+  // A CONTROL write carried out, at the cfg_clk edge where axi_bvalid rose. One made while rst_mc_n is
+  // low is cleared with the armed flags, and one made in the few cycles after its release, while the
+  // mc_clk logic may still be in reset, may be.
+  function automatic void inject_written(input bit tx, input bit rx, input bit mc_in_reset, input bit doubtful);
+    if (mc_in_reset) return;
+    if (tx) begin
+      tx_inject_writes++;
+      tx_inject_most++;
+      if (tx_inject_least < tx_inject_frames + 1 && !doubtful) tx_inject_least = tx_inject_frames + 1;
+    end
+    if (rx) begin
+      rx_inject_writes++;
+      rx_inject_due = !doubtful;
+      rx_inject_may = 1;
+    end
+  endfunction
+
+  function automatic void tx_frame_injected(input int number);
+    tx_inject_frames++;
+    tx_inject_last_mc = bise_eru_tb.mc_cycle;
+    if (tx_inject_frames > tx_inject_most)
+      fail($sformatf("tx frame %0d carries an injected CRC with no INJECT_TX write left to account for it", number));
+  endfunction
+
+  // A frame cut by a reset after its last beat was fetched uses up its injection without reaching the
+  // DIMM
+  function automatic void tx_frame_cut();
+    if (tx_inject_least > tx_inject_frames) tx_inject_least--;
+  endfunction
+
+  // The read pointer reaches mc_clk a few cycles after the fetch, so rst_phy_tx_n just after an injected
+  // frame went out may arm its injection again
+  function automatic void tx_fifo_reset();
+    if (bise_eru_tb.mc_cycle - tx_inject_last_mc <= 16) tx_inject_most++;
+  endfunction
+
+  // Until a RESP frame arrives, an armed RX injection cannot have been taken
+  function automatic void response_frame_captured();
+    rx_inject_due = 0;
+  endfunction
+
+  // Expected STATUS[4] and STATUS[5], with 2 for either value
+  function automatic int tx_pending_expected();
+    if (tx_inject_least > tx_inject_frames) return 1;
+    if (tx_inject_most > tx_inject_frames) return 2;
+    return 0;
+  endfunction
+
+  function automatic int rx_pending_expected();
+    if (rx_inject_due) return 1;
+    if (rx_inject_may) return 2;
+    return 0;
+  endfunction
+
+  // Called once every injection written must have been used: each write that did not merge gave one frame
+  function automatic void inject_settle(input string what);
+    if (tx_inject_frames < tx_inject_least)
+      fail($sformatf("%s: %0d injected tx frames, at least %0d expected from the INJECT_TX writes", what,
+                     tx_inject_frames, tx_inject_least));
+    tx_inject_least = tx_inject_frames;
+    tx_inject_most = tx_inject_frames;
+    if (rx_inject_due) fail($sformatf("%s: INJECT_RX written but no RESP frame came", what));
+    rx_inject_may = 0;
   endfunction
 
   // Responses as the DIMM model delivers them in frames without faults
@@ -265,6 +356,7 @@ module bise_eru_model (
       return_tag.push_back(int'(tag));
       return_mc.push_back(mc);
     end
+    read_sends_at_return[tag] = read_sends[tag];
     read_outstanding[tag] = 0;
     read_may_fail[tag] = 0;
     read_must_fail[tag] = 0;
@@ -286,6 +378,8 @@ module bise_eru_model (
       poisoned[command_line(write_command[tag])] = 1;
       write_failures++;
       failure_order.push_back(256 + int'(tag));
+      if (failed_write_count < 255) failed_write_count++;
+      failed_write_tag = tag;
     end else if (write_must_fail[tag]) begin
       fail($sformatf("write tag %0d completed, expected a failure", tag));
     end

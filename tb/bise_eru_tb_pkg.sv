@@ -32,6 +32,13 @@ package bise_eru_tb_pkg;
   localparam logic [7:0] REG_FAILED_WRITE = 8'h20;
   localparam logic [7:0] REG_CREDITS      = 8'h24;
 
+  localparam logic [31:0] BLOCK_ID = 32'hB15E_0102;
+
+  // CONTROL fields
+  localparam logic [31:0] CONTROL_RETRAIN   = 32'h1;
+  localparam logic [31:0] CONTROL_INJECT_TX = 32'h2;
+  localparam logic [31:0] CONTROL_INJECT_RX = 32'h4;
+
   // ERROR bits
   localparam int ERR_CRC          = 0;
   localparam int ERR_PARITY       = 1;

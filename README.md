@@ -69,17 +69,14 @@ conditional arc removed, and must time hold against our outputs from the
 budgets or from the netlist and SPEF views, not from the Liberty views
 (`doc/integration.rst`).
 
-**RTL freeze.** The RTL is frozen at commit `62c22b4`. Its changes since the previous freeze at
-`d0471e6` take two duplicate registers out of `command_log`: the tag logs'
-and the data log's write enables now come from `logged_ring`, to which
-they were equal and into which synthesis merged them, which sign-off's `rtl`
-check could not match (`runs/flow_signoff_first.rst`,
-`runs/flow_second_route.rst`); sign-off's `rtl` comparison passes on
-release 1.0. Measured on the frozen RTL in the release run of `3e5cb4e`
-(`runs/flow_release.rst`): 58,078 cells and 7,517.8 um2 of standard cells
-after synthesis, 8,769.1 um2 after placement and 9,400.4 um2 routed without
-the ECO, in a core of 226.8 x 151.2 um; the 15 macros take 9,597.2 um2.
-Release 1.0 has 65,196 cells and 9,446.4 um2 with the routed ECO.
+**RTL freeze.** The RTL is frozen at the commit that applied the link
+error injection to `rtl/` and `tb/` (its message begins "RTL freeze"),
+because release 2.0 keeps release 1.2's function. That commit changes
+nothing else: `rtl/` and `tb/` are release 1.0's frozen sources (`62c22b4`)
+with release 1.2's injection patch applied, so release 2.0 synthesizes the
+design that release 1.2's ECO built into release 1.1's database. The
+previous freeze at `62c22b4` took two duplicate registers out of
+`command_log` (`runs/flow_signoff_first.rst`, `runs/flow_second_route.rst`).
 
 ## Targets
 
