@@ -70,3 +70,23 @@ report-cells:
 	  grep -q "^FAIL" $$log || { echo "FAIL cells: the script stopped, see $$log"; tail -1 $$log; }; \
 	  exit 1; \
 	fi
+
+# The paths between cfg_clk and mc_clk at each corner, with the window, on
+# sign-off's parasitics. Hold endpoints are listed within 40 ps, and within
+# 200 ps at SS, so that the endpoints that limit hold at FF show their setup
+# slack at SS too.
+PAIR_REPORT_DIR ?= $(METRICS_REPORT_DIR)/pair
+.PHONY: report-pair
+report-pair:
+	@mkdir -p $(PAIR_REPORT_DIR)/logs; \
+	status=0; \
+	for corner in SS TT FF; do \
+	  spef='$(METRICS_SPEF)'; \
+	  hold_limit=40; [ $$corner = SS ] && hold_limit=200; \
+	  DB=$(METRICS_DB) SPEF=$${spef//%/$$corner} SDC="$(FLOW_SDC)" CORNER=$$corner REPORT_DIR=$(PAIR_REPORT_DIR) \
+	    LIMIT=40 HOLD_LIMIT=$$hold_limit \
+	    LIBERTY_DIR=$(METRICS_LIBERTY_DIR) THREADS=$(METRICS_THREADS) \
+	    $(OPENROAD) scripts/report_pair.tcl > $(PAIR_REPORT_DIR)/logs/pair_$$corner.log 2>&1 || \
+	    { status=1; echo "FAIL pair $$corner: the script stopped, see $(PAIR_REPORT_DIR)/logs/pair_$$corner.log"; }; \
+	done; \
+	exit $$status

@@ -13,7 +13,7 @@ VIEW_MODES := func shift
 VIEW_SDC_func ?= constraints/func.sdc
 VIEW_SDC_shift ?= constraints/shift.sdc
 # Sign-off's own extraction, one SPEF a corner
-SIGNOFF_OUT ?= build/signoff/bise_eru
+SIGNOFF_OUT ?= build/signoff/bise_eru_2_0
 VIEW_SPEF = $(SIGNOFF_OUT)/parasitics/$(1).spef
 VIEW_SDC_FILES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(mode)_$(corner).sdc))
 VIEW_FILES = $(addprefix $(VIEW_DIR)/,bise_eru.gds bise_eru.lef bise_eru.v) $(VIEW_SDC_FILES) \

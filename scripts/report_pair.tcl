@@ -43,7 +43,7 @@ proc setup_by_clock {pin} {
 file mkdir $report_dir
 set report [open [file join $report_dir pair_$corner.txt] w]
 puts $report "cfg_clk and mc_clk paths, $corner corner"
-puts $report "Written by eco/report_pair.tcl from $::env(DB), SDC $::env(SDC), parasitics $::env(SPEF)"
+puts $report "Written by scripts/report_pair.tcl from $::env(DB), SDC $::env(SDC), parasitics $::env(SPEF)"
 
 foreach {launch capture} {cfg_clk mc_clk mc_clk cfg_clk} {
   foreach {check delay} {setup max hold min} {
