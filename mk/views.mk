@@ -20,7 +20,7 @@ VIEW_FILES = $(addprefix $(VIEW_DIR)/,bise_eru.gds bise_eru.lef bise_eru.v) $(VI
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/bise_eru_$(corner).lib $(VIEW_DIR)/bise_eru_$(corner).spef)
 VIEW_LOG = set -o pipefail; mkdir -p $(VIEW_DIR) $(VIEW_WORK_DIR)/logs;
 
-.PHONY: views check-views check-views-counterexample
+.PHONY: views check-views check-views-counterexample check-views-pins-counterexample
 
 views: $(VIEW_FILES)
 
@@ -79,6 +79,8 @@ VIEW_CHECK_DIR ?= $(FLOW_BUILD)/reports/views
 # Modes whose SDC view is read on the sequential Liberty without the clock
 # gates' conditional arcs, as in the integration notes
 VIEW_UNGATED_MODES ?= shift
+# Release 1.2's outline and pins, which the LEF view must equal
+VIEW_PIN_TABLE ?= tests/cases/release_1_2_pins.tsv
 VIEW_CHECK_FACTS = database abstract netlist $(addprefix timing_,$(VIEW_CORNERS)) \
   $(foreach side,block view,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),sdc_$(side)_$(mode)_$(corner))))
 VIEW_CHECK_ENV = VIEW_DB_DIR=$(VIEW_DB_DIR) SPEF_PATTERN=$(call VIEW_SPEF,%) THREADS=$(VIEW_THREADS) \
@@ -97,6 +99,7 @@ check-views: $(addprefix $(VIEW_CHECK_DIR)/,$(addsuffix .tsv,$(VIEW_CHECK_FACTS)
 	@set -o pipefail; \
 	$$PYTHON_EXE scripts/check_views.py --views $(VIEW_DIR) --facts $(VIEW_CHECK_DIR) \
 	  --corners "$(VIEW_CORNERS)" --modes "$(VIEW_MODES)" --table $(VIEW_CHECK_DIR)/earliest_clock_to_output.txt \
+	  --pin-table $(VIEW_PIN_TABLE) \
 	  2>&1 | tee $(VIEW_CHECK_DIR)/check_views.txt
 
 # The SDC comparison seen failing
@@ -122,4 +125,33 @@ check-views-counterexample:
 	  echo "FAILS AS EXPECTED check-views: the func view at SS without the tx_* output budgets"; \
 	else \
 	  echo "FAIL counterexample: the comparison did not fail on tx_* out (status $$status)"; exit 1; \
+	fi
+
+# The pin table comparison seen failing
+# One pin of a copy of the LEF view moves by one track along its edge, and the
+# comparison must fail and name that pin. The target fails if it passes.
+VIEW_PINS_COUNTER_DIR = $(VIEW_CHECK_DIR)/pins_counterexample
+VIEW_MOVED_PIN ?= mc_clk
+VIEW_PIN_STEP ?= 0.048
+
+check-views-pins-counterexample:
+	@mkdir -p $(VIEW_PINS_COUNTER_DIR)/views
+	@test -s $(VIEW_DIR)/bise_eru.lef || { echo "FAIL pins counterexample: $(VIEW_DIR)/bise_eru.lef is missing, run make views first"; exit 1; }
+	@awk -v pin='$(VIEW_MOVED_PIN)' -v step=$(VIEW_PIN_STEP) -v CONVFMT=%.4f ' \
+	  $$1 == "SIZE" { width = $$2 } \
+	  $$1 == "PIN" { inside = ($$2 == pin) } \
+	  inside && $$1 == "RECT" && !moved { \
+	    if ($$2 == 0 || $$4 == width) { $$3 += step; $$5 += step } else { $$2 += step; $$4 += step } \
+	    moved = 1; print "counterexample: " pin " moved to " $$0 > "/dev/stderr" } \
+	  { print } \
+	  END { exit !moved }' $(VIEW_DIR)/bise_eru.lef > $(VIEW_PINS_COUNTER_DIR)/views/bise_eru.lef || \
+	  { echo "FAIL pins counterexample: no rectangle of $(VIEW_MOVED_PIN) found to move"; exit 1; }
+	@set -o pipefail; status=0; \
+	$$PYTHON_EXE scripts/check_views.py --views $(VIEW_PINS_COUNTER_DIR)/views --only pins --pin-table $(VIEW_PIN_TABLE) \
+	  2>&1 | tee $(VIEW_PINS_COUNTER_DIR)/check_views.txt || status=$$?; \
+	if [ $$status -eq 1 ] && grep -F "FAIL lef pin table" $(VIEW_PINS_COUNTER_DIR)/check_views.txt | \
+	  grep -qF ", first $(VIEW_MOVED_PIN) ("; then \
+	  echo "FAILS AS EXPECTED check-views: the LEF view with $(VIEW_MOVED_PIN) moved by $(VIEW_PIN_STEP) um"; \
+	else \
+	  echo "FAIL pins counterexample: the comparison did not fail on $(VIEW_MOVED_PIN) (status $$status)"; exit 1; \
 	fi

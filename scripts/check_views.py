@@ -256,6 +256,29 @@ def check_gds(gds_path, database):
                 f"{text} um in the GDS, outline {single(database, 'outline')} um in the database")
 
 
+def check_pin_table(lef_path, table_path):
+    import lef_pins
+
+    expected = lef_pins.read_table(table_path)
+    found = lef_pins.read_lef(lef_path)
+    differences = lef_pins.compare(expected, found)
+    macro = expected["macro"]
+    supplies = sum(pin["use"] in ("POWER", "GROUND") for pin in expected["pins"])
+    message = (f"{lef_path} against {table_path} (outline {macro['width']} x {macro['height']} um, "
+               f"{len(expected['pins']) - supplies} signal and {supplies} supply pins)")
+    pins = [(name, text) for name, text in differences if name is not None]
+    outline = [text for name, text in differences if name is None]
+    if pins:
+        names = list(dict.fromkeys(name for name, _ in pins))
+        count = "1 pin differs" if len(names) == 1 else f"{len(names)} pins differ"
+        message += f"; {count}, first {', '.join(names[:5])} ({pins[0][1]})"
+    if outline:
+        message += f"; {', '.join(outline)}"
+    if not differences:
+        message += "; outline, pin order, direction, use, layer and rectangles equal"
+    verdict(not differences, "lef pin table", message)
+
+
 # Timing views
 def check_liberty(corner, liberty_path, timing, database):
     library = read_liberty(liberty_path)
@@ -538,13 +561,16 @@ def write_earliest_table(path, modes, corners, facts):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", type=Path, required=True)
-    parser.add_argument("--facts", type=Path, required=True)
+    parser.add_argument("--facts", type=Path)
     parser.add_argument("--corners", default="SS TT FF")
     parser.add_argument("--modes", default="func shift")
-    parser.add_argument("--only", default="layout liberty sdc", help="parts to check: layout, liberty, sdc")
+    parser.add_argument("--only", default="layout liberty sdc pins", help="parts to check: layout, liberty, sdc, pins")
     parser.add_argument("--table", type=Path, help="where to write the earliest clock-to-output table")
+    parser.add_argument("--pin-table", type=Path, help="outline and pin table that the LEF view must equal")
     arguments = parser.parse_args()
     parts = arguments.only.split()
+    if arguments.facts is None and set(parts) - {"pins"}:
+        parser.error("--facts is needed for layout, liberty and sdc")
     corners = arguments.corners.split()
     modes = arguments.modes.split()
 
@@ -576,6 +602,11 @@ def main():
         if arguments.table:
             steps.append(("earliest clock-to-output", lambda: write_earliest_table(
                 arguments.table, modes, corners, arguments.facts)))
+    if "pins" in parts:
+        if arguments.pin_table is None:
+            verdict(False, "lef pin table", "no table given (--pin-table)")
+        else:
+            steps.append(("lef pin table", lambda: check_pin_table(arguments.views / "bise_eru.lef", arguments.pin_table)))
     if not steps:
         verdict(False, "parts", f"nothing to check in '{arguments.only}'")
 
