@@ -38,16 +38,33 @@ puts "CHECK timing setup"
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_log [string trim [utl::teeStringEnd]]
+# Spare flops are left out by name: their clock is tied low until a metal
+# change puts them to use, so each is an unclocked register here.
 set section ""
+set unclocked_listed 0
+set unclocked_count 0
 foreach line [split $setup_log "\n"] {
   if {![string match " *" $line]} {
     set section $line
+    if {[regexp {There are ([0-9]+) unclocked register} $line -> unclocked_count]} {
+      continue
+    }
     if {![string match "*unconstrained endpoints*" $line]} {
       fail constrained $line
     }
     continue
   }
   set pin [string trim $line]
+  if {[string match "*unclocked register*" $section]} {
+    incr unclocked_listed
+    if {![string match spare_* $pin]} {
+      fail constrained "$pin is unclocked"
+    }
+    continue
+  }
+  if {[string match spare_* $pin]} {
+    continue
+  }
   set endpoint [get_pins -quiet $pin]
   if {$endpoint eq ""} {
     set endpoint [get_ports $pin]
@@ -56,6 +73,9 @@ foreach line [split $setup_log "\n"] {
   if {$paths eq "" || abs([get_property [lindex $paths 0] slack]) > 1e20} {
     fail constrained "$pin is not constrained"
   }
+}
+if {$unclocked_listed != $unclocked_count} {
+  fail constrained "check_setup counts $unclocked_count unclocked register pins and lists $unclocked_listed"
 }
 # Macros
 puts "CHECK macros"

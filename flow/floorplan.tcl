@@ -36,5 +36,10 @@ source [file join [file dirname [info script]] pins.tcl]
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Spare clusters, fixed ahead of global placement
+source [file join [file dirname [info script]] spares.tcl]
+insert_general_spares
+insert_channel_spares
+
 report_design_area
 write_db $build/floorplan.odb

@@ -1,4 +1,4 @@
-"""Placed layout picture: cells by kind, macros and pins, drawn from a DEF."""
+"""Placed layout picture: cells by kind, spare cells, macros and pins, drawn from a DEF."""
 
 import os
 import re
@@ -18,11 +18,13 @@ options.lefdef_config.lef_files = [os.path.join(lef_dir, lef) for lef in lefs]
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_special_routing = False
 options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.instance_property_name = "name"
 source = db.Layout()
 source.read(definition, options)
 top = source.top_cell()
 
-# Kinds of cell, first match wins
+# Kinds of cell, first match wins; spare cells go by instance name
+spare_color = 0xd030d0
 kinds = [
     ("macro", re.compile(r"^fake"), 0xc8c8c8),
     ("flop", re.compile(r"^(SDF|DFF|ICG|DLL|DHL)"), 0x2060c0),
@@ -35,6 +37,7 @@ picture_layout = db.Layout()
 picture_layout.dbu = source.dbu
 canvas = picture_layout.create_cell("placed")
 numbers = {name: index + 1 for index, (name, _, _) in enumerate(kinds)}
+numbers["spare"] = 19
 numbers["pin"] = 20
 numbers["edge"] = 21
 layers = {name: picture_layout.layer(number, 0) for name, number in numbers.items()}
@@ -43,6 +46,9 @@ edge_layer = layers["edge"]
 
 for instance in top.each_inst():
     name = instance.cell.name
+    if str(instance.property("name") or "").startswith("spare_"):
+        canvas.shapes(layers["spare"]).insert(instance.bbox())
+        continue
     for kind, pattern, _ in kinds:
         if pattern.search(name):
             canvas.shapes(layers[kind]).insert(instance.bbox())
@@ -61,7 +67,7 @@ index = view.create_layout(True)
 view.cellview(index).layout().assign(picture_layout)
 view.select_cell(view.cellview(index).layout().top_cell().cell_index(), index)
 styles = [(name, color) for name, _, color in kinds if color is not None]
-styles += [("pin", 0xc02020), ("edge", 0x000000)]
+styles += [("spare", spare_color), ("pin", 0xc02020), ("edge", 0x000000)]
 for name, color in styles:
     properties = lay.LayerPropertiesNode()
     properties.source = f"{numbers[name]}/0@{index + 1}"

@@ -12,6 +12,10 @@ read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
+# The capture registers have a place only now
+source [file join [file dirname [info script]] spares.tcl]
+insert_capture_spares
+
 source [file join [file dirname [info script]] scan_ties.tcl]
 global_connect
 detailed_placement

@@ -48,6 +48,8 @@ report_design_area >> $reports/${stage}_summary.txt
 set cells 0
 set area 0.0
 set physical 0
+set spares 0
+set spare_area 0.0
 set flops 0
 set hold_cells 0
 set hold_area 0.0
@@ -61,6 +63,12 @@ foreach inst [$block getInsts] {
   }
   if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
     incr physical
+    continue
+  }
+  # Spare cells are counted apart, in neither the hold nor the Vt shares
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     continue
   }
   incr cells
@@ -81,6 +89,7 @@ puts $handle [format "standard cells      %8d" $cells]
 puts $handle [format "cell area (um2)     %8.1f" $area]
 puts $handle [format "scan flops          %8d" $flops]
 puts $handle [format "taps and end caps   %8d" $physical]
+puts $handle [format "spare cells         %8d  %5.1f um2" $spares $spare_area]
 puts $handle [format "hold cells          %8d  %5.1f%% of area" $hold_cells [expr {100.0 * $hold_area / $area}]]
 foreach vt {L R SL} {
   puts $handle [format "%-4s cells           %8d  %5.1f%%" ${vt}VT $by_vt($vt) [expr {100.0 * $by_vt($vt) / $cells}]]

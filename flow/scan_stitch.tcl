@@ -98,11 +98,13 @@ foreach clock [all_clocks] {
   }
 }
 
-# Repair may have buffered a tie net, so anything left on SI is cut and swept
+# Repair may have buffered a tie net, so anything left on SI is cut and swept.
+# Spare flops are passed over by name: their clock and SI stay tied in their
+# cluster until a metal change puts one to use.
 set stale_nets {}
 set flops_by_domain [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set name [$inst getName]

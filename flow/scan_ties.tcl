@@ -16,10 +16,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spare flops keep SI on their own cluster's tie and join no chain
 set bins [dict create]
 foreach inst [$block getInsts] {
   set scan_input [$inst findITerm SI]
-  if {$scan_input eq "NULL" || [$scan_input getNet] ne "NULL"} {
+  if {$scan_input eq "NULL" || [$scan_input getNet] ne "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   lassign [$inst getLocation] x y
@@ -31,7 +32,9 @@ dict for {key flops} $bins {
   set flops [lsort -integer -index 0 $flops]
   for {set start 0} {$start < [llength $flops]} {incr start $group_size} {
     set group [lrange $flops $start [expr {$start + $group_size - 1}]]
-    set net [odb::dbNet_create $block scan_si_tie_$index]
+    # The net is named apart from its tie cell, since Yosys cannot read a
+    # netlist in which a net and a cell share a name
+    set net [odb::dbNet_create $block scan_si_low_$index]
     set tie [odb::dbInst_create $block $tie_master scan_si_tie_$index]
     [$tie findITerm [lindex $tie_lo 1]] connect $net
     set sum_x 0

@@ -40,6 +40,8 @@ if {abs($core_width / $core_height - 1.5) > 0.02 || $core_width < $core_height} 
 }
 
 # Start utilization, on the floorplan after the scan swap
+# The 52% sizes the core for the design's own cells, so spare cells are left
+# out of it by name and the figure with them is given beside it.
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $build/floorplan.odb
 set block [[$floorplan_db getChip] getBlock]
@@ -47,6 +49,7 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set cell_area 0.0
+set spare_area 0.0
 set macro_area 0.0
 set plain_flops 0
 foreach inst [$block getInsts] {
@@ -54,6 +57,8 @@ foreach inst [$block getInsts] {
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
   } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP}} {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -62,8 +67,9 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-puts [format "CHECK start utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-  [expr {100 * $utilization}] $cell_area $macro_area $core_area]
+puts [format "CHECK start utilization %.1f%%, %.1f%% with spare cells (cells %.0f um2, spares %.0f um2, macros %.0f um2, core %.0f um2)" \
+  [expr {100 * $utilization}] [expr {100 * ($cell_area + $spare_area + $macro_area) / $core_area}] \
+  $cell_area $spare_area $macro_area $core_area]
 if {abs($utilization - $start_utilization) > 0.02} {
   fail utilization [format "start utilization is %.1f%%, more than 2 points from %.0f%%" \
     [expr {100 * $utilization}] [expr {100 * $start_utilization}]]

@@ -160,16 +160,24 @@ for {set chain 0} {$chain < $chain_target} {incr chain} {
 verdict chains "$chain_target chains, each from scan_in\[i\] to scan_out\[i\]"
 
 # Every scan flop in exactly one chain
+# Spare flops are left out by name: they join a chain only through a metal
+# change that puts them to use.
 set flop_count 0
+set spare_count 0
 foreach inst [$block getInsts] {
-  if {[kind $inst] eq "flop"} {
-    incr flop_count
-    if {![dict exists $owner [$inst getName]]} {
-      fail coverage "[$inst getName] is in no chain"
-    }
+  if {[kind $inst] ne "flop"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_count
+    continue
+  }
+  incr flop_count
+  if {![dict exists $owner [$inst getName]]} {
+    fail coverage "[$inst getName] is in no chain"
   }
 }
-verdict coverage "each of $flop_count scan flops in exactly one chain"
+verdict coverage "each of $flop_count scan flops in exactly one chain, $spare_count spare flops aside"
 
 # Domains, lock-up latches and chain ends
 set rows {}

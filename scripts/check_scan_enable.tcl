@@ -94,8 +94,10 @@ proc trace_net {net} {
 
 # Enable pins
 # SE high selects SI at a scan flop and opens a clock gate, so both must follow
-# scan_en with no inversion. The lock-up latches have no enable.
-set counts [dict create flop 0 gate 0 latch 0]
+# scan_en with no inversion. The lock-up latches have no enable. Spare flops
+# are held to the same rule, because a metal change that takes one into a
+# chain relies on its SE being on the scan_en tree already.
+set counts [dict create flop 0 gate 0 latch 0 spare 0]
 set failures [dict create]
 proc fail {inst reason} {
   global failures
@@ -107,6 +109,9 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     set role flop
+    if {[string match spare_* [$inst getName]]} {
+      dict incr counts spare
+    }
   } elseif {[string match ICG* $master]} {
     set role gate
   } elseif {[string match DLL* $master] || [string match DHL* $master]} {
@@ -160,4 +165,4 @@ if {[dict size $failures]} {
   exit 1
 }
 set pairs [expr {$inverted ? ", $inverted of them through inverter pairs" : ""}]
-puts "PASS scan_enable: SE of $flops scan flops and $gates clock gates follows scan_en through buffers, at most $deepest cells deep$pairs"
+puts "PASS scan_enable: SE of $flops scan flops ([dict get $counts spare] of them spare) and $gates clock gates follows scan_en through buffers, at most $deepest cells deep$pairs"

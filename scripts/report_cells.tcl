@@ -18,6 +18,8 @@ proc verdict {passed target message} {
 # are left out of every count. repair_timing -hold names its buffers hold<N>.
 # Other buffers cannot be told apart from setup and port buffers, so they
 # count as logic. Delay cells are counted by master wherever they come from.
+# Spare cells (spare_*) are a class of their own, which counts in neither
+# side of the hold share nor in the SLVT share, since none of them is in use.
 proc cell_class {inst} {
   set master [$inst getMaster]
   set name [$master getName]
@@ -26,6 +28,9 @@ proc cell_class {inst} {
   }
   if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
     return physical
+  }
+  if {[string match spare_* [$inst getName]]} {
+    return spare
   }
   if {[regexp {^hold[0-9]+$} [$inst getName]] || [regexp {^(HB[0-9]|DLY)} $name]} {
     return hold
@@ -39,8 +44,8 @@ proc area {box dbu} {
 
 proc count_block {block} {
   set dbu [$block getDbUnitsPerMicron]
-  set counts [dict create macro 0 physical 0 hold 0 logic 0 L 0 R 0 SL 0]
-  set areas [dict create macro 0.0 physical 0.0 hold 0.0 logic 0.0 L 0.0 R 0.0 SL 0.0]
+  set counts [dict create macro 0 physical 0 spare 0 hold 0 logic 0 L 0 R 0 SL 0]
+  set areas [dict create macro 0.0 physical 0.0 spare 0.0 hold 0.0 logic 0.0 L 0.0 R 0.0 SL 0.0]
   set hold_masters {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -48,7 +53,7 @@ proc count_block {block} {
     set size [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     dict incr counts $class
     dict set areas $class [expr {[dict get $areas $class] + $size}]
-    if {$class in {macro physical}} {
+    if {$class in {macro physical spare}} {
       continue
     }
     if {$class eq "hold"} {
@@ -70,21 +75,23 @@ lassign [count_block $block] counts areas hold_masters
 set cells [expr {[dict get $counts hold] + [dict get $counts logic]}]
 set cell_area [expr {[dict get $areas hold] + [dict get $areas logic]}]
 set macro_area [dict get $areas macro]
-puts [format "NOTE %d standard cells (%.1f um2) and %d macros; %d filler, decap, tap and end cap cells are left out of every count" \
-  $cells $cell_area [dict get $counts macro] [dict get $counts physical]]
+set spare_area [dict get $areas spare]
+puts [format "NOTE %d standard cells (%.1f um2) and %d macros; %d spare cells (%.1f um2) and %d filler, decap, tap and end cap cells are left out of every share" \
+  $cells $cell_area [dict get $counts macro] [dict get $counts spare] $spare_area [dict get $counts physical]]
 
 file mkdir $report_dir
 set report_file [file join $report_dir cells.txt]
 set report [open $report_file w]
 puts $report "Cell shares, outline and utilization"
 puts $report "Written by scripts/report_cells.tcl from $db_file"
-puts $report "Filler, decap, tap and end cap cells are left out of every count."
+puts $report "Filler, decap, tap and end cap cells are left out of every count, spare cells out of every share."
 puts $report ""
 puts $report [format "%-28s %8s %10s %7s" class cells "area um2" "share"]
 foreach {label key} {"hold buffers and delay" hold "other logic" logic LVT L RVT R SLVT SL} {
   puts $report [format "%-28s %8d %10.1f %6.1f%%" $label [dict get $counts $key] [dict get $areas $key] \
     [expr {100.0 * [dict get $areas $key] / $cell_area}]]
 }
+puts $report [format "%-28s %8d %10.1f" "spare cells" [dict get $counts spare] $spare_area]
 puts $report [format "%-28s %8d %10.1f" macros [dict get $counts macro] $macro_area]
 puts $report [format "%-28s %8d %10.1f" "left out" [dict get $counts physical] [dict get $areas physical]]
 puts $report ""
@@ -138,6 +145,7 @@ puts $report [format "die %.2f x %.2f um, ratio %.3f" $width $height $ratio]
 set core [$block getCoreArea]
 set core_area [area $core $dbu]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set spare_utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]
 if {![file exists $start_file]} {
   verdict 0 "utilization" [format "no floorplan database at %s, %.1f%% on this database" $start_file $utilization]
   set start_utilization 0.0
@@ -148,14 +156,17 @@ if {![file exists $start_file]} {
   lassign [count_block $start_block] start_counts start_areas
   set start_core [area [$start_block getCoreArea] [$start_block getDbUnitsPerMicron]]
   set start_utilization [expr {100.0 * ([dict get $start_areas hold] + [dict get $start_areas logic] + [dict get $start_areas macro]) / $start_core}]
+  set start_spare_utilization [expr {$start_utilization + 100.0 * [dict get $start_areas spare] / $start_core}]
   verdict [expr {abs($start_utilization - 52.0) <= 2.0 && abs($start_core - $core_area) < 0.01}] "utilization" \
-    [format "%.1f%% at the floorplan (%s), target 52 +/- 2%%, %.1f%% on this database (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
-      $start_utilization [file tail $start_file] $utilization $cell_area $macro_area $core_area]
+    [format "%.1f%% at the floorplan (%s), target 52 +/- 2%%, %.1f%% on this database (cells %.1f um2, macros %.1f um2, core %.1f um2); with spare cells %.1f%% and %.1f%% (%.1f um2)" \
+      $start_utilization [file tail $start_file] $utilization $cell_area $macro_area $core_area \
+      $start_spare_utilization $spare_utilization $spare_area]
   if {abs($start_core - $core_area) >= 0.01} {
     puts [format "  the core is %.1f um2 at the floorplan and %.1f um2 here" $start_core $core_area]
   }
 }
-puts $report [format "core %.1f um2, utilization %.1f%% here and %.1f%% at the floorplan" $core_area $utilization $start_utilization]
+puts $report [format "core %.1f um2, utilization %.1f%% here and %.1f%% at the floorplan without spare cells, %.1f%% here with them" \
+  $core_area $utilization $start_utilization $spare_utilization]
 close $report
 
 puts "Report: $report_file"
