@@ -4,20 +4,23 @@
 # carry M5's resistance while the leaves route on M2 and M3. On the routed
 # tree of 1173701 the estimate missed extraction by up to 83 ps from sink to
 # sink, and mc_clk's skew read 111.2 ps at SS against 80
-# (runs/flow_tree_route.rst): a tail of registers behind the transmit
-# framer's frame gate and a few long leaves late, the SRAM taps early. This
-# step resizes the clock cells and swaps their threshold flavour, one cell at
-# a time, judged on the extracted wires at SS, where the limits apply:
-#   - clock slew first: a leaf whose registers see more than
+# (runs/flow_tree_route.rst). This step resizes the clock cells and swaps
+# their threshold flavour, one cell at a time, judged on the extracted wires
+# at SS, TT and FF together:
+#   - clock slew first, at TT: a leaf whose registers see more than
 #     clock_eco_slew_ps gets its tree builder's dummy loads beside its driver
 #     and the driver the size that brings its slew down most;
-#   - then the cost, the worst of mc_clk's skew (SRAM clock pins included),
-#     mc_clk latest minus cfg_clk earliest and cfg_clk latest minus mc_clk
-#     earliest, as scripts/report_clocks.tcl reads them, with a penalty
-#     when mc_clk's mean insertion leaves clock_eco_mean_window. Each round
-#     tries every cell on the paths of the latest and the earliest sinks, a
+#   - then the cost, the worst at any corner of mc_clk's skew (SRAM clock
+#     pins included), mc_clk latest minus cfg_clk earliest and cfg_clk
+#     latest minus mc_clk earliest, as scripts/report_clocks.tcl reads them,
+#     with a penalty when mc_clk's mean insertion at SS leaves
+#     clock_eco_mean_window (350 ps within 15). Each round tries every cell on the paths of the
+#     latest and the earliest sinks at the corner that sets the cost, a
 #     faster variant on the late paths and a slower one on the early paths,
 #     and keeps the one that lowers the cost most.
+# Release 1.2 weighed SS alone and ended at 57.9 ps of mc_clk skew there, but
+# sign-off read 78.5 ps at FF: wire delay does not scale with the cells, so
+# the far leaves behind long wires are relatively later at FF.
 # A sink's latency is the mean of its early and late arrival, so that the
 # derates count no skew. A tried cell keeps its routed wires in the timing,
 # with its new pins' loads. The nets of every changed cell are routed again
@@ -25,12 +28,18 @@
 # their wires: on the routed tree of 1173701, 47 nets changed their pins
 # and 145 had lost their wires), and the ECO then extracts again.
 
-set clock_eco_target_ps 60.0
-set clock_eco_slew_ps 58.0
-set clock_eco_rounds 80
+# The target leaves 10 ps below the 72 ps that release 2.0 asks of sign-off.
+# In release 1.2 sign-off read mc_clk's skew at SS 6.7 ps above this step's
+# end (64.6 against 57.9), once the step's nets were routed and the later
+# steps had run. The round cap keeps the step near release 1.2's hour
+# (runs/flow_clock_rounds.rst).
+set clock_eco_target_ps 62.0
+set clock_eco_slew_ps 55.0
+set clock_eco_rounds [expr {[info exists ::env(CLOCK_ECO_ROUNDS)] ? $::env(CLOCK_ECO_ROUNDS) : 40}]
 set clock_eco_gain_ps 0.3
-set clock_eco_mean_window {320.0 375.0}
+set clock_eco_mean_window {335.0 365.0}
 set clock_eco_candidates 3
+set clock_eco_corners {SS TT FF}
 
 # Variants: sizes in order of strength, flavours in order of speed
 set clock_eco_sizes {
@@ -123,14 +132,36 @@ proc ce_path {iterm} {
   return $cells
 }
 
-proc ce_latency {pin} {
-  set late [get_property $pin arrival_max_rise]
-  set early [get_property $pin arrival_min_rise]
-  return [expr {($late + $early) / 2.0}]
+# Latency of each sink at each corner, from one report per sink
+# The pin properties give the worst arrival over all corners loaded, so the
+# per-corner arrivals are read from report_arrival.
+proc ce_latencies {pins} {
+  global clock_eco_corners
+  set found {}
+  foreach pin $pins {
+    sta::redirect_string_begin
+    foreach corner $clock_eco_corners {
+      report_arrival -scene $corner $pin
+    }
+    set text [sta::redirect_string_end]
+    set times {}
+    foreach line [split $text \n] {
+      if {[regexp {^\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $line -> early late]} {
+        lappend times [expr {($early + $late) / 2.0}]
+      }
+    }
+    if {[llength $times] != [llength $clock_eco_corners]} {
+      error "Clock ECO: no rising clock arrival at [get_full_name $pin] at every corner"
+    }
+    lappend found $times
+  }
+  return $found
 }
 
+# Clock slew at TT, where sign-off judges it (60 ps)
 proc ce_slew {pin} {
-  return [get_property $pin slew_max_rise]
+  set vertex [lindex [$pin vertices] 0]
+  return [$vertex slew_scenes_string rise [list [sta::find_scene TT]] max 0 3]
 }
 
 # Sinks: register clock pins and the SRAM clock pins, per clock
@@ -164,37 +195,54 @@ proc ce_replace {inst master} {
   }
 }
 
-# Cost of the current latencies (ce_lat: sink name -> ps): the worst of the
-# three spreads with the mean's penalty, and second, how far the sinks
-# reach beyond the band that the round started with (ce_band), so that a
-# change that moves one of several equally early or late sinks counts
+# Cost of the current latencies (ce_lat: sink name -> ps at each corner):
+# the worst of the three spreads at any corner with the mean's penalty at
+# SS, and second, how far the sinks reach beyond the band that the round
+# started with (ce_band, per corner), so that a change that moves one of
+# several equally early or late sinks counts. The last element names the
+# corner that sets the cost.
 proc ce_cost {} {
-  global ce_lat ce_clock clock_eco_mean_window ce_band
-  set low [dict create mc_clk 1e9 cfg_clk 1e9]
-  set high [dict create mc_clk -1e9 cfg_clk -1e9]
-  set sum 0.0
-  set count 0
+  global ce_lat ce_clock clock_eco_mean_window ce_band clock_eco_corners
+  set worst -1e9
+  set worst_corner {}
   set excess 0.0
-  lassign $ce_band band_low band_high
-  foreach {name time} [array get ce_lat] {
-    set clock $ce_clock($name)
-    if {$clock eq "mc_clk"} {
-      set excess [expr {$excess + max(0.0, $time - $band_high) + max(0.0, $band_low - $time)}]
+  set spreads {}
+  set index -1
+  foreach corner $clock_eco_corners {
+    incr index
+    set low [dict create mc_clk 1e9 cfg_clk 1e9]
+    set high [dict create mc_clk -1e9 cfg_clk -1e9]
+    set sum 0.0
+    set count 0
+    lassign [lindex $ce_band $index] band_low band_high
+    foreach {name times} [array get ce_lat] {
+      set time [lindex $times $index]
+      set clock $ce_clock($name)
+      if {$clock eq "mc_clk"} {
+        set excess [expr {$excess + max(0.0, $time - $band_high) + max(0.0, $band_low - $time)}]
+        set sum [expr {$sum + $time}]
+        incr count
+      }
+      if {$time < [dict get $low $clock]} { dict set low $clock $time }
+      if {$time > [dict get $high $clock]} { dict set high $clock $time }
     }
-    if {$time < [dict get $low $clock]} { dict set low $clock $time }
-    if {$time > [dict get $high $clock]} { dict set high $clock $time }
-    if {$clock eq "mc_clk"} {
-      set sum [expr {$sum + $time}]
-      incr count
+    set skew [expr {[dict get $high mc_clk] - [dict get $low mc_clk]}]
+    set mc_late [expr {[dict get $high mc_clk] - [dict get $low cfg_clk]}]
+    set cfg_late [expr {[dict get $high cfg_clk] - [dict get $low mc_clk]}]
+    set spread [expr {max($skew, $mc_late, $cfg_late)}]
+    lappend spreads [format %.1f $spread]
+    if {$corner eq "SS"} {
+      set mean [expr {$sum / $count}]
+      set ss [list $skew $mc_late $cfg_late]
+    }
+    if {$spread > $worst} {
+      set worst $spread
+      set worst_corner $corner
     }
   }
-  set skew [expr {[dict get $high mc_clk] - [dict get $low mc_clk]}]
-  set mc_late [expr {[dict get $high mc_clk] - [dict get $low cfg_clk]}]
-  set cfg_late [expr {[dict get $high cfg_clk] - [dict get $low mc_clk]}]
-  set mean [expr {$sum / $count}]
   lassign $clock_eco_mean_window mean_low mean_high
   set penalty [expr {max(0.0, $mean_low - $mean) + max(0.0, $mean - $mean_high)}]
-  return [list [expr {max($skew, $mc_late, $cfg_late) + 2.0 * $penalty}] $skew $mc_late $cfg_late $mean $excess]
+  return [list [expr {$worst + $penalty}] {*}$ss $mean $excess $spreads $worst_corner]
 }
 
 proc ce_better {trial best gain} {
@@ -206,8 +254,8 @@ proc ce_better {trial best gain} {
 
 proc ce_update {names} {
   global ce_lat ce_pin
-  foreach name $names {
-    set ce_lat($name) [ce_latency $ce_pin($name)]
+  foreach name $names times [ce_latencies [lmap name $names {set ce_pin($name)}]] {
+    set ce_lat($name) $times
   }
 }
 
@@ -251,7 +299,7 @@ proc ce_apply {inst master} {
 
 proc clock_eco {report_file} {
   global ce_lat ce_clock ce_pin ce_cone ce_all ce_leaf ce_band clock_eco_changes
-  global clock_eco_target_ps clock_eco_slew_ps clock_eco_rounds clock_eco_gain_ps clock_eco_candidates
+  global clock_eco_target_ps clock_eco_slew_ps clock_eco_rounds clock_eco_gain_ps clock_eco_candidates clock_eco_corners
   set report [open $report_file w]
   set clock_eco_changes {}
   array unset ce_lat
@@ -275,9 +323,10 @@ proc clock_eco {report_file} {
     }
   }
   ce_update $ce_all
-  set ce_band {0 1e9}
+  set ce_band [lrepeat [llength $clock_eco_corners] {0 1e9}]
   set start [ce_cost]
-  puts $report [format "Start: cost %.1f ps, mc_clk skew %.1f, mc_clk late %.1f, cfg_clk late %.1f, mc_clk mean %.1f (ps, SS)" {*}$start]
+  puts $report [format "Start: cost %.1f ps, at SS mc_clk skew %.1f, mc_clk late %.1f, cfg_clk late %.1f, mc_clk mean %.1f, worst spread at %s %s (ps)" \
+    {*}[lrange $start 0 4] [join $clock_eco_corners /] [join [lindex $start 6] /]]
 
   # Clock slew
   set block [ord::get_db_block]
@@ -335,10 +384,17 @@ proc clock_eco {report_file} {
     if {[lindex $cost 0] <= $clock_eco_target_ps} {
       break
     }
-    set mc_times [lmap {name time} [array get ce_lat] {expr {$ce_clock($name) eq "mc_clk" ? $time : [continue]}}]
-    set ce_band [list [expr {[tcl::mathfunc::min {*}$mc_times] + 5.0}] [expr {[tcl::mathfunc::max {*}$mc_times] - 5.0}]]
+    set round_start [clock milliseconds]
+    # Candidates at the corner that sets the cost
+    set index [lsearch -exact $clock_eco_corners [lindex $cost 7]]
+    set ce_band {}
+    foreach corner $clock_eco_corners {
+      set column [lsearch -exact $clock_eco_corners $corner]
+      set mc_times [lmap {name times} [array get ce_lat] {expr {$ce_clock($name) eq "mc_clk" ? [lindex $times $column] : [continue]}}]
+      lappend ce_band [list [expr {[tcl::mathfunc::min {*}$mc_times] + 5.0}] [expr {[tcl::mathfunc::max {*}$mc_times] - 5.0}]]
+    }
     set cost [ce_cost]
-    set ordered [lsort -real -stride 2 -index 1 [array get ce_lat]]
+    set ordered [lsort -real -stride 2 -index 1 [concat {*}[lmap {name times} [array get ce_lat] {list $name [lindex $times $index]}]]]
     set early {}
     set late {}
     foreach {name time} $ordered {
@@ -377,19 +433,24 @@ proc clock_eco {report_file} {
     set old [[$inst getMaster] getName]
     ce_apply $inst $master
     set cost [ce_cost]
-    puts $report [format "Round %d: %s %s -> %s, cost %.1f ps, mc_clk skew %.1f, mc_clk late %.1f, cfg_clk late %.1f, mc_clk mean %.1f" \
-      $round [$inst getName] $old $master {*}$cost]
+    puts $report [format "Round %d: %s %s -> %s, cost %.1f ps, at SS mc_clk skew %.1f, mc_clk late %.1f, cfg_clk late %.1f, mc_clk mean %.1f, spread %s, %d tries, %.0f s" \
+      $round [$inst getName] $old $master {*}[lrange $cost 0 4] [join [lindex $cost 6] /] [expr {[llength $tries] / 2}] \
+      [expr {([clock milliseconds] - $round_start) / 1000.0}]]
+    flush $report
   }
   ce_update $ce_all
   set cost [ce_cost]
-  set ordered [lsort -real -stride 2 -index 1 [array get ce_lat]]
+  set column [lsearch -exact $clock_eco_corners [lindex $cost 7]]
+  set ordered [lsort -real -stride 2 -index 1 [concat {*}[lmap {name times} [array get ce_lat] {list $name [lindex $times $column]}]]]
+  puts $report "Sinks at [lindex $cost 7], which sets the cost (ps at [join $clock_eco_corners /])"
   foreach {name time} [lrange $ordered 0 19] {
-    puts $report [format "  earliest %-60s %-8s %.1f ps" $name $ce_clock($name) $time]
+    puts $report [format "  earliest %-60s %-8s %s" $name $ce_clock($name) [join [lmap t $ce_lat($name) {format %.1f $t}] /]]
   }
   foreach {name time} [lrange $ordered end-39 end] {
-    puts $report [format "  latest   %-60s %-8s %.1f ps" $name $ce_clock($name) $time]
+    puts $report [format "  latest   %-60s %-8s %s" $name $ce_clock($name) [join [lmap t $ce_lat($name) {format %.1f $t}] /]]
   }
-  puts $report [format "End: cost %.1f ps, mc_clk skew %.1f, mc_clk late %.1f, cfg_clk late %.1f, mc_clk mean %.1f (ps, SS, routed wires as they were)" {*}$cost]
+  puts $report [format "End: cost %.1f ps, at SS mc_clk skew %.1f, mc_clk late %.1f, cfg_clk late %.1f, mc_clk mean %.1f, worst spread at %s %s (ps, routed wires as they were)" \
+    {*}[lrange $cost 0 4] [join $clock_eco_corners /] [join [lindex $cost 6] /]]
   puts $report "[llength $clock_eco_changes] cells changed"
   close $report
   puts [format "Clock ECO: cost %.1f -> %.1f ps, %d cells changed" [lindex $start 0] [lindex $cost 0] [llength $clock_eco_changes]]

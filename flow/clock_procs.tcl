@@ -290,19 +290,21 @@ proc report_macro_leads {macro_clocks file} {
 # reaches the target. Both of the mux's clocks pass them, so scan_clk in shift
 # mode sees the same insertion as the functional clock.
 proc pad_insertion {domain target_ps} {
-  global insertion_buffer insertion_delay_cell insertion_delay_cell_ps
+  global insertion_buffer insertion_driver insertion_delay_cell insertion_delay_cell_ps
   set block [ord::get_db_block]
   set mux [$block findInst u_[string map {_clk ""} $domain]_clock_mux.u_mux]
   set output [$mux findITerm Y]
   set tree_net [$output getNet]
   set sinks [domain_sinks $domain]
-  set mean [mean_arrival $sinks]
+  set mean [mean_latency $sinks SS]
   set step 0
   while {1} {
     set before $mean
     set net [$output getNet]
     set name ${domain}_insertion_$step
-    set cell [expr {$target_ps - $mean > $insertion_delay_cell_ps ? $insertion_delay_cell : $insertion_buffer}]
+    # The first buffer drives the tree's root wire, the later ones only the next
+    set cell [expr {$step == 0 ? $insertion_driver : \
+      ($target_ps - $mean > $insertion_delay_cell_ps ? $insertion_delay_cell : $insertion_buffer)}]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
     set new_net [odb::dbNet_create $block ${name}_in]
     $new_net setSigType CLOCK
@@ -314,7 +316,7 @@ proc pad_insertion {domain target_ps} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     estimate_parasitics -placement
-    set mean [mean_arrival $sinks]
+    set mean [mean_latency $sinks SS]
     puts [format "Insertion %s: %.1f ps after %d buffers" $domain $mean [expr {$step + 1}]]
     # The last buffer stays only if it brings the mean nearer the target
     if {abs($mean - $target_ps) > abs($before - $target_ps)} {
@@ -334,16 +336,308 @@ proc pad_insertion {domain target_ps} {
   }
 }
 
+# Wide clock gates
+# Behind a gate that clocks a few hundred registers the tree builder grows a
+# tree of three or four levels over the whole bank, and every other branch
+# of the domain is delayed to match its far leaves: in release 1.2 the frame
+# gate's leaves sat behind 100 ps of wire at SS, set mc_clk's skew at FF
+# (78.5 ps) and held the mean insertion at 378 ps. Every gate takes the
+# given master: the RTL's ICGx1 in RVT took 39 ps from CLK to GCLK at SS
+# into its branch's first buffer (placement estimate). Each wide gate is cloned,
+# one clone for each compact group of its registers, placed at the group's
+# centre with the same clock, enable and test enable, so that each clone's
+# tree is one or two levels deep. Groups come from halving the registers
+# along the longer side of their box until each holds at most max_sinks.
+proc sink_groups {sinks max_sinks} {
+  if {[llength $sinks] <= $max_sinks} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sinks [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  return [concat [sink_groups [lrange $sinks 0 [expr {$half - 1}]] $max_sinks] \
+    [sink_groups [lrange $sinks $half end] $max_sinks]]
+}
+
+proc clone_wide_gates {max_sinks master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set gates 0
+  set clones 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    $gate swapMaster $master
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} {
+      continue
+    }
+    set sinks [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? [list $iterm {*}[inst_centre [$iterm getInst]]] : [continue]}}]
+    if {[llength $sinks] <= $max_sinks} {
+      continue
+    }
+    incr gates
+    set groups [sink_groups $sinks $max_sinks]
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set group [lindex $groups $index]
+      if {$index == 0} {
+        set clone $gate
+        set group_net $gated_net
+      } else {
+        set name [$gate getName]_clone_$index
+        set clone [odb::dbInst_create $block $master $name]
+        set group_net [odb::dbNet_create $block ${name}_gclk]
+        $group_net setSigType CLOCK
+        foreach pin {CLK ENA SE} {
+          [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$clone findITerm GCLK] connect $group_net
+        foreach sink $group {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $group_net
+        }
+        incr clones
+      }
+      move_to_centre $clone [lmap sink $group {lrange $sink 1 2}]
+    }
+  }
+  puts "Clock gates: $gates gates over $max_sinks registers, $clones clones added"
+}
+
+# Register tree's delay chain
+# The tree builder puts the ungated registers of a domain on a tree of their
+# own (clkbuf_regs_0_<domain>) behind a chain of delay buffers that matches
+# its estimate of the clock gates' branches. In release 1.2 the chain of
+# mc_clk held nine BUFx16f, about 145 ps at SS, and the gates' branches were
+# then delayed by our own gate balancing to meet the registers, which put
+# the mean insertion at 378 ps. Buffers come off the chain's end until the
+# ungated registers' mean at SS reaches the target; the gates are balanced
+# against that mean afterwards.
+proc delay_chain {domain} {
+  set block [ord::get_db_block]
+  set root [$block findInst clkbuf_regs_0_$domain]
+  if {$root eq "NULL"} {
+    return {}
+  }
+  set chain {}
+  set input [[$root findITerm A] getNet]
+  while {1} {
+    set driver [driver_pin $input]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match delaybuf_* [$inst getName]] || [llength [$input getITerms]] != 2} {
+      break
+    }
+    lappend chain $inst
+    set input [[$inst findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc bypass_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+}
+
+# The chain is never trimmed below the gated registers' mean, which no
+# later step can bring earlier, so that the two halves of the domain stay
+# balanced.
+proc trim_delay_chain {domain target_ps} {
+  set free [ungated_sinks $domain]
+  set gated [concat {*}[dict values [domain_gates $domain]]]
+  set chain [delay_chain $domain]
+  set mean [mean_latency $free SS]
+  if {[llength $gated]} {
+    set gated_mean [mean_latency $gated SS]
+    set target_ps [expr {max($target_ps, $gated_mean)}]
+    puts [format "Delay chain %s: gated mean %.1f ps at SS" $domain $gated_mean]
+  }
+  puts [format "Delay chain %s: %d buffers, ungated mean %.1f ps at SS, target %.1f" $domain [llength $chain] $mean $target_ps]
+  foreach buffer $chain {
+    # A buffer goes only if the mean ends nearer the target without it
+    if {$mean - $target_ps < 8.0} {
+      break
+    }
+    set name [$buffer getName]
+    bypass_buffer $buffer
+    estimate_parasitics -placement
+    set mean [mean_latency $free SS]
+    puts [format "Delay chain %s: %s removed, ungated mean %.1f ps at SS" $domain $name $mean]
+  }
+}
+
+# Register and macro clock pins below a clock net, through buffers, delay
+# cells and clock gates. The tree builder's dummy loads (inverters without a
+# load) are left out.
+proc cone_sinks {root} {
+  set pins {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output [expr {[string match ICG* $master] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+      if {[regexp {^(BUF|HB|ICG)} $master] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      } elseif {![regexp {^(BUF|HB|ICG|INV|CKINV)} $master]} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Late delay buffers
+# The tree builder also strings delay buffers ahead of some clock gates to
+# balance them against each other; with the gates cloned, a few of those
+# branches ended 60 to 75 ps after the domain's mean at SS (placement
+# estimate). A delay buffer whose registers' mean lies more than tolerance
+# after the domain's mean is bypassed, when its registers stay later than
+# the mean less half the tolerance without it. One buffer of a chain goes
+# per pass, and each pass is judged on one estimate.
+proc trim_late_delays {domain tolerance_ps buffer_ps passes} {
+  set block [ord::get_db_block]
+  set sinks [domain_sinks $domain]
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set target [mean_latency $sinks SS]
+    set chosen {}
+    set seen [dict create]
+    foreach buffer [$block getInsts] {
+      if {![string match delaybuf_*_$domain [$buffer getName]]} {
+        continue
+      }
+      set cone [cone_sinks [[$buffer findITerm Y] getNet]]
+      if {![llength $cone]} {
+        continue
+      }
+      set key [lindex [lsort [lmap pin $cone {get_full_name $pin}]] 0]
+      if {[dict exists $seen $key]} {
+        continue
+      }
+      set mean [mean_latency $cone SS]
+      if {$mean > $target + $tolerance_ps && $mean - $buffer_ps >= $target - $tolerance_ps / 2.0} {
+        dict set seen $key 1
+        lappend chosen [list $buffer $cone $mean]
+      }
+    }
+    if {![llength $chosen]} {
+      break
+    }
+    set names {}
+    foreach entry $chosen {
+      lassign $entry buffer cone mean
+      lappend names [$buffer getName] $cone $mean
+      bypass_buffer $buffer
+    }
+    estimate_parasitics -placement
+    foreach {name cone before} $names {
+      puts [format "Late delays: %s bypassed, %d registers %.1f -> %.1f ps (%s mean %.1f)" \
+        $name [llength $cone] $before [mean_latency $cone SS] $domain $target]
+    }
+  }
+}
+
+# Latency of each pin at each loaded corner (ps), the mean of its early and
+# late arrival of the rising edge. The pin properties give the worst over
+# all corners, so the arrivals are read per corner from report_arrival.
+proc scene_latencies {pins} {
+  global corners
+  set found {}
+  foreach pin $pins {
+    sta::redirect_string_begin
+    foreach corner $corners {
+      report_arrival -scene $corner $pin
+    }
+    set times {}
+    foreach line [split [sta::redirect_string_end] \n] {
+      if {[regexp {^\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $line -> early late]} {
+        lappend times [expr {($early + $late) / 2.0}]
+      }
+    }
+    if {[llength $times] != [llength $corners]} {
+      error "no rising clock arrival at [get_full_name $pin] at each of $corners"
+    }
+    lappend found $times
+  }
+  return $found
+}
+
+proc mean_latency {pins corner} {
+  global corners
+  set column [lsearch -exact $corners $corner]
+  set times [lmap times [scene_latencies $pins] {lindex $times $column}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Register and macro clock pins of a domain
+proc domain_clock_pins {domain} {
+  global macro_masters
+  set pins [domain_sinks $domain]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} {
+      continue
+    }
+    foreach name {clk wclk rclk} {
+      set iterm [$inst findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/$name]
+      if {$domain in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# Insertion and skew per clock and corner, macro clock pins included, and
+# the spread between mc_clk and cfg_clk, as scripts/report_clocks.tcl reads
+# them on the routed design
 proc report_insertion {file} {
-  global functional_clocks
+  global functional_clocks corners
   set handle [open $file w]
-  puts $handle [format "%-11s %6s %9s %9s %9s %9s" clock sinks "min (ps)" "mean" "max" "skew"]
+  puts $handle "Clock latency on the placement estimate, mean of early and late arrival (ps)"
+  puts $handle [format "%-11s %-6s %6s %9s %9s %9s %9s" clock corner sinks "min" "mean" "max" "skew"]
   foreach domain $functional_clocks {
-    set values [lmap pin [domain_sinks $domain] {get_property $pin arrival_max_rise}]
-    set values [lsort -real $values]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    puts $handle [format "%-11s %6d %9.1f %9.1f %9.1f %9.1f" $domain [llength $values] \
-      [lindex $values 0] $mean [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+    set latencies [scene_latencies [domain_clock_pins $domain]]
+    foreach corner $corners {
+      set column [lsearch -exact $corners $corner]
+      set values [lsort -real [lmap times $latencies {lindex $times $column}]]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      dict set low $domain $corner [lindex $values 0]
+      dict set high $domain $corner [lindex $values end]
+      puts $handle [format "%-11s %-6s %6d %9.1f %9.1f %9.1f %9.1f" $domain $corner [llength $values] \
+        [lindex $values 0] $mean [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+    }
+  }
+  foreach corner $corners {
+    puts $handle [format "%-6s mc_clk latest - cfg_clk earliest %.1f, cfg_clk latest - mc_clk earliest %.1f" $corner \
+      [expr {[dict get $high mc_clk $corner] - [dict get $low cfg_clk $corner]}] \
+      [expr {[dict get $high cfg_clk $corner] - [dict get $low mc_clk $corner]}]]
   }
   close $handle
 }
@@ -502,13 +796,10 @@ proc gate_delay_remove {name} {
   dict set ::gate_delays $name [lrange [dict get $::gate_delays $name] 0 end-1]
 }
 
-proc balance_gates {domain buffer_master tolerance_ps max_steps} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer_master]
-  set sinks [domain_sinks $domain]
-  set gated {}
+# Clock gates of a domain with the registers behind each
+proc domain_gates {domain} {
   set gates {}
-  foreach gate [$block getInsts] {
+  foreach gate [[ord::get_db_block] getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} {
       continue
     }
@@ -517,21 +808,35 @@ proc balance_gates {domain buffer_master tolerance_ps max_steps} {
       continue
     }
     set pins [gate_sinks $gate]
-    if {![llength $pins]} {
-      continue
+    if {[llength $pins]} {
+      dict set gates [$gate getName] $pins
     }
-    dict set gates [$gate getName] $pins
+  }
+  return $gates
+}
+
+proc ungated_sinks {domain} {
+  set gated {}
+  dict for {name pins} [domain_gates $domain] {
     foreach pin $pins {
       dict set gated [get_full_name $pin] 1
     }
   }
   set free {}
-  foreach pin $sinks {
+  foreach pin [domain_sinks $domain] {
     set inst_master [get_property [get_cells -of_objects $pin] ref_name]
     if {![dict exists $gated [get_full_name $pin]] && ![string match fake* $inst_master]} {
       lappend free $pin
     }
   }
+  return $free
+}
+
+proc balance_gates {domain buffer_master tolerance_ps max_steps} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set gates [domain_gates $domain]
+  set free [ungated_sinks $domain]
   set target [mean_arrival $free]
   puts [format "Clock gates: %s ungated mean %.1f ps over %d registers" $domain $target [llength $free]]
   set ::gate_delays [dict create]

@@ -21,8 +21,20 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
+# The clock gates are the tree builder's macro sinks. Its default groups them
+# by four over up to 168 um, which left 43 ps of wire ahead of the frame
+# gate at SS in release 1.2.
+set gate_cluster_size 4
+set gate_cluster_diameter 60
+# The insertion targets are means of early and late arrival at SS on the
+# placement estimate. In release 1.0 the estimate of the repaired tree read
+# mc_clk's mean 9 ps above the extraction of the routed tree (392.8 against
+# 383.6), so the estimate aims that much above the scheduler's 350 ps.
 set insertion_target_ps 350
+set insertion_estimate_excess_ps 9.0
+set insertion_estimate_target_ps [expr {$insertion_target_ps + $insertion_estimate_excess_ps}]
 set insertion_buffer BUFx4_ASAP7_75t_SL
+set insertion_driver BUFx12f_ASAP7_75t_SL
 # Long padding takes slow delay cells in the tree's Vt: cfg_clk needs about
 # 330 ps at SS, which took 13 BUFx4 LVT in series. HB4xp67 SLVT gives 53.7 ps
 # a stage at SS and scales to FF by 1.65, near the tree's SLVT buffers (1.54).
@@ -79,6 +91,9 @@ foreach domain $functional_clocks {
   set mux [$block findInst u_[string map {_clk ""} $domain]_clock_mux.u_mux]
   move_to_port $mux $domain
 }
+set gate_max_sinks 24
+set gate_master ICGx2_ASAP7_75t_SL
+clone_wide_gates $gate_max_sinks $gate_master
 foreach gate [$block getInsts] {
   if {[string match ICG* [[$gate getMaster] getName]]} {
     move_to_centre $gate [net_points [[$gate findITerm GCLK] getNet]]
@@ -118,7 +133,8 @@ puts "Clock tree: [llength $macro_clocks] macro clock pins detached"
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter -repair_clock_nets
 repair_clock_nets
 detailed_placement
 foreach domain $functional_clocks {
@@ -130,6 +146,20 @@ foreach domain $functional_clocks {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 split_long_leaves $leaf_max_span
+detailed_placement
+estimate_parasitics -placement
+
+# Delay buffers of the tree builder taken out where they make registers late:
+# first ahead of late gated branches, then on the register tree's chain down
+# to the insertion target
+set late_delay_tolerance_ps 20.0
+set delay_buffer_ps 16.0
+trim_late_delays mc_clk $late_delay_tolerance_ps $delay_buffer_ps 4
+detailed_placement
+estimate_parasitics -placement
+foreach domain {mc_clk cfg_clk} {
+  trim_delay_chain $domain $insertion_estimate_target_ps
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -162,11 +192,14 @@ report_macro_leads $macro_clocks $build/reports/cts_macro_leads.txt
 # mc_clk is brought up to the scheduler's insertion delay and the short
 # cfg_clk tree to mc_clk's mean, by buffers between the port and the root mux,
 # which only the functional clock passes.
-pad_insertion mc_clk $insertion_target_ps
-pad_insertion cfg_clk [mean_arrival [domain_sinks mc_clk]]
+pad_insertion mc_clk $insertion_estimate_target_ps
+pad_insertion cfg_clk [mean_latency [domain_sinks mc_clk] SS]
 detailed_placement
 estimate_parasitics -placement
 report_insertion $build/reports/cts_insertion.txt
+
+# Double spacing on every clock net above the leaves
+source [file join [file dirname [info script]] clock_rule.tcl]
 
 global_connect
 write_db $build/cts.odb

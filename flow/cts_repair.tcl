@@ -12,6 +12,7 @@ apply_dont_use
 # Port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+read_sdc [file join [file dirname [info script]] sram_hold.sdc]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_wire_rc -clock -layer M5

@@ -1,8 +1,9 @@
 # Routed timing ECO in four steps: ECO_INPUT to ECO_OUTPUT
 #
 # Each step runs on extracted parasitics with its own constraints:
-#   clock  clock slew and mc_clk's skew against cfg_clk and itself, at SS:
-#          clock cells resized or swapped in flavour (clock_eco.tcl); this
+#   clock  clock slew at SS, and mc_clk's skew against cfg_clk and itself at
+#          SS, TT and FF: clock cells resized or swapped in flavour
+#          (clock_eco.tcl); this
 #          step always routes its changes, since the steps after it time
 #          the clocks on their wires
 #   shift  hold in shift mode (shift.sdc), at SS, TT and FF: the scan_in pins
@@ -29,7 +30,7 @@ set step $::env(ECO_MODE)
 set mode [expr {$step eq "shift" ? "shift" : "func"}]
 set_thread_count $::env(FLOW_THREADS)
 source [file join [file dirname [info script]] libraries.tcl]
-set corners [expr {$step in {setup clock} ? {SS} : {SS TT FF}}]
+set corners [expr {$step eq "setup" ? {SS} : {SS TT FF}}]
 # The clock gates' GCLK arcs without their when condition, as sign-off reads
 # them: with the kit's, scan_en at 1 stops scan_clk at every gate, and the
 # shift step saw no register behind a gate (release run)
@@ -70,6 +71,7 @@ read_corners $build/${stage}_before.spef
 # nearest each clock's mean arrival as their reference, as sign-off does
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+read_sdc [file join [file dirname [info script]] sram_hold.sdc]
 report_worst_slack -max > $build/reports/${stage}_before.txt
 report_worst_slack -min >> $build/reports/${stage}_before.txt
 report_tns >> $build/reports/${stage}_before.txt
@@ -165,3 +167,16 @@ read_corners $build/${stage}_after.spef
 report_worst_slack -max > $build/reports/${stage}_after.txt
 report_worst_slack -min >> $build/reports/${stage}_after.txt
 report_tns >> $build/reports/${stage}_after.txt
+
+# Clock-net coupling after the step's routing, in a session of its own. The
+# step fails without it, since a held clock net is what its router must keep
+# clear of new wires.
+set ::env(DB) $build/$::env(ECO_OUTPUT).odb
+set ::env(SPEF) $build/${stage}_after.spef
+set ::env(CORNER) SS
+set ::env(REPORT) $build/reports/${stage}_coupling.txt
+if {[catch {exec openroad -no_init -exit [file join [file dirname [info script]] .. scripts report_coupling.tcl] \
+    > $build/logs/${stage}_coupling.log 2>@1} message]} {
+  file delete $build/$::env(ECO_OUTPUT).odb
+  error "ECO: the coupling report failed, see $build/logs/${stage}_coupling.log"
+}

@@ -46,19 +46,19 @@ gds: $(FLOW_BUILD)/final.gds
 SYNTH_PARAMS = MATCH_WINDOW_DEPTH=$(MATCH_WINDOW_DEPTH) SYNTH_FRONTEND=$(SYNTH_FRONTEND) SYNTH_SLANG_ARGS=$(SYNTH_SLANG_ARGS) SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS)
 STAMP_PARAMS_synth = $(SYNTH_PARAMS)
 STAMP_INPUTS_synth = flow/synth.tcl $(FLOW_COMMON) $(DESIGN_JSON) $(FLOW_SOURCES)
-STAMP_INPUTS_floorplan = flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl $(FLOW_COMMON)
+STAMP_INPUTS_floorplan = flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/spares.tcl $(FLOW_COMMON)
 STAMP_INPUTS_pdn = flow/pdn.tcl $(FLOW_COMMON)
 STAMP_INPUTS_global_place = flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC)
-STAMP_INPUTS_place = flow/place.tcl flow/scan_ties.tcl flow/report_place.tcl $(FLOW_COMMON) $(FLOW_SDC)
-STAMP_INPUTS_cts = flow/cts.tcl flow/clock_procs.tcl $(FLOW_COMMON) $(FLOW_SDC)
-STAMP_INPUTS_cts_repair = flow/cts_repair.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)
+STAMP_INPUTS_place = flow/place.tcl flow/spares.tcl flow/scan_ties.tcl flow/report_place.tcl $(FLOW_COMMON) $(FLOW_SDC)
+STAMP_INPUTS_cts = flow/cts.tcl flow/clock_procs.tcl flow/clock_rule.tcl $(FLOW_COMMON) $(FLOW_SDC)
+STAMP_INPUTS_cts_repair = flow/cts_repair.tcl flow/report_stage.tcl flow/sram_hold.sdc $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_route = flow/route.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_PARAMS_eco_shift = ECO_ROUTE=$(ECO_ROUTE_EVERY_STEP)
 STAMP_PARAMS_eco_setup = ECO_ROUTE=$(ECO_ROUTE_EVERY_STEP)
-STAMP_INPUTS_eco_clock = flow/eco.tcl flow/clock_eco.tcl flow/eco_route.tcl flow/eco_route.py flow/ungated_liberty.tcl flow/extract.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
-STAMP_INPUTS_eco_shift = flow/eco.tcl flow/eco_route.tcl flow/eco_route.py flow/ungated_liberty.tcl flow/extract.tcl flow/filler.tcl $(FLOW_COMMON) constraints/shift.sdc
-STAMP_INPUTS_eco_setup = flow/eco.tcl flow/eco_route.tcl flow/eco_route.py flow/ungated_liberty.tcl flow/extract.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
-STAMP_INPUTS_eco = flow/eco.tcl flow/eco_route.tcl flow/eco_route.py flow/ungated_liberty.tcl flow/extract.tcl flow/filler.tcl $(FLOW_COMMON) $(FLOW_SDC)
+STAMP_INPUTS_eco_clock = flow/eco.tcl flow/clock_eco.tcl flow/eco_route.tcl flow/eco_route.py flow/ungated_liberty.tcl flow/extract.tcl flow/filler.tcl flow/sram_hold.sdc scripts/report_coupling.tcl scripts/report_coupling.py $(FLOW_COMMON) $(FLOW_SDC)
+STAMP_INPUTS_eco_shift = flow/eco.tcl flow/eco_route.tcl flow/eco_route.py flow/ungated_liberty.tcl flow/extract.tcl flow/filler.tcl flow/sram_hold.sdc scripts/report_coupling.tcl scripts/report_coupling.py $(FLOW_COMMON) constraints/shift.sdc
+STAMP_INPUTS_eco_setup = flow/eco.tcl flow/eco_route.tcl flow/eco_route.py flow/ungated_liberty.tcl flow/extract.tcl flow/filler.tcl flow/sram_hold.sdc scripts/report_coupling.tcl scripts/report_coupling.py $(FLOW_COMMON) $(FLOW_SDC)
+STAMP_INPUTS_eco = flow/eco.tcl flow/eco_route.tcl flow/eco_route.py flow/ungated_liberty.tcl flow/extract.tcl flow/filler.tcl flow/sram_hold.sdc scripts/report_coupling.tcl scripts/report_coupling.py $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_final = flow/final.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_gds = flow/gds.sh
 
