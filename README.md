@@ -262,32 +262,34 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The landing checks: `make ci-function` beside `make flow-ci`, then `make early`; 14 min 42 s on a clean clone of `8ff786b` |
-| `make ci-function` | `signoff run signoff/bise_eru_1_2.toml` with lock, design, bench, coverage and mutants, on release 1.2's patched RTL and testbench |
-| `make test` | `signoff run` with lock, design and bench, on release 1.2 |
-| `make sources-1.2`, `make synth-1.2` | Release 1.2's RTL and testbench: copies of `rtl/` and `tb/` in `build/release_1_2/` with `eco/inject_rtl.patch` and `eco/inject_tb.patch` applied (design description `eco/inject_design.json`); its synthesis alone with release 1.0's script |
-| `make eco-1.2` | Release 1.2's ECO on release 1.1's final database (`eco/inject.tcl`): the injection's registers and gates, hold and slew repair on its own nets, its nets routed alone, then the final stage and GDS, into `build/eco_1_2/` |
-| `make inject-paths`, `make inject-paths-before` | The ECO's endpoints at SS, TT and FF with the cfg_clk window, on release 1.2 (or release 1.1 before the edit) with sign-off's parasitics |
+| `bash .ci/run` | The landing checks: `make ci-function` beside `make flow-ci`, then `make early` |
+| `make ci-function` | `signoff run signoff/bise_eru_2_0.toml` with lock, design, bench, coverage and mutants |
+| `make test` | `signoff run` with lock, design and bench |
 | `make bench` | The testbench in Verilator alone, every run in `design.json` |
 | `make unit unit-core` | Unit benches of the link FIFO, PHY ports, CSR block and a core smoke test |
 | `make model` | Both Murphi models; `make model-counterexamples` shows each guarded rule failing |
-| `make place` | Synthesis, floorplan, power grid, global and detailed placement, repair |
-| `make scan cts cts_repair route eco final gds` | Scan stitching, clock trees, repair after the tree, routing, routed ECO (clock rebalancing on the extracted routing, shift hold, setup, func hold; the clock and last steps route their changed nets alone), final database, GDS; `final` takes the ECO's database, or the routed one with `FINAL_INPUT=route` |
-| `make eco` | Release 1.1's ECO on release 1.0's final database: delay cells on the cfg_clk to mc_clk hold paths under the cfg_clk window, their nets routed alone, then the final stage and GDS, into `build/eco/` |
-| `make eco-pair` | The paths between cfg_clk and mc_clk at SS, TT and FF with the window (`PAIR_DB`, `PAIR_SPEF`; release 1.0's database and sign-off parasitics by default) |
-| `make views` | Hand-off views of a final database (`VIEW_DB_DIR`, the flow's by default; `make signoff` takes the ECO's) into `VIEW_DIR`: `bise_eru.gds`, `.lef`, `.v`, Liberty and SPEF at SS, TT and FF from sign-off's extraction, and plain SDC views of both modes at each corner (`flow/sdc_view.tcl`); needs a sign-off run first |
-| `make check-views` | Each view against the block: LEF outline and pins, netlist, GDS top cell and box, Liberty setup, hold and clock-to-output per port group, and each SDC view read alone on the kit's Liberty with the netlist and SPEF views, its worst setup and hold per clock pair and port group against the block's own timing, at each corner |
-| `make check-views-counterexample` | The SDC check seen failing: the func view at SS without the `tx_*` output budgets must fail on that group |
-| `make signoff` | Release 1.2: every stage of release 1.0 to GDS, both ECOs, `signoff run signoff/bise_eru_1_2.toml`, the views of release 1.2's database and their check, our own checks (`make own-checks`) and the ECO's endpoint report; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
-| `make signoff-1.1` | Release 1.1 on its own configuration, `signoff/bise_eru_1_1.toml`, with its views and own checks (`make own-checks-1.1`) |
-| `make signoff-1.0` | Release 1.0 on its own configuration, `signoff/bise_eru.toml`, with its views and own checks (`make own-checks-1.0`) |
+| `make place` | Synthesis, floorplan with the spare clusters, power grid, global and detailed placement, repair |
+| `make scan cts cts_repair route eco final gds` | Scan stitching, clock trees (gates cloned, spacing rule on the nets above the leaves), repair after the tree, routing, routed ECO (clock rebalancing at SS, TT and FF on the extracted routing, shift hold, setup, func hold; the clock and last steps route their changed nets alone and report the clock nets' coupling), final database, GDS |
+| `make signoff` | Release 2.0: every stage to GDS, `signoff run signoff/bise_eru_2_0.toml`, the views and their check, our own checks (`make own-checks`); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make views` | Hand-off views of a final database (`VIEW_DB_DIR`) into `VIEW_DIR`: `bise_eru.gds`, `.lef`, `.v`, Liberty and SPEF at SS, TT and FF from sign-off's extraction, and plain SDC views of both modes at each corner (`flow/sdc_view.tcl`); needs a sign-off run first |
+| `make check-views` | Each view against the block: LEF outline and pins, and the LEF against release 1.2's pin and outline table (`tests/cases/release_1_2_pins.tsv`), netlist, GDS top cell and box, Liberty setup, hold and clock-to-output per port group, and each SDC view read alone on the kit's Liberty with the netlist and SPEF views against the block's own timing, at each corner |
+| `make check-views-counterexample`, `make check-views-pins-counterexample` | The views' checks seen failing: the func view at SS without the `tx_*` output budgets, and the LEF with one pin moved by one track |
 | `make check-scan`, `make check-scan-enable`, `make gatesim-scan gatesim-reset`, `make metrics` | Our own checks: chains, scan enable through buffers alone, shift and four-state simulations, clocks, hold per corner and mode, cell shares |
-| `make report-ports METRICS_SPEF=build/signoff/bise_eru/parasitics/%.spef` | Setup and hold margin per port group and between mc_clk and cfg_clk (func), and at the chain ports (shift), at SS, TT and FF, into `build/metrics/ports_*.txt`; the integration notes' port tables |
+| `make report-ports METRICS_SPEF=build/signoff/bise_eru_2_0/parasitics/%.spef` | Setup and hold margin per port group and between mc_clk and cfg_clk (func), and at the chain ports (shift), at SS, TT and FF |
+| `make report-pair METRICS_SPEF=...` | The paths between cfg_clk and mc_clk at SS, TT and FF with the window |
+| `make report-coupling` | Each clock net's coupling against its total capacitance at SS on sign-off's extraction, the worst nets with their largest aggressors |
+| `make report-spares` | Every spare cluster with its place and cells, the spare area, the farthest site from a general cluster and each SRAM input's distance to the nearest hold cluster |
 | `make flow-ci` | The flow through global placement with its own checks and the floorplan checks |
 | `make early` | `signoff run --early` on the placed database |
 
 Build results go to `build/`, which may be a link to a cache folder. A stage
 reruns when the content of its inputs changes.
+
+Earlier releases are rebuilt from their own commits, each from an empty
+`build/`: `git checkout 2272327 && make signoff` (release 1.0),
+`git checkout 07b3991 && make signoff` (release 1.1, with release 1.0's
+stages) and `git checkout 95e7cad && make signoff` (release 1.2, with both
+earlier releases' stages). Add `SIGNOFF_ARGS=--release` for a release run.
 
 ## Layout of the repository
 
@@ -297,9 +299,9 @@ reruns when the content of its inputs changes.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Top-level testbench, reference model, DIMM and PHY model, macro models in `tb/models/`, gate-level benches in `tb/gate/` |
 | `model/` | Murphi models of the ordering and replay rules |
-| `constraints/` | `func.sdc` and `shift.sdc` |
-| `eco/` | Release 1.1's ECO (the cfg_clk window `cfg_window.sdc`, its script and the pair report) and release 1.2's (RTL and testbench patches, their design description, the netlist ECO `inject.tcl` and its endpoint report) |
+| `constraints/` | `func.sdc` (with the cfg_clk window) and `shift.sdc` |
 | `flow/`, `scripts/` | Yosys and OpenROAD scripts, one per stage, and our own checks |
-| `signoff/` | Sign-off configurations of release 1.0 (`bise_eru.toml`), release 1.1 (`bise_eru_1_1.toml`) and release 1.2 (`bise_eru_1_2.toml`), what they share (`bise_eru_design.toml`), the specification's limits, pending items |
+| `signoff/` | Sign-off configuration of release 2.0 (`bise_eru_2_0.toml`), what every release shares (`bise_eru_design.toml`), the specification's limits, pending items |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/unit/` | Unit benches |
+| `tests/cases/` | Inputs that the project writes for its own checks: release 1.2's pin and outline table, the clock rule's failing case |
