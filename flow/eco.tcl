@@ -142,7 +142,11 @@ foreach name [dict keys $sigs_after] {
   }
 }
 puts "ECO: [expr {[dict size $sigs_after] - [dict size $sigs_before]}] more nets, [llength $changed] changed nets lose their wires"
-global_route -end_incremental -congestion_report_file $build/reports/${stage}_congestion.rpt
+# The clock rule's double spacing leaves the incremental route a few
+# overflowed edges where rule nets are rerouted (2 on M4 after 17 nets of
+# a trial on release 1.2's repaired tree), on which it would stop with
+# GRT-0116; the detailed router and its check judge them instead.
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/${stage}_congestion.rpt
 if {!$::env(ECO_ROUTE)} {
   global_connect
   write_db $build/$::env(ECO_OUTPUT).odb

@@ -75,6 +75,29 @@ def raw_wire(wire):
     return opcodes + data.encode()
 
 
+def rule_spacings(block):
+    """Each rule net's non-default rule: its name and its spacing on the
+    layers where that exceeds the layer's minimum, by net name."""
+    layers = [layer for layer in block.getDb().getTech().getLayers() if layer.getType() == "ROUTING"]
+    rules = {}
+    for net in block.getNets():
+        rule = net.getNonDefaultRule()
+        if rule is None:
+            continue
+        spacings = {}
+        for layer in layers:
+            layer_rule = rule.getLayerRule(layer)
+            if layer_rule is not None and layer_rule.getSpacing() > layer.getSpacing():
+                spacings[layer.getName()] = layer_rule.getSpacing()
+        rules[net.getName()] = (rule.getName(), spacings)
+    return rules
+
+
+def rule_text(rule, dbu):
+    name, spacings = rule
+    return name + "".join(f" {layer} {spacing / dbu:.3f}" for layer, spacing in sorted(spacings.items()))
+
+
 class WireReader:
     """Shapes of one block's wires: segments and patches as (layer, box),
     vias as (via, x, y)."""
@@ -310,6 +333,9 @@ def route(args):
         fail(f"{len(unguided)} nets without wires have no global route guides: {' '.join(unguided)}")
     changed_names = {net.getName() for net in changed}
     say(f"{len(changed)} nets to route: {' '.join(sorted(changed_names))}")
+    rules = rule_spacings(block)
+    for name in sorted(changed_names & set(rules)):
+        say(f"{name} is routed on its rule {rule_text(rules[name], dbu)}")
 
     # Routing window: the changed nets' guides and cells, widened by the margin
     margin = round(args.margin * dbu)
@@ -327,12 +353,22 @@ def route(args):
     # obstructions it took twice the memory and three times as long, and
     # as blocks of 5 um tiles twice as long. A net split over several
     # blocks is no longer one shape, which hid a corner spacing marker.
+    #
+    # A block keeps only the layer's minimum spacing around its shapes, so
+    # the shapes of a net on a non-default rule are widened by the rule's
+    # extra spacing on each layer. Note that the router then spaces a
+    # widened shape as a wide wire, at the spacing table's 0.072 um on M4 to
+    # M7 (seen on M5, with and without a design rule width on the shape), so
+    # that new wires stay one track further from a held rule net than the
+    # rule asks.
     tech_db = block.getDb().getTech()
     library = odb.dbLib_create(block.getDb(), "eco_route_held", tech_db, "/")
     held = 0
     held_names = []
     held_shapes = 0
     blocks = 0
+    rule_held = 0
+    widened = 0
     for net in block.getNets():
         wire = net.getWire()
         if net.isSpecial() or wire is None:
@@ -341,6 +377,12 @@ def route(args):
         shapes = segments + [(tech_db.findLayer(name), box)
                              for via, x, y in vias for name, box in reader.via_shapes(via, x, y)]
         shapes = [(layer, box) for layer, box in shapes if near(window, box, keep_margin)]
+        spacings = rules[net.getName()][1] if net.getName() in rules else {}
+        if spacings and shapes:
+            rule_held += 1
+            widened += sum(1 for layer, _ in shapes if layer.getName() in spacings)
+            shapes = [(layer, expand(box, spacings[layer.getName()] - layer.getSpacing()))
+                      if layer.getName() in spacings else (layer, box) for layer, box in shapes]
         if shapes:
             x = min(box[0] for _, box in shapes)
             y = min(box[1] for _, box in shapes)
@@ -362,6 +404,7 @@ def route(args):
         net.setSpecial()
         held += 1
     say(f"{held} held nets, {held_shapes} of their shapes near the window in {blocks} blocks")
+    say(f"{rule_held} held nets near the window on a non-default rule, {widened} of their shapes widened")
     # Which net each block holds, for the caller to read the router's
     # markers, which name the block
     with open(f"{args.output}.held", "w") as names:
@@ -410,6 +453,76 @@ def route(args):
     if unrouted:
         fail(f"{len(unrouted)} nets have no wires after routing: {' '.join(unrouted)}")
     design.writeDb(args.output)
+
+
+def wire_shapes(net, reader):
+    segments, vias = reader.shapes(net.getWire())
+    return [(layer.getName(), box) for layer, box in segments] + \
+           [(name, box) for via, x, y in vias for name, box in reader.via_shapes(via, x, y)]
+
+
+def side_by_side(first, second):
+    """Edge-to-edge distance of two boxes and the length of their parallel
+    run. Boxes that do not face each other have no run, and overlapping
+    ones a negative distance."""
+    gap_x = max(first[0] - second[2], second[0] - first[2])
+    gap_y = max(first[1] - second[3], second[1] - first[3])
+    overlap_x = min(first[2], second[2]) - max(first[0], second[0])
+    overlap_y = min(first[3], second[3]) - max(first[1], second[1])
+    if gap_x >= 0 and gap_y >= 0:
+        return max(gap_x, gap_y), 0
+    if gap_x >= 0:
+        return gap_x, overlap_y
+    if gap_y >= 0:
+        return gap_y, overlap_x
+    return max(gap_x, gap_y), min(overlap_x, overlap_y)
+
+
+def rule_spacing_violations(block, reader, names, rules):
+    """Wires of the routed nets that run beside another net's wire on one
+    layer closer than the rule of either net: edge to edge, along a
+    parallel run. By net pair and layer, the closest with its run and box."""
+    reach = max([spacing for _, spacings in rules.values() for spacing in spacings.values()], default=0)
+    if not reach:
+        return {}
+    bucket = 2 * block.getDbUnitsPerMicron()
+    index = {}
+    for name in names:
+        for layer, box in wire_shapes(block.findNet(name), reader):
+            grown = expand(box, reach)
+            for column in range(grown[0] // bucket, grown[2] // bucket + 1):
+                for row in range(grown[1] // bucket, grown[3] // bucket + 1):
+                    index.setdefault((layer, column, row), []).append((name, box))
+    # A routed net without a rule meets only rule nets, one with a rule
+    # meets every net.
+    if any(name in rules for name in names):
+        others = list(block.getNets())
+    else:
+        others = [block.findNet(name) for name in rules]
+    found = {}
+    for net in others:
+        wire = net.getWire()
+        if wire is None or net.isSpecial():
+            continue
+        other = net.getName()
+        for layer, box in wire_shapes(net, reader):
+            for column in range(box[0] // bucket, box[2] // bucket + 1):
+                for row in range(box[1] // bucket, box[3] // bucket + 1):
+                    for name, routed_box in index.get((layer, column, row), ()):
+                        if name == other:
+                            continue
+                        required = max(rules[net_name][1].get(layer, 0) if net_name in rules else 0
+                                       for net_name in (name, other))
+                        if not required:
+                            continue
+                        distance, run = side_by_side(box, routed_box)
+                        if run <= 0 or distance >= required:
+                            continue
+                        key = (*sorted((name, other)), layer)
+                        closest = (distance, -run, routed_box, name, other, required)
+                        if key not in found or closest < found[key]:
+                            found[key] = closest
+    return found
 
 
 def pieces(net, reader):
@@ -525,6 +638,33 @@ def check(args):
         if count != 1:
             problems.append(f"{name} is open: its wires and pins form {count} separate pieces")
     say(f"{len(names)} routed nets checked for splice and connection")
+
+    # Non-default rules
+    # Each routed net keeps its rule through the scratch, and no routed wire
+    # comes closer to a rule net's wire than the rule's spacing (a reset net
+    # on the track beside a scan_clk branch delayed every mc_clk register
+    # 14.3 ps in shift mode).
+    rules_before = rule_spacings(before)
+    rules_scratch = rule_spacings(scratch)
+    rules = rule_spacings(after)
+    for name in names:
+        texts = [rule_text(table[name], dbu) if name in table else "the default rule"
+                 for table in (rules_before, rules_scratch, rules)]
+        if len(set(texts)) != 1:
+            problems.append(f"{name} had {texts[0]} before, {texts[1]} in the scratch, {texts[2]} after")
+    wired = [name for name in names if after.findNet(name) is not None and after.findNet(name).getWire() is not None]
+    close = rule_spacing_violations(after, after_reader, wired, rules)
+    for (first, second, layer), (distance, run, box, name, other, required) in sorted(close.items()):
+        rule_nets = " and ".join(net_name for net_name in (name, other) if net_name in rules)
+        say(f"rule spacing: routed net {name} and net {other} on {layer}: {distance / dbu:.3f} um apart over "
+            f"{-run / dbu:.3f} um at ({box[0] / dbu:.3f}, {box[1] / dbu:.3f}) ({box[2] / dbu:.3f}, {box[3] / dbu:.3f}), "
+            f"{required / dbu:.3f} um on the rule of {rule_nets}")
+    rule_routed = sorted(set(names) & set(rules))
+    say(f"rule spacing: {len(rules)} nets on a non-default rule, {len(rule_routed)} of them routed, "
+        f"{len(close)} pairs of nets closer than their rule")
+    if close:
+        problems.append(f"{len(close)} pairs of a routed net and another net run closer than the rule spacing: "
+                        + " ".join(f"{first}/{second}/{layer}" for first, second, layer in sorted(close)[:20]))
 
     # The router's own check around the routed nets
     # Each call of check_drc costs seconds however small its box, and its
