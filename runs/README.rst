@@ -248,3 +248,35 @@ and end caps.
      - 0
      - 0 (router); routing, lvs and drc (77 of 384 windows) passed
      - 9,466
+   * - ``coupling/release_1_2``: clock-net coupling of release 1.2 at SS
+     - report on the final database
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - ``flow_clock_rounds``: the three-corner clock step, one round and six rounds on release 1.2's database
+     - routed clock step, not routed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - ``flow_clock_rule``: the clock rule on release 1.2's tree, global route, repair and the router's failing case
+     - global route, repair after the tree, changed-net routing
+     - not timed
+     - not timed
+     - +14.8 / +18.6 / +14.7 (repair after the tree)
+     - 0 (global route)
+     - 0 at the rule nets
+     - not measured
+   * - ``flow_spares``: release 2.0's netlist with the spare clusters, first placed database
+     - placement, scan stitching, early and partial sign-off
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - 8,764.8 (and 200.0 of spares)
