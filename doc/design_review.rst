@@ -154,3 +154,45 @@ on release 1.1, was reviewed in the same way before its RTL was written.
      - moderate
      - The AXI write channel is not ready from the first cfg_clk edge that sees the mc_clk domain's synchronized reset until one cfg_clk cycle after it clears, so a write offered then waits and is carried out. The specification states each reset's effect on armed injections and on a write in flight.
      - INJECT_TX offered in each cfg_clk cycle from 5 before to 3 after the release of ``rst_mc_n`` in ``reset_offsets``; ``resets`` (armed flags and a write just before ``rst_mc_n`` and ``rst_cfg_n``, an access in the first cycle after each) and the testbench's check that the write readies stay low while the mc_clk logic is in reset
+
+Release 2.0 review
+------------------
+
+The plan for release 2.0, a base for tape-out with spare cells, clock nets
+on a spacing rule and a tree balanced at every corner, was reviewed from
+the requirements, the whole plan and release 1.2's flow and records.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - Spare SDFHx1 flops with clock, scan enable, scan input and data tied low: the CI constraint check lists each as an unclocked register, scan stitching stops on a flop with no clock, the chain check finds it in no chain and the scan-enable check fails on an SE pin driven by a tie.
+     - serious
+     - Scripts that walk flops or scan pins leave out ``spare_*`` by name, each with its reason. Spare flops take their SE from the ``scan_en`` tree. Sign-off's ``constrained``, ``clocks``, ``structure``, ``equiv``, ``rtl`` and ``gatesim`` are tried on the first placed database with the spares.
+     - ``make flow-checks`` in CI with the spares placed; the scan-enable check counting the spare SE pins; ``--early`` and ``--only`` on the first placed database (``runs/flow_spares.rst``)
+   * - 20
+     - The changed-net router holds every net that it does not route as an obstruction at minimum spacing, so a hold buffer of a routed ECO step, or of a later metal change, takes the track beside the scan_clk branch into the mc_clk root mux, as ``net16960`` did in release 1.2 (6.7 fF, 14.3 ps on every mc_clk register in shift mode).
+     - serious
+     - Double spacing on M4 to M7 for every clock net above the leaves and the scan_clk branches. The router widens held rule-net shapes by the extra spacing and its check fails on a new wire inside it. The coupling report runs after every routed ECO step.
+     - ``make check-clock-rule-counterexample`` (the check failing on a wire beside ``net12743``), the coupling report of each routed ECO step (``runs/flow_clock_rule.rst``, ``runs/coupling/``)
+   * - 21
+     - Release 1.2's stages add up to about 412 minutes before the shift and setup steps, and a three-corner clock step at the SS step's 78 rounds costs 80 to 140 minutes more, so the release run fits neither six hours nor one session.
+     - serious
+     - One three-corner round is timed on release 1.2's routed database and the rounds are capped at 40. The release run is split at the final database over two sessions, and the record run has a session of its own.
+     - The timed rounds (``runs/flow_clock_rounds.rst``), the release run's stage times
+   * - 22
+     - The data-log SRAM pairs face each other across 10 um channels closed by macros, and with clusters kept out of the rows in front of SRAM pins the middle of a channel is about 44 um from the nearest cluster, where eight of release 1.2's ten worst hold paths at FF end.
+     - moderate
+     - Hold clusters of eight delay cells in three sizes at a sixth, half and five sixths of each SRAM channel's height and beside the cfg_clk to mc_clk capture registers, and general clusters on a 15.12 um grid elsewhere.
+     - ``make report-spares``: every data-log input within 14.7 um of a hold cluster, every site within 14.4 um of a general cluster (``runs/flow_spares.rst``)
+   * - 23
+     - HEAD builds only release 2.0 and its release run starts from an empty ``build/``, so release 1.2's LEF would need a second full run at its own commit and the comparison of ports, pins and outline would be skipped.
+     - moderate
+     - Release 1.2's pin and outline table is written once from its LEF view into ``tests/cases/release_1_2_pins.tsv`` by ``scripts/lef_pins.py``, and the views' check compares release 2.0's LEF with it.
+     - ``make check-views`` in the release run, and ``make check-views-pins-counterexample`` (one pin moved by one track fails)
