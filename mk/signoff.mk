@@ -39,5 +39,7 @@ own-checks: $(FLOW_BUILD)/final.odb
 	$(SUBMAKE) report-cells METRICS_SPEF=$(SIGNOFF_SPEF) || status=1; \
 	$(SUBMAKE) report-hold METRICS_SPEF=$(SIGNOFF_SPEF) HOLD_REPORT_DIR=runs/hold || status=1; \
 	$(SUBMAKE) report-ports METRICS_SPEF=$(SIGNOFF_SPEF) PORTS_REPORT_DIR=runs/ports || status=1; \
+	$(SUBMAKE) report-spares SPARE_DB=$(FLOW_BUILD)/final.odb || status=1; \
+	$(SUBMAKE) report-coupling COUPLING_DB=$(FLOW_BUILD)/final.odb COUPLING_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
 	if [ $$status -ne 0 ]; then echo "OWN CHECKS FAIL"; else echo "OWN CHECKS PASS"; fi; \
 	exit $$status

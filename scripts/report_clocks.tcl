@@ -203,6 +203,11 @@ if {$mode eq "shift" && [dict exists $latency scan_clk]} {
 puts $report ""
 puts $report [format "%-12s %7s %9s %9s %9s %9s  %s" clock sinks "min" "mean" "max" skew "earliest / latest sink"]
 set skew_limit 80.0
+# Release 2.0 aims at 72 ps for mc_clk and for mc_clk to cfg_clk at every
+# corner, and at 350 ps within 20 for mc_clk's mean at SS. The limits
+# judge, the goals are noted.
+set skew_goal 72.0
+set insertion_goal_tolerance 20.0
 set mean {}
 set range {}
 foreach clock $expected_clocks {
@@ -226,6 +231,9 @@ foreach clock $expected_clocks {
     puts "NOTE skew $clock $mode $corner: $message, across domains, which lock-up latches join"
   } else {
     verdict [expr {$skew <= $skew_limit}] "skew $clock $mode $corner" $message
+    if {$clock eq "mc_clk" && $mode eq "func"} {
+      puts [format "NOTE release 2.0 goal skew %s %s: %.1f ps against %.0f ps" $clock $corner $skew $skew_goal]
+    }
   }
 }
 
@@ -244,6 +252,8 @@ if {$mode eq "func"} {
     set message [format "mean %.1f ps, target %.0f +/- %.0f ps" $average $insertion_target $insertion_tolerance]
     if {$corner eq "SS"} {
       verdict [expr {abs($average - $insertion_target) <= $insertion_tolerance}] "insertion $clock $corner" $message
+      puts [format "NOTE release 2.0 goal insertion %s %s: mean %.1f ps against %.0f +/- %.0f ps" $clock $corner \
+        $average $insertion_target $insertion_goal_tolerance]
     } else {
       puts "NOTE insertion $clock $corner: mean [format %.1f $average] ps, the target applies at SS only"
     }
@@ -260,6 +270,8 @@ if {$mode eq "func"} {
     verdict [expr {max($mc_late, $cfg_late) <= $skew_limit}] "skew mc_clk to cfg_clk $corner" \
       [format "mc_clk latest minus cfg_clk earliest %.1f ps, cfg_clk latest minus mc_clk earliest %.1f ps, limit %.0f ps" \
         $mc_late $cfg_late $skew_limit]
+    puts [format "NOTE release 2.0 goal skew mc_clk to cfg_clk %s: %.1f ps against %.0f ps" $corner \
+      [expr {max($mc_late, $cfg_late)}] $skew_goal]
     puts $report ""
     puts $report [format "mc_clk to cfg_clk: %.1f ps (mc_clk late), %.1f ps (cfg_clk late)" $mc_late $cfg_late]
   } else {
