@@ -130,3 +130,10 @@ with no ODB-0370: the spare flops are not dont_touch, since the ``scan_en``
 buffer tree must move their SE pins, and OpenROAD refuses that on a
 dont_touch instance. ``global_connect`` passes over dont_touch cells, so
 ``flow/spares.tcl`` connects the spares' supplies itself.
+
+``flow_spares.png`` is the placement of the working build's run of the
+same netlist and scripts at 8 threads (``build/flow/place.def``, drawn by
+``flow/image.py``): macros grey, flops blue, buffers orange, other cells
+green, spare clusters magenta, pins red.
+
+.. image:: flow_spares.png
