@@ -18,24 +18,55 @@ byte (`runs/flow_inject_eco.rst`, `runs/flow_release_1_2.rst`). Release
 1.2 differs from release 1.1 by 153 cells, and release 1.1 from release
 1.0 by eight, too few to see at this scale.
 
-**Status: release 1.2 is signed off.** Releases, each with the commit of
-its release run:
+**Status: release 1.2 is signed off and is the released design. Release
+2.0 is being built and is not signed off.** Releases, each with the commit
+of its release run:
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
 | 1.0 | `2272327` | the frozen RTL to GDS | `runs/flow_release_1_0.rst` |
 | 1.1 | `07b3991` | release 1.0 with the cfg_clk window ECO (8 delay cells) | `runs/flow_release_1_1.rst` |
 | 1.2 | `95e7cad` | release 1.1 with link error injection, a functional ECO (153 cells) | `runs/flow_release_1_2.rst` |
+| 2.0 | not released | release 1.2's function built again from RTL, with spare cells, clock nets on a spacing rule and a tree balanced at SS, TT and FF | no record or release run yet |
 
-Release 1.2 adds link error injection (CONTROL.INJECT_TX and INJECT_RX,
+Release 2.0 is a base for tape-out. Its RTL and testbench are release
+1.2's: the injection patch is applied to `rtl/` and `tb/` (RTL freeze
+below), and HEAD builds release 2.0 alone; the earlier releases are
+rebuilt from their own commits (Use). It keeps release 1.2's ports, pin
+shapes, pin order and outline, which the views' check compares with a
+table written from release 1.2's LEF (`tests/cases/release_1_2_pins.tsv`),
+and adds:
+
+* spare clusters over the standard-cell area (`flow/spares.tcl`, 200 um2,
+  2.3% of standard-cell area, every site within 14.4 um of one), and hold
+  clusters in the SRAM channels and beside the cfg_clk to mc_clk capture
+  registers (`runs/flow_spares.rst`, integration notes, Metal-only changes);
+* double spacing on M4 to M7 for every clock net above the leaves and the
+  scan_clk branches, kept by the changed-net router, whose check fails on
+  a new wire inside it (`runs/flow_clock_rule.rst`), and a report of each
+  clock net's coupling after every routed ECO step (`make report-coupling`;
+  release 1.2's figures in `runs/coupling/`);
+* a tree with the wide clock gates cloned per group of at most 24
+  registers, and a routed clock step that weighs SS, TT and FF
+  (`runs/flow_clock_rounds.rst`), aiming at 72 ps of mc_clk skew at every
+  corner and a mean insertion of 350 ps within 20 at SS;
+* 8 ps more hold repair at the SRAM inputs (`flow/sram_hold.sdc`, read by
+  the flow's repair alone), aiming at +10 ps at TT and FF, and the cfg_clk
+  window in `constraints/func.sdc`.
+
+On the placement estimate of the stitched release 2.0 netlist the tree
+gives mc_clk a mean of 353.1 ps at SS and a skew of 84.2 / 71.2 / 68.5 ps
+at SS / TT / FF, where release 1.0's tree had 392.8 ps and 92.0 / 83.6 /
+82.0 ps (trial runs of the tree stage on the working build's stitched
+database of `a6ba4a9`'s scripts). No release 2.0 database has been routed,
+signed off or recorded yet, so the targets table below is release 1.2's.
+
+Release 1.2 added link error injection (CONTROL.INJECT_TX and INJECT_RX,
 STATUS[5:4], ID 0xB15E0102; interface specification, Link error
-injection) as a functional ECO on release 1.1's final database. `rtl/` and
-`tb/` stay at release 1.0: the RTL and testbench changes are patches in
-`eco/` that `make sources-1.2` applies to a copy, and `eco/inject.tcl`
-builds the change into release 1.1's database by plain netlist edits
-(`runs/flow_inject_eco.rst`). `make signoff` runs the sign-off of release
-1.2 on `signoff/bise_eru_1_2.toml`; `make signoff-1.1` and `make
-signoff-1.0` keep the earlier releases.
+injection) as a functional ECO on release 1.1's final database. At its
+commit `rtl/` and `tb/` stayed at release 1.0, the RTL and testbench
+changes were patches that make applied to a copy, and a netlist ECO built
+the change into release 1.1's database (`runs/flow_inject_eco.rst`).
 
 Release 1.2's release run, `make signoff SIGNOFF_ARGS=--release` from a
 clean clone of `95e7cad` with an **empty `build/`**, made every stage of
@@ -109,6 +140,32 @@ above the statement of work's cell estimate; the specification's Sizes section
 gives the corrected size and its causes.
 
 ## Open items
+
+Release 2.0, from the work so far:
+
+* No release 2.0 database has been routed. Its record run
+  (`make signoff SIGNOFF_ARGS=--record`) and its release run from an empty
+  `build/`, split over two sessions at the final database, are still to
+  come, and so are the coupling reports of its routed ECO steps, its
+  skew and insertion per corner on sign-off's extraction, and its hold at
+  the SRAM inputs.
+* The link FIFOs' 8 um channels leave 4 um of rows between the halos, all
+  in front of pins, and `tag_log[0]` has its pins on open rows, so none of
+  them has a hold cluster of its own; their inputs are 8.5 um (FIFOs) and
+  13.1 um (`tag_log[0]`) from a general cluster, which holds one HB1xp67
+  (`runs/flow_spares.rst`).
+* On the placement estimate the trial trees give phy_tx_clk 61.0 ps and
+  phy_rx_clk 63.5 ps of skew at SS, where release 1.0's estimate gave 41.5
+  and 29.1 ps. phy_rx_clk's change came before the gates were cloned (it
+  is the same on the first trial); its cause has not been read. Both are
+  within 80 ps, and the routed clock step balances mc_clk and cfg_clk
+  alone.
+* On release 1.2's routed database the three-corner clock step gains
+  about 1 ps a round once the mean is in its window, because the late
+  tail at FF holds many sinks at one latency (`runs/flow_clock_rounds.rst`);
+  release 2.0 counts on the tree for most of its skew.
+* The spare flops are FIRM but not dont_touch, because the `scan_en`
+  buffer tree must move their SE pins.
 
 `signoff/pending` is empty: release 1.2 has no miss in sign-off, views or
 our own checks. What stands for release 1.2, as margins and weaknesses:
