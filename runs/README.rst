@@ -280,3 +280,11 @@ and end caps.
      - not run
      - not run
      - 8,764.8 (and 200.0 of spares)
+   * - ``flow_tree_2_0``: four trials of the tree stage on release 2.0's stitched netlist
+     - clock tree (placement estimate)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not measured
