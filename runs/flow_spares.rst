@@ -131,6 +131,10 @@ buffer tree must move their SE pins, and OpenROAD refuses that on a
 dont_touch instance. ``global_connect`` passes over dont_touch cells, so
 ``flow/spares.tcl`` connects the spares' supplies itself.
 
+``spares/place.txt`` is the whole report on the working build's placed
+database (every cluster with its place and cells, each SRAM's inputs
+against the hold clusters).
+
 ``flow_spares.png`` is the placement of the working build's run of the
 same netlist and scripts at 8 threads (``build/flow/place.def``, drawn by
 ``flow/image.py``): macros grey, flops blue, buffers orange, other cells
