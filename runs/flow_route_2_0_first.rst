@@ -65,6 +65,11 @@ Detailed route
      - 2,995 (31 min)
      - 12,141 at 60% (43 min in)
 
+Most of the new rule nets are short. On the repaired tree, 409 of the
+1,044 span at most 2 um between their pins, 712 at most 5 um and 812 at
+most 10 um; all together span 10,701 um, and the 710 nets of the gate
+clones 2,663 um.
+
 After the first iteration M4 to M6 held about twice release 1.0's
 violations (M4 metal spacing 894 against 384, shorts 734 against 429; M5
 shorts 300 against 159; cut spacing at V3 and V4 426 and 495 against 171
