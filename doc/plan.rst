@@ -712,12 +712,17 @@ Clock trees
 ~~~~~~~~~~~
 
 The tree stage builds one tree for each functional clock and then balances
-it on the placement estimate at SS. In order:
+it on the placement estimate, judging insertion at SS and reporting each
+clock at SS, TT and FF. In order (release 2.0):
 
 #. Each root ``clock_mux`` is placed beside its clock pin and fixed there,
    so the pin drives only a short wire and the tree's root buffer drives the
-   long one. Each clock gate is moved to the centre of the registers it
-   gates.
+   long one. Every clock gate becomes ICGx2 SLVT, and a gate of over 24
+   registers is cloned, one clone for each group that halving its
+   registers along the longer side of their box gives, with the same
+   clock, enable and test enable. Each gate and clone is moved to the
+   centre of the registers it gates, so its own tree is one or two levels
+   deep.
 #. The SRAM clock pins (23 of them) are taken off their nets, and
    OpenROAD's tree builder builds the register trees: a BUFx16f root,
    BUFx4, BUFx8 and BUFx12f buffers, all SLVT, and clusters of at most 20
@@ -727,6 +732,11 @@ it on the placement estimate at SS. In order:
    along its longer side into groups of at most 40 um. The first group keeps
    the leaf buffer, moved to its centre, and every other group gets a copy
    of that buffer driven from its input, so no register gains a level.
+#. Delay buffers. A delay buffer of the tree builder whose registers
+   arrive more than 20 ps after the domain's mean is bypassed where they
+   stay within 10 ps of the mean without it, and the chain that the builder
+   puts ahead of the ungated register tree is trimmed down to the gated
+   registers' mean, which no later step can bring earlier.
 #. Late branches. Where a leaf's registers arrive more than 20 ps after the
    domain's mean, the buffer that drives the leaf's driver moves one level up
    the tree. All moves are judged on one estimate, and a move that leaves its
@@ -742,16 +752,25 @@ it on the placement estimate at SS. In order:
    transmit FIFO's read clock, 0 for the receive FIFO's write clock. Three
    passes correct the choice by the error measured at each pin.
 #. Insertion. Cells between the root mux and the tree bring mc_clk's mean
-   register arrival up to 350 ps and cfg_clk's to mc_clk's mean. Both
-   clocks of the mux pass them, so ``scan_clk`` sees the same padding.
+   register arrival at SS up to 359 ps on the estimate, which read 9 ps
+   above the routed tree's extraction in release 1.0, and cfg_clk's to
+   mc_clk's mean. The first of them, a BUFx12f, drives the tree's root
+   wire. Both clocks of the mux pass them, so ``scan_clk`` sees the same
+   padding.
+#. Clock rule. Every clock net above the leaves, and each scan_clk branch
+   into a root mux, gets a non-default rule of twice the minimum spacing on
+   M4 to M7, where the clock nets route; leaf nets keep the default rule.
+   The changed-net router of the routed ECO keeps the rule.
 #. Rebalancing on the routed wires, the routed ECO's first step
-   (``flow/clock_eco.tcl``). On the extracted routing at SS, a leaf whose
-   registers see more than 58 ps of clock slew gets the tree builder's
-   dummy loads beside its driver and a larger driver; then, one cell at a
-   time, the clock buffers, gates and delay cells on the paths of the latest
-   and earliest sinks are sized or swapped in threshold flavour, keeping the
-   change that most lowers the worst of mc_clk's skew and the two mc_clk to
-   cfg_clk spreads, with mc_clk's mean insertion held within 320 to 375 ps.
+   (``flow/clock_eco.tcl``). On the extracted routing, a leaf whose
+   registers see more than 55 ps of clock slew at TT gets the tree
+   builder's dummy loads beside its driver and a larger driver; then, one
+   cell at a time, the clock buffers, gates and delay cells on the paths of
+   the latest and earliest sinks at the corner that sets the cost are sized
+   or swapped in threshold flavour, keeping the change that most lowers the
+   worst, over SS, TT and FF, of mc_clk's skew and the two mc_clk to
+   cfg_clk spreads, with a penalty for mc_clk's mean insertion at SS
+   outside 335 to 365 ps. It stops at 62 ps or after 40 rounds.
    The changed nets are routed again and extracted before the hold and
    setup steps.
 
@@ -952,6 +971,26 @@ Vias between M6 and M7 and between M7 and M8 use a cut pitch of 0.078 and
 at its M8 pins, the grid dropped 2.43% on VDD and 1.76% on VSS at 102.9 mW
 (sign-off, TT, release 1.0), against 3% per rail.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 spare clusters are placed and fixed at the floorplan, so
+that a change of function or a late hold repair can be made in metal
+alone. A general cluster (INVx2, INVx4, BUFx2, BUFx4, NAND2x1, NOR2x1,
+AOI21x1, OAI21x1, XOR2x1, HB1xp67, two SDFHx1 and a TIELO and TIEHI, all
+RVT) stands on every point of a 15.12 um grid over the standard-cell rows
+outside the SRAM channels, which leaves no site more than about 15 um from
+one: 109 clusters, 200 um2 with the hold clusters, about 2% of the
+standard-cell area. Each SRAM channel holds three hold clusters (three
+HB1xp67, three HB2xp67, two HB3xp67 and a TIELO) at a sixth, half and five
+sixths of its height, clear of the rows in front of the pins, and one more
+sits beside the mc_clk registers that capture cfg_clk data, placed after
+global placement. Inputs are tied within the cluster and outputs are open.
+A spare flop's SE is on the ``scan_en`` tree and its clock, scan input and
+data are tied low. Spare cells are named ``spare_*``, count in neither
+side of the hold-buffer share, and are left out by name by every script
+that walks flops or scan pins.
+
 Timing and hold plan
 --------------------
 
@@ -982,6 +1021,13 @@ earlier stage; the routed ECO adds what the routed wires still need (55 in
 its shift step, 48 in its hold step). Release 1.0 has 4,133 of them,
 421.8 um2 or 4.5% of standard-cell area, and SLVT at 1.8% of cells (2.6%
 of area).
+
+Release 2.0 asks for at least +10 ps at every SRAM input at TT and FF,
+because the SRAM models are typical-only. The flow's repair reads
+``flow/sram_hold.sdc`` after the mode's constraints, which sets 16 ps of
+hold uncertainty on each SRAM clock pin in place of the clock's 8 ps, so
+the repair leaves the SRAM inputs 8 ps more than its own margin. Sign-off,
+the views and our reports never read it.
 
 .. list-table:: Hold by cause (release 1.0, sign-off's extraction, SS / TT / FF)
    :header-rows: 1
