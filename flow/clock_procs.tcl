@@ -269,6 +269,52 @@ proc tap_macro_clocks {macro_clocks leads} {
       incr index
     }
   }
+
+  # Far taps
+  # A tap still late after the passes hangs on a net whose driver is far from
+  # the macro, and that driver pulls the long wire to the tap buffer at the
+  # pin: the receive FIFO's last write clock ended 68.1 ps late that way
+  # (placement estimate, release 2.0). Such a tap buffer moves beside the
+  # driver, one size up, to drive the wire itself, and goes back where that
+  # does not bring it nearer its target.
+  set far_master [[ord::get_db] findMaster $::tap_far_buffer]
+  set moved {}
+  set index 0
+  foreach plan $plans {
+    lassign $plan inst_name pin point target candidates
+    set error [expr {[arrival $inst_name/$pin] - $target}]
+    if {$error > $::tap_tolerance} {
+      set buffer [$block findInst [string map {. _ "\\" "" \[ _ \] _} $inst_name]_${pin}_tap]
+      set driver [driver_pin [[$buffer findITerm A] getNet]]
+      if {$driver ne "NULL"} {
+        lappend moved [list $inst_name $pin $target $error $buffer [$buffer getLocation] [$buffer getMaster]]
+        $buffer setLocation {*}[[$driver getInst] getLocation]
+        $buffer swapMaster $far_master
+      }
+    }
+    incr index
+  }
+  if {[llength $moved]} {
+    detailed_placement
+    estimate_parasitics -placement
+    set undone 0
+    foreach entry $moved {
+      lassign $entry inst_name pin target before buffer location master
+      set after [expr {[arrival $inst_name/$pin] - $target}]
+      if {abs($after) >= abs($before)} {
+        $buffer setLocation {*}$location
+        $buffer swapMaster $master
+        incr undone
+        puts [format "Macro tap far: %s/%s %+.1f -> %+.1f ps from target, put back" $inst_name $pin $before $after]
+      } else {
+        puts [format "Macro tap far: %s/%s %+.1f -> %+.1f ps from target, moved beside its driver" $inst_name $pin $before $after]
+      }
+    }
+    if {$undone} {
+      detailed_placement
+      estimate_parasitics -placement
+    }
+  }
 }
 
 proc report_macro_leads {macro_clocks file} {

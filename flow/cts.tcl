@@ -73,6 +73,7 @@ set tap_search 40.0
 set tap_tolerance 20.0
 set tap_buffer_delay 20.0
 set tap_buffer BUFx4_ASAP7_75t_SL
+set tap_far_buffer BUFx8_ASAP7_75t_SL
 set tap_passes 3
 
 # Clock wires

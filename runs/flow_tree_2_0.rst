@@ -86,7 +86,23 @@ Trial 4 is the tree stage of ``a6ba4a9``. The working build's run of it on
 the stitched database with spares gave the same report to the tenth of a
 picosecond.
 
-Not judged here: phy_tx_clk's skew rose from 41.5 to 61.0 ps at SS and
-phy_rx_clk's from 29.1 to 63.5 ps (one late sink, 246.9 against a mean
-of 188.1 ps, already in trial 1), both within 80; the routed figures come
-from the release 2.0 build.
+phy_tx_clk's skew rose from 41.5 to 61.0 ps at SS and phy_rx_clk's from
+29.1 to 63.5 ps, both within 80. phy_rx_clk's is one sink, the write clock
+of ``u_rx_fifo.g_sram[3]`` at 246.9 ps against a mean of 188.1 ps, already
+in trial 1: its tap ended 68.1 ps after its target after three passes,
+because every tree net within reach drives a long wire to the tap buffer
+at the macro pin. A fifth trial (trial 4 with far taps moved) puts a tap
+that is still over 20 ps late beside its net's driver as a BUFx8, so that
+it drives the long wire itself, and puts it back where that does not
+help:
+
+::
+
+   Macro tap far: u_command_log.g_data_log\[0\].u_data_log.u_macro/clk +26.7 -> +27.3 ps from target, put back
+   Macro tap far: u_rx_fifo.g_sram\[3\].u_sram.u_macro/wclk +68.1 -> +54.0 ps from target, moved beside its driver
+   Macro tap far: u_tx_fifo.g_sram\[0\].u_sram.u_macro/wclk +48.2 -> +33.3 ps from target, moved beside its driver
+   Macro tap far: u_tx_fifo.g_sram\[1\].u_sram.u_macro/wclk +42.5 -> +33.3 ps from target, moved beside its driver
+
+phy_rx_clk's skew fell to 51.3 / 41.4 / 37.8 ps at SS / TT / FF, and every
+other figure of trial 4 stayed as it was. The tree stage takes it from
+the commit that follows this record.

@@ -161,15 +161,13 @@ Release 2.0, from the work so far:
   13.1 um (`tag_log[0]`) from a general cluster, which holds one HB1xp67
   (`runs/flow_spares.rst`).
 * On the placement estimate the release 2.0 tree gives phy_tx_clk 61.0
-  ps and phy_rx_clk 63.5 ps of skew at SS, where release 1.0's estimate
+  ps and phy_rx_clk 51.3 ps of skew at SS, where release 1.0's estimate
   gave 41.5 and 29.1 ps. phy_rx_clk's is one sink, the write clock of
-  `u_rx_fifo.g_sram[3]`, whose tap ends 68.1 ps after its target after
-  three passes (246.9 ps against the domain's 188.1 mean): every tree net
-  within reach drives it through a long wire to the tap buffer at the
-  macro pin. Its write inputs then need that much more hold delay. Both
-  domains are within 80 ps, and the routed clock step balances mc_clk and
-  cfg_clk alone. A tap placed near its tree net's driver, driving the long
-  wire itself, has not been tried.
+  `u_rx_fifo.g_sram[3]`, whose tap every tree net within reach feeds
+  through a long wire: moving the tap buffer beside its net's driver took
+  it from 68.1 to 54.0 ps after its target, and its write inputs need that
+  much more hold delay (`runs/flow_tree_2_0.rst`). Both domains are within
+  80 ps, and the routed clock step balances mc_clk and cfg_clk alone.
 * On release 1.2's routed database the three-corner clock step gains
   about 1 ps a round once the mean is in its window, because the late
   tail at FF holds many sinks at one latency (`runs/flow_clock_rounds.rst`);
