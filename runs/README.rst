@@ -288,11 +288,11 @@ and end caps.
      - not run
      - not run
      - not measured
-   * - ``flow_route_2_0_first``: release 2.0 working build, first detailed routing, stopped in its second iteration
+   * - ``flow_route_2_0_first``: release 2.0 working build, first detailed routing, stopped in its third iteration
      - detailed routing, stopped
      - -0.4 (repair after the tree, estimate)
      - -0.4
      - +23.7 / +25.2 / +14.6 (estimate)
      - 0 (global route)
-     - 12,141 at 60% of the second iteration
+     - 3,119 after the second iteration
      - 9,721.9 (and 200.0 of spares)

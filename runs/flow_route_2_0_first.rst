@@ -63,7 +63,7 @@ Detailed route
      - 23,631 (44.5 min, 8 h 30 min of processor time against 4 h 38 min)
    * - 1
      - 2,995 (31 min)
-     - 12,141 at 60% (43 min in)
+     - 3,119 (about 75 min)
 
 Most of the new rule nets are short. On the repaired tree, 409 of the
 1,044 span at most 2 um between their pins, 712 at most 5 um and 812 at
@@ -75,6 +75,9 @@ violations (M4 metal spacing 894 against 384, shorts 734 against 429; M5
 shorts 300 against 159; cut spacing at V3 and V4 426 and 495 against 171
 and 230), while M2 and M3 held the same. The double spacing on 1,044 nets
 of M4 to M7 is the likely cause; it has not been separated from the
-larger tree. The run was stopped before the routing stage ended, so no
-release 2.0 database is routed yet, and the routing starts again from the
-repaired tree.
+larger tree. The router nevertheless converged like release 1.0's,
+to 3,119 violations after its second iteration against 2,995, in about
+twice the time. The run was stopped early in the third iteration, when
+the tree stage changed (far SRAM taps, ``runs/flow_tree_2_0.rst``), so no
+release 2.0 database is routed yet; the working build goes on from the
+new tree.

@@ -145,10 +145,11 @@ Release 2.0, from the work so far:
 
 * The first detailed routing of release 2.0 ran about twice as slowly
   as release 1.0's, with twice the router violations on M4 to M6 after
-  its first iteration, and was stopped in its second
+  its first iteration, though it reached 3,119 after its second (release
+  1.0: 2,995); it was stopped in its third when the tree stage changed
   (`runs/flow_route_2_0_first.rst`). The tree carries 1,044 nets on the
   clock rule against 280 on release 1.2's, because each gate clone's
-  nets above its leaves take the rule too.
+  nets above its leaves take the rule too; 712 of them span 5 um or less.
 * No release 2.0 database has been routed. Its record run
   (`make signoff SIGNOFF_ARGS=--record`) and its release run from an empty
   `build/`, split over two sessions at the final database, are still to
