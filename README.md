@@ -100,9 +100,9 @@ conditional arc removed, and must time hold against our outputs from the
 budgets or from the netlist and SPEF views, not from the Liberty views
 (`doc/integration.rst`).
 
-**RTL freeze.** The RTL is frozen at the commit that applied the link
-error injection to `rtl/` and `tb/` (its message begins "RTL freeze"),
-because release 2.0 keeps release 1.2's function. That commit changes
+**RTL freeze.** The RTL is frozen at `1af2d78`, the commit that applied
+the link error injection to `rtl/` and `tb/`, because release 2.0 keeps
+release 1.2's function. That commit changes
 nothing else: `rtl/` and `tb/` are release 1.0's frozen sources (`62c22b4`)
 with release 1.2's injection patch applied, so release 2.0 synthesizes the
 design that release 1.2's ECO built into release 1.1's database. The
