@@ -253,6 +253,13 @@ def window_around(block, boxes):
                 kept[index] = True
                 window.mark(box)
                 grown = True
+    # The scratch is thrown away once its new wiring is read, so dont_touch
+    # is taken off the instances and nets that go: a dont_touch net, such
+    # as a spare cluster's tie net, stops an instance on it from being
+    # destroyed (ODB-0372)
+    for net in block.getNets():
+        if net.isDoNotTouch():
+            net.setDoNotTouch(False)
     for index, inst in enumerate(instances):
         if not kept[index]:
             inst.setDoNotTouch(False)

@@ -50,20 +50,25 @@ def branch_net(block):
     return mux.findITerm("B1").getNet()
 
 
+_layer_shapes = {}
+
+
 def occupied(block, reader, layer, area, skip):
     """Every other shape on the layer within the area: wires, supply
-    straps and macros."""
-    boxes = []
-    for net in block.getNets():
-        if net.getName() == skip:
-            continue
-        if net.isSpecial():
-            boxes += [box_tuple(sbox) for swire in net.getSWires() for sbox in swire.getWires()
-                      if sbox.getTechLayer() == layer]
-        elif net.getWire() is not None:
-            boxes += [box for name, box in wire_shapes(net, reader) if name == layer.getName()]
-    boxes += [box_tuple(inst.getBBox()) for inst in block.getInsts() if inst.getMaster().getType() == "BLOCK"]
-    return [box for box in boxes if overlaps(box, area)]
+    straps and macros. Each layer's shapes are read once."""
+    name = layer.getName()
+    if name not in _layer_shapes:
+        shapes = []
+        for net in block.getNets():
+            if net.isSpecial():
+                shapes += [(net.getName(), box_tuple(sbox)) for swire in net.getSWires() for sbox in swire.getWires()
+                           if sbox.getTechLayer() == layer]
+            elif net.getWire() is not None:
+                shapes += [(net.getName(), box) for shape_layer, box in wire_shapes(net, reader) if shape_layer == name]
+        shapes += [(None, box_tuple(inst.getBBox())) for inst in block.getInsts()
+                   if inst.getMaster().getType() == "BLOCK"]
+        _layer_shapes[name] = shapes
+    return [box for owner, box in _layer_shapes[name] if owner != skip and overlaps(box, area)]
 
 
 def filler_runs(block, row, low, high):
@@ -129,42 +134,59 @@ def build(args):
     rules = rule_spacings(block)
     if branch.getName() not in rules or not rules[branch.getName()][1]:
         fail(f"{branch.getName()} ({ROOT_MUX}/B1) has no non-default rule with extra spacing")
-    rule_name, spacings = rules[branch.getName()]
-    segments = []
-    for layer, box in reader.shapes(branch.getWire())[0]:
-        vertical = layer.getDirection() == "VERTICAL"
-        length = box[3] - box[1] if vertical else box[2] - box[0]
-        if layer.getName() in spacings and length >= stretch + 2 * dbu:
-            segments.append((length, layer, box, vertical))
+
+    def rule_segments(net):
+        spacings = rules[net.getName()][1]
+        found = []
+        for layer, box in reader.shapes(net.getWire())[0]:
+            vertical = layer.getDirection() == "VERTICAL"
+            length = box[3] - box[1] if vertical else box[2] - box[0]
+            if layer.getName() in spacings and length >= stretch + 2 * dbu:
+                found.append((length, layer, box, vertical, net))
+        return found
+
+    segments = rule_segments(branch)
     if not segments:
-        fail(f"{branch.getName()} has no straight wire of {args.stretch + 2} um on a rule layer")
-    segments.sort(key=lambda item: -item[0])
+        # The rule covers only some layers, and the router may take the
+        # branch on another one. The case then stands beside another rule
+        # net, the one with the longest straight wire on a rule layer that
+        # has a free track beside it, since the check treats every rule net
+        # alike.
+        say(f"{branch.getName()} ({ROOT_MUX}/B1) has no straight wire of {args.stretch + 2} um on a rule layer, "
+            f"so the case stands beside another rule net")
+        for net in block.getNets():
+            if net.getName() in rules and rules[net.getName()][1] and net.getWire() is not None:
+                segments += rule_segments(net)
+        if not segments:
+            fail(f"no rule net has a straight wire of {args.stretch + 2} um on a rule layer")
+    segments.sort(key=lambda item: (-item[0], item[4].getName()))
 
     # A stretch whose neighbouring track is free on one side
     found = None
-    for _, layer, box, vertical in segments:
+    for _, layer, box, vertical, net in segments:
         grid = block.findTrackGrid(layer)
         _, _, pitch = grid.getGridPatternX(0) if vertical else grid.getGridPatternY(0)
         width = layer.getWidth()
         track = (box[0] + box[2]) // 2 if vertical else (box[1] + box[3]) // 2
         along = (box[1], box[3]) if vertical else (box[0], box[2])
         area = oriented(vertical, track - 3 * pitch, track + 3 * pitch, along[0], along[1])
-        taken = occupied(block, reader, layer, area, branch.getName())
+        taken = occupied(block, reader, layer, area, net.getName())
         for side in (1, -1):
             lane = track + side * pitch
             for start in range(along[0] + dbu, along[1] - dbu - stretch + 1, dbu // 2):
                 clear = oriented(vertical, lane - width // 2 - layer.getSpacing(), lane + width // 2 + layer.getSpacing(),
                                  start - dbu, start + stretch + dbu)
                 if not any(overlaps(box, clear) for box in taken):
-                    found = (layer, vertical, pitch, track, lane, start)
+                    found = (layer, vertical, pitch, track, lane, start, net)
                     break
             if found:
                 break
         if found:
             break
     if found is None:
-        fail(f"no track beside {branch.getName()} is free for {args.stretch} um")
-    layer, vertical, pitch, track, lane, start = found
+        fail(f"no track beside a rule net's straight wire is free for {args.stretch} um")
+    layer, vertical, pitch, track, lane, start, branch = found
+    rule_name, spacings = rules[branch.getName()]
     width = layer.getWidth()
     end = start + stretch
     say(f"rule net {branch.getName()} ({rule_name}) on {layer.getName()} at {track / dbu:.3f} um, "
@@ -176,11 +198,18 @@ def build(args):
     # from the second to the crowd-th out is taken by an obstruction along
     # the stretch, as in a crowded region, so that the track beside the
     # branch is the nearest free one.
+    # The tracks on the branch's other side, from the first out, are taken
+    # too: on release 2.0's routing the router otherwise went five tracks
+    # out on that side.
     side = 1 if lane > track else -1
     for step in range(2, args.crowd + 2):
         centre = track + side * step * pitch
         odb.dbObstruction.create(block, layer, *oriented(vertical, centre - width // 2, centre + width // 2, start, end))
-    say(f"tracks 2 to {args.crowd + 1} out taken by obstructions along the stretch")
+    for step in range(1, args.crowd + 2):
+        centre = track - side * step * pitch
+        odb.dbObstruction.create(block, layer, *oriented(vertical, centre - width // 2, centre + width // 2, start, end))
+    say(f"tracks 2 to {args.crowd + 1} out on the free side and 1 to {args.crowd + 1} on the other "
+        f"taken by obstructions along the stretch")
 
     # Driver and load at the two ends, on the neighbouring track
     master = block.getDb().findMaster(CASE_BUFFER)
@@ -252,7 +281,9 @@ def distance(args):
     net = block.findNet(CASE_NET)
     if net is None or net.getWire() is None:
         fail(f"{CASE_NET} has no wires")
-    branch = branch_net(block)
+    branch = block.findNet(args.net) if args.net else branch_net(block)
+    if branch is None:
+        fail(f"net {args.net} is missing")
     rules = rule_spacings(block)
     spacings = rules[branch.getName()][1] if branch.getName() in rules else {}
     closest = {}
@@ -295,6 +326,7 @@ def main():
     splice_command.add_argument("output")
     distance_command = commands.add_parser("distance")
     distance_command.add_argument("database")
+    distance_command.add_argument("--net", help="the rule net of the case (default: the branch into the root mux)")
     args = parser.parse_args()
     {"build": build, "splice": splice, "distance": distance}[args.command](args)
 

@@ -25,7 +25,9 @@ proc run {log args} {
 # Case
 # A new net between two buffers placed at the ends of a stretch of the
 # scan_clk branch into the mc_clk root mux, on the free track beside it,
-# with guides along the stretch
+# with guides along the stretch. Where the router took that branch on a
+# layer outside the rule, the case stands beside the rule net with the
+# longest straight wire on a rule layer, and says so.
 run $build/logs/case_build.log openroad -python -exit $case_script build $::env(CLOCK_RULE_INPUT) $build
 lassign [split [string trim [read_file $build/case.txt]] " "] branch rule_layer
 puts [string trim [read_file $build/logs/case_build.log]]
@@ -57,6 +59,6 @@ read_db $build/case.odb
 set stage case
 source [file join [file dirname [info script]] .. .. flow eco_route.tcl]
 write_db $build/case_routed.odb
-run $build/logs/case_distance.log openroad -python -exit $case_script distance $build/case_routed.odb
+run $build/logs/case_distance.log openroad -python -exit $case_script distance $build/case_routed.odb --net $branch
 puts [string trim [read_file $build/logs/case_distance.log]]
 puts "Clock rule case: routed with the branch on its rule, the check passes"
