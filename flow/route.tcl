@@ -15,6 +15,27 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_wire_rc -clock -layer M5
 
+# Rule nets on the clock layers
+# The clock ports' nets and the scan_clk branches into the root muxes carry
+# the clock rule (flow/clock_rule.tcl) but are signals to the tree builder,
+# so global routing took them on M2 and M3, below the rule's layers, where
+# the rule keeps nothing away: in the first complete routing of release 2.0
+# the branch into the mc_clk root mux ran 116 um on M3 and the scan_clk
+# branches 481 um on M2 and M3. As clock nets they take the clock layers,
+# as every other net on the rule does, and keep M2 and M3 for pin access.
+set rule_signals 0
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_double_spacing" && [$net getSigType] eq "SIGNAL"} {
+    $net setSigType CLOCK
+    incr rule_signals
+  }
+}
+puts "Route: $rule_signals signal nets on the clock rule routed as clock nets, on $min_clock_layer to $max_routing_layer"
+if {!$rule_signals} {
+  error "Route: no signal net on the clock rule; the scan_clk branches should carry it"
+}
+
 # Routing settings
 # M2 and M3 carry the cells' pin access, so they keep more room back.
 set layer_adjustments {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
