@@ -296,3 +296,11 @@ and end caps.
      - 0 (global route)
      - 3,119 after the second iteration
      - 9,721.9 (and 200.0 of spares)
+   * - ``flow_route_2_0_second``: release 2.0 working build, first complete routing, and its routed clock step (trial)
+     - detailed routing, clock step
+     - -19.6 (routed, before the setup step)
+     - -551.8
+     - +0.3 (the ECO's reading after the clock step)
+     - 0 (global route)
+     - 0
+     - not read

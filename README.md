@@ -58,8 +58,16 @@ On the placement estimate of the stitched release 2.0 netlist the tree
 gives mc_clk a mean of 353.1 ps at SS and a skew of 84.2 / 71.2 / 68.5 ps
 at SS / TT / FF, where release 1.0's tree had 392.8 ps and 92.0 / 83.6 /
 82.0 ps (trial runs of the tree stage on the working build's stitched
-database of `a6ba4a9`'s scripts). No release 2.0 database has been routed,
-signed off or recorded yet, so the targets table below is release 1.2's.
+database of `a6ba4a9`'s scripts). The working build's first complete
+routing (scripts of `664c460`) ended with 0 router violations in 3 h 12
+min, and its routed clock step took mc_clk from 84.3 / 67.9 / 61.3 ps of
+skew at SS / TT / FF to 61.5 / 53.7 / 53.5 in five rounds, at a mean of
+339.2 ps at SS (the step's own figures before its nets were routed again;
+`runs/flow_route_2_0_second.rst`). That routing put the scan_clk branches
+on M2 and M3, below the clock rule's layers, so the routing stage now
+routes them as clock nets, and it must be made again. No release 2.0
+database has been signed off or recorded yet, so the targets table below
+is release 1.2's.
 
 Release 1.2 added link error injection (CONTROL.INJECT_TX and INJECT_RX,
 STATUS[5:4], ID 0xB15E0102; interface specification, Link error
@@ -150,7 +158,21 @@ Release 2.0, from the work so far:
   (`runs/flow_route_2_0_first.rst`). The tree carries 1,044 nets on the
   clock rule against 280 on release 1.2's, because each gate clone's
   nets above its leaves take the rule too; 712 of them span 5 um or less.
-* No release 2.0 database has been routed. Its record run
+* The first complete routing of release 2.0 took 3 h 12 min at 12
+  threads to 0 violations (iteration 0: 53 min, 24,408 violations;
+  iteration 1: 74.5 min, 3,090), and left the scan_clk branches into the
+  root muxes on M2 and M3 (481 um), where the clock rule, which holds on
+  M4 to M7, keeps nothing away (`make report-rule-layers`). The routing
+  stage now routes the rule's signal nets as clock nets (a trial global
+  route put the branches on M4 and M5 with no overflow), so the working
+  build's routing is to be made again, and the branches' layers read
+  again on it (`runs/flow_route_2_0_second.rst`).
+* The changed-net router stopped on the spare clusters' dont_touch tie
+  nets in the first routed clock step (ODB-0372) and now clears
+  dont_touch in its scratch; its clock-rule counterexample passes on
+  release 2.0's routing, beside `clknet_3_2_0_noc_clock`, because the
+  mc_clk branch had no wire on a rule layer there.
+* No release 2.0 database has been signed off. Its record run
   (`make signoff SIGNOFF_ARGS=--record`) and its release run from an empty
   `build/`, split over two sessions at the final database, are still to
   come, and so are the coupling reports of its routed ECO steps, its
