@@ -202,3 +202,13 @@ parasitics (``runs/coupling/``):
 The worst coupled trunk net is the scan_clk branch that the rule did not
 cover, which the routing stage's change above moves onto the rule's
 layers.
+
+The trial went on through the other ECO steps on this routing: the shift
+step added 10 hold buffers (``scan_out[0]`` at -37.1 ps before them),
+the setup step swapped the Vt of 4 cells (-19.6 to +5.1 ps on the ECO's
+extraction), and the hold step added 1 hold buffer; the changed-net
+router's first attempt at the 239 nets changed since the clock step left
+2 violations after 1,362 s, and its second attempt had not ended when
+the trial was stopped. No hold figure at the SRAM inputs was read on
+this routing. Since the routing stage changed, these steps are made
+again on the next routing.
