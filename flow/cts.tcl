@@ -191,8 +191,8 @@ report_macro_leads $macro_clocks $build/reports/cts_macro_leads.txt
 
 # Insertion delay of mc_clk and cfg_clk
 # mc_clk is brought up to the scheduler's insertion delay and the short
-# cfg_clk tree to mc_clk's mean, by buffers between the port and the root mux,
-# which only the functional clock passes.
+# cfg_clk tree to mc_clk's mean, by buffers between the root mux's output and
+# the tree, so scan_clk passes them too.
 pad_insertion mc_clk $insertion_estimate_target_ps
 pad_insertion cfg_clk [mean_latency [domain_sinks mc_clk] SS]
 detailed_placement

@@ -36,7 +36,7 @@ reason = "every write and read is answered OKAY, and read data bits 31 to 24 com
 
 [[allow]]
 what = "unread_input"
-names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[*]", "axi_wstrb[2]", "axi_wstrb[3]"]
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "registers are 32-bit words at word addresses, and none has more than 16 writable bits, so address bits 1 and 0, write data bits 31 to 16 and their strobes 3 and 2 reach no register (interface specification, register map)"
 
 [[allow]]
