@@ -283,6 +283,10 @@ between frames. With commands waiting and credits available, frames follow
 each other with no idle cycle, one frame per three PHY cycles. ``tx_retrain``
 is a level that the PHY answers by dropping ``rx_trained``.
 
+``tx_*`` has no ready, and ``phy_tx_clk`` must run whenever ``rst_phy_tx_n``
+is released. A PHY that stops the clock first asserts ``rst_phy_tx_n`` for at
+least 4 cycles and holds it until the clock runs again.
+
 ``rx_*`` is sampled on every ``phy_rx_clk`` edge. Beats with ``rx_valid`` low,
 and all beats while ``rx_trained`` is low, are ignored. The unit has no way to
 stall the PHY, so the receive path accepts one beat every cycle.
@@ -449,8 +453,7 @@ injection for the next response.
 A TX injection stays pending until its frame has been read out of the
 transmit FIFO. If the FIFO is cleared before that, the frame is never sent, so
 the injection is armed again and the next READ or WRITE frame carries it. This
-happens on ``rst_phy_tx_n`` and on a recovery whose drain ran into its limit
-because the PHY stopped reading. A TX injection armed while an earlier injected
+happens on ``rst_phy_tx_n``. A TX injection armed while an earlier injected
 frame is still pending waits until that frame has been read out and the link
 has then stopped for the recovery that its NAK starts, because the DIMM ignores
 every frame after a bad one until the next SYNC. Two writes made so give two

@@ -298,7 +298,8 @@ Receive errors are counted by these rules:
   while the rest of the frame (other completions, credits) still takes
   effect;
 * ``rx_trained`` falling, or a reset of a PHY side, starts recovery in RESYNC,
-  REPLAY and NORMAL, and only sets its ERROR bit in QUIESCE and RETRAIN. A
+  REPLAY and NORMAL, and in QUIESCE only sets its ERROR bit. In RETRAIN a
+  fall of ``rx_trained`` sets nothing, and a PHY-side reset sets PHY_RESET. A
   drop of ``rx_trained`` caused by a receive-side reset sets PHY_RESET, not
   TRAINED, and PHY-side resets that come with ``rst_mc_n`` are not reported.
 
@@ -548,8 +549,8 @@ sent once its last beat is fetched. If ``rst_phy_tx_n`` then cuts it on
 A recovery drains the transmit FIFO before its flush, so a taken frame is
 normally sent and its NAK arrives during QUIESCE, where it sets ERROR.NAK
 without starting a second recovery. Only a clear before the read-out arms the
-injection again: ``rst_phy_tx_n`` (through the FIFO's reset handshake) or a
-flush after the drain limit. The read pointer reaches mc_clk about five
+injection again, and ``rst_phy_tx_n`` makes one through the FIFO's reset
+handshake. The read pointer reaches mc_clk about five
 cycles after the fetch, so ``rst_phy_tx_n`` in those cycles can arm the
 injection again for a frame that did go out, which then gives a second
 NAK. Recovery does not change the armed flag, so an
@@ -672,7 +673,7 @@ Clocks and modes
    * - phy_tx_clk
      - ``phy_tx_clk``
      - 1.28
-     - 781.25 MHz, short local tree at the south edge
+     - 781.25 MHz, short local tree at the south edge. Stopped only while ``rst_phy_tx_n`` is asserted.
    * - phy_rx_clk
      - ``phy_rx_clk``
      - 1.2796
@@ -792,7 +793,7 @@ the frozen RTL, ``runs/flow_tree_route.rst``; routed ECO of 3d4542f,
    * - Gate balancing
      - 28 BUFx4 delay buffers ahead of mc_clk's clock gates
    * - cfg_clk padding
-     - 6 cells in series ahead of its root mux: 5 HB4xp67 SLVT delay cells
+     - 6 cells in series after its root mux: 5 HB4xp67 SLVT delay cells
        (53.7 ps a stage at SS) and one BUFx4 SLVT, 411.1 ps on the estimate,
        where the release run of 3e5cb4e had 13 buffers
    * - Rebalancing on the routed wires

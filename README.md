@@ -222,8 +222,14 @@ our own checks. What stands for release 1.2, as margins and weaknesses:
   `record` found every figure within its bound (cell area +0.04%, wire
   -0.18%, setup slack 4.842 to 5.089 ps), and a release run cannot write
   the record, so they stay.
-* The TX injection's re-arm after a recovery whose drain ran into its limit
-  is not tested, because the testbench's PHY model never stops reading.
+* `phy_tx_clk` must run whenever `rst_phy_tx_n` is released (interface
+  specification, PHY handshakes). `tx_*` has no ready, so only a stopped
+  clock can run a recovery's drain into its limit, and when the clock runs
+  again the PHY side starts a frame from its old word count before the
+  flush reaches it. That frame is cut on `tx_*` with no reset, and an
+  injected frame among its words is sent and also armed again, which gives
+  two NAKs for one write. The testbench never stops `phy_tx_clk`, so the
+  drain limit is not exercised.
 * ``rst_phy_tx_n`` in the five or so cycles between the fetch of an
   injected frame's last beat and the read pointer's arrival in mc_clk arms
   the injection again although the frame went out (specification, Link
