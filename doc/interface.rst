@@ -270,7 +270,8 @@ reserves room for the data when it issues a read, so the return has no ready.
 
 The scheduler must issue the tags of each type in round-robin order, must not
 reuse a tag before its return, and must not issue a write to a line while a read
-of that line is outstanding.
+of that line is outstanding. After ``rst_mc_n`` each tag sequence starts again
+at 0.
 
 PHY handshakes
 --------------
@@ -296,7 +297,8 @@ Registers
 
 Registers are 32 bits wide at word addresses. A write to a read-only or
 undefined address is ignored, and a read of an undefined address returns zero.
-Both get an OKAY response. ``axi_wstrb`` selects the bytes written.
+Both get an OKAY response. ``axi_wstrb`` selects the bytes written. Bits
+outside the listed fields read as zero and ignore writes.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -461,9 +463,11 @@ NAKs and two recoveries.
 
 The AXI write channel (``axi_awready``, ``axi_wready``) is low while the mc_clk
 logic is in reset, and rises one cfg_clk cycle after the first cfg_clk edge
-that sees the mc_clk logic out of reset, which is 6 to 8 mc_clk edges after
-``rst_mc_n`` is released. No write is therefore taken and then lost there.
-The read channel is not affected.
+that sees the mc_clk logic out of reset. Counting the first ``mc_clk`` edge
+that samples ``rst_mc_n`` high as the first, ``axi_awready`` and
+``axi_wready`` rise at the 5th or 6th edge, so a write offered during the
+reset is taken at the 7th or 8th. No write is therefore taken and then lost
+there. The read channel is not affected.
 
 .. list-table:: Resets and injections
    :header-rows: 1
@@ -516,7 +520,9 @@ Where requests meet
    * - An ERROR bit cleared in the cycle its cause recurs
      - The bit stays set
    * - An AXI read and write in the same cycle
-     - Both are served, the read first. The order between them is otherwise free.
+     - A read returns the register as it was before the ``cfg_clk`` edge that
+       takes its address, so a write carried out at that edge (where
+       ``axi_bvalid`` rises) is not seen.
    * - A write to a line with a read of that line outstanding
      - Not allowed. The scheduler holds such a write.
    * - A read of a line with a write of that line outstanding
