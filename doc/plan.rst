@@ -229,7 +229,9 @@ Frame sequence numbers count frames modulo 256 in each direction. The SYNC
 frame and the SYNC_ACK frame carry 0, and the following frames carry 1, 2, and
 so on. The sync number counts SYNC frames modulo 256 from ``rst_mc_n``, so a
 SYNC_ACK that the DIMM queued before a later link drop cannot be taken for the
-answer to a newer SYNC.
+answer to a newer SYNC. A SYNC_ACK owed from before ``rst_mc_n`` can answer
+the first SYNC after it. The SYNC_ACK of that SYNC then arrives in REPLAY or
+NORMAL, sets FRAMING and SEQUENCE, and starts one more recovery.
 
 Normal operation
 ----------------
@@ -279,6 +281,9 @@ frame takes effect before the whole frame has passed every check:
 * every read response names an outstanding read tag, and every write
   completion an outstanding write tag.
 
+A frame that fails a check returns, retires and credits nothing, and sets no
+retry or STATUS bit.
+
 While the sequencer waits for a SYNC_ACK, the checker discards every other
 frame, and every frame that fails its checks, without starting recovery.
 Responses that the DIMM queued before it saw the SYNC arrive there after
@@ -292,6 +297,8 @@ Receive errors are counted by these rules:
 * SEQUENCE errors count only in REPLAY and NORMAL, and the expected number
   follows the last frame with a good CRC;
 * a CRC failure suppresses the frame's other error bits;
+* outside RESYNC a NAK with a good CRC and parity sets NAK beside its other
+  bits;
 * a response slot of the wrong kind is a FRAMING error, and two completions
   of one write tag in one frame are a TAG error;
 * an error status with the retry bit clear sets that bit and starts recovery,
@@ -302,6 +309,8 @@ Receive errors are counted by these rules:
   fall of ``rx_trained`` sets nothing, and a PHY-side reset sets PHY_RESET. A
   drop of ``rx_trained`` caused by a receive-side reset sets PHY_RESET, not
   TRAINED, and PHY-side resets that come with ``rst_mc_n`` are not reported.
+  A PHY-side reset counts in the sequencer state in which the mc_clk side
+  sees it, 6 to 8 ``mc_clk`` cycles after its assertion.
 
 A frame that passes returns its read data on ``sch_rd_*``, reports its write
 completions on ``sch_wr_done_*`` in slot order (one per cycle), clears the valid
@@ -332,10 +341,10 @@ Recovery
 --------
 
 Any of these starts recovery: a CRC, parity, sequence or framing error, an
-unexpected frame type or tag, a NAK, an error status in a response, a tag
-timeout, ``rx_trained`` falling, a reset of the PHY side of either link FIFO,
-and a write of 1 to CONTROL.RETRAIN. Each cause sets its bit in the ERROR
-register.
+unexpected frame type or tag, a NAK, an error status for a tag whose retry bit
+is clear, a tag timeout, ``rx_trained`` falling, a reset of the PHY side of
+either link FIFO, and a write of 1 to CONTROL.RETRAIN. Each cause sets its bit
+in the ERROR register.
 
 .. list-table:: Sequencer states
    :header-rows: 1
@@ -357,15 +366,17 @@ register.
      - REPLAY, or RETRAIN after 2,048 cycles without an answer
    * - REPLAY
      - The replay engine sends every valid tag, in issue order
-     - NORMAL when no replayed command is left in the framer's queue
+     - NORMAL once both rings have been walked, at most one slot a cycle from the oldest outstanding slot to the next issue slot, and no replayed command is left in the framer's queue. CONTROL.RETRAIN is ignored until then, which can take some 256 cycles with little or nothing left to replay.
    * - NORMAL
      - Live traffic
      - QUIESCE on any cause
 
 An error in REPLAY starts recovery again from QUIESCE. Errors in QUIESCE,
 RETRAIN and RESYNC are not causes, because everything received then is
-discarded, but they still set their ERROR bits, except for the frames that
-RESYNC discards as stale.
+discarded. In QUIESCE and RETRAIN they still set their ERROR bits. While the
+SYNC_ACK is awaited, a frame sets ERROR.CRC or PARITY when it fails that
+check, and FRAMING when its type is not RESP, NAK or SYNC_ACK. Every other
+frame but the awaited SYNC_ACK is stale and sets no bit.
 
 Because every command is logged when it is accepted, the framer's queue and
 both FIFOs can simply be dropped: whatever was in them is still valid in the
@@ -447,6 +458,10 @@ reuse the tag and the old answer would be taken for the new command. The retry
 limit is therefore one replay per failing command. A late response that
 arrives anyway names no outstanding tag and starts recovery as an unexpected
 tag.
+
+A first timeout restarts the tag's age as a send does. A tag that the replay
+has not yet sent keeps ageing in REPLAY, so when recoveries follow each other
+it can be retired after its second timeout before it is replayed.
 
 Link error injection
 --------------------
@@ -633,11 +648,11 @@ be longer.
    * - Reset
      - Effect
    * - ``rst_mc_n``
-     - Clears the log, credits, window and sequencer. Outstanding tags are forgotten and get no return (the scheduler shares this reset). Both link FIFOs are cleared on both sides, and both injections are disarmed. After the reset the link is brought up as after a recovery (RETRAIN, RESYNC) with an empty log.
+     - Clears the log, credits, window and sequencer. Outstanding tags are forgotten and get no return (the scheduler shares this reset). Both link FIFOs are cleared on both sides, and both injections are disarmed. After the reset the link is brought up as after a recovery (RETRAIN, RESYNC) with an empty log. ERROR, RECOVERIES, FAILED_WRITE, IRQ_ENABLE and TIMEOUT keep their values.
    * - ``rst_cfg_n``
      - Returns every register to its reset value and idles the AXI port. Traffic continues, with the default TIMEOUT and IRQ_ENABLE. Armed injections stay armed, and the reset arms none.
    * - ``rst_phy_tx_n``
-     - Idles ``tx_*`` and clears the transmit FIFO on both sides. The mc_clk side sees the reset and starts recovery, so nothing logged is lost. A TX injection whose frame was still in the FIFO is armed again.
+     - Idles ``tx_*`` and clears the transmit FIFO on both sides. The mc_clk side sees the reset and starts recovery, so nothing logged is lost. A TX injection whose frame was still in the FIFO is armed again. ``tx_retrain`` is idled too, so a request that the reset overlaps can be shorter than 16 ``mc_clk`` cycles on the pin, or missing.
    * - ``rst_phy_rx_n``
      - Ignores ``rx_*`` and clears the receive FIFO on both sides. Recovery follows as for the transmit side.
    * - ``rst_noc_n``
