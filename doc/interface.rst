@@ -270,7 +270,8 @@ reserves room for the data when it issues a read, so the return has no ready.
 
 The scheduler must issue the tags of each type in round-robin order, must not
 reuse a tag before its return, and must not issue a write to a line while a read
-of that line is outstanding.
+of that line is outstanding. After ``rst_mc_n`` each tag sequence starts again
+at 0.
 
 PHY handshakes
 --------------
@@ -283,6 +284,10 @@ between frames. With commands waiting and credits available, frames follow
 each other with no idle cycle, one frame per three PHY cycles. ``tx_retrain``
 is a level that the PHY answers by dropping ``rx_trained``.
 
+``tx_*`` has no ready, and ``phy_tx_clk`` must run whenever ``rst_phy_tx_n``
+is released. A PHY that stops the clock first asserts ``rst_phy_tx_n`` for at
+least 4 cycles and holds it until the clock runs again.
+
 ``rx_*`` is sampled on every ``phy_rx_clk`` edge. Beats with ``rx_valid`` low,
 and all beats while ``rx_trained`` is low, are ignored. The unit has no way to
 stall the PHY, so the receive path accepts one beat every cycle.
@@ -292,7 +297,8 @@ Registers
 
 Registers are 32 bits wide at word addresses. A write to a read-only or
 undefined address is ignored, and a read of an undefined address returns zero.
-Both get an OKAY response. ``axi_wstrb`` selects the bytes written.
+Both get an OKAY response. ``axi_wstrb`` selects the bytes written. Bits
+outside the listed fields read as zero and ignore writes.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -449,8 +455,7 @@ injection for the next response.
 A TX injection stays pending until its frame has been read out of the
 transmit FIFO. If the FIFO is cleared before that, the frame is never sent, so
 the injection is armed again and the next READ or WRITE frame carries it. This
-happens on ``rst_phy_tx_n`` and on a recovery whose drain ran into its limit
-because the PHY stopped reading. A TX injection armed while an earlier injected
+happens on ``rst_phy_tx_n``. A TX injection armed while an earlier injected
 frame is still pending waits until that frame has been read out and the link
 has then stopped for the recovery that its NAK starts, because the DIMM ignores
 every frame after a bad one until the next SYNC. Two writes made so give two
@@ -458,9 +463,11 @@ NAKs and two recoveries.
 
 The AXI write channel (``axi_awready``, ``axi_wready``) is low while the mc_clk
 logic is in reset, and rises one cfg_clk cycle after the first cfg_clk edge
-that sees the mc_clk logic out of reset, which is 6 to 8 mc_clk edges after
-``rst_mc_n`` is released. No write is therefore taken and then lost there.
-The read channel is not affected.
+that sees the mc_clk logic out of reset. Counting the first ``mc_clk`` edge
+that samples ``rst_mc_n`` high as the first, ``axi_awready`` and
+``axi_wready`` rise at the 5th or 6th edge, so a write offered during the
+reset is taken at the 7th or 8th. No write is therefore taken and then lost
+there. The read channel is not affected.
 
 .. list-table:: Resets and injections
    :header-rows: 1
@@ -513,7 +520,9 @@ Where requests meet
    * - An ERROR bit cleared in the cycle its cause recurs
      - The bit stays set
    * - An AXI read and write in the same cycle
-     - Both are served, the read first. The order between them is otherwise free.
+     - A read returns the register as it was before the ``cfg_clk`` edge that
+       takes its address, so a write carried out at that edge (where
+       ``axi_bvalid`` rises) is not seen.
    * - A write to a line with a read of that line outstanding
      - Not allowed. The scheduler holds such a write.
    * - A read of a line with a write of that line outstanding
