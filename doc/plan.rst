@@ -310,6 +310,10 @@ adds its credits. The frame's last beat reaches ``sch_rd_*`` at most six
 checks this). At the ports, ``sch_rd_valid`` rises at most 16 ``mc_clk``
 cycles after the ``phy_rx_clk`` edge that captures the frame's last beat.
 
+A frame that passes in the cycle in which a recovery starts is discarded like
+a failed one. A cause that starts no recovery in the current state (a write of
+CONTROL.RETRAIN in REPLAY or RESYNC, for example) discards nothing.
+
 Timeouts
 ~~~~~~~~
 

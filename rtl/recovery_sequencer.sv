@@ -86,19 +86,22 @@ module recovery_sequencer
   // A timeout starts recovery even when it retires its tag, so that a late
   // answer is flushed before the scheduler can reuse the tag.
   assign link_cause = trained_fell || phy_reset;
-  assign cause_pending = link_cause || checker_cause || timeout_event || retrain_command;
 
   // While the SYNC_ACK is awaited every other frame is discarded, so only
   // the link itself starts recovery again. A retrain command counts in
   // normal operation alone, since any other state is part of a recovery.
   always_comb begin
     case (link_state)
-      LINK_NORMAL: recovery_start = cause_pending;
+      LINK_NORMAL: recovery_start = link_cause || checker_cause || timeout_event || retrain_command;
       LINK_REPLAY: recovery_start = link_cause || checker_cause || timeout_event;
       LINK_RESYNC: recovery_start = link_cause;
       default: recovery_start = 1'b0;
     endcase
   end
+
+  // The checker takes no frame in the cycle that starts a recovery. A cause
+  // that starts none must not hold the frame back, or it is lost.
+  assign cause_pending = recovery_start;
 
   assign restart = (link_state == LINK_RETRAIN && timer == 12'(RETRAIN_LIMIT - 1)) || (link_state == LINK_RESYNC && timer == 12'(RESYNC_LIMIT - 1));
   assign drained = (tx_free == 7'd64 && !framer_busy && timer >= 12'(QUIESCE_MINIMUM)) || timer == 12'(DRAIN_LIMIT - 1);
