@@ -492,6 +492,8 @@ Where requests meet
      - Outcome
    * - A live read matches a replayed write in the window
      - The read waits in the input stage until the write's completion passes the checks, and every later command waits behind it
+   * - A live read while a replayed write is in flight with ``MATCH_WINDOW_DEPTH`` or more replayed writes sent after it
+     - The read waits in the input stage, whatever its line, until every such write has retired
    * - A tag sent (live or replayed) in the cycle its age reaches the limit
      - The send wins. The age is cleared and no timeout is taken.
    * - A read's response and its timeout in the same cycle

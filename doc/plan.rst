@@ -417,14 +417,17 @@ keeps the newest replayed writes, and an entry leaves when its tag retires,
 normally or with an error. A replayed bit per write tag is set when the tag is
 replayed and cleared when it retires or recovery starts, and a counter keeps
 the number of write tags with the bit set, whether or not they are in the
-window.
+window. A second counter keeps the number of those whose entry has been
+overwritten.
 
-Live reads resume only once the replay is complete and no more than
-``MATCH_WINDOW_DEPTH`` replayed writes are in flight, so every replayed write
-still in flight is in the window. A live read whose line address matches a
-window entry then waits in the input stage until that entry leaves. The
-comparison with every entry decides in one cycle. Live writes are not held.
-Recovery clears the window and the counter, and writes enter again as they are
+Live reads resume only once the replay is complete, and every live read waits
+in the input stage while the second counter is not zero. A replayed write in
+flight that lost its entry is compared with nothing, and it can stay in flight
+behind newer writes when the DIMM answers out of order or never answers it
+(until its timeout). A live read whose line address matches a window entry
+waits until that entry leaves. The comparison with every entry and the test of
+the registered counter decide in one cycle. Live writes are not held. Recovery
+clears the window and both counters, and writes enter again as they are
 replayed again.
 
 Depth only trades how long live reads stall after a recovery, and is the area

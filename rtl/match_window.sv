@@ -2,8 +2,8 @@
 // Each replayed write enters when its frame starts and overwrites the oldest
 // entry when the ring is full. A bit per write tag and a count keep every
 // replayed write in flight, in or out of the ring, until it retires in any
-// way. Live reads wait while the count exceeds the depth or their line
-// matches an entry.
+// way. Live reads wait while any of them has lost its entry, or while their
+// line matches an entry.
 module match_window
   import bise_eru_pkg::*;
 #(
@@ -38,7 +38,8 @@ module match_window
   logic [DEPTH-1:0][TAG_WIDTH-1:0]     entry_tag;
   logic [INDEX_WIDTH-1:0]              next_entry;
   logic [8:0]                          in_flight;
-  logic                                over_depth;
+  logic [8:0]                          outside;
+  logic                                overwrite;
   logic [DEPTH-1:0]                    address_match;
   logic [DEPTH-1:0]                    tag_match;
 
@@ -48,8 +49,9 @@ module match_window
     assign tag_match[i] = entry_valid[i] && entry_tag[i] == done_tag;
   end
 
-  assign over_depth = in_flight > 9'(DEPTH);
-  assign read_hold = over_depth || |address_match;
+  // A replayed write whose entry was overwritten is compared with nothing,
+  // so every live read waits while one is in flight.
+  assign read_hold = outside != '0 || |address_match;
 
   always_ff @(posedge clock) begin
     if (reset || clear) begin
@@ -87,16 +89,22 @@ module match_window
     assign entry_tag[i] = tag;
   end
 
-  // Replayed writes in flight
+  // Replayed writes in flight, and those of them without an entry. A tag is
+  // in the ring once at most, because recovery clears the ring before a tag
+  // can be replayed again.
   logic [255:0] replayed;
   logic         done_replayed;
+  logic         done_outside;
 
   assign done_replayed = done_valid && replayed[done_tag];
+  assign done_outside = done_replayed && !(|tag_match);
+  assign overwrite = push && entry_valid[next_entry] && !(done_valid && tag_match[next_entry]);
 
   always_ff @(posedge clock) begin
     if (reset || clear) begin
       replayed <= '0;
       in_flight <= '0;
+      outside <= '0;
     end else begin
       if (done_valid) begin
         replayed[done_tag] <= 1'b0;
@@ -105,6 +113,13 @@ module match_window
         replayed[push_tag] <= 1'b1;
       end
       in_flight <= in_flight + 9'(push) - 9'(done_replayed);
+      outside <= outside + 9'(overwrite) - 9'(done_outside);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      outside_exact: assert (outside == in_flight - 9'($countones(entry_valid)));
     end
   end
 
