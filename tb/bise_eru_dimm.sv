@@ -64,6 +64,18 @@ module bise_eru_dimm (
   int write_delay_step = 0;
   bit hold_responses = 0;
 
+  // Upstream frames let out one at a time. Both holds outlast a SYNC, and a RESP frame let out under
+  // hold_resp carries responses but no credits, so a replay waiting for credits stays waiting.
+  bit hold_resp = 0;
+  int release_resp = 0;
+  bit hold_sync_ack = 0;
+
+  // Frames captured by the unit, kept while keep_captures is set
+  bit     keep_captures = 0;
+  frame_t capture_log [$];
+  int     capture_log_mc [$];
+  bit     capture_log_good [$];
+
   // Directed-case hooks
   bit line_status_errors [logic [45:0]];
   int drop_before_sync_ack = 0;
@@ -430,7 +442,7 @@ module bise_eru_dimm (
       return 1;
     end
 
-    if (sync_ack_pending && now >= sync_ack_due) begin
+    if (sync_ack_pending && now >= sync_ack_due && !hold_sync_ack) begin
       frame[3:0] = TYPE_SYNC_ACK;
       frame[11:4] = 8'd0;
       frame[19:12] = COMMAND_CREDITS;
@@ -455,6 +467,7 @@ module bise_eru_dimm (
       return 1;
     end
     if (sync_ack_pending) return 0;
+    if (hold_resp && release_resp == 0) return 0;
 
     // Read response, write completions and credits that are due
     read_pick = -1;
@@ -476,16 +489,17 @@ module bise_eru_dimm (
     end
     commands = 0;
     write_returns = 0;
-    while (credit_due.size() > 0 && credit_due[0] <= now && commands < 255) begin
+    while (credit_due.size() > 0 && credit_due[0] <= now && commands < 255 && !hold_resp) begin
       commands += credit_commands.pop_front();
       write_returns += credit_writes.pop_front();
       void'(credit_due.pop_front());
     end
-    if (write_grant_timer == 0) begin
+    if (write_grant_timer == 0 && !hold_resp) begin
       write_returns += WRITE_CREDITS;
       write_grant_timer = -1;
     end
     if (read_pick < 0 && writes == 0 && commands == 0 && write_returns == 0) return 0;
+    if (hold_resp) release_resp--;
 
     frame[3:0] = TYPE_RESP;
     frame[11:4] = up_sequence;
@@ -666,6 +680,11 @@ module bise_eru_dimm (
     logic [63:0] slot_word;
     if (capture_pending) begin
       capture_pending = 0;
+      if (keep_captures) begin
+        capture_log.push_back(capture_frame);
+        capture_log_mc.push_back(bise_eru_tb.mc_cycle);
+        capture_log_good.push_back(capture_good);
+      end
       if (frame_type(capture_frame) == TYPE_RESP) bise_eru_tb.model.response_frame_captured();
       if (capture_good && frame_type(capture_frame) == TYPE_RESP) begin
         if (capture_frame[35:32] == KIND_READ)

@@ -746,6 +746,239 @@ module bise_eru_tb;
     end
   endtask
 
+  // CONTROL.RETRAIN during recovery against a frame that the unit takes. The DIMM lets the frame out at a
+  // chosen cycle, so the write, carried out where axi_bvalid rises, can be placed at every offset from 5
+  // mc_clk cycles before the capture of the frame's last beat to 17 after it. Each offset is aimed at from
+  // the lead that the previous write measured, until it has been reached twice, because the write lands
+  // on a cfg_clk edge and the capture at any phase of mc_clk.
+  localparam int RETRAIN_EARLIEST = -5;
+  localparam int RETRAIN_LATEST = 17;
+  localparam int RETRAIN_HITS = 2;
+
+  // One write and one frame, the frame let out lead cycles after the write is requested. The offset is
+  // 1000 when no frame is captured.
+  task automatic retrain_against_frame(input int lead, input bit sync_ack, output int offset, output int captured);
+    int logged;
+    int start;
+    logged = dimm.capture_log.size();
+    fork
+      begin
+        mc_wait(24);
+        control_port::write(REG_CONTROL, CONTROL_RETRAIN, 4'hF);
+      end
+      begin
+        mc_wait(24 + lead);
+        if (sync_ack) dimm.hold_sync_ack = 0;
+        else dimm.release_resp = 1;
+      end
+    join
+    start = mc_cycle;
+    while (dimm.capture_log.size() == logged && mc_cycle - start < 100) @(negedge mc_clk);
+    offset = 1000;
+    captured = logged;
+    if (dimm.capture_log.size() > logged) offset = checks.control_write_mc - dimm.capture_log_mc[logged];
+  endtask
+
+  // Next offset still to reach, or 1000 once all are reached or the tries are used up
+  function automatic int next_retrain_offset(input int hits [int], input int tries);
+    if (tries >= 3 * (RETRAIN_LATEST - RETRAIN_EARLIEST + 1)) return 1000;
+    for (int offset = RETRAIN_EARLIEST; offset <= RETRAIN_LATEST; offset++)
+      if (!hits.exists(offset) || hits[offset] < RETRAIN_HITS) return offset;
+    return 1000;
+  endfunction
+
+  function automatic string offset_list(input int counts [int]);
+    string text = "";
+    foreach (counts[offset]) text = {text, $sformatf(" %0d", offset)};
+    return text == "" ? " none" : text;
+  endfunction
+
+  task automatic expect_every_offset(input int hits [int], input string what);
+    for (int offset = RETRAIN_EARLIEST; offset <= RETRAIN_LATEST; offset++)
+      if (!hits.exists(offset) || hits[offset] < RETRAIN_HITS)
+        fail($sformatf("%s: fewer than %0d writes carried out %0d mc_clk cycles after the capture of the frame", what,
+                       RETRAIN_HITS, offset));
+  endtask
+
+  task automatic clear_capture_log();
+    dimm.keep_captures = 0;
+    dimm.capture_log.delete();
+    dimm.capture_log_mc.delete();
+    dimm.capture_log_good.delete();
+  endtask
+
+  // Commands logged with their responses held, and no RESP frame from the DIMM after that
+  task automatic log_held_commands(input int reads, input int writes, input int first_line, input string what);
+    int start;
+    drain(20000, what);
+    dimm.hold_responses = 1;
+    for (int i = 0; i < reads; i++) sched.push_read(sched.pool_line(first_line + i));
+    for (int i = 0; i < writes; i++) sched.push_write(sched.pool_line(first_line + reads + i), '1);
+    start = mc_cycle;
+    while ((!sched.idle() || model.unsent() != 0) && mc_cycle - start < 4000) @(negedge mc_clk);
+    if (model.unsent() != 0) fail($sformatf("%s: %0d logged commands never sent", what, model.unsent()));
+    mc_wait(20);
+    dimm.hold_resp = 1;
+  endtask
+
+  // REPLAY: 80 reads and 140 writes logged, then a recovery whose replay runs out of write credits after
+  // 128 writes, because the DIMM returns none. It stays in REPLAY while the DIMM lets out one RESP frame
+  // for each write, a read response with the completions that are due.
+  task automatic retrain_in_replay();
+    string what = "CONTROL.RETRAIN in REPLAY";
+    int hits [int];
+    int lost [int];
+    int prior;
+    int syncs;
+    int start;
+    int state;
+    int target;
+    int bias;
+    int tries;
+    int offset;
+    int captured;
+    int tag;
+    string missing;
+    frame_t frame;
+    logic [63:0] slot;
+
+    // A longer TIMEOUT keeps the replayed tags from timing out during the writes. The old period's
+    // last tick comes first, which only adds to the time left.
+    control_port::write(REG_TIMEOUT, 32'd4096, 4'hF);
+    log_held_commands(80, 140, 9800, what);
+    control_port::recoveries(prior);
+    syncs = model.syncs;
+    dimm.keep_captures = 1;
+    control_port::write(REG_CONTROL, CONTROL_RETRAIN, 4'hF);
+    wait_sync(syncs, 8000, what);
+    start = mc_cycle;
+    while (model.replay_commands < 80 + WRITE_CREDITS && mc_cycle - start < 3000) @(negedge mc_clk);
+    mc_wait(40);
+    if (model.replay_commands != 80 + WRITE_CREDITS)
+      fail($sformatf("%s: the replay sent %0d commands before running out of write credits, expected %0d", what,
+                     model.replay_commands, 80 + WRITE_CREDITS));
+    read_status(state);
+    if (state != STATE_REPLAY) fail($sformatf("%s: STATUS state %0d with the replay waiting for credits", what, state));
+
+    bias = 3;
+    tries = 0;
+    target = next_retrain_offset(hits, tries);
+    while (target != 1000) begin
+      tries++;
+      retrain_against_frame(bias - target, 0, offset, captured);
+      if (offset == 1000) begin
+        fail($sformatf("%s: no RESP frame captured for the write", what));
+        break;
+      end
+      bias = offset + bias - target;
+      hits[offset] = hits.exists(offset) ? hits[offset] + 1 : 1;
+      frame = dimm.capture_log[captured];
+      if (frame_type(frame) != TYPE_RESP || frame[35:32] != KIND_READ || !dimm.capture_log_good[captured]) begin
+        fail($sformatf("%s: the frame let out is not a good RESP frame with a read response", what));
+        break;
+      end
+
+      // The read and the completions of the frame reach the scheduler port
+      mc_wait(24);
+      tag = int'(frame[47:40]);
+      missing = model.read_outstanding[tag] ? $sformatf(" read tag %0d on sch_rd_*", tag) : "";
+      for (int s = 1; s < 3; s++) begin
+        slot = frame_slot(frame, s);
+        if (slot[3:0] == KIND_WRITE && model.write_outstanding[slot[15:8]])
+          missing = {missing, $sformatf(" write tag %0d on sch_wr_done_*", slot[15:8])};
+      end
+      if (missing != "") begin
+        lost[offset] = 1;
+        fail($sformatf("%s: a good RESP frame was lost, with the write carried out %0d mc_clk cycles after its capture; never returned:%s",
+                       what, offset, missing));
+      end
+      target = next_retrain_offset(hits, tries);
+    end
+    read_status(state);
+    if (state != STATE_REPLAY) fail($sformatf("%s: STATUS state %0d after the writes, expected REPLAY", what, state));
+    control_port::expect_recoveries(prior, 1, what);
+    $display("%s: %0d writes at offsets%s, frames lost at offsets%s", what, tries, offset_list(hits),
+             offset_list(lost));
+    expect_every_offset(hits, what);
+
+    // The replay goes on once credits flow again
+    dimm.hold_resp = 0;
+    clear_capture_log();
+    drain(40000, what);
+    wait_normal(4000, what);
+    control_port::expect_recoveries(prior, 1, what);
+    control_port::check_errors(32'h0, 32'h0, what);
+    control_port::write(REG_TIMEOUT, 32'd2048, 4'hF);
+  endtask
+
+  // RESYNC: 40 writes stay logged, so that each replay lasts over 100 cycles. Each write of 1 to
+  // CONTROL starts a recovery in NORMAL, the DIMM holds its SYNC_ACK, and a second write is carried out
+  // around the SYNC_ACK's capture. The unit must take the SYNC_ACK and go on to REPLAY, with no restart
+  // of RESYNC and no second recovery.
+  task automatic retrain_in_resync();
+    string what = "CONTROL.RETRAIN in RESYNC";
+    int hits [int];
+    int lost [int];
+    int prior;
+    int syncs;
+    int start;
+    int state;
+    int target;
+    int bias;
+    int tries;
+    int offset;
+    int captured;
+    logic [31:0] value;
+    log_held_commands(0, 40, 9800, what);
+    control_port::recoveries(prior);
+    dimm.keep_captures = 1;
+    bias = 3;
+    tries = 0;
+    target = next_retrain_offset(hits, tries);
+    while (target != 1000) begin
+      tries++;
+      syncs = model.syncs;
+      dimm.hold_sync_ack = 1;
+      control_port::write(REG_CONTROL, CONTROL_RETRAIN, 4'hF);
+      wait_sync(syncs, 8000, what);
+      start = mc_cycle;
+      while (!(dimm.sync_ack_pending && $realtime >= dimm.sync_ack_due) && mc_cycle - start < 1000) @(negedge mc_clk);
+      retrain_against_frame(bias - target, 1, offset, captured);
+      if (offset == 1000) begin
+        fail($sformatf("%s: no SYNC_ACK captured for the write", what));
+        break;
+      end
+      bias = offset + bias - target;
+      hits[offset] = hits.exists(offset) ? hits[offset] + 1 : 1;
+      if (frame_type(dimm.capture_log[captured]) != TYPE_SYNC_ACK || !dimm.capture_log_good[captured])
+        fail($sformatf("%s: the frame let out is not a good SYNC_ACK", what));
+
+      // Taken within the receive path's latency
+      while (mc_cycle < dimm.capture_log_mc[captured] + 48) @(negedge mc_clk);
+      read_status(state);
+      if (state != STATE_REPLAY) begin
+        lost[offset] = 1;
+        fail($sformatf("%s: STATUS state %0d 48 mc_clk cycles after the SYNC_ACK's capture, expected REPLAY (write carried out %0d mc_clk cycles after the capture)",
+                       what, state, offset));
+      end
+      wait_normal(8000, what);
+      control_port::read(REG_ERROR, value);
+      if (value != 0) begin
+        fail($sformatf("%s: ERROR is %h after the recovery (write carried out %0d mc_clk cycles after the SYNC_ACK's capture)",
+                       what, value, offset));
+        control_port::write(REG_ERROR, value, 4'hF);
+      end
+      target = next_retrain_offset(hits, tries);
+    end
+    clear_capture_log();
+    $display("%s: %0d writes at offsets%s, SYNC_ACK lost at offsets%s", what, tries, offset_list(hits),
+             offset_list(lost));
+    expect_every_offset(hits, what);
+    control_port::expect_recoveries(prior, tries, what);
+    dimm.hold_resp = 0;
+    drain(20000, what);
+  endtask
+
   // Link error injection
 
   task automatic inject(input logic [31:0] bits);
@@ -1503,6 +1736,8 @@ module bise_eru_tb;
 
     drain(20000, "errors end");
     control_port::expect_value(REG_FAILED_WRITE, 32'h0, 32'hFFFF, "no failed writes");
+    retrain_in_replay();
+    retrain_in_resync();
     injection_cases();
   endtask
 
@@ -3101,7 +3336,7 @@ module bise_eru_tb;
     if (test_name == "fifo_resets") tx_period = 2.56;
     if (test_name == "model_cases") watchdog_ns = 200000.0;
     if (test_name == "persistent") watchdog_ns = 250000.0;
-    if (test_name == "errors") watchdog_ns = 120000.0;
+    if (test_name == "errors") watchdog_ns = 200000.0;
     dimm.tx_period = tx_period;
     sched.seed(seed);
     clocks_ready = 1;
