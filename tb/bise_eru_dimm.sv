@@ -64,6 +64,11 @@ module bise_eru_dimm (
   int write_delay_step = 0;
   bit hold_responses = 0;
 
+  // Failed writes and lost completions
+  bit write_status_unapplied [256];  // an error status leaves the line as it was
+  int write_completion_drops [256];  // executed, with no completion
+  bit completions_past_error = 0;    // a good completion may follow an error one in a frame
+
   // Upstream frames let out one at a time. Both holds outlast a SYNC, and a RESP frame let out under
   // hold_resp carries responses but no credits, so a replay waiting for credits stays waiting.
   bit hold_resp = 0;
@@ -149,6 +154,8 @@ module bise_eru_dimm (
       read_extra_delay[t] = 0;
       write_status_errors[t] = 0;
       write_drops[t] = 0;
+      write_status_unapplied[t] = 0;
+      write_completion_drops[t] = 0;
     end
   end
 
@@ -281,12 +288,16 @@ module bise_eru_dimm (
       return;
     end
     writes_executed++;
-    memory[line] = merge_bytes(line_value(line), data, mask);
     status = 4'd0;
     if (line_status_errors.exists(line)) status = 4'd5;
     if (write_status_errors[tag] > 0) begin
       write_status_errors[tag]--;
       status = 4'd5;
+    end
+    if (status == 0 || !write_status_unapplied[tag]) memory[line] = merge_bytes(line_value(line), data, mask);
+    if (write_completion_drops[tag] > 0) begin
+      write_completion_drops[tag]--;
+      return;
     end
     write_queue_tag.push_back(tag);
     write_queue_status.push_back(status);
@@ -482,7 +493,8 @@ module bise_eru_dimm (
     writes = 0;
     write_error = 0;
     if (!hold_responses) begin
-      while (writes < 2 && writes < write_queue_due.size() && write_queue_due[writes] <= now && !write_error) begin
+      while (writes < 2 && writes < write_queue_due.size() && write_queue_due[writes] <= now &&
+             (!write_error || completions_past_error)) begin
         write_error = write_queue_status[writes] != 0;
         writes++;
       end

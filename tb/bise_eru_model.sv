@@ -18,6 +18,7 @@ module bise_eru_model (
   int           read_sent_mc     [256];
   int           read_sends       [256];
   int           read_retired_mc  [256];
+  logic [511:0] read_returned    [256];
 
   // Write tags
   bit           write_outstanding [256];
@@ -112,6 +113,7 @@ module bise_eru_model (
       read_sent_mc[t] = 0;
       read_sends[t] = 0;
       read_retired_mc[t] = -1000;
+      read_returned[t] = '0;
       write_outstanding[t] = 0;
       write_index[t] = 0;
       write_command[t] = '0;
@@ -357,6 +359,7 @@ module bise_eru_model (
       return_mc.push_back(mc);
     end
     read_sends_at_return[tag] = read_sends[tag];
+    read_returned[tag] = data;
     read_outstanding[tag] = 0;
     read_may_fail[tag] = 0;
     read_must_fail[tag] = 0;

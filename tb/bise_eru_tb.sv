@@ -2411,7 +2411,192 @@ module bise_eru_tb;
                    "error during replay");
     end
     drain(20000, "replay errors end");
+    order_error_beside_newer_write();
+    order_lost_completion();
+    order_failed_write_and_read();
     inject_in_every_state();
+  endtask
+
+  // Replay order against the DIMM's own execution order. In each case an older write of a line fails
+  // its first completion while the DIMM has already executed a newer command of that line, and every
+  // read must still return the newest write issued before it.
+
+  // Both commands sent and answered by the DIMM, with the answers held until they are due together
+  task automatic hold_until_answered(input int reads, input int writes, input string what);
+    int start;
+    start = mc_cycle;
+    while ((!sched.idle() || model.unsent() != 0 || dimm.read_queue_tag.size() < reads ||
+            dimm.write_queue_tag.size() < writes) && mc_cycle - start < 2000)
+      @(negedge mc_clk);
+    if (dimm.read_queue_tag.size() < reads || dimm.write_queue_tag.size() < writes)
+      fail($sformatf("%s: the DIMM holds %0d read and %0d write answers, expected %0d and %0d", what,
+                     dimm.read_queue_tag.size(), dimm.write_queue_tag.size(), reads, writes));
+    mc_wait(200);
+  endtask
+
+  // A good RESP frame captured with the given slots, each checked where its mask is set
+  function automatic bit frame_captured(input logic [63:0] slot0, input logic [63:0] slot1,
+                                        input logic [63:0] slot2, input logic [2:0] used);
+    foreach (dimm.capture_log[i]) begin
+      if (!dimm.capture_log_good[i] || frame_type(dimm.capture_log[i]) != TYPE_RESP) continue;
+      if (used[0] && frame_slot(dimm.capture_log[i], 0) != slot0) continue;
+      if (used[1] && frame_slot(dimm.capture_log[i], 1) != slot1) continue;
+      if (used[2] && frame_slot(dimm.capture_log[i], 2) != slot2) continue;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Which write's data a read of the line returned
+  function automatic string data_owner(input logic [511:0] data, input logic [7:0] older, input logic [7:0] newer,
+                                       input logic [45:0] line);
+    if (data === model.write_data[newer]) return $sformatf("the data of write tag %0d", newer);
+    if (data === model.write_data[older]) return $sformatf("the older data of write tag %0d", older);
+    if (data === line_initial(line)) return "the line's data from before the writes";
+    return "data of no write";
+  endfunction
+
+  task automatic expect_read_of(input logic [7:0] tag, input logic [7:0] older, input logic [7:0] newer,
+                                input logic [45:0] line, input string read_name, input string what);
+    logic [511:0] data;
+    data = model.read_returned[tag];
+    if (data !== model.write_data[newer])
+      fail($sformatf("%s: %s (read tag %0d) returned %s, byte 20 %h, expected the newest write's (tag %0d), byte 20 %h",
+                     what, read_name, tag, data_owner(data, older, newer, line), data[167:160], newer,
+                     model.write_data[newer][167:160]));
+  endtask
+
+  // A later read of the line, issued once both commands have returned
+  task automatic read_line_after(input logic [45:0] line, input logic [7:0] older, input logic [7:0] newer,
+                                 input string what);
+    logic [7:0] tag;
+    tag = sched.next_read_tag;
+    sched.push_read(line);
+    wait_issued(0, tag, 2000, what);
+    wait_returned(0, tag, 8000, what);
+    if (!model.read_outstanding[tag]) expect_read_of(tag, older, newer, line, "a later read of the line", what);
+  endtask
+
+  // Case A: write A then write B of one line, both with full masks, answered in one RESP frame with A's
+  // completion in slot 1 carrying an error status and B's good completion in slot 2
+  task automatic order_error_beside_newer_write();
+    string what = "replay order, A's error status beside B's completion";
+    logic [45:0] line;
+    logic [7:0] older;
+    logic [7:0] newer;
+    int prior;
+    int count;
+    drain(20000, what);
+    line = sched.pool_line(6400);
+    older = sched.next_write_tag;
+    newer = older + 8'd1;
+    dimm.write_status_errors[older] = 1;
+    dimm.hold_responses = 1;
+    dimm.keep_captures = 1;
+    control_port::recoveries(prior);
+    sched.push_write(line, '1);
+    sched.push_write(line, '1);
+    hold_until_answered(0, 2, what);
+    dimm.completions_past_error = 1;
+    dimm.hold_responses = 0;
+    wait_returned(1, older, 8000, what);
+    wait_returned(1, newer, 8000, what);
+    dimm.completions_past_error = 0;
+    if (!frame_captured('0, response_slot(KIND_WRITE, 4'd5, older), response_slot(KIND_WRITE, 4'd0, newer), 3'b110))
+      fail($sformatf("%s: no good RESP frame carried write tag %0d's error in slot 1 and tag %0d's completion in slot 2",
+                     what, older, newer));
+    clear_capture_log();
+    read_line_after(line, older, newer, what);
+    wait_normal(4000, what);
+    control_port::recoveries(count);
+    if (count == prior) fail($sformatf("%s: no recovery after the error status", what));
+    control_port::check_errors(32'(1) << ERR_STATUS, 32'(1) << ERR_SEQUENCE, what);
+  endtask
+
+  // Case B: as case A, but the DIMM executes A and never sends its completion, with no link error. A
+  // times out and is replayed.
+  task automatic order_lost_completion();
+    string what = "replay order, A's completion lost and B's taken";
+    logic [45:0] line;
+    logic [7:0] older;
+    logic [7:0] newer;
+    logic [31:0] value;
+    int start;
+    int older_sends;
+    bit newer_seen;
+    drain(20000, what);
+    control_port::write(REG_TIMEOUT, 32'd256, 4'hF);
+    line = sched.pool_line(6410);
+    older = sched.next_write_tag;
+    newer = older + 8'd1;
+    dimm.write_completion_drops[older] = 1;
+    sched.push_write(line, '1);
+    sched.push_write(line, '1);
+    wait_issued(1, newer, 2000, what);
+
+    // B's completion must reach the unit while A has been sent once and has no completion
+    newer_seen = 0;
+    older_sends = 0;
+    start = mc_cycle;
+    while ((model.write_outstanding[older] || model.write_outstanding[newer]) && mc_cycle - start < 8000) begin
+      if (!newer_seen && model.write_completed[newer]) begin
+        newer_seen = 1;
+        older_sends = model.write_sends[older];
+        if (model.write_completed[older]) older_sends = -1;
+      end
+      @(negedge mc_clk);
+    end
+    if (model.write_outstanding[older] || model.write_outstanding[newer])
+      fail($sformatf("%s: write tags %0d and %0d not both returned", what, older, newer));
+    if (!newer_seen || older_sends != 1)
+      fail($sformatf("%s: write tag %0d's completion did not reach the unit while tag %0d waited after one send",
+                     what, newer, older));
+    if (dimm.write_completion_drops[older] != 0) fail($sformatf("%s: write tag %0d's completion was not dropped", what, older));
+    if (model.write_sends[older] < 2) fail($sformatf("%s: write tag %0d was never sent again", what, older));
+    read_line_after(line, older, newer, what);
+    wait_normal(4000, what);
+    control_port::read(REG_ERROR, value);
+    if (value[ERR_READ_FAILED] || value[ERR_WRITE_FAILED]) fail($sformatf("%s: ERROR is %h", what, value));
+    control_port::write(REG_ERROR, value, 4'hF);
+    control_port::write(REG_TIMEOUT, 32'd2048, 4'hF);
+  endtask
+
+  // Case C: write W of one line, then read R of it. The DIMM answers W with an error status without
+  // applying it and R with the line's old data, in one RESP frame. R must return W's data, which the
+  // replay of W writes.
+  task automatic order_failed_write_and_read();
+    string what = "replay order, W failed and not applied beside R's response";
+    logic [45:0] line;
+    logic [7:0] write_tag;
+    logic [7:0] read_tag;
+    int prior;
+    int count;
+    drain(20000, what);
+    line = sched.pool_line(6420);
+    write_tag = sched.next_write_tag;
+    read_tag = sched.next_read_tag;
+    dimm.write_status_errors[write_tag] = 1;
+    dimm.write_status_unapplied[write_tag] = 1;
+    dimm.hold_responses = 1;
+    dimm.keep_captures = 1;
+    control_port::recoveries(prior);
+    sched.push_write(line, '1);
+    sched.push_read(line);
+    hold_until_answered(1, 1, what);
+    dimm.hold_responses = 0;
+    wait_returned(1, write_tag, 8000, what);
+    wait_returned(0, read_tag, 8000, what);
+    dimm.write_status_unapplied[write_tag] = 0;
+    if (!frame_captured(response_slot(KIND_READ, 4'd0, read_tag), response_slot(KIND_WRITE, 4'd5, write_tag), '0, 3'b011))
+      fail($sformatf("%s: no good RESP frame carried read tag %0d's response in slot 0 and write tag %0d's error in slot 1",
+                     what, read_tag, write_tag));
+    clear_capture_log();
+    if (!model.read_outstanding[read_tag]) expect_read_of(read_tag, write_tag, write_tag, line, "R", what);
+    read_line_after(line, write_tag, write_tag, what);
+    wait_normal(4000, what);
+    control_port::recoveries(count);
+    if (count == prior) fail($sformatf("%s: no recovery after the error status", what));
+    control_port::check_errors(32'(1) << ERR_STATUS, 32'(1) << ERR_SEQUENCE, what);
   endtask
 
   // Each reset alone in traffic, at its minimum length, then all together
