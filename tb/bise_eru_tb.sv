@@ -1849,6 +1849,89 @@ module bise_eru_tb;
       if (model.commands_sent != sent_before)
         fail($sformatf("%0d commands sent by a recovery with nothing outstanding", model.commands_sent - sent_before));
     end
+    window_overwritten_entry();
+  endtask
+
+  // A replayed write still in flight after newer ones pushed it out of the window. W0, the oldest of
+  // MATCH_WINDOW_DEPTH + 4 replayed writes, enters the window first. Every write but W0 completes, and a
+  // live read of W0's line must then wait in the input stage until W0 retires, which its timeout and a
+  // second replay bring about.
+  task automatic window_overwritten_entry();
+    string what = "live read against a replayed write pushed out of the window";
+    logic [45:0] line;
+    logic [7:0] first_write;
+    logic [7:0] read_tag;
+    logic [31:0] value;
+    int writes;
+    int prior;
+    int syncs;
+    int start;
+    int taken_mc;
+    bit others_done;
+    drain(20000, what);
+    control_port::write(REG_TIMEOUT, 32'd512, 4'hF);
+    writes = model.window_depth + 4;
+    line = sched.pool_line(3400);
+    first_write = sched.next_write_tag;
+    dimm.hold_responses = 1;
+    for (int i = 0; i < writes; i++) sched.push_write(sched.pool_line(3400 + i), '1);
+    start = mc_cycle;
+    while ((!sched.idle() || model.unsent() != 0) && mc_cycle - start < 2000) @(negedge mc_clk);
+    mc_wait(20);
+    if (model.outstanding() != writes)
+      fail($sformatf("%s: %0d writes outstanding before the recovery, expected %0d", what, model.outstanding(), writes));
+
+    // The DIMM executes the replayed W0 and never completes it
+    dimm.write_completion_drops[first_write] = 1;
+    control_port::recoveries(prior);
+    syncs = model.syncs;
+    control_port::write(REG_CONTROL, CONTROL_RETRAIN, 4'hF);
+    wait_sync(syncs, 8000, what);
+    start = mc_cycle;
+    do begin
+      @(negedge mc_clk);
+      others_done = 1;
+      for (int i = 1; i < writes; i++) if (model.write_outstanding[8'(first_write + i)]) others_done = 0;
+    end while (!others_done && mc_cycle - start < 4000);
+    if (!others_done) fail($sformatf("%s: the writes after W0 never all completed", what));
+    if (model.replay_first_index != model.write_index[first_write])
+      fail($sformatf("%s: the replay started with command %0d, not W0", what, model.replay_first_index));
+    for (int i = 0; i < writes; i++)
+      if (model.write_sends[8'(first_write + i)] != 2)
+        fail($sformatf("%s: write tag %0d sent %0d times, expected once and once replayed", what,
+                       8'(first_write + i), model.write_sends[8'(first_write + i)]));
+    if (!model.write_outstanding[first_write] || model.write_completed[first_write] || model.syncs != syncs + 1)
+      fail($sformatf("%s: W0 (write tag %0d) no longer in flight when the others had completed", what, first_write));
+    expect_replayed_writes(1, what);
+
+    // The live read, held while W0 is in flight
+    read_tag = sched.next_read_tag;
+    sched.push_read(line);
+    wait_issued(0, read_tag, 2000, what);
+    taken_mc = mc_cycle;
+    mc_wait(40);
+    if (!model.write_completed[first_write]) begin
+      control_port::read(REG_STATUS, value);
+      if (!value[3])
+        fail($sformatf("%s: STATUS[3] clear %0d mc_clk cycles after the read of W0's line was taken, with W0 in flight",
+                       what, mc_cycle - taken_mc));
+    end
+    start = mc_cycle;
+    while (!model.write_completed[first_write] && mc_cycle - start < 8000) begin
+      if (model.read_tx_seen[read_tag] != 0) begin
+        fail($sformatf("%s: read tag %0d of W0's line on tx_* %0d mc_clk cycles after it was taken, with W0 (write tag %0d) in flight",
+                       what, read_tag, model.read_sent_mc[read_tag] - taken_mc, first_write));
+        break;
+      end
+      @(negedge mc_clk);
+    end
+    wait_returned(1, first_write, 8000, what);
+    wait_returned(0, read_tag, 4000, what);
+    drain(4000, what);
+    wait_normal(4000, what);
+    control_port::expect_recoveries(prior, 2, what);
+    control_port::check_errors(32'(1) << ERR_TIMEOUT, 32'h0, what);
+    control_port::write(REG_TIMEOUT, 32'd2048, 4'hF);
   endtask
 
   // Scan mode puts every domain on scan_clk, seen here through the pass-through stages. It comes last in
