@@ -64,6 +64,23 @@ module bise_eru_dimm (
   int write_delay_step = 0;
   bit hold_responses = 0;
 
+  // Failed writes and lost completions
+  bit write_status_unapplied [256];  // an error status leaves the line as it was
+  int write_completion_drops [256];  // executed, with no completion
+  bit completions_past_error = 0;    // a good completion may follow an error one in a frame
+
+  // Upstream frames let out one at a time. Both holds outlast a SYNC, and a RESP frame let out under
+  // hold_resp carries responses but no credits, so a replay waiting for credits stays waiting.
+  bit hold_resp = 0;
+  int release_resp = 0;
+  bit hold_sync_ack = 0;
+
+  // Frames captured by the unit, kept while keep_captures is set
+  bit     keep_captures = 0;
+  frame_t capture_log [$];
+  int     capture_log_mc [$];
+  bit     capture_log_good [$];
+
   // Directed-case hooks
   bit line_status_errors [logic [45:0]];
   int drop_before_sync_ack = 0;
@@ -137,6 +154,8 @@ module bise_eru_dimm (
       read_extra_delay[t] = 0;
       write_status_errors[t] = 0;
       write_drops[t] = 0;
+      write_status_unapplied[t] = 0;
+      write_completion_drops[t] = 0;
     end
   end
 
@@ -269,12 +288,16 @@ module bise_eru_dimm (
       return;
     end
     writes_executed++;
-    memory[line] = merge_bytes(line_value(line), data, mask);
     status = 4'd0;
     if (line_status_errors.exists(line)) status = 4'd5;
     if (write_status_errors[tag] > 0) begin
       write_status_errors[tag]--;
       status = 4'd5;
+    end
+    if (status == 0 || !write_status_unapplied[tag]) memory[line] = merge_bytes(line_value(line), data, mask);
+    if (write_completion_drops[tag] > 0) begin
+      write_completion_drops[tag]--;
+      return;
     end
     write_queue_tag.push_back(tag);
     write_queue_status.push_back(status);
@@ -430,7 +453,7 @@ module bise_eru_dimm (
       return 1;
     end
 
-    if (sync_ack_pending && now >= sync_ack_due) begin
+    if (sync_ack_pending && now >= sync_ack_due && !hold_sync_ack) begin
       frame[3:0] = TYPE_SYNC_ACK;
       frame[11:4] = 8'd0;
       frame[19:12] = COMMAND_CREDITS;
@@ -455,6 +478,7 @@ module bise_eru_dimm (
       return 1;
     end
     if (sync_ack_pending) return 0;
+    if (hold_resp && release_resp == 0) return 0;
 
     // Read response, write completions and credits that are due
     read_pick = -1;
@@ -469,23 +493,25 @@ module bise_eru_dimm (
     writes = 0;
     write_error = 0;
     if (!hold_responses) begin
-      while (writes < 2 && writes < write_queue_due.size() && write_queue_due[writes] <= now && !write_error) begin
+      while (writes < 2 && writes < write_queue_due.size() && write_queue_due[writes] <= now &&
+             (!write_error || completions_past_error)) begin
         write_error = write_queue_status[writes] != 0;
         writes++;
       end
     end
     commands = 0;
     write_returns = 0;
-    while (credit_due.size() > 0 && credit_due[0] <= now && commands < 255) begin
+    while (credit_due.size() > 0 && credit_due[0] <= now && commands < 255 && !hold_resp) begin
       commands += credit_commands.pop_front();
       write_returns += credit_writes.pop_front();
       void'(credit_due.pop_front());
     end
-    if (write_grant_timer == 0) begin
+    if (write_grant_timer == 0 && !hold_resp) begin
       write_returns += WRITE_CREDITS;
       write_grant_timer = -1;
     end
     if (read_pick < 0 && writes == 0 && commands == 0 && write_returns == 0) return 0;
+    if (hold_resp) release_resp--;
 
     frame[3:0] = TYPE_RESP;
     frame[11:4] = up_sequence;
@@ -666,6 +692,11 @@ module bise_eru_dimm (
     logic [63:0] slot_word;
     if (capture_pending) begin
       capture_pending = 0;
+      if (keep_captures) begin
+        capture_log.push_back(capture_frame);
+        capture_log_mc.push_back(bise_eru_tb.mc_cycle);
+        capture_log_good.push_back(capture_good);
+      end
       if (frame_type(capture_frame) == TYPE_RESP) bise_eru_tb.model.response_frame_captured();
       if (capture_good && frame_type(capture_frame) == TYPE_RESP) begin
         if (capture_frame[35:32] == KIND_READ)

@@ -746,6 +746,239 @@ module bise_eru_tb;
     end
   endtask
 
+  // CONTROL.RETRAIN during recovery against a frame that the unit takes. The DIMM lets the frame out at a
+  // chosen cycle, so the write, carried out where axi_bvalid rises, can be placed at every offset from 5
+  // mc_clk cycles before the capture of the frame's last beat to 17 after it. Each offset is aimed at from
+  // the lead that the previous write measured, until it has been reached twice, because the write lands
+  // on a cfg_clk edge and the capture at any phase of mc_clk.
+  localparam int RETRAIN_EARLIEST = -5;
+  localparam int RETRAIN_LATEST = 17;
+  localparam int RETRAIN_HITS = 2;
+
+  // One write and one frame, the frame let out lead cycles after the write is requested. The offset is
+  // 1000 when no frame is captured.
+  task automatic retrain_against_frame(input int lead, input bit sync_ack, output int offset, output int captured);
+    int logged;
+    int start;
+    logged = dimm.capture_log.size();
+    fork
+      begin
+        mc_wait(24);
+        control_port::write(REG_CONTROL, CONTROL_RETRAIN, 4'hF);
+      end
+      begin
+        mc_wait(24 + lead);
+        if (sync_ack) dimm.hold_sync_ack = 0;
+        else dimm.release_resp = 1;
+      end
+    join
+    start = mc_cycle;
+    while (dimm.capture_log.size() == logged && mc_cycle - start < 100) @(negedge mc_clk);
+    offset = 1000;
+    captured = logged;
+    if (dimm.capture_log.size() > logged) offset = checks.control_write_mc - dimm.capture_log_mc[logged];
+  endtask
+
+  // Next offset still to reach, or 1000 once all are reached or the tries are used up
+  function automatic int next_retrain_offset(input int hits [int], input int tries);
+    if (tries >= 3 * (RETRAIN_LATEST - RETRAIN_EARLIEST + 1)) return 1000;
+    for (int offset = RETRAIN_EARLIEST; offset <= RETRAIN_LATEST; offset++)
+      if (!hits.exists(offset) || hits[offset] < RETRAIN_HITS) return offset;
+    return 1000;
+  endfunction
+
+  function automatic string offset_list(input int counts [int]);
+    string text = "";
+    foreach (counts[offset]) text = {text, $sformatf(" %0d", offset)};
+    return text == "" ? " none" : text;
+  endfunction
+
+  task automatic expect_every_offset(input int hits [int], input string what);
+    for (int offset = RETRAIN_EARLIEST; offset <= RETRAIN_LATEST; offset++)
+      if (!hits.exists(offset) || hits[offset] < RETRAIN_HITS)
+        fail($sformatf("%s: fewer than %0d writes carried out %0d mc_clk cycles after the capture of the frame", what,
+                       RETRAIN_HITS, offset));
+  endtask
+
+  task automatic clear_capture_log();
+    dimm.keep_captures = 0;
+    dimm.capture_log.delete();
+    dimm.capture_log_mc.delete();
+    dimm.capture_log_good.delete();
+  endtask
+
+  // Commands logged with their responses held, and no RESP frame from the DIMM after that
+  task automatic log_held_commands(input int reads, input int writes, input int first_line, input string what);
+    int start;
+    drain(20000, what);
+    dimm.hold_responses = 1;
+    for (int i = 0; i < reads; i++) sched.push_read(sched.pool_line(first_line + i));
+    for (int i = 0; i < writes; i++) sched.push_write(sched.pool_line(first_line + reads + i), '1);
+    start = mc_cycle;
+    while ((!sched.idle() || model.unsent() != 0) && mc_cycle - start < 4000) @(negedge mc_clk);
+    if (model.unsent() != 0) fail($sformatf("%s: %0d logged commands never sent", what, model.unsent()));
+    mc_wait(20);
+    dimm.hold_resp = 1;
+  endtask
+
+  // REPLAY: 80 reads and 140 writes logged, then a recovery whose replay runs out of write credits after
+  // 128 writes, because the DIMM returns none. It stays in REPLAY while the DIMM lets out one RESP frame
+  // for each write, a read response with the completions that are due.
+  task automatic retrain_in_replay();
+    string what = "CONTROL.RETRAIN in REPLAY";
+    int hits [int];
+    int lost [int];
+    int prior;
+    int syncs;
+    int start;
+    int state;
+    int target;
+    int bias;
+    int tries;
+    int offset;
+    int captured;
+    int tag;
+    string missing;
+    frame_t frame;
+    logic [63:0] slot;
+
+    // A longer TIMEOUT keeps the replayed tags from timing out during the writes. The old period's
+    // last tick comes first, which only adds to the time left.
+    control_port::write(REG_TIMEOUT, 32'd4096, 4'hF);
+    log_held_commands(80, 140, 9800, what);
+    control_port::recoveries(prior);
+    syncs = model.syncs;
+    dimm.keep_captures = 1;
+    control_port::write(REG_CONTROL, CONTROL_RETRAIN, 4'hF);
+    wait_sync(syncs, 8000, what);
+    start = mc_cycle;
+    while (model.replay_commands < 80 + WRITE_CREDITS && mc_cycle - start < 3000) @(negedge mc_clk);
+    mc_wait(40);
+    if (model.replay_commands != 80 + WRITE_CREDITS)
+      fail($sformatf("%s: the replay sent %0d commands before running out of write credits, expected %0d", what,
+                     model.replay_commands, 80 + WRITE_CREDITS));
+    read_status(state);
+    if (state != STATE_REPLAY) fail($sformatf("%s: STATUS state %0d with the replay waiting for credits", what, state));
+
+    bias = 3;
+    tries = 0;
+    target = next_retrain_offset(hits, tries);
+    while (target != 1000) begin
+      tries++;
+      retrain_against_frame(bias - target, 0, offset, captured);
+      if (offset == 1000) begin
+        fail($sformatf("%s: no RESP frame captured for the write", what));
+        break;
+      end
+      bias = offset + bias - target;
+      hits[offset] = hits.exists(offset) ? hits[offset] + 1 : 1;
+      frame = dimm.capture_log[captured];
+      if (frame_type(frame) != TYPE_RESP || frame[35:32] != KIND_READ || !dimm.capture_log_good[captured]) begin
+        fail($sformatf("%s: the frame let out is not a good RESP frame with a read response", what));
+        break;
+      end
+
+      // The read and the completions of the frame reach the scheduler port
+      mc_wait(24);
+      tag = int'(frame[47:40]);
+      missing = model.read_outstanding[tag] ? $sformatf(" read tag %0d on sch_rd_*", tag) : "";
+      for (int s = 1; s < 3; s++) begin
+        slot = frame_slot(frame, s);
+        if (slot[3:0] == KIND_WRITE && model.write_outstanding[slot[15:8]])
+          missing = {missing, $sformatf(" write tag %0d on sch_wr_done_*", slot[15:8])};
+      end
+      if (missing != "") begin
+        lost[offset] = 1;
+        fail($sformatf("%s: a good RESP frame was lost, with the write carried out %0d mc_clk cycles after its capture; never returned:%s",
+                       what, offset, missing));
+      end
+      target = next_retrain_offset(hits, tries);
+    end
+    read_status(state);
+    if (state != STATE_REPLAY) fail($sformatf("%s: STATUS state %0d after the writes, expected REPLAY", what, state));
+    control_port::expect_recoveries(prior, 1, what);
+    $display("%s: %0d writes at offsets%s, frames lost at offsets%s", what, tries, offset_list(hits),
+             offset_list(lost));
+    expect_every_offset(hits, what);
+
+    // The replay goes on once credits flow again
+    dimm.hold_resp = 0;
+    clear_capture_log();
+    drain(40000, what);
+    wait_normal(4000, what);
+    control_port::expect_recoveries(prior, 1, what);
+    control_port::check_errors(32'h0, 32'h0, what);
+    control_port::write(REG_TIMEOUT, 32'd2048, 4'hF);
+  endtask
+
+  // RESYNC: 40 writes stay logged, so that each replay lasts over 100 cycles. Each write of 1 to
+  // CONTROL starts a recovery in NORMAL, the DIMM holds its SYNC_ACK, and a second write is carried out
+  // around the SYNC_ACK's capture. The unit must take the SYNC_ACK and go on to REPLAY, with no restart
+  // of RESYNC and no second recovery.
+  task automatic retrain_in_resync();
+    string what = "CONTROL.RETRAIN in RESYNC";
+    int hits [int];
+    int lost [int];
+    int prior;
+    int syncs;
+    int start;
+    int state;
+    int target;
+    int bias;
+    int tries;
+    int offset;
+    int captured;
+    logic [31:0] value;
+    log_held_commands(0, 40, 9800, what);
+    control_port::recoveries(prior);
+    dimm.keep_captures = 1;
+    bias = 3;
+    tries = 0;
+    target = next_retrain_offset(hits, tries);
+    while (target != 1000) begin
+      tries++;
+      syncs = model.syncs;
+      dimm.hold_sync_ack = 1;
+      control_port::write(REG_CONTROL, CONTROL_RETRAIN, 4'hF);
+      wait_sync(syncs, 8000, what);
+      start = mc_cycle;
+      while (!(dimm.sync_ack_pending && $realtime >= dimm.sync_ack_due) && mc_cycle - start < 1000) @(negedge mc_clk);
+      retrain_against_frame(bias - target, 1, offset, captured);
+      if (offset == 1000) begin
+        fail($sformatf("%s: no SYNC_ACK captured for the write", what));
+        break;
+      end
+      bias = offset + bias - target;
+      hits[offset] = hits.exists(offset) ? hits[offset] + 1 : 1;
+      if (frame_type(dimm.capture_log[captured]) != TYPE_SYNC_ACK || !dimm.capture_log_good[captured])
+        fail($sformatf("%s: the frame let out is not a good SYNC_ACK", what));
+
+      // Taken within the receive path's latency
+      while (mc_cycle < dimm.capture_log_mc[captured] + 48) @(negedge mc_clk);
+      read_status(state);
+      if (state != STATE_REPLAY) begin
+        lost[offset] = 1;
+        fail($sformatf("%s: STATUS state %0d 48 mc_clk cycles after the SYNC_ACK's capture, expected REPLAY (write carried out %0d mc_clk cycles after the capture)",
+                       what, state, offset));
+      end
+      wait_normal(8000, what);
+      control_port::read(REG_ERROR, value);
+      if (value != 0) begin
+        fail($sformatf("%s: ERROR is %h after the recovery (write carried out %0d mc_clk cycles after the SYNC_ACK's capture)",
+                       what, value, offset));
+        control_port::write(REG_ERROR, value, 4'hF);
+      end
+      target = next_retrain_offset(hits, tries);
+    end
+    clear_capture_log();
+    $display("%s: %0d writes at offsets%s, SYNC_ACK lost at offsets%s", what, tries, offset_list(hits),
+             offset_list(lost));
+    expect_every_offset(hits, what);
+    control_port::expect_recoveries(prior, tries, what);
+    dimm.hold_resp = 0;
+    drain(20000, what);
+  endtask
+
   // Link error injection
 
   task automatic inject(input logic [31:0] bits);
@@ -1503,6 +1736,8 @@ module bise_eru_tb;
 
     drain(20000, "errors end");
     control_port::expect_value(REG_FAILED_WRITE, 32'h0, 32'hFFFF, "no failed writes");
+    retrain_in_replay();
+    retrain_in_resync();
     injection_cases();
   endtask
 
@@ -1614,6 +1849,89 @@ module bise_eru_tb;
       if (model.commands_sent != sent_before)
         fail($sformatf("%0d commands sent by a recovery with nothing outstanding", model.commands_sent - sent_before));
     end
+    window_overwritten_entry();
+  endtask
+
+  // A replayed write still in flight after newer ones pushed it out of the window. W0, the oldest of
+  // MATCH_WINDOW_DEPTH + 4 replayed writes, enters the window first. Every write but W0 completes, and a
+  // live read of W0's line must then wait in the input stage until W0 retires, which its timeout and a
+  // second replay bring about.
+  task automatic window_overwritten_entry();
+    string what = "live read against a replayed write pushed out of the window";
+    logic [45:0] line;
+    logic [7:0] first_write;
+    logic [7:0] read_tag;
+    logic [31:0] value;
+    int writes;
+    int prior;
+    int syncs;
+    int start;
+    int taken_mc;
+    bit others_done;
+    drain(20000, what);
+    control_port::write(REG_TIMEOUT, 32'd512, 4'hF);
+    writes = model.window_depth + 4;
+    line = sched.pool_line(3400);
+    first_write = sched.next_write_tag;
+    dimm.hold_responses = 1;
+    for (int i = 0; i < writes; i++) sched.push_write(sched.pool_line(3400 + i), '1);
+    start = mc_cycle;
+    while ((!sched.idle() || model.unsent() != 0) && mc_cycle - start < 2000) @(negedge mc_clk);
+    mc_wait(20);
+    if (model.outstanding() != writes)
+      fail($sformatf("%s: %0d writes outstanding before the recovery, expected %0d", what, model.outstanding(), writes));
+
+    // The DIMM executes the replayed W0 and never completes it
+    dimm.write_completion_drops[first_write] = 1;
+    control_port::recoveries(prior);
+    syncs = model.syncs;
+    control_port::write(REG_CONTROL, CONTROL_RETRAIN, 4'hF);
+    wait_sync(syncs, 8000, what);
+    start = mc_cycle;
+    do begin
+      @(negedge mc_clk);
+      others_done = 1;
+      for (int i = 1; i < writes; i++) if (model.write_outstanding[8'(first_write + i)]) others_done = 0;
+    end while (!others_done && mc_cycle - start < 4000);
+    if (!others_done) fail($sformatf("%s: the writes after W0 never all completed", what));
+    if (model.replay_first_index != model.write_index[first_write])
+      fail($sformatf("%s: the replay started with command %0d, not W0", what, model.replay_first_index));
+    for (int i = 0; i < writes; i++)
+      if (model.write_sends[8'(first_write + i)] != 2)
+        fail($sformatf("%s: write tag %0d sent %0d times, expected once and once replayed", what,
+                       8'(first_write + i), model.write_sends[8'(first_write + i)]));
+    if (!model.write_outstanding[first_write] || model.write_completed[first_write] || model.syncs != syncs + 1)
+      fail($sformatf("%s: W0 (write tag %0d) no longer in flight when the others had completed", what, first_write));
+    expect_replayed_writes(1, what);
+
+    // The live read, held while W0 is in flight
+    read_tag = sched.next_read_tag;
+    sched.push_read(line);
+    wait_issued(0, read_tag, 2000, what);
+    taken_mc = mc_cycle;
+    mc_wait(40);
+    if (!model.write_completed[first_write]) begin
+      control_port::read(REG_STATUS, value);
+      if (!value[3])
+        fail($sformatf("%s: STATUS[3] clear %0d mc_clk cycles after the read of W0's line was taken, with W0 in flight",
+                       what, mc_cycle - taken_mc));
+    end
+    start = mc_cycle;
+    while (!model.write_completed[first_write] && mc_cycle - start < 8000) begin
+      if (model.read_tx_seen[read_tag] != 0) begin
+        fail($sformatf("%s: read tag %0d of W0's line on tx_* %0d mc_clk cycles after it was taken, with W0 (write tag %0d) in flight",
+                       what, read_tag, model.read_sent_mc[read_tag] - taken_mc, first_write));
+        break;
+      end
+      @(negedge mc_clk);
+    end
+    wait_returned(1, first_write, 8000, what);
+    wait_returned(0, read_tag, 4000, what);
+    drain(4000, what);
+    wait_normal(4000, what);
+    control_port::expect_recoveries(prior, 2, what);
+    control_port::check_errors(32'(1) << ERR_TIMEOUT, 32'h0, what);
+    control_port::write(REG_TIMEOUT, 32'd2048, 4'hF);
   endtask
 
   // Scan mode puts every domain on scan_clk, seen here through the pass-through stages. It comes last in
@@ -2176,7 +2494,192 @@ module bise_eru_tb;
                    "error during replay");
     end
     drain(20000, "replay errors end");
+    order_error_beside_newer_write();
+    order_lost_completion();
+    order_failed_write_and_read();
     inject_in_every_state();
+  endtask
+
+  // Replay order against the DIMM's own execution order. In each case an older write of a line fails
+  // its first completion while the DIMM has already executed a newer command of that line, and every
+  // read must still return the newest write issued before it.
+
+  // Both commands sent and answered by the DIMM, with the answers held until they are due together
+  task automatic hold_until_answered(input int reads, input int writes, input string what);
+    int start;
+    start = mc_cycle;
+    while ((!sched.idle() || model.unsent() != 0 || dimm.read_queue_tag.size() < reads ||
+            dimm.write_queue_tag.size() < writes) && mc_cycle - start < 2000)
+      @(negedge mc_clk);
+    if (dimm.read_queue_tag.size() < reads || dimm.write_queue_tag.size() < writes)
+      fail($sformatf("%s: the DIMM holds %0d read and %0d write answers, expected %0d and %0d", what,
+                     dimm.read_queue_tag.size(), dimm.write_queue_tag.size(), reads, writes));
+    mc_wait(200);
+  endtask
+
+  // A good RESP frame captured with the given slots, each checked where its mask is set
+  function automatic bit frame_captured(input logic [63:0] slot0, input logic [63:0] slot1,
+                                        input logic [63:0] slot2, input logic [2:0] used);
+    foreach (dimm.capture_log[i]) begin
+      if (!dimm.capture_log_good[i] || frame_type(dimm.capture_log[i]) != TYPE_RESP) continue;
+      if (used[0] && frame_slot(dimm.capture_log[i], 0) != slot0) continue;
+      if (used[1] && frame_slot(dimm.capture_log[i], 1) != slot1) continue;
+      if (used[2] && frame_slot(dimm.capture_log[i], 2) != slot2) continue;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Which write's data a read of the line returned
+  function automatic string data_owner(input logic [511:0] data, input logic [7:0] older, input logic [7:0] newer,
+                                       input logic [45:0] line);
+    if (data === model.write_data[newer]) return $sformatf("the data of write tag %0d", newer);
+    if (data === model.write_data[older]) return $sformatf("the older data of write tag %0d", older);
+    if (data === line_initial(line)) return "the line's data from before the writes";
+    return "data of no write";
+  endfunction
+
+  task automatic expect_read_of(input logic [7:0] tag, input logic [7:0] older, input logic [7:0] newer,
+                                input logic [45:0] line, input string read_name, input string what);
+    logic [511:0] data;
+    data = model.read_returned[tag];
+    if (data !== model.write_data[newer])
+      fail($sformatf("%s: %s (read tag %0d) returned %s, byte 20 %h, expected the newest write's (tag %0d), byte 20 %h",
+                     what, read_name, tag, data_owner(data, older, newer, line), data[167:160], newer,
+                     model.write_data[newer][167:160]));
+  endtask
+
+  // A later read of the line, issued once both commands have returned
+  task automatic read_line_after(input logic [45:0] line, input logic [7:0] older, input logic [7:0] newer,
+                                 input string what);
+    logic [7:0] tag;
+    tag = sched.next_read_tag;
+    sched.push_read(line);
+    wait_issued(0, tag, 2000, what);
+    wait_returned(0, tag, 8000, what);
+    if (!model.read_outstanding[tag]) expect_read_of(tag, older, newer, line, "a later read of the line", what);
+  endtask
+
+  // Case A: write A then write B of one line, both with full masks, answered in one RESP frame with A's
+  // completion in slot 1 carrying an error status and B's good completion in slot 2
+  task automatic order_error_beside_newer_write();
+    string what = "replay order, A's error status beside B's completion";
+    logic [45:0] line;
+    logic [7:0] older;
+    logic [7:0] newer;
+    int prior;
+    int count;
+    drain(20000, what);
+    line = sched.pool_line(6400);
+    older = sched.next_write_tag;
+    newer = older + 8'd1;
+    dimm.write_status_errors[older] = 1;
+    dimm.hold_responses = 1;
+    dimm.keep_captures = 1;
+    control_port::recoveries(prior);
+    sched.push_write(line, '1);
+    sched.push_write(line, '1);
+    hold_until_answered(0, 2, what);
+    dimm.completions_past_error = 1;
+    dimm.hold_responses = 0;
+    wait_returned(1, older, 8000, what);
+    wait_returned(1, newer, 8000, what);
+    dimm.completions_past_error = 0;
+    if (!frame_captured('0, response_slot(KIND_WRITE, 4'd5, older), response_slot(KIND_WRITE, 4'd0, newer), 3'b110))
+      fail($sformatf("%s: no good RESP frame carried write tag %0d's error in slot 1 and tag %0d's completion in slot 2",
+                     what, older, newer));
+    clear_capture_log();
+    read_line_after(line, older, newer, what);
+    wait_normal(4000, what);
+    control_port::recoveries(count);
+    if (count == prior) fail($sformatf("%s: no recovery after the error status", what));
+    control_port::check_errors(32'(1) << ERR_STATUS, 32'(1) << ERR_SEQUENCE, what);
+  endtask
+
+  // Case B: as case A, but the DIMM executes A and never sends its completion, with no link error. A
+  // times out and is replayed.
+  task automatic order_lost_completion();
+    string what = "replay order, A's completion lost and B's taken";
+    logic [45:0] line;
+    logic [7:0] older;
+    logic [7:0] newer;
+    logic [31:0] value;
+    int start;
+    int older_sends;
+    bit newer_seen;
+    drain(20000, what);
+    control_port::write(REG_TIMEOUT, 32'd256, 4'hF);
+    line = sched.pool_line(6410);
+    older = sched.next_write_tag;
+    newer = older + 8'd1;
+    dimm.write_completion_drops[older] = 1;
+    sched.push_write(line, '1);
+    sched.push_write(line, '1);
+    wait_issued(1, newer, 2000, what);
+
+    // B's completion must reach the unit while A has been sent once and has no completion
+    newer_seen = 0;
+    older_sends = 0;
+    start = mc_cycle;
+    while ((model.write_outstanding[older] || model.write_outstanding[newer]) && mc_cycle - start < 8000) begin
+      if (!newer_seen && model.write_completed[newer]) begin
+        newer_seen = 1;
+        older_sends = model.write_sends[older];
+        if (model.write_completed[older]) older_sends = -1;
+      end
+      @(negedge mc_clk);
+    end
+    if (model.write_outstanding[older] || model.write_outstanding[newer])
+      fail($sformatf("%s: write tags %0d and %0d not both returned", what, older, newer));
+    if (!newer_seen || older_sends != 1)
+      fail($sformatf("%s: write tag %0d's completion did not reach the unit while tag %0d waited after one send",
+                     what, newer, older));
+    if (dimm.write_completion_drops[older] != 0) fail($sformatf("%s: write tag %0d's completion was not dropped", what, older));
+    if (model.write_sends[older] < 2) fail($sformatf("%s: write tag %0d was never sent again", what, older));
+    read_line_after(line, older, newer, what);
+    wait_normal(4000, what);
+    control_port::read(REG_ERROR, value);
+    if (value[ERR_READ_FAILED] || value[ERR_WRITE_FAILED]) fail($sformatf("%s: ERROR is %h", what, value));
+    control_port::write(REG_ERROR, value, 4'hF);
+    control_port::write(REG_TIMEOUT, 32'd2048, 4'hF);
+  endtask
+
+  // Case C: write W of one line, then read R of it. The DIMM answers W with an error status without
+  // applying it and R with the line's old data, in one RESP frame. R must return W's data, which the
+  // replay of W writes.
+  task automatic order_failed_write_and_read();
+    string what = "replay order, W failed and not applied beside R's response";
+    logic [45:0] line;
+    logic [7:0] write_tag;
+    logic [7:0] read_tag;
+    int prior;
+    int count;
+    drain(20000, what);
+    line = sched.pool_line(6420);
+    write_tag = sched.next_write_tag;
+    read_tag = sched.next_read_tag;
+    dimm.write_status_errors[write_tag] = 1;
+    dimm.write_status_unapplied[write_tag] = 1;
+    dimm.hold_responses = 1;
+    dimm.keep_captures = 1;
+    control_port::recoveries(prior);
+    sched.push_write(line, '1);
+    sched.push_read(line);
+    hold_until_answered(1, 1, what);
+    dimm.hold_responses = 0;
+    wait_returned(1, write_tag, 8000, what);
+    wait_returned(0, read_tag, 8000, what);
+    dimm.write_status_unapplied[write_tag] = 0;
+    if (!frame_captured(response_slot(KIND_READ, 4'd0, read_tag), response_slot(KIND_WRITE, 4'd5, write_tag), '0, 3'b011))
+      fail($sformatf("%s: no good RESP frame carried read tag %0d's response in slot 0 and write tag %0d's error in slot 1",
+                     what, read_tag, write_tag));
+    clear_capture_log();
+    if (!model.read_outstanding[read_tag]) expect_read_of(read_tag, write_tag, write_tag, line, "R", what);
+    read_line_after(line, write_tag, write_tag, what);
+    wait_normal(4000, what);
+    control_port::recoveries(count);
+    if (count == prior) fail($sformatf("%s: no recovery after the error status", what));
+    control_port::check_errors(32'(1) << ERR_STATUS, 32'(1) << ERR_SEQUENCE, what);
   endtask
 
   // Each reset alone in traffic, at its minimum length, then all together
@@ -3101,7 +3604,7 @@ module bise_eru_tb;
     if (test_name == "fifo_resets") tx_period = 2.56;
     if (test_name == "model_cases") watchdog_ns = 200000.0;
     if (test_name == "persistent") watchdog_ns = 250000.0;
-    if (test_name == "errors") watchdog_ns = 120000.0;
+    if (test_name == "errors") watchdog_ns = 200000.0;
     dimm.tx_period = tx_period;
     sched.seed(seed);
     clocks_ready = 1;
