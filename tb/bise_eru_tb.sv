@@ -1867,6 +1867,7 @@ module bise_eru_tb;
     int syncs;
     int start;
     int taken_mc;
+    int sends_before;
     bit others_done;
     drain(20000, what);
     control_port::write(REG_TIMEOUT, 32'd512, 4'hF);
@@ -1906,6 +1907,7 @@ module bise_eru_tb;
 
     // The live read, held while W0 is in flight
     read_tag = sched.next_read_tag;
+    sends_before = model.read_tx_seen[read_tag];
     sched.push_read(line);
     wait_issued(0, read_tag, 2000, what);
     taken_mc = mc_cycle;
@@ -1918,7 +1920,7 @@ module bise_eru_tb;
     end
     start = mc_cycle;
     while (!model.write_completed[first_write] && mc_cycle - start < 8000) begin
-      if (model.read_tx_seen[read_tag] != 0) begin
+      if (model.read_tx_seen[read_tag] != sends_before) begin
         fail($sformatf("%s: read tag %0d of W0's line on tx_* %0d mc_clk cycles after it was taken, with W0 (write tag %0d) in flight",
                        what, read_tag, model.read_sent_mc[read_tag] - taken_mc, first_write));
         break;
