@@ -28,11 +28,17 @@ module csr_axi_tb;
   logic [1:0]  axi_rresp;
   logic        cfg_irq;
   logic        retrain_pulse;
+  logic        inject_tx_toggle;
+  logic        inject_rx_toggle;
+  logic        inject_reset;
   logic [15:0] timeout_period;
 
   // mc_clk side, driven once per cfg_clk cycle here
+  logic        mc_reset = 1'b0;
   logic [2:0]  link_state = '0;
   logic        reads_held = 1'b0;
+  logic        inject_tx_pending = 1'b0;
+  logic        inject_rx_pending = 1'b0;
   logic [12:0] error_events = '0;
   logic        recovery_event = 1'b0;
   logic        write_failed_event = 1'b0;
@@ -61,11 +67,51 @@ module csr_axi_tb;
   int unsigned retrain_count = 0;
   logic [31:0] last_rdata;
 
+  // Injection toggles and resets, as sampled at the previous edge
+  int unsigned tx_flips = 0;
+  int unsigned rx_flips = 0;
+  bit          edge_seen = 1'b0;
+  logic        reset_before = 1'b1;
+  logic [1:0]  mc_reset_before = 2'b00;
+  logic [1:0]  toggles_before = 2'b00;
+  logic        bvalid_before = 1'b0;
+
   always @(posedge clock) begin
     if (reset && (axi_awready || axi_wready || axi_arready)) begin
       errors++;
       $display("ERROR %0t: ready high during reset", $time);
     end
+
+    // The write channel waits from the first edge that sees the mc_clk reset
+    // until one cycle after the first edge that sees it released
+    if (mc_reset_before != 2'b00 && (axi_awready || axi_wready)) begin
+      errors++;
+      $display("ERROR %0t: write channel ready during or just after the mc_clk reset", $time);
+    end
+    mc_reset_before = {mc_reset_before[0], mc_reset};
+
+    // A toggle changes only where a write response rises, or returns to 0 in
+    // reset while inject_reset already hides the change from mc_clk
+    if (edge_seen && inject_reset != reset_before) begin
+      errors++;
+      $display("ERROR %0t: inject_reset %0b a cycle after reset %0b", $time, inject_reset, reset_before);
+    end
+    if (edge_seen && {inject_rx_toggle, inject_tx_toggle} != toggles_before) begin
+      if (!(axi_bvalid && !bvalid_before) && !(inject_reset && {inject_rx_toggle, inject_tx_toggle} == 2'b00)) begin
+        errors++;
+        $display("ERROR %0t: injection toggles %02b to %02b without a write response", $time, toggles_before,
+                 {inject_rx_toggle, inject_tx_toggle});
+      end
+      if (axi_bvalid && !bvalid_before) begin
+        tx_flips += int'(inject_tx_toggle != toggles_before[0]);
+        rx_flips += int'(inject_rx_toggle != toggles_before[1]);
+      end
+    end
+    edge_seen = 1'b1;
+    reset_before = reset;
+    toggles_before = {inject_rx_toggle, inject_tx_toggle};
+    bvalid_before = axi_bvalid;
+
     if (axi_awvalid && axi_awready) aw_count++;
     if (axi_wvalid && axi_wready) w_count++;
     if (axi_bvalid && axi_bready) begin
@@ -143,6 +189,13 @@ module csr_axi_tb;
     error_events = '0;
   endtask
 
+  // A handshake that never completes stops the run instead of hanging it
+  initial begin
+    #1000000000;
+    $display("ERROR %0t: bench did not finish", $time);
+    $fatal(1);
+  end
+
   initial begin
     logic [31:0] value;
 
@@ -151,7 +204,7 @@ module csr_axi_tb;
     repeat (2) @(negedge clock);
 
     // Reset values
-    expect_read(8'h00, 32'hB15E0100, "ID");
+    expect_read(8'h00, 32'hB15E0102, "ID");
     expect_read(8'h04, 32'h00000020, "CONFIG");
     expect_read(8'h08, 32'h00000000, "CONTROL");
     expect_read(8'h0C, 32'h00000000, "STATUS");
@@ -163,7 +216,7 @@ module csr_axi_tb;
     expect_read(8'h24, 32'h00000000, "CREDITS");
     expect_read(8'h28, 32'h00000000, "undefined");
     expect_read(8'hFC, 32'h00000000, "undefined");
-    expect_read(8'h03, 32'hB15E0100, "ID with low address bits");
+    expect_read(8'h03, 32'hB15E0102, "ID with low address bits");
     check(timeout_period == 16'h0800, "timeout_period reset value");
     check(!cfg_irq, "cfg_irq after reset");
 
@@ -184,7 +237,7 @@ module csr_axi_tb;
     axi_write(8'h00, 32'h12345678, 4'b1111);
     axi_write(8'h04, 32'h12345678, 4'b1111);
     axi_write(8'h30, 32'h12345678, 4'b1111);
-    expect_read(8'h00, 32'hB15E0100, "ID after write");
+    expect_read(8'h00, 32'hB15E0102, "ID after write");
     expect_read(8'h04, 32'h00000020, "CONFIG after write");
     expect_read(8'h30, 32'h00000000, "undefined after write");
 
@@ -198,6 +251,26 @@ module csr_axi_tb;
     check(retrain_count == 1, "retrain_pulse without bit 0 written");
     expect_read(8'h08, 32'h00000000, "CONTROL after write");
 
+    // CONTROL.INJECT_TX and INJECT_RX
+    check({inject_rx_toggle, inject_tx_toggle} == 2'b00, "injection toggles after reset");
+    axi_write(8'h08, 32'h00000002, 4'b0001);
+    check(tx_flips == 1 && rx_flips == 0, $sformatf("INJECT_TX flipped TX %0d and RX %0d times", tx_flips, rx_flips));
+    axi_write(8'h08, 32'h00000004, 4'b1111);
+    check(tx_flips == 1 && rx_flips == 1, $sformatf("INJECT_RX flipped TX %0d and RX %0d times", tx_flips, rx_flips));
+    axi_write(8'h08, 32'h00000006, 4'b1111);
+    check(tx_flips == 2 && rx_flips == 2, $sformatf("0x6 flipped TX %0d and RX %0d times", tx_flips, rx_flips));
+    axi_write(8'h08, 32'h00000002, 4'b0001);
+    axi_write(8'h08, 32'h00000002, 4'b0001);
+    check(tx_flips == 4, $sformatf("two INJECT_TX writes flipped TX %0d times in all", tx_flips));
+    axi_write(8'h08, 32'h00000006, 4'b1110);
+    axi_write(8'h08, 32'hFFFFFFF8, 4'b1111);
+    check(tx_flips == 4 && rx_flips == 2, "toggle flipped without bit 1 or 2 written");
+    check(retrain_count == 1, "retrain_pulse for an injection write");
+    axi_write(8'h08, 32'h00000003, 4'b0001);
+    repeat (2) @(negedge clock);
+    check(retrain_count == 2 && tx_flips == 5 && rx_flips == 2, "CONTROL = 0x3 did not give one retrain and one TX injection");
+    expect_read(8'h08, 32'h00000000, "CONTROL after injection writes");
+
     // Status inputs
     link_state = 3'd5;
     reads_held = 1'b1;
@@ -205,6 +278,13 @@ module csr_axi_tb;
     write_credits = 8'd128;
     replay_writes_in_flight = 8'd7;
     expect_read(8'h0C, 32'h0000000D, "STATUS");
+    inject_tx_pending = 1'b1;
+    expect_read(8'h0C, 32'h0000001D, "STATUS with TX injection pending");
+    inject_rx_pending = 1'b1;
+    expect_read(8'h0C, 32'h0000003D, "STATUS with both injections pending");
+    inject_tx_pending = 1'b0;
+    expect_read(8'h0C, 32'h0000002D, "STATUS with RX injection pending");
+    inject_rx_pending = 1'b0;
     expect_read(8'h24, 32'h00078000 | 32'hFF, "CREDITS");
 
     // Sticky errors, interrupt and write-one-to-clear
@@ -279,7 +359,7 @@ module csr_axi_tb;
     axi_arvalid = 1'b1;
     axi_araddr = 8'h00;
     repeat (5) @(negedge clock);
-    check(axi_rvalid && axi_rdata == 32'hB15E0100, "read data held under back pressure");
+    check(axi_rvalid && axi_rdata == 32'hB15E0102, "read data held under back pressure");
     check(!axi_arready, "arready low while a response waits");
     axi_arvalid = 1'b0;
     axi_rready = 1'b1;
@@ -288,15 +368,64 @@ module csr_axi_tb;
     @(negedge clock);
     check(!axi_rvalid, "rvalid after the response was taken");
 
+    // mc_clk reset holds a write back until it has ended, reads go on
+    @(negedge clock);
+    mc_reset = 1'b1;
+    @(negedge clock);
+    check(!axi_awready && !axi_wready, "write channel ready at the first edge of the mc_clk reset");
+    expect_read(8'h00, 32'hB15E0102, "ID during the mc_clk reset");
+    begin
+      int unsigned aw_start;
+      int unsigned w_start;
+      aw_start = aw_count;
+      w_start = w_count;
+      fork
+        axi_write(8'h08, 32'h00000002, 4'b0001);
+        begin
+          repeat (4) @(negedge clock);
+          check(aw_count == aw_start && w_count == w_start, "write taken during the mc_clk reset");
+          mc_reset = 1'b0;
+          @(negedge clock);
+          check(!axi_awready && !axi_wready, "write channel ready at the first edge after the mc_clk reset");
+          @(negedge clock);
+          check(axi_awready && axi_wready, "write channel not ready a cycle after the mc_clk reset");
+        end
+      join
+    end
+    check(tx_flips == 6, "INJECT_TX written during the mc_clk reset was not carried out after it");
+
     // Reset in traffic returns every register to its reset value
+    axi_write(8'h08, 32'h00000006, 4'b0001);
+    check({inject_rx_toggle, inject_tx_toggle} == 2'b11, "injection toggles before reset");
     reset = 1'b1;
     repeat (3) @(negedge clock);
     reset = 1'b0;
     repeat (2) @(negedge clock);
+    check({inject_rx_toggle, inject_tx_toggle} == 2'b00, "injection toggles after the reset in traffic");
     expect_read(8'h1C, 32'h00000800, "TIMEOUT after reset");
     expect_read(8'h14, 32'h00000600, "IRQ_ENABLE after reset");
     expect_read(8'h10, 32'h00000000, "ERROR after reset");
     expect_read(8'h18, 32'h00000000, "RECOVERIES after reset");
+
+    // A write carried out at the edge where the reset rises still flips its
+    // toggle, and inject_reset rises only with the reset's own change
+    fork
+      axi_write(8'h08, 32'h00000004, 4'b0001);
+      begin
+        @(negedge clock);
+        while (!u_dut.write_now) @(negedge clock);
+        @(posedge clock);
+        #100;
+        reset = 1'b1;
+        @(negedge clock);
+        check(inject_rx_toggle && !inject_reset, "INJECT_RX at the edge where the reset rises");
+        @(negedge clock);
+        check(!inject_rx_toggle && inject_reset, "inject_reset with the toggle's return to 0");
+        repeat (2) @(negedge clock);
+        reset = 1'b0;
+      end
+    join
+    check(rx_flips == 4, $sformatf("RX flipped %0d times", rx_flips));
 
     if (errors != 0) begin
       $display("FAIL csr_axi_tb: %0d errors", errors);

@@ -58,6 +58,8 @@ module link_fifo_tb;
   logic [255:0] write_data = '0;
   logic         write_start = 1'b0;
   logic [6:0]   write_free;
+  logic [6:0]   write_position;
+  logic [6:0]   write_read_position;
   logic         read_flush = 1'b0;
   logic         read_clear;
   logic         read_peer_reset;
@@ -68,27 +70,29 @@ module link_fifo_tb;
   logic [6:0]   read_count;
 
   link_fifo u_dut (
-    .write_clock      (write_clock),
-    .write_reset      (write_reset),
-    .write_flush      (write_flush),
-    .write_clear      (write_clear),
-    .write_peer_reset (write_peer_reset),
-    .write_valid      (write_valid),
-    .write_ready      (write_ready),
-    .write_data       (write_data),
-    .write_start      (write_start),
-    .write_free       (write_free),
-    .read_clock       (read_clock),
-    .read_reset       (read_reset),
-    .read_flush       (read_flush),
-    .read_clear       (read_clear),
-    .read_peer_reset  (read_peer_reset),
-    .read_valid       (read_valid),
-    .read_ready       (read_ready),
-    .read_data        (read_data),
-    .read_start       (read_start),
-    .read_count       (read_count),
-    .scan_en          (1'b0)
+    .write_clock         (write_clock),
+    .write_reset         (write_reset),
+    .write_flush         (write_flush),
+    .write_clear         (write_clear),
+    .write_peer_reset    (write_peer_reset),
+    .write_valid         (write_valid),
+    .write_ready         (write_ready),
+    .write_data          (write_data),
+    .write_start         (write_start),
+    .write_free          (write_free),
+    .write_position      (write_position),
+    .write_read_position (write_read_position),
+    .read_clock          (read_clock),
+    .read_reset          (read_reset),
+    .read_flush          (read_flush),
+    .read_clear          (read_clear),
+    .read_peer_reset     (read_peer_reset),
+    .read_valid          (read_valid),
+    .read_ready          (read_ready),
+    .read_data           (read_data),
+    .read_start          (read_start),
+    .read_count          (read_count),
+    .scan_en             (1'b0)
   );
 
   // Word contents follow from the sequence number
@@ -272,6 +276,50 @@ module link_fifo_tb;
     end
   end
 
+  // Position outputs, seen on the write side
+  // A word counted as read out has been fetched, so at most the two words
+  // ahead of it in the output and skid registers are still to be delivered.
+  int unsigned position_number [128];
+  int unsigned position_index [128];
+  int unsigned epoch_words = 0;
+  logic [6:0]  read_position_before = '0;
+  int unsigned positions_passed = 0;
+
+  always @(posedge write_clock) begin
+    if (write_clear) begin
+      if (write_position != '0 || write_read_position != '0) begin
+        fail($sformatf("positions %0d and %0d while clearing", write_position, write_read_position));
+      end
+      epoch_words = 0;
+      read_position_before = '0;
+    end else if (!write_reset) begin
+      if (write_position != 7'(epoch_words)) begin
+        fail($sformatf("write_position %0d after %0d words", write_position, epoch_words));
+      end
+
+      if (7'(write_read_position - read_position_before) > 7'(write_position - read_position_before)) begin
+        fail($sformatf("write_read_position %0d outside %0d to %0d", write_read_position, read_position_before, write_position));
+      end else if (7'(write_position - write_read_position) > 7'd64) begin
+        fail($sformatf("write_read_position %0d more than 64 behind %0d", write_read_position, write_position));
+      end else begin
+        for (logic [6:0] position = read_position_before; position != write_read_position; position++) begin
+          if (position_index[position] >= 2 && (!have_last || last_number + 2 < position_number[position])) begin
+            fail($sformatf("word %0d counted as read out before word %0d was delivered",
+                           position_number[position], position_number[position] - 2));
+          end
+          positions_passed++;
+        end
+      end
+      read_position_before = write_read_position;
+
+      if (write_valid && write_ready) begin
+        position_number[write_position] = write_data[31:0];
+        position_index[write_position] = epoch_words;
+        epoch_words++;
+      end
+    end
+  end
+
   // Peer reset reports, counted per settled window
   int unsigned write_resets = 0;
   int unsigned read_resets = 0;
@@ -386,6 +434,9 @@ module link_fifo_tb;
     if (!have_last || last_number + 1 != target) begin
       fail($sformatf("drain (%s): last word %0d, expected %0d", where, last_number, target - 1));
     end
+    if (!write_clear && write_read_position != write_position) begin
+      fail($sformatf("drain (%s): write_read_position %0d, write_position %0d", where, write_read_position, write_position));
+    end
     writer_enabled = 1'b1;
   endtask
 
@@ -489,8 +540,8 @@ module link_fifo_tb;
     end
 
     drain_check("end");
-    $display("words accepted %0d delivered %0d, clears write %0d read %0d, peer resets write %0d read %0d",
-             accepted, delivered, write_clears, read_clears, total_write_peer_resets, total_read_peer_resets);
+    $display("words accepted %0d delivered %0d, clears write %0d read %0d, peer resets write %0d read %0d, positions read out %0d",
+             accepted, delivered, write_clears, read_clears, total_write_peer_resets, total_read_peer_resets, positions_passed);
     if (errors != 0) begin
       $display("FAIL link_fifo_tb: %0d errors", errors);
       $fatal(1);

@@ -44,6 +44,8 @@ module phy_ports_tb;
   logic         tx_read_start;
   logic         tx_write_clear;
   logic [6:0]   tx_write_free;
+  logic [6:0]   tx_write_position;
+  logic [6:0]   tx_write_read_position;
   logic         retrain_request = 1'b0;
   logic [255:0] tx_data;
   logic         tx_valid;
@@ -76,27 +78,29 @@ module phy_ports_tb;
   end
 
   link_fifo u_tx_fifo (
-    .write_clock      (mc_clock),
-    .write_reset      (mc_reset),
-    .write_flush      (1'b0),
-    .write_clear      (tx_write_clear),
-    .write_peer_reset (unused_peer_resets[0]),
-    .write_valid      (tx_fifo_valid),
-    .write_ready      (tx_fifo_ready),
-    .write_data       (tx_fifo_data),
-    .write_start      (tx_fifo_start),
-    .write_free       (tx_write_free),
-    .read_clock       (phy_clock),
-    .read_reset       (phy_reset),
-    .read_flush       (1'b0),
-    .read_clear       (tx_fifo_clear),
-    .read_peer_reset  (unused_peer_resets[1]),
-    .read_valid       (tx_read_valid),
-    .read_ready       (tx_read_ready),
-    .read_data        (tx_read_data),
-    .read_start       (tx_read_start),
-    .read_count       (tx_fifo_count),
-    .scan_en          (1'b0)
+    .write_clock         (mc_clock),
+    .write_reset         (mc_reset),
+    .write_flush         (1'b0),
+    .write_clear         (tx_write_clear),
+    .write_peer_reset    (unused_peer_resets[0]),
+    .write_valid         (tx_fifo_valid),
+    .write_ready         (tx_fifo_ready),
+    .write_data          (tx_fifo_data),
+    .write_start         (tx_fifo_start),
+    .write_free          (tx_write_free),
+    .write_position      (tx_write_position),
+    .write_read_position (tx_write_read_position),
+    .read_clock          (phy_clock),
+    .read_reset          (phy_reset),
+    .read_flush          (1'b0),
+    .read_clear          (tx_fifo_clear),
+    .read_peer_reset     (unused_peer_resets[1]),
+    .read_valid          (tx_read_valid),
+    .read_ready          (tx_read_ready),
+    .read_data           (tx_read_data),
+    .read_start          (tx_read_start),
+    .read_count          (tx_fifo_count),
+    .scan_en             (1'b0)
   );
 
   phy_tx_port u_phy_tx_port (
@@ -187,27 +191,29 @@ module phy_ports_tb;
   );
 
   link_fifo u_rx_fifo (
-    .write_clock      (phy_clock),
-    .write_reset      (phy_reset),
-    .write_flush      (1'b0),
-    .write_clear      (rx_write_clear),
-    .write_peer_reset (unused_peer_resets[2]),
-    .write_valid      (rx_fifo_valid),
-    .write_ready      (rx_fifo_ready),
-    .write_data       (rx_fifo_data),
-    .write_start      (rx_fifo_start),
-    .write_free       (rx_write_free),
-    .read_clock       (mc_clock),
-    .read_reset       (mc_reset),
-    .read_flush       (1'b0),
-    .read_clear       (rx_read_clear),
-    .read_peer_reset  (unused_peer_resets[3]),
-    .read_valid       (rx_read_valid),
-    .read_ready       (1'b1),
-    .read_data        (rx_read_data),
-    .read_start       (rx_read_start),
-    .read_count       (rx_read_count),
-    .scan_en          (1'b0)
+    .write_clock         (phy_clock),
+    .write_reset         (phy_reset),
+    .write_flush         (1'b0),
+    .write_clear         (rx_write_clear),
+    .write_peer_reset    (unused_peer_resets[2]),
+    .write_valid         (rx_fifo_valid),
+    .write_ready         (rx_fifo_ready),
+    .write_data          (rx_fifo_data),
+    .write_start         (rx_fifo_start),
+    .write_free          (rx_write_free),
+    .write_position      (),
+    .write_read_position (),
+    .read_clock          (mc_clock),
+    .read_reset          (mc_reset),
+    .read_flush          (1'b0),
+    .read_clear          (rx_read_clear),
+    .read_peer_reset     (unused_peer_resets[3]),
+    .read_valid          (rx_read_valid),
+    .read_ready          (1'b1),
+    .read_data           (rx_read_data),
+    .read_start          (rx_read_start),
+    .read_count          (rx_read_count),
+    .scan_en             (1'b0)
   );
 
   int unsigned rx_expected = 0;
@@ -248,6 +254,9 @@ module phy_ports_tb;
     repeat (100) @(posedge phy_clock);
     if (tx_expected != beats_written) begin
       fail($sformatf("transmitted %0d of %0d beats", tx_expected, beats_written));
+    end
+    if (tx_write_position != 7'(beats_written) || tx_write_read_position != tx_write_position) begin
+      fail($sformatf("transmit FIFO positions %0d and %0d after %0d beats", tx_write_position, tx_write_read_position, beats_written));
     end
 
     // Retrain request crosses as a level
