@@ -1,8 +1,10 @@
 // Receive checker: takes one beat per cycle from the receive FIFO, runs the
 // CRC over the frame and holds its slots until every check is known. A frame
 // that passes retires its tags, returns credits and leaves on the scheduler
-// ports, read data through a register stage halfway up to the north edge. Tags
-// that the timeout sweep retires with an error share the same output stage.
+// ports, read data through a register stage halfway up to the north edge,
+// except for responses that would pass a failed or lost write completion,
+// which are held back for the replay. Tags that the timeout sweep retires
+// with an error share the same output stage.
 module rx_checker
   import bise_eru_pkg::*;
 (
@@ -32,6 +34,9 @@ module rx_checker
   output logic [1:0][TAG_WIDTH-1:0]   check_write_tag,
   input  logic [1:0]                  check_write_valid,
   input  logic [1:0]                  check_write_retry,
+  input  logic [1:0]                  check_write_prior,
+  input  logic [TAG_WIDTH-1:0]        oldest_write_tag,
+  input  logic                        oldest_write_valid,
   output logic                        commit_read_retire,
   output logic                        commit_read_retry,
   output logic [TAG_WIDTH-1:0]        commit_read_tag,
@@ -223,6 +228,8 @@ module rx_checker
   logic       lookup_read_retry;
   logic [1:0] lookup_write_valid;
   logic [1:0] lookup_write_retry;
+  logic [1:0] lookup_write_behind;
+  logic [1:0] write_behind;
 
   assign check_read_tag = head_slot[0].tag;
   assign check_write_tag[0] = head_slot[1].tag;
@@ -242,6 +249,7 @@ module rx_checker
       lookup_read_retry <= check_read_retry;
       lookup_write_valid <= check_write_valid;
       lookup_write_retry <= check_write_retry;
+      lookup_write_behind <= write_behind;
     end
   end
 
@@ -283,6 +291,38 @@ module rx_checker
   assign slot_used[0] = head_slot[0].kind == SLOT_READ_RESPONSE;
   assign slot_used[1] = head_slot[1].kind == SLOT_WRITE_COMPLETION;
   assign slot_used[2] = head_slot[2].kind == SLOT_WRITE_COMPLETION;
+
+  // Write order. The DIMM completes writes in arrival order, so a completion
+  // with an older write still outstanding means that the older completion was
+  // lost. The ring's oldest pointer never passes a valid tag, and while it
+  // still sits on retired tags the write issued just before is asked instead.
+  // A pointer on the completion's own tag leaves no older write, even when a
+  // full ring makes the tag before it the newest. Slot 2 checks only the
+  // writes between slot 1 and itself.
+  assign write_behind[0] = oldest_write_tag != head_slot[1].tag && (oldest_write_valid || check_write_prior[0]);
+
+  always_comb begin
+    if (slot_used[1]) begin
+      write_behind[1] = check_write_prior[1] && TAG_WIDTH'(head_slot[1].tag + 1'b1) != head_slot[2].tag;
+    end else begin
+      write_behind[1] = oldest_write_tag != head_slot[2].tag && (oldest_write_valid || check_write_prior[1]);
+    end
+  end
+
+  // Responses held back. A completion behind a lost one is held, and so is a
+  // completion in a later slot than a write that goes to replay, and the read
+  // response beside such a write, because its issue order against the write
+  // is not known here. A held response has no effect and is replayed.
+  logic [1:0] write_to_replay;
+  logic [2:0] slot_held;
+
+  for (genvar p = 0; p < 2; p++) begin : g_replayed
+    assign write_to_replay[p] = slot_used[p+1] && head_slot[p+1].status != 4'd0 && !lookup_write_retry[p];
+  end
+
+  assign slot_held[0] = |write_to_replay;
+  assign slot_held[1] = lookup_write_behind[0];
+  assign slot_held[2] = lookup_write_behind[1] || (slot_used[1] && (write_to_replay[0] || lookup_write_behind[0]));
 
   assign kinds_ok = !type_response || type_stale || ((slot_used[0] || head_slot[0].kind == SLOT_EMPTY) && (slot_used[1] || head_slot[1].kind == SLOT_EMPTY) && (slot_used[2] || head_slot[2].kind == SLOT_EMPTY));
   assign tags_ok = !type_response || type_stale || ((!slot_used[0] || lookup_read_valid) && (!slot_used[1] || lookup_write_valid[0]) && (!slot_used[2] || lookup_write_valid[1]) && !(slot_used[1] && slot_used[2] && head_slot[1].tag == head_slot[2].tag));
@@ -329,6 +369,7 @@ module rx_checker
   logic [CREDIT_WIDTH-1:0] commit_writes;
   response_t [2:0]       commit_slot;
   logic [2:0]            commit_used;
+  logic [2:0]            commit_take;
   logic [2:0]            commit_retry;
   logic                  accept_response;
   logic                  accept_sync_ack;
@@ -361,6 +402,7 @@ module rx_checker
     commit_writes <= head_writes;
     commit_slot <= head_slot;
     commit_used <= slot_used;
+    commit_take <= slot_used & ~slot_held;
     commit_retry <= {lookup_write_retry, lookup_read_retry};
   end
 
@@ -372,9 +414,9 @@ module rx_checker
   for (genvar s = 0; s < 3; s++) begin : g_slot
     logic bad_status;
     assign bad_status = commit_slot[s].status != 4'd0;
-    assign slot_good[s] = accept_response && commit_used[s] && !bad_status;
-    assign slot_failed[s] = accept_response && commit_used[s] && bad_status && commit_retry[s];
-    assign slot_retried[s] = accept_response && commit_used[s] && bad_status && !commit_retry[s];
+    assign slot_good[s] = accept_response && commit_take[s] && !bad_status;
+    assign slot_failed[s] = accept_response && commit_take[s] && bad_status && commit_retry[s];
+    assign slot_retried[s] = accept_response && commit_take[s] && bad_status && !commit_retry[s];
   end
 
   assign commit_read_tag = commit_slot[0].tag;
