@@ -2,9 +2,9 @@
 // CRC over the frame and holds its slots until every check is known. A frame
 // that passes retires its tags, returns credits and leaves on the scheduler
 // ports, read data through a register stage halfway up to the north edge,
-// except for responses that would pass a failed or lost write completion,
-// which are held back for the replay. Tags that the timeout sweep retires
-// with an error share the same output stage.
+// except for good responses that would pass a failed or lost write
+// completion, which are held back for the replay. Tags that the timeout sweep
+// retires with an error share the same output stage.
 module rx_checker
   import bise_eru_pkg::*;
 (
@@ -309,10 +309,12 @@ module rx_checker
     end
   end
 
-  // Responses held back. A completion behind a lost one is held, and so is a
-  // completion in a later slot than a write that goes to replay, and the read
-  // response beside such a write, because its issue order against the write
-  // is not known here. A held response has no effect and is replayed.
+  // Good responses held back. A completion behind a lost one is held, and so
+  // is a completion in a later slot than a write that goes to replay, and the
+  // read response beside such a write, because its issue order against the
+  // write is not known here. A held response is replayed. An error status is
+  // never held, so that a failing write starts its recovery before a later
+  // response of its line can be taken.
   logic [1:0] write_to_replay;
   logic [2:0] slot_held;
 
@@ -415,8 +417,8 @@ module rx_checker
     logic bad_status;
     assign bad_status = commit_slot[s].status != 4'd0;
     assign slot_good[s] = accept_response && commit_take[s] && !bad_status;
-    assign slot_failed[s] = accept_response && commit_take[s] && bad_status && commit_retry[s];
-    assign slot_retried[s] = accept_response && commit_take[s] && bad_status && !commit_retry[s];
+    assign slot_failed[s] = accept_response && commit_used[s] && bad_status && commit_retry[s];
+    assign slot_retried[s] = accept_response && commit_used[s] && bad_status && !commit_retry[s];
   end
 
   assign commit_read_tag = commit_slot[0].tag;
