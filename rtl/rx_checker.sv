@@ -315,16 +315,25 @@ module rx_checker
   // write is not known here. A held response is replayed. An error status is
   // never held, so that a failing write starts its recovery before a later
   // response of its line can be taken.
-  logic [1:0] write_to_replay;
+  logic [2:0] slot_bad;
+  logic [2:0] slot_retry;
+  logic [2:0] slot_replaying;
   logic [2:0] slot_held;
+  logic [2:0] slot_retiring;
 
-  for (genvar p = 0; p < 2; p++) begin : g_replayed
-    assign write_to_replay[p] = slot_used[p+1] && head_slot[p+1].status != 4'd0 && !lookup_write_retry[p];
+  for (genvar s = 0; s < 3; s++) begin : g_status
+    assign slot_bad[s] = head_slot[s].status != 4'd0;
   end
 
-  assign slot_held[0] = |write_to_replay;
+  assign slot_retry = {lookup_write_retry, lookup_read_retry};
+  assign slot_replaying = slot_used & slot_bad & ~slot_retry;
+  assign slot_held[0] = slot_replaying[1] || slot_replaying[2];
   assign slot_held[1] = lookup_write_behind[0];
-  assign slot_held[2] = lookup_write_behind[1] || (slot_used[1] && (write_to_replay[0] || lookup_write_behind[0]));
+  assign slot_held[2] = lookup_write_behind[1] || (slot_used[1] && (slot_replaying[1] || lookup_write_behind[0]));
+
+  // What each slot does once the frame is accepted is decided here, so that
+  // the accept term meets a register in the commit stage
+  assign slot_retiring = slot_used & ((slot_bad & slot_retry) | (~slot_bad & ~slot_held));
 
   assign kinds_ok = !type_response || type_stale || ((slot_used[0] || head_slot[0].kind == SLOT_EMPTY) && (slot_used[1] || head_slot[1].kind == SLOT_EMPTY) && (slot_used[2] || head_slot[2].kind == SLOT_EMPTY));
   assign tags_ok = !type_response || type_stale || ((!slot_used[0] || lookup_read_valid) && (!slot_used[1] || lookup_write_valid[0]) && (!slot_used[2] || lookup_write_valid[1]) && !(slot_used[1] && slot_used[2] && head_slot[1].tag == head_slot[2].tag));
@@ -371,11 +380,10 @@ module rx_checker
   logic [CREDIT_WIDTH-1:0] commit_writes;
   response_t [2:0]       commit_slot;
   logic [2:0]            commit_used;
-  logic [2:0]            commit_take;
-  logic [2:0]            commit_retry;
+  logic [2:0]            commit_retiring;
+  logic [2:0]            commit_replaying;
   logic                  accept_response;
   logic                  accept_sync_ack;
-  logic [2:0]            slot_good;
   logic [2:0]            slot_failed;
   logic [2:0]            slot_retried;
   logic [ERROR_COUNT-1:0] check_event;
@@ -404,8 +412,8 @@ module rx_checker
     commit_writes <= head_writes;
     commit_slot <= head_slot;
     commit_used <= slot_used;
-    commit_take <= slot_used & ~slot_held;
-    commit_retry <= {lookup_write_retry, lookup_read_retry};
+    commit_retiring <= slot_retiring;
+    commit_replaying <= slot_replaying;
   end
 
   assign accept_response = commit_valid && !commit_sync_ack && link_live && !cause_pending;
@@ -414,19 +422,16 @@ module rx_checker
   // A response with an error status is retried once through recovery, and
   // retired with an error when it fails again.
   for (genvar s = 0; s < 3; s++) begin : g_slot
-    logic bad_status;
-    assign bad_status = commit_slot[s].status != 4'd0;
-    assign slot_good[s] = accept_response && commit_take[s] && !bad_status;
-    assign slot_failed[s] = accept_response && commit_used[s] && bad_status && commit_retry[s];
-    assign slot_retried[s] = accept_response && commit_used[s] && bad_status && !commit_retry[s];
+    assign slot_failed[s] = accept_response && commit_retiring[s] && commit_slot[s].status != 4'd0;
+    assign slot_retried[s] = accept_response && commit_replaying[s];
   end
 
   assign commit_read_tag = commit_slot[0].tag;
-  assign commit_read_retire = slot_good[0] || slot_failed[0];
+  assign commit_read_retire = accept_response && commit_retiring[0];
   assign commit_read_retry = slot_retried[0];
   assign commit_write_tag[0] = commit_slot[1].tag;
   assign commit_write_tag[1] = commit_slot[2].tag;
-  assign commit_write_retire = slot_good[2:1] | slot_failed[2:1];
+  assign commit_write_retire = {2{accept_response}} & commit_retiring[2:1];
   assign commit_write_retry = slot_retried[2:1];
 
   assign credit_load = accept_sync_ack;
@@ -464,7 +469,7 @@ module rx_checker
   logic                 write_busy;
   logic                 expire_conflict;
 
-  assign read_return = slot_good[0] || slot_failed[0];
+  assign read_return = commit_read_retire;
   assign write_busy = |commit_write_retire || write_second;
 
   // The sweep waits while a frame in flight names its tag, and for a free
@@ -514,7 +519,7 @@ module rx_checker
       sch_rd_valid <= read_return || expire_read;
       if (read_return || expire_read) begin
         sch_rd_tag <= read_return ? commit_slot[0].tag : expire_tag;
-        sch_rd_error <= !slot_good[0];
+        sch_rd_error <= expire_read || slot_failed[0];
       end
 
       sch_wr_done_valid <= write_second || write_first || expire_write_out;
