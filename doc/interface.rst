@@ -497,7 +497,7 @@ Where requests meet
    * - A read's response and its timeout in the same cycle
      - The response wins and the tag retires normally. A timeout seen first starts recovery, and the response is discarded with its frame.
    * - A response for a tag with its retry bit set
-     - A good response retires the tag normally. An error status retires it with an error.
+     - A good response retires the tag normally, unless it is held back as below. An error status retires it with an error.
    * - A command taken in the cycle an error is detected
      - It stays in the input stage, is logged once normal operation resumes, and is sent then
    * - A write taken but not yet sent when recovery starts
@@ -506,6 +506,10 @@ Where requests meet
      - The frame's return goes first and the retirement follows in a later cycle
    * - Two write completions in one frame
      - Reported in slot order in consecutive cycles
+   * - A write's error status (retry bit clear) in a frame with a good read response or a good completion in a later slot
+     - The error sets the retry bit and starts recovery. The read and the later write are not reported then. They stay outstanding, are replayed in issue order with the failing write, and are reported once their replayed responses come.
+   * - A write's good completion while an older write is outstanding
+     - Not reported then, because the older write's completion was lost. The next recovery, normally the older write's timeout, replays both in issue order, and the newer write is reported once its replayed completion comes.
    * - CONTROL.RETRAIN written during recovery
      - Ignored. It starts recovery only in NORMAL.
    * - TIMEOUT written while tags are outstanding

@@ -295,8 +295,8 @@ Receive errors are counted by these rules:
 * a response slot of the wrong kind is a FRAMING error, and two completions
   of one write tag in one frame are a TAG error;
 * an error status with the retry bit clear sets that bit and starts recovery,
-  while the rest of the frame (other completions, credits) still takes
-  effect;
+  while the rest of the frame still takes effect, apart from the good
+  responses held back as described below;
 * ``rx_trained`` falling, or a reset of a PHY side, starts recovery in RESYNC,
   REPLAY and NORMAL, and only sets its ERROR bit in QUIESCE and RETRAIN. A
   drop of ``rx_trained`` caused by a receive-side reset sets PHY_RESET, not
@@ -309,6 +309,29 @@ adds its credits. The frame's last beat reaches ``sch_rd_*`` at most six
 ``mc_clk`` cycles after it is read from the receive FIFO (an RTL assertion
 checks this). At the ports, ``sch_rd_valid`` rises at most 16 ``mc_clk``
 cycles after the ``phy_rx_clk`` edge that captures the frame's last beat.
+
+A good response is held back when taking it would let a replay execute an
+older write after it. The DIMM completes writes in arrival order, so a write
+completion that comes while an older write is outstanding means that the older
+completion was lost, and the newer one is held. When a write completion goes to
+replay (an error status with the retry bit clear), the completions in later
+slots of its frame are held, and so is the frame's read response, because the
+checker does not know whether that read was issued before the write or after
+it. A held response has no effect: its tag stays outstanding, its age goes on
+counting, and the command is replayed after the recovery that the failing
+write, or the older write's timeout, starts. The frame's credits are still
+added. An error status is never held, so that a failing write starts its
+recovery before a later response of its line can be taken.
+
+The checker finds an older outstanding write in the write ring, during the tag
+lookups. The ring's oldest pointer never passes a valid tag, so the pointer on
+a valid tag other than the completion's means an older write. While the pointer
+is still stepping over retired tags, the valid bit of the tag just before the
+completion's is used instead. The pointer on the completion's own tag means no
+older write, even on a full ring, where the tag before it is the newest. A
+completion in slot 2 beside one in slot 1 is held whenever slot 1 is held or
+goes to replay, and otherwise only when the tag just before its own is valid
+and is not slot 1's.
 
 Timeouts
 ~~~~~~~~
@@ -326,6 +349,15 @@ writes, one every two cycles, and the other ages count on only once every
 expired tag has been handled. A tag whose response is in the receive
 pipeline waits. A send beats a timeout: in the cycle a tag is sent its age
 is cleared and no timeout of that tag is taken.
+
+A write whose good completion was held behind a lost one keeps counting. It
+times out no earlier than the older write, except when both reach the limit at
+the same tick and the tag numbers wrap between them, so that the newer write
+has the lower tag. Its own timeout then starts the recovery, which replays
+both in issue order, and if its retry bit was already set, the timeout
+retires it with an error although the DIMM executed it. With TIMEOUT = 0 a
+lost completion never times out, and the write completions behind it stay
+held until some other cause starts recovery.
 
 Recovery
 --------
@@ -583,12 +615,15 @@ beyond it.
 
 * It checks every frame from the unit and answers a bad CRC, parity, sequence
   number or frame type with one NAK, then ignores everything until a SYNC.
-* It executes commands in arrival order against its memory, so a read returns
-  the data of the newest write to its line that arrived before it. Writes are
-  completed in arrival order. A write's byte mask selects the bytes written.
+* It executes every command that arrives, in arrival order, against its
+  memory, so a read returns the data of the newest write to its line that
+  arrived before it. A write's byte mask selects the bytes written.
 * It sends the response frame of a command T PHY cycles after the last beat of
   the command's frame, or later if the upstream link is busy. Upstream frames
   carry one read response and up to two write completions each.
+* Writes are completed in arrival order, the older in slot 1 when a frame
+  carries two, and a read response never comes in an earlier frame than the
+  completion of a write that arrived before the read.
 * It grants 255 command credits and 128 write credits, and returns each credit
   T PHY cycles after the command arrived. That covers one round trip at the full
   frame rate (T commands and T/3 writes).
@@ -602,15 +637,26 @@ The PHY model drops ``rx_trained`` within 8 ``phy_tx_clk`` cycles of seeing
 Ordering rules
 ~~~~~~~~~~~~~~
 
-A replay resends a command that the DIMM may already have executed. Writes are
-idempotent and reads have no side effect, so replaying in issue order gives the
-same memory state, with one exception: a read R of line A issued before a
-write W of A returns W's data if R's response is lost and both are replayed,
-because W already took effect. The scheduler therefore must not issue a write
-to a line while a read of that line is outstanding. With that rule every read
-returns the data of the newest write to its line issued before it, with or
-without recovery. After a write retired with an error, a read of its line
-returns whatever the DIMM holds until the next write to that line.
+A replay resends every outstanding command in issue order, and the DIMM may
+already have executed some of them. Writes are idempotent and reads have no
+side effect, so the replay gives the same memory state as long as no command
+issued after a replayed write has already been taken as final, because the
+replay executes that write again after it. The receive checker holds back the
+good responses that would break this (Receive checks). A failing write starts
+recovery before any later response of its line is taken, and a write
+completion that passes a lost one is held. A read answered while an older
+write's completion is lost is taken, and returns that write's data, because
+the DIMM executed the write.
+
+One exception remains: a read R of line A issued before a write W of A returns
+W's data if R's response is lost and both are replayed, because W already took
+effect. The scheduler therefore must not issue a write to a line while a read
+of that line is outstanding. With that rule every read returns the data of the
+newest write to its line issued before it, with or without recovery. After a
+write retired with an error, a read of its line returns whatever the DIMM
+holds until the next write to that line. A DIMM that drops a write without
+executing it is outside the model above, and a read of that line answered
+before the write's replay then returns the data from before the write.
 
 These rules were model-checked before the recovery RTL was written, as the
 Bise-ERU protocol models document describes.
