@@ -34,7 +34,14 @@ The DIMM executes commands in arrival order against a 2-line memory, queues
 their responses, answers a bad frame with one NAK and then ignores everything
 until a SYNC, and on SYNC drops its queue and answers with a SYNC_ACK. Every
 command to line 1 is answered with an error status, so the persistent-error
-path runs in every trace that touches line 1. The sequencer goes from QUIESCE
+path runs in every trace that touches line 1. Beyond that, the DIMM can fail a
+write without writing it, or write it and lose its completion, each at the
+cost of one link error. A response can also share the frame of a write
+completion of line 0 that carries an error status. The checker takes the two
+responses of such a frame in one step and holds back good responses as the
+specification's receive checks describe, so a trace can fail one write of a
+line while a newer write of that line, or a read behind it, succeeds. The
+sequencer goes from QUIESCE
 (frames discarded) through one retrain step, which empties both channels and
 sends the SYNC, to RESYNC, REPLAY and NORMAL. A timeout can hit any
 outstanding tag once every frame sent up to that tag has been answered or lost
@@ -61,6 +68,9 @@ outstanding tag once every frame sent up to that tag has been answered or lost
    * - Channel depth each way
      - 2 frames
      - link FIFO, wire and DIMM buffers
+   * - Responses per upstream frame
+     - 1, or 2 beside a failing write completion of line 0
+     - one read response and two write completions
    * - Link errors
      - 2
      - unbounded
@@ -142,8 +152,8 @@ Results
      - Result
    * - link_messages
      - none
-     - 8,093,919
-     - 174
+     - 10,054,803
+     - 204
      - pass
    * - replay_pipeline
      - none
@@ -158,7 +168,7 @@ Results
    * - link_messages
      - ``RETRY_LIMIT``
      -
-     - 91
+     - 124
      - fails, liveness
    * - link_messages
      - ``CLEAR_WINDOW``
@@ -181,10 +191,20 @@ Results
      - 0
      - fails, credit returned twice
    * - link_messages
+     - ``HOLD_AFTER_FAILED_WRITE``
+     -
+     - 0
+     - fails, a read returns data from before a failed write
+   * - link_messages
+     - ``HOLD_BEHIND_LOST_WRITE``
+     -
+     - 2
+     - fails, a read returns an older write's data
+   * - link_messages
      - ``TIMEOUT_AFTER_LOSS``
      -
      - 0
-     - fails, window invariant
+     - fails, late response accepted or window invariant
    * - replay_pipeline
      - ``ISSUE_STALL``
      -
@@ -196,18 +216,23 @@ Results
      - 0
      - fails, a tag sent in the cycle it retires
 
-A variant stops at its first error. Without ``TIMEOUT_AFTER_LOSS`` that is
-the window invariant, and a run with ``--max-errors 40`` also reaches a late
-response accepted for a reissued tag (Decisions, item 4). Of the 174 s of the
-message model, about 26 s are the state search and the
-rest is the liveness pass, which runs on one thread.
+A variant stops at its first error. Without ``TIMEOUT_AFTER_LOSS`` the
+threads find two errors at about the same depth, a late response accepted for
+a reissued tag (Decisions, item 4) and the window invariant, and which one is
+reported first varies from run to run, so the check takes either. Of the
+204 s of the message model, about 35 s are the state search and the rest is
+the liveness pass, which runs on one thread.
 
 What the models leave out
 -------------------------
 
 * Frame packing (three reads, or a write with a read), byte masks,
   attributes, opcodes and the CRC itself. A frame carries one command or one
-  response, and a corrupted frame is just marked bad. The link error
+  response, or a second response after a failing write completion of line 0,
+  and a corrupted frame is just marked bad. A read response ahead of the
+  failing completion in one frame is left out, since the checker holds it
+  back either way, and so is a second response beside a failure of line 1,
+  which adds about 3 million states but no case. The link error
   injection of release 1.2 corrupts one frame to the DIMM or makes the
   checker fail one RESP frame, which is the model's corrupted frame in each
   direction, so the models were neither changed nor run again for it.
@@ -223,6 +248,13 @@ What the models leave out
 * A window deeper than 1. With writes completing in order and the release
   rule below, entries leave in ring order, so a hole in a deeper window is
   not expected, but it is not checked.
+* A write failed or a completion lost by the DIMM while a replayed write is
+  in flight. When the completion of a replayed write is lost, a newer
+  replayed write can retire first, and the older one is then in flight but no
+  longer in the window, which fails the window check.
+* The checker's test for an older outstanding write, through the oldest
+  pointer and the tag before the completion's, is exact in the model.
+* A DIMM that drops a write without executing it.
 * In the pipeline model, the framer queue and the DIMM. Live commands count
   as sent when logged, retry bits are not kept, and lines are not modelled
   (the window check is by tag).
@@ -283,6 +315,15 @@ specification.
 #. **The DIMM takes a good SYNC in any state.** A SYNC that passes CRC and
    parity is accepted whatever its sequence number and whether or not the
    DIMM is ignoring frames.
+#. **Good responses do not pass a failed or lost write completion.** A
+   replay resends only the outstanding tags, so a newer command of the line
+   that was already taken as final is overwritten when a failed write is
+   replayed. Relying on the DIMM to complete writes in arrival order, the
+   checker holds a write completion while an older write is outstanding, and
+   holds the read response and any later completion in the frame of a write
+   completion that goes to replay. Error statuses are never held: a failing
+   write held behind a lost one must still start recovery, or a read of its
+   line is taken with the data from before it.
 
 A SYNC_ACK outside RESYNC stays a framing error as specified, and costs one
 recovery.
@@ -362,3 +403,19 @@ Timeout in the cycle of a replay send
    w0's age reaches its limit in the cycle the replay engine sends it, with
    w0's retry bit already set. The test checks that w0 is sent once, is not
    retired with an error in that cycle, and completes normally.
+
+Read beside a failed write (hold after a failed write removed)
+   Issue write w0 of line A and then read r0 of A. Let the DIMM answer w0
+   with an error status without writing it, and send r0's response, which
+   holds the old data, in the same RESP frame. Without the hold r0 returns
+   the data from before w0. The test checks that r0 returns w0's data after
+   one recovery, and does the same with a second write w1 of A in slot 2 in
+   place of r0, followed by a read of A.
+
+Completion behind a lost one (hold behind a lost write removed)
+   Issue writes w0 and w1 of line A. Let the DIMM execute both and lose w0's
+   completion, with no link error. Without the hold w1 is reported at once,
+   w0 times out and its replay writes over w1. The test checks that w1 is
+   reported only after the recovery that w0's timeout starts, with ERROR.TIMEOUT
+   as the only cause, and that a read of A issued after w1 returns w1's data
+   before and after that recovery.

@@ -10,7 +10,9 @@ MODEL_COUNTEREXAMPLES := \
   link_messages:RELEASE_ON_ANY_RETIRE:in-flight.count.matches \
   link_messages:RESYNC_DISCARDS_STALE:RESP.while.waiting \
   link_messages:SYNC_ECHO:credit.returned.twice \
-  link_messages:TIMEOUT_AFTER_LOSS:live.reads.resume.only \
+  link_messages:HOLD_AFTER_FAILED_WRITE:read.returns.data.other \
+  link_messages:HOLD_BEHIND_LOST_WRITE:read.returns.data.other \
+  link_messages:TIMEOUT_AFTER_LOSS:earlier.use.of.the.tag\\\|live.reads.resume.only \
   replay_pipeline:ISSUE_STALL:replay.out.of.issue.order \
   replay_pipeline:SEND_MASKS_TIMEOUT:retires.in.the.same.cycle
 

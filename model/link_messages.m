@@ -11,6 +11,10 @@ const
   LINK_ERRORS: 2;
 
   -- The DIMM answers every command to this line with an error status.
+  -- Besides, it can fail a write without writing it, or write one and lose
+  -- its completion, each at the cost of a link error. Both happen only while
+  -- no replayed write is in flight, because a replayed write whose completion
+  -- is lost stays in flight after it has left the window.
   FAILING_LINE: 1;
   PERSISTENT_ERROR: true;
 
@@ -22,6 +26,8 @@ const
   RESYNC_DISCARDS_STALE: true;
   TIMEOUT_AFTER_LOSS: true;
   SYNC_ECHO: true;
+  HOLD_AFTER_FAILED_WRITE: true;
+  HOLD_BEHIND_LOST_WRITE: true;
 
   TAGS: READ_TAGS + WRITE_TAGS;
   DIMM_QUEUE: CREDITS + 1;
@@ -48,6 +54,7 @@ type
     excused: boolean;
   end;
 
+  DimmFault: enum { NO_FAULT, FAIL_WRITE, LOSE_COMPLETION };
   DownKind: enum { COMMAND, SYNC };
   DownFrame: record
     kind: DownKind;
@@ -59,10 +66,13 @@ type
     generation: boolean;
   end;
 
+  -- A response marked joined travels in the same RESP frame as the one
+  -- before it in the channel, a write completion with an error status.
   UpKind: enum { RESPONSE, SYNC_ACK, NAK };
   UpFrame: record
     kind: UpKind;
     bad: boolean;
+    joined: boolean;
     epoch: Epoch;
     failed: boolean;
     tag: Tag;
@@ -190,6 +200,25 @@ begin
     endif;
   endfor;
   return false;
+end;
+
+-- The DIMM completes writes in arrival order, so while an older write is
+-- outstanding a write's completion has overtaken a lost one.
+function behind_lost_write(t: Tag): boolean;
+begin
+  if is_read(t) then return false; endif;
+  for u: Tag do
+    if log[u].valid & !is_read(u) then
+      if log[u].rank < log[t].rank then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- an error status with the retry bit clear on a write
+function goes_to_replay(f: UpFrame): boolean;
+begin
+  return !is_read(f.tag) & f.failed & !log[f.tag].retry;
 end;
 
 -- whether any frame still carries this tag
@@ -389,6 +418,28 @@ begin
   endif;
 end;
 
+-- One response of a frame that passed. An error status always counts, and
+-- a good response that is held leaves its command to be replayed.
+procedure respond(f: UpFrame; held: boolean);
+var t: Tag;
+begin
+  t := f.tag;
+  assert f.generation = log[t].generation "response of an earlier use of the tag accepted";
+  assert f.line = log[t].line "response for another line";
+  assert credits < CREDITS "credit returned twice";
+  credits := credits + 1;
+  if f.failed then
+    failure(t);
+  elsif held then
+    -- left outstanding
+  else
+    if is_read(t) & !log[t].excused then
+      assert f.value = log[t].value "read returns data other than the newest write issued before it";
+    endif;
+    retire(t, false);
+  endif;
+end;
+
 startstate
 begin
   link := NORMAL;
@@ -540,10 +591,20 @@ end;
 rule "receive"
   up_count > 0
 ==>
-var f: UpFrame; t: Tag;
+var f: UpFrame; g: UpFrame; pair: boolean; unknown: boolean; second_held: boolean;
 begin
   f := up[0];
   pop_up();
+  pair := false;
+  undefine g;
+  if up_count > 0 then
+    if up[0].joined then
+      g := up[0];
+      pop_up();
+      pair := true;
+      if g.bad then f.bad := true; endif;
+    endif;
+  endif;
 
   if link = QUIESCE then
     -- discarded
@@ -571,25 +632,23 @@ begin
     -- and costs one more recovery
     start_recovery();
   else
-    t := f.tag;
-    if !log[t].valid then
+    unknown := !log[f.tag].valid;
+    if pair then
+      if !log[g.tag].valid then unknown := true; endif;
+    endif;
+    if unknown then
       -- the specification's answer is recovery, but with timeouts only after
       -- a loss no such response can exist
       assert !TIMEOUT_AFTER_LOSS "response for a tag that is not outstanding";
       start_recovery();
-      return;
-    endif;
-    assert f.generation = log[t].generation "response of an earlier use of the tag accepted";
-    assert f.line = log[t].line "response for another line";
-    assert credits < CREDITS "credit returned twice";
-    credits := credits + 1;
-    if f.failed then
-      failure(t);
+    elsif !pair then
+      respond(f, HOLD_BEHIND_LOST_WRITE & behind_lost_write(f.tag));
     else
-      if is_read(t) & !log[t].excused then
-        assert f.value = log[t].value "read returns data other than the newest write issued before it";
-      endif;
-      retire(t, false);
+      -- A response beside a write that goes to replay is held. The second
+      -- is checked for order once the first has taken effect.
+      second_held := HOLD_AFTER_FAILED_WRITE & goes_to_replay(f);
+      respond(f, HOLD_BEHIND_LOST_WRITE & behind_lost_write(f.tag));
+      respond(g, second_held | (HOLD_BEHIND_LOST_WRITE & behind_lost_write(g.tag)));
     endif;
   endif;
 end;
@@ -606,20 +665,27 @@ endruleset;
 
 -- DIMM
 
+ruleset fault: DimmFault do
 rule "DIMM receives"
   down_count > 0 & dimm_count < DIMM_QUEUE
+  & (fault = NO_FAULT | (link_errors < LINK_ERRORS & !ignoring & !down[0].bad
+                         & down[0].kind = COMMAND & !is_read(down[0].tag) & in_flight = 0))
 ==>
 var f: DownFrame; r: UpFrame;
 begin
   f := down[0];
   pop_down();
   undefine r;
+  if fault != NO_FAULT then
+    link_errors := link_errors + 1;
+  endif;
 
   if f.bad then
     if !ignoring then
       ignoring := true;
       r.kind := NAK;
       r.bad := false;
+      r.joined := false;
       push_dimm(r);
     endif;
   elsif f.kind = SYNC then
@@ -629,6 +695,7 @@ begin
     for t: Tag do seen[t] := false; endfor;
     r.kind := SYNC_ACK;
     r.bad := false;
+    r.joined := false;
     r.epoch := f.epoch;
     push_dimm(r);
   elsif !ignoring then
@@ -648,25 +715,40 @@ begin
 
     r.kind := RESPONSE;
     r.bad := false;
-    r.failed := PERSISTENT_ERROR & f.line = FAILING_LINE;
+    r.joined := false;
+    r.failed := fault = FAIL_WRITE | (PERSISTENT_ERROR & f.line = FAILING_LINE);
     r.tag := f.tag;
     r.line := f.line;
     r.generation := f.generation;
     if is_read(f.tag) then
       r.value := memory[f.line];
     else
-      memory[f.line] := f.value;
+      if fault != FAIL_WRITE then
+        memory[f.line] := f.value;
+      endif;
       r.value := f.value;
     endif;
-    push_dimm(r);
+    if fault != LOSE_COMPLETION then
+      push_dimm(r);
+    endif;
   endif;
 end;
+endruleset;
 
+-- A response can join a frame still in the channel that carries a write
+-- completion with an error status, except on the failing line, where every
+-- response fails and a second one per frame adds states but no case.
+ruleset join: boolean do
 rule "DIMM sends"
   dimm_count > 0 & up_count < CHANNEL_DEPTH
+  & (!join | (up_count > 0 & !up_gap & dimm_queue[0].kind = RESPONSE
+              & up[up_count-1].kind = RESPONSE & !up[up_count-1].joined
+              & !is_read(up[up_count-1].tag) & up[up_count-1].failed
+              & up[up_count-1].line != FAILING_LINE))
 ==>
 begin
   up[up_count] := dimm_queue[0];
+  up[up_count].joined := join;
   if up_gap then
     up[up_count].bad := true;
     up_gap := false;
@@ -678,6 +760,7 @@ begin
   undefine dimm_queue[DIMM_QUEUE-1];
   dimm_count := dimm_count - 1;
 end;
+endruleset;
 
 -- link errors
 
@@ -726,6 +809,7 @@ ruleset i: 0..CHANNEL_DEPTH-1 do
     up_count := up_count - 1;
     if i < up_count then
       up[i].bad := true;
+      up[i].joined := false;
     else
       up_gap := true;
     endif;
