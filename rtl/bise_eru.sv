@@ -216,7 +216,6 @@ module bise_eru
   logic [1:0][TAG_WIDTH-1:0] check_write_tag;
   logic [1:0]                check_write_valid;
   logic [1:0]                check_write_retry;
-  logic [1:0]                check_write_prior;
   logic [TAG_WIDTH-1:0]      oldest_write_tag;
   logic                      oldest_write_valid;
   logic                      commit_read_retire;
@@ -371,7 +370,6 @@ module bise_eru
     .check_write_tag     (check_write_tag),
     .check_write_valid   (check_write_valid),
     .check_write_retry   (check_write_retry),
-    .check_write_prior   (check_write_prior),
     .oldest_write_tag    (oldest_write_tag),
     .oldest_write_valid  (oldest_write_valid),
     .commit_read_retire  (commit_read_retire),
@@ -426,7 +424,6 @@ module bise_eru
     .check_write_tag     (check_write_tag),
     .check_write_valid   (check_write_valid),
     .check_write_retry   (check_write_retry),
-    .check_write_prior   (check_write_prior),
     .oldest_write_tag    (oldest_write_tag),
     .oldest_write_valid  (oldest_write_valid),
     .commit_read_retire  (commit_read_retire),

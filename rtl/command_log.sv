@@ -48,7 +48,6 @@ module command_log
   input  logic [1:0][TAG_WIDTH-1:0]   check_write_tag,
   output logic [1:0]                  check_write_valid,
   output logic [1:0]                  check_write_retry,
-  output logic [1:0]                  check_write_prior,
   output logic [TAG_WIDTH-1:0]        oldest_write_tag,
   output logic                        oldest_write_valid,
   input  logic                        commit_read_retire,
@@ -311,18 +310,13 @@ module command_log
   assign check_read_valid = tag_valid[0][check_read_tag];
   assign check_read_retry = tag_retry[0][check_read_tag];
 
-  // Write order for the checker. Bit i of the rotated vector is the valid
-  // bit of write tag i - 1, the write issued just before tag i.
-  logic [TAGS-1:0] write_valid_prior;
-
-  assign write_valid_prior = {tag_valid[1][TAGS-2:0], tag_valid[1][TAGS-1]};
+  // Write order for the checker
   assign oldest_write_tag = oldest_tag[1];
   assign oldest_write_valid = oldest_valid[1];
 
   for (genvar p = 0; p < 2; p++) begin : g_check
     assign check_write_valid[p] = tag_valid[1][check_write_tag[p]];
     assign check_write_retry[p] = tag_retry[1][check_write_tag[p]];
-    assign check_write_prior[p] = write_valid_prior[check_write_tag[p]];
   end
 
   // Prescaler, reloaded at every tick so that a new period starts cleanly

@@ -34,7 +34,6 @@ module rx_checker
   output logic [1:0][TAG_WIDTH-1:0]   check_write_tag,
   input  logic [1:0]                  check_write_valid,
   input  logic [1:0]                  check_write_retry,
-  input  logic [1:0]                  check_write_prior,
   input  logic [TAG_WIDTH-1:0]        oldest_write_tag,
   input  logic                        oldest_write_valid,
   output logic                        commit_read_retire,
@@ -294,18 +293,21 @@ module rx_checker
 
   // Write order. The DIMM completes writes in arrival order, so a completion
   // with an older write still outstanding means that the older completion was
-  // lost. The ring's oldest pointer never passes a valid tag, and while it
-  // still sits on retired tags the write issued just before is asked instead.
-  // A pointer on the completion's own tag leaves no older write, even when a
-  // full ring makes the tag before it the newest. Slot 2 checks only the
-  // writes between slot 1 and itself.
-  assign write_behind[0] = oldest_write_tag != head_slot[1].tag && (oldest_write_valid || check_write_prior[0]);
+  // lost. The ring's oldest pointer never passes a valid tag. It steps over
+  // retired tags one per cycle, so for a frame or two after the ring's head
+  // retires it lags, and a completion must then follow the newest write
+  // retired in order. Slot 2 beside slot 1 must follow slot 1.
+  logic [TAG_WIDTH-1:0] ordered_write_tag;
+  logic [TAG_WIDTH-1:0] ordered_write_next;
+
+  assign ordered_write_next = ordered_write_tag + 1'b1;
+  assign write_behind[0] = oldest_write_tag != head_slot[1].tag && (oldest_write_valid || ordered_write_next != head_slot[1].tag);
 
   always_comb begin
     if (slot_used[1]) begin
-      write_behind[1] = check_write_prior[1] && TAG_WIDTH'(head_slot[1].tag + 1'b1) != head_slot[2].tag;
+      write_behind[1] = TAG_WIDTH'(head_slot[1].tag + 1'b1) != head_slot[2].tag;
     end else begin
-      write_behind[1] = oldest_write_tag != head_slot[2].tag && (oldest_write_valid || check_write_prior[1]);
+      write_behind[1] = oldest_write_tag != head_slot[2].tag && (oldest_write_valid || ordered_write_next != head_slot[2].tag);
     end
   end
 
@@ -318,6 +320,7 @@ module rx_checker
   logic [2:0] slot_bad;
   logic [2:0] slot_retry;
   logic [2:0] slot_replaying;
+  logic [2:1] slot_behind;
   logic [2:0] slot_held;
   logic [2:0] slot_retiring;
 
@@ -327,9 +330,11 @@ module rx_checker
 
   assign slot_retry = {lookup_write_retry, lookup_read_retry};
   assign slot_replaying = slot_used & slot_bad & ~slot_retry;
+  assign slot_behind[1] = lookup_write_behind[0];
+  assign slot_behind[2] = lookup_write_behind[1] || (slot_used[1] && lookup_write_behind[0]);
   assign slot_held[0] = slot_replaying[1] || slot_replaying[2];
-  assign slot_held[1] = lookup_write_behind[0];
-  assign slot_held[2] = lookup_write_behind[1] || (slot_used[1] && (slot_replaying[1] || lookup_write_behind[0]));
+  assign slot_held[1] = slot_behind[1];
+  assign slot_held[2] = slot_behind[2] || (slot_used[1] && slot_replaying[1]);
 
   // What each slot does once the frame is accepted is decided here, so that
   // the accept term meets a register in the commit stage
@@ -382,6 +387,7 @@ module rx_checker
   logic [2:0]            commit_used;
   logic [2:0]            commit_retiring;
   logic [2:0]            commit_replaying;
+  logic [2:1]            commit_in_order;
   logic                  accept_response;
   logic                  accept_sync_ack;
   logic [2:0]            slot_failed;
@@ -414,6 +420,7 @@ module rx_checker
     commit_used <= slot_used;
     commit_retiring <= slot_retiring;
     commit_replaying <= slot_replaying;
+    commit_in_order <= slot_retiring[2:1] & ~slot_behind;
   end
 
   assign accept_response = commit_valid && !commit_sync_ack && link_live && !cause_pending;
@@ -433,6 +440,17 @@ module rx_checker
   assign commit_write_tag[1] = commit_slot[2].tag;
   assign commit_write_retire = {2{accept_response}} & commit_retiring[2:1];
   assign commit_write_retry = slot_retried[2:1];
+
+  // Newest write retired in order, by a completion that was not behind
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      ordered_write_tag <= '1;
+    end else if (accept_response && commit_in_order[2]) begin
+      ordered_write_tag <= commit_slot[2].tag;
+    end else if (accept_response && commit_in_order[1]) begin
+      ordered_write_tag <= commit_slot[1].tag;
+    end
+  end
 
   assign credit_load = accept_sync_ack;
   assign credit_give = accept_response;
