@@ -253,7 +253,7 @@ What the models leave out
   replayed write can retire first, and the older one is then in flight but no
   longer in the window, which fails the window check.
 * The checker's test for an older outstanding write, through the oldest
-  pointer and the tag before the completion's, is exact in the model.
+  pointer and the newest write retired in order, is exact in the model.
 * A DIMM that drops a write without executing it.
 * In the pipeline model, the framer queue and the DIMM. Live commands count
   as sent when logged, retry bits are not kept, and lines are not modelled

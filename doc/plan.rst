@@ -323,15 +323,19 @@ write, or the older write's timeout, starts. The frame's credits are still
 added. An error status is never held, so that a failing write starts its
 recovery before a later response of its line can be taken.
 
-The checker finds an older outstanding write in the write ring, during the tag
-lookups. The ring's oldest pointer never passes a valid tag, so the pointer on
-a valid tag other than the completion's means an older write. While the pointer
-is still stepping over retired tags, the valid bit of the tag just before the
-completion's is used instead. The pointer on the completion's own tag means no
-older write, even on a full ring, where the tag before it is the newest. A
-completion in slot 2 beside one in slot 1 is held whenever slot 1 is held or
-goes to replay, and otherwise only when the tag just before its own is valid
-and is not slot 1's.
+The checker finds an older outstanding write during the tag lookups. The write
+ring's oldest pointer never passes a valid tag, so the pointer on a valid tag
+other than the completion's means an older write, and the pointer on the
+completion's own tag means none. The pointer steps over retired tags one per
+cycle, so for a frame or two after the ring's oldest write retires it still
+sits on a retired tag. A completion is then in order only when its tag follows
+that of the newest write retired in order, which the checker keeps in a
+register updated by every completion that retires while no older write is
+outstanding. A completion in slot 2 beside one in slot 1 must follow slot 1's
+tag, and is held whenever slot 1 is held or goes to replay. A tag retired out
+of order by a timeout can leave a gap that makes the checker hold a completion
+that was in order. That write then times out and is replayed, at the cost of
+one recovery.
 
 Timeouts
 ~~~~~~~~
