@@ -420,7 +420,8 @@ module rx_checker
     commit_used <= slot_used;
     commit_retiring <= slot_retiring;
     commit_replaying <= slot_replaying;
-    commit_in_order <= slot_retiring[2:1] & ~slot_behind;
+    commit_in_order[1] <= slot_retiring[1] && !slot_behind[1];
+    commit_in_order[2] <= slot_retiring[2] && !slot_behind[2] && (!slot_used[1] || slot_retiring[1]);
   end
 
   assign accept_response = commit_valid && !commit_sync_ack && link_live && !cause_pending;
@@ -441,7 +442,7 @@ module rx_checker
   assign commit_write_retire = {2{accept_response}} & commit_retiring[2:1];
   assign commit_write_retry = slot_retried[2:1];
 
-  // Newest write retired in order, by a completion that was not behind
+  // Newest write retired while no older write is outstanding
   always_ff @(posedge clock) begin
     if (reset) begin
       ordered_write_tag <= '1;
