@@ -1850,14 +1850,15 @@ module bise_eru_tb;
         fail($sformatf("%0d commands sent by a recovery with nothing outstanding", model.commands_sent - sent_before));
     end
     window_overwritten_entry();
+    window_overwritten_alone();
   endtask
 
-  // A replayed write still in flight after newer ones pushed it out of the window. W0, the oldest of
-  // MATCH_WINDOW_DEPTH + 4 replayed writes, enters the window first. Every write but W0 completes, and a
-  // live read of W0's line must then wait in the input stage until W0 retires, which its timeout and a
-  // second replay bring about.
+  // W0, the oldest of MATCH_WINDOW_DEPTH + 4 replayed writes, enters the window first and is pushed out
+  // by the others. The DIMM drops W0's completion and completes every later write, but those completions
+  // come while W0 is outstanding, so they are held. W0's timeout then replays all of them again. A live
+  // read of W0's line waits in the input stage until W0 retires and returns W0's data.
   task automatic window_overwritten_entry();
-    string what = "live read against a replayed write pushed out of the window";
+    string what = "replayed writes held behind W0's lost completion";
     logic [45:0] line;
     logic [7:0] first_write;
     logic [7:0] read_tag;
@@ -1866,9 +1867,12 @@ module bise_eru_tb;
     int prior;
     int syncs;
     int start;
+    int sync_mc;
+    int second_sync_mc;
     int taken_mc;
     int sends_before;
-    bit others_done;
+    bit captured;
+    bit reported;
     drain(20000, what);
     control_port::write(REG_TIMEOUT, 32'd512, 4'hF);
     writes = model.window_depth + 4;
@@ -1888,22 +1892,172 @@ module bise_eru_tb;
     syncs = model.syncs;
     control_port::write(REG_CONTROL, CONTROL_RETRAIN, 4'hF);
     wait_sync(syncs, 8000, what);
+    sync_mc = mc_cycle;
+
+    // Every later completion arrives, and none is taken
     start = mc_cycle;
     do begin
       @(negedge mc_clk);
-      others_done = 1;
-      for (int i = 1; i < writes; i++) if (model.write_outstanding[8'(first_write + i)]) others_done = 0;
-    end while (!others_done && mc_cycle - start < 4000);
-    if (!others_done) fail($sformatf("%s: the writes after W0 never all completed", what));
+      captured = 1;
+      for (int i = 1; i < writes; i++) if (!model.write_completed[8'(first_write + i)]) captured = 0;
+    end while (!captured && mc_cycle - start < 4000);
+    if (!captured) fail($sformatf("%s: the DIMM did not complete every write after W0 in the replay", what));
+    if (model.write_completed[first_write])
+      fail($sformatf("%s: W0's completion (write tag %0d) was not dropped", what, first_write));
     if (model.replay_first_index != model.write_index[first_write])
       fail($sformatf("%s: the replay started with command %0d, not W0", what, model.replay_first_index));
+    mc_wait(20);
+    for (int i = 1; i < writes; i++)
+      if (!model.write_outstanding[8'(first_write + i)])
+        fail($sformatf("%s: write tag %0d reported done while W0's completion is lost", what, 8'(first_write + i)));
+    if (!model.write_outstanding[first_write] || model.syncs != syncs + 1)
+      fail($sformatf("%s: W0 (write tag %0d) no longer in flight when the later completions had come", what,
+                     first_write));
+    expect_replayed_writes(writes, what);
+
+    // The live read waits behind W0, and the writes behind W0 stay held until W0's timeout replays them
+    read_tag = sched.next_read_tag;
+    sends_before = model.read_tx_seen[read_tag];
+    sched.push_read(line);
+    wait_issued(0, read_tag, 2000, what);
+    taken_mc = mc_cycle;
+    mc_wait(40);
+    if (model.write_outstanding[first_write]) begin
+      control_port::read(REG_STATUS, value);
+      if (!value[3])
+        fail($sformatf("%s: STATUS[3] clear %0d mc_clk cycles after the read of W0's line was taken, with W0 in flight",
+                       what, mc_cycle - taken_mc));
+    end
+    second_sync_mc = -1;
+    reported = 0;
+    start = mc_cycle;
+    while (model.write_outstanding[first_write] && mc_cycle - start < 8000) begin
+      if (second_sync_mc < 0 && model.syncs > syncs + 1) second_sync_mc = mc_cycle;
+      if (model.read_tx_seen[read_tag] != sends_before) begin
+        fail($sformatf("%s: read tag %0d of W0's line on tx_* %0d mc_clk cycles after it was taken, with W0 (write tag %0d) in flight",
+                       what, read_tag, model.read_sent_mc[read_tag] - taken_mc, first_write));
+        break;
+      end
+      for (int i = 1; i < writes && !reported; i++) begin
+        if (!model.write_outstanding[8'(first_write + i)]) begin
+          fail($sformatf("%s: write tag %0d reported done before W0", what, 8'(first_write + i)));
+          reported = 1;
+        end
+      end
+      @(negedge mc_clk);
+    end
+    wait_returned(1, first_write, 8000, what);
+
+    // One more recovery, W0's timeout, and a second replay that starts with W0
+    if (model.syncs != syncs + 2)
+      fail($sformatf("%s: %0d SYNC frames before W0 retired, expected 2", what, model.syncs - syncs));
+    else if (second_sync_mc - sync_mc < 3 * 512)
+      fail($sformatf("%s: second SYNC %0d mc_clk cycles after the first, before W0 could time out", what,
+                     second_sync_mc - sync_mc));
+    if (model.replay_first_index != model.write_index[first_write])
+      fail($sformatf("%s: the second replay started with command %0d, not W0", what, model.replay_first_index));
+    wait_returned(0, read_tag, 4000, what);
+    if (model.read_returned[read_tag] !== model.write_data[first_write])
+      fail($sformatf("%s: read tag %0d of W0's line did not return W0's data", what, read_tag));
+    drain(4000, what);
+    wait_normal(4000, what);
     for (int i = 0; i < writes; i++)
-      if (model.write_sends[8'(first_write + i)] != 2)
-        fail($sformatf("%s: write tag %0d sent %0d times, expected once and once replayed", what,
+      if (model.write_sends[8'(first_write + i)] != 3)
+        fail($sformatf("%s: write tag %0d sent %0d times, expected once live and once in each of two replays", what,
                        8'(first_write + i), model.write_sends[8'(first_write + i)]));
-    if (!model.write_outstanding[first_write] || model.write_completed[first_write] || model.syncs != syncs + 1)
-      fail($sformatf("%s: W0 (write tag %0d) no longer in flight when the others had completed", what, first_write));
+    control_port::expect_recoveries(prior, 2, what);
+    control_port::check_errors(32'(1) << ERR_TIMEOUT, 32'h0, what);
+    control_port::write(REG_TIMEOUT, 32'd2048, 4'hF);
+  endtask
+
+  // W0 alone in flight with its window entry overwritten. Each of MATCH_WINDOW_DEPTH + 4 writes first has
+  // its retry bit set by an error status, one write in each recovery, while the DIMM drops every other
+  // completion. In the last replay it drops W0's completion and fails every later write. An error status
+  // is never held, so those retire with an error and leave W0 alone. A live read of W0's line must then
+  // wait in the input stage until W0 retires after its second timeout.
+  task automatic window_overwritten_alone();
+    string what = "live read against a replayed write alone in flight outside the window";
+    logic [45:0] line;
+    logic [7:0] first_write;
+    logic [7:0] tag;
+    logic [7:0] read_tag;
+    logic [31:0] value;
+    int writes;
+    int prior;
+    int syncs;
+    int start;
+    int taken_mc;
+    int sends_before;
+    int failures_before;
+    int final_sends [$];
+    int final_response_mc;
+    bit retired;
+    drain(20000, what);
+    writes = model.window_depth + 4;
+    line = sched.pool_line(3500);
+    first_write = sched.next_write_tag;
+    failures_before = model.write_failures;
+    checks.irq_checked = 0;
+    control_port::recoveries(prior);
+    syncs = model.syncs;
+
+    // Live sends: the DIMM fails W0 and drops every other completion
+    dimm.hold_responses = 1;
+    for (int i = 0; i < writes; i++) begin
+      tag = 8'(first_write + i);
+      model.write_may_fail[tag] = 1;
+      model.write_must_fail[tag] = 1;
+      dimm.write_status_errors[tag] = int'(i == 0);
+      dimm.write_completion_drops[tag] = int'(i != 0);
+      sched.push_write(sched.pool_line(3500 + i), '1);
+    end
+    start = mc_cycle;
+    while ((!sched.idle() || model.unsent() != 0) && mc_cycle - start < 2000) @(negedge mc_clk);
+    if (model.outstanding() != writes)
+      fail($sformatf("%s: %0d writes outstanding after the live sends, expected %0d", what, model.outstanding(), writes));
+    dimm.hold_responses = 0;
+
+    // W(k-1)'s error status starts recovery k, whose replay fails W(k), until every retry bit is set. The
+    // DIMM's counts are loaded at each SYNC, after it has executed the frames sent before.
+    for (int k = 1; k <= writes; k++) begin
+      wait_sync(syncs + k - 1, 4000, what);
+      if (model.syncs != syncs + k || model.outstanding() != writes || model.write_failures != failures_before) begin
+        fail($sformatf("%s: recovery %0d of %0d came with %0d SYNC frames, %0d writes outstanding and %0d failed",
+                       what, k, writes, model.syncs - syncs, model.outstanding(), model.write_failures - failures_before));
+        break;
+      end
+      for (int i = 0; i < writes; i++) begin
+        tag = 8'(first_write + i);
+        dimm.write_status_errors[tag] = int'(k < writes ? i == k : i != 0);
+        dimm.write_completion_drops[tag] = int'(k < writes ? i != k : i == 0);
+      end
+    end
+
+    // In the last replay every write after W0 retires with an error
+    for (int i = 0; i < writes; i++) final_sends.push_back(model.write_sends[8'(first_write + i)]);
+    final_response_mc = model.write_response_mc[first_write];
+    start = mc_cycle;
+    do begin
+      @(negedge mc_clk);
+      retired = 1;
+      for (int i = 1; i < writes; i++) if (model.write_outstanding[8'(first_write + i)]) retired = 0;
+    end while (!retired && mc_cycle - start < 4000);
+    if (!retired) fail($sformatf("%s: the writes after W0 did not all retire in the last replay", what));
+    mc_wait(20);
+    if (model.replay_first_index != model.write_index[first_write])
+      fail($sformatf("%s: the last replay started with command %0d, not W0", what, model.replay_first_index));
+    for (int i = 0; i < writes; i++)
+      if (model.write_sends[8'(first_write + i)] != final_sends[i] + 1)
+        fail($sformatf("%s: write tag %0d sent %0d times in the last replay, expected once", what,
+                       8'(first_write + i), model.write_sends[8'(first_write + i)] - final_sends[i]));
+    if (!model.write_outstanding[first_write] || model.write_response_mc[first_write] != final_response_mc ||
+        model.syncs != syncs + writes)
+      fail($sformatf("%s: W0 (write tag %0d) no longer in flight when the others had retired", what, first_write));
+    if (model.write_failures != failures_before + writes - 1)
+      fail($sformatf("%s: %0d writes retired with an error, expected %0d", what,
+                     model.write_failures - failures_before, writes - 1));
     expect_replayed_writes(1, what);
+    wait_normal(2000, what);
 
     // The live read, held while W0 is in flight
     read_tag = sched.next_read_tag;
@@ -1912,14 +2066,14 @@ module bise_eru_tb;
     wait_issued(0, read_tag, 2000, what);
     taken_mc = mc_cycle;
     mc_wait(40);
-    if (!model.write_completed[first_write]) begin
+    if (model.write_outstanding[first_write]) begin
       control_port::read(REG_STATUS, value);
       if (!value[3])
         fail($sformatf("%s: STATUS[3] clear %0d mc_clk cycles after the read of W0's line was taken, with W0 in flight",
                        what, mc_cycle - taken_mc));
     end
     start = mc_cycle;
-    while (!model.write_completed[first_write] && mc_cycle - start < 8000) begin
+    while (model.write_outstanding[first_write] && mc_cycle - start < 10000) begin
       if (model.read_tx_seen[read_tag] != sends_before) begin
         fail($sformatf("%s: read tag %0d of W0's line on tx_* %0d mc_clk cycles after it was taken, with W0 (write tag %0d) in flight",
                        what, read_tag, model.read_sent_mc[read_tag] - taken_mc, first_write));
@@ -1927,13 +2081,23 @@ module bise_eru_tb;
       end
       @(negedge mc_clk);
     end
-    wait_returned(1, first_write, 8000, what);
+
+    // W0 retires after its second timeout with an error, which also starts one more recovery
+    wait_returned(1, first_write, 10000, what);
     wait_returned(0, read_tag, 4000, what);
     drain(4000, what);
     wait_normal(4000, what);
-    control_port::expect_recoveries(prior, 2, what);
-    control_port::check_errors(32'(1) << ERR_TIMEOUT, 32'h0, what);
-    control_port::write(REG_TIMEOUT, 32'd2048, 4'hF);
+    if (model.write_failures != failures_before + writes)
+      fail($sformatf("%s: %0d writes retired with an error, expected %0d", what,
+                     model.write_failures - failures_before, writes));
+    control_port::expect_recoveries(prior, writes + 1, what);
+    control_port::expect_value(REG_FAILED_WRITE, {16'h0, 8'(model.failed_write_count), first_write}, 32'hFFFF, what);
+    if (cfg_irq !== 1'b1) fail($sformatf("%s: cfg_irq low after the failed writes", what));
+    control_port::check_errors((32'(1) << ERR_STATUS) | (32'(1) << ERR_TIMEOUT) | (32'(1) << ERR_WRITE_FAILED), 32'h0,
+                               what);
+    mc_wait(8);
+    checks.irq_expected = 0;
+    checks.irq_checked = 1;
   endtask
 
   // Scan mode puts every domain on scan_clk, seen here through the pass-through stages. It comes last in
