@@ -279,6 +279,32 @@ margins and work left rather than misses:
 
 Weaknesses found and not yet answered:
 
+* The order test behind the held responses (specification, Receive
+  checks) rests on the DIMM executing every command that arrives and
+  completing writes in arrival order. A DIMM that drops a write without
+  executing it is outside that model: a read of its line answered before
+  the replay returns the line's old data.
+* A tag that a timeout retired out of order leaves a gap that can hold an
+  in-order completion, which then costs a timeout and a recovery but no
+  data. A read beside a write that goes to replay is held even when it was
+  issued before the write. When the tag numbers wrap between a lost
+  completion's write and a held one, and both reach the timeout limit at
+  the same tick, the held write times out first; if its retry bit was set,
+  it is retired with an error although the DIMM executed it (specification,
+  Timeouts). With TIMEOUT = 0 held completions wait for another cause.
+* The message model does not yet have the rule that a second timeout also
+  starts recovery, and its counterexample without the timeout after a lost
+  completion ends on either of two errors, so its check accepts both
+  (protocol models).
+* The `errors` run's check that every offset of the CONTROL.RETRAIN write
+  was reached twice failed at offset 17 in RESYNC in a scratch build at
+  `MATCH_WINDOW_DEPTH` 48 (seed 2); the bench and sign-off build depth 16,
+  where it passes, and the cause was not looked into.
+* The RETRAIN mend adds two cells after the cfg_clk register
+  `u_csr_axi.retrain_pulse_reg`, which starts the tightest cfg_clk to
+  mc_clk setup paths (8.7 ps at SS in release 1.0 before the window ECO);
+  release 2.0's timing will show the cost.
+
 * The routed ECO's repair commands have no parasitic estimate for the nets
   they change (OpenROAD's EST-0027 in the setup and hold steps), so a new
   or changed net is timed without wire until the step's routing and
