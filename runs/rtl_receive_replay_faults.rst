@@ -163,6 +163,15 @@ timing is to show what the two cells cost there.
 Other checks of this round
 --------------------------
 
+Sign-off's function groups on ``053a214`` with the tests above
+(``signoff run signoff/bise_eru_2_0.toml --only
+lock,design,bench,coverage,mutants``, 3 jobs) passed: bench 20 of 20,
+coverage 100% of lines and 99.7% of branches, mutants 93.3% (28 of 30) and
+100% of those in control. The two survivors are the ones that release 1.2's
+draw left, which no test written from the specification can kill (README,
+weaknesses): the transmit FIFO's read reset in its read-valid term and the
+inverted reload-tag hold in ``command_log``.
+
 The unit benches of the link FIFO, the PHY ports and the CSR block
 (``make unit``) had not built since the link error injection was applied to
 ``rtl/`` (``1af2d78``), because they lacked the FIFO position outputs and
