@@ -36,16 +36,24 @@ until a SYNC, and on SYNC drops its queue and answers with a SYNC_ACK. Every
 command to line 1 is answered with an error status, so the persistent-error
 path runs in every trace that touches line 1. Beyond that, the DIMM can fail a
 write without writing it, or write it and lose its completion, each at the
-cost of one link error. A response can also share the frame of a write
-completion of line 0 that carries an error status. The checker takes the two
-responses of such a frame in one step and holds back good responses as the
-specification's receive checks describe, so a trace can fail one write of a
-line while a newer write of that line, or a read behind it, succeeds. The
-sequencer goes from QUIESCE
-(frames discarded) through one retrain step, which empties both channels and
-sends the SYNC, to RESYNC, REPLAY and NORMAL. A timeout can hit any
-outstanding tag once every frame sent up to that tag has been answered or lost
-(see Decisions).
+cost of one link error, also while replayed writes are in flight. A response
+can also share the frame of a write completion of line 0 that carries an error
+status. The checker takes the two responses of such a frame in one step and
+holds back good responses as the specification's receive checks describe, so
+a trace can fail one write of a line while a newer write of that line, or a
+read behind it, succeeds. The sequencer goes from QUIESCE (frames discarded)
+through one retrain step, which empties both channels and sends the SYNC, to
+RESYNC, REPLAY and NORMAL. A timeout can hit any outstanding tag once every
+frame sent up to that tag has been answered or lost (see Decisions).
+
+The match window is that of the specification at a depth of 1 entry, with
+its replayed bits, the in-flight counter and the counter of replayed writes
+whose entry was overwritten. A live read of a line is taken only while the
+second counter is zero and no entry holds that line. With 2 write tags the
+case that needs the second counter is reached: write w0 of line 0 loses its
+completion, the newer write of line 1 overwrites w0's entry and is then
+retired with an error, and w0 is left in flight with the in-flight count at
+the depth.
 
 .. list-table:: Message model sizes
    :header-rows: 1
@@ -129,7 +137,7 @@ Checks
      - Every outstanding command is within half the range of the newest, and the oldest register is never newer than the oldest entry
    * - Window
      - both
-     - When live reads may resume, every replayed write in flight is in the window, and the counter equals the replayed writes in flight
+     - A live read of a line can be taken only while no replayed write of that line is in flight, and the two counters equal the replayed writes in flight and those of them without an entry. The pipeline model, which has no lines, checks that every replayed write in flight is in the window when a live read is taken
    * - Progress
      - both
      - rumur ``liveness``: from every reachable state, a state with no outstanding tag, an empty window and NORMAL can be reached. Deadlock detection ``stuck`` is on as well.
@@ -152,8 +160,8 @@ Results
      - Result
    * - link_messages
      - none
-     - 10,054,803
-     - 204
+     - 11,125,695
+     - 218
      - pass
    * - replay_pipeline
      - none
@@ -168,7 +176,7 @@ Results
    * - link_messages
      - ``RETRY_LIMIT``
      -
-     - 124
+     - 129
      - fails, liveness
    * - link_messages
      - ``CLEAR_WINDOW``
@@ -204,7 +212,12 @@ Results
      - ``TIMEOUT_AFTER_LOSS``
      -
      - 0
-     - fails, late response accepted or window invariant
+     - fails, late response accepted
+   * - link_messages
+     - ``HOLD_WHILE_OUTSIDE``
+     -
+     - 0
+     - fails, a live read passes a replayed write of its line
    * - replay_pipeline
      - ``ISSUE_STALL``
      -
@@ -216,12 +229,13 @@ Results
      - 0
      - fails, a tag sent in the cycle it retires
 
-A variant stops at its first error. Without ``TIMEOUT_AFTER_LOSS`` the
-threads find two errors at about the same depth, a late response accepted for
-a reissued tag (Decisions, item 4) and the window invariant, and which one is
-reported first varies from run to run, so the check takes either. Of the
-204 s of the message model, about 35 s are the state search and the rest is
-the liveness pass, which runs on one thread.
+A variant stops at its first error. Without ``TIMEOUT_AFTER_LOSS`` it is a
+late response accepted for a reissued tag (Decisions, item 4).
+``HOLD_WHILE_OUTSIDE`` puts back the former window rule, under which live
+reads wait while more than ``MATCH_WINDOW_DEPTH`` replayed writes are in
+flight or their line matches an entry. Of the 218 s of the message model,
+about 47 s are the state search and the rest is the liveness pass, which runs
+on one thread.
 
 What the models leave out
 -------------------------
@@ -245,19 +259,19 @@ What the models leave out
   and their flush handshake, CSR access, resets, and the pass-through.
 * Timing. Timeouts come only after a loss, and the 2,048-cycle RESYNC limit
   only when no SYNC or SYNC_ACK is in flight.
-* A window deeper than 1. With writes completing in order and the release
-  rule below, entries leave in ring order, so a hole in a deeper window is
-  not expected, but it is not checked.
-* A write failed or a completion lost by the DIMM while a replayed write is
-  in flight. When the completion of a replayed write is lost, a newer
-  replayed write can retire first, and the older one is then in flight but no
-  longer in the window, which fails the window check.
+* A window deeper than 1. An entry can leave out of ring order (a newer
+  replayed write retired with an error while an older one's completion is
+  lost), and a push into that hole must not count as an overwrite. A single
+  entry has no holes, so this is not checked.
 * The checker's test for an older outstanding write, through the oldest
   pointer and the newest write retired in order, is exact in the model.
 * A DIMM that drops a write without executing it.
 * In the pipeline model, the framer queue and the DIMM. Live commands count
   as sent when logged, retry bits are not kept, and lines are not modelled
-  (the window check is by tag).
+  (the window check is by tag). Sent writes retire in order there, so no
+  replayed write loses its entry while the in-flight count is at most the
+  depth, and the model keeps that count as the live reads' only hold. The
+  counter of writes without an entry is checked in the message model alone.
 
 Decisions
 ---------
@@ -419,3 +433,18 @@ Completion behind a lost one (hold behind a lost write removed)
    reported only after the recovery that w0's timeout starts, with ERROR.TIMEOUT
    as the only cause, and that a read of A issued after w1 returns w1's data
    before and after that recovery.
+
+Live read past a write without an entry (hold while outside removed)
+   Issue write w0 of line A, then ``MATCH_WINDOW_DEPTH`` writes of other
+   lines, w1 first. Let the DIMM execute w0 without completing it, on both
+   sends, and answer w1 with an error status each time. w1's first error
+   starts recovery, and the replay overwrites w0's entry. The completions of
+   the other writes are held behind w0's lost one, and w1's second error
+   retires it with an error, so CREDITS[23:16] reads ``MATCH_WINDOW_DEPTH``
+   with w0 still in flight and outside the window. Under the former rule a
+   live read of A is then sent at once. The test checks that the read waits
+   with STATUS[3] set and is not sent on ``tx_*`` until w0 retires after its
+   timeout, and that it returns w0's data. The testbench's window run does
+   not follow this trace yet. It expects the writes after w0 to complete
+   while w0's completion is lost, which the receive checker holds back, so
+   that run fails before it reaches the live read.

@@ -12,7 +12,8 @@ MODEL_COUNTEREXAMPLES := \
   link_messages:SYNC_ECHO:credit.returned.twice \
   link_messages:HOLD_AFTER_FAILED_WRITE:read.returns.data.other \
   link_messages:HOLD_BEHIND_LOST_WRITE:read.returns.data.other \
-  link_messages:TIMEOUT_AFTER_LOSS:earlier.use.of.the.tag\\\|live.reads.resume.only \
+  link_messages:TIMEOUT_AFTER_LOSS:earlier.use.of.the.tag \
+  link_messages:HOLD_WHILE_OUTSIDE:live.reads.of.a.line.wait \
   replay_pipeline:ISSUE_STALL:replay.out.of.issue.order \
   replay_pipeline:SEND_MASKS_TIMEOUT:retires.in.the.same.cycle
 

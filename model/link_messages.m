@@ -12,9 +12,7 @@ const
 
   -- The DIMM answers every command to this line with an error status.
   -- Besides, it can fail a write without writing it, or write one and lose
-  -- its completion, each at the cost of a link error. Both happen only while
-  -- no replayed write is in flight, because a replayed write whose completion
-  -- is lost stays in flight after it has left the window.
+  -- its completion, each at the cost of a link error.
   FAILING_LINE: 1;
   PERSISTENT_ERROR: true;
 
@@ -28,6 +26,7 @@ const
   SYNC_ECHO: true;
   HOLD_AFTER_FAILED_WRITE: true;
   HOLD_BEHIND_LOST_WRITE: true;
+  HOLD_WHILE_OUTSIDE: true;
 
   TAGS: READ_TAGS + WRITE_TAGS;
   DIMM_QUEUE: CREDITS + 1;
@@ -96,6 +95,7 @@ var
   window: array[WindowIndex] of WindowEntry;
   window_next: WindowIndex;
   in_flight: Count;
+  outside: Count;
   next_read: 0..READ_TAGS-1;
   next_write: 0..WRITE_TAGS-1;
 
@@ -152,6 +152,37 @@ begin
   for i: WindowIndex do
     if window[i].valid & window[i].line = l then
       return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function window_holds_tag(t: Tag): boolean;
+begin
+  for i: WindowIndex do
+    if window[i].valid & window[i].tag = t then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- A replayed write in flight that lost its entry is compared with nothing,
+-- so every live read waits while one is left.
+function read_held(l: Line): boolean;
+begin
+  if HOLD_WHILE_OUTSIDE then
+    return outside > 0 | window_holds_line(l);
+  else
+    return in_flight > WINDOW_DEPTH | window_holds_line(l);
+  endif;
+end;
+
+function replayed_in_flight(l: Line): boolean;
+begin
+  for t: Tag do
+    if log[t].valid & log[t].line = l then
+      if log[t].replayed_write then return true; endif;
     endif;
   endfor;
   return false;
@@ -215,10 +246,11 @@ begin
   return false;
 end;
 
--- an error status with the retry bit clear on a write
+-- an error status with the retry bit clear on a write, or any error status
+-- on a write when nothing limits retries
 function goes_to_replay(f: UpFrame): boolean;
 begin
-  return !is_read(f.tag) & f.failed & !log[f.tag].retry;
+  return !is_read(f.tag) & f.failed & (!log[f.tag].retry | !RETRY_LIMIT);
 end;
 
 -- whether any frame still carries this tag
@@ -258,13 +290,13 @@ begin
   return exists t: Tag do log[t].valid & log[t].queued endexists;
 end;
 
-function replayed_in_flight(): Count;
+function replayed_count(outside_only: boolean): Count;
 var n: Count;
 begin
   n := 0;
   for t: Tag do
     if log[t].valid then
-      if log[t].replayed_write then n := n + 1; endif;
+      if log[t].replayed_write & (!outside_only | !window_holds_tag(t)) then n := n + 1; endif;
     endif;
   endfor;
   return n;
@@ -336,6 +368,9 @@ begin
   if log[t].replayed_write then
     log[t].replayed_write := false;
     in_flight := in_flight - 1;
+    if !window_holds_tag(t) then
+      outside := outside - 1;
+    endif;
     for i: WindowIndex do
       if window[i].valid & window[i].tag = t then
         undefine window[i];
@@ -400,6 +435,7 @@ begin
       endfor;
       window_next := 0;
       in_flight := 0;
+      outside := 0;
       for t: Tag do
         if log[t].valid then log[t].replayed_write := false; endif;
       endfor;
@@ -460,6 +496,7 @@ begin
   endfor;
   window_next := 0;
   in_flight := 0;
+  outside := 0;
   next_read := 0;
   next_write := 0;
   clear_links();
@@ -478,8 +515,7 @@ end;
 
 ruleset l: Line do
   rule "issue read"
-    link = NORMAL & !log[read_tag(next_read)].valid
-    & in_flight <= WINDOW_DEPTH & !window_holds_line(l)
+    link = NORMAL & !log[read_tag(next_read)].valid & !read_held(l)
   ==>
   var t: Tag;
   begin
@@ -543,6 +579,9 @@ begin
   -- The window keeps the newest replayed writes, so an older one can drop
   -- out while it is still counted in flight.
   if link = REPLAY & !is_read(t) then
+    if window[window_next].valid & outside < TAGS then
+      outside := outside + 1;
+    endif;
     window[window_next].valid := true;
     window[window_next].tag := t;
     window[window_next].line := log[t].line;
@@ -669,7 +708,7 @@ ruleset fault: DimmFault do
 rule "DIMM receives"
   down_count > 0 & dimm_count < DIMM_QUEUE
   & (fault = NO_FAULT | (link_errors < LINK_ERRORS & !ignoring & !down[0].bad
-                         & down[0].kind = COMMAND & !is_read(down[0].tag) & in_flight = 0))
+                         & down[0].kind = COMMAND & !is_read(down[0].tag)))
 ==>
 var f: DownFrame; r: UpFrame;
 begin
@@ -840,13 +879,14 @@ invariant "a tag is owned by the unit or by the scheduler"
   forall t: Tag do log[t].valid = !returned[t] endforall;
 
 invariant "in-flight count matches the replayed writes"
-  in_flight = replayed_in_flight();
+  in_flight = replayed_count(false);
 
-invariant "live reads resume only with every replayed write in the window"
-  (link = NORMAL & in_flight <= WINDOW_DEPTH) ->
-  forall t: Tag do
-    log[t].valid -> (log[t].replayed_write ->
-    exists i: WindowIndex do window[i].valid & window[i].tag = t endexists)
+invariant "outside count matches the replayed writes without an entry"
+  outside = replayed_count(true);
+
+invariant "live reads of a line wait while a replayed write of it is in flight"
+  forall l: Line do
+    (link = NORMAL & !read_held(l)) -> !replayed_in_flight(l)
   endforall;
 
 liveness "every command returns and the window drains"
