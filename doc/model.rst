@@ -444,7 +444,8 @@ Live read past a write without an entry (hold while outside removed)
    with w0 still in flight and outside the window. Under the former rule a
    live read of A is then sent at once. The test checks that the read waits
    with STATUS[3] set and is not sent on ``tx_*`` until w0 retires after its
-   timeout, and that it returns w0's data. The testbench's window run does
-   not follow this trace yet. It expects the writes after w0 to complete
-   while w0's completion is lost, which the receive checker holds back, so
-   that run fails before it reaches the live read.
+   timeout, and that it returns w0's data. The testbench's window run
+   reaches the same state by another path: every write first gets its retry
+   bit, and in the last replay each write after w0 fails with an error while
+   w0's completion is lost, so w0 is in flight alone with CREDITS[23:16] at
+   1.
