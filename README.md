@@ -414,6 +414,16 @@ Earlier releases are rebuilt from their own commits, each from an empty
 stages) and `git checkout 95e7cad && make signoff` (release 1.2, with both
 earlier releases' stages). Add `SIGNOFF_ARGS=--release` for a release run.
 
+The scripts and patches of the earlier releases' ECOs, which release 2.0's
+layout from RTL no longer needs, are kept in `eco/`, outside the build and
+CI. Each runs with the make files and sign-off configuration of its own
+commit, as copied here unchanged:
+
+| Files | What they are | Run at |
+|---|---|---|
+| `eco/cfg_window.tcl`, `eco/cfg_window.sdc` | release 1.1's cfg_clk window ECO (8 delay cells) on release 1.0's final database | `07b3991` (also part of the stages at `95e7cad`) |
+| `eco/inject.tcl`, `eco/report_inject.tcl`, `eco/inject_rtl.patch`, `eco/inject_tb.patch`, `eco/inject_design.json` | release 1.2's link error injection, a functional ECO on release 1.1's final database, with its RTL and testbench patches | `95e7cad` |
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -424,6 +434,7 @@ earlier releases' stages). Add `SIGNOFF_ARGS=--release` for a release run.
 | `model/` | Murphi models of the ordering and replay rules |
 | `constraints/` | `func.sdc` (with the cfg_clk window) and `shift.sdc` |
 | `flow/`, `scripts/` | Yosys and OpenROAD scripts, one per stage, and our own checks |
+| `eco/` | The earlier releases' ECO scripts and patches, outside the build (Use) |
 | `signoff/` | Sign-off configuration of release 2.0 (`bise_eru_2_0.toml`), what every release shares (`bise_eru_design.toml`), the specification's limits, pending items |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/unit/` | Unit benches |
