@@ -12,9 +12,9 @@ BENCH_MODELS := $(sort $(wildcard tb/models/*.sv)) tb/bise_eru_cells.sv
 
 bench-build: $(BENCH_DIR)/obj/bise_eru_tb
 
-$(BENCH_DIR)/obj/bise_eru_tb: $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS) design.json
+$(BENCH_DIR)/obj/bise_eru_tb: $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS) design.json mk/bench.mk
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --assert -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module bise_eru_tb -Mdir $(BENCH_DIR)/obj -o bise_eru_tb \
 	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 || \
 	  { tail -40 $(BENCH_DIR)/build.log; exit 1; }
