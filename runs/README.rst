@@ -304,3 +304,11 @@ and end caps.
      - 0 (global route)
      - 0
      - not read
+   * - ``flow_build_2_0_mended``: release 2.0 working build from the mended RTL (``053a214``)
+     - detailed routing, under way at this row's commit
+     - +0.7 (mc_clk, repair after the tree, estimate)
+     - 0
+     - not read
+     - 0 (global route)
+     - not yet
+     - 9,782.1 (and 200.0 of spares)

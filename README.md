@@ -65,9 +65,11 @@ skew at SS / TT / FF to 61.5 / 53.7 / 53.5 in five rounds, at a mean of
 339.2 ps at SS (the step's own figures before its nets were routed again;
 `runs/flow_route_2_0_second.rst`). That routing put the scan_clk branches
 on M2 and M3, below the clock rule's layers, so the routing stage now
-routes them as clock nets, and it must be made again. No release 2.0
-database has been signed off or recorded yet, so the targets table below
-is release 1.2's.
+routes them as clock nets. The working build is being made again from the
+mended RTL of the freeze below (`runs/flow_build_2_0_mended.rst`): its
+tree's repair met setup on the placement estimate (+0.7 ps on mc_clk) and
+its global routing had no overflow. No release 2.0 database has been
+signed off or recorded yet, so the targets table below is release 1.2's.
 
 Release 1.2 added link error injection (CONTROL.INJECT_TX and INJECT_RX,
 STATUS[5:4], ID 0xB15E0102; interface specification, Link error
