@@ -73,3 +73,40 @@ The routing stage marked 11 signal nets on the clock rule as clock nets
 routed on M4 to M7. Global routing ended with no overflow and 815,829 um
 (M2 41.4%, M3 38.2%, M4 37.6%, M5 21.6%, M6 35.9%, M7 4.2%; the first
 complete routing of the earlier RTL: 799,568 um).
+The repair between the two global routes worked on 81 violating endpoints.
+
+.. list-table:: Detailed routing, 12 threads
+   :header-rows: 1
+
+   * - Iteration
+     - Violations at its end
+     - Time
+   * - 0
+     - 24,854
+     - 21.0 min
+   * - 1
+     - 3,149
+     - 30.3 min
+   * - 2
+     - 2,382
+     - 14.4 min
+   * - 3
+     - 101
+     - 8.0 min
+   * - 4 to 11 (guides and stubborn tiles)
+     - 1, then 0
+     - 3 min
+   * - all
+     - 0 violations, 0 antenna violations
+     - 1 h 17 min (14 h 11 min of processor time), peak 31.5 GB
+
+The routed wire is 691,109 um. The first complete routing of the earlier
+RTL took 3 h 12.5 min at the same thread count with about the same
+violations per iteration, on another machine of this kind that was running
+trials beside it; the cause of the difference was not looked into.
+
+The clock rule's 1,036 nets (``make report-rule-layers``,
+``runs/clock_rule/rule_layers_route_2_0_mended.txt``) have 1,014 um of their
+12,513 um on M2 and M3 (the earlier routing: 1,456 um), and one net has more
+than 10 um there, a leaf-level mc_clk net (35.1 of 90.0 um); the scan_clk
+branches, which had 481 um on M2 and M3, now lie on the rule's layers.
