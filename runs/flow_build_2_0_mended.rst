@@ -109,5 +109,5 @@ The clock rule's 1,036 nets (``make report-rule-layers``,
 ``runs/clock_rule/rule_layers_route_2_0_mended.txt``) have 1,014 um of their
 12,513 um on M2 and M3 (the earlier routing: 1,456 um), and one net has more
 than 10 um there, the mc_clk tree net ``clknet_4_13_0_mc_clock_regs`` (35.1 of
-90.0 um); the scan_clk
-branches, which had 481 um on M2 and M3, now lie on the rule's layers.
+90.0 um); the scan_clk branches, which had 481 um on M2 and M3, now lie on
+the rule's layers.
