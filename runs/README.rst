@@ -304,11 +304,11 @@ and end caps.
      - 0 (global route)
      - 0
      - not read
-   * - ``flow_build_2_0_mended``: release 2.0 working build from the mended RTL (``053a214``)
-     - detailed routing, under way at this row's commit
-     - +0.7 (mc_clk, repair after the tree, estimate)
+   * - ``flow_build_2_0_mended``: release 2.0 working build from the mended RTL (``053a214``), to GDS, with a trial sign-off of slack and electrical
+     - GDS
+     - +10.4 (trial sign-off)
      - 0
-     - not read
+     - +19.0 / +19.3 / +6.3 (trial sign-off, func)
      - 0 (global route)
-     - not yet
-     - 9,782.1 (and 200.0 of spares)
+     - 0 (router); 76 pins over the slew limit
+     - 9,794.3 (and 200.0 of spares)

@@ -111,3 +111,89 @@ The clock rule's 1,036 nets (``make report-rule-layers``,
 than 10 um there, the mc_clk tree net ``clknet_4_13_0_mc_clock_regs`` (35.1 of
 90.0 um); the scan_clk branches, which had 481 um on M2 and M3, now lie on
 the rule's layers.
+
+Routed ECO steps
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it did
+     - Before
+     - After (the step's own reading)
+   * - clock
+     - 10 rounds, 11 cells changed (Vt swaps and sizes of tree buffers and
+       SRAM taps), 62 nets routed, 2 of them again after the check
+     - mc_clk skew 79.6 / 64.4 / 61.9 ps at SS / TT / FF, mean 343.4 ps at SS
+     - 60.2 / 56.8 / 56.9 ps, mean 346.8 ps
+   * - shift
+     - 60 hold buffers
+     - hold -28.1 ps (``scan_out[0]``), TNS -93.8 ps
+     - met
+   * - setup
+     - slew repair: 38 buffers on 36 nets, 6 cells sized; setup: 21 cells sized
+     - setup -1.3 ps at SS
+     - +10.2 ps
+   * - hold
+     - 24 hold buffers; the 574 nets changed since the clock step routed in 4
+       attempts, with 0 violations
+     - hold -14.5 ps
+     - +5.8 ps (setup +10.4 ps)
+
+Clock-net coupling at SS after the clock step (``make report-coupling``'s
+report, written by the step): trunk nets 32.9% of their wire capacitance
+(release 1.2: 51.3%), leaf nets 42.2%; after the hold step 32.7% and 42.3%.
+
+Final database
+--------------
+
+The final stage's reports (one extraction, read at every corner):
+
+.. code-block:: text
+
+   group          WNS (ps)   TNS (ps)   failing
+   cfg_clk           428.3        0.0         0
+   mc_clk             10.4        0.0         0
+   corner   WNS (ps)   TNS (ps)   failing
+   SS           19.3        0.0         0
+   TT           19.3        0.0         0
+   FF            6.3        0.0         0
+   standard cells         66084
+   cell area (um2)       9794.3
+   hold cells              3081    3.2% of area
+   SLVT cells              2571    3.9%
+
+Hold at the SRAM inputs on that extraction (``make report-hold`` at TT and
+FF in the func mode): +36.0 ps at TT
+(``u_rx_fifo.g_sram[3].u_sram.u_macro/wdata_in[53]``) and +13.8 ps at FF
+(``u_command_log.g_data_log[3].u_data_log.u_macro/addr_in[3]``), against the
+aim of +10 ps. These are the flow's figures, not sign-off's.
+
+The final stage's electrical report has **76 pins over the 0.32 ns slew
+limit**. 75 are scan enable (SE) pins: 61 of the wide clock gates'
+clones, 2 of the gates themselves, and 12 flops on the same nets, up to
+0.554 ns at ``u_tx_framer.u_head_clock_gate.u_icg_clone_13/SE``. The other
+is the output of ``scan_out_port_buffer_3`` (0.341 ns), which was not looked
+into. The buffers that
+drive those nets are fast (0.065 ns at the driver of that pin, a BUFx24 on
+a net of 79 pins and 57 fF of wire); the slew is lost in the routed wire to
+the clones, which the tree stage placed at the centres of their register
+groups after the clones had taken their SE pins from the original gate's
+net. The scan enable tree is repaired at placement and in the tree stage,
+with its case analysis lifted, and on the placement estimate alone; no
+later stage repairs it, because ``repair_design`` skips nets held by case
+analysis. A trial on the final database with the case lifted and the ECO's
+10% slew margin found only 7 violations of its own reading, repaired 6
+nets with 5 buffers and 1 sizing, and left all 76 pins as they were, so
+lifting the case in the ECO's slew repair alone is not the repair. The miss
+stands in ``signoff/pending`` until a layout without it.
+
+A trial sign-off on this final database (``signoff run
+signoff/bise_eru_2_0.toml --only slack,electrical,clocks`` with its own
+output folder, 4 jobs; not a sign-off of record) passed ``slack`` (36 of 36:
+setup +10.4 ps at SS; hold +19.0 / +19.3 / +6.3 ps at SS / TT / FF in the
+func mode and +22.1 / +19.3 / +6.3 in the shift mode) and failed
+``electrical`` on the same pins (76 over at SS, 69 at TT, 70 at FF, in both
+modes, worst 0.554 ns at FF). Its ``clocks`` check had not ended when the
+session's work was landed, and was ended with it.

@@ -65,11 +65,19 @@ skew at SS / TT / FF to 61.5 / 53.7 / 53.5 in five rounds, at a mean of
 339.2 ps at SS (the step's own figures before its nets were routed again;
 `runs/flow_route_2_0_second.rst`). That routing put the scan_clk branches
 on M2 and M3, below the clock rule's layers, so the routing stage now
-routes them as clock nets. The working build is being made again from the
-mended RTL of the freeze below (`runs/flow_build_2_0_mended.rst`): its
-tree's repair met setup on the placement estimate (+0.7 ps on mc_clk) and
-its global routing had no overflow. No release 2.0 database has been
-signed off or recorded yet, so the targets table below is release 1.2's.
+routes them as clock nets. The working build was made again to GDS from
+the mended RTL of the freeze below, with the scripts of `053a214`
+(`runs/flow_build_2_0_mended.rst`): routing ended with 0 violations in
+1 h 17 min, the scan_clk branches on the rule's layers; the routed clock
+step took mc_clk from 79.6 / 64.4 / 61.9 ps of skew at SS / TT / FF to
+60.2 / 56.8 / 56.9, at a mean of 346.8 ps at SS; and the SRAM inputs have
++36.0 ps of hold at TT and +13.8 at FF on the flow's extraction. A trial
+sign-off of slack and electrical on it passed slack (setup +10.4 ps, hold
++6.3 ps at FF) and failed electrical: 76 pins over the slew limit, 75 of
+them scan enable pins of the wide clock gates' clones and the flops on
+their nets (Open items, `signoff/pending`). No release 2.0 database has
+been signed off or recorded yet, so the targets table below is release
+1.2's.
 
 Release 1.2 added link error injection (CONTROL.INJECT_TX and INJECT_RX,
 STATUS[5:4], ID 0xB15E0102; interface specification, Link error
@@ -156,6 +164,20 @@ gives the corrected size and its causes.
 
 Release 2.0, from the work so far:
 
+* **Miss: slew on the scan enable nets.** The first final database of the
+  mended RTL has 76 pins over the 0.32 ns slew limit at SS (sign-off's
+  `electrical` in a trial; `signoff/pending`): 75 SE pins of the wide clock
+  gates' clones and of the flops on their scan enable nets, up to 0.554 ns,
+  and the output of `scan_out_port_buffer_3` (0.341 ns). The drivers are
+  fast; the slew is lost in the routed wire to the clones, which take their
+  SE pins from the original gate's net and are then placed at the centres
+  of their register groups. The scan enable tree is repaired only on the
+  placement estimate, with its case analysis lifted, and lifting the case
+  in the routed ECO's slew repair left every pin as it was (a trial on the
+  final database; `runs/flow_build_2_0_mended.rst`). The repair is still
+  to be found, and the working build is then to be made again before the
+  record run.
+
 * The first detailed routing of release 2.0 ran about twice as slowly
   as release 1.0's, with twice the router violations on M4 to M6 after
   its first iteration, though it reached 3,119 after its second (release
@@ -169,9 +191,11 @@ Release 2.0, from the work so far:
   root muxes on M2 and M3 (481 um), where the clock rule, which holds on
   M4 to M7, keeps nothing away (`make report-rule-layers`). The routing
   stage now routes the rule's signal nets as clock nets (a trial global
-  route put the branches on M4 and M5 with no overflow), so the working
-  build's routing is to be made again, and the branches' layers read
-  again on it (`runs/flow_route_2_0_second.rst`).
+  route put the branches on M4 and M5 with no overflow;
+  `runs/flow_route_2_0_second.rst`). The routing of the mended RTL put
+  them on the rule's layers, left 1,014 um of the rule's wire on M2 and
+  M3 with one net over 10 um there, and took 1 h 17 min at the same
+  thread count (`runs/flow_build_2_0_mended.rst`).
 * The changed-net router stopped on the spare clusters' dont_touch tie
   nets in the first routed clock step (ODB-0372) and now clears
   dont_touch in its scratch; its clock-rule counterexample passes on
@@ -180,9 +204,9 @@ Release 2.0, from the work so far:
 * No release 2.0 database has been signed off. Its record run
   (`make signoff SIGNOFF_ARGS=--record`) and its release run from an empty
   `build/`, split over two sessions at the final database, are still to
-  come, and so are the coupling reports of its routed ECO steps, its
-  skew and insertion per corner on sign-off's extraction, and its hold at
-  the SRAM inputs.
+  come, and so are its skew and insertion per corner and its hold at the
+  SRAM inputs on sign-off's extraction (the flow's figures are in
+  `runs/flow_build_2_0_mended.rst`).
 * The link FIFOs' 8 um channels leave 4 um of rows between the halos, all
   in front of pins, and `tag_log[0]` has its pins on open rows, so none of
   them has a hold cluster of its own; their inputs are 8.5 um (FIFOs) and
@@ -194,7 +218,8 @@ Release 2.0, from the work so far:
   `u_rx_fifo.g_sram[3]`, whose tap every tree net within reach feeds
   through a long wire: moving the tap buffer beside its net's driver took
   it from 68.1 to 54.0 ps after its target, and its write inputs need that
-  much more hold delay (`runs/flow_tree_2_0.rst`). Both domains are within
+  much more hold delay (`runs/flow_tree_2_0.rst`). The mended RTL's tree
+  gives 42.8 and 24.9 ps on the same estimate. Both domains are within
   80 ps, and the routed clock step balances mc_clk and cfg_clk alone.
 * On release 1.2's routed database the three-corner clock step gains
   about 1 ps a round once the mean is in its window, because the late
@@ -203,8 +228,9 @@ Release 2.0, from the work so far:
 * The spare flops are FIRM but not dont_touch, because the `scan_en`
   buffer tree must move their SE pins.
 
-`signoff/pending` is empty: release 1.2 has no miss in sign-off, views or
-our own checks. What stands for release 1.2, as margins and weaknesses:
+`signoff/pending` holds release 2.0's slew miss above; release 1.2 has no
+miss in sign-off, views or our own checks. What stands for release 1.2, as
+margins and weaknesses:
 
 * The ECO's changed-net router put a repair buffer's reset net
   (`net16960`, ahead of `inject_rx_armed_d`) on the M5 track beside the
