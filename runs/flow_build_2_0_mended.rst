@@ -186,8 +186,13 @@ later stage repairs it, because ``repair_design`` skips nets held by case
 analysis. A trial on the final database with the case lifted and the ECO's
 10% slew margin found only 7 violations of its own reading, repaired 6
 nets with 5 buffers and 1 sizing, and left all 76 pins as they were, so
-lifting the case in the ECO's slew repair alone is not the repair. The miss
-stands in ``signoff/pending`` until a layout without it.
+lifting the case in the ECO's slew repair alone is not the repair. On the
+tree stage's database and the placement estimate, with the case lifted,
+``u_icg_clone_13/SE`` had 0.282 ns, under the limit, so the tree stage's
+repair left it; the clone stands at (122.1, 109.4) um, about 100 um from
+its net's driver at (40, 51) um and the frame registers around it. The
+estimate gives about half the routed slew on such a wire. The miss stands
+in ``signoff/pending`` until a layout without it.
 
 A trial sign-off on this final database (``signoff run
 signoff/bise_eru_2_0.toml --only slack,electrical,clocks`` with its own
