@@ -321,9 +321,11 @@ Weaknesses found and not yet answered:
   it is retired with an error although the DIMM executed it (specification,
   Timeouts). With TIMEOUT = 0 held completions wait for another cause.
 * The message model does not yet have the rule that a second timeout also
-  starts recovery, and its counterexample without the timeout after a lost
-  completion ends on either of two errors, so its check accepts both
-  (protocol models).
+  starts recovery, models the match window at a depth of one entry, and
+  finds an older outstanding write exactly rather than through the ring's
+  oldest pointer (protocol models). Its larger check takes 218 to 243 s of
+  the 300 s that `model/check.sh` allows, most of it in the one-threaded
+  liveness pass.
 * The `errors` run's check that every offset of the CONTROL.RETRAIN write
   was reached twice failed at offset 17 in RESYNC in a scratch build at
   `MATCH_WINDOW_DEPTH` 48 (seed 2); the bench and sign-off build depth 16,
