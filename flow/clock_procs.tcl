@@ -408,6 +408,38 @@ proc sink_groups {sinks max_sinks} {
     [sink_groups [lrange $sinks $half end] $max_sinks]]
 }
 
+# A gate placed among its registers takes its scan enable from the nearest
+# of them. Clones and moved gates otherwise keep the original gate's scan
+# enable net, up to 100 um away, which the tree stage's repair read under the
+# limit on the placement estimate and the routed wire took to 0.55 ns.
+proc local_scan_enable {gate} {
+  set enable [$gate findITerm SE]
+  lassign [inst_centre $gate] x y
+  set best ""
+  set best_distance 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set register_enable [[$iterm getInst] findITerm SE]
+    if {$register_enable eq "NULL" || [$register_enable getNet] eq "NULL"} {
+      continue
+    }
+    lassign [inst_centre [$iterm getInst]] register_x register_y
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [$register_enable getNet]
+      set best_distance $distance
+    }
+  }
+  if {$best eq "" || $best eq [$enable getNet]} {
+    return 0
+  }
+  $enable disconnect
+  $enable connect $best
+  return 1
+}
+
 proc clone_wide_gates {max_sinks master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]

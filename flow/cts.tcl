@@ -95,11 +95,14 @@ foreach domain $functional_clocks {
 set gate_max_sinks 24
 set gate_master ICGx2_ASAP7_75t_SL
 clone_wide_gates $gate_max_sinks $gate_master
+set local_enables 0
 foreach gate [$block getInsts] {
   if {[string match ICG* [[$gate getMaster] getName]]} {
     move_to_centre $gate [net_points [[$gate findITerm GCLK] getNet]]
+    incr local_enables [local_scan_enable $gate]
   }
 }
+puts "Clock gates: $local_enables take their scan enable from a register beside them"
 detailed_placement
 # Legalized beside their ports, the root muxes are then held there: the tree
 # stage otherwise moves them back to the middle of their domains
