@@ -194,6 +194,35 @@ its net's driver at (40, 51) um and the frame registers around it. The
 estimate gives about half the routed slew on such a wire. The miss stands
 in ``signoff/pending`` until a layout without it.
 
+Two other repairs were tried on these databases and not taken: lifting the
+case analysis in the routed ECO's slew repair (above), and a 50% slew
+margin in the tree stage's repair, which added 1,172 buffers over the whole
+design on ``cts.odb`` and still left 28 SE pins over 0.25 ns on the
+estimate. The tree stage now connects each gate, once it stands among its
+registers, to the scan enable net of the nearest register that it gates
+(``local_scan_enable`` in ``flow/clock_procs.tcl``). A run of the changed
+tree stage on this build's stitched database, outside the build, moved 367
+gates' SE pins, and on its placement estimate no SE pin is over 0.16 ns:
+
+.. list-table:: SE pins on the tree stage's placement estimate, SS, case lifted
+   :header-rows: 1
+
+   * - Tree stage
+     - Over 0.16 ns
+     - Over 0.25 ns
+     - Worst
+   * - this build
+     - 250
+     - 33
+     - 0.293 ns (``u_tx_framer.u_frame_clock_gate.u_icg_clone_15/SE``)
+   * - with the local scan enable
+     - 0
+     - 0
+     - 0.157 ns (``u_tx_framer.g_queue[3].u_entry_clock_gate.u_icg_clone_3/SE``)
+
+The routed figure of that change is still to be read; the working build is
+made again from the tree stage.
+
 A trial sign-off on this final database (``signoff run
 signoff/bise_eru_2_0.toml --only slack,electrical,clocks`` with its own
 output folder, 4 jobs; not a sign-off of record) passed ``slack`` (36 of 36:

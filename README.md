@@ -174,9 +174,13 @@ Release 2.0, from the work so far:
   of their register groups. The scan enable tree is repaired only on the
   placement estimate, with its case analysis lifted, and lifting the case
   in the routed ECO's slew repair left every pin as it was (a trial on the
-  final database; `runs/flow_build_2_0_mended.rst`). The repair is still
-  to be found, and the working build is then to be made again before the
-  record run.
+  final database; `runs/flow_build_2_0_mended.rst`). The tree stage now
+  gives each gate the scan enable net of the nearest register that it
+  gates, which on the tree stage's placement estimate takes every SE pin
+  under 0.16 ns (250 were over before, up to 0.293 ns); the working build
+  is to be made again from the tree stage, and its routed slew read,
+  before the record run. The `scan_out_port_buffer_3` output has not been
+  looked into.
 
 * The first detailed routing of release 2.0 ran about twice as slowly
   as release 1.0's, with twice the router violations on M4 to M6 after
