@@ -220,8 +220,11 @@ gates' SE pins, and on its placement estimate no SE pin is over 0.16 ns:
      - 0
      - 0.157 ns (``u_tx_framer.g_queue[3].u_entry_clock_gate.u_icg_clone_3/SE``)
 
-The routed figure of that change is still to be read; the working build is
-made again from the tree stage.
+The routed figure of that change is still to be read. The working build
+was made again through the tree's repair with it (``make cts_repair``):
+setup +0.7 ps on mc_clk on the estimate as before, 65,958 standard cells
+and 9,780.9 um2 (3 cells fewer), 2,996 hold cells; routing and the ECO
+follow.
 
 A trial sign-off on this final database (``signoff run
 signoff/bise_eru_2_0.toml --only slack,electrical,clocks`` with its own
