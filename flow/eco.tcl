@@ -12,17 +12,24 @@
 #   setup  slew, then setup, in func mode at SS alone: with three corners
 #          loaded, the repair had not finished ten moves in ten minutes
 #   hold   hold in func mode at SS, TT and FF, then slew again
+#   slew   slew alone in func mode at SS, TT and FF, on the wires that the
+#          hold step routed: the steps before it judge the nets that an
+#          earlier step changed without their wires, and those nets are
+#          routed only at the hold step. On the first final database of
+#          the mended RTL, the wire of scan_out[3] grew from 39.1 to
+#          47.0 fF that way, and its port buffer's output slew reached
+#          0.341 ns at SS against 0.32 (runs/flow_build_2_0_mended.rst)
 # The repair runs inside an incremental global route, the nets whose pins
 # changed or moved lose their detailed wires, and the detailed router routes
 # them within their new guides, in a window around them (eco_route.tcl). A
 # full global route of the routed database instead gave every net new
 # guides (runs/flow_second_route.rst), and an extraction in the routing
 # session broke the wires (runs/flow_eco_routing.rst). Only the steps with
-# ECO_ROUTE=1 route: by default the last. The steps
-# before it leave their changed nets with guides and without wires, and
-# the next step's extraction gives those nets no wire load: optimistic for
-# setup and pessimistic for hold on those nets, until the last step routes
-# them and sign-off extracts them.
+# ECO_ROUTE=1 route: by default the clock, hold and slew steps. The shift
+# and setup steps leave their changed nets with guides and without wires,
+# and the next step's extraction gives those nets no wire load: optimistic
+# for setup and slew and pessimistic for hold on those nets, until the hold
+# step routes them; the slew step then judges them on their wires.
 
 source [file join [file dirname [info script]] settings.tcl]
 set build $::env(FLOW_BUILD)
@@ -118,6 +125,8 @@ if {$step eq "clock"} {
   # had repaired
   repair_design -slew_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+} elseif {$step eq "slew"} {
+  repair_design -slew_margin $eco_slew_margin
 } else {
   unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin $eco_hold_margin
@@ -159,7 +168,17 @@ if {!$::env(ECO_ROUTE)} {
 # die in its first two passes however few nets changed, and on the routed
 # tree of 1173701 it stopped in its second pass on DRT-1231 at a net that
 # the step had not touched (runs/flow_tree_route.rst).
-source [file join [file dirname [info script]] eco_route.tcl]
+# A step that changed nothing, with every net wired, routes nothing
+set unwired 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} { continue }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { incr unwired }
+}
+if {$unwired > 0} {
+  source [file join [file dirname [info script]] eco_route.tcl]
+} else {
+  puts "ECO route: every net has its wires, nothing to route"
+}
 check_antennas -report_file $build/reports/${stage}_antenna.rpt
 global_connect
 write_db $build/$::env(ECO_OUTPUT).odb

@@ -234,3 +234,26 @@ func mode and +22.1 / +19.3 / +6.3 in the shift mode) and failed
 ``electrical`` on the same pins (76 over at SS, 69 at TT, 70 at FF, in both
 modes, worst 0.554 ns at FF). Its ``clocks`` check had not ended when the
 session's work was landed, and was ended with it.
+
+The port buffer's output
+------------------------
+
+``scan_out_port_buffer_3/Y`` (0.341 ns at SS on the first final database)
+was read on that database and its extractions (the ``eco_clock_after`` and
+``eco_hold_after`` SPEF files of the same build). The buffer is a
+``BUFx2_ASAP7_75t_L`` at (79.0, 107.5) um, where scan stitching put it
+beside the chain's last register (``u_tx_framer.g_queue[0].entry[40]_reg``),
+and its pin stands at (230.9, 6.2) um on the east edge, 253 um away along
+the axes. After the clock step the net ``scan_out[3]`` had 39.1 fF of
+wire; on the final database it had 47.0 fF, so it was routed again in the
+hold step, after the shift or setup step had changed it and left it without
+wires. The setup and hold steps' slew repairs read that net from an
+extraction that gave it no wire, and no step after the hold step's routing
+repaired slew. The same repair on the final database with its own
+extraction (``repair_design -slew_margin 10`` at SS, func constraints, a
+trial outside the build) found that one net and resized its buffer.
+
+The routed ECO now ends with a slew step (``eco_slew``: extraction of the
+hold step's wires, ``repair_design`` at the ECO's 10% margin in func mode
+at SS, TT and FF, its changed nets routed as in the other steps), and the
+final stage takes its database.

@@ -345,7 +345,12 @@ Weaknesses found and not yet answered:
   extraction. After the hold buffers, `repair_design` at its 10% margin
   reported 3 nets as repaired with no change made; on the routed result
   they were under the limit (worst slew 0.3095 ns against 0.32,
-  `runs/flow_slew_repair.rst`), but the repair did not show it.
+  `runs/flow_slew_repair.rst`), but the repair did not show it. A net
+  changed in the shift or setup step is routed only in the hold step, so
+  the slew repairs before it judge it without wire: `scan_out[3]` reached
+  0.341 ns at SS that way on the first final database of the mended RTL.
+  The ECO's last step (`eco_slew`) now repairs slew on the hold step's
+  extracted wires (`runs/flow_build_2_0_mended.rst`).
 * The changed-net router's check (`flow/eco_route.py`) lists and does not
   judge a marker of the router's own checker that names one routed net
   alone with no other net's shape within 0.05 um (two end-of-line markers
@@ -426,7 +431,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make unit unit-core` | Unit benches of the link FIFO, PHY ports, CSR block and a core smoke test |
 | `make model` | Both Murphi models; `make model-counterexamples` shows each guarded rule failing |
 | `make place` | Synthesis, floorplan with the spare clusters, power grid, global and detailed placement, repair |
-| `make scan cts cts_repair route eco final gds` | Scan stitching, clock trees (gates cloned, spacing rule on the nets above the leaves), repair after the tree, routing, routed ECO (clock rebalancing at SS, TT and FF on the extracted routing, shift hold, setup, func hold; the clock and last steps route their changed nets alone and report the clock nets' coupling), final database, GDS |
+| `make scan cts cts_repair route eco eco_slew final gds` | Scan stitching, clock trees (gates cloned, spacing rule on the nets above the leaves), repair after the tree, routing, routed ECO (clock rebalancing at SS, TT and FF on the extracted routing, shift hold, setup, func hold, then slew again on the hold step's wires; the clock, hold and slew steps route their changed nets alone and report the clock nets' coupling), final database, GDS |
 | `make signoff` | Release 2.0: every stage to GDS, `signoff run signoff/bise_eru_2_0.toml`, the views and their check, our own checks (`make own-checks`); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make views` | Hand-off views of a final database (`VIEW_DB_DIR`) into `VIEW_DIR`: `bise_eru.gds`, `.lef`, `.v`, Liberty and SPEF at SS, TT and FF from sign-off's extraction, and plain SDC views of both modes at each corner (`flow/sdc_view.tcl`); needs a sign-off run first |
 | `make check-views` | Each view against the block: LEF outline and pins, and the LEF against release 1.2's pin and outline table (`tests/cases/release_1_2_pins.tsv`), netlist, GDS top cell and box, Liberty setup, hold and clock-to-output per port group, and each SDC view read alone on the kit's Liberty with the netlist and SPEF views against the block's own timing, at each corner |
