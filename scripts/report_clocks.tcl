@@ -58,8 +58,15 @@ if {$mode eq "shift"} {
 # Sinks: register clock pins and every clock pin of the macros
 # all_registers finds one clock pin on the two-clock register file (rclk), so
 # the macros' clock pins are taken from their Liberty instead.
+# Spare flops (spare_*) are left out by name: their clock pins are tied low
+# until a metal change puts them to use, so no clock reaches them by design.
 set sinks {}
+set spare_sinks 0
 foreach pin [all_registers -clock_pins] {
+  if {[string match spare_* [get_full_name $pin]]} {
+    incr spare_sinks
+    continue
+  }
   dict set sinks [get_full_name $pin] $pin
 }
 set macro_pins {}
@@ -135,7 +142,7 @@ puts $report "Latency is the mean of early and late arrival of the rising edge a
 # Every sink must be reached by a clock
 set expected_clocks [lmap clock [all_clocks] {get_name $clock}]
 verdict [expr {[llength $unclocked] == 0}] "clocked sinks $mode $corner" \
-  "[expr {[dict size $sinks] - [llength $unclocked]}] of [dict size $sinks] sinks reached by a propagated clock"
+  "[expr {[dict size $sinks] - [llength $unclocked]}] of [dict size $sinks] sinks reached by a propagated clock, $spare_sinks spare flops' tied clock pins aside"
 foreach name [lrange $unclocked 0 9] {
   puts "  no clock at $name"
 }

@@ -227,7 +227,11 @@ def main():
         print("FAIL scan_chains: %s" % error)
         return 1
 
-    scan_flops = [name for master, cell, name, pins in netlist.instances if FLOP.match(cell)]
+    # Spare flops (spare_*) are left out by name: they join a chain only
+    # through a metal change that puts them to use.
+    flops = [name for master, cell, name, pins in netlist.instances if FLOP.match(cell)]
+    spares = {name for name in flops if name.lstrip("\\").startswith("spare_")}
+    scan_flops = [name for name in flops if name not in spares]
     outside = [name for name in scan_flops if name not in in_chain]
     lengths = [chain["flops"] for chain in chains]
 
@@ -238,8 +242,8 @@ def main():
                                                 "inverts" if chain["parity"] else "true", chain["last"]))
     spread = max(lengths) / min(lengths) - 1 if min(lengths) else float("inf")
     print("chain lengths %d to %d flops, longest %.1f%% over shortest" % (min(lengths), max(lengths), 100 * spread))
-    print("scan flops %d, in chains %d, outside every chain %d" %
-          (len(scan_flops), len(scan_flops) - len(outside), len(outside)))
+    print("scan flops %d, in chains %d, outside every chain %d, %d spare flops aside" %
+          (len(scan_flops), len(scan_flops) - len(outside), len(outside), len(spares)))
     for name in outside[:10]:
         print("  outside: %s" % name)
     if outside:
