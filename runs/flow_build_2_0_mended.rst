@@ -257,3 +257,65 @@ The routed ECO now ends with a slew step (``eco_slew``: extraction of the
 hold step's wires, ``repair_design`` at the ECO's 10% margin in func mode
 at SS, TT and FF, its changed nets routed as in the other steps), and the
 final stage takes its database.
+
+Second layout of the mended RTL, and its sign-off
+-------------------------------------------------
+
+Scripts of ``97ab504`` (the local scan enable and the ECO's slew step), in
+the working build (tree stage and repair made at ``5a5618a``, identical
+inputs), 12 threads for routing and the ECO, 2026-12-28.
+
+.. list-table:: Stage times
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+   * - routing (started 06:46; detailed routing 1 h 28 min, 0 violations, 0 antenna)
+     - 08:23
+   * - ECO clock step (6 cells, cost 72.8 -> 61.9 ps: mc_clk spread 61.9 / 56.4 / 55.2 ps at SS / TT / FF, mean 342.5 ps at SS)
+     - 08:46
+   * - ECO shift step (25 hold buffers)
+     - 08:53
+   * - ECO setup step (23 endpoints)
+     - 08:56
+   * - ECO hold step (21 hold buffers, 2 slew nets; setup +5.4, hold +4.85 ps on the flow's extraction)
+     - 09:38
+   * - ECO slew step (3 nets over the 10% margin, 1 buffer, 2 nets routed)
+     - 09:46
+   * - final database, GDS (``final_electrical.txt`` empty: no pin over a limit)
+     - 09:50
+
+The first ``signoff run`` on it failed only ``electrical``, on the pending
+row itself ("nothing fails under the pending row"); it was ended, the row
+removed (``2b63a2d``), and the full run made again with its own output
+folder (``signoff run signoff/bise_eru_2_0.toml -j 8``, 10:08 to 11:53):
+**28 passed; failed: record** (no row for ``bise_eru_2_0`` in
+``runs/signoff.csv`` yet: the record run writes it); not applicable:
+frozen, antenna, rebuilt, levels, faults. Verdict lines:
+``runs/signoff_2_0_mended/signoff_verdicts.txt``. Figures: setup +5.3 ps
+at SS; hold +20.1 / +18.3 / +5.1 ps at SS / TT / FF in func and
++24.1 / +19.2 / +5.1 in shift; electrical 13 of 13 (no pin over in
+either mode at any corner); structure 7 of 7 with the narrowed
+``axi_wdata`` allowance; bench 20 of 20, coverage 100% lines / 99.7%
+branches, mutants 28 of 30 and 20 of 20; power 106.6 mW; IR drop 2.44%.
+
+Own checks (``make own-checks``, sign-off's parasitics of the ended first
+run of the same database): the first pass failed the gate-level chain
+trace and the clock report's sink count on the 218 spare flops alone;
+both leave ``spare_*`` out by name now (``cc92179``), and the second pass
+gave **OWN CHECKS PASS** (``runs/signoff_2_0_mended/own_checks.txt``):
+16 chains of 688 to 689 flops; mc_clk skew 65.2 / 57.0 / 55.5 ps at
+SS / TT / FF, mc_clk to cfg_clk 53.4 / 31.0 / 40.3 ps, mean insertion
+343.7 ps at SS (cfg_clk 356.9); hold at the SRAM inputs +31.2 ps at TT and
++12.9 at FF; hold cells 3.17%, SLVT 3.91%; spares 2.04% of standard-cell
+area; trunk coupling 33.6% at SS. The hold and port reports were not kept
+in ``runs/hold`` and ``runs/ports``, which hold release 1.2's.
+
+Views: ``make views`` passed; ``make check-views`` **failed one check**:
+Liberty FF, ``pass_out``: clock-to-output at 4 fF on ``pass_out[272]``
+(fall) is 8.22 ps below the block (246.2 against 254.4 ps), over the
+check's 8.0 ps bound (SS 6.78, TT 7.67). The view lumps the load at the
+output buffer, and ``pass_out[270]`` to ``[279]`` have their BUFx2 buffers
+about 125 um from their pins (41.2 ps of wire at FF); release 1.2 read
+6.1 ps there. The bound stays as it is, and the miss is listed.
+(``runs/signoff_2_0_mended/check_views.txt``).

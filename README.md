@@ -65,19 +65,22 @@ skew at SS / TT / FF to 61.5 / 53.7 / 53.5 in five rounds, at a mean of
 339.2 ps at SS (the step's own figures before its nets were routed again;
 `runs/flow_route_2_0_second.rst`). That routing put the scan_clk branches
 on M2 and M3, below the clock rule's layers, so the routing stage now
-routes them as clock nets. The working build was made again to GDS from
-the mended RTL of the freeze below, with the scripts of `053a214`
-(`runs/flow_build_2_0_mended.rst`): routing ended with 0 violations in
-1 h 17 min, the scan_clk branches on the rule's layers; the routed clock
-step took mc_clk from 79.6 / 64.4 / 61.9 ps of skew at SS / TT / FF to
-60.2 / 56.8 / 56.9, at a mean of 346.8 ps at SS; and the SRAM inputs have
-+36.0 ps of hold at TT and +13.8 at FF on the flow's extraction. A trial
-sign-off of slack and electrical on it passed slack (setup +10.4 ps, hold
-+6.3 ps at FF) and failed electrical: 76 pins over the slew limit, 75 of
-them scan enable pins of the wide clock gates' clones and the flops on
-their nets (Open items, `signoff/pending`). No release 2.0 database has
-been signed off or recorded yet, so the targets table below is release
-1.2's.
+routes them as clock nets. The working build was made again to GDS from the mended RTL with the
+scripts of `97ab504` (local scan enable at the tree, a slew step at the end
+of the routed ECO; `runs/flow_build_2_0_mended.rst`, layout picture
+`runs/flow_build_2_0_mended.png` with the spare cells in magenta). Its
+sign-off (`signoff run signoff/bise_eru_2_0.toml`, own output folder, not
+the record run) gave **28 passed, failed: record**, the record check
+failing only because `runs/signoff.csv` has no release 2.0 row until the
+record run writes it: setup +5.3 ps at SS, hold +20.1 / +18.3 / +5.1 ps at
+SS / TT / FF in func and +24.1 / +19.2 / +5.1 in shift, electrical 13 of 13,
+106.6 mW, IR drop 2.44%. OWN CHECKS PASS on it: mc_clk skew 65.2 / 57.0 /
+55.5 ps at SS / TT / FF, mc_clk to cfg_clk 53.4 / 31.0 / 40.3, mean
+insertion 343.7 ps at SS (cfg_clk 356.9), SRAM-input hold +31.2 ps at TT
+and +12.9 at FF, so every release 2.0 target of the table is met on that
+build. The views' check failed one item (Open items). No release 2.0
+database has been recorded or released, so the targets table below is
+release 1.2's.
 
 Release 1.2 added link error injection (CONTROL.INJECT_TX and INJECT_RX,
 STATUS[5:4], ID 0xB15E0102; interface specification, Link error
@@ -164,23 +167,19 @@ gives the corrected size and its causes.
 
 Release 2.0, from the work so far:
 
-* **Miss: slew on the scan enable nets.** The first final database of the
-  mended RTL has 76 pins over the 0.32 ns slew limit at SS (sign-off's
-  `electrical` in a trial; `signoff/pending`): 75 SE pins of the wide clock
-  gates' clones and of the flops on their scan enable nets, up to 0.554 ns,
-  and the output of `scan_out_port_buffer_3` (0.341 ns). The drivers are
-  fast; the slew is lost in the routed wire to the clones, which take their
-  SE pins from the original gate's net and are then placed at the centres
-  of their register groups. The scan enable tree is repaired only on the
-  placement estimate, with its case analysis lifted, and lifting the case
-  in the routed ECO's slew repair left every pin as it was (a trial on the
-  final database; `runs/flow_build_2_0_mended.rst`). The tree stage now
-  gives each gate the scan enable net of the nearest register that it
-  gates, which on the tree stage's placement estimate takes every SE pin
-  under 0.16 ns (250 were over before, up to 0.293 ns); the working build
-  is to be made again from the tree stage, and its routed slew read,
-  before the record run. The `scan_out_port_buffer_3` output has not been
-  looked into.
+* **Miss (own check): the Liberty view's clock-to-output under load.**
+  On the working build of `97ab504`, `make check-views` fails Liberty FF
+  `pass_out`: at 4 fF, `pass_out[272]` reads 8.22 ps below the block
+  against the check's 8.0 ps bound (6.78 at SS, 7.67 at TT). The view
+  lumps the load at the output buffer, and the buffers of `pass_out[270]`
+  to `[279]` stand about 125 um from their pins (41 ps of wire at FF);
+  release 1.2 read 6.1 ps. Not repaired; the bound is unchanged
+  (`runs/flow_build_2_0_mended.rst`).
+* The scan enable slew miss of the first final database of the mended
+  RTL (75 SE pins up to 0.554 ns and `scan_out_port_buffer_3` at 0.341 ns)
+  is closed on the second: each clock gate takes its scan enable from the
+  nearest register it gates, and the routed ECO ends with a slew step on
+  the hold step's wires; sign-off's `electrical` passes 13 of 13.
 
 * The first detailed routing of release 2.0 ran about twice as slowly
   as release 1.0's, with twice the router violations on M4 to M6 after
@@ -205,12 +204,10 @@ Release 2.0, from the work so far:
   dont_touch in its scratch; its clock-rule counterexample passes on
   release 2.0's routing, beside `clknet_3_2_0_noc_clock`, because the
   mc_clk branch had no wire on a rule layer there.
-* No release 2.0 database has been signed off. Its record run
+* No release 2.0 database has been recorded or released. Its record run
   (`make signoff SIGNOFF_ARGS=--record`) and its release run from an empty
   `build/`, split over two sessions at the final database, are still to
-  come, and so are its skew and insertion per corner and its hold at the
-  SRAM inputs on sign-off's extraction (the flow's figures are in
-  `runs/flow_build_2_0_mended.rst`).
+  come; the figures above are the working build's.
 * The link FIFOs' 8 um channels leave 4 um of rows between the halos, all
   in front of pins, and `tag_log[0]` has its pins on open rows, so none of
   them has a hold cluster of its own; their inputs are 8.5 um (FIFOs) and
@@ -232,7 +229,7 @@ Release 2.0, from the work so far:
 * The spare flops are FIRM but not dont_touch, because the `scan_en`
   buffer tree must move their SE pins.
 
-`signoff/pending` holds release 2.0's slew miss above; release 1.2 has no
+`signoff/pending` is empty; release 1.2 has no
 miss in sign-off, views or our own checks. What stands for release 1.2, as
 margins and weaknesses:
 
