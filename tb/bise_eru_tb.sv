@@ -2663,6 +2663,7 @@ module bise_eru_tb;
     order_error_beside_newer_write();
     order_lost_completion();
     order_failed_write_and_read();
+    order_lost_completion_across_wrap();
     inject_in_every_state();
   endtask
 
@@ -2846,6 +2847,124 @@ module bise_eru_tb;
     control_port::recoveries(count);
     if (count == prior) fail($sformatf("%s: no recovery after the error status", what));
     control_port::check_errors(32'(1) << ERR_STATUS, 32'(1) << ERR_SEQUENCE, what);
+  endtask
+
+  // Tags that FAILED_WRITE has named since a count, in turn, with -1 for a count stepped over between
+  // reads. The register is polled from the case's own process, because two processes that use the
+  // control port at once can receive each other's data.
+  int failed_write_tags [$];
+
+  task automatic read_failed_write(inout int count);
+    logic [31:0] value;
+    control_port::read(REG_FAILED_WRITE, value);
+    if (int'(value[15:8]) != count) begin
+      for (int i = count + 1; i < int'(value[15:8]); i++) failed_write_tags.push_back(-1);
+      failed_write_tags.push_back(int'(value[7:0]));
+      count = int'(value[15:8]);
+    end
+  endtask
+
+  function automatic string tag_list(input int tags [$]);
+    string text;
+    text = "";
+    foreach (tags[i]) text = {text, tags[i] < 0 ? " ?" : $sformatf(" %0d", tags[i])};
+    return tags.size() == 0 ? " none" : text;
+  endfunction
+
+  // Case D: write A at tag 250, which the DIMM executes and never answers, then nine writes of other
+  // lines at tags 251 to 3, answered well. Their completions are held behind A. A must time out first,
+  // twice, and be the only write retired with an error, although the tags wrap after it.
+  task automatic order_lost_completion_across_wrap();
+    string what = "replay order, a lost completion below the tag wrap";
+    logic [7:0] lost;
+    logic [7:0] tag;
+    logic [31:0] value;
+    int prior;
+    int count;
+    int failed_before;
+    int failed_count;
+    int saved_round_trip;
+    int start;
+    int held;
+    int expected_tags [$];
+    bit outstanding;
+    bit completed [9];
+    drain(20000, what);
+    saved_round_trip = dimm.round_trip;
+    dimm.round_trip = 40;
+    set_timeout(1000);
+
+    // Writes up to tag 250
+    count = int'(8'd250 - sched.next_write_tag);
+    for (int i = 0; i < count; i++) sched.push_write(sched.pool_line(6500 + i), '1);
+    drain(20000, what);
+
+    // A and the nine writes after it, back to back
+    lost = sched.next_write_tag;
+    dimm.write_completion_drops[lost] = 1000;
+    model.write_may_fail[lost] = 1;
+    model.write_must_fail[lost] = 1;
+    checks.irq_checked = 0;
+    control_port::recoveries(prior);
+    control_port::read(REG_FAILED_WRITE, value);
+    failed_before = int'(value[15:8]);
+    failed_write_tags.delete();
+    failed_count = failed_before;
+    for (int i = 0; i < 10; i++) sched.push_write(sched.pool_line(6430 + i), '1);
+    wait_issued(1, lost + 8'd9, 2000, what);
+
+    // Every newer completion reaches the unit while A waits after its one send
+    held = 0;
+    for (int i = 0; i < 9; i++) completed[i] = 0;
+    start = mc_cycle;
+    do begin
+      outstanding = 0;
+      for (int i = 0; i < 10; i++) begin
+        if (model.write_outstanding[lost + 8'(i)]) outstanding = 1;
+      end
+      for (int i = 0; i < 9; i++) begin
+        tag = lost + 8'(i + 1);
+        if (!completed[i] && model.write_completed[tag]) begin
+          completed[i] = 1;
+          if (model.write_outstanding[lost] && model.write_sends[lost] == 1) held++;
+        end
+      end
+      read_failed_write(failed_count);
+    end while (outstanding && mc_cycle - start < 16000);
+    for (int i = 0; i < 10; i++) begin
+      tag = lost + 8'(i);
+      if (model.write_outstanding[tag])
+        fail($sformatf("%s: write tag %0d not returned after %0d cycles", what, tag, mc_cycle - start));
+    end
+    if (held != 9)
+      fail($sformatf("%s: %0d of the 9 newer completions reached the unit while write tag %0d waited after one send",
+                     what, held, lost));
+    if (model.write_sends[lost] != 2)
+      fail($sformatf("%s: write tag %0d sent %0d times, expected its live send and one replay", what, lost,
+                     model.write_sends[lost]));
+    for (int i = 1; i < 10; i++) begin
+      tag = lost + 8'(i);
+      if (model.write_sends[tag] < 2) fail($sformatf("%s: write tag %0d never replayed", what, tag));
+    end
+
+    // A alone retired with an error, after one recovery for each of its timeouts
+    wait_normal(4000, what);
+    mc_wait(40);
+    read_failed_write(failed_count);
+    expected_tags = '{int'(lost)};
+    if (failed_write_tags != expected_tags)
+      fail($sformatf("%s: FAILED_WRITE named the tags%s in turn, expected only tag %0d", what,
+                     tag_list(failed_write_tags), lost));
+    control_port::expect_value(REG_FAILED_WRITE, {16'h0, 8'(failed_before + 1), lost}, 32'hFFFF, what);
+    control_port::recoveries(count);
+    if (count != prior + 2)
+      fail($sformatf("%s: RECOVERIES went from %0d to %0d, expected 2 more, one for each timeout of write tag %0d",
+                     what, prior, count, lost));
+    control_port::check_errors((32'(1) << ERR_TIMEOUT) | (32'(1) << ERR_WRITE_FAILED), 32'h0, what);
+    clear_failure_irq();
+    dimm.write_completion_drops[lost] = 0;
+    dimm.round_trip = saved_round_trip;
+    set_timeout(2048);
   endtask
 
   // Each reset alone in traffic, at its minimum length, then all together
