@@ -2664,6 +2664,7 @@ module bise_eru_tb;
     order_lost_completion();
     order_failed_write_and_read();
     order_lost_completion_across_wrap();
+    order_completion_after_failed_write();
     inject_in_every_state();
   endtask
 
@@ -2684,17 +2685,36 @@ module bise_eru_tb;
     mc_wait(200);
   endtask
 
-  // A good RESP frame captured with the given slots, each checked where its mask is set
-  function automatic bit frame_captured(input logic [63:0] slot0, input logic [63:0] slot1,
-                                        input logic [63:0] slot2, input logic [2:0] used);
+  // The mc_clk cycle of the first good RESP frame captured with the given slots, each checked where its
+  // mask is set, or -1
+  function automatic int frame_capture_mc(input logic [63:0] slot0, input logic [63:0] slot1,
+                                          input logic [63:0] slot2, input logic [2:0] used);
     foreach (dimm.capture_log[i]) begin
       if (!dimm.capture_log_good[i] || frame_type(dimm.capture_log[i]) != TYPE_RESP) continue;
       if (used[0] && frame_slot(dimm.capture_log[i], 0) != slot0) continue;
       if (used[1] && frame_slot(dimm.capture_log[i], 1) != slot1) continue;
       if (used[2] && frame_slot(dimm.capture_log[i], 2) != slot2) continue;
-      return 1;
+      return dimm.capture_log_mc[i];
     end
-    return 0;
+    return -1;
+  endfunction
+
+  function automatic bit frame_captured(input logic [63:0] slot0, input logic [63:0] slot1,
+                                        input logic [63:0] slot2, input logic [2:0] used);
+    return frame_capture_mc(slot0, slot1, slot2, used) >= 0;
+  endfunction
+
+  // Good RESP frames captured with a write completion of the tag and status in slot 1 or 2
+  function automatic int completion_frames(input logic [7:0] tag, input logic [3:0] status);
+    int count;
+    count = 0;
+    foreach (dimm.capture_log[i]) begin
+      if (!dimm.capture_log_good[i] || frame_type(dimm.capture_log[i]) != TYPE_RESP) continue;
+      if (frame_slot(dimm.capture_log[i], 1) == response_slot(KIND_WRITE, status, tag) ||
+          frame_slot(dimm.capture_log[i], 2) == response_slot(KIND_WRITE, status, tag))
+        count++;
+    end
+    return count;
   endfunction
 
   // Which write's data a read of the line returned
@@ -2963,6 +2983,115 @@ module bise_eru_tb;
     control_port::check_errors((32'(1) << ERR_TIMEOUT) | (32'(1) << ERR_WRITE_FAILED), 32'h0, what);
     clear_failure_irq();
     dimm.write_completion_drops[lost] = 0;
+    dimm.round_trip = saved_round_trip;
+    set_timeout(2048);
+  endtask
+
+  // Case E: writes A, B and C of three lines. A's completion is lost live and in the first replay, B
+  // fails every time, and C fails only live, in one frame beside B. B is retired with an error in the
+  // first replay while A is outstanding, and C's good completion there is held behind A. A's timeout
+  // starts the second replay, where A and C are answered well in one frame, and C is reported from it.
+  task automatic order_completion_after_failed_write();
+    string what = "replay order, a completion after a write retired out of order";
+    logic [7:0] first;
+    logic [7:0] middle;
+    logic [7:0] last;
+    logic [31:0] value;
+    int prior;
+    int count;
+    int failed_before;
+    int saved_round_trip;
+    int answered;
+    int start;
+    int frame_mc;
+    drain(20000, what);
+    saved_round_trip = dimm.round_trip;
+    dimm.round_trip = 40;
+    set_timeout(300);
+
+    // Three tags with no wrap between them
+    if (sched.next_write_tag > 8'd253) begin
+      count = 256 - int'(sched.next_write_tag);
+      for (int i = 0; i < count; i++) sched.push_write(sched.pool_line(6450 + i), '1);
+      drain(20000, what);
+    end
+
+    first = sched.next_write_tag;
+    middle = first + 8'd1;
+    last = first + 8'd2;
+    dimm.write_completion_drops[first] = 2;
+    dimm.write_status_errors[middle] = 1000;
+    dimm.write_status_errors[last] = 1;
+    model.write_may_fail[middle] = 1;
+    model.write_must_fail[middle] = 1;
+    checks.irq_checked = 0;
+    control_port::recoveries(prior);
+    control_port::read(REG_FAILED_WRITE, value);
+    failed_before = int'(value[15:8]);
+    answered = dimm.syncs_answered;
+    clear_capture_log();
+    dimm.keep_captures = 1;
+    dimm.hold_responses = 1;
+    sched.push_write(sched.pool_line(6440), '1);
+    sched.push_write(sched.pool_line(6441), '1);
+    sched.push_write(sched.pool_line(6442), '1);
+
+    // B's and C's error statuses in one frame
+    hold_until_answered(0, 2, what);
+    dimm.completions_past_error = 1;
+    dimm.hold_responses = 0;
+    start = mc_cycle;
+    while (dimm.syncs_answered == answered && mc_cycle - start < 4000) @(negedge mc_clk);
+    dimm.completions_past_error = 0;
+
+    // A's and C's good completions in one frame in the second replay. The DIMM drops its hold at every
+    // SYNC, so the hold is set once it has answered the second one.
+    while (dimm.syncs_answered < answered + 2 && mc_cycle - start < 6000) @(negedge mc_clk);
+    if (dimm.syncs_answered != answered + 2)
+      fail($sformatf("%s: the DIMM answered %0d SYNC frames, expected 2", what, dimm.syncs_answered - answered));
+    dimm.hold_responses = 1;
+    while (dimm.write_queue_tag.size() < 2 && mc_cycle - start < 8000) @(negedge mc_clk);
+    mc_wait(100);
+    dimm.hold_responses = 0;
+    wait_returned(1, first, 4000, what);
+    wait_returned(1, last, 4000, what);
+    wait_normal(4000, what);
+    mc_wait(40);
+
+    // The frames described, and the sends behind them
+    if (!frame_captured('0, response_slot(KIND_WRITE, 4'd5, middle), response_slot(KIND_WRITE, 4'd5, last), 3'b110))
+      fail($sformatf("%s: no good RESP frame carried the error statuses of write tags %0d and %0d in slots 1 and 2",
+                     what, middle, last));
+    frame_mc = frame_capture_mc('0, response_slot(KIND_WRITE, 4'd0, first), response_slot(KIND_WRITE, 4'd0, last),
+                                3'b110);
+    if (frame_mc < 0)
+      fail($sformatf("%s: no good RESP frame carried the completions of write tags %0d and %0d in slots 1 and 2",
+                     what, first, last));
+    if (completion_frames(first, 4'd0) != 1 || completion_frames(middle, 4'd5) != 2 ||
+        completion_frames(last, 4'd5) != 1 || completion_frames(last, 4'd0) != 2)
+      fail($sformatf("%s: write slots captured %0d, %0d, %0d and %0d times (tag %0d good, %0d error, %0d error, %0d good), expected 1, 2, 1 and 2",
+                     what, completion_frames(first, 4'd0), completion_frames(middle, 4'd5),
+                     completion_frames(last, 4'd5), completion_frames(last, 4'd0), first, middle, last, last));
+    if (model.write_sends[first] != 3 || model.write_sends[middle] != 2 || model.write_sends[last] != 3)
+      fail($sformatf("%s: write tags %0d, %0d and %0d sent %0d, %0d and %0d times, expected 3, 2 and 3", what,
+                     first, middle, last, model.write_sends[first], model.write_sends[middle],
+                     model.write_sends[last]));
+
+    // C reported from the second replay's frame, B alone retired with an error, and two recoveries
+    if (frame_mc >= 0 && (model.write_retired_mc[last] < frame_mc || model.write_retired_mc[last] - frame_mc > 64))
+      fail($sformatf("%s: write tag %0d reported %0d cycles after the frame with its completion beside tag %0d's",
+                     what, last, model.write_retired_mc[last] - frame_mc, first));
+    control_port::expect_value(REG_FAILED_WRITE, {16'h0, 8'(failed_before + 1), middle}, 32'hFFFF, what);
+    control_port::recoveries(count);
+    if (count != prior + 2)
+      fail($sformatf("%s: RECOVERIES went from %0d to %0d, expected 2 more, for the error statuses of write tags %0d and %0d and for tag %0d's timeout",
+                     what, prior, count, middle, last, first));
+    control_port::check_errors((32'(1) << ERR_STATUS) | (32'(1) << ERR_TIMEOUT) | (32'(1) << ERR_WRITE_FAILED), 32'h0,
+                               what);
+    clear_failure_irq();
+    clear_capture_log();
+    dimm.write_status_errors[middle] = 0;
+    dimm.write_completion_drops[first] = 0;
     dimm.round_trip = saved_round_trip;
     set_timeout(2048);
   endtask
