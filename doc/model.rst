@@ -263,8 +263,6 @@ What the models leave out
   replayed write retired with an error while an older one's completion is
   lost), and a push into that hole must not count as an overwrite. A single
   entry has no holes, so this is not checked.
-* The checker's test for an older outstanding write, through the oldest
-  pointer and the newest write retired in order, is exact in the model.
 * A DIMM that drops a write without executing it.
 * In the pipeline model, the framer queue and the DIMM. Live commands count
   as sent when logged, retry bits are not kept, and lines are not modelled

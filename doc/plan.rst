@@ -338,18 +338,11 @@ added. An error status is never held, so that a failing write starts its
 recovery before a later response of its line can be taken.
 
 The checker finds an older outstanding write during the tag lookups. The write
-ring's oldest pointer never passes a valid tag, so the pointer on a valid tag
-other than the completion's means an older write, and the pointer on the
-completion's own tag means none. The pointer steps over retired tags one per
-cycle, so for a frame or two after the ring's oldest write retires it still
-sits on a retired tag. A completion is then in order only when its tag follows
-that of the newest write retired in order, which the checker keeps in a
-register updated by every completion that retires while no older write is
-outstanding. A completion in slot 2 beside one in slot 1 must follow slot 1's
-tag, and is held whenever slot 1 is held or goes to replay. A tag retired out
-of order by a timeout can leave a gap that makes the checker hold a completion
-that was in order. That write then times out and is replayed, at the cost of
-one recovery.
+ring's oldest pointer never passes a valid tag, so every valid write tag from
+the pointer up to the completion's own tag is an older outstanding write, and
+tags already retired, in order or not, are not. For a completion in slot 2
+beside one in slot 1 the test leaves slot 1's tag out, and the slot 2
+completion is held whenever slot 1 is held or goes to replay.
 
 Timeouts
 ~~~~~~~~
@@ -362,20 +355,23 @@ out between 3 and 4 prescaler periods after it was last sent (6,144 to 8,192
 cycles by default, against a worst-case queueing time of about 1,100 cycles
 for 256 reads). The age is cleared whenever the tag is sent, live or
 replayed, and ages stop counting outside normal operation and replay.
-Timeouts are handled one tag per cycle, lowest tag first, reads before
-writes, one every two cycles, and the other ages count on only once every
-expired tag has been handled. A tag whose response is in the receive
+Timeouts are handled one tag every two cycles, reads before writes. Reads go
+lowest tag first and writes in issue order, starting from the write ring's
+oldest pointer. The other ages count on only once every expired tag has been
+handled. A tag whose response is in the receive
 pipeline waits. A send beats a timeout: in the cycle a tag is sent its age
 is cleared and no timeout of that tag is taken.
 
-A write whose good completion was held behind a lost one keeps counting. It
-times out no earlier than the older write, except when both reach the limit at
-the same tick and the tag numbers wrap between them, so that the newer write
-has the lower tag. Its own timeout then starts the recovery, which replays
-both in issue order, and if its retry bit was already set, the timeout
-retires it with an error although the DIMM executed it. With TIMEOUT = 0 a
-lost completion never times out, and the write completions behind it stay
-held until some other cause starts recovery.
+A write whose good completion was held behind a lost one keeps counting. Both
+were last sent in issue order, so the held write reaches the limit no earlier
+than the older one, and at a common tick the older write is taken first. Its
+timeout starts the recovery that replays both, and once the older write has
+completed or been retired with an error, the held write's replayed completion
+is in order and is reported. Only a recovery that cuts a replay between the
+two sends can leave the held write with the greater age, and its own timeout
+then costs one more recovery, which replays both again. With TIMEOUT = 0 a lost completion never times
+out, and the write completions behind it stay held until some other cause
+starts recovery.
 
 Recovery
 --------

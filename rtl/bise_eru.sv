@@ -216,8 +216,8 @@ module bise_eru
   logic [1:0][TAG_WIDTH-1:0] check_write_tag;
   logic [1:0]                check_write_valid;
   logic [1:0]                check_write_retry;
-  logic [TAG_WIDTH-1:0]      oldest_write_tag;
-  logic                      oldest_write_valid;
+  logic                      check_write_pair;
+  logic [1:0]                check_write_behind;
   logic                      commit_read_retire;
   logic                      commit_read_retry;
   logic [TAG_WIDTH-1:0]      commit_read_tag;
@@ -370,8 +370,8 @@ module bise_eru
     .check_write_tag     (check_write_tag),
     .check_write_valid   (check_write_valid),
     .check_write_retry   (check_write_retry),
-    .oldest_write_tag    (oldest_write_tag),
-    .oldest_write_valid  (oldest_write_valid),
+    .check_write_pair    (check_write_pair),
+    .check_write_behind  (check_write_behind),
     .commit_read_retire  (commit_read_retire),
     .commit_read_retry   (commit_read_retry),
     .commit_read_tag     (commit_read_tag),
@@ -424,8 +424,8 @@ module bise_eru
     .check_write_tag     (check_write_tag),
     .check_write_valid   (check_write_valid),
     .check_write_retry   (check_write_retry),
-    .oldest_write_tag    (oldest_write_tag),
-    .oldest_write_valid  (oldest_write_valid),
+    .check_write_pair    (check_write_pair),
+    .check_write_behind  (check_write_behind),
     .commit_read_retire  (commit_read_retire),
     .commit_read_retry   (commit_read_retry),
     .commit_read_tag     (commit_read_tag),

@@ -48,8 +48,8 @@ module command_log
   input  logic [1:0][TAG_WIDTH-1:0]   check_write_tag,
   output logic [1:0]                  check_write_valid,
   output logic [1:0]                  check_write_retry,
-  output logic [TAG_WIDTH-1:0]        oldest_write_tag,
-  output logic                        oldest_write_valid,
+  input  logic                        check_write_pair,
+  output logic [1:0]                  check_write_behind,
   input  logic                        commit_read_retire,
   input  logic                        commit_read_retry,
   input  logic [TAG_WIDTH-1:0]        commit_read_tag,
@@ -310,10 +310,6 @@ module command_log
   assign check_read_valid = tag_valid[0][check_read_tag];
   assign check_read_retry = tag_retry[0][check_read_tag];
 
-  // Write order for the checker
-  assign oldest_write_tag = oldest_tag[1];
-  assign oldest_write_valid = oldest_valid[1];
-
   for (genvar p = 0; p < 2; p++) begin : g_check
     assign check_write_valid[p] = tag_valid[1][check_write_tag[p]];
     assign check_write_retry[p] = tag_retry[1][check_write_tag[p]];
@@ -344,14 +340,19 @@ module command_log
     end
   end
 
-  // Timeout sweep. After a tick, expired tags are found lowest first, reads
-  // before writes, and handled one at a time. The ages of the rest count up
-  // only when none is left, so a tag that has just reached 3 is never taken
-  // for one that was already there. A tag sent in the cycle of its timeout
-  // keeps going, because the send clears its age.
+  // Timeout sweep. After a tick, expired tags are handled one at a time,
+  // reads first and lowest tag first, then writes in issue order from the
+  // write ring's oldest tag. A write whose good completion is held behind a
+  // lost one was sent after it, so the lost write's timeout always comes
+  // first, even where the tag numbers wrap between them. The ages of the rest
+  // count up only when none is left, so a tag that has just reached 3 is never
+  // taken for one that was already there. A tag sent in the cycle of its
+  // timeout keeps going, because the send clears its age.
   logic [1:0][TAGS-1:0]  expired;
   logic [1:0]            expired_any;
   logic [1:0][7:0]       expired_lowest;
+  logic [TAGS-1:0]       expired_from_oldest;
+  logic [7:0]            expired_first_write;
   logic                  candidate_write;
   logic [TAG_WIDTH-1:0]  candidate_tag;
   logic                  candidate_live;
@@ -381,6 +382,11 @@ module command_log
     assign expired_lowest[r] = lowest_set(expired[r]);
   end
 
+  // Every valid write tag lies from the oldest pointer up to the issue slot,
+  // so the expired writes at or above the pointer are the older ones
+  assign expired_from_oldest = expired[1] & ({TAGS{1'b1}} << oldest_tag[1]);
+  assign expired_first_write = |expired_from_oldest ? lowest_set(expired_from_oldest) : expired_lowest[1];
+
   assign candidate_live = expired[candidate_write][candidate_tag];
   assign candidate_retry = tag_retry[candidate_write][candidate_tag];
   assign candidate_sent = candidate_write ? sent_write && sent_write_tag == candidate_tag : |(sent_read & {sent_read_tag[2] == candidate_tag, sent_read_tag[1] == candidate_tag, sent_read_tag[0] == candidate_tag});
@@ -407,7 +413,7 @@ module command_log
         end
         SWEEP_SEARCH: begin
           candidate_write <= !expired_any[0];
-          candidate_tag <= expired_any[0] ? expired_lowest[0] : expired_lowest[1];
+          candidate_tag <= expired_any[0] ? expired_lowest[0] : expired_first_write;
           if (!count_enable || !(|expired_any)) begin
             sweep_state <= SWEEP_IDLE;
           end else begin
@@ -490,5 +496,23 @@ module command_log
       end
     end
   end
+
+  // Older writes outstanding for the checker. The oldest pointer never passes
+  // a valid tag, so any valid tag from the pointer up to a completion's own tag
+  // is an older write. A second completion beside a first leaves the first's
+  // tag out, because the frame settles that one.
+  function automatic logic [TAGS-1:0] older_than(input logic [TAG_WIDTH-1:0] oldest, input logic [TAG_WIDTH-1:0] tag);
+    logic [TAGS-1:0] from_oldest;
+    logic [TAGS-1:0] below_tag;
+    from_oldest = {TAGS{1'b1}} << oldest;
+    below_tag = ~({TAGS{1'b1}} << tag);
+    return tag >= oldest ? from_oldest & below_tag : from_oldest | below_tag;
+  endfunction
+
+  logic [TAGS-1:0] pair_hit;
+
+  assign pair_hit = decode(check_write_pair, check_write_tag[0]);
+  assign check_write_behind[0] = |(tag_valid[1] & older_than(oldest_tag[1], check_write_tag[0]));
+  assign check_write_behind[1] = |(tag_valid[1] & older_than(oldest_tag[1], check_write_tag[1]) & ~pair_hit);
 
 endmodule

@@ -34,8 +34,8 @@ module rx_checker
   output logic [1:0][TAG_WIDTH-1:0]   check_write_tag,
   input  logic [1:0]                  check_write_valid,
   input  logic [1:0]                  check_write_retry,
-  input  logic [TAG_WIDTH-1:0]        oldest_write_tag,
-  input  logic                        oldest_write_valid,
+  output logic                        check_write_pair,
+  input  logic [1:0]                  check_write_behind,
   output logic                        commit_read_retire,
   output logic                        commit_read_retry,
   output logic [TAG_WIDTH-1:0]        commit_read_tag,
@@ -293,23 +293,10 @@ module rx_checker
 
   // Write order. The DIMM completes writes in arrival order, so a completion
   // with an older write still outstanding means that the older completion was
-  // lost. The ring's oldest pointer never passes a valid tag. It steps over
-  // retired tags one per cycle, so for a frame or two after the ring's head
-  // retires it lags, and a completion must then follow the newest write
-  // retired in order. Slot 2 beside slot 1 must follow slot 1.
-  logic [TAG_WIDTH-1:0] ordered_write_tag;
-  logic [TAG_WIDTH-1:0] ordered_write_next;
-
-  assign ordered_write_next = ordered_write_tag + 1'b1;
-  assign write_behind[0] = oldest_write_tag != head_slot[1].tag && (oldest_write_valid || ordered_write_next != head_slot[1].tag);
-
-  always_comb begin
-    if (slot_used[1]) begin
-      write_behind[1] = TAG_WIDTH'(head_slot[1].tag + 1'b1) != head_slot[2].tag;
-    end else begin
-      write_behind[1] = oldest_write_tag != head_slot[2].tag && (oldest_write_valid || ordered_write_next != head_slot[2].tag);
-    end
-  end
+  // lost. The command log finds older outstanding writes among its valid tags,
+  // leaving out slot 1's tag for slot 2 when both are used.
+  assign check_write_pair = slot_used[1];
+  assign write_behind = check_write_behind;
 
   // Good responses held back. A completion behind a lost one is held, and so
   // is a completion in a later slot than a write that goes to replay, and the
@@ -387,7 +374,6 @@ module rx_checker
   logic [2:0]            commit_used;
   logic [2:0]            commit_retiring;
   logic [2:0]            commit_replaying;
-  logic [2:1]            commit_in_order;
   logic                  accept_response;
   logic                  accept_sync_ack;
   logic [2:0]            slot_failed;
@@ -420,8 +406,6 @@ module rx_checker
     commit_used <= slot_used;
     commit_retiring <= slot_retiring;
     commit_replaying <= slot_replaying;
-    commit_in_order[1] <= slot_retiring[1] && !slot_behind[1];
-    commit_in_order[2] <= slot_retiring[2] && !slot_behind[2] && (!slot_used[1] || slot_retiring[1]);
   end
 
   assign accept_response = commit_valid && !commit_sync_ack && link_live && !cause_pending;
@@ -441,17 +425,6 @@ module rx_checker
   assign commit_write_tag[1] = commit_slot[2].tag;
   assign commit_write_retire = {2{accept_response}} & commit_retiring[2:1];
   assign commit_write_retry = slot_retried[2:1];
-
-  // Newest write retired while no older write is outstanding
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      ordered_write_tag <= '1;
-    end else if (accept_response && commit_in_order[2]) begin
-      ordered_write_tag <= commit_slot[2].tag;
-    end else if (accept_response && commit_in_order[1]) begin
-      ordered_write_tag <= commit_slot[1].tag;
-    end
-  end
 
   assign credit_load = accept_sync_ack;
   assign credit_give = accept_response;

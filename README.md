@@ -313,18 +313,16 @@ Weaknesses found and not yet answered:
   completing writes in arrival order. A DIMM that drops a write without
   executing it is outside that model: a read of its line answered before
   the replay returns the line's old data.
-* A tag that a timeout retired out of order leaves a gap that can hold an
-  in-order completion, which then costs a timeout and a recovery but no
-  data. A read beside a write that goes to replay is held even when it was
-  issued before the write. When the tag numbers wrap between a lost
-  completion's write and a held one, and both reach the timeout limit at
-  the same tick, the held write times out first; if its retry bit was set,
-  it is retired with an error although the DIMM executed it (specification,
-  Timeouts). With TIMEOUT = 0 held completions wait for another cause.
+* A read beside a write that goes to replay is held even when it was
+  issued before the write. A write whose good completion is held behind a
+  lost one times out on its own only when a recovery cuts a replay between
+  the two sends. That costs one more recovery, and a second such cut before
+  the older write settles would retire the held write with an error although
+  the DIMM executed it (specification, Timeouts). With TIMEOUT = 0 held
+  completions wait for another cause.
 * The message model does not yet have the rule that a second timeout also
-  starts recovery, models the match window at a depth of one entry, and
-  finds an older outstanding write exactly rather than through the ring's
-  oldest pointer (protocol models). Its larger check takes 218 to 243 s of
+  starts recovery, and models the match window at a depth of one entry
+  (protocol models). Its larger check takes 218 to 243 s of
   the 300 s that `model/check.sh` allows, most of it in the one-threaded
   liveness pass.
 * The `errors` run's check that every offset of the CONTROL.RETRAIN write
