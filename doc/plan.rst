@@ -1006,9 +1006,12 @@ pins. The command log's 2,210 flops landed in the east half (x = 149 to 221)
 rather than beside its SRAMs. The pass-through's stages are not held to
 their edges: the west stage spread from x = 4 to 142 um (median 113) and the
 east stage from 95 to 227 um (median 131). The bus therefore crosses most of
-the die on both sides of its full-cycle path, and the longest ``pass_out``
-wires carry up to 36.7 ps from their output buffer to the pin at SS (release
-1.0, ``make check-views``).
+the die on both sides of its full-cycle path. After global placement every
+output's port buffer is moved beside its pin, so the long wire lies on the
+buffer's input and the hand-off views see a short port net. Release 2.0's
+first working build, placed without that move, left ``pass_out`` buffers up
+to 135 um from their pins and missed the views' 8 ps bound on clock-to-output
+at 4 fF by 0.22 ps at FF.
 
 Signals are routed on M2 to M7 and clock nets between tree buffers on M4 to
 M7, with M1 inside the cells.
