@@ -27,11 +27,11 @@ of its release run:
 | 1.0 | `2272327` | the frozen RTL to GDS | `runs/flow_release_1_0.rst` |
 | 1.1 | `07b3991` | release 1.0 with the cfg_clk window ECO (8 delay cells) | `runs/flow_release_1_1.rst` |
 | 1.2 | `95e7cad` | release 1.1 with link error injection, a functional ECO (153 cells) | `runs/flow_release_1_2.rst` |
-| 2.0 | not released | release 1.2's function with three receive and replay mends, built again from RTL, with spare cells, clock nets on a spacing rule and a tree balanced at SS, TT and FF | no record or release run yet |
+| 2.0 | not released | release 1.2's function with five receive and replay mends, built again from RTL, with spare cells, clock nets on a spacing rule and a tree balanced at SS, TT and FF | no record or release run yet |
 
-Release 2.0 is a base for tape-out. Its RTL is release 1.2's with three
-mends of the receive checker, the recovery sequencer and the match window
-(RTL freeze below), and HEAD builds release 2.0 alone; the earlier releases are
+Release 2.0 is a base for tape-out. Its RTL is release 1.2's with five
+mends of the receive checker, the command log, the recovery sequencer and
+the match window (RTL freeze below), and HEAD builds release 2.0 alone; the earlier releases are
 rebuilt from their own commits (Use). It keeps release 1.2's ports, pin
 shapes, pin order and outline, which the views' check compares with a
 table written from release 1.2's LEF (`tests/cases/release_1_2_pins.tsv`),
@@ -121,13 +121,18 @@ conditional arc removed, and must time hold against our outputs from the
 budgets or from the netlist and SPEF views, not from the Liberty views
 (`doc/integration.rst`).
 
-**RTL freeze.** The RTL is frozen at `053a214`, which mends three faults
-of release 1.2's function: a CONTROL.RETRAIN write carried out in REPLAY or
+**RTL freeze.** The RTL is frozen at `9a0db84`, which mends two faults of
+the held write completions: a held write timed out ahead of the lost write
+it waited for where the tag numbers wrapped between them, and a write
+retired out of order left a gap that held an in-order completion. Both
+ended with a write that the DIMM had executed and answered being retired
+with an error (`runs/rtl_held_completions.rst`). The freeze before it, at
+`053a214`, mended three faults of release 1.2's function: a CONTROL.RETRAIN write carried out in REPLAY or
 RESYNC dropped the frame committed in that cycle, a replay could write an
 older write over newer commands of its line, and the match window let a
 live read pass a replayed write that was still in flight but had lost its
-entry (`runs/rtl_receive_replay_faults.rst`). Each has a test in the
-testbench that fails on the RTL before the mends. The freeze before it,
+entry (`runs/rtl_receive_replay_faults.rst`). Each of the five has a test in the
+testbench that fails on the RTL before its mend. The freeze before those,
 at `1af2d78`, applied release 1.2's link error injection patch to `rtl/`
 and `tb/`, and the one before that, at `62c22b4`, took two duplicate
 registers out of `command_log` (`runs/flow_signoff_first.rst`,
