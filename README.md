@@ -379,7 +379,7 @@ Weaknesses found and not yet answered:
   between a reload's request and its access; an induction proof of that
   invariant (SBY, smtbmc with z3) passed on the module and failed on the
   mutant, in a scratch copy that is not kept here (it is survivor 23 in the
-  draw on the frozen RTL). Holding the transmit
+  draw on the RTL of `053a214` and 24 on that of `9a0db84`). Holding the transmit
   FIFO's read reset low in its read-valid term changes `tx_data` only in
   cycles where `tx_valid` is low, where the interface leaves the bus free;
   the design itself changes it there when it loads a frame's first beat
