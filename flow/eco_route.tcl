@@ -159,6 +159,33 @@ for {set attempt 1} {1} {incr attempt} {
         }
       }
     }
+    if {!$more && $left} {
+      # Every net that the violations name is routed already, and the held
+      # wires around them leave the router no way out (a short between two
+      # routed nets on one cell's adjacent pins in the hold step of release
+      # 2.0's second build, for seven iterations). The nets of every cell
+      # within a micron of a violation lose their wires too.
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set reach [expr {round(1.0 * $dbu)}]
+      foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        set left_edge [expr {round($x1 * $dbu) - $reach}]
+        set bottom [expr {round($y1 * $dbu) - $reach}]
+        set right_edge [expr {round($x2 * $dbu) + $reach}]
+        set top [expr {round($y2 * $dbu) + $reach}]
+        foreach inst [[ord::get_db_block] getInsts] {
+          set box [$inst getBBox]
+          if {[$box xMax] < $left_edge || [$box xMin] > $right_edge || [$box yMax] < $bottom || [$box yMin] > $top} {
+            continue
+          }
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+              incr more [unwire_net $net "beside a router violation"]
+            }
+          }
+        }
+      }
+    }
     if {!$more} {
       error "ECO route: the router's stop names only nets that are being routed already, see $route_log"
     }
