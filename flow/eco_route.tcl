@@ -38,6 +38,31 @@ proc unwire_net {net reason} {
   return 1
 }
 
+# The nets of every cell within a micron of a box (um), for a violation that
+# comes back on nets that are routed already
+proc unwire_around {x1 y1 x2 y2 reason} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set left_edge [expr {round(($x1 - 1.0) * $dbu)}]
+  set bottom [expr {round(($y1 - 1.0) * $dbu)}]
+  set right_edge [expr {round(($x2 + 1.0) * $dbu)}]
+  set top [expr {round(($y2 + 1.0) * $dbu)}]
+  set more 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] < $left_edge || [$box xMin] > $right_edge || [$box yMax] < $bottom || [$box yMin] > $top} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        incr more [unwire_net $net $reason]
+      }
+    }
+  }
+  return $more
+}
+
 proc pin_net {pin} {
   set split [string last / $pin]
   set inst_name [string range $pin 0 [expr {$split - 1}]]
@@ -78,7 +103,7 @@ proc read_file {path} {
 # guides, holds every other net's wires as fixed shapes, and blocks the
 # rest of the die, so that the router sees and moves nothing else.
 #
-# Three outcomes send it round again, at most route_attempts times, each
+# These outcomes send it round again, at most route_attempts times, each
 # with more nets to route and never with fewer:
 #   - the router stops on a pin without an access point (DRT-1231) on a net
 #     that the repair did not touch, whose held wires leave the pin no way
@@ -96,9 +121,13 @@ proc read_file {path} {
 #     corner spacing or end-of-line keep-out: the clock and hold steps of
 #     the routed tree of 1173701, a routed net against a held one). A
 #     marker on one net's own shapes, with no other net near, is listed by
-#     the check and not judged there (see eco_route.py).
+#     the check and not judged there (see eco_route.py);
+#   - where the router's violations name only nets that are being routed,
+#     or the check names the same nets as in the attempt before, every net
+#     of a cell within 1 um of each violation or marker loses its wires.
 # Any other failure stops the step.
-set route_attempts 6
+set route_attempts 8
+set check_names {}
 for {set attempt 1} {1} {incr attempt} {
   set route_log $build/logs/${stage}_route.log
   set check_log $build/logs/${stage}_route_check.log
@@ -163,27 +192,9 @@ for {set attempt 1} {1} {incr attempt} {
       # Every net that the violations name is routed already, and the held
       # wires around them leave the router no way out (a short between two
       # routed nets on one cell's adjacent pins in the hold step of release
-      # 2.0's second build, for seven iterations). The nets of every cell
-      # within a micron of a violation lose their wires too.
-      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-      set reach [expr {round(1.0 * $dbu)}]
+      # 2.0's second build, for seven iterations)
       foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-        set left_edge [expr {round($x1 * $dbu) - $reach}]
-        set bottom [expr {round($y1 * $dbu) - $reach}]
-        set right_edge [expr {round($x2 * $dbu) + $reach}]
-        set top [expr {round($y2 * $dbu) + $reach}]
-        foreach inst [[ord::get_db_block] getInsts] {
-          set box [$inst getBBox]
-          if {[$box xMax] < $left_edge || [$box xMin] > $right_edge || [$box yMax] < $bottom || [$box yMin] > $top} {
-            continue
-          }
-          foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-              incr more [unwire_net $net "beside a router violation"]
-            }
-          }
-        }
+        incr more [unwire_around $x1 $y1 $x2 $y2 "beside a router violation"]
       }
     }
     if {!$more} {
@@ -239,6 +250,16 @@ for {set attempt 1} {1} {incr attempt} {
     }
     incr more [unwire_net $net "check_drc marker"]
   }
+  # The router repeats itself on the same nets: in the hold step of release
+  # 2.0's second build it left the same end-of-line markers between a net
+  # and a clock leaf net in three attempts. The cells around each marker
+  # then give up their nets too.
+  if {[lsort -unique $names] eq $check_names} {
+    foreach {match x1 y1 x2 y2} [regexp -all -inline {\| M\d+ ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) \|} $ours] {
+      incr more [unwire_around $x1 $y1 $x2 $y2 "beside a repeated check_drc marker"]
+    }
+  }
+  set check_names [lsort -unique $names]
   if {!$more} {
     error "ECO route: check_drc markers name no net with wires, see $check_report"
   }
