@@ -65,21 +65,28 @@ skew at SS / TT / FF to 61.5 / 53.7 / 53.5 in five rounds, at a mean of
 339.2 ps at SS (the step's own figures before its nets were routed again;
 `runs/flow_route_2_0_second.rst`). That routing put the scan_clk branches
 on M2 and M3, below the clock rule's layers, so the routing stage now
-routes them as clock nets. The working build was made again to GDS from the mended RTL with the
-scripts of `97ab504` (local scan enable at the tree, a slew step at the end
-of the routed ECO; `runs/flow_build_2_0_mended.rst`, layout picture
-`runs/flow_build_2_0_mended.png` with the spare cells in magenta). Its
-sign-off (`signoff run signoff/bise_eru_2_0.toml`, own output folder, not
-the record run) gave **28 passed, failed: record**, the record check
-failing only because `runs/signoff.csv` has no release 2.0 row until the
-record run writes it: setup +5.3 ps at SS, hold +20.1 / +18.3 / +5.1 ps at
-SS / TT / FF in func and +24.1 / +19.2 / +5.1 in shift, electrical 13 of 13,
-106.6 mW, IR drop 2.44%. OWN CHECKS PASS on it: mc_clk skew 65.2 / 57.0 /
-55.5 ps at SS / TT / FF, mc_clk to cfg_clk 53.4 / 31.0 / 40.3, mean
-insertion 343.7 ps at SS (cfg_clk 356.9), SRAM-input hold +31.2 ps at TT
-and +12.9 at FF, so every release 2.0 target of the table is met on that
-build. The views' check failed one item (Open items). No release 2.0
-database has been recorded or released, so the targets table below is
+routes them as clock nets. The working build of the RTL of `053a214`
+(scripts of `97ab504`; `runs/flow_build_2_0_mended.rst`, layout picture
+`runs/flow_build_2_0_mended.png` with the spare cells in magenta) was
+signed off outside the record run with **28 passed, failed: record** (no
+release 2.0 row in `runs/signoff.csv` until the record run): setup +5.3 ps
+at SS, hold +20.1 / +18.3 / +5.1 ps at SS / TT / FF in func and +24.1 /
++19.2 / +5.1 in shift, electrical 13 of 13, 106.6 mW, IR drop 2.44%; OWN
+CHECKS PASS (mc_clk skew 65.2 / 57.0 / 55.5 ps, mean insertion 343.7 ps at
+SS, SRAM-input hold +31.2 ps at TT and +12.9 at FF). Its views' check
+failed `pass_out[272]`'s clock-to-output at 4 fF (8.22 ps against 8.0 at
+FF), because placement had left the output buffers up to 135 um from
+their pins.
+
+The RTL freeze has since moved to `9a0db84` (two more mends), and global
+placement now moves every output buffer beside its pin. The working build
+of that RTL is under way with the scripts of `524e5c1`
+(`runs/flow_build_2_0_held.rst`): routing ended with 0 violations, and the
+routed ECO's hold step twice stopped on router outcomes that had no cure,
+for which the changed-net router now takes the wires off the nets around
+the violation. It has no final database yet, so none of its figures is
+signed off, and none of the figures above is of the frozen RTL. No release
+2.0 database has been recorded or released, so the targets table below is
 release 1.2's.
 
 Release 1.2 added link error injection (CONTROL.INJECT_TX and INJECT_RX,
@@ -172,14 +179,14 @@ gives the corrected size and its causes.
 
 Release 2.0, from the work so far:
 
-* **Miss (own check): the Liberty view's clock-to-output under load.**
-  On the working build of `97ab504`, `make check-views` fails Liberty FF
-  `pass_out`: at 4 fF, `pass_out[272]` reads 8.22 ps below the block
-  against the check's 8.0 ps bound (6.78 at SS, 7.67 at TT). The view
-  lumps the load at the output buffer, and the buffers of `pass_out[270]`
-  to `[279]` stand about 125 um from their pins (41 ps of wire at FF);
-  release 1.2 read 6.1 ps. Not repaired; the bound is unchanged
-  (`runs/flow_build_2_0_mended.rst`).
+* **The views' clock-to-output under load (own check), to be seen on
+  the next final database.** On the working build of `97ab504`, `make
+  check-views` failed Liberty FF `pass_out`: at 4 fF, `pass_out[272]` read
+  8.22 ps below the block against the check's 8.0 ps bound (6.78 at SS,
+  7.67 at TT), with the buffers of `pass_out[270]` to `[279]` about 125 um
+  from their pins (41 ps of wire at FF). Global placement now puts every
+  output buffer beside its pin (`c4d2c32`); the bound is unchanged, and
+  the check has not yet run on a database placed that way.
 * The scan enable slew miss of the first final database of the mended
   RTL (75 SE pins up to 0.554 ns and `scan_out_port_buffer_3` at 0.341 ns)
   is closed on the second: each clock gate takes its scan enable from the
@@ -213,6 +220,15 @@ Release 2.0, from the work so far:
   (`make signoff SIGNOFF_ARGS=--record`) and its release run from an empty
   `build/`, split over two sessions at the final database, are still to
   come; the figures above are the working build's.
+* The working build of the RTL of `9a0db84` has no final database yet: its
+  routed ECO's hold step was being made again with the router cures of
+  `b56b71b` and `524e5c1` when the session ended
+  (`runs/flow_build_2_0_held.rst`). Whether the second cure ends the repeated
+  check markers has not been seen.
+* The `replay_errors` run takes 48 us of its 60 us watchdog since the two
+  held-write cases joined it. The testbench's register port is not safe for
+  two processes at once, and the pollers that share it were left as they
+  are; the new case polls FAILED_WRITE from its own process.
 * The link FIFOs' 8 um channels leave 4 um of rows between the halos, all
   in front of pins, and `tag_log[0]` has its pins on open rows, so none of
   them has a hold cluster of its own; their inputs are 8.5 um (FIFOs) and
