@@ -1,4 +1,4 @@
-# Routed timing ECO in four steps: ECO_INPUT to ECO_OUTPUT
+# Routed timing ECO in six steps: ECO_INPUT to ECO_OUTPUT
 #
 # Each step runs on extracted parasitics with its own constraints:
 #   clock  clock slew at SS, and mc_clk's skew against cfg_clk and itself at
@@ -12,24 +12,30 @@
 #   setup  slew, then setup, in func mode at SS alone: with three corners
 #          loaded, the repair had not finished ten moves in ten minutes
 #   hold   hold in func mode at SS, TT and FF, then slew again
-#   slew   slew alone in func mode at SS, TT and FF, on the wires that the
-#          hold step routed: the steps before it judge the nets that an
-#          earlier step changed without their wires, and those nets are
-#          routed only at the hold step. On the first final database of
-#          the mended RTL, the wire of scan_out[3] grew from 39.1 to
-#          47.0 fF that way, and its port buffer's output slew reached
-#          0.341 ns at SS against 0.32 (runs/flow_build_2_0_mended.rst)
+#   setup_wired
+#          setup again, at SS, on the wires that the hold step routed: the
+#          setup step judged its own changes without their wires, and on
+#          the build of 9a0db84's RTL they lost 42.6 ps once routed (from
+#          +6.2 to -36.4 ps, 24 endpoints; runs/flow_build_2_0_held.rst)
+#   slew   hold, then slew, in func mode at SS, TT and FF, on the wires
+#          that the steps before routed: the steps before the hold step
+#          judge the nets that an earlier step changed without their wires,
+#          and those nets are routed only at the hold step. On the first
+#          final database of the mended RTL, the wire of scan_out[3] grew
+#          from 39.1 to 47.0 fF that way, and its port buffer's output
+#          slew reached 0.341 ns at SS against 0.32 (runs/flow_build_2_0_mended.rst)
 # The repair runs inside an incremental global route, the nets whose pins
 # changed or moved lose their detailed wires, and the detailed router routes
 # them within their new guides, in a window around them (eco_route.tcl). A
 # full global route of the routed database instead gave every net new
 # guides (runs/flow_second_route.rst), and an extraction in the routing
 # session broke the wires (runs/flow_eco_routing.rst). Only the steps with
-# ECO_ROUTE=1 route: by default the clock, hold and slew steps. The shift
+# ECO_ROUTE=1 route: by default every step but shift and setup. The shift
 # and setup steps leave their changed nets with guides and without wires,
 # and the next step's extraction gives those nets no wire load: optimistic
 # for setup and slew and pessimistic for hold on those nets, until the hold
-# step routes them; the slew step then judges them on their wires.
+# step routes them; the setup_wired and slew steps then judge them on their
+# wires.
 
 source [file join [file dirname [info script]] settings.tcl]
 set build $::env(FLOW_BUILD)
@@ -37,7 +43,7 @@ set step $::env(ECO_MODE)
 set mode [expr {$step eq "shift" ? "shift" : "func"}]
 set_thread_count $::env(FLOW_THREADS)
 source [file join [file dirname [info script]] libraries.tcl]
-set corners [expr {$step eq "setup" ? {SS} : {SS TT FF}}]
+set corners [expr {$step in {setup setup_wired} ? {SS} : {SS TT FF}}]
 # The clock gates' GCLK arcs without their when condition, as sign-off reads
 # them: with the kit's, scan_en at 1 stops scan_clk at every gate, and the
 # shift step saw no register behind a gate (release run)
@@ -118,7 +124,7 @@ global_route -start_incremental
 if {$step eq "clock"} {
   source [file join [file dirname [info script]] clock_eco.tcl]
   clock_eco $build/reports/${stage}_changes.txt
-} elseif {$step eq "setup"} {
+} elseif {$step in {setup setup_wired}} {
   # Slew first: sign-off read 43 pins over 0.32 ns at SS on the release
   # run's routed design (data nets of u_pass_through and u_tx_framer, and
   # the scan_mode net to the root muxes), which no stage after placement
@@ -126,6 +132,11 @@ if {$step eq "clock"} {
   repair_design -slew_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 } elseif {$step eq "slew"} {
+  # Hold first, since the setup step on the wires resizes cells on paths
+  # that the hold step judged at SS, TT and FF, then slew
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin $eco_hold_margin
+  apply_dont_use
   repair_design -slew_margin $eco_slew_margin
 } else {
   unset_dont_use [get_lib_cells */HB*]

@@ -223,31 +223,45 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   lappend chains [lrange $order $first $last]
 }
 
-# A chain must not end on a synchronizer's first stage, because the crossing
-# check then sees scan_out sampled from a metastable flop. The nearest other
-# flop of the same domain is moved to the end instead.
+# A synchronizer's first stage must feed nothing but its second stage. Its
+# scan output may go on to the next flop's SI, which the scan enable's case
+# analysis blocks in functional mode, but not to a lock-up latch, whose D has
+# no such mux, and not to scan_out: the crossing check sees either as a
+# second reader of a metastable flop. It failed so on a build whose chain 15
+# left noc_clk at u_noc_reset.first_stage_reg into scan_lockup_15_0
+# (runs/flow_build_2_0_held.rst). So where a run of one domain's flops ends
+# (at a lock-up latch or at the chain's end) on a first stage, the nearest
+# other flop of that run is moved to its end.
 proc is_first_stage {flop} {
   return [string match *first_stage* [[lindex $flop 2] getName]]
 }
 set balanced $chains
 set chains {}
+set moved 0
 foreach members $balanced {
-  set last [lindex $members end]
-  if {[is_first_stage $last]} {
-    set clock [lindex $last 3]
-    set index [expr {[llength $members] - 2}]
-    while {$index >= 0 && ([lindex $members $index 3] ne $clock || [is_first_stage [lindex $members $index]])} {
-      incr index -1
-    }
-    if {$index < 0} {
-      error "no flop of $clock can end the chain in place of [[lindex $last 2] getName]"
-    }
+  set count [llength $members]
+  for {set index 0} {$index < $count} {incr index} {
     set flop [lindex $members $index]
-    set members [lreplace $members $index $index]
-    lappend members $flop
+    set clock [lindex $flop 3]
+    set run_end [expr {$index == $count - 1 || [lindex $members [expr {$index + 1}] 3] ne $clock}]
+    if {!$run_end || ![is_first_stage $flop]} {
+      continue
+    }
+    set other [expr {$index - 1}]
+    while {$other >= 0 && [lindex $members $other 3] eq $clock && [is_first_stage [lindex $members $other]]} {
+      incr other -1
+    }
+    if {$other < 0 || [lindex $members $other 3] ne $clock} {
+      error "no flop of $clock can end its run in place of [[lindex $flop 2] getName]"
+    }
+    set swap [lindex $members $other]
+    set members [lreplace $members $other $other]
+    set members [linsert $members $index $swap]
+    incr moved
   }
   lappend chains $members
 }
+puts "Scan order: $moved first stages moved back from the end of a domain's run"
 
 # Stitching
 set latch_master [$db findMaster $lockup_latch]

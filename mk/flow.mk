@@ -22,7 +22,7 @@ FLOW_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 OPENROAD := openroad -no_init -exit
 FLOW_LOG = set -o pipefail; mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports;
 
-.PHONY: synth floorplan pdn global_place place cts cts_repair route eco_clock eco_shift eco_setup eco eco_slew final gds views flow-ci flow-checks check-floorplan flow-image flow-clean FORCE
+.PHONY: synth floorplan pdn global_place place cts cts_repair route eco_clock eco_shift eco_setup eco eco_setup_wired eco_slew final gds views flow-ci flow-checks check-floorplan flow-image flow-clean FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -36,6 +36,7 @@ eco_clock: $(FLOW_BUILD)/eco_clock.odb
 eco_shift: $(FLOW_BUILD)/eco_shift.odb
 eco_setup: $(FLOW_BUILD)/eco_setup.odb
 eco: $(FLOW_BUILD)/eco.odb
+eco_setup_wired: $(FLOW_BUILD)/eco_setup_wired.odb
 eco_slew: $(FLOW_BUILD)/eco_slew.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
@@ -60,6 +61,7 @@ STAMP_INPUTS_eco_clock = flow/eco.tcl flow/clock_eco.tcl flow/eco_route.tcl flow
 STAMP_INPUTS_eco_shift = flow/eco.tcl flow/eco_route.tcl flow/eco_route.py flow/ungated_liberty.tcl flow/extract.tcl flow/filler.tcl flow/sram_hold.sdc scripts/report_coupling.tcl scripts/report_coupling.py $(FLOW_COMMON) constraints/shift.sdc
 STAMP_INPUTS_eco_setup = flow/eco.tcl flow/eco_route.tcl flow/eco_route.py flow/ungated_liberty.tcl flow/extract.tcl flow/filler.tcl flow/sram_hold.sdc scripts/report_coupling.tcl scripts/report_coupling.py $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_eco = flow/eco.tcl flow/eco_route.tcl flow/eco_route.py flow/ungated_liberty.tcl flow/extract.tcl flow/filler.tcl flow/sram_hold.sdc scripts/report_coupling.tcl scripts/report_coupling.py $(FLOW_COMMON) $(FLOW_SDC)
+STAMP_INPUTS_eco_setup_wired = flow/eco.tcl flow/eco_route.tcl flow/eco_route.py flow/ungated_liberty.tcl flow/extract.tcl flow/filler.tcl flow/sram_hold.sdc scripts/report_coupling.tcl scripts/report_coupling.py $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_eco_slew = flow/eco.tcl flow/eco_route.tcl flow/eco_route.py flow/ungated_liberty.tcl flow/extract.tcl flow/filler.tcl flow/sram_hold.sdc scripts/report_coupling.tcl scripts/report_coupling.py $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_final = flow/final.tcl flow/report_stage.tcl $(FLOW_COMMON) $(FLOW_SDC)
 STAMP_INPUTS_gds = flow/gds.sh
@@ -128,11 +130,22 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_setup.odb $(FLOW_BUILD)/stamps/eco.sha
 	$(FLOW_LOG) FLOW_THREADS=$(ROUTE_THREADS) ECO_ROUTE=1 ECO_MODE=hold ECO_INPUT=eco_setup ECO_OUTPUT=eco $(OPENROAD) flow/eco.tcl 2>&1 | \
 	  tee $(FLOW_BUILD)/logs/eco.log | { grep -E "RSZ-00(32|46)|violations|Error|ERROR" || true; }
 
-# Slew again on the hold step's wires: the steps before it judged the nets
-# that an earlier step changed without their wires (flow/eco.tcl)
-$(FLOW_BUILD)/eco_slew.odb: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/stamps/eco_slew.sha
+# Setup again on the hold step's wires: the setup step judged the nets that
+# it changed without their wires, and the hold step routed them. On the build
+# of 9a0db84's RTL the step before read +6.2 ps and the routed result -36.4 ps
+# at SS, 24 endpoints, behind a repair buffer on a net of 64 loads
+# (runs/flow_build_2_0_held.rst)
+$(FLOW_BUILD)/eco_setup_wired.odb: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/stamps/eco_setup_wired.sha
 	@rm -f $@
-	$(FLOW_LOG) FLOW_THREADS=$(ROUTE_THREADS) ECO_ROUTE=1 ECO_MODE=slew ECO_INPUT=eco ECO_OUTPUT=eco_slew $(OPENROAD) flow/eco.tcl 2>&1 | \
+	$(FLOW_LOG) FLOW_THREADS=$(ROUTE_THREADS) ECO_ROUTE=1 ECO_MODE=setup_wired ECO_INPUT=eco ECO_OUTPUT=eco_setup_wired $(OPENROAD) flow/eco.tcl 2>&1 | \
+	  tee $(FLOW_BUILD)/logs/eco_setup_wired.log | { grep -E "RSZ-00(32|46|94)|ECO:|ECO route|violations|Error|ERROR" || true; }
+
+# Hold and slew again on the wires of the steps before: each step before it
+# judged the nets that an earlier step changed without their wires
+# (flow/eco.tcl)
+$(FLOW_BUILD)/eco_slew.odb: $(FLOW_BUILD)/eco_setup_wired.odb $(FLOW_BUILD)/stamps/eco_slew.sha
+	@rm -f $@
+	$(FLOW_LOG) FLOW_THREADS=$(ROUTE_THREADS) ECO_ROUTE=1 ECO_MODE=slew ECO_INPUT=eco_setup_wired ECO_OUTPUT=eco_slew $(OPENROAD) flow/eco.tcl 2>&1 | \
 	  tee $(FLOW_BUILD)/logs/eco_slew.log | { grep -E "RSZ-00(34|38|39)|ECO:|ECO route|violations|Error|ERROR" || true; }
 
 # The final stage takes the routed ECO's last step. FINAL_INPUT=route takes

@@ -210,6 +210,9 @@ dict for {chain elements} $chains {
       if {[llength $latches] != $expected} {
         fail lockup "[llength $latches] latches between [$previous getName] ($previous_domain) and [$inst getName] ($clocks)"
       }
+      if {$clocks ne $previous_domain && [string match *first_stage* [$previous getName]]} {
+        fail chain_end "chain $chain leaves $previous_domain at synchronizer stage [$previous getName], into a lock-up latch"
+      }
       foreach latch $latches {
         set latch_clocks [domain_of $latch]
         if {$latch_clocks ne $previous_domain} {
@@ -235,7 +238,7 @@ dict for {chain elements} $chains {
 }
 verdict lockup "a lock-up latch at every change of domain and none elsewhere"
 verdict latch_clock "every lock-up latch clocked from the domain it leaves"
-verdict chain_end "no chain ends on a synchronizer's first stage"
+verdict chain_end "no chain ends, or leaves a domain, on a synchronizer's first stage"
 
 # Balance
 if {[llength $lengths] != $chain_target || 0 in $lengths} {
