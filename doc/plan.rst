@@ -937,7 +937,10 @@ after placement into 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
 balanced within 10%, with a DLLx1 lock-up latch at every change of domain.
 Lock-up latch paths between asynchronous domains are bounded in the ``func``
 mode like any other crossing, because the ASAP7 scan flops check SI
-unconditionally. No chain ends on a synchronizer's first stage. Release 1.0,
+unconditionally. No chain ends on a synchronizer's first stage, and no
+chain leaves a domain at one, since the lock-up latch's D has no scan mux to
+hold it off in functional mode and would be a second reader of the
+metastable flop. Release 1.0,
 stitched as in the release run of 3e5cb4e, has chains of 686 and 687 flops
 (0.15% apart) and four lock-up latches: two in chain 1 (phy_tx_clk to
 cfg_clk to mc_clk), one in chain 13 (mc_clk to noc_clk) and one in chain 15

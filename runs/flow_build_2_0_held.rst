@@ -130,16 +130,25 @@ attempts. A check that names the same nets as the attempt before now takes
 the wires off the nets of the cells within 1 um of each marker as well, and
 the limit is eight attempts (``524e5c1``).
 
-State of the build
-------------------
+The hold step, the final database and what sign-off found
+---------------------------------------------------------
 
-``make gds`` on ``524e5c1`` remakes the routed ECO from its clock step, whose
-inputs changed again. This record was written while it ran, and the session
-ended before the hold step had finished, so there is no final database, no
-sign-off, no views and no own checks of this build yet. The figures of the
-clock, shift and setup steps of the first two passes are identical:
+``make gds`` on ``524e5c1`` was started again at 22:20 UTC on 2026-12-28.
+The setup step was made again (its database had not been written at the
+stop), with the same figures as its two runs before, and the hold step ran
+from 22:22 to 23:23. Its router took 370 nets in the first attempt, 380 in
+the second and 444 in the third (the cure of ``b56b71b`` beside the short
+between net11870 and net11453); the check of the third attempt's result
+found markers on 15 routed nets, and attempts 4 to 7 after the check took
+15, 2, 36 and 4 nets. The pair ``_003152_`` / ``clknet_leaf_152_mc_clock_regs``
+came back once and the cure of ``524e5c1`` took the wires off the nets
+around it; after the seventh attempt the check found no marker on a routed
+net (``ECO route: 4 nets routed and checked``). The slew step found 4 nets
+over its 10% margin (2 buffers, 18 nets routed), and the final database
+and GDS were written at 23:35.
 
-.. list-table::
+.. list-table:: Routed ECO steps of this build (the clock, shift and setup
+   steps gave the same figures in all three runs)
    :header-rows: 1
 
    * - Step
@@ -150,6 +159,111 @@ clock, shift and setup steps of the first two passes are identical:
      - 23 hold endpoints, 4 hold buffers
    * - setup
      - 63 slew violations (57 buffers, 24 cells sized), then 5 setup
-       endpoints, 2 cells given a faster threshold voltage
+       endpoints, 2 cells given a faster threshold voltage; 222 changed
+       nets left without wires
    * - hold
-     - 14 endpoints, 14 hold buffers, 370 changed nets to route
+     - 14 endpoints, 14 hold buffers, 370 changed nets to route; 7 router
+       attempts
+   * - slew
+     - 4 nets over the 10% margin, 2 buffers, 18 nets routed
+
+.. list-table:: Final database (flow's reports)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - standard cells, cell area
+     - 69,651, 10,163.6 um2
+   * - hold cells
+     - 3,165 (3.2% of area)
+   * - SLVT cells
+     - 2,523 (3.6%)
+   * - worst setup slack, mc_clk, SS (flow's extraction)
+     - **-36.4 ps**, 24 endpoints, TNS -633.1 ps
+   * - worst hold slack, func, SS / TT / FF
+     - +5.0 ps (over the three corners)
+
+Sign-off's record run (``make signoff SIGNOFF_ARGS=--record``) was started
+on that database and stopped by hand after its first checks, because
+``crossings`` had failed (below) and the flow's setup figure was a miss;
+no row was written to ``runs/signoff.csv``. Its checks up to then:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   FAIL  crossings    6 of 7 items passed
+         fail reset/rst_mc_n: rst_noc_n to u_noc_reset.first_stage_reg: stage 1 of 2
+         (u_noc_reset.first_stage_reg) must feed one flip-flop of its own clock and
+         nothing else, and feeds scan_lockup_15_0, u_noc_reset.second_stage_reg
+
+A run of ``signoff run --only parasitics,slack,corners,clocks,electrical``
+(``--out build/signoff/quick``, ``-j 8``) on the same database:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.03638 ns (at least 0), u_command_log.candidate_write_reg/QN
+         to u_tx_framer.entry_retired[0]_reg/D; 24 of 23803 endpoints miss, by 0.6331 ns in all
+   PASS  corners      11 of 11 items passed
+   PASS  clocks       22 of 22 items passed
+   figures: setup_slack_ns=-0.03638 hold_slack_ns=0.005029 clock_slew_ps=48.412
+
+Hold in that run: func +19.5 / +10.0 / +5.0 ps and shift +15.7 / +20.4 /
++5.0 ps at SS / TT / FF. Sign-off's setup figure equals the flow's.
+
+The scan miss
+~~~~~~~~~~~~~
+
+Scan stitching cut chain 15 so that its run of noc_clk flops ended on
+``u_noc_reset.second_stage_reg`` followed by ``u_noc_reset.first_stage_reg``,
+whose scan output then drove the lock-up latch ``scan_lockup_15_0`` into
+phy_rx_clk. The stitch script only kept a chain's last flop off a first
+stage; a lock-up latch's D has no scan mux that the scan enable's case
+analysis blocks, so the latch is a second reader of the metastable flop,
+as sign-off says. Where the run fell depends on placement, so the earlier
+builds had passed. The stitch script now moves the nearest other flop of
+the run to its end wherever a domain's run ends on a first stage (at a
+chain's end or at a lock-up latch), and ``scripts/check_scan.tcl``'s
+``chain_end`` rule fails on either (``0542f78``). The rule failed on this
+build's stitched and final databases (``FAIL chain_end: chain 15 leaves
+noc_clk at synchronizer stage u_noc_reset.first_stage_reg, into a lock-up
+latch``) and passed on the stitch of ``0542f78`` from the same placement,
+which moved one first stage and kept the chains at 688 to 689 flops.
+
+The setup miss
+~~~~~~~~~~~~~~
+
+The hold step's input read +6.2 ps of setup at SS and its routed result
+-36.4 ps. The worst path runs from ``u_command_log.candidate_write_reg``
+through the repair buffer ``wire17424`` (BUFx16f, 64 loads), which the
+setup step's slew repair had inserted, into ``_065177_`` (OR4x1): on the
+hold step's input, where that net had no wire, it had 32.1 fF and the OR4
+stage took 72.9 ps; routed, 60.2 fF and 208.5 ps with the wire's delay to
+its far pin. The setup step judges the nets it changes without their wires,
+and no step after the hold step repaired setup.
+
+The routed ECO now has a step ``setup_wired`` after the hold step: the
+setup step's repair again, at SS, on the hold step's extracted wires, and
+routed. The slew step after it repairs hold at SS, TT and FF before slew,
+since ``setup_wired`` resizes cells on paths whose hold only the hold step
+judged (``0542f78``). A trial of ``setup_wired`` on this build's hold-step
+database (scratch folder, scripts of ``0542f78``, 12 threads): 35
+iterations, 7 cells resized and 2 pin swaps, 2 buffers from its slew repair,
+41 nets routed with no marker on a routed net; setup +6.5 ps at SS after
+routing and extraction (TNS 0), hold +19.5 ps at SS.
+
+State of the build
+------------------
+
+This build's final database fails sign-off on both misses above, and its
+stages from scan stitching on are to be made again. A clean clone of
+``0542f78`` with an empty build folder (its synthesis to placement made at
+``7a97d03``, whose inputs to them are the same, and byte for byte this
+build's) was started on the stages from scan stitching at 00:20 UTC on
+2026-12-29, at the pinned thread counts.

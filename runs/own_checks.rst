@@ -55,6 +55,9 @@ Checks on bad inputs
    * - ``make check-scan``
      - chain 0's last flop renamed as a first stage, chain 2 forked into ``scan_out[2]``
      - ``chains``, ``coverage`` (685 flops in no chain), ``chain_end`` and ``balance`` fail
+   * - ``scripts/check_scan.tcl`` (rule widened in 0542f78)
+     - the stitched and final databases of the working build of 9a0db84's RTL on the scripts of 524e5c1, whose chain 15 leaves noc_clk at ``u_noc_reset.first_stage_reg`` (``runs/flow_build_2_0_held.rst``)
+     - ``FAIL chain_end: chain 15 leaves noc_clk at synchronizer stage u_noc_reset.first_stage_reg, into a lock-up latch``, exit 1; PASS on the stitch of 0542f78 from the same placement
    * - ``make gatesim-scan`` (``tb/gate/scan_shift_tb.sv``)
      - one flop's SI tied low
      - ``FAIL scan_chains: chain 11 is broken after u_tx_framer.entry_retired[3]_reg``, exit 2

@@ -80,13 +80,21 @@ their pins.
 
 The RTL freeze has since moved to `9a0db84` (two more mends), and global
 placement now moves every output buffer beside its pin. The working build
-of that RTL is under way with the scripts of `524e5c1`
-(`runs/flow_build_2_0_held.rst`): routing ended with 0 violations, and the
-routed ECO's hold step twice stopped on router outcomes that had no cure,
-for which the changed-net router now takes the wires off the nets around
-the violation. It has no final database yet, so none of its figures is
-signed off, and none of the figures above is of the frozen RTL. No release
-2.0 database has been recorded or released, so the targets table below is
+of that RTL (scripts of `524e5c1`; `runs/flow_build_2_0_held.rst`) reached
+a final database once the changed-net router's cures had carried the
+routed ECO's hold step through, and sign-off then found two misses on it:
+`crossings` failed on chain 15, whose noc_clk run ended on
+`u_noc_reset.first_stage_reg` feeding the lock-up latch `scan_lockup_15_0`,
+and `slack` failed setup at SS by 36.4 ps on 24 endpoints (hold +5.0 ps;
+parasitics, electrical, corners and clocks passed), because the setup
+step's repairs lost 42.6 ps once the hold step routed them. The scripts of
+`0542f78` answer both: the scan stitch keeps every domain's run off a
+first stage and the chain check fails on it, and the routed ECO repairs
+setup again on the hold step's wires (a trial on that database: +6.5 ps).
+The build from scan stitching on is being made again in a clean clone of
+`0542f78`; it has no final database yet, so none of its figures is signed
+off, and none of the figures above is of the frozen RTL. No release 2.0
+database has been recorded or released, so the targets table below is
 release 1.2's.
 
 Release 1.2 added link error injection (CONTROL.INJECT_TX and INJECT_RX,
@@ -220,11 +228,13 @@ Release 2.0, from the work so far:
   (`make signoff SIGNOFF_ARGS=--record`) and its release run from an empty
   `build/`, split over two sessions at the final database, are still to
   come; the figures above are the working build's.
-* The working build of the RTL of `9a0db84` has no final database yet: its
-  routed ECO's hold step was being made again with the router cures of
-  `b56b71b` and `524e5c1` when the session ended
-  (`runs/flow_build_2_0_held.rst`). Whether the second cure ends the repeated
-  check markers has not been seen.
+* The working build of the RTL of `9a0db84` on the scripts of `524e5c1`
+  failed sign-off's `crossings` (a synchronizer's first stage into a
+  lock-up latch) and `slack` (setup -36.4 ps at SS, 24 endpoints); the
+  scripts of `0542f78` answer both, and the build from scan stitching on
+  is being made again (`runs/flow_build_2_0_held.rst`). The routed ECO's
+  router cures of `b56b71b` and `524e5c1` carried its hold step to a clean
+  check in 7 attempts.
 * The `replay_errors` run takes 48 us of its 60 us watchdog since the two
   held-write cases joined it. The testbench's register port is not safe for
   two processes at once, and the pollers that share it were left as they
@@ -366,7 +376,11 @@ Weaknesses found and not yet answered:
   the slew repairs before it judge it without wire: `scan_out[3]` reached
   0.341 ns at SS that way on the first final database of the mended RTL.
   The ECO's last step (`eco_slew`) now repairs slew on the hold step's
-  extracted wires (`runs/flow_build_2_0_mended.rst`).
+  extracted wires (`runs/flow_build_2_0_mended.rst`). Setup suffers the
+  same way: the setup step's repair buffer on a net of 64 loads cost
+  42.6 ps once routed, so a step after the hold step (`eco_setup_wired`)
+  repairs setup again on the wires; its own few changes are still judged
+  without wires until it routes them (`runs/flow_build_2_0_held.rst`).
 * The changed-net router's check (`flow/eco_route.py`) lists and does not
   judge a marker of the router's own checker that names one routed net
   alone with no other net's shape within 0.05 um (two end-of-line markers
@@ -447,7 +461,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make unit unit-core` | Unit benches of the link FIFO, PHY ports, CSR block and a core smoke test |
 | `make model` | Both Murphi models; `make model-counterexamples` shows each guarded rule failing |
 | `make place` | Synthesis, floorplan with the spare clusters, power grid, global and detailed placement, repair |
-| `make scan cts cts_repair route eco eco_slew final gds` | Scan stitching, clock trees (gates cloned, spacing rule on the nets above the leaves), repair after the tree, routing, routed ECO (clock rebalancing at SS, TT and FF on the extracted routing, shift hold, setup, func hold, then slew again on the hold step's wires; the clock, hold and slew steps route their changed nets alone and report the clock nets' coupling), final database, GDS |
+| `make scan cts cts_repair route eco eco_setup_wired eco_slew final gds` | Scan stitching, clock trees (gates cloned, spacing rule on the nets above the leaves), repair after the tree, routing, routed ECO (clock rebalancing at SS, TT and FF on the extracted routing, shift hold, setup, func hold, setup again on the hold step's wires, then hold and slew again on those wires; every step but shift and setup routes its changed nets alone and reports the clock nets' coupling), final database, GDS |
 | `make signoff` | Release 2.0: every stage to GDS, `signoff run signoff/bise_eru_2_0.toml`, the views and their check, our own checks (`make own-checks`); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make views` | Hand-off views of a final database (`VIEW_DB_DIR`) into `VIEW_DIR`: `bise_eru.gds`, `.lef`, `.v`, Liberty and SPEF at SS, TT and FF from sign-off's extraction, and plain SDC views of both modes at each corner (`flow/sdc_view.tcl`); needs a sign-off run first |
 | `make check-views` | Each view against the block: LEF outline and pins, and the LEF against release 1.2's pin and outline table (`tests/cases/release_1_2_pins.tsv`), netlist, GDS top cell and box, Liberty setup, hold and clock-to-output per port group, and each SDC view read alone on the kit's Liberty with the netlist and SPEF views against the block's own timing, at each corner |
