@@ -17,7 +17,7 @@
 #          setup step judged its own changes without their wires, and on
 #          the build of 9a0db84's RTL they lost 42.6 ps once routed (from
 #          +6.2 to -36.4 ps, 24 endpoints; runs/flow_build_2_0_held.rst)
-#   slew   hold, then slew, in func mode at SS, TT and FF, on the wires
+#   slew   slew, then hold, in func mode at SS, TT and FF, on the wires
 #          that the steps before routed: the steps before the hold step
 #          judge the nets that an earlier step changed without their wires,
 #          and those nets are routed only at the hold step. On the first
@@ -132,12 +132,16 @@ if {$step eq "clock"} {
   repair_design -slew_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 } elseif {$step eq "slew"} {
-  # Hold first, since the setup step on the wires resizes cells on paths
-  # that the hold step judged at SS, TT and FF, then slew
+  # Slew, then hold, since the setup step on the wires resizes cells on
+  # paths whose hold only the hold step judged at SS, TT and FF. Not the
+  # other way round: after repair_timing the resizer takes its estimates
+  # from the global routes, and on a trial from the setup_wired step's
+  # database repair_design then stopped on a net whose routes reached one
+  # of its 8 pins (RSZ-0074, net9516; runs/flow_build_2_0_held.rst)
+  repair_design -slew_margin $eco_slew_margin
   unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin $eco_hold_margin
   apply_dont_use
-  repair_design -slew_margin $eco_slew_margin
 } else {
   unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin $eco_hold_margin

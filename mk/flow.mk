@@ -140,13 +140,13 @@ $(FLOW_BUILD)/eco_setup_wired.odb: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/stamps/ec
 	$(FLOW_LOG) FLOW_THREADS=$(ROUTE_THREADS) ECO_ROUTE=1 ECO_MODE=setup_wired ECO_INPUT=eco ECO_OUTPUT=eco_setup_wired $(OPENROAD) flow/eco.tcl 2>&1 | \
 	  tee $(FLOW_BUILD)/logs/eco_setup_wired.log | { grep -E "RSZ-00(32|46|94)|ECO:|ECO route|violations|Error|ERROR" || true; }
 
-# Hold and slew again on the wires of the steps before: each step before it
+# Slew and hold again on the wires of the steps before: each step before it
 # judged the nets that an earlier step changed without their wires
 # (flow/eco.tcl)
 $(FLOW_BUILD)/eco_slew.odb: $(FLOW_BUILD)/eco_setup_wired.odb $(FLOW_BUILD)/stamps/eco_slew.sha
 	@rm -f $@
 	$(FLOW_LOG) FLOW_THREADS=$(ROUTE_THREADS) ECO_ROUTE=1 ECO_MODE=slew ECO_INPUT=eco_setup_wired ECO_OUTPUT=eco_slew $(OPENROAD) flow/eco.tcl 2>&1 | \
-	  tee $(FLOW_BUILD)/logs/eco_slew.log | { grep -E "RSZ-00(34|38|39)|ECO:|ECO route|violations|Error|ERROR" || true; }
+	  tee $(FLOW_BUILD)/logs/eco_slew.log | { grep -E "RSZ-00(32|33|34|38|39|46)|ECO:|ECO route|violations|Error|ERROR" || true; }
 
 # The final stage takes the routed ECO's last step. FINAL_INPUT=route takes
 # the routed database without the ECO (the release run and the routed tree

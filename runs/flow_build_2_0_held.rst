@@ -217,6 +217,47 @@ A run of ``signoff run --only parasitics,slack,corners,clocks,electrical``
 Hold in that run: func +19.5 / +10.0 / +5.0 ps and shift +15.7 / +20.4 /
 +5.0 ps at SS / TT / FF. Sign-off's setup figure equals the flow's.
 
+The other checks that need no bench figures ran on the same database, in
+``signoff run --only sdc,constrained,exceptions,equiv,rtl,gatesim,routing,drc,lvs,power,ir,macros,grid,frozen,goals``
+(``--out build/signoff/rest``, ``-j 4``, beside other runs):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  power        8 of 8 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  rtl          7 of 7 items passed
+         note: not a full proof: 2 of 36419 compare points rest on 20000 random cycles
+         (u_tx_framer.slot1_q[1], u_tx_framer.slot2_q[1])
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 77 of the die's 384 windows; --seed draws others
+   PASS  constrained  19 of 19 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          27 of 27 items passed
+   ERROR goals        0 of 5 items passed
+         error tx_cycles_per_frame: this run measured no figure bench_tx_cycles; ...
+   figures: wire_length_um=7.3693e+05 power_mw=106.71
+
+``goals`` reads the bench's and the placement's figures, which that subset
+did not run, so its error says nothing of the design. ``bench``,
+``coverage`` and ``mutants`` were run on this RTL before
+(``runs/rtl_held_completions.rst``) and not here.
+
+The hand-off views of the same database, on the parasitics of the subset
+run above (``make views check-views`` with ``VIEW_DB_DIR`` on a folder of
+links to the final files, so that make ran no stage): **VIEWS PASS**, 208
+items and no failure. ``pass_out``'s clock-to-output at 4 fF now differs
+from the block's by at most -0.42 ps at FF (``pass_out[28]``, 0.9 ps of
+wire to the pin), where the build of ``053a214`` had failed with
+``pass_out[272]`` at 8.22 ps against 8.0; global placement's move of the
+output buffers beside their pins (``c4d2c32``) closes that miss on this
+database.
+
 The scan miss
 ~~~~~~~~~~~~~
 
@@ -250,13 +291,27 @@ and no step after the hold step repaired setup.
 
 The routed ECO now has a step ``setup_wired`` after the hold step: the
 setup step's repair again, at SS, on the hold step's extracted wires, and
-routed. The slew step after it repairs hold at SS, TT and FF before slew,
-since ``setup_wired`` resizes cells on paths whose hold only the hold step
-judged (``0542f78``). A trial of ``setup_wired`` on this build's hold-step
+routed. The slew step after it also repairs hold at SS, TT and FF, since
+``setup_wired`` resizes cells on paths whose hold only the hold step judged
+(``0542f78``, hold first; see below for the order). A trial of ``setup_wired`` on this build's hold-step
 database (scratch folder, scripts of ``0542f78``, 12 threads): 35
 iterations, 7 cells resized and 2 pin swaps, 2 buffers from its slew repair,
 41 nets routed with no marker on a routed net; setup +6.5 ps at SS after
 routing and extraction (TNS 0), hold +19.5 ps at SS.
+
+A trial of the slew step of ``0542f78`` on that result found no hold
+violation (``RSZ-0033``) and then stopped in ``repair_design``:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place9519/Y' and
+   net 'net9516' at grid (125685, 130815): found route to 1 pins, expected 8
+
+Before ``repair_timing`` the step's ``repair_design`` had run without an
+estimate (EST-0027, as in every earlier slew step); after it the resizer
+takes estimates from the incremental global route, where that net's route
+reached one of its pins. The slew step now repairs slew first and hold
+after it.
 
 State of the build
 ------------------

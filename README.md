@@ -461,7 +461,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make unit unit-core` | Unit benches of the link FIFO, PHY ports, CSR block and a core smoke test |
 | `make model` | Both Murphi models; `make model-counterexamples` shows each guarded rule failing |
 | `make place` | Synthesis, floorplan with the spare clusters, power grid, global and detailed placement, repair |
-| `make scan cts cts_repair route eco eco_setup_wired eco_slew final gds` | Scan stitching, clock trees (gates cloned, spacing rule on the nets above the leaves), repair after the tree, routing, routed ECO (clock rebalancing at SS, TT and FF on the extracted routing, shift hold, setup, func hold, setup again on the hold step's wires, then hold and slew again on those wires; every step but shift and setup routes its changed nets alone and reports the clock nets' coupling), final database, GDS |
+| `make scan cts cts_repair route eco eco_setup_wired eco_slew final gds` | Scan stitching, clock trees (gates cloned, spacing rule on the nets above the leaves), repair after the tree, routing, routed ECO (clock rebalancing at SS, TT and FF on the extracted routing, shift hold, setup, func hold, setup again on the hold step's wires, then slew and hold again on those wires; every step but shift and setup routes its changed nets alone and reports the clock nets' coupling), final database, GDS |
 | `make signoff` | Release 2.0: every stage to GDS, `signoff run signoff/bise_eru_2_0.toml`, the views and their check, our own checks (`make own-checks`); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make views` | Hand-off views of a final database (`VIEW_DB_DIR`) into `VIEW_DIR`: `bise_eru.gds`, `.lef`, `.v`, Liberty and SPEF at SS, TT and FF from sign-off's extraction, and plain SDC views of both modes at each corner (`flow/sdc_view.tcl`); needs a sign-off run first |
 | `make check-views` | Each view against the block: LEF outline and pins, and the LEF against release 1.2's pin and outline table (`tests/cases/release_1_2_pins.tsv`), netlist, GDS top cell and box, Liberty setup, hold and clock-to-output per port group, and each SDC view read alone on the kit's Liberty with the netlist and SPEF views against the block's own timing, at each corner |
