@@ -38,15 +38,15 @@ proc unwire_net {net reason} {
   return 1
 }
 
-# The nets of every cell within a micron of a box (um), for a violation that
-# comes back on nets that are routed already
-proc unwire_around {x1 y1 x2 y2 reason} {
+# The nets of every cell within a radius (um, one by default) of a box (um),
+# for a violation that comes back on nets that are routed already
+proc unwire_around {x1 y1 x2 y2 reason {radius 1.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set left_edge [expr {round(($x1 - 1.0) * $dbu)}]
-  set bottom [expr {round(($y1 - 1.0) * $dbu)}]
-  set right_edge [expr {round(($x2 + 1.0) * $dbu)}]
-  set top [expr {round(($y2 + 1.0) * $dbu)}]
+  set left_edge [expr {round(($x1 - $radius) * $dbu)}]
+  set bottom [expr {round(($y1 - $radius) * $dbu)}]
+  set right_edge [expr {round(($x2 + $radius) * $dbu)}]
+  set top [expr {round(($y2 + $radius) * $dbu)}]
   set more 0
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -123,11 +123,14 @@ proc read_file {path} {
 #     marker on one net's own shapes, with no other net near, is listed by
 #     the check and not judged there (see eco_route.py);
 #   - where the router's violations name only nets that are being routed,
-#     or the check names the same nets as in the attempt before, every net
-#     of a cell within 1 um of each violation or marker loses its wires.
+#     every net of a cell within 1 um of each violation loses its wires;
+#   - where a check names a net that the check before named too, every net
+#     of a cell near each of that net's markers loses its wires: within
+#     1 um the first time the net comes back, then 2, 4 and 8 um.
 # Any other failure stops the step.
-set route_attempts 8
+set route_attempts 12
 set check_names {}
+set check_repeats [dict create]
 for {set attempt 1} {1} {incr attempt} {
   set route_log $build/logs/${stage}_route.log
   set check_log $build/logs/${stage}_route_check.log
@@ -252,13 +255,34 @@ for {set attempt 1} {1} {incr attempt} {
   }
   # The router repeats itself on the same nets: in the hold step of release
   # 2.0's second build it left the same end-of-line markers between a net
-  # and a clock leaf net in three attempts. The cells around each marker
-  # then give up their nets too.
-  if {[lsort -unique $names] eq $check_names} {
-    foreach {match x1 y1 x2 y2} [regexp -all -inline {\| M\d+ ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) \|} $ours] {
-      incr more [unwire_around $x1 $y1 $x2 $y2 "beside a repeated check_drc marker"]
+  # and a clock leaf net in three attempts, and in the build of 0542f78 the
+  # same markers on two nets (net11970 beside net11333, net17469 beside
+  # _017269_, on M3) in four attempts, while other nets' markers came and
+  # went, so that the set of names never repeated whole
+  # (runs/flow_build_2_0_held.rst). The cells around each marker of a net
+  # that comes back give up their nets too, in a wider box each time.
+  set repeats [dict create]
+  foreach name [lsort -unique $names] {
+    if {$name in $check_names} {
+      dict set repeats $name [expr {[dict exists $check_repeats $name] ? [dict get $check_repeats $name] + 1 : 1}]
     }
   }
+  foreach line [split $ours \n] {
+    if {![regexp {\| M\d+ ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+)} $line match x1 y1 x2 y2]} {
+      continue
+    }
+    set count 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} [lindex [split $line |] 1]] {
+      if {[dict exists $repeats $name]} {
+        set count [expr {max($count, [dict get $repeats $name])}]
+      }
+    }
+    if {$count > 0} {
+      set radius [expr {min(8.0, pow(2, $count - 1))}]
+      incr more [unwire_around $x1 $y1 $x2 $y2 "within $radius um of a repeated check_drc marker" $radius]
+    }
+  }
+  set check_repeats $repeats
   set check_names [lsort -unique $names]
   if {!$more} {
     error "ECO route: check_drc markers name no net with wires, see $check_report"

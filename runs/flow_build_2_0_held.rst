@@ -313,12 +313,78 @@ takes estimates from the incremental global route, where that net's route
 reached one of its pins. The slew step now repairs slew first and hold
 after it.
 
+The build of the mended scripts
+-------------------------------
+
+A clean clone with an empty build folder, in a bare environment (``PATH``,
+``FLOW_HOME``, ``PDK_ROOT``, ``PYTHON_EXE``, an empty ``HOME``,
+``TMPDIR``), at the pinned thread counts. Synthesis to placement were made
+at ``7a97d03``, whose inputs to them are the same; the clone was then moved
+to ``0542f78`` and made the stages from scan stitching on, and to
+``ecf7538`` (the slew step's order, which changes the routed ECO's inputs)
+before its clock step, which was made again from its start.
+
+.. list-table:: Stages, 2026-12-28 to 29 (UTC)
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Figures
+   * - synthesis to placement, at ``7a97d03``
+     - 22:31
+     - ``synth.v``, ``floorplan.odb``, ``global_place.odb``, ``place.odb``
+       byte for byte the old build's
+   * - scan stitching, at ``0542f78``
+     - 00:21
+     - one first stage moved back from the end of a domain's run; chains
+       688 to 689 flops; byte for byte the stitch that ``check_scan``
+       passed in the trial above
+   * - tree and its repair
+     - 00:33
+     - 69,549 cells, 10,153.1 um2, hold cells 3,128 (3.1%), SLVT 2,449
+       (3.5%); the placement estimate's latencies equal the old build's
+   * - routing
+     - 01:46
+     - global route without overflow; detailed routing 0 violations in
+       66 min (25,796 / 3,540 / 2,707 / 109 / 1 / 1 / 0), 736,116 um
+   * - ECO clock step, at ``ecf7538``
+     - 02:16
+     - cost 76.9 to 58.8 ps, 4 cells changed; 40 nets routed, 41 in the second attempt and 2 after the check
+   * - ECO shift step
+     - 02:20
+     - 66 hold endpoints, 50 hold buffers
+   * - ECO setup step
+     - 02:22
+     - setup -91.2 ps before; 46 slew violations (46 buffers, 19 cells
+       sized), 20 setup endpoints, 3 cells given a faster threshold voltage;
+       +2.6 ps on the hold step's input
+   * - ECO hold step
+     - stopped at 03:08
+     - 15 hold endpoints, 15 hold buffers, 523 nets to route; the router's
+       check failed after its eighth attempt (below)
+
+The hold step's router routed the 523 and then 527 nets to no router
+violation; the checks of attempts 3 to 8 found markers on 16, 5, 6, 4, 5
+and 4 routed nets. Two of them came back at the same place in every check
+from the fifth on, while others came and went:
+
+.. code-block:: text
+
+   Lef58EolKeepOut | net:net11970 | M3 151.6320 68.2430 151.6500 68.2510 | near net:net11333
+   Lef58EolKeepOut | net:net17469 | M3 199.5120 59.2610 199.5300 59.2690 | near net:_017269_
+
+So the set of named nets never repeated whole, the cure of ``524e5c1``
+(the cells within 1 um of each marker, when the check names the same nets
+as the check before) never fired, and each attempt routed the same few
+nets against the same held wires, with the same result. The router now
+counts, for each net, the checks in a row that name it, and takes the
+wires off the nets of the cells within 1, 2, 4 and then 8 um of each of its
+markers; the attempt limit is 12.
+
 State of the build
 ------------------
 
-This build's final database fails sign-off on both misses above, and its
-stages from scan stitching on are to be made again. A clean clone of
-``0542f78`` with an empty build folder (its synthesis to placement made at
-``7a97d03``, whose inputs to them are the same, and byte for byte this
-build's) was started on the stages from scan stitching at 00:20 UTC on
-2026-12-29, at the pinned thread counts.
+A trial of the hold step with that router, on the clone's setup-step
+database in a scratch folder, was started at 03:09. The clone's routed ECO
+is to be made again from its clock step, since the router is one of its
+inputs; its stages up to routing stand.

@@ -91,11 +91,16 @@ step's repairs lost 42.6 ps once the hold step routed them. The scripts of
 `0542f78` answer both: the scan stitch keeps every domain's run off a
 first stage and the chain check fails on it, and the routed ECO repairs
 setup again on the hold step's wires (a trial on that database: +6.5 ps).
-The build from scan stitching on is being made again in a clean clone of
-`0542f78`; it has no final database yet, so none of its figures is signed
-off, and none of the figures above is of the frozen RTL. No release 2.0
-database has been recorded or released, so the targets table below is
-release 1.2's.
+The build from scan stitching on was made again in a clean clone of
+`0542f78` and `ecf7538` (the slew step repairs slew before hold): its
+routing ended with 0 violations, and its routed ECO's hold step stopped
+when the router's check found the same end-of-line markers on two nets
+after each of four attempts, while other nets' markers came and went. The
+router now widens the cure around a net that comes back (`runs/flow_build_2_0_held.rst`),
+and the routed ECO is to be made again. No build of the frozen RTL has a
+final database that passes sign-off yet, so none of the figures above is of
+the frozen RTL signed off. No release 2.0 database has been recorded or
+released, so the targets table below is release 1.2's.
 
 Release 1.2 added link error injection (CONTROL.INJECT_TX and INJECT_RX,
 STATUS[5:4], ID 0xB15E0102; interface specification, Link error
@@ -231,10 +236,10 @@ Release 2.0, from the work so far:
 * The working build of the RTL of `9a0db84` on the scripts of `524e5c1`
   failed sign-off's `crossings` (a synchronizer's first stage into a
   lock-up latch) and `slack` (setup -36.4 ps at SS, 24 endpoints); the
-  scripts of `0542f78` answer both, and the build from scan stitching on
-  is being made again (`runs/flow_build_2_0_held.rst`). The routed ECO's
-  router cures of `b56b71b` and `524e5c1` carried its hold step to a clean
-  check in 7 attempts.
+  scripts of `0542f78` answer both. Its build again on `ecf7538` stopped
+  in the routed ECO's hold step on repeated router-check markers, and the
+  router's cure for a net that comes back is widened; the routed ECO is to
+  be made again from its clock step (`runs/flow_build_2_0_held.rst`).
 * The `replay_errors` run takes 48 us of its 60 us watchdog since the two
   held-write cases joined it. The testbench's register port is not safe for
   two processes at once, and the pollers that share it were left as they
