@@ -384,7 +384,22 @@ markers; the attempt limit is 12.
 State of the build
 ------------------
 
-A trial of the hold step with that router, on the clone's setup-step
-database in a scratch folder, was started at 03:09. The clone's routed ECO
-is to be made again from its clock step, since the router is one of its
-inputs; its stages up to routing stand.
+A trial of the hold step with that router (``2f1b961``), on the clone's
+setup-step database in a scratch folder, was started at 03:09 and was still
+routing when the session's work was landed: its attempts took 523, 527,
+16, 179, 6 and 188 nets, and the nets that came back did lose the cells
+around them. Its checks of attempts 3 to 5 found 11, 10 and 10 markers on
+routed nets, among them three end-of-line markers on ``_000167_`` on M2 at
+(176.35, 67.84) in all three, which the widening box had not yet cleared.
+
+Markers of that kind stand at the same height on nets that no step
+touched: the clone's last check listed ``Lef58EolKeepOut`` and ``Metal
+Spacing`` on M2 at y = 67.842 um on five such nets (``net14159``,
+``net10199``, ``_023614_``, ``net10202``, ``_023171_``) in the window, which
+the check lists and does not judge. Whether the routed nets' markers there
+are of the same kind as the untouched routing's, which sign-off's
+``routing`` and ``drc`` passed on the old build, has not been looked into;
+that is the next question for the router, ahead of a longer attempt limit.
+
+The clone's routed ECO is to be made again from its clock step, since the
+router is one of its inputs; its stages up to routing stand.

@@ -96,8 +96,11 @@ The build from scan stitching on was made again in a clean clone of
 routing ended with 0 violations, and its routed ECO's hold step stopped
 when the router's check found the same end-of-line markers on two nets
 after each of four attempts, while other nets' markers came and went. The
-router now widens the cure around a net that comes back (`runs/flow_build_2_0_held.rst`),
-and the routed ECO is to be made again. No build of the frozen RTL has a
+router now widens the cure around a net that comes back (`2f1b961`); a
+trial of the hold step with it had not finished when this was written,
+and one marker on M2 came back through three of its checks at a height
+where untouched nets carry the same kind of marker
+(`runs/flow_build_2_0_held.rst`). The routed ECO is to be made again. No build of the frozen RTL has a
 final database that passes sign-off yet, so none of the figures above is of
 the frozen RTL signed off. No release 2.0 database has been recorded or
 released, so the targets table below is release 1.2's.
