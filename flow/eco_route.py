@@ -710,8 +710,8 @@ def check(args):
     design.evalTclString(f"set_thread_count {args.threads}")
     check_started = time.time()
     markers = {}
+    report = f"{args.drc_report}.tile"
     for box in tiles:
-        report = f"{args.drc_report}.tile"
         design.evalTclString(f"drt::check_drc -box {{{' '.join(map(str, box))}}} -output_file {{{report}}}")
         for marker in drc_markers(report):
             markers[(marker["type"], marker["layer"], marker["box"], " ".join(marker["sources"]))] = marker
@@ -726,25 +726,54 @@ def check(args):
             others.append(key)
 
     # check_drc also reports false markers at its tiles' edges (as sign-off
-    # notes of a bare check_drc), and the tiles here are 40 um squares: each
-    # marker on a routed net is checked again in a box centred on it, and
-    # one that does not come back there is listed apart and not judged.
-    # Those that do come back get the nets with shapes within 0.05 um of
-    # them on their layer as sources too (a held neighbour that the
-    # marker does not name), so that the caller routes those with them.
+    # notes of a bare check_drc). Its tiles are those of the global route's
+    # cell grid, whatever box it is given: on the routing stage's database
+    # of the build of 366dbea, whose detailed routing ended with 0 violations
+    # and which sign-off's routing check passed, check_drc in one 30 x 25 um
+    # box gave 98, 40 and 11 markers with the grid as it is and moved by
+    # 0.285 and 0.1 um, none of them in more than one of the three; a wire
+    # drawn 0.010 um from another net gave the same three markers under all
+    # three grids (runs/flow_build_2_0_held.rst). So each marker on a routed
+    # net is checked again in a box centred on it under the grid moved by
+    # each of those offsets, and one that does not come back under both is
+    # listed apart and not judged. Those that do come back get the nets with
+    # shapes within 0.05 um of them on their layer as sources too (a held
+    # neighbour that the marker does not name), so that the caller routes
+    # those with them.
     confirmed = []
     edge = []
     recheck = round(args.recheck * dbu)
     near_margin = dbu // 20
+    gcells = after.getGCellGrid()
+    patterns = [gcells.getGridPatternX(0), gcells.getGridPatternY(0)]
+    if gcells.getNumGridPatternsX() != 1 or gcells.getNumGridPatternsY() != 1:
+        fail("the global route's cell grid has more than one pattern on an axis")
+
+    def move_grid(offset):
+        gcells.resetGrid()
+        for add, (origin, count, step) in ((gcells.addGridPatternX, patterns[0]),
+                                           (gcells.addGridPatternY, patterns[1])):
+            if offset:
+                add(origin + offset - step, count + 1, step)
+            else:
+                add(origin, count, step)
+
+    offsets = [round(value * dbu) for value in (0.285, 0.1)]
     for key in ours:
         kind, layer, box, _ = key
         centre = (round((box[0] + box[2]) / 2 * dbu), round((box[1] + box[3]) / 2 * dbu))
         area = clip((centre[0] - recheck, centre[1] - recheck, centre[0] + recheck, centre[1] + recheck), die)
-        design.evalTclString(f"drt::check_drc -box {{{' '.join(map(str, area))}}} -output_file {{{report}}}")
-        again = [marker for marker in drc_markers(report)
-                 if marker["type"] == kind and marker["layer"] == layer and marker["box"] == box]
-        (confirmed if again else edge).append(key)
-    os.remove(report)
+        found = 0
+        for offset in offsets:
+            move_grid(offset)
+            design.evalTclString(f"drt::check_drc -box {{{' '.join(map(str, area))}}} -output_file {{{report}}}")
+            if any(marker["type"] == kind and marker["layer"] == layer and marker["box"] == box
+                   for marker in drc_markers(report)):
+                found += 1
+        (confirmed if found == len(offsets) else edge).append(key)
+    move_grid(0)
+    if os.path.exists(report):
+        os.remove(report)
     near_nets = {}
     if confirmed:
         boxes = {key: tuple(round(value * dbu) for value in key[2]) for key in confirmed}
@@ -779,7 +808,7 @@ def check(args):
             neighbours = " ".join(f"net:{name}" for name in sorted(near_nets.get(key, set())) if f"net:{name}" not in key[3].split())
             report.write(f"{key[0]} | {key[3]} | {key[1]} {' '.join(f'{value:.4f}' for value in key[2])}"
                          f"{' | near ' + neighbours if neighbours else ''}\n")
-        for title, keys in (("on routed nets at tile edges, not found again in a box centred on them", edge),
+        for title, keys in (("on routed nets at tile edges, not found again in a box centred on them under both moved grids", edge),
                             ("on one routed net alone, no other net's shape within 0.05 um (not judged)", own_net),
                             ("on other nets only, in the window", others)):
             report.write(f"# {len(keys)} markers {title}\n")

@@ -113,8 +113,9 @@ proc read_file {path} {
 #     every net that they name, and every net of a cell that they name,
 #     loses its wires;
 #   - the check of the spliced result finds check_drc markers on a routed
-#     net that come back in a box centred on them (not only at a tile's
-#     edge): every net named by such a marker, held ones included, and
+#     net that come back in a box centred on them with the global route's
+#     cell grid, which sets check_drc's tiles, moved twice (not only at a
+#     tile's edge): every net named by such a marker, held ones included, and
 #     every net with a shape within 0.05 um of it on its layer loses its
 #     wires, so that the router meets the pair as nets and not as a held
 #     shape (held shapes are blocks, against which the router did not keep
