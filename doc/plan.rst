@@ -1215,10 +1215,16 @@ synthesis: (8,238 + 9,597) / 0.52 = 34,300 um2, which at 1.5:1 is a core of
 macros take 9,597 um2.
 
 The design stays above the statement of work's estimate of about 50,000
-cells. The frozen RTL synthesizes to 58,078 cells (7,517.8 um2), of which
-5,205 are synthesis buffers that the floorplan removes, and routes to 64,802
-(9,400.4 um2) in the release run of 3e5cb4e, and to 65,196 (9,446.4 um2)
-in release 1.0 with the routed ECO. The planned size is corrected to those
+cells. Release 1.0's frozen RTL synthesizes to 58,078 cells (7,517.8 um2),
+of which 5,205 are synthesis buffers that the floorplan removes, and routes
+to 64,802 (9,400.4 um2) in the release run of 3e5cb4e, and to 65,196
+(9,446.4 um2) in release 1.0 with the routed ECO. Release 2.0's RTL, frozen
+at 9a0db84, synthesizes to 61,750 standard cells (8,083.9 um2) and the 15
+macros, of which 5,665 are synthesis buffers that the floorplan removes,
+and comes to 69,549 standard cells (10,153.1 um2) after the tree's repair
+and 69,676 (10,166.2 um2) in the final database, besides 1,616 spare cells
+(200.0 um2) and the taps and end caps (record run of 0c1b6c2,
+runs/flow_build_2_0_clean.rst). The planned size is corrected to those
 figures. No logic is added or removed to reach a size. Three
 causes account for the excess.
 

@@ -312,3 +312,11 @@ and end caps.
      - 0 (global route)
      - 0 (router); 76 pins over the slew limit
      - 9,794.3 (and 200.0 of spares)
+   * - ``flow_build_2_0_clean``: release 2.0 from an empty build folder (RTL of ``9a0db84``, scripts of ``0c1b6c2``), to GDS, with the record run
+     - record run (SIGNOFF PASS, VIEWS PASS, OWN CHECKS PASS)
+     - +5.8 (sign-off)
+     - 0
+     - +20.5 / +10.2 / +5.2 (sign-off, func); shift +16.2 / +18.1 / +5.2
+     - 0 (global route)
+     - 0 (router, sign-off drc)
+     - 10,166.2 (and 200.0 of spares)

@@ -62,3 +62,24 @@ bise_eru_1_2,synth_cells,57893
 bise_eru_1_2,timed_endpoints,49708
 bise_eru_1_2,tx_cycles_per_frame,3
 bise_eru_1_2,wire_length_um,669843
+bise_eru_2_0,bench_replay_cycles,1174
+bise_eru_2_0,bench_replay_cycles_long,1277
+bise_eru_2_0,bench_rx_cycles,1080
+bise_eru_2_0,bench_rx_frames,360
+bise_eru_2_0,bench_tx_cycles,1080
+bise_eru_2_0,bench_tx_frames,360
+bise_eru_2_0,cell_area_um2,10366.2
+bise_eru_2_0,core_area_um2,34292.2
+bise_eru_2_0,die_area_um2,35943.8
+bise_eru_2_0,excepted_endpoints,2445
+bise_eru_2_0,exceptions,27
+bise_eru_2_0,hold_slack_ns,0.005164
+bise_eru_2_0,max_delays_ns,1.25
+bise_eru_2_0,period_ns,1.25
+bise_eru_2_0,power_mw,106.671
+bise_eru_2_0,rx_cycles_per_frame,3
+bise_eru_2_0,setup_slack_ns,0.005751
+bise_eru_2_0,synth_cells,61750
+bise_eru_2_0,timed_endpoints,50442
+bise_eru_2_0,tx_cycles_per_frame,3
+bise_eru_2_0,wire_length_um,734463

@@ -19,15 +19,17 @@ byte (`runs/flow_inject_eco.rst`, `runs/flow_release_1_2.rst`). Release
 1.0 by eight, too few to see at this scale.
 
 **Status: release 1.2 is signed off and is the released design. Release
-2.0 is being built and is not signed off.** Releases, each with the commit
-of its release run:
+2.0, the layout of the RTL frozen at `9a0db84`, passed sign-off, its views'
+check and our own checks in its record run, but its release run from an
+empty `build/` has not been made, so it is not released.** Releases, each
+with the commit of its release run:
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
 | 1.0 | `2272327` | the frozen RTL to GDS | `runs/flow_release_1_0.rst` |
 | 1.1 | `07b3991` | release 1.0 with the cfg_clk window ECO (8 delay cells) | `runs/flow_release_1_1.rst` |
 | 1.2 | `95e7cad` | release 1.1 with link error injection, a functional ECO (153 cells) | `runs/flow_release_1_2.rst` |
-| 2.0 | not released | release 1.2's function with five receive and replay mends, built again from RTL, with spare cells, clock nets on a spacing rule and a tree balanced at SS, TT and FF | no record or release run yet |
+| 2.0 | not released | release 1.2's function with five receive and replay mends, built again from RTL, with spare cells, clock nets on a spacing rule and a tree balanced at SS, TT and FF | record run of `0c1b6c2` (`runs/flow_build_2_0_clean.rst`); no release run yet |
 
 Release 2.0 is a base for tape-out. Its RTL is release 1.2's with five
 mends of the receive checker, the command log, the recovery sequencer and
@@ -54,56 +56,27 @@ and adds:
   the flow's repair alone), aiming at +10 ps at TT and FF, and the cfg_clk
   window in `constraints/func.sdc`.
 
-On the placement estimate of the stitched release 2.0 netlist the tree
-gives mc_clk a mean of 353.1 ps at SS and a skew of 84.2 / 71.2 / 68.5 ps
-at SS / TT / FF, where release 1.0's tree had 392.8 ps and 92.0 / 83.6 /
-82.0 ps (trial runs of the tree stage on the working build's stitched
-database of `a6ba4a9`'s scripts). The working build's first complete
-routing (scripts of `664c460`) ended with 0 router violations in 3 h 12
-min, and its routed clock step took mc_clk from 84.3 / 67.9 / 61.3 ps of
-skew at SS / TT / FF to 61.5 / 53.7 / 53.5 in five rounds, at a mean of
-339.2 ps at SS (the step's own figures before its nets were routed again;
-`runs/flow_route_2_0_second.rst`). That routing put the scan_clk branches
-on M2 and M3, below the clock rule's layers, so the routing stage now
-routes them as clock nets. The working build of the RTL of `053a214`
-(scripts of `97ab504`; `runs/flow_build_2_0_mended.rst`, layout picture
-`runs/flow_build_2_0_mended.png` with the spare cells in magenta) was
-signed off outside the record run with **28 passed, failed: record** (no
-release 2.0 row in `runs/signoff.csv` until the record run): setup +5.3 ps
-at SS, hold +20.1 / +18.3 / +5.1 ps at SS / TT / FF in func and +24.1 /
-+19.2 / +5.1 in shift, electrical 13 of 13, 106.6 mW, IR drop 2.44%; OWN
-CHECKS PASS (mc_clk skew 65.2 / 57.0 / 55.5 ps, mean insertion 343.7 ps at
-SS, SRAM-input hold +31.2 ps at TT and +12.9 at FF). Its views' check
-failed `pass_out[272]`'s clock-to-output at 4 fF (8.22 ps against 8.0 at
-FF), because placement had left the output buffers up to 135 um from
-their pins.
-
-The RTL freeze has since moved to `9a0db84` (two more mends), and global
-placement now moves every output buffer beside its pin. The working build
-of that RTL (scripts of `524e5c1`; `runs/flow_build_2_0_held.rst`) reached
-a final database once the changed-net router's cures had carried the
-routed ECO's hold step through, and sign-off then found two misses on it:
-`crossings` failed on chain 15, whose noc_clk run ended on
-`u_noc_reset.first_stage_reg` feeding the lock-up latch `scan_lockup_15_0`,
-and `slack` failed setup at SS by 36.4 ps on 24 endpoints (hold +5.0 ps;
-parasitics, electrical, corners and clocks passed), because the setup
-step's repairs lost 42.6 ps once the hold step routed them. The scripts of
-`0542f78` answer both: the scan stitch keeps every domain's run off a
-first stage and the chain check fails on it, and the routed ECO repairs
-setup again on the hold step's wires (a trial on that database: +6.5 ps).
-The build from scan stitching on was made again in a clean clone of
-`0542f78` and `ecf7538` (the slew step repairs slew before hold): its
-routing ended with 0 violations, and its routed ECO's hold step stopped
-when the router's check found the same end-of-line markers on two nets
-after each of four attempts, while other nets' markers came and went. The
-router now widens the cure around a net that comes back (`2f1b961`); a
-trial of the hold step with it had not finished when this was written,
-and one marker on M2 came back through three of its checks at a height
-where untouched nets carry the same kind of marker
-(`runs/flow_build_2_0_held.rst`). The routed ECO is to be made again. No build of the frozen RTL has a
-final database that passes sign-off yet, so none of the figures above is of
-the frozen RTL signed off. No release 2.0 database has been recorded or
-released, so the targets table below is release 1.2's.
+Release 2.0's record run, `make signoff SIGNOFF_ARGS=--record` on a build
+of `0c1b6c2` made from an empty `build/` in a clean clone with an empty
+`HOME` (`runs/flow_build_2_0_clean.rst`; layout picture
+`runs/flow_build_2_0_clean.png`, spare cells in magenta), gave **SIGNOFF
+PASS bise_eru_2_0: 28 passed**, then VIEWS PASS and OWN CHECKS PASS, and
+wrote release 2.0's figures to `runs/signoff.csv`. Its main figures: setup
++5.8 ps at SS; hold +20.5 / +10.2 / +5.2 ps at SS / TT / FF in func and
++16.2 / +18.1 / +5.2 in shift; worst slew 0.3044 ns against 0.32; clock
+slew 47.3 ps at TT against 60; mc_clk skew 59.9 / 58.8 / 59.5 ps at SS /
+TT / FF and a mean insertion of 344.6 ps at SS, mc_clk to cfg_clk 53.1 /
+42.4 / 36.3 ps (our report); hold at the SRAM inputs +39.5 ps at TT and
++16.1 at FF; the views' clock-to-output at 4 fF within 0.43 ps of the
+block at every port; 69,676 standard cells (10,166.2 um2) and 1,616 spare
+cells (200.0 um2); hold cells 3.22% of standard-cell area; SLVT 3.62% by
+count; 734,463 um of wire with 0 router and 0 drc violations; 106.7 mW;
+IR drop 2.44%; mutants 93.3% (28 of 30) and 100% of 20 in control. The
+release run has not been made, so the targets table below stays release
+1.2's, and `runs/hold/` and `runs/ports/` hold release 1.2's reports (the
+record run's are in `runs/flow_build_2_0_clean/`). The last layout that
+passed a release run is release 1.2 (`95e7cad`), which lacks the mends of
+`053a214` and `9a0db84`.
 
 Release 1.2 added link error injection (CONTROL.INJECT_TX and INJECT_RX,
 STATUS[5:4], ID 0xB15E0102; interface specification, Link error
@@ -195,14 +168,10 @@ gives the corrected size and its causes.
 
 Release 2.0, from the work so far:
 
-* **The views' clock-to-output under load (own check), to be seen on
-  the next final database.** On the working build of `97ab504`, `make
-  check-views` failed Liberty FF `pass_out`: at 4 fF, `pass_out[272]` read
-  8.22 ps below the block against the check's 8.0 ps bound (6.78 at SS,
-  7.67 at TT), with the buffers of `pass_out[270]` to `[279]` about 125 um
-  from their pins (41 ps of wire at FF). Global placement now puts every
-  output buffer beside its pin (`c4d2c32`); the bound is unchanged, and
-  the check has not yet run on a database placed that way.
+* The views' clock-to-output under load: at 4 fF every `pass_out` port's
+  view lies within 0.43 ps of the block at every corner in the record run
+  (bound 8.0 ps), since global placement puts every output buffer beside
+  its pin (`c4d2c32`).
 * The scan enable slew miss of the first final database of the mended
   RTL (75 SE pins up to 0.554 ns and `scan_out_port_buffer_3` at 0.341 ns)
   is closed on the second: each clock gate takes its scan enable from the
@@ -232,17 +201,19 @@ Release 2.0, from the work so far:
   dont_touch in its scratch; its clock-rule counterexample passes on
   release 2.0's routing, beside `clknet_3_2_0_noc_clock`, because the
   mc_clk branch had no wire on a rule layer there.
-* No release 2.0 database has been recorded or released. Its record run
-  (`make signoff SIGNOFF_ARGS=--record`) and its release run from an empty
-  `build/`, split over two sessions at the final database, are still to
-  come; the figures above are the working build's.
-* The working build of the RTL of `9a0db84` on the scripts of `524e5c1`
-  failed sign-off's `crossings` (a synchronizer's first stage into a
-  lock-up latch) and `slack` (setup -36.4 ps at SS, 24 endpoints); the
-  scripts of `0542f78` answer both. Its build again on `ecf7538` stopped
-  in the routed ECO's hold step on repeated router-check markers, and the
-  router's cure for a net that comes back is widened; the routed ECO is to
-  be made again from its clock step (`runs/flow_build_2_0_held.rst`).
+* Release 2.0 has a record run but no release run. The release run,
+  `make signoff SIGNOFF_ARGS=--release` from a clean clone with an empty
+  `build/`, takes about three hours to the GDS and one and a half for
+  sign-off, views and own checks on this machine
+  (`runs/flow_build_2_0_clean.rst`), and is still to come.
+* The changed-net router's check counts a `check_drc` marker on a routed
+  net only if it comes back in a box centred on it under the global
+  route's cell grid moved by 0.285 um and by 0.1 um, because a bare
+  `check_drc` gives false markers that follow that grid, not the box it is
+  given (`runs/flow_build_2_0_clean.rst`). The hold step's window held
+  391 markers on nets that the step did not route, which the check lists
+  and does not judge; they were not looked at one by one, and sign-off's
+  `drc` and `routing` pass on the whole final database.
 * The `replay_errors` run takes 48 us of its 60 us watchdog since the two
   held-write cases joined it. The testbench's register port is not safe for
   two processes at once, and the pollers that share it were left as they
@@ -268,8 +239,8 @@ Release 2.0, from the work so far:
 * The spare flops are FIRM but not dont_touch, because the `scan_en`
   buffer tree must move their SE pins.
 
-`signoff/pending` is empty; release 1.2 has no
-miss in sign-off, views or our own checks. What stands for release 1.2, as
+`signoff/pending` is empty: release 1.2 has no miss in sign-off, views or
+our own checks, and release 2.0's record run has none either. What stands for release 1.2, as
 margins and weaknesses:
 
 * The ECO's changed-net router put a repair buffer's reset net
@@ -371,7 +342,8 @@ Weaknesses found and not yet answered:
 * The RETRAIN mend adds two cells after the cfg_clk register
   `u_csr_axi.retrain_pulse_reg`, which starts the tightest cfg_clk to
   mc_clk setup paths (8.7 ps at SS in release 1.0 before the window ECO);
-  release 2.0's timing will show the cost.
+  in release 2.0's record run cfg_clk to mc_clk setup is +26.3 ps at SS
+  with the window (`runs/flow_build_2_0_clean/ports_func_SS.txt`).
 
 * The routed ECO's repair commands have no parasitic estimate for the nets
   they change (OpenROAD's EST-0027 in the setup and hold steps), so a new
