@@ -40,9 +40,9 @@ table written from release 1.2's LEF (`tests/cases/release_1_2_pins.tsv`),
 and adds:
 
 * spare clusters over the standard-cell area (`flow/spares.tcl`, 200 um2,
-  2.3% of standard-cell area, every site within 14.4 um of one), and hold
-  clusters in the SRAM channels and beside the cfg_clk to mc_clk capture
-  registers (`runs/flow_spares.rst`, integration notes, Metal-only changes);
+  2.0% of standard-cell area in the record run, every site within 14.4 um
+  of one), and hold clusters in the SRAM channels and beside the cfg_clk
+  to mc_clk capture registers (`runs/flow_spares.rst`, integration notes, Metal-only changes);
 * double spacing on M4 to M7 for every clock net above the leaves and the
   scan_clk branches, kept by the changed-net router, whose check fails on
   a new wire inside it (`runs/flow_clock_rule.rst`), and a report of each
