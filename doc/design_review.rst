@@ -153,7 +153,7 @@ on release 1.1, was reviewed in the same way before its RTL was written.
      - With ``rst_mc_n`` asserted alone, ``csr_axi`` accepts an INJECT_TX write with OKAY while the mc_clk flops are held in reset, so the injection never happens, and whether a write near the reset's release is kept depends on its phase.
      - moderate
      - The AXI write channel is not ready from the first cfg_clk edge that sees the mc_clk domain's synchronized reset until one cfg_clk cycle after it clears, so a write offered then waits and is carried out. The specification states each reset's effect on armed injections and on a write in flight.
-     - INJECT_TX offered in each cfg_clk cycle from 5 before to 3 after the release of ``rst_mc_n`` in ``reset_offsets``; ``resets`` (armed flags and a write just before ``rst_mc_n`` and ``rst_cfg_n``, an access in the first cycle after each) and the testbench's check that the write readies stay low while the mc_clk logic is in reset
+     - INJECT_TX offered in each cfg_clk cycle from 5 before to 3 after the release of ``rst_mc_n`` in ``reset_offsets``; ``resets`` (armed flags and a write just before ``rst_mc_n`` and ``rst_cfg_n``, an access in the first cycle after each) and the testbench's check that the write readies stay low while the mc_clk logic is in reset, which also runs through every run's power-on, where ``rst_cfg_n`` is released at least eight mc_clk cycles before ``rst_mc_n``
 
 Release 2.0 review
 ------------------

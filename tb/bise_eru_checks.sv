@@ -380,9 +380,13 @@ module bise_eru_checks (
   // The write channel is held off from the first cfg_clk edge that sees the mc_clk logic in reset until
   // one cfg_clk cycle after the first edge that sees it out again. With two mc_clk edges of synchronizer
   // each way, the readies must be low after the fourth mc_clk edge of the reset and stay low up to the
-  // fourth after its release.
+  // fourth after its release. The check also runs through power-on, where rst_cfg_n is released at
+  // least eight mc_clk cycles before rst_mc_n, so the cfg_clk logic leaves its reset while the mc_clk
+  // logic is still in reset.
+  bit powering_on = 0;
+
   always @(negedge mc_clk) begin
-    if (enabled && cfg_clk && rst_cfg_n && cfg_reset_edges == 0) begin
+    if ((enabled || powering_on) && cfg_clk && rst_cfg_n && cfg_reset_edges == 0) begin
       if (((!rst_mc_n && mc_reset_edges >= 4) || (rst_mc_n && mc_release_edges <= 4)) && (axi_awready || axi_wready))
         fail("AXI write channel ready while the mc_clk logic is in reset");
     end

@@ -404,6 +404,7 @@ module bise_eru_tb;
     rst_phy_tx_n = 0;
     rst_phy_rx_n = 0;
     rst_noc_n = 0;
+    checks.powering_on = 1;
     #(20.0);
     for (int i = 0; i < 4; i++) order[i] = i;
     for (int i = 3; i > 0; i--) begin
@@ -427,6 +428,7 @@ module bise_eru_tb;
     rst_mc_n <= 1;
     mc_wait(2);
     checks.enabled = 1;
+    checks.powering_on = 0;
   endtask
 
   task automatic wait_link_up(input int timeout, input string what);

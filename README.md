@@ -78,6 +78,16 @@ record run's are in `runs/flow_build_2_0_clean/`). The last layout that
 passed a release run is release 1.2 (`95e7cad`), which lacks the mends of
 `053a214` and `9a0db84`.
 
+The testbench's check that the AXI write readies stay low while the mc_clk
+logic is in reset also runs through power-on, the one place in each run
+where `rst_cfg_n` is released while `rst_mc_n` is still low
+(`runs/bench_write_hold_power_on.rst`). Release 2.0's record run used the
+testbench before that check was widened; `make ci-function` with it gives
+the same bench, coverage and mutant figures (bench 20 of 20 items, 100% of
+lines, 99.7% of branches, mutants 28 of 30 and 100% in control), and
+sign-off's `gatesim` passes every run with it on the synthesized netlist;
+its final-netlist item has not been run with the widened check.
+
 Release 1.2 added link error injection (CONTROL.INJECT_TX and INJECT_RX,
 STATUS[5:4], ID 0xB15E0102; interface specification, Link error
 injection) as a functional ECO on release 1.1's final database. At its
